@@ -1,0 +1,385 @@
+Vivianite-RXE interface
+=======================
+
+Vivianite-RXE receives the in-order TCP payload of up to 256 NVMe/TCP connections from the TCP offload engine (TOE), finds the PDUs in it and checks them, and writes H2CData and in-capsule data byte-exact into page-aligned host buffers through the DMA engine. Command capsules go to the command processor, and every PDU ends in an event. Firmware sets up connections, transfer tags and free pages over AXI4-Lite.
+
+This note gives what is seen at the ports and in the registers, fully enough to verify the block from. The plan (doc/plan.rst) gives the structure and the budgets.
+
+Ports
+-----
+
+Every port is registered at the block edge. The ready inputs of the sending ports (``dma_ready``, ``cap_ready``, ``evt_ready``, ``axil_bready``, ``axil_rready``) act in the same cycle, so a port can transfer on every edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.0625 GHz (941.176 ps)
+   * - ``scan_clk``
+     - in
+     -
+     - tester clock, 100 MHz, used only when ``test_mode`` is 1
+   * - ``div_sync``
+     - in
+     - core_clk
+     - divider restart pulse from the chip (see Clocks)
+   * - ``core_rst_n``, ``div2_rst_n``, ``div4_rst_n``
+     - in
+     - async
+     - active-low resets of the core, div2 and div4 domains
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - 0 in functional mode; both 1 in scan shift
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - 16 scan chains
+   * - ``toe_valid``, ``toe_ready``
+     - in, out
+     - core_clk
+     - input beat handshake; a beat is accepted at an edge where both are 1
+   * - ``toe_conn[7:0]``
+     - in
+     - core_clk
+     - connection of the beat
+   * - ``toe_bytes[5:0]``
+     - in
+     - core_clk
+     - number of valid bytes, 1 to 32
+   * - ``toe_data[255:0]``
+     - in
+     - core_clk
+     - valid bytes in lanes 0 to ``toe_bytes``-1; byte k of the beat is ``toe_data[8k+7:8k]``
+   * - ``dma_valid``, ``dma_ready``
+     - out, in
+     - div4_clk
+     - host write handshake; a line is accepted at a div4 edge where both are 1
+   * - ``dma_addr[63:0]``
+     - out
+     - div4_clk
+     - host address of the 128-byte line, bits 6 to 0 zero
+   * - ``dma_be[127:0]``
+     - out
+     - div4_clk
+     - byte enables; bit i enables byte i of the line
+   * - ``dma_data[1023:0]``
+     - out
+     - div4_clk
+     - byte i of the line is ``dma_data[8i+7:8i]``
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - 
+     - div2_clk
+     - AXI4-Lite slave, 16-bit address, 32-bit data, ``axil_wstrb[3:0]``, ``axil_bresp[1:0]``, ``axil_rresp[1:0]``; no PROT signals
+   * - ``cap_valid``, ``cap_ready``
+     - out, in
+     - core_clk
+     - capsule word handshake
+   * - ``cap_data[63:0]``, ``cap_last``, ``cap_conn[7:0]``
+     - out
+     - core_clk
+     - capsule word, last word flag, connection
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[63:0]``
+     - out, in, out
+     - core_clk
+     - event handshake and event word
+   * - ``phase_div2``, ``phase_div4``
+     - out
+     - core_clk
+     - 1 in the core cycle that ends on a rising edge of the divided clock
+
+A valid output holds its value until it is accepted. The block never drops ``dma_valid``, ``cap_valid``, ``evt_valid``, ``axil_bvalid`` or ``axil_rvalid`` before acceptance, except when the domain that owns the port is reset.
+
+Clocks
+------
+
+``div2_clk`` and ``div4_clk`` are made in the block from ``core_clk`` by a two-bit count. Both divided clocks rise at the same core edges every fourth cycle, and ``div2_clk`` rises again two core cycles later. The count has no reset. It is set by ``div_sync`` alone:
+
+- ``div_sync`` is registered at the pin. Let P be the core edge at which that register captures 1.
+- Both divided clocks rise together at edge P+5. Between P+2 and P+4 neither rises: a divided clock that is low stays low. No high or low phase is ever shorter than normal.
+- A divider that was already in phase (both clocks rising at P+1) is not disturbed.
+- The chip pulses ``div_sync`` at least once after power-up; until then the phase of the divided clocks is unknown, and in simulation their value is unknown.
+
+``phase_div2`` and ``phase_div4`` are 1 in the core cycle that ends on a rising edge of ``div2_clk`` and ``div4_clk``, so a neighbour on ``core_clk`` can sample the DMA and AXI4-Lite ports on the right edge.
+
+In scan shift (``test_mode`` = 1) all three clock trees run from ``scan_clk`` and the dividers are bypassed. ``test_mode`` changes only while the clocks are stopped.
+
+Input stream
+------------
+
+The TOE delivers each connection's byte stream in order. A connection's stream is the concatenation of the valid bytes of its beats; a beat can hold any number of bytes from 1 to 32, and beats of different connections interleave freely. A PDU may start at any byte and span any number of beats.
+
+``toe_ready`` is 0 while the core domain is in reset and during the context sweep after it. It is also 0 for a cycle or more when the block must wait, for example for a free staging line, a free event or capsule entry, enough free pages, a firmware access to an SRAM, or a second pass over a beat. With 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, at least 97% of the cycles with ``toe_valid`` high accept a beat.
+
+Connections
+-----------
+
+Each connection has a context entry (see Registers) whose state field decides what happens to its bytes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - state
+     - name
+     - bytes of the connection
+   * - 0
+     - closed
+     - dropped with no event
+   * - 1
+     - expecting ICReq
+     - the first PDU must be an ICReq; after it, the state becomes running
+   * - 2
+     - running
+     - CapsuleCmd, H2CData and H2CTermReq are accepted
+   * - 3
+     - stopped
+     - dropped with no event; set by the block after a fatal error or an H2CTermReq
+
+Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes.
+
+PDUs
+----
+
+The block handles the host-to-controller PDUs of NVMe/TCP. All fields are little endian. The common header is PDU type (byte 0), FLAGS (byte 1, HDGSTF bit 0, DDGSTF bit 1, LAST_PDU bit 2), HLEN (byte 2), PDO (byte 3) and PLEN (bytes 4 to 7). PLEN counts the whole PDU and is at most 65,535 bytes; a larger PLEN is a length error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - PDU
+     - type
+     - checks and handling
+   * - ICReq
+     - 0x00
+     - HLEN 128, PLEN 128; digests never present, FLAGS and PDO ignored. PFV (bytes 8 to 9), HPDA (byte 10), DGST (byte 11) and MAXR2T (bytes 12 to 15) go out in two events; the other bytes are dropped. Allowed only in state 1.
+   * - H2CTermReq
+     - 0x02
+     - HLEN 24, PLEN 24 to 152; digests never present, FLAGS and PDO ignored. FES (bytes 8 to 9) and FEI (bytes 10 to 13) go out in an event, the data is dropped, and the connection is stopped.
+   * - CapsuleCmd
+     - 0x04
+     - HLEN 72; HDGSTF equal to the header digest enable. Without data: PDO 0, DDGSTF 0 and PLEN = 72 + 4·HDGSTF. With data: DDGSTF equal to the data digest enable, PDO at least 72 + 4·HDGSTF, data length PLEN − PDO − 4·DDGSTF from 1 to 4096. The SQE (bytes 8 to 71) goes out on the capsule port. In-capsule data is written to offset 0 of a page from the free-page queue.
+   * - H2CData
+     - 0x06
+     - HLEN 24; HDGSTF and DDGSTF equal to the digest enables; PDO at least 24 + 4·HDGSTF; DATAL (bytes 16 to 19) equal to PLEN − PDO − 4·DDGSTF and at least 1. CCCID (bytes 8 to 9), TTAG (bytes 10 to 11) and DATAO (bytes 12 to 15) select the buffer. The data is written at tag base + DATAO.
+
+The header digest, when present, is the CRC32C of the HLEN header bytes and follows them. Bytes between the header (and its digest) and PDO are padding and are dropped. The data digest, when present, is the CRC32C of the data bytes and follows them. CRC32C uses the Castagnoli polynomial 0x1EDC6F41, reflected, with initial value and final XOR 0xFFFFFFFF, and is sent little endian.
+
+A PDU's header is acted on only when the whole header and its digest have arrived and the digest matches: until then no tag is read or changed, no capsule is delivered, no page is taken and no payload byte is written. The checks run in this order, and the first that fails decides the status: type and connection state, the length fields and digest flags, the header digest, then (H2CData) the transfer tag and (CapsuleCmd) the data length.
+
+H2CData tag checks, with the tag entry read when the header is acted on:
+
+- TTAG below 256, the entry valid, and its owner equal to the connection; else status 6.
+- DATAO equal to the entry's progress, and progress + DATAL at most the entry's length; else status 7.
+- When both pass, progress becomes progress + DATAL at once, so the next PDU of the transfer is checked against the new value.
+
+A PDU that fails a check other than the data digest is fatal. Nothing of it is written (no tag change, no capsule, no host byte), the block sends one error event, the connection's state becomes stopped, and the rest of its bytes are dropped. A data digest mismatch is not fatal: the data has already been written, the PDU's event carries status 1, and the connection goes on.
+
+Host writes
+-----------
+
+Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU ends, and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
+
+Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
+
+With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat, when no line of an earlier PDU is still waiting.
+
+Capsule port
+------------
+
+Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full.
+
+Free pages
+----------
+
+In-capsule data needs a page from the free-page queue (16 entries), which firmware fills through the PAGE registers. The input stalls unless the queue holds enough unclaimed pages for every CapsuleCmd that the beats already accepted could start; since one beat can start at most one CapsuleCmd, the block accepts a beat only while the queue holds more unclaimed pages than there are accepted beats ahead of the page stage (four beats at most). Firmware should keep at least four pages in the queue: with fewer the input slows down, and with none it stops. Because a beat waits for pages before it is accepted, a firmware access to a context or tag entry never waits behind a beat that waits for a page.
+
+Events
+------
+
+Every PDU ends in one event (an ICReq in two). Events leave in the order in which their PDUs ended, at a fixed count of 24 core cycles after the edge that accepts the PDU's last beat, or later when the event port is busy or a line of the PDU has not yet been accepted on the DMA port. An event never leaves before the last line of its PDU has been accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - code
+     - 1 ICReq, 2 ICReq MAXR2T, 3 H2CTermReq, 4 CapsuleCmd, 5 H2CData, 6 connection stopped
+   * - 7:4
+     - status
+     - 0 good, 1 data digest mismatch, 2 header digest mismatch, 3 length fields or digest flags wrong, 4 unknown PDU type, 5 PDU not allowed in the connection's state, 6 transfer tag invalid or owned by another connection, 7 DATAO or DATAL outside the tag's progress and length, 8 in-capsule data over 4096 bytes
+   * - 15:8
+     - connection
+     -
+   * - 63:16
+     - fields
+     - by code, below; unused bits are 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - code
+     - fields
+   * - 1 ICReq
+     - PFV in 31:16, HPDA in 39:32, DGST in 47:40
+   * - 2 ICReq MAXR2T
+     - MAXR2T in 47:16; follows code 1 at once
+   * - 3 H2CTermReq
+     - FES in 31:16, FEI in 63:32
+   * - 4 CapsuleCmd
+     - command ID (SQE bytes 2 to 3) in 31:16, in-capsule data length (0 to 4096) in 44:32
+   * - 5 H2CData
+     - CCCID in 31:16, TTAG in 47:32, LAST_PDU in 48, transfer complete (progress equal to length after this PDU) in 49
+   * - 6 connection stopped
+     - PDU type byte in 23:16; status gives the reason (2 to 8)
+
+The event queue holds 32 events; the input waits while it could overflow.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unmapped addresses answer DECERR (3), reads of them return 0, and writes to them change nothing. Read-only registers ignore writes and answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 60
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x52584501
+   * - 0x0004
+     - STATUS
+     - RO
+     - bit 0: context sweep in progress; bits 12:8: pages in the free-page queue (0 to 16)
+   * - 0x0008
+     - PAGE_LO
+     - WO
+     - page address bits 31:12 in bits 31:12; bits 11:0 ignored
+   * - 0x000C
+     - PAGE_HI
+     - WO
+     - page address bits 63:32; the write pushes {PAGE_HI, PAGE_LO} into the free-page queue, or answers SLVERR (2) and changes nothing when the queue is full
+   * - 0x1000 + 16n + 4w
+     - CTX[n]
+     - RW
+     - word w (0 to 3) of the context entry of connection n
+   * - 0x2000 + 16n + 4w
+     - TAG[n]
+     - RW
+     - word w of transfer tag n
+
+Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries in single-port SRAMs without write masks, so the block moves whole entries:
+
+- A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register and answers OKAY at once.
+- A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
+- A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names.
+- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise.
+- During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
+
+Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first.
+
+Context entry (firmware view; word 0 is bits 31:0 of the entry):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bits
+     - field
+   * - 1:0
+     - state: 0 closed, 1 expecting ICReq, 2 running, 3 stopped
+   * - 2
+     - header digest enable
+   * - 3
+     - data digest enable
+   * - 127:4
+     - internal PDU state; 0 means at a PDU start with no saved bytes
+
+Tag entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - word
+     - field
+   * - 0
+     - progress: bytes of the transfer accepted so far
+   * - 1
+     - length of the buffer in bytes
+   * - 2
+     - bits 31:12 base bits 31:12; bits 11:4 owning connection; bit 0 valid; other bits 0
+   * - 3
+     - base bits 63:32
+
+Firmware arms a tag by writing it with progress 0, its length, base, owner and valid. The block advances progress at each H2CData header that passes its checks. A firmware write to a tag takes effect at the next header for that tag; a PDU whose header has already been acted on completes with the entry it read.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset. Assertion and release both act on clock edges of the domain. Each can be asserted alone; all three are asserted together at power-up, with ``div_sync`` pulsed while or after they are.
+
+Core reset (``core_rst_n``):
+
+- The pipeline, staging, open lines, line queue, event queue, capsule buffer and free-page queue are cleared. ``toe_ready`` is 0.
+- A capsule or event already on its port is finished first: the remaining words of the capsule in flight, and the event in the output register, are sent when the port accepts them. Then the port stays idle until the reset ends.
+- A line in the DMA output register belongs to the div4 domain and is sent as usual. The reset core does not count its acceptance.
+- After release, the block sweeps all 256 context entries and all 256 tag entries to 0, one a cycle. ``toe_ready`` stays 0 and window accesses wait until the sweep ends. STATUS bit 0 is 1 during the sweep.
+
+Div2 reset (``div2_rst_n``):
+
+- The AXI4-Lite transaction in flight is abandoned and its response is never sent; ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The holding register and the snapshot are cleared.
+- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. A commit that had reached the SRAM lands whole; otherwise it does not land at all.
+- The pipeline keeps running, since all the state that it reads is in the core domain.
+
+Div4 reset (``div4_rst_n``):
+
+- ``dma_valid`` is 0 during the reset. A line that was waiting in the output register is not lost: a line leaves staging only when the DMA port accepts it, so the same line is sent again after the reset ends.
+- While the port is held, staging fills and the input waits.
+
+An access in the first cycle after any reset ends is served normally (for window accesses after a core reset, once the sweep ends).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - a context entry, between the pipeline and firmware
+     - the firmware access waits until the entry has drained; beats of that connection after it see the firmware's entry
+   * - a tag entry, between H2CData headers and firmware
+     - a header acted on before the commit uses the old entry and its progress update lands before the commit; a later header uses the committed entry
+   * - two H2CData headers for one tag in one beat or back to back
+     - the second is checked against the progress that the first wrote
+   * - the context and header/tail SRAMs
+     - the pipeline reads first; write-backs and firmware take free cycles; a firmware request that has waited 8 cycles takes the next cycle and stalls the input for one
+   * - the tag SRAM
+     - two accesses in one cycle stall the input for one cycle
+   * - a staging bank, between a chunk write and the line read for the DMA port
+     - the line read goes first; the chunk waits in the bank's write buffer
+   * - capsule slots
+     - taken only by a complete, checked SQE, in the order the SQEs complete
+   * - the free-page queue, between a firmware push and a capsule taking a page
+     - both happen in the same cycle; a push to a full queue is refused with SLVERR
+   * - the event port, between events of several connections
+     - events leave in the order their PDUs ended

@@ -1,0 +1,320 @@
+Vivianite-RXE plan
+==================
+
+Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port. It takes in-order TCP payload from the TOE as 32-byte beats on ``core_clk``, finds PDU boundaries, checks header and data digests, strips headers, digests and PDO padding, and writes payload byte-exact into page-aligned host buffers as 128-byte lines on the DMA port, which runs on ``div4_clk``. Command capsules go to the command processor, and every PDU ends in an event. The block is hardened flat in ASAP7 as one level, ``rxe``. What is seen at the ports and registers is in doc/interface.rst.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ps)
+     - setup uncertainty (ps)
+     - contents
+   * - core_clk
+     - port, chip PLL via the spine
+     - 941.176
+     - 28.2
+     - datapath, all SRAMs, capsule, event and phase ports
+   * - div2_clk
+     - core_clk divided by 2 in the block
+     - 1882.353
+     - 56.5
+     - AXI4-Lite slave, write holding register, read snapshot
+   * - div4_clk
+     - core_clk divided by 4 in the block
+     - 3764.706
+     - 112.9
+     - DMA output registers and handshake
+   * - scan_clk
+     - tester port
+     - 10000
+     - 300
+     - every flop, in shift mode only
+
+Hold uncertainty is 10 ps on every clock. The dividers are ``core_clk`` flops next to the clock entry. A two-bit count drives both divided clocks, which rise together every fourth core edge. Each divided clock passes a clock mux (``rxe_clock_mux``) that selects ``scan_clk`` when ``test_mode`` is 1, and its generated clock is declared on the mux output, never on the divider flop. The count is also the phase reference that the core logic uses at every crossing: ``rxe_clocks`` gives the core one-cycle and two-cycle early flags for each divided rising edge.
+
+Every path among the three functional clocks is timed with the default single-edge relationship. A path from ``core_clk`` into a divided clock gets one core period, launched at the core edge just before the divided edge, and a path back gets one core period from the divided edge. There are no synchronizers, false paths, multicycle paths or clock groups between them. The only asynchronous inputs are the three resets.
+
+Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis; ``shift`` holds both at 1, so only ``scan_clk`` runs.
+
+Resets
+------
+
+Each domain has an active-low asynchronous reset through ``rxe_reset_sync``: two DFFASRHQNx1 stages followed by two plain flops. The plain flops make assertion synchronous as well as release, so no register sees the synchronizer's asynchronous edge and every reset path is timed. Every other flop uses synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The divider count has no reset and is set by ``div_sync``.
+
+Reset of one domain alone (the rules are in doc/interface.rst, section Resets):
+
+- Core reset: the capsule and event output stages keep their own "in flight" state out of reset until the current capsule or event has been accepted. The DMA side releases a staging line only when the DMA port accepts it, and the core counts only acceptances of lines it loaded since its own reset.
+- Div2 reset: a request of an abandoned AXI4-Lite transaction carries a sequence bit; the core drops a completion whose bit does not match the live request.
+- Div4 reset: the core sees the div4 domain's reset (a timed div4-to-core path) and rewinds its load pointer to the oldest unaccepted line, so that line is sent again.
+
+Derived budgets
+---------------
+
+Stage budget at the slow corner (SS, 0.63 V, 100 C): 941.2 ps minus 28.2 ps of uncertainty leaves 913 ps. With about 55 ps of flop clock-to-output, 25 ps of setup and 5% late derate on the rest, a register-to-register stage has about 790 ps of logic and wire. An SRAM read stage has 240 ps of derated clock-to-output (218 ps typical plus 10%), which leaves about 620 ps from the SRAM pins to the next register.
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay does not consume them. The TOE inputs leave 941 − 425 − 28 = 488 ps to the input register, and the 470-ps core outputs leave about 440 ps from the output register. The DMA port has 3765 − 1500 − 113 = 2150 ps for ``dma_ready`` to reach the 1,217 load enables of the output register.
+
+Staging to DMA: the line is read from all four banks at the core edge just before the div4 edge and is captured by the div4 output register at that edge, so the path has one core period: 240 ps from the banks plus the wire to the output band (at most about 60 um) and the load-enable mux.
+
+Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (with ``dma_ready`` high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - beat in the input register
+   * - 1
+     - context and header/tail SRAM read (first beat of a run)
+   * - 2
+     - context register: SRAM data or the newest in-flight copy
+   * - 3
+     - parse slices: boundaries, byte classes, header fields, next state, rotate amount; tag SRAM address
+   * - 4
+     - rotate first half; tag SRAM read; digest fold
+   * - 5
+     - rotate second half and merge with the residue; header digest compare; tag check and progress write; host address
+   * - 6
+     - chunks written to the staging bank write buffers; line closed at PDU end; events pushed
+   * - 7
+     - earliest line read
+   * - 8 to 11
+     - line in the div4 output register, ``dma_valid`` high
+   * - 12 to 15
+     - line accepted
+   * - 16 to 19
+     - second line of a last beat that straddles a line boundary
+   * - 24
+     - event on the event port
+
+The last line is accepted at edge 19 at worst against a limit of 20. The event leaves at edge 24, after the last line of an uncontended PDU; under contention it waits for the line.
+
+Input rate: with 4 KiB H2CData PDUs in runs of 16 beats or more on 16 connections, the input loses a cycle only where a run of one beat meets a write-back and a read in the same cycle, and where a beat holds segments of more PDUs than there are parse slices. Both are rare in that workload, so the rate stays above 97%.
+
+Size, outline and pins
+----------------------
+
+The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25 x 46.8 um and one 256x64 at 16.72 x 42 um). Utilization counts standard cells, taps and macros over the core area, and starts at 50%. With about 10,000 um2 of standard cells the core is 116 x 464 um, a 4:1 strip. The outline is fixed at the first synthesis from its measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - interfaces
+   * - south (464 um)
+     - 275
+     - M5, M7
+     - TOE input (272), ``core_clk``, ``scan_clk``, ``div_sync``
+   * - north (464 um)
+     - 1,218
+     - M5, M7
+     - DMA data, byte enables, address, handshake
+   * - west (116 um)
+     - 294
+     - M4, M6
+     - AXI4-Lite (114), capsules (75), events (66), phases (2), test and reset (37)
+
+The north edge is the densest: 1,218 pins on two layers give each pin about 0.76 um of edge per layer.
+
+The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - clocks and resets
+     - ``rxe_clocks``
+     - clock muxes, dividers, ``div_sync`` register, phase outputs and early flags, reset synchronizers
+   * - pipeline
+     - ``rxe_pipe``
+     - input register, context fetch and write-back, parse slices, digests, rotate and merge, tags; holds ``toe_ready``
+   * - ingress and context
+     - ``rxe_ingress``
+     - input register, context and header/tail SRAMs, bypass, write-back buffer, firmware context access, sweep
+   * - parse slice
+     - ``rxe_parse_slice`` (x PARSE_SLICES)
+     - boundary finding, byte classes, header save, header decode and checks
+   * - digests
+     - ``rxe_digest`` (one per slice)
+     - CRC32C of header and data bytes, per-connection state, compare
+   * - rotate and merge
+     - ``rxe_rotate_merge``
+     - payload rotate to destination lanes, merge with the residue, chunk output
+   * - tags
+     - ``rxe_tag``
+     - tag SRAM, owner, DATAO and length checks, progress, firmware tag access
+   * - staging
+     - ``rxe_staging``
+     - four banks, write buffers, open-line table, line queue, div4 gearbox and DMA port
+   * - capsules
+     - ``rxe_capsule``
+     - capsule SRAM, slots, free-page queue, capsule port
+   * - events
+     - ``rxe_events``
+     - event queue, release timing, event port
+   * - AXI4-Lite
+     - ``rxe_axil``
+     - div2 slave, registers, holding register and snapshot, requests into the core
+
+Memories, clock gates, clock muxes and reset synchronizers sit behind wrappers: ``rxe_sram_256x128``, ``rxe_sram_64x256``, ``rxe_sram_256x64``, ``rxe_clock_gate`` (ICGx1 with its test enable on ``scan_en``), ``rxe_clock_mux`` and ``rxe_reset_sync``.
+
+Passes over a beat
+~~~~~~~~~~~~~~~~~~
+
+A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. When a beat needs more, the input register keeps it for another pass starting where the first ended, and ``toe_ready`` is 0 for that cycle. With 4 KiB PDUs this happens at most once per PDU.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer and is written in a free SRAM cycle. Early fields (PDU position and state, header fields) are final at edge 3; late fields (residue and destination pointer) at edge 5, digest state at edge 4. Each late field is forwarded at the stage that consumes it, from every later stage and from the write-back buffer, and the edge-2 register takes the newest in-flight copy of the early fields. The pipeline model (doc/models.rst) checks this with the patterns A A B A A and A A B B A A.
+
+The header/tail area holds a header that spans beats (up to 76 bytes: a CapsuleCmd header with its digest) while the header is incomplete, and the residue (up to 31 bytes) with the destination pointer during the data section. A PDU's residue is flushed at its end, so the two uses never overlap.
+
+Firmware accesses to a context or tag entry drain it first: the input stalls until no copy of the entry is in flight or waiting for write-back, then the access takes the SRAM. A request that has waited 8 cycles takes the next SRAM cycle and stalls the input for one.
+
+Rotate and merge
+~~~~~~~~~~~~~~~~
+
+Payload bytes are rotated to their destination lanes (host address mod 32). The rotate amount uses only the low bits of the host address, which for a page-aligned buffer come from DATAO and the data offset, so the tag SRAM read is off the rotate path. The amount is replicated per lane group, because it drives over 500 mux selects along the strip. The merge combines the rotated bytes with the connection's residue; the residue count and merge select close in one cycle so that beats of a PDU stream back to back. A beat can give two chunks (a full one and the flush at PDU end); they go to consecutive 32-byte addresses and so to different banks.
+
+Digests
+~~~~~~~
+
+Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
+
+Staging
+~~~~~~~
+
+Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read for the DMA port goes first at a bank, and a chunk that meets it waits in the bank's write buffer.
+
+Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
+
+Capsules, pages and events
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (doc/interface.rst, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless named otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - signal
+     - from
+     - meaning
+   * - ``chunk_valid[1:0]``
+     - pipe
+     - chunk 0 and chunk 1 of this cycle; chunk 1 only with chunk 0
+   * - ``chunk_addr[58:0]``
+     - pipe
+     - host address bits 63:5 of chunk 0; chunk 1 is at the next 32-byte address
+   * - ``chunk_first[1:0][4:0]``, ``chunk_last[1:0][4:0]``
+     - pipe
+     - first and last enabled byte of each chunk
+   * - ``chunk_data[1:0][255:0]``
+     - pipe
+     - lane i holds the byte for host address (chunk address + i)
+   * - ``chunk_conn[7:0]``
+     - pipe
+     - connection of the chunks
+   * - ``chunk_close``
+     - pipe
+     - the PDU ends: close the connection's open line after this cycle's chunks
+   * - ``staging_room``
+     - staging
+     - at least 16 free lines; the pipe accepts a beat only with it
+   * - ``event_push[1:0]``, ``event_data[1:0][63:0]``
+     - pipe
+     - up to two events a cycle, in order; pushed at edge 6 of the beat that ends the PDU, with its last chunks
+   * - ``event_room``
+     - events
+     - at least 16 free entries
+   * - ``sqe_valid``, ``sqe_data[511:0]``, ``sqe_conn[7:0]``, ``sqe_has_data``
+     - pipe
+     - a complete, checked SQE; with ``sqe_has_data`` it also takes the head page
+   * - ``page_head[63:12]``, ``page_count[4:0]``
+     - capsules
+     - head of the free-page queue and its fill
+   * - ``capsule_room``
+     - capsules
+     - at least 8 free slots
+   * - ``fw_ctx_req``, ``fw_ctx_write``, ``fw_ctx_index[7:0]``, ``fw_ctx_wdata[127:0]``
+     - axil
+     - context window request, held until done or cancelled
+   * - ``fw_ctx_done``, ``fw_ctx_rdata[127:0]``
+     - pipe
+     - one-cycle completion, with read data
+   * - ``fw_tag_*``
+     - axil, pipe
+     - the same for the tag window
+   * - ``sweep_busy``
+     - pipe
+     - core reset or sweep in progress
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west interface
+     - 0 to 28
+     - full height
+     - AXI4-Lite, events, capsule SRAM at the north-west corner, scan and reset pins
+   * - SRAM bay
+     - 28 to 190
+     - 0 to 86
+     - context, five header/tail and tag SRAMs standing on the south edge in mirrored pairs, pins facing shared 12 um channels
+   * - bay top
+     - 28 to 190
+     - 86 to 116
+     - context pipeline, bypass and write-back buffer
+   * - datapath
+     - 190 to 464
+     - 0 to 50
+     - input registers under the TOE pins, parse slices at the west end, digests, rotate and merge in byte lanes 0 to 31 from west to east
+   * - staging
+     - 190 to 464
+     - 52 to 100
+     - banks 0 to 3 from west to east under their DMA data pins, write buffers between them
+   * - output band
+     - 190 to 464
+     - 100 to 116
+     - div4 output registers under the DMA pins
+
+The TOE control pins sit at the west end of the TOE group next to the bay, because ``toe_conn`` addresses the SRAMs. ``core_clk`` and ``scan_clk`` enter on the south edge near x = 260 um, the centre of the sinks. The header/tail transport from the bay to lanes 16 to 31 crosses up to 300 um and is pipelined over edges 2 to 5. The boundary chain with the bypass loop is the tightest stage, so the context register sits within about 80 um of the parse slices. The SRAM pins (all on the left edge, M4) face channels wide enough for about five hold buffers per input.
+
+Clock tree, power and test
+--------------------------
+
+- Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider (about 130 ps of source delay), so the core sinks at crossing registers are balanced to the divided ones. SRAM clock pins hang on the register tree. Trunks run on M6 and M7, with a clock wire model of the real layer.
+- Clock gates gate the wide stage registers of the parse, rotate, merge and staging units on their valid.
+- Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.
+- Power grid: M1 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 rails, and upper straps to the block's supply pins on the top straps. Static IR drop is at most 3% per rail with 2.0 mW per 256x128, 1.5 mW per 64x256 and 1.0 mW per 256x64. The block takes its whole 3% here; the chip budgets its own drop above the block's pins.
+- Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. Spare cells, about 1% of the logic, are spread over the datapath and the bay.
+
+Verification
+------------
+
+The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from doc/interface.rst by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (doc/models.rst) check the PDU sequence per connection and the context pipeline.

@@ -170,6 +170,8 @@ The block handles the host-to-controller PDUs of NVMe/TCP. All fields are little
      - 0x06
      - HLEN 24; HDGSTF and DDGSTF equal to the digest enables; PDO at least 24 + 4·HDGSTF; DATAL (bytes 16 to 19) equal to PLEN − PDO − 4·DDGSTF and at least 1. CCCID (bytes 8 to 9), TTAG (bytes 10 to 11) and DATAO (bytes 12 to 15) select the buffer. The data is written at tag base + DATAO.
 
+A CapsuleCmd carries in-capsule data exactly when its PDO is not 0. An H2CTermReq ends in its event (code 3) at its last byte, and the connection is then stopped with no further event.
+
 The header digest, when present, is the CRC32C of the HLEN header bytes and follows them. Bytes between the header (and its digest) and PDO are padding and are dropped. The data digest, when present, is the CRC32C of the data bytes and follows them. CRC32C uses the Castagnoli polynomial 0x1EDC6F41, reflected, with initial value and final XOR 0xFFFFFFFF, and is sent little endian.
 
 A PDU's header is acted on only when the whole header and its digest have arrived and the digest matches: until then no tag is read or changed, no capsule is delivered, no page is taken and no payload byte is written. The checks run in this order, and the first that fails decides the status: type and connection state, the length fields and digest flags, the header digest, then (H2CData) the transfer tag and (CapsuleCmd) the data length.
@@ -179,6 +181,8 @@ H2CData tag checks, with the tag entry read when the header is acted on:
 - TTAG below 256, the entry valid, and its owner equal to the connection; else status 6.
 - DATAO equal to the entry's progress, and progress + DATAL at most the entry's length; else status 7.
 - When both pass, progress becomes progress + DATAL at once, so the next PDU of the transfer is checked against the new value.
+
+A check is made once the bytes that decide it have arrived: type and state at byte 0, the common-header length rules at byte 7, DATAL at byte 19, and the header digest, tag and capsule data length at the end of the header and its digest. The block may raise the error at any beat from the one holding the deciding byte to the one that ends the header and its digest, and the error event takes its place in the event order there.
 
 A PDU that fails a check other than the data digest is fatal. Nothing of it is written (no tag change, no capsule, no host byte), the block sends one error event, the connection's state becomes stopped, and the rest of its bytes are dropped. A data digest mismatch is not fatal: the data has already been written, the PDU's event carries status 1, and the connection goes on.
 
@@ -250,7 +254,7 @@ The event queue holds 32 events; the input waits while it could overflow.
 Registers
 ---------
 
-The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unmapped addresses answer DECERR (3), reads of them return 0, and writes to them change nothing. Read-only registers ignore writes and answer OKAY.
+The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unmapped addresses answer DECERR (3), reads of them return 0, and writes to them change nothing. Read-only registers ignore writes and answer OKAY. Write-only registers read as 0 with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +291,9 @@ The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unma
 
 Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries in single-port SRAMs without write masks, so the block moves whole entries:
 
-- A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register and answers OKAY at once.
+- A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY at once. The holding register keeps its contents after a commit and is 0 after a div2 reset.
 - A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
-- A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names.
+- A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
 - A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise.
 - During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
 

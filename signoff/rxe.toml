@@ -1,0 +1,46 @@
+include = "signoff/rxe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/rxe.v"
+odb = "build/flow/final/rxe.odb"
+gds = "build/flow/final/rxe.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# The kit ships only an empty stub for this one.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# RESETS
+# Each domain reset is asynchronous at the pin and enters only its own
+# synchronizer; assertion and release are retimed by two plain flops.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "div2_rst_n", "div4_rst_n"]
+modes = ["func"]
+reason = "asynchronous domain resets from the chip, each into rxe_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "div2_rst_n", "div4_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive by the tester during scan shift"

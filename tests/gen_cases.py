@@ -1,0 +1,861 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+from rxe_ref import (  # noqa: E402
+    AxilRead, AxilWrite, Beat, Drain, End, Idle, Model, ModelError,
+    CAPSULE_CMD, CTX_WINDOW, H2C_DATA, H2C_TERM_REQ, ICREQ, TAG_WINDOW,
+    REG_ID, REG_PAGE_HI, REG_PAGE_LO, REG_STATUS,
+    CLOSED, EXPECTING_ICREQ, RUNNING, STOPPED,
+    OKAY, SLVERR, DECERR, PAGE_QUEUE_DEPTH, LINE_BYTES,
+    crc32c, encode_stim, format_outputs,
+)
+
+CASES_DIR = Path(__file__).resolve().parent / "cases"
+TAG_REGION = 0x000000A0_00000000
+TAG_SPACING = 0x40000
+PAGE_REGION = 0x000000B7_00000000
+PAGE_BYTES = 4096
+
+
+# PDU BUILDERS
+
+def common_header(pdu_type, flags, hlen, pdo, plen):
+    return bytes([pdu_type, flags & 0xFF, hlen, pdo]) + (plen & 0xFFFFFFFF).to_bytes(4, "little")
+
+
+def digest_bytes(data, corrupt=False):
+    value = crc32c(data) ^ (0x00010000 if corrupt else 0)
+    return value.to_bytes(4, "little")
+
+
+def assemble(header, hd, pdo, payload, dd, bad_header_digest=False, bad_data_digest=False, fill=0xA5):
+    pdu = bytearray(header)
+    if hd:
+        pdu += digest_bytes(header, bad_header_digest)
+    pdu += bytes((fill + index) & 0xFF for index in range(pdo - len(pdu))) if payload else b""
+    pdu += payload
+    if dd and payload:
+        pdu += digest_bytes(payload, bad_data_digest)
+    return bytes(pdu)
+
+
+def icreq(pfv=0, hpda=0, dgst=0, maxr2t=0, reserved=b"", plen=128):
+    header = common_header(ICREQ, 0, 128, 0, plen)
+    header += pfv.to_bytes(2, "little") + bytes([hpda, dgst]) + maxr2t.to_bytes(4, "little")
+    header += reserved.ljust(112, b"\0")[:112]
+    return header
+
+
+def term_req(fes, fei, data=b"", plen=None):
+    plen = 24 + len(data) if plen is None else plen
+    header = common_header(H2C_TERM_REQ, 0, 24, 0, plen)
+    header += fes.to_bytes(2, "little") + fei.to_bytes(4, "little") + bytes(10)
+    return header + data
+
+
+def h2c_data(cccid, ttag, datao, payload, hd, dd, pdo=None, last=False, datal=None, plen=None,
+             flags=None, hlen=24, bad_header_digest=False, bad_data_digest=False, header_edit=None):
+    pdo = 24 + 4 * hd if pdo is None else pdo
+    plen = pdo + len(payload) + 4 * dd if plen is None else plen
+    datal = len(payload) if datal is None else datal
+    flags = (hd | dd << 1 | last << 2) if flags is None else flags
+    header = bytearray(common_header(H2C_DATA, flags, hlen, pdo, plen))
+    header += cccid.to_bytes(2, "little") + ttag.to_bytes(2, "little")
+    header += datao.to_bytes(4, "little") + datal.to_bytes(4, "little") + bytes(4)
+    pdu = bytearray(assemble(bytes(header), hd, pdo, payload, dd, bad_header_digest, bad_data_digest))
+    if header_edit:
+        header_edit(pdu)
+    return bytes(pdu)
+
+
+def sqe(rng, command_id, opcode=0x01, nsid=1):
+    entry = bytearray(rng.randbytes(64))
+    entry[0] = opcode
+    entry[1] = 0x40
+    entry[2:4] = command_id.to_bytes(2, "little")
+    entry[4:8] = nsid.to_bytes(4, "little")
+    return bytes(entry)
+
+
+def capsule(entry, data=b"", hd=False, dd=False, pdo=None, plen=None, flags=None,
+            bad_header_digest=False, bad_data_digest=False):
+    if pdo is None:
+        pdo = 72 + 4 * hd if data else 0
+    if plen is None:
+        plen = pdo + len(data) + 4 * dd if data else 72 + 4 * hd
+    if flags is None:
+        flags = hd | (dd << 1 if data else 0)
+    header = common_header(CAPSULE_CMD, flags, 72, pdo, plen) + entry
+    return assemble(header, hd, pdo, data, dd, bad_header_digest, bad_data_digest)
+
+
+def tag_base(tag):
+    return TAG_REGION + tag * TAG_SPACING
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.model = Model()
+        self.records = []
+        self.random = random.Random(seed)
+        self.next_page = 0
+        self.refill = None
+        self.stream_positions = {}
+        self.beat_ranges = []
+
+    def add(self, record):
+        self.model.step(record)
+        self.records.append(record)
+        return record
+
+    # FIRMWARE
+
+    def write(self, address, data, strobe=0xF, expect=OKAY):
+        record = self.add(AxilWrite(address, data & 0xFFFFFFFF, strobe))
+        if expect is not None and record.response != expect:
+            raise ModelError(f"{self.name}: write {address:#06x} answers {record.response}, expected {expect}")
+        return record
+
+    def read(self, address, expect=None, response=OKAY):
+        record = self.add(AxilRead(address))
+        if expect is not None and record.data & record.mask != expect & record.mask:
+            raise ModelError(f"{self.name}: read {address:#06x} gives {record.data:#x}, expected {expect:#x}")
+        if record.response != response:
+            raise ModelError(f"{self.name}: read {address:#06x} answers {record.response}, expected {response}")
+        return record
+
+    def ctx_write(self, conn, state, hd=False, dd=False):
+        base = CTX_WINDOW + 16 * conn
+        self.write(base, state | hd << 2 | dd << 3)
+        self.write(base + 4, 0)
+        self.write(base + 8, 0)
+        self.write(base + 12, 0)
+
+    def ctx_read(self, conn, state=None, hd=None, dd=None):
+        record = self.read(CTX_WINDOW + 16 * conn)
+        if state is not None and record.data & 3 != state:
+            raise ModelError(f"{self.name}: connection {conn} in state {record.data & 3}, expected {state}")
+        if hd is not None and (record.data >> 2 & 3) != (hd | dd << 1):
+            raise ModelError(f"{self.name}: connection {conn} digest enables differ")
+        return record
+
+    def enable_digests(self, conn, hd=True, dd=True):
+        self.ctx_read(conn, RUNNING)
+        self.ctx_write(conn, RUNNING, hd, dd)
+
+    def tag_arm(self, tag, length, owner, progress=0, valid=True, base=None):
+        base = tag_base(tag) if base is None else base
+        address = TAG_WINDOW + 16 * tag
+        self.write(address, progress)
+        self.write(address + 4, length)
+        self.write(address + 8, (base & 0xFFFFF000) | owner << 4 | int(valid))
+        self.write(address + 12, base >> 32)
+
+    def tag_read(self, tag, progress=None, words=4):
+        records = [self.read(TAG_WINDOW + 16 * tag + 4 * word) for word in range(words)]
+        if progress is not None and records[0].data != progress:
+            raise ModelError(f"{self.name}: tag {tag} progress {records[0].data}, expected {progress}")
+        return records
+
+    def page_address(self):
+        address = PAGE_REGION + self.next_page * PAGE_BYTES
+        self.next_page += 1
+        return address
+
+    def push_page(self, expect=OKAY):
+        address = self.page_address()
+        self.write(REG_PAGE_LO, address & 0xFFFFFFFF)
+        self.write(REG_PAGE_HI, address >> 32, expect=expect)
+
+    def push_pages(self, count):
+        for _ in range(count):
+            self.push_page()
+
+    def status(self, pages=None):
+        record = self.read(REG_STATUS)
+        if pages is not None and (record.mask & 0x1F00 != 0x1F00 or record.data >> 8 & 0x1F != pages):
+            raise ModelError(f"{self.name}: page count not {pages} or not known")
+        return record
+
+    # INPUT
+
+    def beat(self, conn, data, idle=0, measure=False):
+        if self.refill:
+            low, high = self.refill
+            model = self.model
+            if model.page_count() < low:
+                while (model.page_count() < high
+                       and model.page_count() + model.pending_page_takes() + 1 < PAGE_QUEUE_DEPTH):
+                    self.push_page()
+        start = self.stream_positions.get(conn, 0)
+        self.stream_positions[conn] = start + len(data)
+        self.beat_ranges.append((conn, start, start + len(data)))
+        return self.add(Beat(conn, bytes(data), idle, measure))
+
+    def split(self, data, sizes=32):
+        beats = []
+        offset = 0
+        while offset < len(data):
+            size = sizes if isinstance(sizes, int) else sizes(len(beats))
+            beats.append(data[offset:offset + size])
+            offset += size
+        return beats
+
+    def send(self, conn, data, sizes=32, idle=0, measure=False):
+        beats = self.split(data, sizes)
+        for index, chunk in enumerate(beats):
+            last = index == len(beats) - 1
+            self.beat(conn, chunk, idle if index == 0 else 0, measure and last)
+        return beats
+
+    def interleave(self, streams, run_beats, sizes=32, order=()):
+        pending = {conn: self.split(data, sizes) for conn, data in streams.items()}
+        previous = None
+        for conn, count in order:
+            for _ in range(count):
+                self.beat(conn, pending[conn].pop(0))
+            previous = conn
+        while any(pending.values()):
+            choices = [conn for conn, beats in pending.items() if beats and conn != previous]
+            if not choices:
+                choices = [conn for conn, beats in pending.items() if beats]
+            conn = self.random.choices(choices, [len(pending[conn]) for conn in choices])[0]
+            count = min(run_beats(len(pending[conn])), len(pending[conn]))
+            for _ in range(count):
+                self.beat(conn, pending[conn].pop(0))
+            previous = conn
+
+    def idle(self, cycles):
+        self.add(Idle(cycles))
+
+    def drain(self):
+        self.add(Drain())
+
+    def open_connections(self, conns, hd=False, dd=False, drain=True):
+        for conn in conns:
+            self.ctx_write(conn, EXPECTING_ICREQ)
+        for conn in conns:
+            self.send(conn, icreq(0, 0, hd | dd << 1, 0x100 + conn))
+        if drain:
+            self.drain()
+        if hd or dd:
+            for conn in conns:
+                self.enable_digests(conn, hd, dd)
+
+    def events_since(self, start):
+        return self.model.events[start:]
+
+    def finish(self):
+        self.add(End())
+        problems = self.model.order_problems()
+        if problems:
+            raise ModelError(f"{self.name}: " + "; ".join(problems[:4]))
+        return self
+
+    # FILES
+
+    def write_files(self, root):
+        directory = root / self.name
+        directory.mkdir(parents=True, exist_ok=True)
+        outputs = {"stim.hex": [encode_stim(record) for record in self.records]}
+        outputs.update(format_outputs(self.model))
+        counts = [len(outputs[name]) for name in ("stim.hex", "dma.hex", "cap.hex", "evt.hex")]
+        outputs["counts.hex"] = [f"{count:08x}" for count in counts]
+        for name, lines in outputs.items():
+            text = "// generated by tests/gen_cases.py\n" + "".join(line + "\n" for line in lines)
+            (directory / name).write_text(text)
+        (directory / "README").write_text(
+            f"{self.summary}\n"
+            f"Generated by tests/gen_cases.py from model/rxe_ref.py; "
+            f"regenerate with: python3 tests/gen_cases.py {self.name}\n")
+        return counts
+
+
+def status_of(event):
+    return event.word >> 4 & 0xF
+
+
+def code_of(event):
+    return event.word & 0xF
+
+
+def expect_event(case, event, code, status, conn=None):
+    if code_of(event) != code or status_of(event) != status or (conn is not None and event.conn != conn):
+        raise ModelError(f"{case.name}: event {event.word:#018x}, expected code {code} status {status}")
+
+
+# CASES
+
+def case_workload():
+    case = Case("workload", 101, "4 KiB H2CData PDUs on 16 connections in runs of 16 to 32 beats, digests on, "
+                "then isolated measured PDUs.")
+    conns = range(16)
+    case.push_pages(8)
+    for conn in conns:
+        case.tag_arm(conn, 4096, conn)
+    for index in range(5):
+        case.tag_arm(16 + index, 4096, index)
+    case.open_connections(conns, hd=True, dd=True)
+
+    streams = {conn: h2c_data(0x100 + conn, conn, 0, case.random.randbytes(4096), 1, 1, last=True)
+               for conn in conns}
+    case.interleave(streams, lambda left: left if left <= 32 else case.random.randint(16, min(32, left - 16)))
+    case.drain()
+    case.status(pages=8)
+    case.tag_read(0, progress=4096)
+
+    # MEASURED PDUS
+    full = h2c_data(0x200, 16, 0, case.random.randbytes(4096), 1, 1, last=True)
+    case.send(0, full, idle=40, measure=True)
+    case.drain()
+
+    straddle = h2c_data(0x201, 17, 0, case.random.randbytes(144), 1, 1, pdo=44)
+    beats = case.send(1, straddle, idle=40, measure=True)
+    first = len(straddle) - len(beats[-1])
+    host = [offset - 44 for offset in range(first, len(straddle)) if 44 <= offset < 44 + 144]
+    if host[0] // LINE_BYTES == host[-1] // LINE_BYTES:
+        raise ModelError("workload: the straddling PDU's last beat stays in one line")
+    case.drain()
+
+    shifted = h2c_data(0x202, 18, 0, case.random.randbytes(4096), 1, 1)
+    case.send(2, shifted, sizes=lambda index: 20 if index == 0 else 32, idle=40, measure=True)
+    case.drain()
+
+    short = h2c_data(0x203, 19, 0, case.random.randbytes(40), 1, 1, last=True)
+    case.send(3, short, idle=40, measure=True)
+    case.drain()
+
+    padded = h2c_data(0x204, 20, 0, case.random.randbytes(4096), 1, 1, pdo=60, last=True)
+    case.send(4, padded, idle=40, measure=True)
+    case.drain()
+    return case.finish()
+
+
+def data_pdus(case, ttag, hd, dd, lengths, start=0, pad_range=(0, 0), cccid=0, last=True):
+    pdus = []
+    datao = start
+    for index, length in enumerate(lengths):
+        pdo = 24 + 4 * hd + case.random.randint(*pad_range)
+        final = last and index == len(lengths) - 1
+        pdus.append(h2c_data(cccid + index, ttag, datao, case.random.randbytes(length), hd, dd,
+                             pdo=pdo, last=final))
+        datao += length
+    return pdus, datao
+
+
+def unaligned_lengths(case, count, low, high, start=0, first=None):
+    lengths = []
+    offset = start
+    for index in range(count):
+        length = first if index == 0 and first else case.random.randint(low, high)
+        if (offset + length) % 32 == 0:
+            length += 1
+        lengths.append(length)
+        offset += length
+    return lengths
+
+
+def case_interleave():
+    case = Case("interleave", 202, "Four connections in runs of 1 to 3 beats of 1 to 32 bytes, "
+                "DATAO not a multiple of 32 (design review R2).")
+    digests = {0: (1, 1), 1: (1, 1), 2: (1, 0), 3: (0, 0)}
+    starts = {0: 0, 1: 5, 2: 0, 3: 77}
+    case.push_pages(8)
+    streams = {}
+    plans = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 9, 1, 700, starts[conn], first=13 if conn in (0, 2) else None)
+        plans[conn] = lengths
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+    case.ctx_write(0, EXPECTING_ICREQ)
+    case.ctx_write(1, EXPECTING_ICREQ)
+    case.ctx_write(2, EXPECTING_ICREQ)
+    case.ctx_write(3, EXPECTING_ICREQ)
+    case.interleave({conn: icreq(0, 0, 0, 4) for conn in digests}, lambda left: case.random.randint(1, 3),
+                    sizes=lambda index: case.random.randint(1, 32))
+    case.drain()
+    for conn, (hd, dd) in digests.items():
+        if hd or dd:
+            case.enable_digests(conn, bool(hd), bool(dd))
+    for conn, (hd, dd) in digests.items():
+        pdus, _ = data_pdus(case, conn, hd, dd, plans[conn], starts[conn], (0, 40), cccid=0x40 * conn)
+        streams[conn] = b"".join(pdus)
+
+    # A A B A A and A A B B A A, then random runs of 1 to 3 beats
+    order = [(0, 2), (1, 1), (0, 2), (2, 2), (3, 2), (2, 2)]
+    case.interleave(streams, lambda left: case.random.randint(1, 3),
+                    sizes=lambda index: 32 if case.random.random() < 0.3 else case.random.randint(1, 32),
+                    order=order)
+    case.drain()
+    for conn in digests:
+        case.tag_read(conn, progress=starts[conn] + sum(plans[conn]), words=1)
+    return case.finish()
+
+
+def case_boundaries():
+    case = Case("boundaries", 303, "PDU boundaries at every byte of a beat, two boundaries in one beat, "
+                "short H2CData PDUs and CapsuleCmds.")
+    case.push_pages(14)
+    digests = {0: (0, 0), 1: (1, 1), 2: (0, 0), 3: (1, 1)}
+    case.tag_arm(0, 32 * 9, 0)
+    case.tag_arm(1, 32, 1)
+    case.tag_arm(3, 4096, 3)
+    conn2_lengths = [case.random.randint(1, 12) for _ in range(70)]
+    conn2_lengths[10:13] = [7, 1, 3]
+    case.tag_arm(2, sum(conn2_lengths), 2)
+    case.open_connections([0, 2], drain=False)
+    case.open_connections([1, 3], hd=True, dd=True)
+
+    # PLEN 33 moves the start one byte per PDU
+    stream0, _ = data_pdus(case, 0, 0, 0, [9] * 32)
+    stream1, _ = data_pdus(case, 1, 1, 1, [1] * 32)
+    origins = {conn: case.stream_positions[conn] for conn in digests}
+    case.send(0, b"".join(stream0))
+    case.send(1, b"".join(stream1))
+
+    pdus2, _ = data_pdus(case, 2, 0, 0, conn2_lengths, cccid=0x200)
+    # PDU 11 ends at byte 1 of a beat, PDU 12 is 25 bytes, PDU 13 starts at byte 27
+    prefix = sum(len(pdu) for pdu in pdus2[:11])
+    fill = (2 - prefix) % 32
+    pdus2[10] = h2c_data(0x20A, 2, sum(conn2_lengths[:10]), case.random.randbytes(7), 0, 0, pdo=24 + fill)
+    stream2 = b"".join(pdus2)
+
+    pdus3 = []
+    datao = 0
+    for index in range(24):
+        kind = index % 4
+        if kind == 0:
+            pdus3.append(capsule(sqe(case.random, 0x300 + index), hd=True, dd=True))
+        elif kind == 1:
+            pdus3.append(capsule(sqe(case.random, 0x300 + index), case.random.randbytes(1), hd=True, dd=True))
+        else:
+            length = case.random.randint(1, 8)
+            pdus3.append(h2c_data(0x300 + index, 3, datao, case.random.randbytes(length), 1, 1))
+            datao += length
+    pdus3.append(h2c_data(0x3FF, 3, datao, case.random.randbytes(7), 1, 1, pdo=255, last=True))
+    case.interleave({2: stream2, 3: b"".join(pdus3)}, lambda left: case.random.randint(2, 5))
+    case.drain()
+    case.tag_read(2, progress=sum(conn2_lengths), words=1)
+    case.tag_read(3, progress=datao + 7, words=1)
+    check_boundaries(case, {0: stream0, 1: stream1, 2: pdus2}, origins)
+    return case.finish()
+
+
+def check_boundaries(case, pdu_lists, origins):
+    starts = {}
+    for conn, pdus in pdu_lists.items():
+        offset = origins[conn]
+        starts[conn] = set()
+        for pdu in pdus:
+            starts[conn].add(offset)
+            offset += len(pdu)
+    positions = set()
+    double = 0
+    for conn, first, last in case.beat_ranges:
+        if conn not in starts:
+            continue
+        inside = [offset for offset in starts[conn] if first <= offset < last]
+        positions.update(offset - first for offset in inside)
+        double += sum(1 for offset in inside if offset > first) >= 2
+    if positions != set(range(32)) or not double:
+        raise ModelError(f"boundaries: PDU start positions {sorted(positions)}, {double} beats with two")
+
+
+def case_tag_stream():
+    case = Case("tag_stream", 404, "32 back-to-back 4 KiB H2CData PDUs on one 128 KiB tag, header digest off "
+                "for the first 16 and on for the rest (design review R3).")
+    case.push_pages(6)
+    case.tag_arm(7, 32 * 4096, 0)
+    case.open_connections([0], hd=False, dd=True)
+    first, datao = data_pdus(case, 7, 0, 1, [4096] * 16, cccid=0x700, last=False)
+    case.send(0, b"".join(first))
+    case.tag_read(7, progress=16 * 4096)
+    case.ctx_read(0, RUNNING, hd=0, dd=1)
+    case.ctx_write(0, RUNNING, hd=True, dd=True)
+    case.ctx_read(0, RUNNING, hd=1, dd=1)
+    second, datao = data_pdus(case, 7, 1, 1, [4096] * 16, start=datao, cccid=0x710)
+    # a 28-byte first beat puts every header with its digest inside the previous PDU's last beat
+    case.send(0, b"".join(second), sizes=lambda index: 28 if index == 0 else 32)
+    case.drain()
+    case.tag_read(7, progress=32 * 4096)
+    final = case.model.events[-1]
+    if not final.word >> 49 & 1:
+        raise ModelError("tag_stream: transfer not complete")
+    return case.finish()
+
+
+def case_firmware():
+    case = Case("firmware", 505, "Firmware writes that meet traffic: digest enable after ICReq, "
+                "a tag invalidated mid-PDU, a context rewritten between PDUs, register reads (design review R4).")
+    case.push_pages(6)
+    case.read(REG_ID, expect=0x52584501)
+
+    # digest enable, then CapsuleCmd in the same run
+    case.ctx_write(0, EXPECTING_ICREQ)
+    case.send(0, icreq(0, 0, 3, 8))
+    case.enable_digests(0)
+    case.send(0, capsule(sqe(case.random, 0x10), case.random.randbytes(100), hd=True, dd=True))
+
+    # another connection's beat between the write and the CapsuleCmd
+    case.ctx_write(1, EXPECTING_ICREQ)
+    case.ctx_write(2, EXPECTING_ICREQ)
+    case.send(1, icreq(0, 0, 3, 8))
+    case.enable_digests(1)
+    request2 = icreq(0, 0, 0, 9)
+    case.beat(2, request2[:32])
+    case.send(1, capsule(sqe(case.random, 0x11), case.random.randbytes(200), hd=True, dd=True))
+    case.send(2, request2[32:])
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "digest enable not seen by the CapsuleCmd")
+
+    # tag invalidated in the middle of a PDU
+    case.tag_arm(9, 8192, 3)
+    case.ctx_write(3, EXPECTING_ICREQ)
+    case.send(3, icreq())
+    case.enable_digests(3, hd=False, dd=True)
+    first = h2c_data(0x30, 9, 0, case.random.randbytes(2048), 0, 1)
+    case.send(3, first[:1000])
+    case.tag_arm(9, 8192, 3, progress=0, valid=False)
+    case.send(3, first[1000:])
+    second = h2c_data(0x31, 9, 2048, case.random.randbytes(512), 0, 1)
+    case.send(3, second)
+    case.drain()
+    expect_event(case, case.model.events[-2], 5, 0, 3)
+    expect_event(case, case.model.events[-1], 6, 6, 3)
+    case.tag_read(9, progress=0)
+    case.ctx_read(3, STOPPED)
+
+    # context rewritten between two PDUs of one run
+    case.tag_arm(10, 4096, 4)
+    case.ctx_write(4, EXPECTING_ICREQ)
+    case.send(4, icreq())
+    case.drain()
+    before = h2c_data(0x40, 10, 0, case.random.randbytes(300), 0, 0)
+    case.send(4, before)
+    case.ctx_read(4, RUNNING, hd=0, dd=0)
+    case.ctx_write(4, RUNNING, hd=True, dd=True)
+    after = h2c_data(0x41, 10, 300, case.random.randbytes(333), 1, 1, last=True)
+    case.send(4, after)
+    case.ctx_read(4, RUNNING, hd=1, dd=1)
+    case.drain()
+    expect_event(case, case.model.events[-1], 5, 0, 4)
+
+    # connection closed by firmware drops its bytes
+    case.ctx_write(5, EXPECTING_ICREQ)
+    case.send(5, icreq())
+    case.ctx_write(5, CLOSED)
+    case.send(5, h2c_data(0x50, 10, 633, b"closed", 0, 0))
+    case.ctx_read(5, CLOSED)
+
+    # holding register and snapshot
+    case.write(TAG_WINDOW + 16 * 11 + 4, 0x12345678)
+    case.write(TAG_WINDOW + 16 * 11 + 4, 0x0000AB00, strobe=0x2)
+    case.write(TAG_WINDOW + 16 * 11 + 8, (tag_base(11) & 0xFFFFF000) | 4 << 4 | 1, strobe=0xF)
+    case.write(TAG_WINDOW + 16 * 11 + 12, tag_base(11) >> 32)
+    case.read(TAG_WINDOW + 16 * 11, expect=0)
+    case.read(TAG_WINDOW + 16 * 200 + 4, expect=0x1234AB78)
+    case.read(TAG_WINDOW + 16 * 9 + 8, expect=(tag_base(11) & 0xFFFFF000) | 4 << 4 | 1)
+    case.read(TAG_WINDOW + 16 * 9, expect=0)
+    case.read(TAG_WINDOW + 16 * 11 + 12, expect=tag_base(9) >> 32)
+
+    # register map edges
+    case.write(REG_ID, 0xFFFFFFFF)
+    case.read(REG_ID, expect=0x52584501)
+    case.write(REG_STATUS, 0xFFFFFFFF)
+    case.read(0x0010, expect=0, response=DECERR)
+    case.write(0x3000, 1, expect=DECERR)
+    case.read(0xFFFC, expect=0, response=DECERR)
+    case.read(CTX_WINDOW + 16 * 4 + 3, expect=RUNNING | 0xC)
+    case.drain()
+    case.status(pages=4)
+    return case.finish()
+
+
+def fail(case, message):
+    raise ModelError(f"{case.name}: {message}")
+
+
+def case_capsules():
+    case = Case("capsules", 606, "Capsules with in-capsule data back to back on one connection, a burst of 32, "
+                "capsules without data, and data of 4096 and 4097 bytes (design review R5).")
+    case.push_pages(PAGE_QUEUE_DEPTH)
+    case.status(pages=PAGE_QUEUE_DEPTH)
+    case.push_page(expect=SLVERR)
+    case.status(pages=PAGE_QUEUE_DEPTH)
+    case.open_connections([0, 1, 2, 3])
+    case.enable_digests(0)
+    case.enable_digests(2, hd=True, dd=False)
+    case.enable_digests(3, hd=False, dd=True)
+    digests = {0: (1, 1), 1: (0, 0), 2: (1, 0), 3: (0, 1)}
+
+    # two in a row on one connection
+    pair = capsule(sqe(case.random, 0x0001), case.random.randbytes(1000), hd=True, dd=True)
+    pair += capsule(sqe(case.random, 0x0002), case.random.randbytes(512), hd=True, dd=True)
+    case.send(0, pair)
+    case.drain()
+
+    # burst of 32 with data over three connections
+    case.refill = (6, 12)
+    streams = {0: b"", 1: b"", 2: b""}
+    for index in range(32):
+        conn = index % 3
+        hd, dd = digests[conn]
+        data = case.random.randbytes(case.random.randint(1, 300))
+        pdo = None if index % 5 else 72 + 4 * hd + 17
+        streams[conn] += capsule(sqe(case.random, 0x100 + index), data, hd=bool(hd), dd=bool(dd), pdo=pdo)
+    case.interleave(streams, lambda left: case.random.randint(2, 6))
+    case.drain()
+
+    # without data, at the 4096-byte limit, and one byte over it
+    case.send(1, capsule(sqe(case.random, 0x200)))
+    case.send(0, capsule(sqe(case.random, 0x201), hd=True, dd=True))
+    case.send(2, capsule(sqe(case.random, 0x202), case.random.randbytes(4096), hd=True))
+    over = capsule(sqe(case.random, 0x203), case.random.randbytes(4097), dd=True)
+    case.send(3, over[:320])
+    case.drain()
+    events = case.model.events
+    expect_event(case, events[-1], 6, 8, 3)
+    expect_event(case, events[-2], 4, 0, 2)
+    if events[-2].word >> 32 & 0x1FFF != 4096:
+        fail(case, "4096-byte capsule length")
+    case.send(3, over[320:640])
+    case.ctx_read(3, STOPPED)
+    case.refill = None
+    case.status()
+    return case.finish()
+
+
+def case_icreq():
+    case = Case("icreq", 707, "17 and then 32 ICReqs interleaved in single-beat runs, H2CTermReq length checks "
+                "(design review R6).")
+    case.push_pages(6)
+
+    # one holding register serves every commit
+    base = CTX_WINDOW
+    case.write(base, EXPECTING_ICREQ)
+    case.write(base + 4, 0)
+    case.write(base + 8, 0)
+    for conn in range(50):
+        case.write(CTX_WINDOW + 16 * conn + 12, 0)
+    case.ctx_read(49, EXPECTING_ICREQ)
+
+    for group in (range(0, 17), range(17, 49)):
+        requests = {conn: icreq(conn & 1, conn & 3, 0, 0x1000 + conn, case.random.randbytes(112))
+                    for conn in group}
+        for beat in range(4):
+            for conn in group:
+                case.beat(conn, requests[conn][32 * beat:32 * beat + 32])
+        case.drain()
+    if len(case.model.events) != 98:
+        fail(case, "ICReq events")
+
+    case.enable_digests(2)
+    start = len(case.model.events)
+    too_long = term_req(0x0001, 0x10, case.random.randbytes(4096 - 24))
+    case.send(0, too_long[:24 + 96])
+    case.drain()
+    case.send(1, term_req(0x0002, 0x12345678, case.random.randbytes(40)))
+    case.send(1, h2c_data(0, 0, 0, b"dropped", 0, 0))
+    case.send(2, term_req(0x0003, 0xCAFE))
+    case.send(3, term_req(0x0004, 0x7, case.random.randbytes(152 - 24)))
+    case.send(4, term_req(0x0005, 0x8, case.random.randbytes(153 - 24)))
+    case.drain()
+    case.send(5, term_req(0x0006, 0x9, plen=23) + bytes(16))
+    case.drain()
+    case.send(49, icreq(plen=129) + bytes(1))
+    case.drain()
+    expected = [(6, 3), (3, 0), (3, 0), (3, 0), (6, 3), (6, 3), (6, 3)]
+    for event, (code, status) in zip(case.events_since(start), expected):
+        expect_event(case, event, code, status)
+    for conn in range(6):
+        case.ctx_read(conn, STOPPED)
+    return case.finish()
+
+
+def case_errors():
+    case = Case("errors", 808, "Every status code: digest, length, type, state, tag and progress errors, "
+                "each stopping its connection unless it is a data digest error (design review S3, S4).")
+    case.push_pages(6)
+    conns = list(range(16)) + [17, 18]
+    for tag in conns:
+        case.tag_arm(tag, 4096, tag)
+    case.tag_arm(40, 4096, 2)
+    case.tag_arm(41, 4096, 9)
+    opened = [conn for conn in conns if conn != 6]
+    case.open_connections(opened, hd=True, dd=True)
+    case.ctx_write(6, EXPECTING_ICREQ)
+    start = len(case.model.events)
+    junk = h2c_data(0x999, 0, 0, bytes(range(40)), 1, 1)
+
+    def pdu(conn, ttag, datao, length, **options):
+        return h2c_data(0x10 * conn, ttag, datao, case.random.randbytes(length), 1, 1, **options)
+
+    def scenario(conn, data, code, status, trailing=True):
+        case.send(conn, data)
+        if trailing:
+            case.send(conn, junk)
+        case.drain()
+        expect_event(case, case.model.events[-1], code, status, conn)
+        if status not in (0, 1):
+            case.ctx_read(conn, STOPPED)
+
+    # data digest errors go on
+    case.send(0, pdu(0, 0, 0, 100))
+    scenario(0, pdu(0, 0, 100, 100, bad_data_digest=True), 5, 1, trailing=False)
+    scenario(0, pdu(0, 0, 200, 100), 5, 0, trailing=False)
+    scenario(1, capsule(sqe(case.random, 0x77), case.random.randbytes(64), hd=True, dd=True,
+                        bad_data_digest=True), 4, 1, trailing=False)
+    scenario(1, capsule(sqe(case.random, 0x78), hd=True, dd=True), 4, 0, trailing=False)
+
+    # corrupted TTAG that names another valid tag of the same connection
+    def retag(data):
+        data[10] = 40
+    scenario(2, pdu(2, 2, 0, 300, header_edit=retag), 6, 2)
+    case.tag_read(2, progress=0, words=1)
+    case.tag_read(40, progress=0, words=1)
+    scenario(17, capsule(sqe(case.random, 0x79), case.random.randbytes(64), hd=True, dd=True,
+                         bad_header_digest=True), 6, 2)
+
+    # length fields and digest flags
+    scenario(3, pdu(3, 3, 0, 64, datal=65), 6, 3)
+    scenario(4, pdu(4, 4, 0, 64, flags=0x2), 6, 3)
+    scenario(15, pdu(15, 15, 0, 64, plen=70000), 6, 3)
+
+    # type and state
+    scenario(5, bytes([0x05, 0, 24, 0, 24, 0, 0, 0]) + bytes(16), 6, 4)
+    scenario(6, h2c_data(0x60, 6, 0, b"early", 0, 0), 6, 5)
+    scenario(7, icreq(), 6, 5)
+
+    # transfer tags
+    scenario(8, pdu(8, 41, 0, 64), 6, 6)
+    scenario(9, pdu(9, 41, 0, 64, last=True), 5, 0, trailing=False)
+    case.tag_read(41, progress=64, words=1)
+    scenario(10, pdu(10, 0x1234, 0, 64), 6, 6)
+    scenario(11, pdu(11, 99, 0, 64), 6, 6)
+    scenario(12, pdu(12, 12, 512, 64), 6, 7)
+    case.send(13, pdu(13, 13, 0, 4000))
+    scenario(13, pdu(13, 13, 4000, 97), 6, 7)
+    case.tag_read(13, progress=4000, words=1)
+
+    # in-capsule data over 4096 bytes, and a closed connection
+    scenario(14, capsule(sqe(case.random, 0x7A), case.random.randbytes(4097), hd=True, dd=True)[:200], 6, 8)
+    before = len(case.model.events)
+    case.send(30, pdu(30, 0, 0, 64))
+    case.drain()
+    if len(case.model.events) != before:
+        fail(case, "closed connection raised an event")
+    case.ctx_read(30, CLOSED)
+
+    seen = {status_of(event) for event in case.events_since(start)}
+    if not set(range(1, 9)) <= seen:
+        fail(case, f"statuses seen {sorted(seen)}")
+    return case.finish()
+
+
+def case_open_lines():
+    case = Case("open_lines", 909, "16 connections each leave 64 bytes in an open line, a 17th connection "
+                "writes a whole PDU, then the 16 finish (design review S1).")
+    case.push_pages(6)
+    conns = range(17)
+    for conn in conns:
+        case.tag_arm(conn, 256, conn)
+    case.open_connections(conns)
+    pdus = {conn: h2c_data(0x500 + conn, conn, 0, case.random.randbytes(256), 0, 0, last=True) for conn in conns}
+    for conn in range(16):
+        case.send(conn, pdus[conn][:24 + 64])
+    case.send(16, pdus[16])
+    for conn in range(16):
+        case.send(conn, pdus[conn][24 + 64:])
+    case.drain()
+    events = case.model.events[-17:]
+    if [event.conn for event in events] != [16] + list(range(16)):
+        fail(case, "event order")
+    return case.finish()
+
+
+def case_pages():
+    case = Case("pages", 1010, "Firmware context and tag writes while a CapsuleCmd with data waits on a "
+                "nearly empty free-page queue, and a push to a full queue (design review S6).")
+    case.push_pages(2)
+    case.open_connections([0, 1])
+    case.enable_digests(0)
+    case.ctx_write(2, EXPECTING_ICREQ)
+
+    # the second capsule takes the last page, so its data waits for firmware
+    first = capsule(sqe(case.random, 0x0A), case.random.randbytes(300), hd=True, dd=True)
+    second = capsule(sqe(case.random, 0x0B), case.random.randbytes(700), hd=True, dd=True)
+    case.send(0, first)
+    case.send(0, second[:48])
+    case.ctx_read(0, RUNNING, hd=1, dd=1)
+    case.ctx_read(1, RUNNING)
+    case.tag_arm(6, 4096, 1)
+    case.send(0, second[48:80])
+    case.idle(64)
+    case.status(pages=0)
+    case.ctx_read(0, RUNNING, hd=1, dd=1)
+    case.ctx_write(1, RUNNING, hd=True, dd=False)
+    case.ctx_read(1, RUNNING, hd=1, dd=0)
+    case.tag_read(6, progress=0)
+    case.push_pages(2)
+    case.send(0, second[80:])
+    case.send(1, capsule(sqe(case.random, 0x0C), case.random.randbytes(50), hd=True))
+    case.send(1, h2c_data(0x0D, 6, 0, case.random.randbytes(128), 1, 0, last=True))
+    case.send(2, icreq())
+    case.drain()
+    case.status(pages=1)
+
+    # refill to the limit, then one push too many
+    case.push_pages(PAGE_QUEUE_DEPTH - 1)
+    case.push_page(expect=SLVERR)
+    case.status(pages=PAGE_QUEUE_DEPTH)
+    case.send(1, capsule(sqe(case.random, 0x0E), case.random.randbytes(64), hd=True))
+    case.idle(64)
+    case.status(pages=PAGE_QUEUE_DEPTH - 1)
+    case.push_page()
+    case.push_page(expect=SLVERR)
+    case.drain()
+    return case.finish()
+
+
+CASES = {
+    "workload": case_workload,
+    "interleave": case_interleave,
+    "boundaries": case_boundaries,
+    "tag_stream": case_tag_stream,
+    "firmware": case_firmware,
+    "capsules": case_capsules,
+    "icreq": case_icreq,
+    "errors": case_errors,
+    "open_lines": case_open_lines,
+    "pages": case_pages,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases with the reference model's expectations.")
+    parser.add_argument("names", nargs="*", help=f"cases to write, of: {' '.join(CASES)}; default all")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+    unknown = set(arguments.names) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case {' '.join(sorted(unknown))}")
+    for name in arguments.names or CASES:
+        case = CASES[name]()
+        stim, dma, cap, evt = case.write_files(arguments.out)
+        beats = sum(isinstance(record, Beat) for record in case.records)
+        print(f"{name:12s} {stim:6d} records {beats:6d} beats {dma:5d} lines {cap:4d} capsule words {evt:4d} events")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

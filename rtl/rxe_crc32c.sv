@@ -1,0 +1,68 @@
+// CRC32C update over a byte range of a beat, using one fixed 32-byte frame.
+module rxe_crc32c (
+  input  logic [255:0] data,
+  input  logic [5:0]   low,         // first lane of the range
+  input  logic [5:0]   high,        // lane after the last byte, low <= high <= 32
+  input  logic [31:0]  state_in,    // CRC register before the range
+  output logic [31:0]  state_out
+);
+
+  localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;   // 0x1EDC6F41 reflected
+
+  // Column b of the frame matrix: frame bit i toggles output bit b
+  function automatic logic [255:0] column_mask(input logic [4:0] out_bit);
+    logic [255:0] mask;
+    logic [31:0] remainder;
+    remainder = POLYNOMIAL;
+    for (int i = 255; i >= 0; i--) begin
+      mask[i] = remainder[out_bit];
+      remainder = (remainder >> 1) ^ (remainder[0] ? POLYNOMIAL : 32'h0);
+    end
+    return mask;
+  endfunction
+
+  logic [5:0]   count;
+  logic [255:0] rotated;
+  logic [255:0] byte_keep;
+  logic [255:0] state_placed;
+  logic [31:0]  state_passed;
+  logic [255:0] frame;
+  logic [31:0]  frame_crc;
+
+  // FOLD STATE AT FIRST BYTE
+  // State bytes that fall past the last byte were never shifted through the
+  // polynomial and pass straight to the output.
+  assign state_placed = {224'b0, state_in} << {low[4:0], 3'b000};
+
+  // ALIGN RANGE TO FRAME END
+  // Lane high-1 lands in frame byte 31 and leading bytes are cleared, so the
+  // state can be folded in at the first valid byte for any length.
+  assign count = high - low;
+
+  always_comb begin
+    rotated = data ^ state_placed;
+    for (int level = 0; level < 5; level++) begin
+      if (high[level])
+        rotated = (rotated >> (8 << level)) | (rotated << (256 - (8 << level)));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      byte_keep[8*k +: 8] = {8{(6'(k) + count) >= 6'd32}};
+    end
+  end
+
+  assign state_passed = (count < 6'd4) ? state_in >> {count[1:0], 3'b000} : 32'b0;
+
+  assign frame = rotated & byte_keep;
+
+  // FRAME MATRIX
+  for (genvar b = 0; b < 32; b++) begin : g_column
+    localparam logic [255:0] MASK = column_mask(5'(b));
+    assign frame_crc[b] = ^(frame & MASK);
+  end
+
+  assign state_out = frame_crc ^ state_passed;
+
+endmodule

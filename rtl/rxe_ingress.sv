@@ -1,0 +1,760 @@
+// Input register, context and header/tail SRAMs, bypass and write-back buffer.
+module rxe_ingress (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_en,
+
+  input  logic           toe_valid,
+  output logic           toe_ready,
+  input  logic [7:0]     toe_conn,
+  input  logic [5:0]     toe_bytes,
+  input  logic [255:0]   toe_data,
+
+  input  logic           room,               // staging, event and capsule room together
+  input  logic [4:0]     page_count,
+  input  logic [2:0]     page_claims,        // pages claimed and not yet taken, this pass included
+
+  output logic           beat_valid,         // beat at the parse stage
+  output logic [7:0]     beat_conn,
+  output logic [5:0]     beat_bytes,
+  output logic [5:0]     beat_start,
+  output logic [255:0]   beat_data,
+
+  output logic [1:0]     context_state,      // context of beat_conn
+  output logic           context_header_digest,
+  output logic           context_data_digest,
+  output logic [15:0]    context_offset,
+  output logic [4:0]     context_lane,
+  output logic [4:0]     context_residue_first,
+  output logic [31:0]    context_crc,
+  output logic [575:0]   context_header,
+
+  input  logic           pass_used,          // early fields of this pass are written at edge 3
+  input  logic [5:0]     pass_end,
+  input  logic           pass_claim,
+  input  logic [1:0]     next_state,
+  input  logic [15:0]    next_offset,
+  input  logic [4:0]     next_lane,
+  input  logic [4:0]     next_residue_first,
+  input  logic [575:0]   next_header,
+  input  logic [71:0]    next_header_write,
+
+  input  logic           late_valid,         // late fields of the edge-4 pass, written at edge 5
+  input  logic [7:0]     late_conn,
+  input  logic [31:0]    late_crc,
+  input  logic           late_residue_write,
+  input  logic [255:0]   late_residue,
+  input  logic           late_chunk_write,
+  input  logic [58:0]    late_chunk,
+  input  logic           late_complete_write,
+  input  logic           late_complete,
+  input  logic           late_stop,
+
+  input  logic [7:0]     read_conn,          // late fields read in cycle 4-5
+  output logic [255:0]   read_residue,
+  output logic [58:0]    read_chunk,
+  output logic           read_complete,
+
+  input  logic           stage3_valid,       // passes whose late fields are still due
+  input  logic [7:0]     stage3_conn,
+  input  logic           stage4_valid,
+  input  logic [7:0]     stage4_conn,
+
+  input  logic           fw_ctx_req,
+  input  logic           fw_ctx_write,
+  input  logic [7:0]     fw_ctx_index,
+  input  logic [127:0]   fw_ctx_wdata,
+  output logic           fw_ctx_done,
+  output logic [127:0]   fw_ctx_rdata,
+
+  output logic           sweep_busy,
+  output logic           sweep_active,
+  output logic [7:0]     sweep_index
+);
+
+  localparam int BUFFERED = 2;               // write-back buffer entries
+  localparam int SLOTS = BUFFERED + 1;       // slot 0 is the open context of the parse stage
+
+  // SWEEP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_index <= 8'd0;
+    end else if (sweep_active) begin
+      sweep_index <= sweep_index + 8'd1;
+      if (sweep_index == 8'd255)
+        sweep_active <= 1'b0;
+    end
+  end
+
+  assign sweep_busy = rst || sweep_active;
+
+  // INPUT REGISTER AT THE PINS
+  // Captured every cycle with no logic in front, so acceptance is formed
+  // after the flops from a delayed copy of toe_ready.
+  logic         pin_valid;
+  logic [7:0]   pin_conn;
+  logic [5:0]   pin_bytes;
+  logic [255:0] pin_data;
+  logic         ready_delayed;
+  logic         accepted;
+
+  always_ff @(posedge clk) begin
+    pin_valid <= toe_valid;
+    pin_conn <= toe_conn;
+    pin_bytes <= toe_bytes;
+    pin_data <= toe_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_delayed <= 1'b0;
+    else
+      ready_delayed <= toe_ready;
+  end
+
+  assign accepted = pin_valid && ready_delayed;
+
+  // SKID BUFFER
+  logic [1:0]         skid_count;
+  logic               skid_head;          // entry holding the older beat
+  logic [1:0][7:0]    skid_conn;
+  logic [1:0][5:0]    skid_bytes;
+  logic [1:0][255:0]  skid_data;
+
+  logic         head_valid;
+  logic [7:0]   head_conn;
+  logic [5:0]   head_bytes;
+  logic [255:0] head_data;
+
+  assign head_valid = skid_count != 2'd0 || accepted;
+  assign head_conn = skid_count != 2'd0 ? skid_conn[skid_head] : pin_conn;
+  assign head_bytes = skid_count != 2'd0 ? skid_bytes[skid_head] : pin_bytes;
+  assign head_data = skid_count != 2'd0 ? skid_data[skid_head] : pin_data;
+
+  // CONTEXT SLOTS
+  // Slot 0 holds the context of the connection at the parse stage, the others
+  // hold contexts waiting for a free SRAM cycle. Every connection lives in at
+  // most one slot, and every write to its context goes to that slot.
+  logic [SLOTS-1:0]          slot_valid;
+  logic [SLOTS-1:0][7:0]     slot_conn;
+  logic [SLOTS-1:0][1:0]     slot_state;
+  logic [SLOTS-1:0]          slot_header_digest;
+  logic [SLOTS-1:0]          slot_data_digest;
+  logic [SLOTS-1:0][15:0]    slot_offset;
+  logic [SLOTS-1:0][4:0]     slot_lane;
+  logic [SLOTS-1:0][4:0]     slot_residue_first;
+  logic [SLOTS-1:0][31:0]    slot_crc;
+  logic [SLOTS-1:0]          slot_complete;
+  logic [SLOTS-1:0][58:0]    slot_chunk;
+  logic [SLOTS-1:0][575:0]   slot_header;
+
+  // STAGE 1 AND 2 REGISTERS
+  logic         stage1_valid;
+  logic [7:0]   stage1_conn;
+  logic [5:0]   stage1_bytes;
+  logic [255:0] stage1_data;
+  logic         stage1_ready;        // SRAM data for stage 1 arrives this cycle
+
+  logic         stage2_valid;
+  logic [7:0]   stage2_conn;
+  logic [5:0]   stage2_bytes;
+  logic [5:0]   stage2_start;
+  logic [255:0] stage2_data;
+  logic         stage2_claimed;
+
+  // LOOKUP
+  logic [BUFFERED-1:0] stage1_buffer_hit;
+  logic [BUFFERED-1:0] head_buffer_hit;
+  logic [BUFFERED-1:0] fw_buffer_hit;
+  logic [BUFFERED-1:0] buffer_free;
+  logic [BUFFERED-1:0] usable;             // free now or written back at this edge
+  logic [BUFFERED-1:0] retire_pick;
+  logic                retire_urgent;
+  logic [BUFFERED-1:0] first_free;
+  logic                stage1_open;
+  logic                stage1_buffered;
+  logic                stage1_needs_read;
+  logic                head_needs_read;
+  logic                any_free;
+
+  always_comb begin
+    for (int j = 0; j < BUFFERED; j++) begin
+      stage1_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn;
+      head_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == head_conn;
+      fw_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == fw_ctx_index;
+      buffer_free[j] = !slot_valid[j + 1];
+    end
+  end
+
+  assign usable = buffer_free | (retire_urgent ? retire_pick : '0);
+  assign first_free = usable & ~(usable - BUFFERED'(1));
+  assign any_free = |usable;
+  assign stage1_open = slot_valid[0] && slot_conn[0] == stage1_conn;
+  assign stage1_buffered = |stage1_buffer_hit;
+  assign stage1_needs_read = stage1_valid && !stage1_open && !stage1_buffered;
+  assign head_needs_read = !(stage1_valid && stage1_conn == head_conn)
+                           && !(slot_valid[0] && slot_conn[0] == head_conn)
+                           && !(|head_buffer_hit);
+
+  // FIRMWARE DRAIN
+  // A window access holds stage 1, lets the parse stage and the late stages
+  // empty, pushes the open context out and waits for its write-back.
+  logic fw_block;
+  logic fw_issue;
+  logic fw_issued;
+  logic fw_drained;
+  logic fw_flush;
+
+  assign fw_drained = !stage2_valid
+                      && !(stage3_valid && stage3_conn == fw_ctx_index)
+                      && !(stage4_valid && stage4_conn == fw_ctx_index)
+                      && !(slot_valid[0] && slot_conn[0] == fw_ctx_index)
+                      && !(|fw_buffer_hit);
+  assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active;
+  assign fw_flush = fw_block && fw_ctx_req && !stage2_valid && slot_valid[0] && slot_conn[0] == fw_ctx_index && any_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fw_block <= 1'b0;
+      fw_issued <= 1'b0;
+    end else begin
+      fw_block <= fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
+      fw_issued <= fw_issue;
+    end
+  end
+
+  assign fw_ctx_done = fw_issued && fw_ctx_req;
+
+  // STAGE MOVES
+  logic stage1_evicts;
+  logic stage1_blocked;
+  logic stage1_has_context;
+  logic stage2_done;
+  logic stage1_advance;
+  logic stage1_free;
+  logic stage1_load;
+  logic skid_pop;
+  logic pin_to_stage1;
+  logic pin_to_skid;
+  logic [1:0] skid_count_next;
+
+  assign stage1_evicts = stage1_valid && !stage1_open && slot_valid[0];
+  assign stage1_blocked = fw_block || (stage1_evicts && !stage1_buffered && !any_free);
+  assign stage1_has_context = !stage1_needs_read || stage1_ready;
+  assign stage2_done = !stage2_valid || pass_end >= stage2_bytes;
+  assign stage1_advance = stage1_valid && stage1_has_context && !stage1_blocked && stage2_done;
+  assign stage1_free = !stage1_valid || stage1_advance;
+  assign stage1_load = stage1_free && head_valid;
+  assign skid_pop = stage1_load && skid_count != 2'd0;
+  assign pin_to_stage1 = stage1_load && skid_count == 2'd0;
+  assign pin_to_skid = accepted && !pin_to_stage1;
+  assign skid_count_next = skid_count - {1'b0, skid_pop} + {1'b0, pin_to_skid};
+
+  // SRAM PORT
+  // Order: sweep, firmware, write-back when no buffer entry is free, stage-1
+  // read, speculative read for the beat about to enter stage 1, other
+  // write-backs. An entry written back in a cycle can take the next eviction
+  // at the same edge, which lets runs of two beats stream.
+  logic                stage1_read;
+  logic                head_read;
+  logic [BUFFERED-1:0] retire_ready;
+  logic [BUFFERED-1:0] retire;
+  logic                retire_any;
+
+  always_comb begin
+    for (int j = 0; j < BUFFERED; j++) begin
+      retire_ready[j] = slot_valid[j + 1]
+                        && !(stage3_valid && stage3_conn == slot_conn[j + 1])
+                        && !(stage4_valid && stage4_conn == slot_conn[j + 1])
+                        && !(stage1_valid && stage1_conn == slot_conn[j + 1] && !fw_block);
+    end
+    retire_pick = retire_ready & ~(retire_ready - BUFFERED'(1));
+  end
+
+  assign retire_urgent = !(|buffer_free) && |retire_ready && !sweep_active && !fw_issue;
+  assign stage1_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !sweep_active && !fw_issue && !retire_urgent;
+  assign head_read = head_valid && head_needs_read && !fw_block && !sweep_active && !stage1_read && !retire_urgent
+                     && (!stage1_valid || (stage1_has_context && !stage1_blocked));
+
+  always_comb begin
+    if (retire_urgent || !(sweep_active || fw_issue || stage1_read || head_read))
+      retire = retire_pick;
+    else
+      retire = '0;
+  end
+
+  assign retire_any = |retire;
+
+  logic         ram_ce;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [127:0] ram_context_wdata;
+  logic [639:0] ram_tail_wdata;      // header/tail row k is bytes 16k to 16k+15
+  logic [127:0] ram_context_rdata;
+  logic [639:0] ram_tail_rdata;
+  logic         tail_we;
+
+  logic [127:0] retire_context;
+  logic [575:0] retire_header;
+
+  always_comb begin
+    retire_context = 128'b0;
+    retire_header = 576'b0;
+    for (int j = 0; j < BUFFERED; j++) begin
+      if (retire[j]) begin
+        retire_context = {6'b0, slot_chunk[j + 1], slot_complete[j + 1], slot_crc[j + 1],
+                          slot_residue_first[j + 1], slot_lane[j + 1], slot_offset[j + 1],
+                          slot_data_digest[j + 1], slot_header_digest[j + 1], slot_state[j + 1]};
+        retire_header = slot_header[j + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    ram_ce = 1'b0;
+    ram_we = 1'b0;
+    tail_we = 1'b0;
+    ram_addr = head_conn;
+    ram_context_wdata = retire_context;
+    ram_tail_wdata = {64'b0, retire_header};
+    if (sweep_active) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b1;
+      tail_we = 1'b1;
+      ram_addr = sweep_index;
+      ram_context_wdata = 128'b0;
+      ram_tail_wdata = 640'b0;
+    end else if (fw_issue) begin
+      ram_ce = 1'b1;
+      ram_we = fw_ctx_write;
+      ram_addr = fw_ctx_index;
+      ram_context_wdata = fw_ctx_wdata;
+    end else if (stage1_read) begin
+      ram_ce = 1'b1;
+      ram_addr = stage1_conn;
+    end else if (head_read) begin
+      ram_ce = 1'b1;
+      ram_addr = head_conn;
+    end else if (retire_any) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b1;
+      tail_we = 1'b1;
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (retire[j])
+          ram_addr = slot_conn[j + 1];
+      end
+    end
+  end
+
+  rxe_sram_256x128 u_ctx_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_context_wdata),
+    .rdata (ram_context_rdata)
+  );
+
+  // The header/tail SRAMs skip firmware cycles, so a window write leaves the
+  // saved bytes as they are.
+  rxe_sram_256x128 u_hdr_ram0 (
+    .clk   (clk),
+    .ce    (ram_ce && !fw_issue),
+    .we    (tail_we),
+    .addr  (ram_addr),
+    .wdata (ram_tail_wdata[0 +: 128]),
+    .rdata (ram_tail_rdata[0 +: 128])
+  );
+
+  rxe_sram_256x128 u_hdr_ram1 (
+    .clk   (clk),
+    .ce    (ram_ce && !fw_issue),
+    .we    (tail_we),
+    .addr  (ram_addr),
+    .wdata (ram_tail_wdata[128 +: 128]),
+    .rdata (ram_tail_rdata[128 +: 128])
+  );
+
+  rxe_sram_256x128 u_hdr_ram2 (
+    .clk   (clk),
+    .ce    (ram_ce && !fw_issue),
+    .we    (tail_we),
+    .addr  (ram_addr),
+    .wdata (ram_tail_wdata[256 +: 128]),
+    .rdata (ram_tail_rdata[256 +: 128])
+  );
+
+  rxe_sram_256x128 u_hdr_ram3 (
+    .clk   (clk),
+    .ce    (ram_ce && !fw_issue),
+    .we    (tail_we),
+    .addr  (ram_addr),
+    .wdata (ram_tail_wdata[384 +: 128]),
+    .rdata (ram_tail_rdata[384 +: 128])
+  );
+
+  rxe_sram_256x128 u_hdr_ram4 (
+    .clk   (clk),
+    .ce    (ram_ce && !fw_issue),
+    .we    (tail_we),
+    .addr  (ram_addr),
+    .wdata (ram_tail_wdata[512 +: 128]),
+    .rdata (ram_tail_rdata[512 +: 128])
+  );
+
+  assign fw_ctx_rdata = ram_context_rdata;
+
+  // STAGE 1
+  logic stage1_ready_next;
+
+  always_comb begin
+    if (fw_issue && fw_ctx_write)
+      stage1_ready_next = 1'b0;
+    else if (stage1_load)
+      stage1_ready_next = head_read;
+    else
+      stage1_ready_next = stage1_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage1_ready <= 1'b0;
+    end else begin
+      if (stage1_load)
+        stage1_valid <= 1'b1;
+      else if (stage1_advance)
+        stage1_valid <= 1'b0;
+      stage1_ready <= stage1_ready_next;
+    end
+  end
+
+  logic stage1_clock;
+
+  rxe_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_conn <= head_conn;
+    stage1_bytes <= head_bytes;
+    stage1_data <= head_data;
+  end
+
+  // SKID
+  logic skid_write;                       // entry taking the pin beat
+
+  assign skid_write = skid_head ^ skid_count[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      skid_head <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_pop)
+        skid_head <= !skid_head;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic entry_clock;
+
+    rxe_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (pin_to_skid && skid_write == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      skid_conn[e] <= pin_conn;
+      skid_bytes[e] <= pin_bytes;
+      skid_data[e] <= pin_data;
+    end
+  end
+
+  // STAGE 2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+      stage2_claimed <= 1'b0;
+    end else if (stage1_advance) begin
+      stage2_valid <= 1'b1;
+      stage2_claimed <= 1'b0;
+    end else if (stage2_done) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_claimed <= stage2_claimed || pass_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_advance)
+      stage2_start <= 6'd0;
+    else if (!stage2_done)
+      stage2_start <= pass_end;
+  end
+
+  logic stage2_clock;
+
+  rxe_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    stage2_conn <= stage1_conn;
+    stage2_bytes <= stage1_bytes;
+    stage2_data <= stage1_data;
+  end
+
+  assign beat_valid = stage2_valid;
+  assign beat_conn = stage2_conn;
+  assign beat_bytes = stage2_bytes;
+  assign beat_start = stage2_start;
+  assign beat_data = stage2_data;
+
+  assign context_state = slot_state[0];
+  assign context_header_digest = slot_header_digest[0];
+  assign context_data_digest = slot_data_digest[0];
+  assign context_offset = slot_offset[0];
+  assign context_lane = slot_lane[0];
+  assign context_residue_first = slot_residue_first[0];
+  assign context_crc = slot_crc[0];
+  assign context_header = slot_header[0];
+
+  // SLOT MOVES
+  // A new connection at the parse stage pushes the open context into a free
+  // buffer entry, or swaps with the entry that already holds the new one.
+  logic                open_switch;
+  logic                open_swap;
+  logic                open_load;
+  logic                parse_write;
+  logic [BUFFERED-1:0] evict_target;
+
+  assign open_switch = stage1_advance && !stage1_open;
+  assign open_swap = open_switch && stage1_buffered;
+  assign open_load = open_switch && !stage1_buffered;
+  assign parse_write = stage2_valid && pass_used;
+
+  always_comb begin
+    evict_target = '0;
+    if (open_swap && slot_valid[0])
+      evict_target = stage1_buffer_hit;
+    else if ((open_load && slot_valid[0]) || fw_flush)
+      evict_target = first_free;
+  end
+
+  // Open context with this cycle's parse result applied, as it leaves slot 0
+  logic [1:0]   out_state;
+  logic [15:0]  out_offset;
+  logic [4:0]   out_lane;
+  logic [4:0]   out_residue_first;
+  logic [575:0] out_header;
+
+  always_comb begin
+    out_state = slot_state[0];
+    out_offset = slot_offset[0];
+    out_lane = slot_lane[0];
+    out_residue_first = slot_residue_first[0];
+    out_header = slot_header[0];
+    if (parse_write) begin
+      out_state = next_state;
+      out_offset = next_offset;
+      out_lane = next_lane;
+      out_residue_first = next_residue_first;
+      for (int q = 0; q < 72; q++) begin
+        if (next_header_write[q])
+          out_header[8*q +: 8] = next_header[8*q +: 8];
+      end
+    end
+  end
+
+  // Next slot contents before late writes
+  logic [SLOTS-1:0]          move_valid;
+  logic [SLOTS-1:0][7:0]     move_conn;
+  logic [SLOTS-1:0][1:0]     move_state;
+  logic [SLOTS-1:0]          move_header_digest;
+  logic [SLOTS-1:0]          move_data_digest;
+  logic [SLOTS-1:0][15:0]    move_offset;
+  logic [SLOTS-1:0][4:0]     move_lane;
+  logic [SLOTS-1:0][4:0]     move_residue_first;
+  logic [SLOTS-1:0][31:0]    move_crc;
+  logic [SLOTS-1:0]          move_complete;
+  logic [SLOTS-1:0][58:0]    move_chunk;
+  logic [SLOTS-1:0][575:0]   move_header;
+
+  always_comb begin
+    // slot 0
+    move_valid[0] = slot_valid[0];
+    move_conn[0] = slot_conn[0];
+    move_state[0] = out_state;
+    move_header_digest[0] = slot_header_digest[0];
+    move_data_digest[0] = slot_data_digest[0];
+    move_offset[0] = out_offset;
+    move_lane[0] = out_lane;
+    move_residue_first[0] = out_residue_first;
+    move_crc[0] = slot_crc[0];
+    move_complete[0] = slot_complete[0];
+    move_chunk[0] = slot_chunk[0];
+    move_header[0] = out_header;
+    if (open_load) begin
+      move_valid[0] = 1'b1;
+      move_conn[0] = stage1_conn;
+      {move_chunk[0], move_complete[0], move_crc[0], move_residue_first[0], move_lane[0], move_offset[0],
+       move_data_digest[0], move_header_digest[0], move_state[0]} = ram_context_rdata[121:0];
+      move_header[0] = ram_tail_rdata[575:0];
+    end else if (open_swap) begin
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (stage1_buffer_hit[j]) begin
+          move_valid[0] = 1'b1;
+          move_conn[0] = slot_conn[j + 1];
+          move_state[0] = slot_state[j + 1];
+          move_header_digest[0] = slot_header_digest[j + 1];
+          move_data_digest[0] = slot_data_digest[j + 1];
+          move_offset[0] = slot_offset[j + 1];
+          move_lane[0] = slot_lane[j + 1];
+          move_residue_first[0] = slot_residue_first[j + 1];
+          move_crc[0] = slot_crc[j + 1];
+          move_complete[0] = slot_complete[j + 1];
+          move_chunk[0] = slot_chunk[j + 1];
+          move_header[0] = slot_header[j + 1];
+        end
+      end
+    end else if (fw_flush) begin
+      move_valid[0] = 1'b0;
+    end
+
+    // write-back buffer
+    for (int j = 0; j < BUFFERED; j++) begin
+      move_valid[j + 1] = slot_valid[j + 1] && !retire[j];
+      move_conn[j + 1] = slot_conn[j + 1];
+      move_state[j + 1] = slot_state[j + 1];
+      move_header_digest[j + 1] = slot_header_digest[j + 1];
+      move_data_digest[j + 1] = slot_data_digest[j + 1];
+      move_offset[j + 1] = slot_offset[j + 1];
+      move_lane[j + 1] = slot_lane[j + 1];
+      move_residue_first[j + 1] = slot_residue_first[j + 1];
+      move_crc[j + 1] = slot_crc[j + 1];
+      move_complete[j + 1] = slot_complete[j + 1];
+      move_chunk[j + 1] = slot_chunk[j + 1];
+      move_header[j + 1] = slot_header[j + 1];
+      if (evict_target[j]) begin
+        move_valid[j + 1] = 1'b1;
+        move_conn[j + 1] = slot_conn[0];
+        move_state[j + 1] = out_state;
+        move_header_digest[j + 1] = slot_header_digest[0];
+        move_data_digest[j + 1] = slot_data_digest[0];
+        move_offset[j + 1] = out_offset;
+        move_lane[j + 1] = out_lane;
+        move_residue_first[j + 1] = out_residue_first;
+        move_crc[j + 1] = slot_crc[0];
+        move_complete[j + 1] = slot_complete[0];
+        move_chunk[j + 1] = slot_chunk[0];
+        move_header[j + 1] = out_header;
+      end else if (open_swap && stage1_buffer_hit[j]) begin
+        move_valid[j + 1] = 1'b0;
+      end
+    end
+  end
+
+  // LATE WRITES
+  // The edge-4 pass writes its connection wherever that context lives after
+  // this edge's moves, so a late field follows the context.
+  logic [SLOTS-1:0][1:0]   final_state;
+  logic [SLOTS-1:0][31:0]  final_crc;
+  logic [SLOTS-1:0]        final_complete;
+  logic [SLOTS-1:0][58:0]  final_chunk;
+  logic [SLOTS-1:0][575:0] final_header;
+
+  always_comb begin
+    logic [575:0] header_value;
+    for (int k = 0; k < SLOTS; k++) begin
+      header_value = move_header[k];
+      header_value[511:256] = late_residue;
+      final_state[k] = move_state[k];
+      final_crc[k] = move_crc[k];
+      final_complete[k] = move_complete[k];
+      final_chunk[k] = move_chunk[k];
+      final_header[k] = move_header[k];
+      if (late_valid && move_valid[k] && move_conn[k] == late_conn) begin
+        final_crc[k] = late_crc;
+        if (late_stop)
+          final_state[k] = 2'd3;
+        if (late_complete_write)
+          final_complete[k] = late_complete;
+        if (late_chunk_write)
+          final_chunk[k] = late_chunk;
+        if (late_residue_write)
+          final_header[k] = header_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_valid <= '0;
+    else
+      slot_valid <= move_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    slot_conn <= move_conn;
+    slot_header_digest <= move_header_digest;
+    slot_data_digest <= move_data_digest;
+    slot_offset <= move_offset;
+    slot_lane <= move_lane;
+    slot_residue_first <= move_residue_first;
+    slot_state <= final_state;
+    slot_crc <= final_crc;
+    slot_complete <= final_complete;
+    slot_chunk <= final_chunk;
+    slot_header <= final_header;
+  end
+
+  // LATE READ
+  always_comb begin
+    logic [575:0] header_value;
+    header_value = slot_header[0];
+    read_chunk = slot_chunk[0];
+    read_complete = slot_complete[0];
+    for (int j = 0; j < BUFFERED; j++) begin
+      if (slot_valid[j + 1] && slot_conn[j + 1] == read_conn) begin
+        header_value = slot_header[j + 1];
+        read_chunk = slot_chunk[j + 1];
+        read_complete = slot_complete[j + 1];
+      end
+    end
+    read_residue = header_value[511:256];
+  end
+
+  // INPUT READY
+  // Registered one cycle ahead: the beat that may arrive while this value is
+  // out and the one behind it must both find room in the skid buffer, and
+  // every beat not yet parsed may still claim a free page.
+  logic [2:0] beats_unparsed;
+  logic [3:0] pages_needed;
+  logic       stage1_stays;
+  logic       stage2_may_claim;
+
+  assign stage1_stays = stage1_valid && !stage1_advance || stage1_load;
+  assign stage2_may_claim = stage1_advance || (stage2_valid && !stage2_done && !stage2_claimed && !pass_claim);
+  assign beats_unparsed = {2'b0, toe_ready} + {1'b0, skid_count_next} + {2'b0, stage1_stays} + {2'b0, stage2_may_claim};
+  assign pages_needed = {1'b0, beats_unparsed} + {1'b0, page_claims};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      toe_ready <= 1'b0;
+    else
+      toe_ready <= !sweep_active && room && {1'b0, pages_needed} < page_count
+                   && {1'b0, skid_count_next} + {2'b0, toe_ready} <= 3'd1;
+  end
+
+endmodule

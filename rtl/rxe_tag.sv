@@ -1,0 +1,180 @@
+// Transfer tag SRAM, tag checks, progress update and host start address.
+module rxe_tag (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         sweep_active,
+  input  logic [7:0]   sweep_index,
+
+  input  logic         parse_lookup,      // an H2CData header leaves the parse stage
+  input  logic [15:0]  parse_tag,
+  input  logic [7:0]   parse_conn,
+  input  logic [31:0]  parse_offset,      // DATAO
+  input  logic [31:0]  parse_length,      // DATAL
+
+  output logic         lookup_pending,    // a lookup sits in the edge-3 register
+  output logic         fw_block,          // stop new lookups for a firmware access
+
+  input  logic         update,            // cycle 4-5: every check passed, commit
+  output logic [3:0]   status,            // cycle 4-5: 0, 6 or 7
+  output logic         complete,
+  output logic [58:0]  start_chunk,       // host address bits 63:5 of the first data byte
+
+  input  logic         fw_tag_req,
+  input  logic         fw_tag_write,
+  input  logic [7:0]   fw_tag_index,
+  input  logic [127:0] fw_tag_wdata,
+  output logic         fw_tag_done,
+  output logic [127:0] fw_tag_rdata
+);
+
+  // EDGE 3
+  logic        lookup_first;
+  logic [15:0] tag_first;
+  logic [7:0]  conn_first;
+  logic [31:0] offset_first;
+  logic [31:0] length_first;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup_first <= 1'b0;
+    else
+      lookup_first <= parse_lookup;
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_lookup) begin
+      tag_first <= parse_tag;
+      conn_first <= parse_conn;
+      offset_first <= parse_offset;
+      length_first <= parse_length;
+    end
+  end
+
+  assign lookup_pending = lookup_first;
+
+  // EDGE 4
+  logic        lookup_second;
+  logic [15:0] tag_second;
+  logic [7:0]  conn_second;
+  logic [31:0] offset_second;
+  logic [31:0] length_second;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup_second <= 1'b0;
+    else
+      lookup_second <= lookup_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_first) begin
+      tag_second <= tag_first;
+      conn_second <= conn_first;
+      offset_second <= offset_first;
+      length_second <= length_first;
+    end
+  end
+
+  // FIRMWARE ACCESS
+  // The access waits until no header lookup or progress write is in flight,
+  // and new lookups are held at the parse stage meanwhile.
+  logic fw_issue;
+  logic fw_issued;
+
+  assign fw_issue = fw_block && fw_tag_req && !lookup_first && !lookup_second && !sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fw_block <= 1'b0;
+      fw_issued <= 1'b0;
+    end else begin
+      fw_block <= fw_tag_req && !sweep_active && !fw_issue && !fw_issued;
+      fw_issued <= fw_issue;
+    end
+  end
+
+  assign fw_tag_done = fw_issued && fw_tag_req;
+
+  // TAG SRAM
+  logic         ram_ce;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [127:0] ram_wdata;
+  logic [127:0] entry;
+  logic         write_progress;
+  logic [31:0]  progress_next;
+
+  assign write_progress = lookup_second && update;
+
+  always_comb begin
+    ram_ce = 1'b0;
+    ram_we = 1'b0;
+    ram_addr = fw_tag_index;
+    ram_wdata = fw_tag_wdata;
+    if (sweep_active) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b1;
+      ram_addr = sweep_index;
+      ram_wdata = 128'b0;
+    end else if (write_progress) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b1;
+      ram_addr = tag_second[7:0];
+      ram_wdata = {entry[127:32], progress_next};
+    end else if (lookup_first) begin
+      ram_ce = 1'b1;
+      ram_addr = tag_first[7:0];
+    end else if (fw_issue) begin
+      ram_ce = 1'b1;
+      ram_we = fw_tag_write;
+    end
+  end
+
+  rxe_sram_256x128 u_tag_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (entry)
+  );
+
+  assign fw_tag_rdata = entry;
+
+  // CHECKS
+  logic [31:0] progress;
+  logic [31:0] buffer_length;
+  logic [7:0]  owner;
+  logic        entry_valid;
+  logic [51:0] base_page;
+  logic        tag_right;
+  logic        range_right;
+
+  assign progress = entry[31:0];
+  assign buffer_length = entry[63:32];
+  assign entry_valid = entry[64];
+  assign owner = entry[75:68];
+  assign base_page = {entry[127:96], entry[95:76]};
+
+  assign tag_right = tag_second[15:8] == 8'd0 && entry_valid && owner == conn_second;
+  assign range_right = offset_second == progress && {1'b0, progress} + {1'b0, length_second} <= {1'b0, buffer_length};
+  assign progress_next = progress + length_second;
+
+  always_comb begin
+    if (!tag_right)
+      status = 4'd6;
+    else if (!range_right)
+      status = 4'd7;
+    else
+      status = 4'd0;
+  end
+
+  assign complete = progress_next == buffer_length;
+
+  // HOST ADDRESS
+  // The buffer base is page aligned, so DATAO bits 11:5 pass straight through
+  // and only the page number needs an adder.
+  assign start_chunk = {base_page + {32'b0, offset_second[31:12]}, offset_second[11:5]};
+
+endmodule

@@ -1,0 +1,92 @@
+THREADS ?= 8
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+CORE_PERIOD_PS := 941.176
+
+FLOW := build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SETUP := flow/setup.tcl $(SDC_FILES)
+
+export FLOW THREADS DONT_USE_CELLS
+export TMPDIR := /tmp
+
+STAGE := sh flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: synth floorplan place-global place cts route finish views ci-flow check-floorplan \
+        check-floorplan-bad model signoff clean-flow
+
+# SYNTHESIS
+synth:
+	@$(STAGE) synth $(FLOW)/1_synth.v $(RTL_FILES) flow/synth.tcl -- \
+	  env RTL_FILES="$(RTL_FILES)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  yosys -c flow/synth.tcl
+
+# FLOORPLAN
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW)/2_floorplan.odb $(FLOW)/1_synth.v $(SETUP) \
+	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+# PLACEMENT
+place-global: floorplan
+	@$(STAGE) place-global $(FLOW)/3_1_global.odb $(FLOW)/2_floorplan.odb $(SETUP) \
+	  flow/place_global.tcl -- \
+	  $(OPENROAD) flow/place_global.tcl
+
+place: place-global
+	@$(STAGE) place $(FLOW)/3_place.odb $(FLOW)/3_1_global.odb $(SETUP) \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report.tcl -- \
+	  $(OPENROAD) flow/place.tcl
+
+# CLOCK TREE
+cts: place
+	@$(STAGE) cts $(FLOW)/4_cts.odb $(FLOW)/3_place.odb $(SETUP) \
+	  flow/cts.tcl flow/report.tcl -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+route: cts
+	@$(STAGE) route $(FLOW)/5_route.odb $(FLOW)/4_cts.odb $(SETUP) \
+	  flow/route.tcl flow/report.tcl -- \
+	  $(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) finish $(FLOW)/6_final.gds $(FLOW)/5_route.odb $(SETUP) \
+	  flow/finish.tcl -- \
+	  $(OPENROAD) flow/finish.tcl
+
+# CHECKS
+ci-flow: place-global
+	@for mode in func shift; do \
+	  $(STAGE) check-$$mode $(FLOW)/reports/ci_checks_$$mode.txt $(FLOW)/3_1_global.odb $(SETUP) \
+	    flow/check_design.tcl -- env MODE=$$mode $(OPENROAD) flow/check_design.tcl || exit 1; \
+	done
+
+CHECK_DB ?= $(FLOW)/3_1_global.odb
+
+check-floorplan:
+	env CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The damaged floorplan must fail the check, and with every fault that it carries.
+check-floorplan-bad:
+	@mkdir -p $(FLOW)/logs
+	@if env CHECK_DB=$(CHECK_DB) FLOORPLAN_FAULTS=tests/cases/floorplan_faults.tcl $(OPENROAD) \
+	    scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; \
+	fi
+	@for fault in orientation keep-out pin-layer pin-side routing-layer scan; do \
+	  grep -q "FAIL $$fault" $(FLOW)/logs/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: fault $$fault not reported"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every planted fault was reported"
+
+# MODELS AND SIGNOFF
+model:
+	$(MAKE) -C model
+
+signoff: finish views
+	signoff run signoff/rxe.toml
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,181 @@
+// Event queue with its fixed release delay and the event port.
+module rxe_events (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             rst_all,
+  input  logic             scan_en,
+
+  input  logic [1:0]       event_push,       // [1] only with [0]
+  input  logic [1:0][63:0] event_data,
+  output logic             event_room,
+
+  input  logic [7:0]       lines_closed,
+  input  logic [7:0]       lines_accepted,
+
+  output logic             evt_valid,
+  input  logic             evt_ready,
+  output logic [63:0]      evt_data
+);
+
+  localparam int DEPTH = 32;
+  localparam int ROOM = 16;
+
+  // An event seen at edge 6 enters the delay line at edge 7 and counts as
+  // ripe from edge 23, ready for the port register to load at edge 24.
+  localparam int DELAY = 16;
+
+  // LINE COUNTS
+  // Both counts come from across the strip and are registered here first.
+  logic [7:0] closed_seen;
+  logic [7:0] accepted_seen;
+
+  always_ff @(posedge clk) begin
+    closed_seen <= lines_closed;
+    accepted_seen <= lines_accepted;
+  end
+
+  // QUEUE POINTERS
+  logic [4:0] head;
+  logic [4:0] tail;
+  logic [5:0] count;
+  logic [5:0] count_next;
+  logic [1:0] push_count;
+  logic       pop;
+
+  assign push_count = {1'b0, event_push[0]} + {1'b0, event_push[1]};
+  assign count_next = count + {4'b0, push_count} - {5'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 5'd0;
+      tail <= 5'd0;
+      count <= 6'd0;
+      event_room <= 1'b1;
+    end else begin
+      if (pop)
+        head <= head + 5'd1;
+      tail <= tail + {3'b0, push_count};
+      count <= count_next;
+      event_room <= (count_next <= 6'(DEPTH - ROOM));
+    end
+  end
+
+  // QUEUE ENTRIES
+  // The two events of a cycle land in neighbouring entries, one even and one
+  // odd. Their order is swapped once here instead of in every entry.
+  logic [63:0] even_data;
+  logic [63:0] odd_data;
+
+  assign even_data = tail[0] ? event_data[1] : event_data[0];
+  assign odd_data = tail[0] ? event_data[0] : event_data[1];
+
+  // Entries pushed two cycles ago take the closed count of the cycle after
+  // their push.
+  logic [4:0] mark_tail;
+  logic [1:0] mark_count;
+  logic [4:0] closing_tail;
+  logic [1:0] closing_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_count <= 2'd0;
+      closing_count <= 2'd0;
+    end else begin
+      mark_count <= push_count;
+      closing_count <= mark_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_tail <= tail;
+    closing_tail <= mark_tail;
+  end
+
+  logic [DEPTH-1:0][63:0] entry_data;
+  logic [DEPTH-1:0][7:0]  entry_closed;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic takes_first;
+    logic takes_second;
+    logic takes_closed;
+
+    assign takes_first = event_push[0] && tail == 5'(k);
+    assign takes_second = event_push[1] && tail + 5'd1 == 5'(k);
+    assign takes_closed = (closing_count != 2'd0 && closing_tail == 5'(k))
+                          || (closing_count == 2'd2 && closing_tail + 5'd1 == 5'(k));
+
+    logic        data_clock;
+    logic        closed_clock;
+    logic [63:0] data_value;
+    logic [7:0]  closed_value;
+
+    rxe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (takes_first || takes_second),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    rxe_clock_gate u_closed_gate (
+      .clk         (clk),
+      .enable      (takes_closed),
+      .test_enable (scan_en),
+      .gated_clk   (closed_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      data_value <= (k % 2 == 1) ? odd_data : even_data;
+    end
+
+    always_ff @(posedge closed_clock) begin
+      closed_value <= closed_seen;
+    end
+
+    assign entry_data[k] = data_value;
+    assign entry_closed[k] = closed_value;
+  end
+
+  // RELEASE DELAY
+  // Push counts per cycle, then ripe events waiting at the head
+  logic [DELAY-1:0][1:0] delay_count;
+  logic [5:0]            ripe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_count <= '0;
+      ripe <= 6'd0;
+    end else begin
+      delay_count <= {delay_count[DELAY-2:0], push_count};
+      ripe <= ripe + {4'b0, delay_count[DELAY-1]} - {5'b0, pop};
+    end
+  end
+
+  // EVENT PORT
+  // Counts are modulo 256 and never more than 64 lines apart. The head may
+  // leave once its closed count minus the accepted count is zero or negative.
+  logic [7:0] lines_short;
+  logic       lines_done;
+  logic       release_head;
+  logic       port_load;
+
+  assign lines_short = entry_closed[head] - accepted_seen;
+  assign lines_done = lines_short == 8'd0 || lines_short[7];
+  assign release_head = ripe != 6'd0 && lines_done && !rst;
+  assign port_load = !evt_valid || evt_ready;
+  assign pop = port_load && release_head;
+
+  // Only a power-up reset clears evt_valid. The event on the port when the
+  // core is reset alone is still sent, and then the port stays idle.
+  always_ff @(posedge clk) begin
+    if (rst_all)
+      evt_valid <= 1'b0;
+    else if (port_load)
+      evt_valid <= release_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      evt_data <= entry_data[head];
+  end
+
+endmodule

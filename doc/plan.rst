@@ -200,6 +200,8 @@ Staging
 
 Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read for the DMA port goes first at a bank, and a chunk that meets it waits in the bank's write buffer.
 
+A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge whose line read would meet a chunk still waiting for that line in a write buffer carries no line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
+
 Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
 
 Capsules, pages and events
@@ -239,7 +241,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - the PDU ends: close the connection's open line after this cycle's chunks
    * - ``staging_room``
      - staging
-     - at least 16 free lines; the pipe accepts a beat only with it
+     - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted
    * - ``event_push[1:0]``, ``event_data[1:0][63:0]``
      - pipe
      - up to two events a cycle, in order; pushed at edge 6 of the beat that ends the PDU, with its last chunks

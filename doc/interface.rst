@@ -198,7 +198,7 @@ With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core
 Capsule port
 ------------
 
-Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full.
+Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two.
 
 Free pages
 ----------
@@ -297,7 +297,7 @@ Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries i
 - A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise.
 - During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
 
-Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first.
+Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge, and a ready rises one ``div2_clk`` cycle after its valid is first seen. A write to word 3 also updates word 3 of the holding register.
 
 Context entry (firmware view; word 0 is bits 31:0 of the entry):
 
@@ -343,14 +343,15 @@ Each domain has its own asynchronous, active-low reset. Assertion and release bo
 Core reset (``core_rst_n``):
 
 - The pipeline, staging, open lines, line queue, event queue, capsule buffer and free-page queue are cleared. ``toe_ready`` is 0.
-- A capsule or event already on its port is finished first: the remaining words of the capsule in flight, and the event in the output register, are sent when the port accepts them. Then the port stays idle until the reset ends.
+- A capsule or event already on its port is finished first: the remaining words of the capsule in flight, and the event in the output register, are sent when the port accepts them. Then the port stays idle until the reset ends. A capsule is on its port once its word 0 is in the output register.
+- A PAGE_HI write during a core reset answers SLVERR and pushes nothing.
 - A line in the DMA output register belongs to the div4 domain and is sent as usual. The reset core does not count its acceptance.
 - After release, the block sweeps all 256 context entries and all 256 tag entries to 0, one a cycle. ``toe_ready`` stays 0 and window accesses wait until the sweep ends. STATUS bit 0 is 1 during the sweep.
 
 Div2 reset (``div2_rst_n``):
 
 - The AXI4-Lite transaction in flight is abandoned and its response is never sent; ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The holding register and the snapshot are cleared.
-- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. A commit that had reached the SRAM lands whole; otherwise it does not land at all.
+- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. A commit that had reached the SRAM lands whole; otherwise it does not land at all. A page push that had reached the core stays in the queue, although its response is lost.
 - The pipeline keeps running, since all the state that it reads is in the core domain.
 
 Div4 reset (``div4_rst_n``):

@@ -24,15 +24,9 @@ module rxe_crc32c (
   logic [5:0]   count;
   logic [255:0] rotated;
   logic [255:0] byte_keep;
-  logic [255:0] state_placed;
-  logic [31:0]  state_passed;
+  logic [287:0] state_shifted;
   logic [255:0] frame;
   logic [31:0]  frame_crc;
-
-  // FOLD STATE AT FIRST BYTE
-  // State bytes that fall past the last byte were never shifted through the
-  // polynomial and pass straight to the output.
-  assign state_placed = {224'b0, state_in} << {low[4:0], 3'b000};
 
   // ALIGN RANGE TO FRAME END
   // Lane high-1 lands in frame byte 31 and leading bytes are cleared, so the
@@ -40,7 +34,7 @@ module rxe_crc32c (
   assign count = high - low;
 
   always_comb begin
-    rotated = data ^ state_placed;
+    rotated = data;
     for (int level = 0; level < 5; level++) begin
       if (high[level])
         rotated = (rotated >> (8 << level)) | (rotated << (256 - (8 << level)));
@@ -53,9 +47,12 @@ module rxe_crc32c (
     end
   end
 
-  assign state_passed = (count < 6'd4) ? state_in >> {count[1:0], 3'b000} : 32'b0;
-
-  assign frame = rotated & byte_keep;
+  // FOLD STATE AT FIRST BYTE
+  // The state goes to frame byte 32-count after the data is aligned, so it
+  // skips the rotation. State bytes that fall past the frame end were never
+  // shifted through the polynomial and pass straight to the output.
+  assign state_shifted = {state_in, 256'b0} >> {count, 3'b000};
+  assign frame = (rotated & byte_keep) ^ state_shifted[255:0];
 
   // FRAME MATRIX
   for (genvar b = 0; b < 32; b++) begin : g_column
@@ -63,6 +60,6 @@ module rxe_crc32c (
     assign frame_crc[b] = ^(frame & MASK);
   end
 
-  assign state_out = frame_crc ^ state_passed;
+  assign state_out = frame_crc ^ state_shifted[287:256];
 
 endmodule

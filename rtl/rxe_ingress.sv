@@ -30,6 +30,7 @@ module rxe_ingress (
   output logic [575:0]   context_header,
 
   input  logic           pass_used,          // early fields of this pass are written at edge 3
+  input  logic           pass_more,          // the pass may leave bytes of the beat over
   input  logic [5:0]     pass_end,
   input  logic           pass_claim,
   input  logic [1:0]     next_state,
@@ -66,6 +67,9 @@ module rxe_ingress (
   input  logic [127:0]   fw_ctx_wdata,
   output logic           fw_ctx_done,
   output logic [127:0]   fw_ctx_rdata,
+
+  input  logic           tag_fw_block,       // a tag access waits for the beats ahead of it
+  output logic           fence_clear,        // those beats have left the parse stage
 
   output logic           sweep_busy,
   output logic           sweep_active,
@@ -170,6 +174,7 @@ module rxe_ingress (
   logic [BUFFERED-1:0] buffer_free;
   logic [BUFFERED-1:0] usable;             // free now or written back at this edge
   logic [BUFFERED-1:0] retire_pick;
+  logic [BUFFERED-1:0] retire_ready;
   logic                retire_urgent;
   logic [BUFFERED-1:0] first_free;
   logic                stage1_open;
@@ -177,6 +182,18 @@ module rxe_ingress (
   logic                stage1_needs_read;
   logic                head_needs_read;
   logic                any_free;
+  logic                stage1_evicts;
+  logic                stage1_blocked;
+  logic                stage1_has_context;
+  logic                stage2_last;            // early: the pass at the parse stage ends the beat
+  logic                stage2_done;
+  logic                stage1_advance;
+  logic                stage1_free;
+  logic                stage1_load;
+  logic                skid_pop;
+  logic                pin_to_stage1;
+  logic                pin_to_skid;
+  logic [1:0]          skid_count_next;
 
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
@@ -197,53 +214,77 @@ module rxe_ingress (
                            && !(slot_valid[0] && slot_conn[0] == head_conn)
                            && !(|head_buffer_hit);
 
-  // FIRMWARE DRAIN
-  // A window access holds stage 1, lets the parse stage and the late stages
-  // empty, pushes the open context out and waits for its write-back.
-  logic fw_block;
+  // FIRMWARE FENCE
+  // Beats accepted before a window request reaches the core are parsed
+  // first, so the access lands between them and the beats after it. Later
+  // beats wait at stage 1: those of the requested connection for a context
+  // access, and every beat for a tag access, because any header may name the
+  // tag. Other connections keep flowing during a context access.
+  logic       fw_block;
+  logic       fence;
+  logic       fence_seen;
+  logic [2:0] fence_ahead;
+  logic [2:0] ahead;
+  logic       fw_hold;
+  logic [3:0] fw_wait;
+  logic       fw_urgent;
+
+  assign fence = fw_block || tag_fw_block;
+  assign ahead = (fence && !fence_seen) ? {2'b0, accepted} + {1'b0, skid_count} + {2'b0, stage1_valid} : fence_ahead;
+  assign fw_hold = fence && ahead == 3'd0 && (tag_fw_block || stage1_conn == fw_ctx_index);
+  assign fw_urgent = fw_wait[3];
+  assign fence_clear = ahead == 3'd0 && !stage2_valid;
+
+  // CONTEXT ACCESS
+  // The entry is drained when no copy is in flight: the beats ahead have
+  // passed stage 1, the parse and late stages hold none of it, and the open
+  // context and write-back buffer have let it go.
   logic fw_issue;
   logic fw_issued;
   logic fw_drained;
   logic fw_flush;
+  logic fw_read_clash;
+  logic fw_retire_want;
 
-  assign fw_drained = !stage2_valid
+  assign fw_drained = ahead == 3'd0
+                      && !(stage2_valid && stage2_conn == fw_ctx_index)
                       && !(stage3_valid && stage3_conn == fw_ctx_index)
                       && !(stage4_valid && stage4_conn == fw_ctx_index)
                       && !(slot_valid[0] && slot_conn[0] == fw_ctx_index)
                       && !(|fw_buffer_hit);
-  assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active;
-  assign fw_flush = fw_block && fw_ctx_req && !stage2_valid && slot_valid[0] && slot_conn[0] == fw_ctx_index && any_free;
+  assign fw_read_clash = (stage1_needs_read && !stage1_ready) || (head_valid && head_needs_read);
+  assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active && (fw_urgent || !fw_read_clash);
+  assign fw_flush = fw_block && fw_ctx_req && ahead == 3'd0 && !stage2_valid && slot_valid[0] && slot_conn[0] == fw_ctx_index && any_free;
+  assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fw_block <= 1'b0;
       fw_issued <= 1'b0;
+      fence_seen <= 1'b0;
+      fence_ahead <= 3'd0;
+      fw_wait <= 4'd0;
     end else begin
       fw_block <= fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
       fw_issued <= fw_issue;
+      fence_seen <= fence;
+      fence_ahead <= ahead - {2'b0, ahead != 3'd0 && stage1_advance};
+      if (!fence)
+        fw_wait <= 4'd0;
+      else if (!fw_urgent)
+        fw_wait <= fw_wait + 4'd1;
     end
   end
 
   assign fw_ctx_done = fw_issued && fw_ctx_req;
 
   // STAGE MOVES
-  logic stage1_evicts;
-  logic stage1_blocked;
-  logic stage1_has_context;
-  logic stage2_done;
-  logic stage1_advance;
-  logic stage1_free;
-  logic stage1_load;
-  logic skid_pop;
-  logic pin_to_stage1;
-  logic pin_to_skid;
-  logic [1:0] skid_count_next;
-
   assign stage1_evicts = stage1_valid && !stage1_open && slot_valid[0];
-  assign stage1_blocked = fw_block || (stage1_evicts && !stage1_buffered && !any_free);
+  assign stage1_blocked = fw_hold || (stage1_evicts && !stage1_buffered && !any_free);
   assign stage1_has_context = !stage1_needs_read || stage1_ready;
+  assign stage2_last = !stage2_valid || !pass_more;
   assign stage2_done = !stage2_valid || pass_end >= stage2_bytes;
-  assign stage1_advance = stage1_valid && stage1_has_context && !stage1_blocked && stage2_done;
+  assign stage1_advance = stage1_valid && stage1_has_context && !stage1_blocked && stage2_last;
   assign stage1_free = !stage1_valid || stage1_advance;
   assign stage1_load = stage1_free && head_valid;
   assign skid_pop = stage1_load && skid_count != 2'd0;
@@ -255,10 +296,11 @@ module rxe_ingress (
   // Order: sweep, firmware, write-back when no buffer entry is free, stage-1
   // read, speculative read for the beat about to enter stage 1, other
   // write-backs. An entry written back in a cycle can take the next eviction
-  // at the same edge, which lets runs of two beats stream.
+  // at the same edge, which lets runs of two beats stream. A firmware access
+  // and the write-back it waits for take a cycle from the reads only after
+  // the request has waited 8 cycles.
   logic                stage1_read;
   logic                head_read;
-  logic [BUFFERED-1:0] retire_ready;
   logic [BUFFERED-1:0] retire;
   logic                retire_any;
 
@@ -267,14 +309,17 @@ module rxe_ingress (
       retire_ready[j] = slot_valid[j + 1]
                         && !(stage3_valid && stage3_conn == slot_conn[j + 1])
                         && !(stage4_valid && stage4_conn == slot_conn[j + 1])
-                        && !(stage1_valid && stage1_conn == slot_conn[j + 1] && !fw_block);
+                        && !(stage1_valid && stage1_conn == slot_conn[j + 1] && !fw_hold);
     end
-    retire_pick = retire_ready & ~(retire_ready - BUFFERED'(1));
+    if (fw_retire_want)
+      retire_pick = fw_buffer_hit & retire_ready;
+    else
+      retire_pick = retire_ready & ~(retire_ready - BUFFERED'(1));
   end
 
-  assign retire_urgent = !(|buffer_free) && |retire_ready && !sweep_active && !fw_issue;
+  assign retire_urgent = ((!(|buffer_free) && |retire_ready) || (fw_retire_want && fw_urgent)) && !sweep_active && !fw_issue;
   assign stage1_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !sweep_active && !fw_issue && !retire_urgent;
-  assign head_read = head_valid && head_needs_read && !fw_block && !sweep_active && !stage1_read && !retire_urgent
+  assign head_read = head_valid && head_needs_read && !sweep_active && !fw_issue && !stage1_read && !retire_urgent
                      && (!stage1_valid || (stage1_has_context && !stage1_blocked));
 
   always_comb begin
@@ -539,17 +584,23 @@ module rxe_ingress (
   logic                parse_write;
   logic [BUFFERED-1:0] evict_target;
 
+  // The targets are set up from registers, so the late advance decision only
+  // gates them.
+  logic [BUFFERED-1:0] switch_target;
+
   assign open_switch = stage1_advance && !stage1_open;
   assign open_swap = open_switch && stage1_buffered;
   assign open_load = open_switch && !stage1_buffered;
   assign parse_write = stage2_valid && pass_used;
+  assign switch_target = !slot_valid[0] ? '0 : (stage1_buffered ? stage1_buffer_hit : first_free);
 
   always_comb begin
-    evict_target = '0;
-    if (open_swap && slot_valid[0])
-      evict_target = stage1_buffer_hit;
-    else if ((open_load && slot_valid[0]) || fw_flush)
+    if (open_switch)
+      evict_target = switch_target;
+    else if (fw_flush)
       evict_target = first_free;
+    else
+      evict_target = '0;
   end
 
   // Open context with this cycle's parse result applied, as it leaves slot 0
@@ -667,7 +718,30 @@ module rxe_ingress (
 
   // LATE WRITES
   // The edge-4 pass writes its connection wherever that context lives after
-  // this edge's moves, so a late field follows the context.
+  // this edge's moves, so a late field follows the context. The target is
+  // found from the slots before the moves, and the late advance decision
+  // only selects it. The entry of the edge-4 connection is never written
+  // back in the same cycle.
+  logic [SLOTS-1:0]        late_target;
+  logic                    late_open;
+  logic [BUFFERED-1:0]     late_buffer;
+
+  assign late_open = slot_valid[0] && slot_conn[0] == late_conn;
+
+  always_comb begin
+    for (int j = 0; j < BUFFERED; j++) begin
+      late_buffer[j] = slot_valid[j + 1] && slot_conn[j + 1] == late_conn;
+      if (evict_target[j])
+        late_target[j + 1] = late_valid && late_open;
+      else
+        late_target[j + 1] = late_valid && late_buffer[j] && !(open_swap && stage1_buffer_hit[j]);
+    end
+    if (open_switch)
+      late_target[0] = late_valid && stage1_conn == late_conn;
+    else
+      late_target[0] = late_valid && late_open && !fw_flush;
+  end
+
   logic [SLOTS-1:0][1:0]   final_state;
   logic [SLOTS-1:0][31:0]  final_crc;
   logic [SLOTS-1:0]        final_complete;
@@ -684,7 +758,7 @@ module rxe_ingress (
       final_complete[k] = move_complete[k];
       final_chunk[k] = move_chunk[k];
       final_header[k] = move_header[k];
-      if (late_valid && move_valid[k] && move_conn[k] == late_conn) begin
+      if (late_target[k]) begin
         final_crc[k] = late_crc;
         if (late_stop)
           final_state[k] = 2'd3;
@@ -745,7 +819,7 @@ module rxe_ingress (
   logic       stage2_may_claim;
 
   assign stage1_stays = stage1_valid && !stage1_advance || stage1_load;
-  assign stage2_may_claim = stage1_advance || (stage2_valid && !stage2_done && !stage2_claimed && !pass_claim);
+  assign stage2_may_claim = stage1_advance || (stage2_valid && pass_more && !stage2_claimed && !pass_claim);
   assign beats_unparsed = {2'b0, toe_ready} + {1'b0, skid_count_next} + {2'b0, stage1_stays} + {2'b0, stage2_may_claim};
   assign pages_needed = {1'b0, beats_unparsed} + {1'b0, page_claims};
 

@@ -1,29 +1,32 @@
-// One PDU segment of a beat: boundary, byte classes, header save and checks.
+// One PDU segment of a beat: boundary, byte classes, header save and decode.
 module rxe_parse_slice #(
-  parameter bit CONTINUES = 1'b1   // 0 when the segment always begins a PDU
+  parameter bit CONTINUES = 1'b1   // 0 when the segment begins a PDU and only collects header bytes
 ) (
-  input  logic [255:0]     beat_data,
+  input  logic [255:0]     segment_data,        // beat from the segment start, which is in lane 0
   input  logic [5:0]       beat_bytes,
-  input  logic [5:0]       start,               // first lane of the segment
+  input  logic [5:0]       start,               // beat lane of the segment start
+  input  logic [5:0]       segment_bytes,       // beat bytes from the segment start on
 
   input  logic [1:0]       state_in,
   input  logic             header_digest,
-  input  logic             data_digest,
   input  logic [15:0]      offset_in,           // PDU bytes before the segment
   input  logic [575:0]     header_in,           // saved header, byte q at [8q+7:8q]
   input  logic [4:0]       lane_in,             // destination lane of the next data byte
   input  logic [4:0]       residue_first_in,
 
-  input  logic             allow_data,
   input  logic             allow_tag,
   input  logic             allow_sqe,
   input  logic             allow_high_header,   // header bytes 32 and up may be saved
-  input  logic [1:0]       digest_budget,       // digest engines left for this segment
 
   output logic             used,
   output logic [5:0]       segment_end,
+  output logic [5:0]       segment_length,
   output logic             pdu_end,
   output logic             icreq_end,
+  output logic             header_stops,        // a header pass may end before the beat does
+  output logic             body_stops,          // a body pass ends its PDU before the beat does
+  output logic [5:0]       body_left,           // PDU bytes left, where the PDU ends in the segment
+  output logic             second_fits,         // a PDU ending here leaves room for the next one
 
   output logic [1:0]       state_out,
   output logic [15:0]      offset_out,
@@ -55,12 +58,12 @@ module rxe_parse_slice #(
   output logic [4:0]       merge_last,
   output logic [4:0]       merge_second_last,
 
-  output logic             late_check,
+  output logic             header_complete,
+  output logic [63:0]      common_header,       // bytes 0 to 7 of the completed header
   output logic             tag_request,
   output logic [15:0]      tag,
   output logic [31:0]      data_offset,
   output logic [31:0]      data_length,
-  output logic             capsule_too_long,
   output logic             sqe_now,
   output logic             sqe_has_data,
   output logic [511:0]     sqe,
@@ -68,7 +71,7 @@ module rxe_parse_slice #(
   output logic [1:0]       event_count,
   output logic             event_error,
   output logic             event_transfer,
-  output logic [1:0][63:0] event_data,
+  output logic [127:8]     event_fields,        // header bytes 1 to 15 for the event words
   output logic [7:0]       pdu_type
 );
 
@@ -80,7 +83,6 @@ module rxe_parse_slice #(
   logic [15:0]  offset;
   logic [575:0] header;
   logic [5:0]   available;
-  logic [7:0]   start_byte;
   logic         at_start;
   logic         live;
   logic         is_icreq;
@@ -96,10 +98,9 @@ module rxe_parse_slice #(
   assign header = CONTINUES ? header_in : 576'b0;
 
   // PDU TYPE
-  assign available = beat_bytes - start;
-  assign start_byte = beat_data[{start[4:0], 3'b000} +: 8];
+  assign available = segment_bytes;
   assign at_start = offset == 16'd0;
-  assign pdu_type = at_start ? start_byte : header[7:0];
+  assign pdu_type = at_start ? segment_data[7:0] : header[7:0];
   assign live = state_in == 2'd1 || state_in == 2'd2;
   assign is_icreq = pdu_type == TYPE_ICREQ;
   assign is_term = pdu_type == TYPE_TERM;
@@ -121,254 +122,321 @@ module rxe_parse_slice #(
       header_size = 8'd24;
   end
 
-  // HEADER WINDOW
-  // Holding the header one byte short of complete defers the tag access or
-  // SQE to a later pass without splitting any other state. Header bytes 32
-  // to 63 share their storage with the residue, so they also wait while the
-  // pass just ahead may still read a residue there.
-  logic [16:0] natural_end;
-  logic        header_open;
-  logic        hold_header;
-  logic [16:0] header_stop;
-  logic [16:0] header_take_end;
-  logic        completes;
-
-  assign natural_end = {1'b0, offset} + {11'b0, available};
-  assign header_open = offset < {8'b0, header_size};
-  assign hold_header = header_open && ((!allow_tag && is_data) || (!allow_sqe && is_capsule));
-  always_comb begin
-    header_stop = hold_header ? {9'b0, header_size} - 17'd1 : {9'b0, header_size};
-    if (!allow_high_header && header_stop > 17'd32)
-      header_stop = 17'd32;
-    if (header_digested && digest_budget == 2'd0)
-      header_stop = {1'b0, offset};
-  end
-  assign header_take_end = natural_end < header_stop ? natural_end : header_stop;
-  assign completes = live && !type_error && header_open && header_stop == {9'b0, header_size} && natural_end >= {9'b0, header_size};
-  assign header_range = live && !type_error && header_open && header_digested && header_take_end > {1'b0, offset};
-
-  // HEADER MERGE
-  logic [4:0]   shift;
+  // HEADER BYTES
+  // Header byte q sits in lane q mod 32 of the aligned copy.
   logic [255:0] aligned;
   logic [575:8] merged;        // header bytes 1 to 71 as seen after this segment
 
-  assign shift = start[4:0] - offset[4:0];
-
   always_comb begin
-    aligned = beat_data;
+    aligned = segment_data;
     for (int level = 0; level < 5; level++) begin
-      if (shift[level])
-        aligned = (aligned >> (8 << level)) | (aligned << (256 - (8 << level)));
+      if (offset[level])
+        aligned = (aligned << (8 << level)) | (aligned >> (256 - (8 << level)));
     end
   end
 
   always_comb begin
-    for (int q = 0; q < 72; q++) begin
-      header_write[q] = live && !type_error && header_open && 17'(q) >= {1'b0, offset} && 17'(q) < header_take_end;
+    for (int q = 0; q < 72; q++)
       header_out[8*q +: 8] = aligned[8*(q % 32) +: 8];
-    end
-    for (int q = 1; q < 72; q++) begin
+    for (int q = 1; q < 72; q++)
       merged[8*q +: 8] = header_write[q] ? aligned[8*(q % 32) +: 8] : header[8*q +: 8];
-    end
   end
 
   // HEADER FIELDS
-  logic [2:0]  flags;
-  logic [7:0]  header_length;
   logic [7:0]  data_pad_offset;
-  logic [31:0] pdu_length_field;
   logic [15:0] pdu_length;
-  logic        pdu_length_high;
-  logic        header_flag;
-  logic        data_flag;
-  logic [17:0] data_bytes;          // PLEN - PDO - data digest, may be negative
-  logic        data_bytes_positive;
-  logic        capsule_plain;       // capsule without data
+  logic        header_only;       // the PDU ends with its header
 
-  assign flags = merged[10:8];
-  assign header_length = merged[23:16];
   assign data_pad_offset = merged[31:24];
-  assign pdu_length_field = merged[63:32];
-  assign pdu_length = pdu_length_field[15:0];
-  assign pdu_length_high = |pdu_length_field[31:16];
-  assign header_flag = flags[0];
-  assign data_flag = flags[1];
+  assign pdu_length = merged[47:32];
+  assign common_header = {merged[63:8], pdu_type};
   assign tag = merged[95:80];
   assign data_offset = merged[127:96];
   assign data_length = merged[159:128];
-
-  assign data_bytes = {2'b0, pdu_length} - {10'b0, data_pad_offset} - (data_flag ? 18'd4 : 18'd0);
-  assign data_bytes_positive = !data_bytes[17] && data_bytes != 18'd0;
-  assign capsule_plain = data_pad_offset == 8'd0;
-
-  // HEADER CHECKS
-  logic icreq_right;
-  logic term_right;
-  logic capsule_right;
-  logic data_right;
-  logic fields_right;
-  logic field_error;
-  logic header_done;         // header complete, fields right
-
-  assign icreq_right = header_length == 8'd128 && pdu_length_field == 32'd128;
-  assign term_right = header_length == 8'd24 && !pdu_length_high && pdu_length >= 16'd24 && pdu_length <= 16'd152;
-  assign capsule_right = header_length == 8'd72 && header_flag == header_digest && !pdu_length_high
-                         && (capsule_plain ? pdu_length == {8'b0, header_size} && !data_flag
-                                           : data_flag == data_digest && data_pad_offset >= header_size && data_bytes_positive);
-  assign data_right = header_length == 8'd24 && header_flag == header_digest && data_flag == data_digest
-                      && data_pad_offset >= header_size && !pdu_length_high && data_bytes_positive
-                      && data_length == {14'b0, data_bytes};
-
-  always_comb begin
-    if (is_icreq)
-      fields_right = icreq_right;
-    else if (is_term)
-      fields_right = term_right;
-    else if (is_capsule)
-      fields_right = capsule_right;
-    else
-      fields_right = data_right;
-  end
-
-  assign field_error = completes && !fields_right;
-  assign header_done = completes && fields_right;
-
-  // SEGMENT END
-  logic        body;                // header complete and right
-  logic        has_data;
-  logic [16:0] data_start;
-  logic [16:0] data_end;
-  logic [16:0] body_end;
-  logic [16:0] end_offset;
-  logic        consume_all;
-  logic [5:0]  segment_length;
-
-  assign body = live && !type_error && (!header_open || header_done);
-  assign has_data = is_data || (is_capsule && !capsule_plain);
-  assign data_start = {9'b0, data_pad_offset};
-  assign data_end = {1'b0, pdu_length} - (data_flag ? 17'd4 : 17'd0);
-
-  // One data segment per pass, and a digest engine for its bytes
-  always_comb begin
-    body_end = natural_end < {1'b0, pdu_length} ? natural_end : {1'b0, pdu_length};
-    if ((!allow_data || (data_flag && digest_budget == {1'b0, header_range})) && has_data && data_start < body_end)
-      body_end = data_start;
-  end
-
-  assign consume_all = !live || type_error || field_error;
-  assign end_offset = body ? body_end : header_take_end;
-  assign segment_length = 6'(end_offset - {1'b0, offset});
-  assign segment_end = consume_all ? beat_bytes : start + segment_length;
-  assign pdu_end = body && end_offset == {1'b0, pdu_length};
-  assign icreq_end = pdu_end && is_icreq;
-  assign used = live && (type_error || field_error || segment_length != 6'd0);
-
-  // NEXT STATE
-  always_comb begin
-    if (type_error || field_error || (pdu_end && is_term))
-      state_out = 2'd3;
-    else if (header_done && is_icreq)
-      state_out = 2'd2;
-    else
-      state_out = state_in;
-  end
-
-  always_comb begin
-    if (!live)
-      offset_out = offset;
-    else if (pdu_end || type_error || field_error)
-      offset_out = 16'd0;
-    else
-      offset_out = end_offset[15:0];
-  end
-
-  // DIGEST RANGES
-  logic [16:0] header_digest_end;
-  logic        data_digested;
-  logic [16:0] data_from;
-
-  assign header_digest_end = end_offset < {9'b0, header_size} ? end_offset : {9'b0, header_size};
-  assign header_low = start;
-  assign header_high = start + 6'(header_digest_end - {1'b0, offset});
-  assign header_init = at_start;
-  assign header_check = header_done && header_digested;
-
-  assign data_digested = body && has_data && data_flag;
-  assign data_from = {1'b0, offset} > data_start ? {1'b0, offset} : data_start;
-  assign data_range = data_digested && end_offset > data_from;
-  assign data_low = start + 6'(data_from - {1'b0, offset});
-  assign data_high = start + segment_length;
-  assign data_init = {1'b0, offset} <= data_start;
-  assign data_check = pdu_end && data_digested;
-
-  always_comb begin
-    if (consume_all || pdu_end)
-      crc_end = 2'd0;
-    else if (end_offset < {9'b0, header_size})
-      crc_end = header_digested ? 2'd1 : 2'd0;
-    else if (data_digested && end_offset > data_start)
-      crc_end = 2'd2;
-    else
-      crc_end = 2'd0;
-  end
-
-  // PAYLOAD
-  logic [16:0] write_from;
-  logic [16:0] write_to;
-  logic [5:0]  write_low;
-  logic [5:0]  write_count;
-  logic [4:0]  start_lane;
-  logic [5:0]  merge_end;
-
-  assign write_from = data_from;
-  assign write_to = end_offset < data_end ? end_offset : data_end;
-  assign write_low = data_low;
-  assign write_valid = body && has_data && write_to > write_from;
-  assign write_count = 6'(write_to - write_from);
-  assign write_start = {1'b0, offset} <= data_start;
-  assign write_end = write_to == data_end;
-
-  assign start_lane = is_data ? data_offset[4:0] : 5'd0;
-  assign merge_lane = write_start ? start_lane : lane_in;
-  assign merge_first = write_start ? start_lane : residue_first_in;
-  assign merge_end = {1'b0, merge_lane} + write_count;
-  assign rotate_amount = merge_lane - write_low[4:0];
-  assign merge_full = merge_end[5];
-  assign merge_second = merge_end > 6'd32 && write_end;
-  assign merge_last = merge_end[5] ? 5'd31 : merge_end[4:0] - 5'd1;
-  assign merge_second_last = merge_end[4:0] - 5'd1;
-  assign lane_out = write_valid ? merge_end[4:0] : lane_in;
-  assign residue_first_out = write_valid ? (merge_end[5] ? 5'd0 : merge_first) : residue_first_in;
-
-  // HEADER ACTIONS
-  logic [12:0] capsule_data_length;
-
-  assign capsule_data_length = capsule_plain ? 13'd0 : data_bytes[12:0];
-  assign capsule_too_long = is_capsule && !capsule_plain && data_bytes > 18'd4096;
-  assign late_check = header_done && (header_digested || is_data || capsule_too_long);
-  assign tag_request = header_done && is_data;
-  assign sqe_now = header_done && is_capsule;
-  assign sqe_has_data = !capsule_plain;
   assign sqe = merged[575:64];
+  assign event_fields = merged[127:8];
+
+  assign header_only = is_icreq || (is_capsule && data_pad_offset == 8'd0)
+                       || (is_term && pdu_length == 16'd24 && merged[63:48] == 16'd0);
 
   // EVENTS
-  // Connection bits 15:8 are filled in by the pipeline.
-  assign event_error = type_error || field_error;
+  // The pipeline builds the event words from the header fields.
+  assign event_error = type_error;
   assign event_count = pdu_end ? (is_icreq ? 2'd2 : 2'd1) : 2'd0;
   assign event_transfer = pdu_end && is_data;
 
-  always_comb begin
-    event_data[1] = {16'b0, merged[127:96], 8'b0, 4'd0, 4'd2};
-    if (event_error)
-      event_data[0] = {40'b0, pdu_type, 8'b0, (type_error ? (is_icreq || is_term || is_capsule || is_data ? 4'd5 : 4'd4) : 4'd3), 4'd6};
-    else if (is_icreq)
-      event_data[0] = {16'b0, merged[95:88], merged[87:80], merged[79:64], 8'b0, 4'd0, 4'd1};
-    else if (is_term)
-      event_data[0] = {merged[111:80], merged[79:64], 8'b0, 4'd0, 4'd3};
-    else if (is_capsule)
-      event_data[0] = {19'b0, capsule_data_length, merged[95:80], 8'b0, 4'd0, 4'd4};
-    else
-      event_data[0] = {14'b0, 1'b0, flags[2], merged[95:80], merged[79:64], 8'b0, 4'd0, 4'd5};
+  if (CONTINUES) begin : g_continue
+    // HEADER WINDOW
+    // A pass ends with the header, so the body is parsed from saved fields.
+    // Holding the header one byte short of complete defers the tag access or
+    // SQE to a later pass. Header bytes 32 to 63 share their storage with
+    // the residue, so they also wait while the pass just ahead may still read
+    // a residue there.
+    logic [16:0] natural_end;
+    logic        header_open;
+    logic        hold_header;
+    logic [16:0] header_stop;
+    logic [16:0] header_take_end;
+    logic [5:0]  header_taken;
+    logic        completes;
+
+    // At a PDU start the header is open whatever its size, so the size is
+    // only needed from the saved type byte.
+    logic [7:0] saved_size;
+
+    always_comb begin
+      if (header[7:0] == TYPE_ICREQ)
+        saved_size = 8'd128;
+      else if (header[7:0] == TYPE_CAPSULE)
+        saved_size = header_digest ? 8'd76 : 8'd72;
+      else if (header[7:0] == TYPE_DATA)
+        saved_size = header_digest ? 8'd28 : 8'd24;
+      else
+        saved_size = 8'd24;
+    end
+
+    assign natural_end = {1'b0, offset} + {11'b0, available};
+    assign header_open = at_start || offset < {8'b0, saved_size};
+    assign hold_header = header_open && ((!allow_tag && is_data) || (!allow_sqe && is_capsule));
+
+    // The segment end is compared with every header size at once, and the
+    // type only selects the result, because the type byte is the last input
+    // to arrive.
+    logic        clamp_high;
+    logic        end_past_size;       // natural_end >= header_size
+    logic        end_past_stop;       // natural_end >= header_stop
+    logic        end_past_high;
+
+    assign clamp_high = !allow_high_header && (is_icreq || is_capsule);
+    assign end_past_high = natural_end >= 17'd32;
+
+    always_comb begin
+      if (is_icreq)
+        end_past_size = natural_end >= 17'd128;
+      else if (is_capsule)
+        end_past_size = header_digest ? natural_end >= 17'd76 : natural_end >= 17'd72;
+      else if (is_data)
+        end_past_size = header_digest ? natural_end >= 17'd28 : natural_end >= 17'd24;
+      else
+        end_past_size = natural_end >= 17'd24;
+    end
+
+    always_comb begin
+      if (clamp_high)
+        end_past_stop = end_past_high;
+      else if (!hold_header)
+        end_past_stop = end_past_size;
+      else if (is_capsule)
+        end_past_stop = header_digest ? natural_end >= 17'd75 : natural_end >= 17'd71;
+      else
+        end_past_stop = header_digest ? natural_end >= 17'd27 : natural_end >= 17'd23;
+      header_stop = clamp_high ? 17'd32 : (hold_header ? {9'b0, header_size} - 17'd1 : {9'b0, header_size});
+    end
+
+    assign header_take_end = end_past_stop ? header_stop : natural_end;
+    assign header_taken = 6'(header_take_end - {1'b0, offset});
+    assign completes = live && !type_error && header_open && !hold_header && !clamp_high && end_past_size;
+    assign header_stops = live && header_open && (end_past_size || (!allow_high_header && natural_end > 17'd32));
+
+    always_comb begin
+      for (int q = 0; q < 72; q++)
+        header_write[q] = live && !type_error && header_open && 17'(q) >= {1'b0, offset} && 17'(q) < natural_end
+                          && 17'(q) < header_stop;
+    end
+
+    // BODY
+    // Every body field comes from the saved header, which is complete here.
+    logic [15:0] held_length;
+    logic [7:0]  held_pad_offset;
+    logic        held_data_flag;
+    logic        held_has_data;
+    logic [16:0] pdu_left;            // negative when PLEN was already passed
+    logic        left_short;
+    logic [5:0]  body_length;
+    logic [16:0] pad_left;
+    logic [16:0] data_left;
+    logic [5:0]  write_from;
+    logic [5:0]  write_to;
+    logic [5:0]  write_count;
+    logic        body;
+    logic        data_digested;
+
+    assign held_length = header[47:32];
+    assign held_pad_offset = header[31:24];
+    assign held_data_flag = header[9];
+    assign held_has_data = is_data || (is_capsule && held_pad_offset != 8'd0);
+    assign body = live && !type_error && !header_open;
+
+    assign pdu_left = {1'b0, held_length} - {1'b0, offset};
+    assign left_short = pdu_left[16] || pdu_left[15:0] <= {10'b0, available};
+    assign body_length = left_short ? (pdu_left[16] ? 6'd0 : pdu_left[5:0]) : available;
+    assign body_stops = live && !header_open && (pdu_left[16] || pdu_left[15:0] < {10'b0, available});
+    assign body_left = pdu_left[5:0];
+    assign second_fits = !pdu_left[16] && {1'b0, start} + {1'b0, pdu_left[5:0]} > 7'd8;
+
+    assign pad_left = {9'b0, held_pad_offset} - {1'b0, offset};
+    assign data_left = {1'b0, held_length} - (held_data_flag ? 17'd4 : 17'd0) - {1'b0, offset};
+
+    // The data and its digest end no later than the PDU, so the beat end
+    // bounds them as well as the body length does.
+    always_comb begin
+      if (pad_left[16])
+        write_from = 6'd0;
+      else if (pad_left[15:0] > {10'b0, available})
+        write_from = available;
+      else
+        write_from = pad_left[5:0];
+      if (data_left[16])
+        write_to = 6'd0;
+      else if (data_left[15:0] > {10'b0, available})
+        write_to = available;
+      else
+        write_to = data_left[5:0];
+    end
+
+    // SEGMENT END
+    logic consume_all;
+
+    assign consume_all = !live || type_error;
+    // In a header pass the end lane is the take end shifted by the lane of
+    // PDU byte 0, which is known early.
+    logic [5:0] start_skew;
+    logic [5:0] header_end_lane;
+
+    assign start_skew = start - offset[5:0];
+    assign header_end_lane = header_take_end[5:0] + start_skew;
+    assign segment_length = header_open ? header_taken : body_length;
+    assign segment_end = consume_all ? beat_bytes : (header_open ? header_end_lane : start + body_length);
+    assign pdu_end = live && !type_error && (header_open ? completes && header_only : left_short);
+    assign icreq_end = pdu_end && is_icreq;
+    assign used = live;
+
+    // NEXT STATE
+    always_comb begin
+      if (!live)
+        state_out = state_in;
+      else if (type_error || (pdu_end && is_term))
+        state_out = 2'd3;
+      else if (completes && is_icreq)
+        state_out = 2'd2;
+      else
+        state_out = state_in;
+    end
+
+    always_comb begin
+      if (!live)
+        offset_out = offset;
+      else if (pdu_end || type_error)
+        offset_out = 16'd0;
+      else if (header_open)
+        offset_out = header_take_end[15:0];
+      else
+        offset_out = natural_end[15:0];
+    end
+
+    // DIGEST RANGES
+    assign header_range = live && !type_error && header_open && header_digested && header_taken != 6'd0;
+    assign header_low = start;
+    assign header_high = header_end_lane;
+    assign header_init = at_start;
+    assign header_check = completes && header_digested;
+
+    assign data_digested = body && held_has_data && held_data_flag;
+    assign data_range = data_digested && body_length > write_from;
+    assign data_low = start + write_from;
+    assign data_high = start + body_length;
+    assign data_init = !pad_left[16];
+    assign data_check = pdu_end && data_digested;
+
+    always_comb begin
+      if (consume_all || pdu_end)
+        crc_end = 2'd0;
+      else if (header_open)
+        crc_end = header_digested && !completes ? 2'd1 : 2'd0;
+      else if (data_digested && (pad_left[16] || {11'b0, body_length} > pad_left))
+        crc_end = 2'd2;
+      else
+        crc_end = 2'd0;
+    end
+
+    // PAYLOAD
+    logic [4:0] start_lane;
+    logic [5:0] merge_end;
+
+    assign write_count = write_to - write_from;
+    assign write_valid = body && held_has_data && write_to > write_from;
+    assign write_start = !pad_left[16];
+    assign write_end = !data_left[16] && data_left[15:0] <= {10'b0, body_length};
+
+    assign start_lane = is_data ? header[100:96] : 5'd0;
+    assign merge_lane = write_start ? start_lane : lane_in;
+    assign merge_first = write_start ? start_lane : residue_first_in;
+    assign merge_end = {1'b0, merge_lane} + write_count;
+    assign rotate_amount = merge_lane - data_low[4:0];
+    assign merge_full = merge_end[5];
+    assign merge_second = merge_end > 6'd32 && write_end;
+    assign merge_last = merge_end[5] ? 5'd31 : merge_end[4:0] - 5'd1;
+    assign merge_second_last = merge_end[4:0] - 5'd1;
+    assign lane_out = write_valid ? merge_end[4:0] : lane_in;
+    assign residue_first_out = write_valid ? (merge_end[5] ? 5'd0 : merge_first) : residue_first_in;
+
+    // HEADER ACTIONS
+    assign header_complete = completes;
+    assign tag_request = completes && is_data;
+    assign sqe_now = completes && is_capsule;
+    assign sqe_has_data = data_pad_offset != 8'd0;
+  end else begin : g_first
+    // HEADER START
+    // This segment follows a PDU end at byte 9 or later, so no header can
+    // complete in it: every byte left in the beat is a header byte.
+    assign header_stops = 1'b0;
+    assign body_stops = 1'b0;
+    assign body_left = 6'd0;
+    assign second_fits = 1'b0;
+
+    always_comb begin
+      for (int q = 0; q < 72; q++)
+        header_write[q] = live && !type_error && q < 32 && 6'(q) < available;
+    end
+
+    assign segment_length = available;
+    assign segment_end = beat_bytes;
+    assign pdu_end = 1'b0;
+    assign icreq_end = 1'b0;
+    assign used = live;
+
+    assign state_out = type_error ? 2'd3 : state_in;
+    assign offset_out = live && !type_error ? {10'b0, available} : 16'd0;
+
+    assign header_range = live && !type_error && header_digested;
+    assign header_low = start;
+    assign header_high = beat_bytes;
+    assign header_init = 1'b1;
+    assign header_check = 1'b0;
+    assign data_range = 1'b0;
+    assign data_low = 6'd0;
+    assign data_high = 6'd0;
+    assign data_init = 1'b1;
+    assign data_check = 1'b0;
+    assign crc_end = header_range ? 2'd1 : 2'd0;
+
+    assign write_valid = 1'b0;
+    assign write_start = 1'b0;
+    assign write_end = 1'b0;
+    assign rotate_amount = 5'd0;
+    assign merge_lane = lane_in;
+    assign merge_first = residue_first_in;
+    assign merge_full = 1'b0;
+    assign merge_second = 1'b0;
+    assign merge_last = 5'd0;
+    assign merge_second_last = 5'd0;
+    assign lane_out = lane_in;
+    assign residue_first_out = residue_first_in;
+
+    assign header_complete = 1'b0;
+    assign tag_request = 1'b0;
+    assign sqe_now = 1'b0;
+    assign sqe_has_data = 1'b0;
   end
 
 endmodule

@@ -69,6 +69,7 @@ module rxe_pipe #(
   logic [575:0] context_header;
 
   logic         pass_used;
+  logic         pass_more;
   logic [5:0]   pass_end;
   logic         pass_claim;
   logic [1:0]   next_state;
@@ -94,6 +95,9 @@ module rxe_pipe #(
   logic         sweep_active;
   logic [7:0]   sweep_index;
   logic [2:0]   page_claims;
+
+  logic         fence_clear;
+  logic         tag_fw_block;
 
   logic         stage3_valid;
   logic [7:0]   stage3_conn;
@@ -126,6 +130,7 @@ module rxe_pipe #(
     .context_crc           (context_crc),
     .context_header        (context_header),
     .pass_used             (pass_used),
+    .pass_more             (pass_more),
     .pass_end              (pass_end),
     .pass_claim            (pass_claim),
     .next_state            (next_state),
@@ -158,6 +163,8 @@ module rxe_pipe #(
     .fw_ctx_wdata          (fw_ctx_wdata),
     .fw_ctx_done           (fw_ctx_done),
     .fw_ctx_rdata          (fw_ctx_rdata),
+    .tag_fw_block          (tag_fw_block),
+    .fence_clear           (fence_clear),
     .sweep_busy            (sweep_busy),
     .sweep_active          (sweep_active),
     .sweep_index           (sweep_index)
@@ -175,19 +182,19 @@ module rxe_pipe #(
   logic [1:0]                  stage3_engine_data;     // 0 header range, 1 data range
   logic [1:0]                  stage3_engine_slice;
   logic [1:0]                  stage3_crc_end;         // valid, engine
-  logic [SLICES-1:0]           stage3_late_check;
-  logic [SLICES-1:0]           stage3_capsule_too_long;
-  logic [SLICES-1:0]           stage3_tag_request;
-  logic [SLICES-1:0]           stage3_start_known;
+  logic                        stage3_late_check;
+  logic [63:0]                 stage3_common_header;
+  logic [31:0]                 stage3_data_length;
+  logic [1:0]                  stage3_digests;
+  logic                        stage3_tag_request;
+  logic                        stage3_start_known;
   logic                        stage3_start_capsule;
   logic [SLICES-1:0][1:0]      stage3_event_count;
   logic [SLICES-1:0]           stage3_event_error;
   logic [SLICES-1:0]           stage3_event_transfer;
-  logic [SLICES-1:0][63:0]     stage3_event_first;
-  logic [31:0]                 stage3_event_maxr2t;
+  logic [127:0]                stage3_event_header;
   logic [SLICES-1:0][7:0]      stage3_pdu_type;
   logic                        stage3_write;
-  logic                        stage3_write_slice;
   logic                        stage3_write_start;
   logic                        stage3_write_end;
   logic                        stage3_merge_full;
@@ -199,10 +206,13 @@ module rxe_pipe #(
   logic [255:0]                stage3_data;
 
   // PARSE SLICES
+  // Only the first slice continues a PDU, so only it completes headers,
+  // writes payload, reads tags and delivers SQEs. The second one collects the
+  // first header bytes of the PDU that starts where the first slice ended.
   logic [SLICES-1:0]            slice_used;
   logic [SLICES-1:0][5:0]       slice_segment_end;
-  logic [SLICES-1:0]            slice_pdu_end;
-  logic [SLICES-1:0]            slice_icreq_end;
+  logic [SLICES-1:0]            slice_header_stops;
+  logic [SLICES-1:0]            slice_body_stops;
   logic [SLICES-1:0][1:0]       slice_state;
   logic [SLICES-1:0][15:0]      slice_offset;
   logic [SLICES-1:0][4:0]       slice_lane;
@@ -220,65 +230,98 @@ module rxe_pipe #(
   logic [SLICES-1:0]            slice_data_init;
   logic [SLICES-1:0]            slice_data_check;
   logic [SLICES-1:0][1:0]       slice_crc_end;
-  logic [SLICES-1:0]            slice_write_valid;
-  logic [SLICES-1:0]            slice_write_start;
-  logic [SLICES-1:0]            slice_write_end;
-  logic [SLICES-1:0][4:0]       slice_rotate_amount;
-  logic [SLICES-1:0][4:0]       slice_merge_lane;
-  logic [SLICES-1:0][4:0]       slice_merge_first;
-  logic [SLICES-1:0]            slice_merge_full;
-  logic [SLICES-1:0]            slice_merge_second;
-  logic [SLICES-1:0][4:0]       slice_merge_last;
-  logic [SLICES-1:0][4:0]       slice_merge_second_last;
-  logic [SLICES-1:0]            slice_late_check;
-  logic [SLICES-1:0]            slice_tag_request;
-  logic [SLICES-1:0][15:0]      slice_tag;
-  logic [SLICES-1:0][31:0]      slice_data_offset;
-  logic [SLICES-1:0][31:0]      slice_data_length;
-  logic [SLICES-1:0]            slice_capsule_too_long;
-  logic [SLICES-1:0]            slice_sqe_now;
-  logic [SLICES-1:0]            slice_sqe_has_data;
-  logic [SLICES-1:0][511:0]     slice_sqe;
   logic [SLICES-1:0][1:0]       slice_event_count;
   logic [SLICES-1:0]            slice_event_error;
   logic [SLICES-1:0]            slice_event_transfer;
-  logic [SLICES-1:0][1:0][63:0] slice_event_data;
   logic [SLICES-1:0][7:0]       slice_pdu_type;
+
+  logic         write_valid;
+  logic         write_start;
+  logic         write_end;
+  logic [4:0]   rotate_amount;
+  logic [4:0]   merge_lane;
+  logic [4:0]   merge_first;
+  logic         merge_full;
+  logic         merge_second;
+  logic [4:0]   merge_last;
+  logic [4:0]   merge_second_last;
+  logic         header_complete;
+  logic [63:0]  common_header;
+  logic [127:8] event_fields;
+  logic [5:0]   body_left;
+  logic [5:0]   first_bytes;
+  logic [5:0]   second_start;
+  logic [5:0]   second_bytes;
+  logic         second_fits;
+  logic         tag_request;
+  logic [15:0]  tag;
+  logic [31:0]  data_offset;
+  logic [31:0]  data_length;
+  logic         sqe_now;
+  logic         sqe_has_data_now;
+  logic [511:0] sqe_now_data;
 
   logic allow_tag;
   logic allow_sqe;
   logic tag_lookup_pending;
-  logic tag_fw_block;
   logic stage3_sqe;
   logic stage4_sqe;
 
   // A lookup at edge 4 right after one whose progress is written at edge 5
   // would meet it on the single tag port, so it waits a pass.
-  assign allow_tag = !tag_lookup_pending && !tag_fw_block;
+  assign allow_tag = !tag_lookup_pending;
   assign allow_sqe = !stage3_sqe && !stage4_sqe;
+
+  // SEGMENTS
+  // Each slice sees the beat from its own first byte. The second slice runs
+  // only where the first one ends a PDU, so its start, length and rotation
+  // come from the PDU bytes left, which are ready well before the first
+  // segment end.
+  logic [255:0] first_segment;
+  logic [255:0] second_segment;
+
+  assign first_bytes = beat_bytes - beat_start;
+  assign second_start = beat_start + body_left;
+  assign second_bytes = first_bytes - body_left;
+
+  always_comb begin
+    first_segment = beat_data;
+    for (int level = 0; level < 5; level++) begin
+      if (beat_start[level])
+        first_segment = (first_segment >> (8 << level)) | (first_segment << (256 - (8 << level)));
+    end
+    second_segment = first_segment;
+    for (int level = 0; level < 5; level++) begin
+      if (body_left[level])
+        second_segment = (second_segment >> (8 << level)) | (second_segment << (256 - (8 << level)));
+    end
+  end
 
   rxe_parse_slice #(
     .CONTINUES (1'b1)
   ) u_slice0 (
-    .beat_data         (beat_data),
+    .segment_data      (first_segment),
     .beat_bytes        (beat_bytes),
     .start             (beat_start),
+    .segment_bytes     (first_bytes),
     .state_in          (context_state),
     .header_digest     (context_header_digest),
-    .data_digest       (context_data_digest),
     .offset_in         (context_offset),
     .header_in         (context_header),
     .lane_in           (context_lane),
     .residue_first_in  (context_residue_first),
-    .allow_data        (1'b1),
     .allow_tag         (allow_tag),
     .allow_sqe         (allow_sqe),
     .allow_high_header (!(stage3_write && stage3_conn == beat_conn)),
-    .digest_budget     (2'd2),
     .used              (slice_used[0]),
     .segment_end       (slice_segment_end[0]),
-    .pdu_end           (slice_pdu_end[0]),
-    .icreq_end         (slice_icreq_end[0]),
+    .segment_length    (),
+    .pdu_end           (),
+    .icreq_end         (),
+    .header_stops      (slice_header_stops[0]),
+    .body_stops        (slice_body_stops[0]),
+    .body_left         (body_left),
+    .second_fits       (second_fits),
     .state_out         (slice_state[0]),
     .offset_out        (slice_offset[0]),
     .lane_out          (slice_lane[0]),
@@ -296,29 +339,29 @@ module rxe_pipe #(
     .data_init         (slice_data_init[0]),
     .data_check        (slice_data_check[0]),
     .crc_end           (slice_crc_end[0]),
-    .write_valid       (slice_write_valid[0]),
-    .write_start       (slice_write_start[0]),
-    .write_end         (slice_write_end[0]),
-    .rotate_amount     (slice_rotate_amount[0]),
-    .merge_lane        (slice_merge_lane[0]),
-    .merge_first       (slice_merge_first[0]),
-    .merge_full        (slice_merge_full[0]),
-    .merge_second      (slice_merge_second[0]),
-    .merge_last        (slice_merge_last[0]),
-    .merge_second_last (slice_merge_second_last[0]),
-    .late_check        (slice_late_check[0]),
-    .tag_request       (slice_tag_request[0]),
-    .tag               (slice_tag[0]),
-    .data_offset       (slice_data_offset[0]),
-    .data_length       (slice_data_length[0]),
-    .capsule_too_long  (slice_capsule_too_long[0]),
-    .sqe_now           (slice_sqe_now[0]),
-    .sqe_has_data      (slice_sqe_has_data[0]),
-    .sqe               (slice_sqe[0]),
+    .write_valid       (write_valid),
+    .write_start       (write_start),
+    .write_end         (write_end),
+    .rotate_amount     (rotate_amount),
+    .merge_lane        (merge_lane),
+    .merge_first       (merge_first),
+    .merge_full        (merge_full),
+    .merge_second      (merge_second),
+    .merge_last        (merge_last),
+    .merge_second_last (merge_second_last),
+    .header_complete   (header_complete),
+    .common_header     (common_header),
+    .tag_request       (tag_request),
+    .tag               (tag),
+    .data_offset       (data_offset),
+    .data_length       (data_length),
+    .sqe_now           (sqe_now),
+    .sqe_has_data      (sqe_has_data_now),
+    .sqe               (sqe_now_data),
     .event_count       (slice_event_count[0]),
     .event_error       (slice_event_error[0]),
     .event_transfer    (slice_event_transfer[0]),
-    .event_data        (slice_event_data[0]),
+    .event_fields      (event_fields),
     .pdu_type          (slice_pdu_type[0])
   );
 
@@ -326,25 +369,28 @@ module rxe_pipe #(
     rxe_parse_slice #(
       .CONTINUES (1'b0)
     ) u_slice1 (
-      .beat_data         (beat_data),
+      .segment_data      (second_segment),
       .beat_bytes        (beat_bytes),
-      .start             (slice_segment_end[0]),
+      .start             (second_start),
+      .segment_bytes     (second_bytes),
       .state_in          (slice_state[0]),
       .header_digest     (context_header_digest),
-      .data_digest       (context_data_digest),
-      .offset_in         (16'd0),
+        .offset_in         (16'd0),
       .header_in         (576'b0),
       .lane_in           (slice_lane[0]),
       .residue_first_in  (slice_residue_first[0]),
-      .allow_data        (!slice_write_valid[0]),
-      .allow_tag         (allow_tag && !slice_tag_request[0]),
-      .allow_sqe         (allow_sqe && !slice_sqe_now[0]),
+      .allow_tag         (1'b1),
+      .allow_sqe         (1'b1),
       .allow_high_header (1'b1),
-      .digest_budget     (2'd2 - {1'b0, slice_header_range[0]} - {1'b0, slice_data_range[0]}),
       .used              (slice_used[1]),
       .segment_end       (slice_segment_end[1]),
-      .pdu_end           (slice_pdu_end[1]),
-      .icreq_end         (slice_icreq_end[1]),
+      .segment_length    (),
+      .pdu_end           (),
+      .icreq_end         (),
+      .header_stops      (slice_header_stops[1]),
+      .body_stops        (slice_body_stops[1]),
+      .body_left         (),
+      .second_fits       (),
       .state_out         (slice_state[1]),
       .offset_out        (slice_offset[1]),
       .lane_out          (slice_lane[1]),
@@ -362,36 +408,36 @@ module rxe_pipe #(
       .data_init         (slice_data_init[1]),
       .data_check        (slice_data_check[1]),
       .crc_end           (slice_crc_end[1]),
-      .write_valid       (slice_write_valid[1]),
-      .write_start       (slice_write_start[1]),
-      .write_end         (slice_write_end[1]),
-      .rotate_amount     (slice_rotate_amount[1]),
-      .merge_lane        (slice_merge_lane[1]),
-      .merge_first       (slice_merge_first[1]),
-      .merge_full        (slice_merge_full[1]),
-      .merge_second      (slice_merge_second[1]),
-      .merge_last        (slice_merge_last[1]),
-      .merge_second_last (slice_merge_second_last[1]),
-      .late_check        (slice_late_check[1]),
-      .tag_request       (slice_tag_request[1]),
-      .tag               (slice_tag[1]),
-      .data_offset       (slice_data_offset[1]),
-      .data_length       (slice_data_length[1]),
-      .capsule_too_long  (slice_capsule_too_long[1]),
-      .sqe_now           (slice_sqe_now[1]),
-      .sqe_has_data      (slice_sqe_has_data[1]),
-      .sqe               (slice_sqe[1]),
+      .write_valid       (),
+      .write_start       (),
+      .write_end         (),
+      .rotate_amount     (),
+      .merge_lane        (),
+      .merge_first       (),
+      .merge_full        (),
+      .merge_second      (),
+      .merge_last        (),
+      .merge_second_last (),
+      .header_complete   (),
+      .common_header     (),
+      .tag_request       (),
+      .tag               (),
+      .data_offset       (),
+      .data_length       (),
+      .sqe_now           (),
+      .sqe_has_data      (),
+      .sqe               (),
       .event_count       (slice_event_count[1]),
       .event_error       (slice_event_error[1]),
       .event_transfer    (slice_event_transfer[1]),
-      .event_data        (slice_event_data[1]),
+      .event_fields      (),
       .pdu_type          (slice_pdu_type[1])
     );
   end else begin : g_one_slice
     assign slice_used[1] = 1'b0;
     assign slice_segment_end[1] = slice_segment_end[0];
-    assign slice_pdu_end[1] = 1'b0;
-    assign slice_icreq_end[1] = 1'b0;
+    assign slice_header_stops[1] = 1'b0;
+    assign slice_body_stops[1] = 1'b0;
     assign slice_state[1] = slice_state[0];
     assign slice_offset[1] = slice_offset[0];
     assign slice_lane[1] = slice_lane[0];
@@ -409,45 +455,30 @@ module rxe_pipe #(
     assign slice_data_init[1] = 1'b1;
     assign slice_data_check[1] = 1'b0;
     assign slice_crc_end[1] = 2'd0;
-    assign slice_write_valid[1] = 1'b0;
-    assign slice_write_start[1] = 1'b0;
-    assign slice_write_end[1] = 1'b0;
-    assign slice_rotate_amount[1] = 5'd0;
-    assign slice_merge_lane[1] = 5'd0;
-    assign slice_merge_first[1] = 5'd0;
-    assign slice_merge_full[1] = 1'b0;
-    assign slice_merge_second[1] = 1'b0;
-    assign slice_merge_last[1] = 5'd0;
-    assign slice_merge_second_last[1] = 5'd0;
-    assign slice_late_check[1] = 1'b0;
-    assign slice_tag_request[1] = 1'b0;
-    assign slice_tag[1] = 16'd0;
-    assign slice_data_offset[1] = 32'd0;
-    assign slice_data_length[1] = 32'd0;
-    assign slice_capsule_too_long[1] = 1'b0;
-    assign slice_sqe_now[1] = 1'b0;
-    assign slice_sqe_has_data[1] = 1'b0;
-    assign slice_sqe[1] = 512'b0;
     assign slice_event_count[1] = 2'd0;
     assign slice_event_error[1] = 1'b0;
     assign slice_event_transfer[1] = 1'b0;
-    assign slice_event_data[1] = 128'b0;
     assign slice_pdu_type[1] = 8'd0;
   end
 
   // PASS
-  // The second slice runs on the PDU that starts where the first one ended.
-  // Whatever the pass leaves over stays in the beat register for another pass.
-  logic               second_runs;
-  logic [SLICES-1:0]  pass_slice;
-  logic               write_slice;
+  // The second slice runs on the PDU that starts where a body ended, from
+  // byte 9 of the beat on. Whatever the pass leaves over stays in the beat
+  // register for another pass. The input moves on under the early estimate
+  // pass_more, which is never 0 for a pass that leaves bytes over.
+  logic              second_runs;
+  logic              second_possible;
+  logic [SLICES-1:0] pass_slice;
 
-  assign second_runs = PARSE_SLICES > 1 && slice_pdu_end[0] && slice_segment_end[0] < beat_bytes && !slice_icreq_end[0];
+  assign second_possible = PARSE_SLICES > 1 && second_fits;
+  assign second_runs = second_possible && slice_body_stops[0];
   assign pass_slice = {second_runs && slice_used[1], slice_used[0]};
-  assign pass_used = beat_valid && |pass_slice;
+  assign pass_used = beat_valid && slice_used[0];
   assign pass_end = second_runs ? slice_segment_end[1] : slice_segment_end[0];
-  assign pass_claim = beat_valid && slice_sqe_now[0] && slice_sqe_has_data[0];
-  assign write_slice = !slice_write_valid[0];
+  assign pass_more = slice_header_stops[0] || (slice_body_stops[0] && !second_possible);
+  // A completing capsule counts as a page claim for this cycle whatever its
+  // data flag, which is decoded too late for the input ready.
+  assign pass_claim = beat_valid && sqe_now;
 
   assign next_state = second_runs ? slice_state[1] : slice_state[0];
   assign next_offset = second_runs ? slice_offset[1] : slice_offset[0];
@@ -458,46 +489,29 @@ module rxe_pipe #(
 
   // EDGE 3
   // DIGEST RANGES
-  // The digested ranges of a pass, in byte order, go to the two engines. The
-  // slices keep a pass to two such ranges.
-  logic [3:0]      range_valid;
-  logic [3:0][5:0] range_low;
-  logic [3:0][5:0] range_high;
-  logic [3:0]      range_init;
-  logic [3:0]      range_check;
-  logic [1:0]      first_range;
-  logic [1:0]      second_range;
-  logic [1:0]      last_range;
-  logic [1:0]      crc_end_code;
+  // A pass has at most two digested ranges: the first slice's header or
+  // data range, and the second slice's header range. The primary engine
+  // takes the first of them and continues the connection's CRC, the
+  // secondary one starts a CRC for the second.
+  logic       first_header;
+  logic       first_range;
+  logic [5:0] first_low;
+  logic [5:0] first_high;
+  logic       first_init;
+  logic       first_check;
+  logic       second_range;
+  logic [1:0] crc_end_code;
 
-  assign range_valid = {slice_data_range[1] && second_runs, slice_header_range[1] && second_runs,
-                        slice_data_range[0], slice_header_range[0]};
-  assign range_low = {slice_data_low[1], slice_header_low[1], slice_data_low[0], slice_header_low[0]};
-  assign range_high = {slice_data_high[1], slice_header_high[1], slice_data_high[0], slice_header_high[0]};
-  assign range_init = {slice_data_init[1], slice_header_init[1], slice_data_init[0], slice_header_init[0]};
-  assign range_check = {slice_data_check[1], slice_header_check[1], slice_data_check[0], slice_header_check[0]};
-
-  always_comb begin
-    first_range = 2'd0;
-    for (int r = 3; r >= 0; r--) begin
-      if (range_valid[r])
-        first_range = 2'(r);
-    end
-    second_range = first_range;
-    for (int r = 3; r >= 0; r--) begin
-      if (range_valid[r] && 2'(r) > first_range)
-        second_range = 2'(r);
-    end
-  end
+  assign first_header = slice_header_range[0];
+  assign first_range = slice_header_range[0] || slice_data_range[0];
+  assign first_low = first_header ? slice_header_low[0] : slice_data_low[0];
+  assign first_high = first_header ? slice_header_high[0] : slice_data_high[0];
+  assign first_init = first_header ? slice_header_init[0] : slice_data_init[0];
+  assign first_check = first_header ? slice_header_check[0] : slice_data_check[0];
+  assign second_range = second_runs && slice_header_range[1];
 
   // Engine holding the connection's CRC register at the end of the pass
-  always_comb begin
-    if (second_runs)
-      last_range = slice_crc_end[1] == 2'd2 ? 2'd3 : 2'd2;
-    else
-      last_range = slice_crc_end[0] == 2'd2 ? 2'd1 : 2'd0;
-    crc_end_code = {(second_runs ? slice_crc_end[1] : slice_crc_end[0]) != 2'd0, last_range != first_range};
-  end
+  assign crc_end_code = second_runs ? {slice_crc_end[1] != 2'd0, first_range} : {slice_crc_end[0] != 2'd0, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -505,7 +519,7 @@ module rxe_pipe #(
       stage3_sqe <= 1'b0;
     end else begin
       stage3_valid <= pass_used;
-      stage3_sqe <= pass_used && slice_sqe_now[0];
+      stage3_sqe <= pass_used && sqe_now;
     end
   end
 
@@ -514,35 +528,41 @@ module rxe_pipe #(
     stage3_conn <= beat_conn;
     stage3_crc <= context_crc;
     stage3_slice <= pass_slice;
-    stage3_engine_low <= {range_low[second_range], range_low[first_range]};
-    stage3_engine_high <= {range_valid[second_range] && second_range != first_range ? range_high[second_range] : range_low[second_range],
-                           range_valid[first_range] ? range_high[first_range] : range_low[first_range]};
-    stage3_engine_init <= range_init[first_range];
-    stage3_engine_check <= {range_check[second_range] && second_range != first_range, range_check[first_range] && range_valid[first_range]};
-    stage3_engine_data <= {second_range[0], first_range[0]};
-    stage3_engine_slice <= {second_range[1], first_range[1]};
+    stage3_engine_low <= {slice_header_low[1], first_range ? first_low : slice_header_low[1]};
+    stage3_engine_high <= {second_range && first_range ? slice_header_high[1] : slice_header_low[1],
+                           first_range ? first_high : (second_range ? slice_header_high[1] : slice_header_low[1])};
+    stage3_engine_init <= first_range ? first_init : second_range;
+    stage3_engine_check <= {1'b0, first_range && first_check};
+    stage3_engine_data <= {1'b0, !first_header};
+    stage3_engine_slice <= {1'b1, !first_range};
     stage3_crc_end <= crc_end_code;
-    stage3_late_check <= slice_late_check;
-    stage3_capsule_too_long <= slice_capsule_too_long;
-    stage3_tag_request <= slice_tag_request & pass_slice;
-    stage3_start_known <= (slice_tag_request | (slice_sqe_now & slice_sqe_has_data)) & pass_slice;
-    stage3_start_capsule <= slice_sqe_now[0];
+    stage3_late_check <= header_complete && pass_slice[0];
+    stage3_tag_request <= tag_request && pass_slice[0];
+    stage3_start_known <= (tag_request || (sqe_now && sqe_has_data_now)) && pass_slice[0];
+    stage3_start_capsule <= sqe_now;
     stage3_event_count <= slice_event_count;
     stage3_event_error <= slice_event_error;
     stage3_event_transfer <= slice_event_transfer;
-    stage3_event_first <= {slice_event_data[1][0], slice_event_data[0][0]};
-    stage3_event_maxr2t <= slice_event_data[0][1][47:16];
+    stage3_event_header <= {event_fields, slice_pdu_type[0]};
     stage3_pdu_type <= slice_pdu_type;
-    stage3_write <= pass_used && |(slice_write_valid & pass_slice);
-    stage3_write_slice <= write_slice;
-    stage3_write_start <= slice_write_start[write_slice];
-    stage3_write_end <= slice_write_end[write_slice];
-    stage3_merge_full <= slice_merge_full[write_slice];
-    stage3_merge_second <= slice_merge_second[write_slice];
-    stage3_merge_first <= slice_merge_first[write_slice];
-    stage3_merge_last <= slice_merge_last[write_slice];
-    stage3_merge_second_last <= slice_merge_second_last[write_slice];
-    stage3_sqe_has_data <= slice_sqe_has_data[0];
+    stage3_write <= pass_used && write_valid && pass_slice[0];
+    stage3_write_start <= write_start;
+    stage3_write_end <= write_end;
+    stage3_merge_full <= merge_full;
+    stage3_merge_second <= merge_second;
+    stage3_merge_first <= merge_first;
+    stage3_merge_last <= merge_last;
+    stage3_merge_second_last <= merge_second_last;
+    stage3_sqe_has_data <= sqe_has_data_now;
+  end
+
+  // Header fields for the checks after the parse stage
+  always_ff @(posedge clk) begin
+    if (header_complete) begin
+      stage3_common_header <= common_header;
+      stage3_data_length <= data_length;
+      stage3_digests <= {context_data_digest, context_header_digest};
+    end
   end
 
   logic beat_clock;
@@ -564,13 +584,73 @@ module rxe_pipe #(
 
   rxe_clock_gate u_sqe_gate (
     .clk         (clk),
-    .enable      (beat_valid && slice_sqe_now[0]),
+    .enable      (beat_valid && sqe_now),
     .test_enable (scan_en),
     .gated_clk   (sqe_clock)
   );
 
   always_ff @(posedge sqe_clock) begin
-    sqe_data <= slice_sqe[0];
+    sqe_data <= sqe_now_data;
+  end
+
+  // HEADER CHECKS
+  // Length fields and digest flags of a completed header, against the PDU
+  // type and the connection's digest enables.
+  logic [7:0]  check_type;
+  logic [2:0]  check_flags;
+  logic [7:0]  check_header_length;
+  logic [7:0]  check_pad_offset;
+  logic [31:0] check_pdu_length;
+  logic [15:0] check_length;
+  logic        check_length_high;
+  logic        check_header_digest;
+  logic        check_data_digest;
+  logic [7:0]  check_header_size;
+  logic [17:0] check_data_bytes;
+  logic        check_data_positive;
+  logic        check_plain;
+  logic        fields_right;
+  logic        stage4_fields_bad;
+  logic        stage4_capsule_too_long;
+
+  assign check_type = stage3_common_header[7:0];
+  assign check_flags = stage3_common_header[10:8];
+  assign check_header_length = stage3_common_header[23:16];
+  assign check_pad_offset = stage3_common_header[31:24];
+  assign check_pdu_length = stage3_common_header[63:32];
+  assign check_length = check_pdu_length[15:0];
+  assign check_length_high = |check_pdu_length[31:16];
+  assign check_header_digest = stage3_digests[0];
+  assign check_data_digest = stage3_digests[1];
+  assign check_header_size = check_type == 8'h04 ? (check_header_digest ? 8'd76 : 8'd72)
+                                                 : (check_header_digest ? 8'd28 : 8'd24);
+  assign check_data_bytes = {2'b0, check_length} - {10'b0, check_pad_offset} - (check_flags[1] ? 18'd4 : 18'd0);
+  assign check_data_positive = !check_data_bytes[17] && check_data_bytes != 18'd0;
+  assign check_plain = check_pad_offset == 8'd0;
+
+  always_comb begin
+    case (check_type)
+      8'h00:
+        fields_right = check_header_length == 8'd128 && check_pdu_length == 32'd128;
+      8'h02:
+        fields_right = check_header_length == 8'd24 && !check_length_high && check_length >= 16'd24
+                       && check_length <= 16'd152;
+      8'h04:
+        fields_right = check_header_length == 8'd72 && check_flags[0] == check_header_digest && !check_length_high
+                       && (check_plain ? check_length == {8'b0, check_header_size} && !check_flags[1]
+                                       : check_flags[1] == check_data_digest && check_pad_offset >= check_header_size
+                                         && check_data_positive);
+      default:
+        fields_right = check_header_length == 8'd24 && check_flags[0] == check_header_digest
+                       && check_flags[1] == check_data_digest && check_pad_offset >= check_header_size
+                       && !check_length_high && check_data_positive
+                       && stage3_data_length == {14'b0, check_data_bytes};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_fields_bad <= !fields_right;
+    stage4_capsule_too_long <= check_type == 8'h04 && !check_plain && check_data_bytes > 18'd4096;
   end
 
   // DIGESTS
@@ -626,9 +706,9 @@ module rxe_pipe #(
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
-    .parse_write          (|(slice_write_valid & pass_slice) && beat_valid),
-    .parse_amount         (slice_rotate_amount[write_slice]),
-    .parse_lane           (slice_merge_lane[write_slice]),
+    .parse_write          (pass_used && write_valid && pass_slice[0]),
+    .parse_amount         (rotate_amount),
+    .parse_lane           (merge_lane),
     .beat_data            (stage3_data),
     .residue_in           (merge_residue_in),
     .chunk_load           (chunk_load),
@@ -638,26 +718,24 @@ module rxe_pipe #(
   );
 
   // TAGS
-  logic        tag_slice;
   logic        tag_update;
   logic [3:0]  tag_status;
   logic        tag_complete;
   logic [58:0] tag_start_chunk;
-
-  assign tag_slice = !(slice_tag_request[0] && pass_slice[0]);
 
   rxe_tag u_tag (
     .clk            (clk),
     .rst            (rst),
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
-    .parse_lookup   (beat_valid && |(slice_tag_request & pass_slice)),
-    .parse_tag      (slice_tag[tag_slice]),
+    .parse_lookup   (beat_valid && tag_request && pass_slice[0]),
+    .parse_tag      (tag),
     .parse_conn     (beat_conn),
-    .parse_offset   (slice_data_offset[tag_slice]),
-    .parse_length   (slice_data_length[tag_slice]),
+    .parse_offset   (data_offset),
+    .parse_length   (data_length),
     .lookup_pending (tag_lookup_pending),
     .fw_block       (tag_fw_block),
+    .fence_clear    (fence_clear),
     .update         (tag_update),
     .status         (tag_status),
     .complete       (tag_complete),
@@ -670,6 +748,40 @@ module rxe_pipe #(
     .fw_tag_rdata   (fw_tag_rdata)
   );
 
+  // EVENT WORDS
+  // Built from the registered header bytes, with the connection and any late
+  // status filled in at edge 4.
+  logic [SLICES-1:0][63:0] event_first;
+  logic [7:0]              event_type;
+  logic [127:0]            event_header;
+  logic [17:0]             capsule_bytes;
+  logic [12:0]             capsule_length;
+
+  assign event_header = stage3_event_header;
+  assign event_type = event_header[7:0];
+  assign capsule_bytes = {2'b0, event_header[47:32]} - {10'b0, event_header[31:24]} - (event_header[9] ? 18'd4 : 18'd0);
+  assign capsule_length = event_header[31:24] == 8'd0 ? 13'd0 : capsule_bytes[12:0];
+
+  function automatic logic [63:0] type_error_word(input logic [7:0] pdu_type);
+    logic known;
+    known = pdu_type == 8'h00 || pdu_type == 8'h02 || pdu_type == 8'h04 || pdu_type == 8'h06;
+    return {40'b0, pdu_type, 8'b0, known ? 4'd5 : 4'd4, 4'd6};
+  endfunction
+
+  always_comb begin
+    if (stage3_event_error[0])
+      event_first[0] = type_error_word(event_type);
+    else if (event_type == 8'h00)
+      event_first[0] = {16'b0, event_header[95:88], event_header[87:80], event_header[79:64], 8'b0, 4'd0, 4'd1};
+    else if (event_type == 8'h02)
+      event_first[0] = {event_header[111:80], event_header[79:64], 8'b0, 4'd0, 4'd3};
+    else if (event_type == 8'h04)
+      event_first[0] = {19'b0, capsule_length, event_header[95:80], 8'b0, 4'd0, 4'd4};
+    else
+      event_first[0] = {14'b0, 1'b0, event_header[10], event_header[95:80], event_header[79:64], 8'b0, 4'd0, 4'd5};
+    event_first[1] = type_error_word(stage3_pdu_type[1]);
+  end
+
   // EDGE 4
   logic                        stage4_kill;
   logic [SLICES-1:0]           stage4_slice;
@@ -677,10 +789,9 @@ module rxe_pipe #(
   logic [1:0]                  stage4_engine_data;
   logic [1:0]                  stage4_engine_slice;
   logic [1:0]                  stage4_crc_end;
-  logic [SLICES-1:0]           stage4_late_check;
-  logic [SLICES-1:0]           stage4_capsule_too_long;
-  logic [SLICES-1:0]           stage4_tag_request;
-  logic [SLICES-1:0]           stage4_start_known;
+  logic                        stage4_late_check;
+  logic                        stage4_tag_request;
+  logic                        stage4_start_known;
   logic                        stage4_start_capsule;
   logic [SLICES-1:0][1:0]      stage4_event_count;
   logic [SLICES-1:0]           stage4_event_error;
@@ -689,7 +800,6 @@ module rxe_pipe #(
   logic [31:0]                 stage4_event_maxr2t;
   logic [SLICES-1:0][7:0]      stage4_pdu_type;
   logic                        stage4_write;
-  logic                        stage4_write_slice;
   logic                        stage4_write_start;
   logic                        stage4_write_end;
   logic                        stage4_merge_full;
@@ -718,18 +828,16 @@ module rxe_pipe #(
     stage4_engine_slice <= stage3_engine_slice;
     stage4_crc_end <= stage3_crc_end;
     stage4_late_check <= stage3_late_check;
-    stage4_capsule_too_long <= stage3_capsule_too_long;
     stage4_tag_request <= stage3_tag_request;
     stage4_start_known <= stage3_start_known;
     stage4_start_capsule <= stage3_start_capsule;
     stage4_event_count <= stage3_event_count;
     stage4_event_error <= stage3_event_error;
     stage4_event_transfer <= stage3_event_transfer;
-    stage4_event_first <= stage3_event_first;
-    stage4_event_maxr2t <= stage3_event_maxr2t;
+    stage4_event_first <= event_first;
+    stage4_event_maxr2t <= stage3_event_header[127:96];
     stage4_pdu_type <= stage3_pdu_type;
     stage4_write <= stage3_write;
-    stage4_write_slice <= stage3_write_slice;
     stage4_write_start <= stage3_write_start;
     stage4_write_end <= stage3_write_end;
     stage4_merge_full <= stage3_merge_full;
@@ -743,49 +851,46 @@ module rxe_pipe #(
   assign stage4_crc = engine_state[stage4_crc_end[0]];
 
   // LATE CHECKS
-  // Header digest, then transfer tag, then capsule data length. A failure
-  // stops the connection and silences the rest of the pass and every later
-  // pass of the connection already in the pipeline.
-  logic [SLICES-1:0]      slice_live;
-  logic [SLICES-1:0][3:0] late_status;
-  logic [SLICES-1:0]      slice_fail;
-  logic [SLICES-1:0]      slice_good;
-  logic [SLICES-1:0]      data_bad;
-
-  logic [SLICES-1:0]      header_bad;
+  // Length fields and digest flags, header digest, transfer tag, then
+  // capsule data length, all of a header that completed in the first slice.
+  // A failure stops the connection and silences the rest of the pass and
+  // every later pass of the connection already in the pipeline.
+  logic [SLICES-1:0] slice_live;
+  logic [3:0]        late_status;
+  logic              header_fail;
+  logic              header_bad;
+  logic              data_bad;
+  logic              first_good;
 
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      header_bad[k] = 1'b0;
-      data_bad[k] = 1'b0;
-      for (int e = 0; e < 2; e++) begin
-        if (stage4_engine_check[e] && stage4_engine_slice[e] == 1'(k) && !engine_match[e]) begin
-          if (stage4_engine_data[e])
-            data_bad[k] = 1'b1;
-          else
-            header_bad[k] = 1'b1;
-        end
+    header_bad = 1'b0;
+    data_bad = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (stage4_engine_check[e] && stage4_engine_slice[e] == 1'b0 && !engine_match[e]) begin
+        if (stage4_engine_data[e])
+          data_bad = 1'b1;
+        else
+          header_bad = 1'b1;
       end
     end
-    for (int k = 0; k < SLICES; k++) begin
-      if (header_bad[k])
-        late_status[k] = 4'd2;
-      else if (stage4_tag_request[k] && tag_status != 4'd0)
-        late_status[k] = tag_status;
-      else if (stage4_capsule_too_long[k])
-        late_status[k] = 4'd8;
-      else
-        late_status[k] = 4'd0;
-    end
+    if (stage4_fields_bad)
+      late_status = 4'd3;
+    else if (header_bad)
+      late_status = 4'd2;
+    else if (stage4_tag_request && tag_status != 4'd0)
+      late_status = tag_status;
+    else if (stage4_capsule_too_long)
+      late_status = 4'd8;
+    else
+      late_status = 4'd0;
     slice_live[0] = stage4_valid && !stage4_kill && stage4_slice[0];
-    slice_fail[0] = slice_live[0] && stage4_late_check[0] && late_status[0] != 4'd0;
-    slice_live[1] = stage4_valid && !stage4_kill && stage4_slice[1] && !slice_fail[0];
-    slice_fail[1] = slice_live[1] && stage4_late_check[1] && late_status[1] != 4'd0;
-    slice_good = slice_live & ~slice_fail;
+    header_fail = slice_live[0] && stage4_late_check && late_status != 4'd0;
+    slice_live[1] = stage4_valid && !stage4_kill && stage4_slice[1];
+    first_good = slice_live[0] && !header_fail;
   end
 
-  assign late_fail = |slice_fail;
-  assign tag_update = |(slice_good & stage4_tag_request);
+  assign late_fail = header_fail;
+  assign tag_update = first_good && stage4_tag_request;
 
   // EVENTS
   logic [SLICES-1:0][1:0]  slice_events;
@@ -794,24 +899,27 @@ module rxe_pipe #(
 
   always_comb begin
     logic [63:0] word;
-    for (int k = 0; k < SLICES; k++) begin
-      slice_events[k] = 2'd0;
-      word = stage4_event_first[k];
-      if (stage4_event_error[k]) begin
-        slice_events[k] = slice_live[k] ? 2'd1 : 2'd0;
-      end else if (slice_fail[k]) begin
-        slice_events[k] = 2'd1;
-        word = {40'b0, stage4_pdu_type[k], 8'b0, late_status[k], 4'd6};
-      end else if (slice_good[k]) begin
-        slice_events[k] = stage4_event_count[k];
-        if (data_bad[k])
-          word[7:4] = 4'd1;
-        if (stage4_event_transfer[k])
-          word[49] = stage4_tag_request[k] ? tag_complete : read_complete;
-      end
-      word[15:8] = stage4_conn;
-      slice_event_word[k] = word;
+    slice_events[0] = 2'd0;
+    word = stage4_event_first[0];
+    if (stage4_event_error[0]) begin
+      slice_events[0] = slice_live[0] ? 2'd1 : 2'd0;
+    end else if (header_fail) begin
+      slice_events[0] = 2'd1;
+      word = {40'b0, stage4_pdu_type[0], 8'b0, late_status, 4'd6};
+    end else if (first_good) begin
+      slice_events[0] = stage4_event_count[0];
+      if (data_bad)
+        word[7:4] = 4'd1;
+      if (stage4_event_transfer[0])
+        word[49] = stage4_tag_request ? tag_complete : read_complete;
     end
+    word[15:8] = stage4_conn;
+    slice_event_word[0] = word;
+
+    word = stage4_event_first[1];
+    slice_events[1] = (stage4_event_error[1] && slice_live[1]) ? 2'd1 : 2'd0;
+    word[15:8] = stage4_conn;
+    slice_event_word[1] = word;
   end
 
   assign maxr2t_word = {16'b0, stage4_event_maxr2t, stage4_conn, 4'd0, 4'd2};
@@ -832,22 +940,20 @@ module rxe_pipe #(
   // CHUNKS AND HOST ADDRESS
   // In-capsule data starts at offset 0 of the head page, which the capsule
   // unit pops at edge 6 for this pass's SQE. The SQE rule at the parse stage
-  // keeps any earlier pop out of this cycle.
-  logic                    write_live;
-  logic                    header_slice;
-  logic                    start_here;
-  logic [SLICES-1:0][58:0] start_chunk;
-  logic [58:0]             chunk_base;
-  logic [58:0]             chunk_next;
+  // keeps any earlier pop out of this cycle. The chunk registers load for
+  // every write pass, and only the valid bits wait for the checks.
+  logic        write_live;
+  logic        start_here;
+  logic [58:0] start_chunk;
+  logic [58:0] chunk_base;
+  logic [58:0] chunk_next;
 
-  assign start_chunk[0] = stage4_start_capsule ? {page_head[63:12], 7'b0} : tag_start_chunk;
-  assign start_chunk[1] = tag_start_chunk;
-  assign write_live = stage4_write && slice_good[stage4_write_slice];
-  assign header_slice = stage4_start_known[1] && slice_good[1];
-  assign start_here = stage4_start_known[header_slice] && slice_good[header_slice];
-  assign chunk_base = (stage4_write_start && stage4_start_known[stage4_write_slice]) ? start_chunk[stage4_write_slice] : read_chunk;
+  assign start_chunk = stage4_start_capsule ? {page_head[63:12], 7'b0} : tag_start_chunk;
+  assign write_live = stage4_write && first_good;
+  assign start_here = stage4_start_known && first_good;
+  assign chunk_base = (stage4_write_start && stage4_start_known) ? start_chunk : read_chunk;
   assign chunk_next = chunk_base + {58'b0, stage4_merge_full};
-  assign chunk_load = write_live;
+  assign chunk_load = stage4_write;
   assign residue_from_rotated = stage4_merge_full;
 
   // LATE WRITE TO THE CONNECTION
@@ -859,7 +965,7 @@ module rxe_pipe #(
   assign late_residue_write = write_live && !stage4_write_end && !(stage3_valid && stage3_conn == stage4_conn);
   assign late_residue = merge_residue;
   assign late_chunk_write = start_here || (write_live && !stage4_write_end);
-  assign late_chunk = (start_here && !(write_live && stage4_write_slice == header_slice)) ? start_chunk[header_slice] : chunk_next;
+  assign late_chunk = (start_here && !write_live) ? start_chunk : chunk_next;
 
   // EDGE 5: OUTPUTS
   always_ff @(posedge clk) begin
@@ -876,14 +982,14 @@ module rxe_pipe #(
       chunk_valid <= {write_live && stage4_merge_second, write_live && (stage4_merge_full || stage4_write_end)};
       chunk_close <= write_live && stage4_write_end;
       event_push <= event_push_next;
-      sqe_valid <= stage4_sqe && slice_good[0];
-      sqe_has_data <= stage4_sqe && slice_good[0] && stage4_sqe_has_data;
+      sqe_valid <= stage4_sqe && first_good;
+      sqe_has_data <= stage4_sqe && first_good && stage4_sqe_has_data;
       stage5_valid <= stage4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_live) begin
+    if (stage4_write) begin
       chunk_addr <= chunk_base;
       chunk_conn <= stage4_conn;
       chunk_first[0] <= stage4_merge_first;
@@ -891,7 +997,7 @@ module rxe_pipe #(
       chunk_first[1] <= 5'd0;
       chunk_last[1] <= stage4_merge_second_last;
     end
-    if (|event_push_next)
+    if (stage4_valid)
       event_data <= event_data_next;
     if (stage4_sqe)
       sqe_conn <= stage4_conn;
@@ -903,7 +1009,7 @@ module rxe_pipe #(
 
   rxe_clock_gate u_residue_gate (
     .clk         (clk),
-    .enable      (write_live),
+    .enable      (stage4_write),
     .test_enable (scan_en),
     .gated_clk   (residue_clock)
   );

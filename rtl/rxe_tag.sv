@@ -13,7 +13,8 @@ module rxe_tag (
   input  logic [31:0]  parse_length,      // DATAL
 
   output logic         lookup_pending,    // a lookup sits in the edge-3 register
-  output logic         fw_block,          // stop new lookups for a firmware access
+  output logic         fw_block,          // a firmware access is waiting
+  input  logic         fence_clear,       // every beat accepted before it has been parsed
 
   input  logic         update,            // cycle 4-5: every check passed, commit
   output logic [3:0]   status,            // cycle 4-5: 0, 6 or 7
@@ -58,7 +59,7 @@ module rxe_tag (
   logic [15:0] tag_second;
   logic [7:0]  conn_second;
   logic [31:0] offset_second;
-  logic [31:0] length_second;
+  logic [32:0] end_second;        // DATAO + DATAL, so no adder follows the SRAM
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -72,17 +73,18 @@ module rxe_tag (
       tag_second <= tag_first;
       conn_second <= conn_first;
       offset_second <= offset_first;
-      length_second <= length_first;
+      end_second <= {1'b0, offset_first} + {1'b0, length_first};
     end
   end
 
   // FIRMWARE ACCESS
-  // The access waits until no header lookup or progress write is in flight,
-  // and new lookups are held at the parse stage meanwhile.
+  // The access waits until the beats accepted before it have been parsed and
+  // no header lookup or progress write is in flight. Later beats are held
+  // ahead of the parse stage meanwhile.
   logic fw_issue;
   logic fw_issued;
 
-  assign fw_issue = fw_block && fw_tag_req && !lookup_first && !lookup_second && !sweep_active;
+  assign fw_issue = fw_block && fw_tag_req && fence_clear && !lookup_first && !lookup_second && !sweep_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,8 +160,10 @@ module rxe_tag (
   assign base_page = {entry[127:96], entry[95:76]};
 
   assign tag_right = tag_second[15:8] == 8'd0 && entry_valid && owner == conn_second;
-  assign range_right = offset_second == progress && {1'b0, progress} + {1'b0, length_second} <= {1'b0, buffer_length};
-  assign progress_next = progress + length_second;
+  // DATAO equals the progress whenever the write can happen, so DATAO +
+  // DATAL stands for progress + DATAL.
+  assign range_right = offset_second == progress && end_second <= {1'b0, buffer_length};
+  assign progress_next = end_second[31:0];
 
   always_comb begin
     if (!tag_right)
@@ -170,7 +174,7 @@ module rxe_tag (
       status = 4'd0;
   end
 
-  assign complete = progress_next == buffer_length;
+  assign complete = end_second == {1'b0, buffer_length};
 
   // HOST ADDRESS
   // The buffer base is page aligned, so DATAO bits 11:5 pass straight through

@@ -127,6 +127,7 @@ class Beat:
     idle: int = 0
     measure: bool = False
     last_line: int = 0
+    ahead: bool = False         # offered while the records after it run
 
 
 @dataclass
@@ -237,13 +238,22 @@ class Model:
         self.window_served = False
         self.expect_drain = False
         self.finished = False
+        self.held = None
 
     # RECORDS
 
     def step(self, record):
         if self.finished:
             raise ModelError("record after the end record")
-        if isinstance(record, Beat):
+        if self.held is not None and not isinstance(record, (AxilWrite, AxilRead)):
+            raise ModelError("a beat offered ahead is still held: only AXI4-Lite records may follow it "
+                             "until a page push")
+        if isinstance(record, Beat) and record.ahead:
+            if self.pages:
+                raise ModelError("beat offered ahead while the free-page queue holds a page: "
+                                 "the block may take it at any time")
+            self.held = record
+        elif isinstance(record, Beat):
             self._beat(record)
         elif isinstance(record, AxilWrite):
             response = self._write(record.address & 0xFFFC, record.data, record.strobe)
@@ -251,6 +261,10 @@ class Model:
                 record.response = response
             elif record.response != response:
                 raise ModelError(f"write {record.address:#06x}: bresp {record.response}, model {response}")
+            if self.held is not None and self.pages:
+                # The push lets the held beat in, and the bench waits for it before the next record.
+                held, self.held = self.held, None
+                self._beat(held)
         elif isinstance(record, AxilRead):
             data, mask, response = self._read(record.address & 0xFFFC)
             if record.response is None:
@@ -281,6 +295,8 @@ class Model:
     # INPUT BEATS
 
     def _beat(self, beat):
+        if beat.measure and beat.ahead:
+            raise ModelError("a measured beat cannot be offered ahead")
         if not 1 <= len(beat.data) <= 32:
             raise ModelError(f"beat of {len(beat.data)} bytes")
         if not 0 <= beat.conn < 256:
@@ -668,7 +684,8 @@ def encode_stim(record):
     if isinstance(record, Beat):
         data = int.from_bytes(record.data, "little")
         value = (KIND_BEAT << 380 | record.conn << 372 | (len(record.data) & 0x3F) << 366
-                 | record.idle << 350 | int(record.measure) << 349 | record.last_line << 256 | data)
+                 | record.idle << 350 | int(record.measure) << 349 | int(record.ahead) << 348
+                 | record.last_line << 256 | data)
     elif isinstance(record, AxilWrite):
         value = (KIND_WRITE << 380 | record.address << 364 | record.data << 332
                  | record.strobe << 328 | record.response << 326)
@@ -696,7 +713,8 @@ def decode_stim(line):
     if kind == KIND_BEAT:
         count = bits(371, 366)
         data = bits(255, 0).to_bytes(32, "little")[:count]
-        return Beat(bits(379, 372), data, bits(365, 350), bool(bits(349, 349)), bits(319, 256))
+        return Beat(bits(379, 372), data, bits(365, 350), bool(bits(349, 349)), bits(319, 256),
+                    bool(bits(348, 348)))
     if kind == KIND_WRITE:
         return AxilWrite(bits(379, 364), bits(363, 332), bits(331, 328), bits(327, 326))
     if kind == KIND_READ:

@@ -39,7 +39,7 @@ module rxe_axil_monitor (
   logic r_held = 1'b0;
   logic [1:0]  b_held_resp = '0;
   logic [33:0] r_held_word = '0;
-  logic [38:0] outputs_prev = '0;
+  logic [40:0] outputs_prev = '0;
   logic        outputs_seen = 1'b0;
 
   initial begin
@@ -54,7 +54,7 @@ module rxe_axil_monitor (
   end
 
   always @(posedge core_clk) begin
-    logic [38:0] outputs_now;
+    logic [40:0] outputs_now;
 
     // SLAVE OUTPUTS MOVE ONLY ON DIV2 EDGES
     outputs_now = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_bresp,

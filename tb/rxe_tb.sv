@@ -10,10 +10,10 @@ module rxe_tb;
   localparam int DMA_DEPTH = 4096;
   localparam int CAP_DEPTH = 4096;
   localparam int EVT_DEPTH = 4096;
-  localparam int BEAT_TIMEOUT = 20000;     // core cycles for one beat to be accepted
+  localparam int BEAT_TIMEOUT = 5000;      // core cycles for one beat to be accepted
   localparam int AXIL_TIMEOUT = 6000;      // core cycles for one AXI4-Lite transaction
   localparam int SETTLE_CYCLES = 300;      // quiet outputs that end a drain in mid-case
-  localparam int FINAL_QUIET = 4000;       // quiet outputs that end the last drain
+  localparam int FINAL_QUIET = 1500;       // quiet outputs that end the last drain
   localparam int RESET_ALLOWANCE = 5;      // domain edges from the reset pin to the port registers
   localparam int SWEEP_CYCLES = 256;
   localparam int SPARE_TAG = 240;          // tags 240 to 247 are left unused by the cases
@@ -21,6 +21,8 @@ module rxe_tb;
   localparam logic [31:0] ID_VALUE = 32'h5258_4501;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_PAGE_LO = 16'h0008;
+  localparam logic [15:0] ADDR_PAGE_HI = 16'h000C;
 
   // PORTS
   logic          core_clk;
@@ -145,7 +147,8 @@ module rxe_tb;
   // DIVIDED CLOCK MODEL
   // The bench knows the divided clocks only from div_sync: both rise at P+5
   // after the edge P that registers the pulse, none rises from P+2 to P+4,
-  // and the old phase holds up to P+1.
+  // and the old phase holds up to P+1. A pulse that finds the dividers in
+  // phase changes nothing, so div2_clk then still rises at P+3.
   longint edge_index = 0;
   bit     phase_known = 1'b0;
   bit     sync_pending = 1'b0;
@@ -158,6 +161,8 @@ module rxe_tb;
   bit     div2_now = 1'b0;
   bit     div4_now = 1'b0;
   bit     known_now = 1'b0;
+  int     syncs_in_phase = 0;
+  int     syncs_out_of_phase = 0;
   bit     div2_last = 1'b0;    // the previous core edge was a div2_clk edge
   bit     div4_last = 1'b0;
   bit     known_last = 1'b0;
@@ -185,7 +190,11 @@ module rxe_tb;
       phase_known = 1'b1;
       sync_pending = 1'b0;
     end
-    if (div_sync) begin
+    if (div_sync && phase_known && !sync_pending && edge_index + 1 - last_div4 == 4) begin
+      syncs_in_phase++;
+    end else if (div_sync) begin
+      if (phase_known)
+        syncs_out_of_phase++;
       sync_pending = 1'b1;
       sync_edge = edge_index;
     end
@@ -300,6 +309,7 @@ module rxe_tb;
   int            cap_count = 0;
   int            evt_count = 0;
   int            beat_total = 0;
+  int            case_start = 0;          // beats accepted before the case
   int            first_conn = 0;
   string         case_name = "";
 
@@ -358,6 +368,7 @@ module rxe_tb;
   logic [31:0]   track_plen [256];
   logic [63:0]   tag_base [256];
   logic [127:0]  holding = '0;
+  bit            holding_open = 1'b0;   // a case has filled part of the holding register
 
   typedef struct packed {
     logic [7:0]  conn;
@@ -390,6 +401,8 @@ module rxe_tb;
   longint      rate_accepted = 0;
   bit          stim_abort = 1'b0;
   int          stim_index = 0;
+  bit          beat_ahead = 1'b0;   // a beat is on the port while later records run
+  bit          ahead_released = 1'b0;
 
   // READY CONTROL
   // Index 0 dma_ready, 1 cap_ready, 2 evt_ready, 3 axil_bready, 4 axil_rready.
@@ -404,6 +417,8 @@ module rxe_tb;
 
   // OUTPUT HISTORY FOR HOLD CHECKS
   bit            dma_held = 1'b0;
+  bit            dma_accepted_last = 1'b0;   // at the previous div4 edge
+  int            dma_back_to_back = 0;       // lines accepted on consecutive div4 edges
   logic [1215:0] dma_held_word = '0;
   logic [1216:0] dma_port_prev = '0;
   bit            cap_held = 1'b0;
@@ -775,8 +790,12 @@ module rxe_tb;
       return;
     if (dma_held && !div4_exempt && (!dma_valid || {dma_addr, dma_be, dma_data} != dma_held_word))
       fail("dma_valid or a DMA output changed before dma_ready");
-    if (dma_valid && dma_ready)
+    if (dma_valid && dma_ready) begin
       dma_accept();
+      if (dma_accepted_last)
+        dma_back_to_back++;
+    end
+    dma_accepted_last = dma_valid && dma_ready;
     dma_held = dma_valid && !dma_ready;
     dma_held_word = {dma_addr, dma_be, dma_data};
   endfunction
@@ -876,9 +895,30 @@ module rxe_tb;
   endfunction
 
   // MONITOR: PHASE OUTPUTS AND KNOWN VALUES
+  longint phase_div2_edge = -1;   // last rise shown by the phase outputs
+  longint phase_div4_edge = -1;
+
   function automatic void phase_step();
-    if (!known_now || !core_rst_n || edge_index - core_release_edge <= 8)
+    if (!known_now || !core_rst_n || edge_index - core_release_edge <= 8) begin
+      phase_div2_edge = -1;
+      phase_div4_edge = -1;
       return;
+    end
+
+    // No divided clock period shorter than normal, restarts included
+    if (phase_div2) begin
+      if (phase_div2_edge >= 0 && edge_index - phase_div2_edge < 2)
+        fail($sformatf("phase_div2 shows div2_clk rising %0d core cycles after its previous rise",
+                       edge_index - phase_div2_edge));
+      phase_div2_edge = edge_index;
+    end
+    if (phase_div4) begin
+      if (phase_div4_edge >= 0 && edge_index - phase_div4_edge < 4)
+        fail($sformatf("phase_div4 shows div4_clk rising %0d core cycles after its previous rise",
+                       edge_index - phase_div4_edge));
+      phase_div4_edge = edge_index;
+    end
+
     if (phase_div2 !== div2_now)
       fail($sformatf("phase_div2 is %0d in the core cycle before edge %0d, expected %0d",
                      phase_div2, edge_index, div2_now));
@@ -965,12 +1005,38 @@ module rxe_tb;
     beat_rate = 1'b0;
   endtask
 
+  // A beat flagged ahead stays on the port while the records after it run,
+  // so that a firmware access meets a beat that the block must not take yet.
+  // The case offers it only with the free-page queue empty, and the page
+  // push that follows lets it in.
+  task automatic wait_beat(input int start, input int index);
+    int waited;
+    waited = 0;
+    while (toe_accepted == start && !stim_abort) begin
+      if (waited == BEAT_TIMEOUT) begin
+        fail($sformatf("beat %0d of case %s not accepted in %0d cycles", index, case_name, BEAT_TIMEOUT));
+        stim_abort = 1'b1;
+      end else begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+  endtask
+
+  task automatic hold_beat(input int start, input int index);
+    wait_beat(start, index);
+    if (toe_accepted != start && !ahead_released)
+      fail($sformatf("beat %0d of case %s was taken with the free-page queue empty", index, case_name));
+    toe_idle();
+    beat_ahead = 1'b0;
+  endtask
+
   task automatic drive_beat(input logic [383:0] record, input bit rate);
     int idle;
-    int waited;
     int start;
     int bytes;
     logic [255:0] data;
+    wait (!beat_ahead);
     idle = int'(record[365:350]);
     while (toe_gap_percent > 0 && $urandom_range(99, 0) < toe_gap_percent)
       idle++;
@@ -989,25 +1055,25 @@ module rxe_tb;
     toe_data = data;
     beat_measure = record[349];
     beat_line = record[319:256];
-    beat_rate = rate;
+    beat_rate = rate && !record[348];
     start = toe_accepted;
-    waited = 0;
-    while (toe_accepted == start) begin
-      if (stim_abort)
-        return;
-      if (waited == BEAT_TIMEOUT) begin
-        fail($sformatf("beat %0d of case %s not accepted in %0d cycles", stim_index, case_name, BEAT_TIMEOUT));
-        stim_abort = 1'b1;
-        return;
-      end
-      @(negedge core_clk);
-      waited++;
+    if (record[348]) begin
+      beat_ahead = 1'b1;
+      ahead_released = 1'b0;
+      fork
+        hold_beat(start, stim_index);
+      join_none
+    end else begin
+      wait_beat(start, stim_index);
     end
   endtask
 
   // AXI4-LITE MASTER
   // Transfers are counted by the monitor at the div2 edge; the master reacts
   // at the next falling core edge, which is before the next div2 edge.
+  longint axil_write_edge = 0;   // edge that accepted the later of AW and W
+  longint axil_read_edge = 0;    // edge that accepted AR
+
   task automatic axil_acquire();
     while (axil_busy)
       @(negedge core_clk);
@@ -1016,6 +1082,14 @@ module rxe_tb;
 
   task automatic axil_release();
     axil_busy = 1'b0;
+  endtask
+
+  // A test that cuts into a case waits until the case's holding register
+  // sequence is complete, since both share the one holding register.
+  task automatic axil_acquire_between();
+    while (axil_busy || holding_open)
+      @(negedge core_clk);
+    axil_busy = 1'b1;
   endtask
 
   task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -1042,6 +1116,7 @@ module rxe_tb;
       if (!aw_done) begin
         if (axil_aw_count != aw_start) begin
           aw_done = 1'b1;
+          axil_write_edge = edge_index;
           axil_awvalid = 1'b0;
           axil_awaddr = 16'($urandom);
         end else if (aw_delay == 0) begin
@@ -1054,6 +1129,7 @@ module rxe_tb;
       if (!w_done) begin
         if (axil_w_count != w_start) begin
           w_done = 1'b1;
+          axil_write_edge = edge_index;
           axil_wvalid = 1'b0;
           axil_wdata = $urandom;
           axil_wstrb = 4'($urandom);
@@ -1101,6 +1177,7 @@ module rxe_tb;
       if (!ar_done) begin
         if (axil_ar_count != ar_start) begin
           ar_done = 1'b1;
+          axil_read_edge = edge_index;
           axil_arvalid = 1'b0;
           axil_araddr = 16'($urandom);
         end else if (ar_delay == 0) begin
@@ -1231,8 +1308,10 @@ module rxe_tb;
     measures.delete();
     complete_check = 1'b1;
     stim_abort = 1'b0;
+    holding_open = 1'b0;
 
     // BEATS IN RUNS OF 16 OR MORE
+    case_start = toe_accepted;
     beat_total = 0;
     for (int k = 0; k < stim_count; k++) begin
       rate_flag[k] = 1'b0;
@@ -1305,10 +1384,15 @@ module rxe_tb;
   task automatic stim_write(input logic [383:0] record);
     logic [1:0] resp;
     bit done;
-    toe_idle();
+    if (!beat_ahead)
+      toe_idle();
+    if (record[379:366] == ADDR_PAGE_HI[15:2])
+      ahead_released = 1'b1;
     axil_acquire();
     axil_write(record[379:364], record[363:332], record[331:328], resp, done);
     axil_release();
+    if (record[379:366] == ADDR_PAGE_HI[15:2])
+      wait (!beat_ahead);
     if (stim_abort)
       return;
     if (!done)
@@ -1318,13 +1402,16 @@ module rxe_tb;
                      stim_index, case_name, record[363:332], record[379:364], resp, record[327:326]));
     if (done && resp == 2'b00)
       track_commit(record[379:364], record[363:332], record[331:328]);
+    if (record[379:376] == 4'h1 || record[379:376] == 4'h2)
+      holding_open = record[367:366] != 2'd3;
   endtask
 
   task automatic stim_read(input logic [383:0] record);
     logic [31:0] data;
     logic [1:0]  resp;
     bit done;
-    toe_idle();
+    if (!beat_ahead)
+      toe_idle();
     axil_acquire();
     axil_read(record[379:364], data, resp, done);
     axil_release();
@@ -1349,10 +1436,12 @@ module rxe_tb;
         4'd2: stim_write(record);
         4'd3: stim_read(record);
         4'd4: begin
+          wait (!beat_ahead);
           toe_idle();
           cycles(int'(record[379:348]));
         end
         4'd5: begin
+          wait (!beat_ahead);
           toe_idle();
           wait_outputs(SETTLE_CYCLES);
           resolve_measures();
@@ -1363,6 +1452,7 @@ module rxe_tb;
         end
       endcase
     end
+    wait (!beat_ahead);
     toe_idle();
   endtask
 
@@ -1480,23 +1570,35 @@ module rxe_tb;
 
   // TEST: WORKLOAD
   task automatic test_workload();
+    real rate;
     test_begin("workload");
     set_readies(100, 0);
     rate_valid_cycles = 0;
     rate_accepted = 0;
     latency_max = -1;
     latency_count = 0;
+    dma_back_to_back = 0;
     run_case("workload");
-    if (rate_valid_cycles == 0)
+    if (dma_back_to_back == 0)
+      fail("no two lines were accepted on consecutive div4_clk edges");
+    if (rate_valid_cycles == 0) begin
       fail("the workload case has no run of 16 beats or more");
-    else
-      $display("FIGURE input_rate_pct %0.2f", 100.0 * real'(rate_accepted) / real'(rate_valid_cycles));
-    if (latency_count == 0)
+    end else begin
+      rate = 100.0 * real'(rate_accepted) / real'(rate_valid_cycles);
+      $display("FIGURE input_rate_pct %0.2f", rate);
+      if (rate < 97.0)
+        fail($sformatf("input rate %0.2f%% is below 97%%", rate));
+    end
+    if (latency_count == 0) begin
       fail("the workload case has no measured PDU");
-    else
+    end else begin
       $display("FIGURE write_latency_cycles %0d", latency_max);
-    $display("workload: %0d beats accepted in %0d cycles with toe_valid high, %0d measured PDUs",
-             rate_accepted, rate_valid_cycles, latency_count);
+      if (latency_max > 20)
+        fail($sformatf("a measured PDU's last line was accepted %0d core cycles after its last beat, over 20",
+                       latency_max));
+    end
+    $display("workload: %0d beats accepted in %0d cycles with toe_valid high, %0d measured PDUs, %0d lines accepted right after another",
+             rate_accepted, rate_valid_cycles, latency_count, dma_back_to_back);
     test_end();
   endtask
 
@@ -1561,8 +1663,8 @@ module rxe_tb;
       fork
         run_stim();
         begin
-          wait (toe_accepted >= beat_total / 3 || stim_abort);
-          axil_acquire();
+          wait (toe_accepted - case_start >= beat_total / 3 || stim_abort);
+          axil_acquire_between();
           write_tag(SPARE_TAG, 0);
           write_tag(SPARE_TAG + 1, 1);
           div2_reset_hit(1'b0);
@@ -1606,8 +1708,9 @@ module rxe_tb;
   endtask
 
   // TEST: DIV4 RESET IN MID-TRAFFIC
-  // dma_ready stays high across the reset, so a line is on the port when it
-  // hits; every line must still be written once at its own address.
+  // dma_ready stays high across the first reset, so a line is on the port
+  // when it hits; every line must still be written once at its own address.
+  // The second reset meets a line that dma_ready holds on the port.
   task automatic test_div4_reset();
     bit loaded;
     logic [31:0] data;
@@ -1618,8 +1721,8 @@ module rxe_tb;
       fork
         run_stim();
         begin
-          wait (toe_accepted >= beat_total / 2 || stim_abort);
-          axil_acquire();
+          wait (toe_accepted - case_start >= beat_total / 2 || stim_abort);
+          axil_acquire_between();
           for (int w = 0; w < 3; w++)
             reg_write(tag_addr(SPARE_TAG + 4, w), pattern(SPARE_TAG + 4, w, 4), 2'b00);
           for (int k = 0; k < 5000 && !(dma_valid && div4_rise); k++)
@@ -1635,6 +1738,19 @@ module rxe_tb;
           join
           check_tag(SPARE_TAG + 4, 4);
           axil_release();
+
+          // A line held on the port by dma_ready low is sent again after the reset
+          ready_low[0] = 1'b1;
+          for (int k = 0; k < 5000 && !dma_valid; k++)
+            @(negedge core_clk);
+          if (!dma_valid)
+            fail("no line was waiting on the DMA port for the second div4 reset");
+          cycles(12);
+          div4_rst_n = 1'b0;
+          cycles(40);
+          div4_rst_n = 1'b1;
+          cycles(12);
+          ready_low[0] = 1'b0;
         end
       join
       finish_case();
@@ -1650,13 +1766,22 @@ module rxe_tb;
     cycles(hold_cycles);
   endtask
 
+  // The read sees the commit only when the write was accepted first or on
+  // the same edge; otherwise it sees the entry that the sweep cleared.
   task automatic core_reset_release_access(input int tag);
     logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    logic [31:0] want;
     core_rst_n = 1'b1;
     fork
       reg_write(tag_addr(tag, 3), pattern(tag, 3, 5), 2'b00);
-      reg_read(tag_addr(tag, 0), pattern(tag, 0, 5), 32'hffff_ffff, 2'b00, data);
+      axil_read(tag_addr(tag, 0), data, resp, done);
     join
+    want = axil_write_edge <= axil_read_edge ? pattern(tag, 0, 5) : 32'h0;
+    if (done && (data != want || resp != 2'b00))
+      fail($sformatf("read of tag %0d word 0 after a core reset gave %08h (response %0d), expected %08h",
+                     tag, data, resp, want));
   endtask
 
   task automatic test_core_reset_dma();
@@ -1669,8 +1794,8 @@ module rxe_tb;
       fork
         run_stim();
         begin
-          wait (toe_accepted >= beat_total / 2 || stim_abort);
-          axil_acquire();
+          wait (toe_accepted - case_start >= beat_total / 2 || stim_abort);
+          axil_acquire_between();
           for (int w = 0; w < 3; w++)
             reg_write(tag_addr(SPARE_TAG + 5, w), pattern(SPARE_TAG + 5, w, 5), 2'b00);
           ready_low[0] = 1'b1;
@@ -1693,6 +1818,27 @@ module rxe_tb;
       join
       finish_case();
     end
+    test_end();
+  endtask
+
+  // TEST: PAGE PUSH IN THE FIRST CYCLE AFTER A CORE RESET
+  // Register accesses are served during the sweep, so the page lands at once
+  // and toe_ready must still stay low until the sweep ends.
+  task automatic test_sweep_push();
+    logic [31:0] data;
+    test_begin("sweep_push");
+    set_readies(100, 0);
+    core_rst_n = 1'b0;
+    cycles(24);
+    core_rst_n = 1'b1;
+    track_clear();
+    axil_acquire();
+    reg_write(ADDR_PAGE_LO, 32'h0000_3000, 2'b00);
+    reg_write(ADDR_PAGE_HI, 32'h0000_00b8, 2'b00);
+    reg_read(ADDR_STATUS, 32'h0000_0101, 32'h0000_1f01, 2'b00, data);
+    wait_sweep_end();
+    reg_read(ADDR_STATUS, 32'h0000_0100, 32'h0000_1f01, 2'b00, data);
+    axil_release();
     test_end();
   endtask
 
@@ -1733,8 +1879,12 @@ module rxe_tb;
   // one that is already in phase and must not disturb it.
   task automatic test_div_sync();
     bit loaded;
+    int in_phase_start;
+    int out_of_phase_start;
     test_begin("div_sync");
     set_readies(100, 0);
+    in_phase_start = syncs_in_phase;
+    out_of_phase_start = syncs_out_of_phase;
     load_case("capsules", loaded);
     if (loaded) begin
       fork
@@ -1754,6 +1904,10 @@ module rxe_tb;
         end
       join
       finish_case();
+      $display("div_sync: %0d pulses in phase, %0d out of phase",
+               syncs_in_phase - in_phase_start, syncs_out_of_phase - out_of_phase_start);
+      if (syncs_in_phase == in_phase_start || syncs_out_of_phase == out_of_phase_start)
+        fail("the divider restarts did not cover both an in-phase and an out-of-phase pulse");
     end
     test_end();
   endtask
@@ -1810,7 +1964,7 @@ module rxe_tb;
         test_cases(names, 100, 0);
       end
       "errors": begin
-        names = {"errors", "open_lines"};
+        names = {"errors", "open_lines", "tag_checks"};
         test_cases(names, 100, 0);
       end
       "backpressure_1": begin
@@ -1823,6 +1977,7 @@ module rxe_tb;
       end
       "reset_core": begin
         test_core_reset_dma();
+        test_sweep_push();
         core_reset_quiet();
         test_begin("after_core_reset");
         run_case("boundaries");
@@ -1865,7 +2020,7 @@ module rxe_tb;
   // WATCHDOG
   initial begin
     int limit;
-    limit = 400000;
+    limit = 100000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
     #(real'(limit) * period_ns);
     $display("BENCH FAIL watchdog: test %s still running after %0d core cycles", current_test, limit);

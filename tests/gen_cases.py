@@ -188,7 +188,7 @@ class Case:
 
     # INPUT
 
-    def beat(self, conn, data, idle=0, measure=False):
+    def beat(self, conn, data, idle=0, measure=False, ahead=False):
         if self.refill:
             low, high = self.refill
             model = self.model
@@ -199,7 +199,7 @@ class Case:
         start = self.stream_positions.get(conn, 0)
         self.stream_positions[conn] = start + len(data)
         self.beat_ranges.append((conn, start, start + len(data)))
-        return self.add(Beat(conn, bytes(data), idle, measure))
+        return self.add(Beat(conn, bytes(data), idle, measure, ahead=ahead))
 
     def split(self, data, sizes=32):
         beats = []
@@ -786,7 +786,30 @@ def case_open_lines():
 def case_pages():
     case = Case("pages", 1010, "Firmware context and tag writes while a CapsuleCmd with data waits on a "
                 "nearly empty free-page queue, and a push to a full queue (design review S6).")
-    case.push_pages(2)
+
+    # one page left: the second of two capsules waits on the port while its
+    # connection's context is rewritten, and is parsed with the new digests
+    case.push_pages(1)
+    case.open_connections([7])
+    taker = capsule(sqe(case.random, 0x70), case.random.randbytes(24))
+    waiter = capsule(sqe(case.random, 0x71), case.random.randbytes(200), hd=True, dd=True)
+    case.send(7, taker)
+    if case.stream_positions[7] % 32:
+        fail(case, "the first capsule does not end a beat")
+    case.beat(7, waiter[:32], ahead=True)
+    case.ctx_read(7, RUNNING, hd=0, dd=0)
+    case.ctx_write(7, RUNNING, hd=True, dd=True)
+    case.ctx_read(7, RUNNING, hd=1, dd=1)
+    case.push_page()
+    case.push_page()
+    case.send(7, waiter[32:])
+    case.drain()
+    events = case.model.events
+    expect_event(case, events[-2], 4, 0, 7)
+    expect_event(case, events[-1], 4, 0, 7)
+    case.status(pages=1)
+
+    case.push_pages(1)
     case.open_connections([0, 1])
     case.enable_digests(0)
     case.ctx_write(2, EXPECTING_ICREQ)
@@ -827,6 +850,46 @@ def case_pages():
     return case.finish()
 
 
+def case_tag_checks():
+    case = Case("tag_checks", 1111, "A corrupted TTAG that names another connection's valid tag, with the header "
+                "digest in the next beat, and a well-formed H2CData on a tag owned by another connection "
+                "(design review S3, S4).")
+    case.push_pages(6)
+    case.tag_arm(5, 4096, 5)
+    case.tag_arm(9, 4096, 20)
+    case.open_connections([5, 20], hd=True, dd=True)
+
+    # TTAG 5 corrupted to 9: only the header digest decides
+    def retag(data):
+        data[10] = 9
+    corrupted = h2c_data(0x51, 5, 0, case.random.randbytes(300), 1, 1, header_edit=retag)
+    beats = case.send(5, corrupted, sizes=lambda index: 24 if index == 0 else 32)
+    if len(beats[0]) != 24:
+        fail(case, "the header digest does not start the second beat")
+    case.drain()
+    expect_event(case, case.model.events[-1], 6, 2, 5)
+    case.tag_read(5, progress=0)
+    case.tag_read(9, progress=0)
+    case.ctx_read(5, STOPPED)
+
+    # connection 5 again, now with tag 9 itself
+    case.ctx_write(5, EXPECTING_ICREQ)
+    case.send(5, icreq(0, 0, 3, 8))
+    case.drain()
+    case.enable_digests(5)
+    case.send(5, h2c_data(0x52, 9, 0, case.random.randbytes(200), 1, 1))
+    case.drain()
+    expect_event(case, case.model.events[-1], 6, 6, 5)
+    case.tag_read(9, progress=0)
+
+    # the owner still finds its tag as it was armed
+    case.send(20, h2c_data(0x201, 9, 0, case.random.randbytes(200), 1, 1, last=True))
+    case.drain()
+    expect_event(case, case.model.events[-1], 5, 0, 20)
+    case.tag_read(9, progress=200)
+    return case.finish()
+
+
 CASES = {
     "workload": case_workload,
     "interleave": case_interleave,
@@ -838,6 +901,7 @@ CASES = {
     "errors": case_errors,
     "open_lines": case_open_lines,
     "pages": case_pages,
+    "tag_checks": case_tag_checks,
 }
 
 

@@ -235,6 +235,24 @@ def test_timing_dependent_stimulus_is_refused():
         model.step(Beat(0, b"x"))
 
 
+def test_beat_offered_ahead_is_taken_at_the_push():
+    model = running_model(pages=1)
+    send(model, 0, capsule(sqe(random.Random(1), 7), b"d" * 24))
+    assert model.page_count() == 0
+    model.step(Beat(0, b"\x04", ahead=True))
+    write_entry(model, rxe_ref.CTX_WINDOW, 0, [rxe_ref.RUNNING | 0xC, 0, 0, 0])
+    assert model.connections[0].position == 0
+    model.step(AxilWrite(rxe_ref.REG_PAGE_LO, 5 << 12))
+    model.step(AxilWrite(rxe_ref.REG_PAGE_HI, 0xB7))
+    assert model.connections[0].position == 1 and model.connections[0].header_digest
+
+
+def test_beat_offered_ahead_needs_an_empty_queue():
+    model = running_model(pages=2)
+    with pytest.raises(ModelError):
+        model.step(Beat(0, b"\x04", ahead=True))
+
+
 # GENERATED CASES
 
 def test_cases_exist():

@@ -103,7 +103,7 @@ Clocks
 ``div2_clk`` and ``div4_clk`` are made in the block from ``core_clk`` by a two-bit count. Both divided clocks rise at the same core edges every fourth cycle, and ``div2_clk`` rises again two core cycles later. The count has no reset. It is set by ``div_sync`` alone:
 
 - ``div_sync`` is registered at the pin. Let P be the core edge at which that register captures 1.
-- Both divided clocks rise together at edge P+5. Between P+2 and P+4 neither rises: a divided clock that is low stays low. No high or low phase is ever shorter than normal.
+- Both divided clocks rise together at edge P+5. Between P+2 and P+4 neither rises, unless the divider was already in phase: a divided clock that is low stays low. No high or low phase is ever shorter than normal.
 - A divider that was already in phase (both clocks rising at P+1) is not disturbed.
 - The chip pulses ``div_sync`` at least once after power-up; until then the phase of the divided clocks is unknown, and in simulation their value is unknown.
 
@@ -371,9 +371,9 @@ Requests that meet
    * - resource
      - outcome
    * - a context entry, between the pipeline and firmware
-     - the firmware access waits until the entry has drained; beats of that connection after it see the firmware's entry
+     - the firmware access waits until the entry has drained; beats accepted before the request reaches the core see the old entry, and beats of that connection after it see the firmware's entry
    * - a tag entry, between H2CData headers and firmware
-     - a header acted on before the commit uses the old entry and its progress update lands before the commit; a later header uses the committed entry
+     - a header in a beat accepted before the commit reaches the core uses the old entry and its progress update lands before the commit; a later header uses the committed entry
    * - two H2CData headers for one tag in one beat or back to back
      - the second is checked against the progress that the first wrote
    * - the context and header/tail SRAMs

@@ -174,7 +174,9 @@ Memories, clock gates, clock muxes and reset synchronizers sit behind wrappers: 
 Passes over a beat
 ~~~~~~~~~~~~~~~~~~
 
-A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. When a beat needs more, the input register keeps it for another pass starting where the first ended, and ``toe_ready`` is 0 for that cycle. With 4 KiB PDUs this happens at most once per PDU.
+A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. A pass also ends where a header ends, and the bytes after it are parsed in the next pass against the saved header. When a beat needs more, the input register keeps it for another pass starting where the first ended, and ``toe_ready`` is 0 for that cycle. With 4 KiB PDUs this happens at most once per PDU; a stream of short capsules without data loses one cycle per capsule. The second slice is used only where a data section ends its PDU at byte 9 or later of a beat, and there it collects the next header's bytes. The length and digest-flag checks are made at edge 4, with the header digest, tag and capsule-length checks.
+
+Firmware accesses are ordered after the beats accepted before the request reaches the core: those beats are parsed first. Later beats of the same connection wait at stage 1 for a context access, and every beat waits at stage 1 for a tag access, while the input goes on accepting. For the page rule, ``toe_ready`` counts a completing capsule and a beat whose pass may continue as page claims, which can delay acceptance by a cycle but changes no outcome.
 
 Context pipeline
 ~~~~~~~~~~~~~~~~

@@ -209,7 +209,7 @@ Free lines are counted ahead: the input stalls unless staging has room for every
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (doc/interface.rst, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (doc/interface.rst, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -252,7 +252,10 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - at least 16 free entries
    * - ``sqe_valid``, ``sqe_data[511:0]``, ``sqe_conn[7:0]``, ``sqe_has_data``
      - pipe
-     - a complete, checked SQE; with ``sqe_has_data`` it also takes the head page
+     - a complete, checked SQE; with ``sqe_has_data`` it also takes the head page; ``sqe_data`` holds until ``sqe_ready`` returns, and no other SQE passes the parse stage while one is at edges 3 to 5
+   * - ``sqe_ready``
+     - capsules
+     - the pipe may pass an SQE at the parse stage in this cycle
    * - ``page_head[63:12]``, ``page_count[4:0]``
      - capsules
      - head of the free-page queue and its fill

@@ -117,6 +117,7 @@ module rxe #(
   logic [511:0]      sqe_data;
   logic [7:0]        sqe_conn;
   logic              sqe_has_data;
+  logic              sqe_ready;
   logic [63:12]      page_head;
   logic [4:0]        page_count;
   logic              capsule_room;
@@ -160,6 +161,7 @@ module rxe #(
     .sqe_data     (sqe_data),
     .sqe_conn     (sqe_conn),
     .sqe_has_data (sqe_has_data),
+    .sqe_ready    (sqe_ready),
     .page_head    (page_head),
     .page_count   (page_count),
     .capsule_room (capsule_room),
@@ -220,6 +222,7 @@ module rxe #(
     .sqe_data       (sqe_data),
     .sqe_conn       (sqe_conn),
     .sqe_has_data   (sqe_has_data),
+    .sqe_ready      (sqe_ready),
     .page_head      (page_head),
     .page_count     (page_count),
     .capsule_room   (capsule_room),

@@ -9,6 +9,7 @@ module rxe_capsule (
   input  logic [511:0]  sqe_data,
   input  logic [7:0]    sqe_conn,
   input  logic          sqe_has_data,
+  output logic          sqe_ready,      // the pipe may pass an SQE this cycle
   output logic [63:12]  page_head,
   output logic [4:0]    page_count,
   output logic          capsule_room,
@@ -24,13 +25,7 @@ module rxe_capsule (
 );
 
   localparam int SLOTS = 32;
-  localparam int ROOM = 8;
-
-  // After the last cycle with room granted, the beats already accepted can
-  // still complete seven SQEs, three or more cycles apart, and the SRAM stores
-  // one every eight cycles. Room also waits for an empty stage, which leaves
-  // at most five SQEs staged.
-  localparam int STAGED = 5;
+  localparam int ROOM = 8;    // SQEs that the beats already accepted can still complete
 
   // Fetch depth covering the SRAM read and the port load at one word a cycle
   localparam int FETCHED = 3;
@@ -119,37 +114,58 @@ module rxe_capsule (
     assign slot_page[k] = page_value;
   end
 
-  // SQE STAGE
-  logic [511:0]                 stage_sqe [STAGED];
-  logic [2:0]                   stage_read;
-  logic [2:0]                   stage_write;
-  logic [2:0]                   store_word;
-  logic                         store_active;
-  logic                         store_done;
+  // SQE ROWS
+  // The pipe keeps sqe_data until sqe_ready returns, so the rows are taken
+  // straight from it, one a cycle, and registered next to the SRAM.
+  logic [2:0]  take_word;        // row of sqe_data taken this cycle
+  logic [2:0]  take_word_next;
+  logic        taking;
+  logic        row_valid;
+  logic [2:0]  row_word;
+  logic [63:0] row_data;
+  logic        row_write;
+  logic        store_done;
 
-  function automatic logic [2:0] stage_step(input logic [2:0] index);
-    stage_step = (index == 3'(STAGED - 1)) ? 3'd0 : index + 3'd1;
-  endfunction
+  assign taking = sqe_take || take_word != 3'd0;
+  assign take_word_next = take_word + {2'b0, taking};
+  assign row_write = row_valid && !rst;
+  assign store_done = row_write && row_word == 3'd7;
 
-  assign store_active = slot_store != slot_claim && !rst;
-  assign store_done = store_active && store_word == 3'd7;
-
-  for (genvar k = 0; k < STAGED; k++) begin : g_stage
-    logic stage_clock;
-    logic [511:0] sqe_value;
-
-    rxe_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (sqe_take && stage_write == 3'(k)),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
-      sqe_value <= sqe_data;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_word <= 3'd0;
+      row_valid <= 1'b0;
+    end else begin
+      take_word <= take_word_next;
+      row_valid <= taking;
     end
+  end
 
-    assign stage_sqe[k] = sqe_value;
+  always_ff @(posedge clk) begin
+    row_word <= take_word;
+  end
+
+  logic row_clock;
+
+  rxe_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (taking),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_data <= sqe_data[64*take_word +: 64];
+  end
+
+  // A pass at the parse stage reaches this unit three cycles later and the
+  // pipe allows none while an SQE is in flight, so ready may rise with the
+  // cycle that takes row 7.
+  always_ff @(posedge clk) begin
+    if (rst)
+      sqe_ready <= 1'b0;
+    else
+      sqe_ready <= take_word_next == 3'd7 || take_word_next == 3'd0;
   end
 
   // PORT STATE
@@ -172,28 +188,16 @@ module rxe_capsule (
       slot_claim <= 6'd0;
       slot_store <= 6'd0;
       slot_send <= 6'd0;
-      stage_read <= 3'd0;
-      stage_write <= 3'd0;
-      store_word <= 3'd0;
     end else if (rst) begin
       slot_claim <= slot_send + {5'b0, keep_slot};
       slot_store <= slot_send + {5'b0, keep_slot};
       if (issue_last)
         slot_send <= slot_send + 6'd1;
-      stage_read <= 3'd0;
-      stage_write <= 3'd0;
-      store_word <= 3'd0;
     end else begin
-      if (sqe_take) begin
+      if (sqe_take)
         slot_claim <= slot_claim + 6'd1;
-        stage_write <= stage_step(stage_write);
-      end
-      if (store_active)
-        store_word <= store_word + 3'd1;
-      if (store_done) begin
+      if (store_done)
         slot_store <= slot_store + 6'd1;
-        stage_read <= stage_step(stage_read);
-      end
       if (issue_last)
         slot_send <= slot_send + 6'd1;
     end
@@ -201,12 +205,10 @@ module rxe_capsule (
 
   // CAPSULE ROOM
   logic [5:0] claim_next;
-  logic [5:0] store_next;
   logic [5:0] send_next;
   logic [5:0] slots_used;
 
   assign claim_next = slot_claim + {5'b0, sqe_take};
-  assign store_next = slot_store + {5'b0, store_done};
   assign send_next = slot_send + {5'b0, issue_last};
   assign slots_used = claim_next - send_next;
 
@@ -214,15 +216,13 @@ module rxe_capsule (
     if (rst)
       capsule_room <= 1'b0;
     else
-      capsule_room <= (slots_used <= 6'(SLOTS - ROOM)) && claim_next == store_next;
+      capsule_room <= (slots_used <= 6'(SLOTS - ROOM));
   end
 
   // CAPSULE SRAM
   // Stores go first, and the port fetches in the cycles left over.
   logic        issue_more;
   logic        fetch_room;
-  logic [511:0] store_entry;
-  logic [63:0]  store_data;
   logic        issue_read;
   logic        ram_ce;
   logic [7:0]  ram_addr;
@@ -232,19 +232,17 @@ module rxe_capsule (
 
   assign fetch_room = {1'b0, fetched_count} + {2'b0, fetch_valid} < 3'(FETCHED);
   assign issue_more = issue_word != 4'd0 || (slot_send != slot_store && out_word == 4'd0 && !rst);
-  assign issue = fetch_room && issue_more && !flush && (issue_word == 4'd8 || !store_active);
+  assign issue = fetch_room && issue_more && !flush && (issue_word == 4'd8 || !row_write);
   assign issue_read = issue && issue_word != 4'd8;
-  assign ram_ce = store_active || issue_read;
-  assign ram_addr = store_active ? {slot_store[4:0], store_word} : {slot_send[4:0], issue_word[2:0]};
-  assign store_entry = stage_sqe[stage_read];
-  assign store_data = store_entry[64*store_word +: 64];
+  assign ram_ce = row_write || issue_read;
+  assign ram_addr = row_write ? {slot_store[4:0], row_word} : {slot_send[4:0], issue_word[2:0]};
 
   rxe_sram_256x64 u_capsule_ram (
     .clk   (clk),
     .ce    (ram_ce),
-    .we    (store_active),
+    .we    (row_write),
     .addr  (ram_addr),
-    .wdata (store_data),
+    .wdata (row_data),
     .rdata (ram_rdata)
   );
 
@@ -341,6 +339,13 @@ module rxe_capsule (
     end
     if (port_take && out_word == 4'd0)
       cap_conn <= slot_conn[slot_send[4:0]];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sqe_valid && take_word != 3'd0));
+    end
   end
 
 endmodule

@@ -29,6 +29,7 @@ module rxe_pipe #(
   output logic [511:0]        sqe_data,
   output logic [7:0]          sqe_conn,
   output logic                sqe_has_data,
+  input  logic                sqe_ready,
   input  logic [63:12]        page_head,
   input  logic [4:0]          page_count,
   input  logic                capsule_room,
@@ -270,7 +271,11 @@ module rxe_pipe #(
   // A lookup at edge 4 right after one whose progress is written at edge 5
   // would meet it on the single tag port, so it waits a pass.
   assign allow_tag = !tag_lookup_pending;
-  assign allow_sqe = !stage3_sqe && !stage4_sqe;
+
+  // The capsule unit takes the SQE from sqe_data a row a cycle after
+  // sqe_valid, so another SQE passes only with none in flight and with
+  // sqe_ready.
+  assign allow_sqe = !stage3_sqe && !stage4_sqe && !sqe_valid && sqe_ready;
 
   // SEGMENTS
   // Each slice sees the beat from its own first byte. The second slice runs
@@ -578,8 +583,8 @@ module rxe_pipe #(
     stage3_data <= beat_data;
   end
 
-  // SQE is held from edge 3, so no other SQE may pass the parse stage until
-  // this one has left at edge 5.
+  // SQE is held from edge 3 until the capsule unit has taken its rows, so no
+  // other SQE may pass the parse stage before sqe_ready returns.
   logic sqe_clock;
 
   rxe_clock_gate u_sqe_gate (

@@ -345,7 +345,7 @@ Core reset (``core_rst_n``):
 - The pipeline, staging, open lines, line queue, event queue, capsule buffer and free-page queue are cleared. ``toe_ready`` is 0.
 - A capsule or event already on its port is finished first: the remaining words of the capsule in flight, and the event in the output register, are sent when the port accepts them. Then the port stays idle until the reset ends. A capsule is on its port once its word 0 is in the output register.
 - A PAGE_HI write during a core reset answers SLVERR and pushes nothing.
-- A line in the DMA output register belongs to the div4 domain and is sent as usual. The reset core does not count its acceptance.
+- A line in the DMA output register belongs to the div4 domain and is sent as usual. The reset core does not count its acceptance. A line offered in the core cycle before the reset reaches the staging unit is also loaded and sent, uncounted, so up to two lines closed before the reset can be written after it, each once.
 - After release, the block sweeps all 256 context entries and all 256 tag entries to 0, one a cycle. ``toe_ready`` stays 0 and window accesses wait until the sweep ends. STATUS bit 0 is 1 during the sweep.
 
 Div2 reset (``div2_rst_n``):

@@ -59,7 +59,7 @@ Stage budget at the slow corner (SS, 0.63 V, 100 C): 941.2 ps minus 28.2 ps of u
 
 Port budgets count from the mean clock arrival at the port registers, so insertion delay does not consume them. The TOE inputs leave 941 − 425 − 28 = 488 ps to the input register, and the 470-ps core outputs leave about 440 ps from the output register. The DMA port has 3765 − 1500 − 113 = 2150 ps for ``dma_ready`` to reach the 1,217 load enables of the output register.
 
-Staging to DMA: the line is read from all four banks at the core edge just before the div4 edge and is captured by the div4 output register at that edge, so the path has one core period: 240 ps from the banks plus the wire to the output band (at most about 60 um) and the load-enable mux.
+Staging to DMA: the line is read from all four banks at the core edge just before the div4 edge and is captured by the div4 output register at that edge, so the path has one core period. The offer, its line record and the bank read are held across the div4 edge, so every value that the core launches into a div4 register is unchanged across the edge that the two clocks share. The path has 240 ps from the banks plus the wire to the output band (at most about 60 um) and the load-enable mux.
 
 Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (with ``dma_ready`` high):
 
@@ -200,9 +200,9 @@ Each digest engine folds the connection's CRC state into the data at the first v
 Staging
 ~~~~~~~
 
-Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read for the DMA port goes first at a bank, and a chunk that meets it waits in the bank's write buffer.
+Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, which holds two chunks.
 
-A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge whose line read would meet a chunk still waiting for that line in a write buffer carries no line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
+A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
 
 Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
 

@@ -313,11 +313,12 @@ module rxe_staging (
 
   // LINE READ
   // The read is made in the core cycle before the one that ends on a div4
-  // edge. It is skipped when a bank buffer would overflow or still holds a
+  // edge. It is skipped when a bank buffer could overflow or still holds a
   // chunk of the line.
   logic       read_ready;
   logic [5:0] read_line;
   logic       read_now;
+  logic       read_repeat;
   logic [3:0] bank_conflict;
   logic [3:0] bank_hazard;
   logic       offer_valid;
@@ -327,14 +328,26 @@ module rxe_staging (
   assign read_ready = queue_load != queue_tail;
   assign read_now = div4_edge_soon && !div4_rst && read_ready && !(|bank_conflict) && !(|bank_hazard);
 
+  // The offer is held across the div4 edge and the banks repeat the read at
+  // it, because div4_clk rises from a divider flop and, without delays,
+  // captures what the core launches at that same edge. A core reset clears
+  // the offer only after that edge.
+  assign read_repeat = offer_valid && div4_edge_next;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (read_repeat)
+      offer_valid <= 1'b1;
+    else if (rst)
       offer_valid <= 1'b0;
-      offer_taken <= 1'b0;
-    end else begin
+    else
       offer_valid <= read_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offer_taken <= 1'b0;
+    else
       offer_taken <= offer_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -397,7 +410,7 @@ module rxe_staging (
       .chunk_quarter   (first_quarter),
       .chunk_line      ({second_line, first_line}),
       .chunk_data      (chunk_data),
-      .read            (read_now),
+      .read            (read_now || read_repeat),
       .read_line       (read_line),
       .buffer_conflict (bank_conflict[q]),
       .buffer_hazard   (bank_hazard[q]),
@@ -582,9 +595,12 @@ module rxe_staging (
   end
 
   // CHECKS
+  // The load pointer moves only in the cycle after a div4 edge, so the
+  // repeated read finds the line of the first one.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (allocated <= spare_count);
+      assert (!read_repeat || read_line == offer_line);
     end
   end
 

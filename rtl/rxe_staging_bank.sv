@@ -12,9 +12,9 @@ module rxe_staging_bank #(
   input  logic [1:0][5:0]   chunk_line,
   input  logic [1:0][255:0] chunk_data,
 
-  input  logic              read,
+  input  logic              read,              // the port reads read_line at this edge
   input  logic [5:0]        read_line,
-  output logic              buffer_conflict,   // a chunk arrives while the buffer is full
+  output logic              buffer_conflict,   // a line read starting now could overflow the buffer
   output logic              buffer_hazard,     // the buffer holds a chunk of read_line
 
   input  logic              load,              // output register loads at this div4 edge
@@ -38,53 +38,85 @@ module rxe_staging_bank #(
   assign incoming_data = take_first ? chunk_data[0] : chunk_data[1];
 
   // WRITE BUFFER
-  logic         buffer_valid;
-  logic [5:0]   buffer_line;
-  logic [255:0] buffer_data;
-  logic         buffer_store;
-  logic         buffer_clock;
+  // Two entries in arrival order, entry 0 the older. A line read holds the
+  // port for two edges, so a chunk can arrive at each of them.
+  logic [1:0]       held;
+  logic [1:0][5:0]  held_line;
+  logic [255:0]     older_data;
+  logic [255:0]     newer_data;
+  logic             older_load;
+  logic             newer_load;
+  logic [1:0]       held_next;
+  logic             older_clock;
+  logic             newer_clock;
 
-  assign buffer_store = incoming && (read || buffer_valid);
-  assign buffer_conflict = incoming && buffer_valid;
-  assign buffer_hazard = buffer_valid && buffer_line == read_line;
+  // Only the older entry is compared, because a read never starts while the
+  // newer one is full.
+  assign buffer_conflict = held[1] || (held[0] && incoming);
+  assign buffer_hazard = held[0] && held_line[0] == read_line;
+
+  // While the port reads, the chunk takes the first free entry. Otherwise
+  // the oldest of buffer and chunk goes to the SRAM and the rest move up.
+  always_comb begin
+    if (read) begin
+      older_load = incoming && !held[0];
+      newer_load = incoming && held[0];
+      held_next = {held[1] || (held[0] && incoming), held[0] || incoming};
+    end else begin
+      older_load = held[0] && (held[1] || incoming);
+      newer_load = held[1] && incoming;
+      held_next = {held[1] && incoming, held[1] || (held[0] && incoming)};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      buffer_valid <= 1'b0;
-    else if (read)
-      buffer_valid <= buffer_valid || incoming;
+      held <= 2'b00;
     else
-      buffer_valid <= buffer_valid && incoming;
+      held <= held_next;
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_store)
-      buffer_line <= incoming_line;
+    if (older_load)
+      held_line[0] <= (held[1] && !read) ? held_line[1] : incoming_line;
+    if (newer_load)
+      held_line[1] <= incoming_line;
   end
 
-  rxe_clock_gate u_buffer_gate (
+  rxe_clock_gate u_older_gate (
     .clk         (clk),
-    .enable      (buffer_store),
+    .enable      (older_load),
     .test_enable (scan_en),
-    .gated_clk   (buffer_clock)
+    .gated_clk   (older_clock)
   );
 
-  always_ff @(posedge buffer_clock) begin
-    buffer_data <= incoming_data;
+  always_ff @(posedge older_clock) begin
+    older_data <= (held[1] && !read) ? newer_data : incoming_data;
+  end
+
+  rxe_clock_gate u_newer_gate (
+    .clk         (clk),
+    .enable      (newer_load),
+    .test_enable (scan_en),
+    .gated_clk   (newer_clock)
+  );
+
+  always_ff @(posedge newer_clock) begin
+    newer_data <= incoming_data;
   end
 
   // SRAM PORT
-  // The line read goes first, then the buffered chunk, then the new one.
+  // The line read goes first, then the oldest buffered chunk, then the new one.
   logic         ram_ce;
   logic         ram_we;
   logic [5:0]   ram_addr;
   logic [255:0] ram_wdata;
   logic [255:0] ram_rdata;
 
-  assign ram_ce = read || buffer_valid || incoming;
+  assign ram_ce = read || held[0] || incoming;
   assign ram_we = !read;
-  assign ram_addr = read ? read_line : (buffer_valid ? buffer_line : incoming_line);
-  assign ram_wdata = buffer_valid ? buffer_data : incoming_data;
+  assign ram_addr = read ? read_line : (held[0] ? held_line[0] : incoming_line);
+  assign ram_wdata = held[0] ? older_data : incoming_data;
 
   rxe_sram_64x256 u_ram (
     .clk   (clk),
@@ -96,7 +128,8 @@ module rxe_staging_bank #(
   );
 
   // DMA OUTPUT QUARTER
-  // Loaded from the SRAM output register at the div4 edge that follows the read.
+  // Loaded from the SRAM output at the div4 edge. The read is repeated at
+  // that edge, so the output is the same on both sides of it.
   logic [31:0] byte_enable;
   logic        output_clock;
 
@@ -116,6 +149,13 @@ module rxe_staging_bank #(
   always_ff @(posedge output_clock) begin
     dma_data <= ram_rdata;
     dma_be <= byte_enable;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read && held[1] && incoming));
+    end
   end
 
 endmodule

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/rxe.v"
-odb = "build/flow/final/rxe.odb"
-gds = "build/flow/final/rxe.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # MODES
 [[mode]]

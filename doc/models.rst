@@ -1,0 +1,238 @@
+Protocol models
+===============
+
+Two protocols of the block are model-checked in Murphi. The first is the sequence of PDUs and firmware actions on a connection, where a message that the connection's state does not expect must end in exactly the specified error. The second is the context pipeline, which reads a connection's state at the parse stage and writes it back up to three cycles later, while other connections and firmware use the same SRAMs. Both models run at two connections and two tags, the smallest size at which requests collide. The pipeline model has a second run at three connections, because two connections never fill the write-back buffer.
+
+The checker is rumur from the Debian package ``rumur``. Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads. The runs are not part of CI.
+
+.. code-block:: sh
+
+   make model                 # three runs, each stopped after 300 s
+   make -C model faults       # every planted fault must be reported by its check
+
+Logs, generated C and the fault variants go to ``build/model/``.
+
+PDU sequence model
+------------------
+
+``model/pdu_sequence.m`` follows the Vivianite-RXE interface, sections Connections, PDUs, Host writes, Free pages and Events. It holds:
+
+- per connection, the state (closed, expecting ICReq, running, stopped), one enable for both digests, and the PDU in progress;
+- two transfer tags with valid, owner and progress, each armed with a buffer of one H2CData;
+- a free-page queue of one page, a DMA port that holds one host write, and an event queue of two events;
+- the firmware actions: open a connection, answer the ICReq and set the digests, arm a tag, invalidate a tag, push a page.
+
+A PDU arrives in up to four steps: the first bytes (type and length fields), the header end with its digest, the data, and the PDU end with the data digest. The host may send any of ICReq, H2CTermReq, CapsuleCmd with or without data, H2CData and an unknown type in any state, with wrong length fields, a failing header or data digest, a tag of another connection, a DATAO outside the progress, or in-capsule data over 4096 bytes. An error decided from the first bytes is raised either there or at the header end, since the specification allows both. A write waits on the DMA port, and an event waits until every write queued before it has been accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - property
+   * - a PDU gave more events than specified, a PDU ended without its events
+     - every PDU gives exactly its events: two for an accepted ICReq, none for a PDU of a stopped connection, one otherwise, so an unexpected message gives one error event
+   * - an event left after the stop event of its connection
+     - events of a connection leave in order, and nothing follows its stop
+   * - a stopped connection has no PDU acted on (invariant)
+     - a fatal error or H2CTermReq stops the connection at once
+   * - a host write after a fatal error
+     - no write follows a failed check
+   * - a buffer unit written twice
+     - tag progress moves forward, so every unit is written once
+   * - a host write into another connection's buffer
+     - tag ownership
+   * - a buffer was released while a PDU can still write into it
+     - firmware reuses a buffer only when no PDU acted on with its entry is left
+   * - a capsule left before its header digest passed
+     - the SQE leaves only after its header digest matched
+   * - an event left before its data
+     - the CapsuleCmd and H2CData events come after their host writes
+   * - event queue overflow
+     - the input waits while the event queue could overflow
+   * - rumur deadlock check, and the liveness property "every connection can return to a PDU boundary with the ports empty"
+     - no state is stuck, and no connection is stuck while others move
+
+The model leaves out byte positions, beats and the pipeline timing, which the context pipeline model covers. It also leaves out PLEN values (a wrong length is one choice), separate header and data digest enables, capsule slots, ICReq and H2CTermReq field values, resets, and the free-page claim per accepted beat: a capsule with data waits for a page at its header end, while the block holds the whole input.
+
+Context pipeline model
+----------------------
+
+``model/context_pipeline.m`` follows ``rxe_ingress``, ``rxe_pipe`` and ``rxe_tag`` edge by edge, with the stalls and forwarding paths of the RTL and no others. It holds:
+
+- stage 1 with its SRAM read, made either at stage 1 or ahead for the beat about to enter it;
+- the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, and the write-back buffer (two entries);
+- the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edge 3 and 4 and the progress write at edge 5;
+- passes of six kinds: header bytes, a header that completes an H2CData and starts its data, data, data end, data end with the next header, and the data start after it, so a beat takes one or two passes;
+- a fatal error at the late stage of a pass that completes a header, which stops the connection;
+- context and tag window requests with the stage-1 hold, the drain, the flush of the open context, and the withdrawal of a request by a div2 reset.
+
+Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL: the early fields (state, offsets, saved header bytes) written by the parse at edge 3, the CRC state produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer written at edge 5. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - property
+   * - the parse used a stale early field, the digest used a stale CRC state, the merge used a stale residue, the host address used a stale pointer
+     - data: every pass sees the newest state of its connection
+   * - the parse stage found no context, a late field found no context
+     - data: the context is open or buffered wherever a pass needs it
+   * - a write-back undid a newer write
+     - ownership: a write-back never undoes a window write or a later value
+   * - a connection lives in at most one slot (invariant)
+     - order: one live copy, so the writes of an entry land in order
+   * - two tag accesses in one cycle
+     - the single tag port, with no forwarding path
+   * - a stopped connection has no live pass after the stop (invariant)
+     - no pass goes on after a fatal error
+   * - an eviction found no free entry
+     - stage 1 waits for write-back room
+   * - a window access waited too long
+     - every window access takes its SRAM cycle within 16 cycles of the request
+   * - a beat waited too long at stage 1
+     - with no window request open, a beat waits fewer than 8 cycles at stage 1
+   * - rumur deadlock check
+     - no stuck state
+
+Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, swaps from the write-back buffer, urgent write-backs, flushes, withdrawn requests, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
+
+The capacity run takes three connections, one write-back entry, one tag and beats of data and data end only. It reaches a beat that waits for a free write-back entry, which two connections and two entries never do. The logic is the same for any number of entries.
+
+The model leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error. A run with four connections and two write-back entries was too slow for the five-minute limit (about 2.3 million states in 267 s).
+
+Results
+-------
+
+From ``make model``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - pdu_sequence
+     - 2,787,800
+     - 20,304,273
+     - 163
+     - no error, every cover hit, liveness proved
+   * - context_pipeline
+     - 2,550,313
+     - 28,819,953
+     - 222
+     - no error, every cover hit
+   * - context_pipeline-capacity
+     - 259,150
+     - 2,161,910
+     - 14
+     - no error, every cover hit
+
+From ``make -C model faults``, every planted fault was reported by its check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - model and fault
+     - fault
+     - reported by
+   * - pdu_sequence 1
+     - the buffer of an invalidated tag is reused at once
+     - a buffer was released while a PDU can still write into it
+   * - pdu_sequence 2
+     - the SQE leaves before the header digest compare
+     - a capsule left before its header digest passed
+   * - pdu_sequence 3
+     - an error event overtakes the queued events
+     - an event left after the stop event of its connection
+   * - pdu_sequence 4
+     - events do not wait for host writes
+     - an event left before its data
+   * - pdu_sequence 5
+     - the tag owner is not checked
+     - a host write into another connection's buffer
+   * - pdu_sequence 6
+     - progress is not advanced at the header
+     - a buffer unit written twice
+   * - pdu_sequence 7
+     - a failed PDU still writes its data
+     - a host write after a fatal error
+   * - pdu_sequence 8
+     - H2CTermReq also gives a stop event
+     - a PDU gave more events than specified
+   * - pdu_sequence 9
+     - the ICReq MAXR2T event is lost
+     - a PDU ended without its events
+   * - pdu_sequence 10
+     - a fatal error does not drop the rest of the PDU
+     - a stopped connection has no PDU acted on
+   * - pdu_sequence 11
+     - the header end does not wait for room for two events
+     - event queue overflow
+   * - pdu_sequence 12
+     - line acceptance does not release waiting events
+     - deadlock
+   * - pdu_sequence 13
+     - the header end waits for one event entry too many (run without the deadlock check)
+     - every connection can return to a PDU boundary
+   * - context_pipeline 1
+     - no bypass from the write-back buffer
+     - a connection lives in at most one slot
+   * - context_pipeline 2
+     - the window drain skips the write-back buffer
+     - a write-back undid a newer write
+   * - context_pipeline 3
+     - a late write goes to the slot that held the context before the edge's moves
+     - a late field found no context
+   * - context_pipeline 4
+     - no residue from the edge-5 register
+     - the merge used a stale residue
+   * - context_pipeline 5
+     - no CRC state from the digest engine or the edge-5 register
+     - the digest used a stale CRC state
+   * - context_pipeline 6
+     - no spacing between tag lookups
+     - two tag accesses in one cycle
+   * - context_pipeline 7
+     - a tag window access does not wait for lookups in flight
+     - two tag accesses in one cycle
+   * - context_pipeline 8
+     - a fatal error does not silence the passes behind it
+     - a stopped connection has no live pass after the stop
+   * - context_pipeline 9
+     - the buffered context of the beat held at stage 1 is not written back during a window access
+     - a window access waited too long
+   * - context_pipeline 11
+     - the pointer write is skipped like the residue write
+     - the host address used a stale pointer
+   * - context_pipeline 12
+     - the stage-1 hold is not released after the access
+     - a beat waited too long at stage 1
+   * - context_pipeline-capacity 13
+     - stage 1 does not wait for a free write-back entry
+     - an eviction found no free entry
+   * - context_pipeline 14
+     - the open context is flushed while the parse stage holds a beat
+     - the parse stage found no context
+   * - context_pipeline 15
+     - an eviction takes the open context without the parse result of that edge
+     - the parse used a stale early field
+
+Findings and decisions
+----------------------
+
+Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification now states.
+
+- A window access holds stage 1 from the cycle after its request reaches the core, waits until the parse stage is empty and no copy of the entry is at stages 3 and 4, in slot 0 or in the write-back buffer, flushes the open context into the buffer, and then takes the SRAM ahead of every pipeline read and write-back. No request waits for a free SRAM cycle, so there is no 8-cycle rule. The access takes its SRAM cycle at most 7 cycles after the request reaches the core, and its completion follows one cycle later.
+- Tag lookups are two cycles apart. A header that would be looked up in the cycle after another lookup is held one byte short and completes in the next pass, so its read at edge 4 follows the earlier progress write at edge 5 and no forwarding path is needed. A tag window access waits until no lookup is at edge 3 or 4.
+- Late fields follow the context. The edge-5 write goes to slot 0 or to the write-back entry that holds the connection after that edge's moves, so forwarding from the write-back buffer is the buffer itself. The residue write is skipped when the next pass of the same connection is at stage 3, and that pass takes the residue from the edge-5 register. The CRC state comes from the digest engine when the pass ahead is of the same connection, else from the edge-5 register, else from the context.
+- A write-back entry is not written back while a pass of its connection is at stage 3 or 4, or while the connection has a beat at stage 1, unless a window access holds stage 1.
+- A fatal error at edge 5 discards the passes of its connection at stages 2 and 3, and the stop reaches the context at that edge.
+- With no window request open, a beat waits at most 2 cycles at stage 1 at two connections, and at most 4 when it needs a free write-back entry.
+- A PDU whose header was acted on still writes into the buffer of the entry it read, after a later tag write too. Firmware that invalidates a tag reuses its buffer only after the event that completes the transfer (bit 49) or the stop event of the owner connection (code 3 or 6).
+- The host sends nothing between its ICReq and the ICResp, which is the NVMe/TCP rule. The firmware writes a context entry only then or while the connection is closed or stopped, so its write never meets a PDU in progress.
+- Every event waits for the acceptance of every host write queued before it, of any connection.

@@ -124,7 +124,7 @@ The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25
 
 The north edge is the densest: 1,218 pins on two layers give each pin about 0.76 um of edge per layer.
 
-The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000.
+The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000. The first full synthesis (runs/synth-1.rst) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1. Both are about twice the planned size; the causes are in the run record.
 
 Units
 -----

@@ -1,6 +1,6 @@
 // Vivianite-RXE, the NVMe/TCP receive engine.
 module rxe #(
-  parameter int PARSE_SLICES = 2
+  parameter int PARSE_SLICES = 1
 ) (
   // CHIP
   input  logic          core_clk,

@@ -16,82 +16,82 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``dma_ready`` reaches only a flop, so the output register cannot reload at the edge that accepts a line: a line is sent twice or every other div4 cycle is lost, halving the DMA rate (about 50% input rate on 4 KiB PDUs); a registered ``axil_bready`` gives a second B response.
      - fatal
      - The ready inputs of sending ports drive their output register's load enable in the same cycle; a flopped copy of ``dma_ready`` releases staging lines.
-     - bench workload (input rate, latency with a straddling last beat), backpressure run, AXI4-Lite monitor with readies tied high
+     - bench runs ``test=workload`` (input rate, write latency, lines on consecutive div4 edges), ``test=backpressure_1`` and ``test=backpressure_2`` (random ``dma_ready``), AXI4-Lite monitor in every run
    * - R2
      - A A B A: the returning beat of A reads its context before the residue of the previous A beat exists and merges a stale residue; host bytes land at the wrong address.
      - fatal
      - Each late field is forwarded at its consuming stage from every later stage and the write-back buffer.
-     - context pipeline model (A A B A A, A A B B A A); bench interleave run against the reference model
+     - context-pipeline model (A A B A A, A A B B A A); bench runs ``test=interleave`` and ``test=backpressure_1``, byte-exact against the reference model
    * - R3
      - The progress write of PDU X at its end and the tag read of PDU Y's header in the same beat collide on the single tag port; Y is checked against the old progress.
      - fatal
      - Progress is updated at the header (read at edge 4, write at edge 5) and forwarded to later reads of the tag; two tag accesses in one cycle stall the input.
-     - bench tag stream (32 PDUs on one tag, header digest off and on); pipeline model
+     - bench run ``test=tag_stream`` (32 PDUs on one 128 KiB tag, header digest off and on); context-pipeline model
    * - R4
      - A firmware context or tag write is undone by the write-back of a stale in-flight copy, and a context port busy every cycle never serves firmware.
      - fatal
      - A firmware access drains the entry first; a request that has waited 8 cycles takes the next SRAM cycle and stalls the input once; a tag write takes effect at the tag's next header.
-     - bench firmware run; pipeline model
+     - bench runs ``test=firmware`` and ``test=backpressure_2``; context-pipeline model
    * - R5
      - One in-capsule tag per connection: the second of two capsules with data overwrites the first's buffer before firmware can re-arm it.
      - serious
      - Each capsule with data takes its own page from a 16-entry free-page queue; the page address goes out with the SQE.
-     - bench capsule run (two back to back, then 32)
+     - bench runs ``test=capsules`` and ``test=backpressure_1``
    * - R6
      - Incomplete ICReqs or a long H2CTermReq hold all capsule slots, and the beats that would complete them wait behind the stalled input.
      - serious
      - ICReq and H2CTermReq are parsed into events; a capsule slot is taken only by a complete SQE; PLEN is checked per PDU type.
-     - bench ICReq run (17 and 32 interleaved ICReqs, H2CTermReq with PLEN 4096)
+     - bench runs ``test=capsules`` and ``test=backpressure_2`` (case icreq)
    * - R7
      - A core reset alone loses the line waiting in the DMA output register, and splits a capsule across two.
      - serious
      - The DMA and capsule output stages finish the transfer in flight; the reset core does not count that acceptance.
-     - bench reset run (core reset with ``dma_ready`` low, core reset in mid-capsule)
+     - bench run ``test=reset_core``
    * - R8
      - A tag written just after a core reset is cleared by the sweep; a read pending in the core across a div2 reset answers the next read.
      - serious
      - Window accesses wait until the sweep ends; a div2 reset cancels the pending request and drops its completion.
-     - bench reset run (each reset alone, access in the first cycle after)
+     - bench runs ``test=reset_core`` and ``test=reset_div``
    * - R9
      - The unit estimates sum to about 51,200 cells before hold buffers, clock tree, repeaters and spares.
      - minor
      - The planned size counts synthesized logic cells; physical cells are reported apart; ``PARSE_SLICES`` is set from the first synthesis.
-     - first synthesis in the runs table
+     - runs/synth-1.rst (still open: the block maps to about twice the plan)
    * - R10
      - The east-end fallback for two header/tail SRAMs needs 45.4 um where the staging band has 1 um.
      - minor
      - The fallback is dropped; the header/tail transport is pipelined over edges 2 to 5 and the context register sits within about 80 um of the parse slices.
-     - placed timing of the transport and the boundary chain
+     - placed timing (runs/place-1.rst, still open)
    * - S1
      - Sixteen connections each leave an open line and pause mid-PDU; a 17th connection's payload needs an entry, and the beats that would close the others wait behind it on the single input.
      - fatal
      - When the open-line table is full, the oldest open line is closed as a partial line.
-     - bench open-line case
+     - bench runs ``test=errors`` and ``test=backpressure_2`` (case open_lines)
    * - S2
      - A CapsuleCmd with 4 KiB of in-capsule data is delivered after its SQE, long before its data is written or its data digest checked.
      - serious
      - The command processor starts a command with in-capsule data only after the CapsuleCmd event with status 0, which carries the connection and command ID.
-     - bench capsule run (event after the capsule's data lines)
+     - bench runs ``test=capsules``, ``test=backpressure_1`` and ``test=div_sync``
    * - S3
      - A corrupted H2CData header names another valid tag; its progress is written before the header digest arrives, and its payload is written.
      - fatal
      - The header digest is compared at edge 5; the tag update, payload write and SQE delivery depend on the match.
-     - bench error case with a corrupted header digest on a valid tag
+     - bench run ``test=errors`` (case tag_checks)
    * - S4
      - A well-formed H2CData from connection 5 carries a tag armed for connection 20 and writes into its buffer.
      - serious
      - Each tag entry holds its owner connection; a foreign H2CData is a protocol error with no write.
-     - bench error case with a foreign tag
+     - bench run ``test=errors`` (case tag_checks)
    * - S5
      - The reset synchronizer's asynchronous assertion reaches flops of one domain on different edges, so the DMA port can show ``dma_valid`` with address 0.
      - serious
      - Two plain flops follow each synchronizer, so assertion as well as release is synchronous and timed.
-     - bench div4 reset in mid-traffic with ``dma_ready`` high; reset paths in timing
+     - bench runs ``test=reset_core`` and ``test=reset_div``; reset paths timed as in runs/place-1.rst
    * - S6
      - With one free page left, a CapsuleCmd with data waits in the pipeline for a page while a firmware context write waits for it to drain, and pages arrive only through AXI4-Lite behind that write.
      - serious
      - A beat is accepted only while the free-page queue holds more unclaimed pages than the beats ahead of the page stage.
-     - bench pages case
+     - bench run ``test=firmware`` (case pages)
 
 Examined and not taken
 ----------------------

@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run of the flow. WNS and TNS are setup at the slow corner for core_clk (worst of all clocks in brackets where another is worse); hold is the worst hold slack at that corner. Placement runs have ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - after b9d08cf, two slices
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,200 (117,663 cells)
+     - synth-1.rst
+   * - place-1
+     - as synth-1
+     - detailed placement
+     - -650 (div4 -553)
+     - -2,706
+     - -8
+     - not routed
+     - not routed
+     - 35,913 with macros, 55.4% (132,930 cells)
+     - place-1.rst

@@ -36,3 +36,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 35,913 with macros, 55.4% (132,930 cells)
      - place-1.rst
+   * - place-2
+     - after 58b15fa, one slice, work tree
+     - detailed placement
+     - -495.6 (div4 -280.3)
+     - -1,471
+     - -7.1
+     - not routed
+     - not routed
+     - 55.2% with macros (130,400 cells)
+     - place-2.rst

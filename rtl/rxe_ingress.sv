@@ -12,7 +12,7 @@ module rxe_ingress (
 
   input  logic           room,               // staging, event and capsule room together
   input  logic [4:0]     page_count,
-  input  logic [2:0]     page_claims,        // pages claimed and not yet taken, this pass included
+  input  logic [2:0]     page_claims,        // pages claimed and not yet taken, before this pass
 
   output logic           beat_valid,         // beat at the parse stage
   output logic [7:0]     beat_conn,
@@ -32,6 +32,7 @@ module rxe_ingress (
   input  logic           pass_used,          // early fields of this pass are written at edge 3
   input  logic           pass_more,          // the pass may leave bytes of the beat over
   input  logic [5:0]     pass_end,
+  input  logic           pass_done,          // the pass ends the beat
   input  logic           pass_claim,
   input  logic [1:0]     next_state,
   input  logic [15:0]    next_offset,
@@ -169,7 +170,6 @@ module rxe_ingress (
 
   // LOOKUP
   logic [BUFFERED-1:0] stage1_buffer_hit;
-  logic [BUFFERED-1:0] head_buffer_hit;
   logic [BUFFERED-1:0] fw_buffer_hit;
   logic [BUFFERED-1:0] buffer_free;
   logic [BUFFERED-1:0] usable;             // free now or written back at this edge
@@ -198,7 +198,6 @@ module rxe_ingress (
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
       stage1_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn;
-      head_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == head_conn;
       fw_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == fw_ctx_index;
       buffer_free[j] = !slot_valid[j + 1];
     end
@@ -210,9 +209,23 @@ module rxe_ingress (
   assign stage1_open = slot_valid[0] && slot_conn[0] == stage1_conn;
   assign stage1_buffered = |stage1_buffer_hit;
   assign stage1_needs_read = stage1_valid && !stage1_open && !stage1_buffered;
-  assign head_needs_read = !(stage1_valid && stage1_conn == head_conn)
-                           && !(slot_valid[0] && slot_conn[0] == head_conn)
-                           && !(|head_buffer_hit);
+  // The head lookup is made for the pin beat and both skid entries at once,
+  // and the skid state only picks one, because it feeds the SRAM port.
+  logic [2:0][7:0] candidate_conn;       // skid entries 0 and 1, pin
+  logic [2:0]      candidate_needs_read;
+
+  assign candidate_conn = {pin_conn, skid_conn[1], skid_conn[0]};
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      candidate_needs_read[c] = !(stage1_valid && stage1_conn == candidate_conn[c])
+                                && !(slot_valid[0] && slot_conn[0] == candidate_conn[c]);
+      for (int j = 0; j < BUFFERED; j++)
+        candidate_needs_read[c] = candidate_needs_read[c] && !(slot_valid[j + 1] && slot_conn[j + 1] == candidate_conn[c]);
+    end
+  end
+
+  assign head_needs_read = skid_count != 2'd0 ? candidate_needs_read[skid_head] : candidate_needs_read[2];
 
   // FIRMWARE FENCE
   // Beats accepted before a window request reaches the core are parsed
@@ -283,7 +296,7 @@ module rxe_ingress (
   assign stage1_blocked = fw_hold || (stage1_evicts && !stage1_buffered && !any_free);
   assign stage1_has_context = !stage1_needs_read || stage1_ready;
   assign stage2_last = !stage2_valid || !pass_more;
-  assign stage2_done = !stage2_valid || pass_end >= stage2_bytes;
+  assign stage2_done = !stage2_valid || pass_done;
   assign stage1_advance = stage1_valid && stage1_has_context && !stage1_blocked && stage2_last;
   assign stage1_free = !stage1_valid || stage1_advance;
   assign stage1_load = stage1_free && head_valid;
@@ -331,23 +344,34 @@ module rxe_ingress (
 
   assign retire_any = |retire;
 
+  // The port controls below are the same choice written flat: the head beat
+  // wants the port unless a higher claim takes it, and a write-back takes
+  // whatever cycle is left. Data and address of a write-back follow the
+  // pick, which is what retires whenever a write-back happens.
+  logic         head_wants;
+  logic         idle_retire;
+  logic [7:0]   retire_conn;
   logic         ram_ce;
   logic         ram_we;
+  logic         tail_we;
   logic [7:0]   ram_addr;
   logic [127:0] ram_context_wdata;
   logic [639:0] ram_tail_wdata;      // header/tail row k is bytes 16k to 16k+15
   logic [127:0] ram_context_rdata;
   logic [639:0] ram_tail_rdata;
-  logic         tail_we;
-
   logic [127:0] retire_context;
   logic [575:0] retire_header;
 
+  assign head_wants = head_valid && head_needs_read && (!stage1_valid || (stage1_has_context && !stage1_blocked));
+  assign idle_retire = !fw_issue && !stage1_read && !head_wants && |retire_pick;
+
   always_comb begin
+    retire_conn = slot_conn[1];
     retire_context = 128'b0;
     retire_header = 576'b0;
     for (int j = 0; j < BUFFERED; j++) begin
-      if (retire[j]) begin
+      if (retire_pick[j]) begin
+        retire_conn = slot_conn[j + 1];
         retire_context = {6'b0, slot_chunk[j + 1], slot_complete[j + 1], slot_crc[j + 1],
                           slot_residue_first[j + 1], slot_lane[j + 1], slot_offset[j + 1],
                           slot_data_digest[j + 1], slot_header_digest[j + 1], slot_state[j + 1]};
@@ -357,38 +381,28 @@ module rxe_ingress (
   end
 
   always_comb begin
-    ram_ce = 1'b0;
-    ram_we = 1'b0;
-    tail_we = 1'b0;
-    ram_addr = head_conn;
-    ram_context_wdata = retire_context;
-    ram_tail_wdata = {64'b0, retire_header};
-    if (sweep_active) begin
-      ram_ce = 1'b1;
-      ram_we = 1'b1;
-      tail_we = 1'b1;
+    ram_ce = sweep_active || fw_issue || stage1_read || head_wants || |retire_pick;
+    ram_we = sweep_active || (fw_issue && fw_ctx_write) || retire_urgent || idle_retire;
+    tail_we = sweep_active || retire_urgent || idle_retire;
+    if (sweep_active)
       ram_addr = sweep_index;
+    else if (fw_issue)
+      ram_addr = fw_ctx_index;
+    else if (stage1_read)
+      ram_addr = stage1_conn;
+    else if (retire_urgent || !head_wants)
+      ram_addr = retire_conn;
+    else
+      ram_addr = head_conn;
+    if (sweep_active) begin
       ram_context_wdata = 128'b0;
       ram_tail_wdata = 640'b0;
     end else if (fw_issue) begin
-      ram_ce = 1'b1;
-      ram_we = fw_ctx_write;
-      ram_addr = fw_ctx_index;
       ram_context_wdata = fw_ctx_wdata;
-    end else if (stage1_read) begin
-      ram_ce = 1'b1;
-      ram_addr = stage1_conn;
-    end else if (head_read) begin
-      ram_ce = 1'b1;
-      ram_addr = head_conn;
-    end else if (retire_any) begin
-      ram_ce = 1'b1;
-      ram_we = 1'b1;
-      tail_we = 1'b1;
-      for (int j = 0; j < BUFFERED; j++) begin
-        if (retire[j])
-          ram_addr = slot_conn[j + 1];
-      end
+      ram_tail_wdata = {64'b0, retire_header};
+    end else begin
+      ram_context_wdata = retire_context;
+      ram_tail_wdata = {64'b0, retire_header};
     end
   end
 
@@ -578,30 +592,19 @@ module rxe_ingress (
   // SLOT MOVES
   // A new connection at the parse stage pushes the open context into a free
   // buffer entry, or swaps with the entry that already holds the new one.
+  // Every slot's next value is formed twice, for a cycle that keeps the open
+  // context and for one that switches it, because the advance decision comes
+  // late from the parse and drives every slot bit. It only picks one of the
+  // two at the flops.
   logic                open_switch;
-  logic                open_swap;
-  logic                open_load;
   logic                parse_write;
-  logic [BUFFERED-1:0] evict_target;
-
-  // The targets are set up from registers, so the late advance decision only
-  // gates them.
   logic [BUFFERED-1:0] switch_target;
+  logic [BUFFERED-1:0] flush_target;
 
   assign open_switch = stage1_advance && !stage1_open;
-  assign open_swap = open_switch && stage1_buffered;
-  assign open_load = open_switch && !stage1_buffered;
   assign parse_write = stage2_valid && pass_used;
   assign switch_target = !slot_valid[0] ? '0 : (stage1_buffered ? stage1_buffer_hit : first_free);
-
-  always_comb begin
-    if (open_switch)
-      evict_target = switch_target;
-    else if (fw_flush)
-      evict_target = first_free;
-    else
-      evict_target = '0;
-  end
+  assign flush_target = fw_flush ? first_free : '0;
 
   // Open context with this cycle's parse result applied, as it leaves slot 0
   logic [1:0]   out_state;
@@ -628,101 +631,104 @@ module rxe_ingress (
     end
   end
 
-  // Next slot contents before late writes
-  logic [SLOTS-1:0]          move_valid;
-  logic [SLOTS-1:0][7:0]     move_conn;
-  logic [SLOTS-1:0][1:0]     move_state;
-  logic [SLOTS-1:0]          move_header_digest;
-  logic [SLOTS-1:0]          move_data_digest;
-  logic [SLOTS-1:0][15:0]    move_offset;
-  logic [SLOTS-1:0][4:0]     move_lane;
-  logic [SLOTS-1:0][4:0]     move_residue_first;
-  logic [SLOTS-1:0][31:0]    move_crc;
-  logic [SLOTS-1:0]          move_complete;
-  logic [SLOTS-1:0][58:0]    move_chunk;
-  logic [SLOTS-1:0][575:0]   move_header;
+  // Next slot contents before late writes: index 0 keeps the open context,
+  // index 1 switches it
+  logic [1:0][SLOTS-1:0]          move_valid;
+  logic [1:0][SLOTS-1:0][7:0]     move_conn;
+  logic [1:0][SLOTS-1:0][1:0]     move_state;
+  logic [1:0][SLOTS-1:0]          move_header_digest;
+  logic [1:0][SLOTS-1:0]          move_data_digest;
+  logic [1:0][SLOTS-1:0][15:0]    move_offset;
+  logic [1:0][SLOTS-1:0][4:0]     move_lane;
+  logic [1:0][SLOTS-1:0][4:0]     move_residue_first;
+  logic [1:0][SLOTS-1:0][31:0]    move_crc;
+  logic [1:0][SLOTS-1:0]          move_complete;
+  logic [1:0][SLOTS-1:0][58:0]    move_chunk;
+  logic [1:0][SLOTS-1:0][575:0]   move_header;
+  logic [1:0][BUFFERED-1:0]       evict_target;
+
+  assign evict_target[0] = flush_target;
+  assign evict_target[1] = switch_target;
 
   always_comb begin
-    // slot 0
-    move_valid[0] = slot_valid[0];
-    move_conn[0] = slot_conn[0];
-    move_state[0] = out_state;
-    move_header_digest[0] = slot_header_digest[0];
-    move_data_digest[0] = slot_data_digest[0];
-    move_offset[0] = out_offset;
-    move_lane[0] = out_lane;
-    move_residue_first[0] = out_residue_first;
-    move_crc[0] = slot_crc[0];
-    move_complete[0] = slot_complete[0];
-    move_chunk[0] = slot_chunk[0];
-    move_header[0] = out_header;
-    if (open_load) begin
-      move_valid[0] = 1'b1;
-      move_conn[0] = stage1_conn;
-      {move_chunk[0], move_complete[0], move_crc[0], move_residue_first[0], move_lane[0], move_offset[0],
-       move_data_digest[0], move_header_digest[0], move_state[0]} = ram_context_rdata[121:0];
-      move_header[0] = ram_tail_rdata[575:0];
-    end else if (open_swap) begin
-      for (int j = 0; j < BUFFERED; j++) begin
-        if (stage1_buffer_hit[j]) begin
-          move_valid[0] = 1'b1;
-          move_conn[0] = slot_conn[j + 1];
-          move_state[0] = slot_state[j + 1];
-          move_header_digest[0] = slot_header_digest[j + 1];
-          move_data_digest[0] = slot_data_digest[j + 1];
-          move_offset[0] = slot_offset[j + 1];
-          move_lane[0] = slot_lane[j + 1];
-          move_residue_first[0] = slot_residue_first[j + 1];
-          move_crc[0] = slot_crc[j + 1];
-          move_complete[0] = slot_complete[j + 1];
-          move_chunk[0] = slot_chunk[j + 1];
-          move_header[0] = slot_header[j + 1];
+    for (int m = 0; m < 2; m++) begin
+      // slot 0
+      move_valid[m][0] = slot_valid[0] && !fw_flush;
+      move_conn[m][0] = slot_conn[0];
+      move_state[m][0] = out_state;
+      move_header_digest[m][0] = slot_header_digest[0];
+      move_data_digest[m][0] = slot_data_digest[0];
+      move_offset[m][0] = out_offset;
+      move_lane[m][0] = out_lane;
+      move_residue_first[m][0] = out_residue_first;
+      move_crc[m][0] = slot_crc[0];
+      move_complete[m][0] = slot_complete[0];
+      move_chunk[m][0] = slot_chunk[0];
+      move_header[m][0] = out_header;
+      if (m == 1 && !stage1_buffered) begin
+        move_valid[m][0] = 1'b1;
+        move_conn[m][0] = stage1_conn;
+        {move_chunk[m][0], move_complete[m][0], move_crc[m][0], move_residue_first[m][0], move_lane[m][0],
+         move_offset[m][0], move_data_digest[m][0], move_header_digest[m][0], move_state[m][0]} = ram_context_rdata[121:0];
+        move_header[m][0] = ram_tail_rdata[575:0];
+      end else if (m == 1) begin
+        for (int j = 0; j < BUFFERED; j++) begin
+          if (stage1_buffer_hit[j]) begin
+            move_valid[m][0] = 1'b1;
+            move_conn[m][0] = slot_conn[j + 1];
+            move_state[m][0] = slot_state[j + 1];
+            move_header_digest[m][0] = slot_header_digest[j + 1];
+            move_data_digest[m][0] = slot_data_digest[j + 1];
+            move_offset[m][0] = slot_offset[j + 1];
+            move_lane[m][0] = slot_lane[j + 1];
+            move_residue_first[m][0] = slot_residue_first[j + 1];
+            move_crc[m][0] = slot_crc[j + 1];
+            move_complete[m][0] = slot_complete[j + 1];
+            move_chunk[m][0] = slot_chunk[j + 1];
+            move_header[m][0] = slot_header[j + 1];
+          end
         end
       end
-    end else if (fw_flush) begin
-      move_valid[0] = 1'b0;
-    end
 
-    // write-back buffer
-    for (int j = 0; j < BUFFERED; j++) begin
-      move_valid[j + 1] = slot_valid[j + 1] && !retire[j];
-      move_conn[j + 1] = slot_conn[j + 1];
-      move_state[j + 1] = slot_state[j + 1];
-      move_header_digest[j + 1] = slot_header_digest[j + 1];
-      move_data_digest[j + 1] = slot_data_digest[j + 1];
-      move_offset[j + 1] = slot_offset[j + 1];
-      move_lane[j + 1] = slot_lane[j + 1];
-      move_residue_first[j + 1] = slot_residue_first[j + 1];
-      move_crc[j + 1] = slot_crc[j + 1];
-      move_complete[j + 1] = slot_complete[j + 1];
-      move_chunk[j + 1] = slot_chunk[j + 1];
-      move_header[j + 1] = slot_header[j + 1];
-      if (evict_target[j]) begin
-        move_valid[j + 1] = 1'b1;
-        move_conn[j + 1] = slot_conn[0];
-        move_state[j + 1] = out_state;
-        move_header_digest[j + 1] = slot_header_digest[0];
-        move_data_digest[j + 1] = slot_data_digest[0];
-        move_offset[j + 1] = out_offset;
-        move_lane[j + 1] = out_lane;
-        move_residue_first[j + 1] = out_residue_first;
-        move_crc[j + 1] = slot_crc[0];
-        move_complete[j + 1] = slot_complete[0];
-        move_chunk[j + 1] = slot_chunk[0];
-        move_header[j + 1] = out_header;
-      end else if (open_swap && stage1_buffer_hit[j]) begin
-        move_valid[j + 1] = 1'b0;
+      // write-back buffer
+      for (int j = 0; j < BUFFERED; j++) begin
+        move_valid[m][j + 1] = slot_valid[j + 1] && !retire[j];
+        move_conn[m][j + 1] = slot_conn[j + 1];
+        move_state[m][j + 1] = slot_state[j + 1];
+        move_header_digest[m][j + 1] = slot_header_digest[j + 1];
+        move_data_digest[m][j + 1] = slot_data_digest[j + 1];
+        move_offset[m][j + 1] = slot_offset[j + 1];
+        move_lane[m][j + 1] = slot_lane[j + 1];
+        move_residue_first[m][j + 1] = slot_residue_first[j + 1];
+        move_crc[m][j + 1] = slot_crc[j + 1];
+        move_complete[m][j + 1] = slot_complete[j + 1];
+        move_chunk[m][j + 1] = slot_chunk[j + 1];
+        move_header[m][j + 1] = slot_header[j + 1];
+        if (evict_target[m][j]) begin
+          move_valid[m][j + 1] = 1'b1;
+          move_conn[m][j + 1] = slot_conn[0];
+          move_state[m][j + 1] = out_state;
+          move_header_digest[m][j + 1] = slot_header_digest[0];
+          move_data_digest[m][j + 1] = slot_data_digest[0];
+          move_offset[m][j + 1] = out_offset;
+          move_lane[m][j + 1] = out_lane;
+          move_residue_first[m][j + 1] = out_residue_first;
+          move_crc[m][j + 1] = slot_crc[0];
+          move_complete[m][j + 1] = slot_complete[0];
+          move_chunk[m][j + 1] = slot_chunk[0];
+          move_header[m][j + 1] = out_header;
+        end else if (m == 1 && stage1_buffered && stage1_buffer_hit[j]) begin
+          move_valid[m][j + 1] = 1'b0;
+        end
       end
     end
   end
 
   // LATE WRITES
   // The edge-4 pass writes its connection wherever that context lives after
-  // this edge's moves, so a late field follows the context. The target is
-  // found from the slots before the moves, and the late advance decision
-  // only selects it. The entry of the edge-4 connection is never written
-  // back in the same cycle.
-  logic [SLOTS-1:0]        late_target;
+  // this edge's moves, so a late field follows the context. The entry of the
+  // edge-4 connection is never written back in the same cycle.
+  logic [1:0][SLOTS-1:0]   late_target;
   logic                    late_open;
   logic [BUFFERED-1:0]     late_buffer;
 
@@ -731,43 +737,42 @@ module rxe_ingress (
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
       late_buffer[j] = slot_valid[j + 1] && slot_conn[j + 1] == late_conn;
-      if (evict_target[j])
-        late_target[j + 1] = late_valid && late_open;
-      else
-        late_target[j + 1] = late_valid && late_buffer[j] && !(open_swap && stage1_buffer_hit[j]);
+      for (int m = 0; m < 2; m++) begin
+        if (evict_target[m][j])
+          late_target[m][j + 1] = late_valid && late_open;
+        else
+          late_target[m][j + 1] = late_valid && late_buffer[j] && !(m == 1 && stage1_buffered && stage1_buffer_hit[j]);
+      end
     end
-    if (open_switch)
-      late_target[0] = late_valid && stage1_conn == late_conn;
-    else
-      late_target[0] = late_valid && late_open && !fw_flush;
+    late_target[0][0] = late_valid && late_open && !fw_flush;
+    late_target[1][0] = late_valid && stage1_conn == late_conn;
   end
 
-  logic [SLOTS-1:0][1:0]   final_state;
-  logic [SLOTS-1:0][31:0]  final_crc;
-  logic [SLOTS-1:0]        final_complete;
-  logic [SLOTS-1:0][58:0]  final_chunk;
-  logic [SLOTS-1:0][575:0] final_header;
+  logic [1:0][SLOTS-1:0][1:0]   final_state;
+  logic [1:0][SLOTS-1:0][31:0]  final_crc;
+  logic [1:0][SLOTS-1:0]        final_complete;
+  logic [1:0][SLOTS-1:0][58:0]  final_chunk;
+  logic [1:0][SLOTS-1:0][575:0] final_header;
 
   always_comb begin
-    logic [575:0] header_value;
-    for (int k = 0; k < SLOTS; k++) begin
-      header_value = move_header[k];
-      header_value[511:256] = late_residue;
-      final_state[k] = move_state[k];
-      final_crc[k] = move_crc[k];
-      final_complete[k] = move_complete[k];
-      final_chunk[k] = move_chunk[k];
-      final_header[k] = move_header[k];
-      if (late_target[k]) begin
-        final_crc[k] = late_crc;
-        if (late_stop)
-          final_state[k] = 2'd3;
-        if (late_complete_write)
-          final_complete[k] = late_complete;
-        if (late_chunk_write)
-          final_chunk[k] = late_chunk;
-        if (late_residue_write)
-          final_header[k] = header_value;
+    for (int m = 0; m < 2; m++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        final_state[m][k] = move_state[m][k];
+        final_crc[m][k] = move_crc[m][k];
+        final_complete[m][k] = move_complete[m][k];
+        final_chunk[m][k] = move_chunk[m][k];
+        final_header[m][k] = move_header[m][k];
+        if (late_target[m][k]) begin
+          final_crc[m][k] = late_crc;
+          if (late_stop)
+            final_state[m][k] = 2'd3;
+          if (late_complete_write)
+            final_complete[m][k] = late_complete;
+          if (late_chunk_write)
+            final_chunk[m][k] = late_chunk;
+          if (late_residue_write)
+            final_header[m][k][511:256] = late_residue;
+        end
       end
     end
   end
@@ -776,21 +781,35 @@ module rxe_ingress (
     if (rst)
       slot_valid <= '0;
     else
-      slot_valid <= move_valid;
+      slot_valid <= open_switch ? move_valid[1] : move_valid[0];
   end
 
   always_ff @(posedge clk) begin
-    slot_conn <= move_conn;
-    slot_header_digest <= move_header_digest;
-    slot_data_digest <= move_data_digest;
-    slot_offset <= move_offset;
-    slot_lane <= move_lane;
-    slot_residue_first <= move_residue_first;
-    slot_state <= final_state;
-    slot_crc <= final_crc;
-    slot_complete <= final_complete;
-    slot_chunk <= final_chunk;
-    slot_header <= final_header;
+    if (open_switch) begin
+      slot_conn <= move_conn[1];
+      slot_header_digest <= move_header_digest[1];
+      slot_data_digest <= move_data_digest[1];
+      slot_offset <= move_offset[1];
+      slot_lane <= move_lane[1];
+      slot_residue_first <= move_residue_first[1];
+      slot_state <= final_state[1];
+      slot_crc <= final_crc[1];
+      slot_complete <= final_complete[1];
+      slot_chunk <= final_chunk[1];
+      slot_header <= final_header[1];
+    end else begin
+      slot_conn <= move_conn[0];
+      slot_header_digest <= move_header_digest[0];
+      slot_data_digest <= move_data_digest[0];
+      slot_offset <= move_offset[0];
+      slot_lane <= move_lane[0];
+      slot_residue_first <= move_residue_first[0];
+      slot_state <= final_state[0];
+      slot_crc <= final_crc[0];
+      slot_complete <= final_complete[0];
+      slot_chunk <= final_chunk[0];
+      slot_header <= final_header[0];
+    end
   end
 
   // LATE READ
@@ -813,22 +832,39 @@ module rxe_ingress (
   // Registered one cycle ahead: the beat that may arrive while this value is
   // out and the one behind it must both find room in the skid buffer, and
   // every beat not yet parsed may still claim a free page.
-  logic [2:0] beats_unparsed;
-  logic [3:0] pages_needed;
-  logic       stage1_stays;
-  logic       stage2_may_claim;
+  // The parse stage settles stage1_advance, pass_more and pass_claim last, so
+  // the ready is worked out for each of their values and they pick one.
+  logic [7:0] ready_case;              // index {advance, more, claim}
 
-  assign stage1_stays = stage1_valid && !stage1_advance || stage1_load;
-  assign stage2_may_claim = stage1_advance || (stage2_valid && pass_more && !stage2_claimed && !pass_claim);
-  assign beats_unparsed = {2'b0, toe_ready} + {1'b0, skid_count_next} + {2'b0, stage1_stays} + {2'b0, stage2_may_claim};
-  assign pages_needed = {1'b0, beats_unparsed} + {1'b0, page_claims};
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic       advance;
+      logic       more;
+      logic       claim;
+      logic       load;
+      logic [1:0] skid_next;
+      logic       stays;
+      logic       may_claim;
+      logic [2:0] unparsed;
+      logic [3:0] needed;
+      advance = c[2];
+      more = c[1];
+      claim = c[0];
+      load = (!stage1_valid || advance) && head_valid;
+      skid_next = skid_count - {1'b0, load && skid_count != 2'd0} + {1'b0, accepted && !(load && skid_count == 2'd0)};
+      stays = stage1_valid && !advance || load;
+      may_claim = advance || (stage2_valid && more && !stage2_claimed && !claim);
+      unparsed = {2'b0, toe_ready} + {1'b0, skid_next} + {2'b0, stays} + {2'b0, may_claim};
+      needed = {1'b0, unparsed} + {1'b0, page_claims} + {3'b0, claim};
+      ready_case[c] = {1'b0, needed} < page_count && {1'b0, skid_next} + {2'b0, toe_ready} <= 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
       toe_ready <= 1'b0;
     else
-      toe_ready <= !sweep_active && room && {1'b0, pages_needed} < page_count
-                   && {1'b0, skid_count_next} + {2'b0, toe_ready} <= 3'd1;
+      toe_ready <= !sweep_active && room && ready_case[{stage1_advance, pass_more, pass_claim}];
   end
 
 endmodule

@@ -2,10 +2,9 @@
 module rxe_parse_slice #(
   parameter bit CONTINUES = 1'b1   // 0 when the segment begins a PDU and only collects header bytes
 ) (
-  input  logic [255:0]     segment_data,        // beat from the segment start, which is in lane 0
+  input  logic [255:0]     beat_data,           // beat as registered, byte k in lane k
   input  logic [5:0]       beat_bytes,
   input  logic [5:0]       start,               // beat lane of the segment start
-  input  logic [5:0]       segment_bytes,       // beat bytes from the segment start on
 
   input  logic [1:0]       state_in,
   input  logic             header_digest,
@@ -20,9 +19,7 @@ module rxe_parse_slice #(
 
   output logic             used,
   output logic [5:0]       segment_end,
-  output logic [5:0]       segment_length,
-  output logic             pdu_end,
-  output logic             icreq_end,
+  output logic             segment_done,        // the segment ends the beat
   output logic             header_stops,        // a header pass may end before the beat does
   output logic             body_stops,          // a body pass ends its PDU before the beat does
   output logic [5:0]       body_left,           // PDU bytes left, where the PDU ends in the segment
@@ -32,7 +29,7 @@ module rxe_parse_slice #(
   output logic [15:0]      offset_out,
   output logic [4:0]       lane_out,
   output logic [4:0]       residue_first_out,
-  output logic [575:0]     header_out,
+  output logic [255:0]     header_out,          // header byte q is in lane q mod 32
   output logic [71:0]      header_write,
 
   output logic             header_range,        // digested header bytes in the segment
@@ -83,63 +80,81 @@ module rxe_parse_slice #(
   logic [15:0]  offset;
   logic [575:0] header;
   logic [5:0]   available;
+  logic [16:0]  natural_end;
   logic         at_start;
   logic         live;
-  logic         is_icreq;
-  logic         is_term;
-  logic         is_capsule;
-  logic         is_data;
-  logic         allowed;
-  logic         type_error;
-  logic         header_digested;
-  logic [7:0]   header_size;
 
   assign offset = CONTINUES ? offset_in : 16'd0;
   assign header = CONTINUES ? header_in : 576'b0;
+  assign available = beat_bytes - start;
+  assign natural_end = {1'b0, offset} + {11'b0, available};
+  assign at_start = offset == 16'd0;
+  assign live = state_in == 2'd1 || state_in == 2'd2;
 
   // PDU TYPE
-  assign available = segment_bytes;
-  assign at_start = offset == 16'd0;
-  assign pdu_type = at_start ? segment_data[7:0] : header[7:0];
-  assign live = state_in == 2'd1 || state_in == 2'd2;
-  assign is_icreq = pdu_type == TYPE_ICREQ;
-  assign is_term = pdu_type == TYPE_TERM;
-  assign is_capsule = pdu_type == TYPE_CAPSULE;
-  assign is_data = pdu_type == TYPE_DATA;
-  assign allowed = state_in == 2'd1 ? is_icreq : (is_term || is_capsule || is_data);
-  assign type_error = live && at_start && !allowed;
-
-  assign header_digested = (is_capsule || is_data) && header_digest;
+  // Every lane decodes its own byte, and the segment start picks one lane,
+  // so the type classes are ready a few gates after the beat register.
+  logic [31:0] start_lane;
+  logic [31:0] lane_icreq;
+  logic [31:0] lane_term;
+  logic [31:0] lane_capsule;
+  logic [31:0] lane_data;
+  logic [7:0]  beat_type;
 
   always_comb begin
-    if (is_icreq)
-      header_size = 8'd128;
-    else if (is_capsule)
-      header_size = header_digest ? 8'd76 : 8'd72;
-    else if (is_data)
-      header_size = header_digest ? 8'd28 : 8'd24;
-    else
-      header_size = 8'd24;
-  end
-
-  // HEADER BYTES
-  // Header byte q sits in lane q mod 32 of the aligned copy.
-  logic [255:0] aligned;
-  logic [575:8] merged;        // header bytes 1 to 71 as seen after this segment
-
-  always_comb begin
-    aligned = segment_data;
-    for (int level = 0; level < 5; level++) begin
-      if (offset[level])
-        aligned = (aligned << (8 << level)) | (aligned >> (256 - (8 << level)));
+    beat_type = 8'd0;
+    for (int lane = 0; lane < 32; lane++) begin
+      start_lane[lane] = start[4:0] == 5'(lane);
+      lane_icreq[lane] = beat_data[8*lane +: 8] == TYPE_ICREQ;
+      lane_term[lane] = beat_data[8*lane +: 8] == TYPE_TERM;
+      lane_capsule[lane] = beat_data[8*lane +: 8] == TYPE_CAPSULE;
+      lane_data[lane] = beat_data[8*lane +: 8] == TYPE_DATA;
+      beat_type = beat_type | (beat_data[8*lane +: 8] & {8{start_lane[lane]}});
     end
   end
 
+  logic is_icreq;
+  logic is_term;
+  logic is_capsule;
+  logic is_data;
+  logic is_other;
+  logic allowed;
+  logic type_error;
+  logic header_digested;
+
+  assign pdu_type = at_start ? beat_type : header[7:0];
+  assign is_icreq = at_start ? |(start_lane & lane_icreq) : header[7:0] == TYPE_ICREQ;
+  assign is_term = at_start ? |(start_lane & lane_term) : header[7:0] == TYPE_TERM;
+  assign is_capsule = at_start ? |(start_lane & lane_capsule) : header[7:0] == TYPE_CAPSULE;
+  assign is_data = at_start ? |(start_lane & lane_data) : header[7:0] == TYPE_DATA;
+  assign is_other = !is_icreq && !is_capsule && !is_data;
+  assign allowed = state_in == 2'd1 ? is_icreq : (is_term || is_capsule || is_data);
+  assign type_error = live && at_start && !allowed;
+  assign header_digested = (is_capsule || is_data) && header_digest;
+
+  // HEADER BYTES
+  // One rotation puts header byte q in lane q mod 32.
+  logic [4:0]   shift;
+  logic [255:0] aligned;
+  logic [575:8] merged;        // header bytes 1 to 71 for a header that completes here
+
+  assign shift = start[4:0] - offset[4:0];
+
   always_comb begin
-    for (int q = 0; q < 72; q++)
-      header_out[8*q +: 8] = aligned[8*(q % 32) +: 8];
+    aligned = beat_data;
+    for (int level = 0; level < 5; level++) begin
+      if (shift[level])
+        aligned = (aligned >> (8 << level)) | (aligned << (256 - (8 << level)));
+    end
+  end
+
+  assign header_out = aligned;
+
+  // A header that completes in this segment holds every byte from the
+  // offset on, so the fields need no write mask and no type.
+  always_comb begin
     for (int q = 1; q < 72; q++)
-      merged[8*q +: 8] = header_write[q] ? aligned[8*(q % 32) +: 8] : header[8*q +: 8];
+      merged[8*q +: 8] = 16'(q) >= offset ? aligned[8*(q % 32) +: 8] : header[8*q +: 8];
   end
 
   // HEADER FIELDS
@@ -161,6 +176,8 @@ module rxe_parse_slice #(
 
   // EVENTS
   // The pipeline builds the event words from the header fields.
+  logic pdu_end;
+
   assign event_error = type_error;
   assign event_count = pdu_end ? (is_icreq ? 2'd2 : 2'd1) : 2'd0;
   assign event_transfer = pdu_end && is_data;
@@ -172,17 +189,10 @@ module rxe_parse_slice #(
     // SQE to a later pass. Header bytes 32 to 63 share their storage with
     // the residue, so they also wait while the pass just ahead may still read
     // a residue there.
-    logic [16:0] natural_end;
-    logic        header_open;
-    logic        hold_header;
-    logic [16:0] header_stop;
-    logic [16:0] header_take_end;
-    logic [5:0]  header_taken;
-    logic        completes;
-
-    // At a PDU start the header is open whatever its size, so the size is
-    // only needed from the saved type byte.
+    // Every quantity below is formed for each type class from registers, and
+    // the type only selects among them, because it is the last to arrive.
     logic [7:0] saved_size;
+    logic       header_open;
 
     always_comb begin
       if (header[7:0] == TYPE_ICREQ)
@@ -195,53 +205,79 @@ module rxe_parse_slice #(
         saved_size = 8'd24;
     end
 
-    assign natural_end = {1'b0, offset} + {11'b0, available};
     assign header_open = at_start || offset < {8'b0, saved_size};
-    assign hold_header = header_open && ((!allow_tag && is_data) || (!allow_sqe && is_capsule));
 
-    // The segment end is compared with every header size at once, and the
-    // type only selects the result, because the type byte is the last input
-    // to arrive.
-    logic        clamp_high;
-    logic        end_past_size;       // natural_end >= header_size
-    logic        end_past_stop;       // natural_end >= header_stop
-    logic        end_past_high;
+    // Per class: 0 ICReq, 1 CapsuleCmd, 2 H2CData, 3 any other type
+    logic [3:0]       class_hot;
+    logic [3:0][7:0]  class_size;
+    logic [3:0][7:0]  class_stop;
+    logic [3:0]       class_blocked;     // held or clamped short of complete
+    logic [3:0]       past_size;
+    logic [3:0]       past_stop;
+    logic [3:0][16:0] take_end;
+    logic [3:0][5:0]  end_lane;
+    logic [3:0]       end_done;
+    logic [3:0][71:0] stop_mask;
 
-    assign clamp_high = !allow_high_header && (is_icreq || is_capsule);
-    assign end_past_high = natural_end >= 17'd32;
+    assign class_hot = {is_other, is_data, is_capsule, is_icreq};
+
+    assign class_size[0] = 8'd128;
+    assign class_size[1] = header_digest ? 8'd76 : 8'd72;
+    assign class_size[2] = header_digest ? 8'd28 : 8'd24;
+    assign class_size[3] = 8'd24;
+
+    assign class_stop[0] = allow_high_header ? class_size[0] : 8'd32;
+    assign class_stop[1] = !allow_high_header ? 8'd32 : (allow_sqe ? class_size[1] : class_size[1] - 8'd1);
+    assign class_stop[2] = allow_tag ? class_size[2] : class_size[2] - 8'd1;
+    assign class_stop[3] = class_size[3];
+
+    assign class_blocked = {1'b0, !allow_tag, !allow_high_header || !allow_sqe, !allow_high_header};
 
     always_comb begin
-      if (is_icreq)
-        end_past_size = natural_end >= 17'd128;
-      else if (is_capsule)
-        end_past_size = header_digest ? natural_end >= 17'd76 : natural_end >= 17'd72;
-      else if (is_data)
-        end_past_size = header_digest ? natural_end >= 17'd28 : natural_end >= 17'd24;
-      else
-        end_past_size = natural_end >= 17'd24;
+      for (int c = 0; c < 4; c++) begin
+        past_size[c] = natural_end >= {9'b0, class_size[c]};
+        past_stop[c] = natural_end >= {9'b0, class_stop[c]};
+        take_end[c] = past_stop[c] ? {9'b0, class_stop[c]} : natural_end;
+        end_lane[c] = past_stop[c] ? class_stop[c][5:0] + start - offset[5:0] : beat_bytes;
+        end_done[c] = end_lane[c] >= beat_bytes;
+        for (int q = 0; q < 72; q++)
+          stop_mask[c][q] = 8'(q) < class_stop[c];
+      end
     end
+
+    logic        end_past_size;
+    logic        completes;
+    logic [16:0] header_take_end;
+    logic [5:0]  header_end_lane;
+    logic        header_taken_any;
+    logic        header_live;
+
+    assign end_past_size = |(class_hot & past_size);
+    assign completes = header_live && |(class_hot & past_size & ~class_blocked);
+    assign header_live = live && !type_error && header_open;
 
     always_comb begin
-      if (clamp_high)
-        end_past_stop = end_past_high;
-      else if (!hold_header)
-        end_past_stop = end_past_size;
-      else if (is_capsule)
-        end_past_stop = header_digest ? natural_end >= 17'd75 : natural_end >= 17'd71;
-      else
-        end_past_stop = header_digest ? natural_end >= 17'd27 : natural_end >= 17'd23;
-      header_stop = clamp_high ? 17'd32 : (hold_header ? {9'b0, header_size} - 17'd1 : {9'b0, header_size});
+      header_take_end = '0;
+      header_end_lane = '0;
+      for (int c = 0; c < 4; c++) begin
+        header_take_end = header_take_end | (take_end[c] & {17{class_hot[c]}});
+        header_end_lane = header_end_lane | (end_lane[c] & {6{class_hot[c]}});
+      end
     end
 
-    assign header_take_end = end_past_stop ? header_stop : natural_end;
-    assign header_taken = 6'(header_take_end - {1'b0, offset});
-    assign completes = live && !type_error && header_open && !hold_header && !clamp_high && end_past_size;
+    assign header_taken_any = header_take_end[5:0] != offset[5:0];
     assign header_stops = live && header_open && (end_past_size || (!allow_high_header && natural_end > 17'd32));
 
+    // The bytes from the offset to the beat end are candidates, and the stop
+    // of the type class trims them.
+    logic [71:0] window;
+
     always_comb begin
-      for (int q = 0; q < 72; q++)
-        header_write[q] = live && !type_error && header_open && 17'(q) >= {1'b0, offset} && 17'(q) < natural_end
-                          && 17'(q) < header_stop;
+      for (int q = 0; q < 72; q++) begin
+        window[q] = 17'(q) >= {1'b0, offset} && 17'(q) < natural_end;
+        header_write[q] = header_live && window[q]
+                          && |(class_hot & {stop_mask[3][q], stop_mask[2][q], stop_mask[1][q], stop_mask[0][q]});
+      end
     end
 
     // BODY
@@ -298,17 +334,9 @@ module rxe_parse_slice #(
     logic consume_all;
 
     assign consume_all = !live || type_error;
-    // In a header pass the end lane is the take end shifted by the lane of
-    // PDU byte 0, which is known early.
-    logic [5:0] start_skew;
-    logic [5:0] header_end_lane;
-
-    assign start_skew = start - offset[5:0];
-    assign header_end_lane = header_take_end[5:0] + start_skew;
-    assign segment_length = header_open ? header_taken : body_length;
     assign segment_end = consume_all ? beat_bytes : (header_open ? header_end_lane : start + body_length);
+    assign segment_done = consume_all || (header_open ? |(class_hot & end_done) : start + body_length >= beat_bytes);
     assign pdu_end = live && !type_error && (header_open ? completes && header_only : left_short);
-    assign icreq_end = pdu_end && is_icreq;
     assign used = live;
 
     // NEXT STATE
@@ -335,7 +363,7 @@ module rxe_parse_slice #(
     end
 
     // DIGEST RANGES
-    assign header_range = live && !type_error && header_open && header_digested && header_taken != 6'd0;
+    assign header_range = header_live && header_digested && header_taken_any;
     assign header_low = start;
     assign header_high = header_end_lane;
     assign header_init = at_start;
@@ -360,7 +388,7 @@ module rxe_parse_slice #(
     end
 
     // PAYLOAD
-    logic [4:0] start_lane;
+    logic [4:0] start_lane_of_data;
     logic [5:0] merge_end;
 
     assign write_count = write_to - write_from;
@@ -368,9 +396,9 @@ module rxe_parse_slice #(
     assign write_start = !pad_left[16];
     assign write_end = !data_left[16] && data_left[15:0] <= {10'b0, body_length};
 
-    assign start_lane = is_data ? header[100:96] : 5'd0;
-    assign merge_lane = write_start ? start_lane : lane_in;
-    assign merge_first = write_start ? start_lane : residue_first_in;
+    assign start_lane_of_data = is_data ? header[100:96] : 5'd0;
+    assign merge_lane = write_start ? start_lane_of_data : lane_in;
+    assign merge_first = write_start ? start_lane_of_data : residue_first_in;
     assign merge_end = {1'b0, merge_lane} + write_count;
     assign rotate_amount = merge_lane - data_low[4:0];
     assign merge_full = merge_end[5];
@@ -399,10 +427,9 @@ module rxe_parse_slice #(
         header_write[q] = live && !type_error && q < 32 && 6'(q) < available;
     end
 
-    assign segment_length = available;
     assign segment_end = beat_bytes;
+    assign segment_done = 1'b1;
     assign pdu_end = 1'b0;
-    assign icreq_end = 1'b0;
     assign used = live;
 
     assign state_out = type_error ? 2'd3 : state_in;

@@ -72,6 +72,7 @@ module rxe_pipe #(
   logic         pass_used;
   logic         pass_more;
   logic [5:0]   pass_end;
+  logic         pass_done;
   logic         pass_claim;
   logic [1:0]   next_state;
   logic [15:0]  next_offset;
@@ -133,6 +134,7 @@ module rxe_pipe #(
     .pass_used             (pass_used),
     .pass_more             (pass_more),
     .pass_end              (pass_end),
+    .pass_done             (pass_done),
     .pass_claim            (pass_claim),
     .next_state            (next_state),
     .next_offset           (next_offset),
@@ -177,7 +179,8 @@ module rxe_pipe #(
   logic [31:0]                 stage3_crc;
   logic [SLICES-1:0]           stage3_slice;
   logic [1:0][5:0]             stage3_engine_low;
-  logic [1:0][5:0]             stage3_engine_high;
+  logic [3:0][5:0]             stage3_primary_high;    // one copy per group of eight lanes
+  logic [5:0]                  stage3_secondary_high;
   logic                        stage3_engine_init;
   logic [1:0]                  stage3_engine_check;
   logic [1:0]                  stage3_engine_data;     // 0 header range, 1 data range
@@ -196,7 +199,6 @@ module rxe_pipe #(
   logic [127:0]                stage3_event_header;
   logic [SLICES-1:0][7:0]      stage3_pdu_type;
   logic                        stage3_write;
-  logic                        stage3_write_start;
   logic                        stage3_write_end;
   logic                        stage3_merge_full;
   logic                        stage3_merge_second;
@@ -212,13 +214,14 @@ module rxe_pipe #(
   // first header bytes of the PDU that starts where the first slice ended.
   logic [SLICES-1:0]            slice_used;
   logic [SLICES-1:0][5:0]       slice_segment_end;
+  logic [SLICES-1:0]            slice_segment_done;
   logic [SLICES-1:0]            slice_header_stops;
   logic [SLICES-1:0]            slice_body_stops;
   logic [SLICES-1:0][1:0]       slice_state;
   logic [SLICES-1:0][15:0]      slice_offset;
   logic [SLICES-1:0][4:0]       slice_lane;
   logic [SLICES-1:0][4:0]       slice_residue_first;
-  logic [SLICES-1:0][575:0]     slice_header;
+  logic [SLICES-1:0][255:0]     slice_header;
   logic [SLICES-1:0][71:0]      slice_header_write;
   logic [SLICES-1:0]            slice_header_range;
   logic [SLICES-1:0]            slice_data_range;
@@ -237,7 +240,6 @@ module rxe_pipe #(
   logic [SLICES-1:0][7:0]       slice_pdu_type;
 
   logic         write_valid;
-  logic         write_start;
   logic         write_end;
   logic [4:0]   rotate_amount;
   logic [4:0]   merge_lane;
@@ -250,9 +252,7 @@ module rxe_pipe #(
   logic [63:0]  common_header;
   logic [127:8] event_fields;
   logic [5:0]   body_left;
-  logic [5:0]   first_bytes;
   logic [5:0]   second_start;
-  logic [5:0]   second_bytes;
   logic         second_fits;
   logic         tag_request;
   logic [15:0]  tag;
@@ -278,37 +278,20 @@ module rxe_pipe #(
   assign allow_sqe = !stage3_sqe && !stage4_sqe && !sqe_valid && sqe_ready;
 
   // SEGMENTS
-  // Each slice sees the beat from its own first byte. The second slice runs
-  // only where the first one ends a PDU, so its start, length and rotation
-  // come from the PDU bytes left, which are ready well before the first
-  // segment end.
-  logic [255:0] first_segment;
-  logic [255:0] second_segment;
+  // The second slice runs only where the first one ends a PDU, so its start
+  // comes from the PDU bytes left, and its state is the first slice's state
+  // after a body that ends its PDU, both formed from registers.
+  logic [1:0] second_state;
 
-  assign first_bytes = beat_bytes - beat_start;
   assign second_start = beat_start + body_left;
-  assign second_bytes = first_bytes - body_left;
-
-  always_comb begin
-    first_segment = beat_data;
-    for (int level = 0; level < 5; level++) begin
-      if (beat_start[level])
-        first_segment = (first_segment >> (8 << level)) | (first_segment << (256 - (8 << level)));
-    end
-    second_segment = first_segment;
-    for (int level = 0; level < 5; level++) begin
-      if (body_left[level])
-        second_segment = (second_segment >> (8 << level)) | (second_segment << (256 - (8 << level)));
-    end
-  end
+  assign second_state = (context_state != 2'd0 && context_header[7:0] == 8'h02) ? 2'd3 : context_state;
 
   rxe_parse_slice #(
     .CONTINUES (1'b1)
   ) u_slice0 (
-    .segment_data      (first_segment),
+    .beat_data         (beat_data),
     .beat_bytes        (beat_bytes),
     .start             (beat_start),
-    .segment_bytes     (first_bytes),
     .state_in          (context_state),
     .header_digest     (context_header_digest),
     .offset_in         (context_offset),
@@ -320,9 +303,7 @@ module rxe_pipe #(
     .allow_high_header (!(stage3_write && stage3_conn == beat_conn)),
     .used              (slice_used[0]),
     .segment_end       (slice_segment_end[0]),
-    .segment_length    (),
-    .pdu_end           (),
-    .icreq_end         (),
+    .segment_done      (slice_segment_done[0]),
     .header_stops      (slice_header_stops[0]),
     .body_stops        (slice_body_stops[0]),
     .body_left         (body_left),
@@ -345,7 +326,7 @@ module rxe_pipe #(
     .data_check        (slice_data_check[0]),
     .crc_end           (slice_crc_end[0]),
     .write_valid       (write_valid),
-    .write_start       (write_start),
+    .write_start       (),
     .write_end         (write_end),
     .rotate_amount     (rotate_amount),
     .merge_lane        (merge_lane),
@@ -374,13 +355,12 @@ module rxe_pipe #(
     rxe_parse_slice #(
       .CONTINUES (1'b0)
     ) u_slice1 (
-      .segment_data      (second_segment),
+      .beat_data         (beat_data),
       .beat_bytes        (beat_bytes),
       .start             (second_start),
-      .segment_bytes     (second_bytes),
-      .state_in          (slice_state[0]),
+      .state_in          (second_state),
       .header_digest     (context_header_digest),
-        .offset_in         (16'd0),
+      .offset_in         (16'd0),
       .header_in         (576'b0),
       .lane_in           (slice_lane[0]),
       .residue_first_in  (slice_residue_first[0]),
@@ -389,9 +369,7 @@ module rxe_pipe #(
       .allow_high_header (1'b1),
       .used              (slice_used[1]),
       .segment_end       (slice_segment_end[1]),
-      .segment_length    (),
-      .pdu_end           (),
-      .icreq_end         (),
+      .segment_done      (slice_segment_done[1]),
       .header_stops      (slice_header_stops[1]),
       .body_stops        (slice_body_stops[1]),
       .body_left         (),
@@ -441,6 +419,7 @@ module rxe_pipe #(
   end else begin : g_one_slice
     assign slice_used[1] = 1'b0;
     assign slice_segment_end[1] = slice_segment_end[0];
+    assign slice_segment_done[1] = slice_segment_done[0];
     assign slice_header_stops[1] = 1'b0;
     assign slice_body_stops[1] = 1'b0;
     assign slice_state[1] = slice_state[0];
@@ -480,6 +459,7 @@ module rxe_pipe #(
   assign pass_slice = {second_runs && slice_used[1], slice_used[0]};
   assign pass_used = beat_valid && slice_used[0];
   assign pass_end = second_runs ? slice_segment_end[1] : slice_segment_end[0];
+  assign pass_done = second_runs ? slice_segment_done[1] : slice_segment_done[0];
   assign pass_more = slice_header_stops[0] || (slice_body_stops[0] && !second_possible);
   // A completing capsule counts as a page claim for this cycle whatever its
   // data flag, which is decoded too late for the input ready.
@@ -489,7 +469,10 @@ module rxe_pipe #(
   assign next_offset = second_runs ? slice_offset[1] : slice_offset[0];
   assign next_lane = second_runs ? slice_lane[1] : slice_lane[0];
   assign next_residue_first = second_runs ? slice_residue_first[1] : slice_residue_first[0];
-  assign next_header = second_runs ? slice_header[1] : slice_header[0];
+  always_comb begin
+    for (int q = 0; q < 72; q++)
+      next_header[8*q +: 8] = second_runs ? slice_header[1][8*(q % 32) +: 8] : slice_header[0][8*(q % 32) +: 8];
+  end
   assign next_header_write = second_runs ? slice_header_write[1] : slice_header_write[0];
 
   // EDGE 3
@@ -534,8 +517,7 @@ module rxe_pipe #(
     stage3_crc <= context_crc;
     stage3_slice <= pass_slice;
     stage3_engine_low <= {slice_header_low[1], first_range ? first_low : slice_header_low[1]};
-    stage3_engine_high <= {second_range && first_range ? slice_header_high[1] : slice_header_low[1],
-                           first_range ? first_high : (second_range ? slice_header_high[1] : slice_header_low[1])};
+    stage3_secondary_high <= second_range && first_range ? slice_header_high[1] : slice_header_low[1];
     stage3_engine_init <= first_range ? first_init : second_range;
     stage3_engine_check <= {1'b0, first_range && first_check};
     stage3_engine_data <= {1'b0, !first_header};
@@ -551,7 +533,6 @@ module rxe_pipe #(
     stage3_event_header <= {event_fields, slice_pdu_type[0]};
     stage3_pdu_type <= slice_pdu_type;
     stage3_write <= pass_used && write_valid && pass_slice[0];
-    stage3_write_start <= write_start;
     stage3_write_end <= write_end;
     stage3_merge_full <= merge_full;
     stage3_merge_second <= merge_second;
@@ -559,6 +540,19 @@ module rxe_pipe #(
     stage3_merge_last <= merge_last;
     stage3_merge_second_last <= merge_second_last;
     stage3_sqe_has_data <= sqe_has_data_now;
+  end
+
+  // The primary range end selects the digest's frame rotation across the
+  // whole beat, so each lane group has its own kept copy of it.
+  logic [5:0] primary_high_next;
+
+  assign primary_high_next = first_range ? first_high : (second_range ? slice_header_high[1] : slice_header_low[1]);
+
+  for (genvar g = 0; g < 4; g++) begin : g_primary_high
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage3_primary_high[g] <= primary_high_next;
+    end
   end
 
   // Header fields for the checks after the parse stage
@@ -683,10 +677,10 @@ module rxe_pipe #(
     .beat_data     (stage3_data),
     .carried_state (carried_crc),
     .primary_low     (stage3_engine_low[0]),
-    .primary_high    (stage3_engine_high[0]),
+    .primary_high    (stage3_primary_high),
     .primary_init    (stage3_engine_init),
     .secondary_low   (stage3_engine_low[1]),
-    .secondary_high  (stage3_engine_high[1]),
+    .secondary_high  (stage3_secondary_high),
     .primary_state   (engine_state[0]),
     .secondary_state (engine_state[1]),
     .primary_match   (engine_match[0]),
@@ -805,7 +799,6 @@ module rxe_pipe #(
   logic [31:0]                 stage4_event_maxr2t;
   logic [SLICES-1:0][7:0]      stage4_pdu_type;
   logic                        stage4_write;
-  logic                        stage4_write_start;
   logic                        stage4_write_end;
   logic                        stage4_merge_full;
   logic                        stage4_merge_second;
@@ -843,7 +836,6 @@ module rxe_pipe #(
     stage4_event_maxr2t <= stage3_event_header[127:96];
     stage4_pdu_type <= stage3_pdu_type;
     stage4_write <= stage3_write;
-    stage4_write_start <= stage3_write_start;
     stage4_write_end <= stage3_write_end;
     stage4_merge_full <= stage3_merge_full;
     stage4_merge_second <= stage3_merge_second;
@@ -950,27 +942,31 @@ module rxe_pipe #(
   logic        write_live;
   logic        start_here;
   logic [58:0] start_chunk;
-  logic [58:0] chunk_base;
   logic [58:0] chunk_next;
 
+  // A pass either completes a header or writes payload, never both. So the
+  // header checks never gate a payload write, and a write pass always finds
+  // its chunk pointer in the connection, where the header pass put the start.
   assign start_chunk = stage4_start_capsule ? {page_head[63:12], 7'b0} : tag_start_chunk;
-  assign write_live = stage4_write && first_good;
-  assign start_here = stage4_start_known && first_good;
-  assign chunk_base = (stage4_write_start && stage4_start_known) ? start_chunk : read_chunk;
-  assign chunk_next = chunk_base + {58'b0, stage4_merge_full};
+  assign write_live = stage4_write && slice_live[0];
+  assign start_here = stage4_start_known && slice_live[0];
+  assign chunk_next = read_chunk + {58'b0, stage4_merge_full};
   assign chunk_load = stage4_write;
   assign residue_from_rotated = stage4_merge_full;
 
   // LATE WRITE TO THE CONNECTION
+  // The start pointer and the transfer flag are written whether or not the
+  // header checks pass, because the tag SRAM read leaves no time for them.
+  // A failed header stops the connection, so nothing reads those fields again.
   assign late_valid = stage4_valid && !stage4_kill;
   assign late_crc = stage4_crc;
   assign late_stop = late_fail;
-  assign late_complete_write = tag_update;
+  assign late_complete_write = slice_live[0] && stage4_tag_request;
   assign late_complete = tag_complete;
   assign late_residue_write = write_live && !stage4_write_end && !(stage3_valid && stage3_conn == stage4_conn);
   assign late_residue = merge_residue;
   assign late_chunk_write = start_here || (write_live && !stage4_write_end);
-  assign late_chunk = (start_here && !write_live) ? start_chunk : chunk_next;
+  assign late_chunk = start_here ? start_chunk : chunk_next;
 
   // EDGE 5: OUTPUTS
   always_ff @(posedge clk) begin
@@ -995,7 +991,7 @@ module rxe_pipe #(
 
   always_ff @(posedge clk) begin
     if (stage4_write) begin
-      chunk_addr <= chunk_base;
+      chunk_addr <= read_chunk;
       chunk_conn <= stage4_conn;
       chunk_first[0] <= stage4_merge_first;
       chunk_last[0] <= stage4_merge_last;
@@ -1025,6 +1021,13 @@ module rxe_pipe #(
 
   // PAGE CLAIMS
   assign page_claims = {2'b0, sqe_has_data} + {2'b0, stage4_sqe && stage4_sqe_has_data}
-                       + {2'b0, stage3_sqe && stage3_sqe_has_data} + {2'b0, pass_claim};
+                       + {2'b0, stage3_sqe && stage3_sqe_has_data};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(stage4_write && stage4_start_known));
+    end
+  end
 
 endmodule

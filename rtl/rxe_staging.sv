@@ -111,52 +111,66 @@ module rxe_staging (
   // A chunk joins the connection's open line only when it continues the
   // line's byte range. Chunk 1 always continues chunk 0, and it needs a line
   // of its own only when chunk 0 ends quarter 3.
+  // The join waits for the wide address compare, so every value that depends
+  // on it is formed for both outcomes (index 1 for a join), and the join only
+  // picks one of them at the flops.
   logic [1:0][5:0] spare_line;
   logic            first_joins;
-  logic            first_opens;
   logic            second_opens;
-  logic [5:0]      first_line;
-  logic [5:0]      second_line;
-  logic [1:0]      allocated;
+  logic [1:0]      first_opens;
+  logic [1:0][5:0] first_line;
+  logic [1:0][5:0] second_line;
+  logic [1:0][1:0] allocated;
 
-  assign first_joins = |(match & continues);
-  assign first_opens = first_valid && !first_joins;
+  assign first_joins = first_valid && |(match & continues);
   assign second_opens = second_valid && first_quarter == 2'd3;
-  assign first_line = first_joins ? hit_line : spare_line[0];
-  assign second_line = !second_opens ? first_line : (first_opens ? spare_line[1] : spare_line[0]);
-  assign allocated = {1'b0, first_opens} + {1'b0, second_opens};
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      first_opens[j] = first_valid && j == 0;
+      first_line[j] = j == 1 ? hit_line : spare_line[0];
+      second_line[j] = !second_opens ? first_line[j] : (first_opens[j] ? spare_line[1] : spare_line[0]);
+      allocated[j] = {1'b0, first_opens[j]} + {1'b0, second_opens};
+    end
+  end
 
   // CLOSING
-  logic       final_closes;
-  logic [6:0] final_end;
-  logic [5:0] final_line;
-  logic       keeps_entry;
-  logic       drops_entry;
-  logic       evicts;
-  logic       close_prior;
-  logic       close_first;
-  logic       close_second;
-  logic [5:0] prior_line;
-  logic [1:0] closed_count;
+  logic            final_closes;
+  logic [6:0]      final_end;
+  logic [1:0][5:0] final_line;
+  logic            keeps_entry;
+  logic            drops_entry;
+  logic            evicts;
+  logic [1:0]      close_prior;
+  logic            close_first;
+  logic            close_second;
+  logic [5:0]      prior_line;
+  logic [1:0][1:0] closed_count;
 
   assign final_end = second_valid ? second_end : first_end;
-  assign final_line = second_valid ? second_line : first_line;
   assign final_closes = first_valid && (final_end == 7'd127 || chunk_close);
   assign keeps_entry = first_valid && !final_closes;
   assign drops_entry = hit && (final_closes || (!first_valid && chunk_close));
   assign evicts = keeps_entry && !hit && table_full;
-  assign close_prior = (hit && (first_valid ? !first_joins : chunk_close)) || evicts;
   assign close_first = first_valid && (second_opens || final_closes);
   assign close_second = second_opens && final_closes;
   assign prior_line = hit ? hit_line : oldest_line;
-  assign closed_count = {1'b0, close_prior} + {1'b0, close_first} + {1'b0, close_second};
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      final_line[j] = second_valid ? second_line[j] : first_line[j];
+      close_prior[j] = (hit && (first_valid ? j == 0 : chunk_close)) || evicts;
+      closed_count[j] = {1'b0, close_prior[j]} + {1'b0, close_first} + {1'b0, close_second};
+    end
+  end
 
   // TABLE UPDATE
   logic [ENTRIES-1:0] slot;
-  logic               renews;
+  logic [1:0]         renews;
 
   assign slot = hit ? match : (table_full ? oldest : vacant);
-  assign renews = keeps_entry && (first_opens || second_opens);
+  assign renews[0] = keeps_entry && (first_opens[0] || second_opens);
+  assign renews[1] = keeps_entry && (first_opens[1] || second_opens);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -186,7 +200,7 @@ module rxe_staging (
     always_ff @(posedge entry_clock) begin
       conn <= chunk_conn;
       host <= second_opens ? next_host : first_host;
-      line <= final_line;
+      line <= final_line[first_joins];
       next <= final_end + 7'd1;
     end
 
@@ -200,9 +214,9 @@ module rxe_staging (
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
-        if (j > i && renews && slot[i])
+        if (j > i && renews[first_joins] && slot[i])
           entry_before[pair(i, j)] <= 1'b0;
-        else if (j > i && renews && slot[j])
+        else if (j > i && renews[first_joins] && slot[j])
           entry_before[pair(i, j)] <= 1'b1;
       end
     end
@@ -221,11 +235,12 @@ module rxe_staging (
 
   // Line decodes come from registers or early lookups, and the join
   // decision only selects among them.
-  logic [LINES-1:0] hit_decoded;
-  logic [LINES-1:0] first_spare_decoded;
-  logic [LINES-1:0] second_spare_decoded;
-  logic [LINES-1:0] first_here;
-  logic [LINES-1:0] second_here;
+  logic [LINES-1:0]      hit_decoded;
+  logic [LINES-1:0]      first_spare_decoded;
+  logic [LINES-1:0]      second_spare_decoded;
+  logic [1:0][LINES-1:0] first_here;
+  logic [1:0][LINES-1:0] second_here;
+  logic [1:0][LINES-1:0] opens_here;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -235,8 +250,46 @@ module rxe_staging (
     end
   end
 
-  assign first_here = {LINES{first_valid}} & (first_joins ? hit_decoded : first_spare_decoded);
-  assign second_here = {LINES{second_opens}} & (first_opens ? second_spare_decoded : first_spare_decoded);
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      first_here[j] = {LINES{first_valid}} & (j == 1 ? hit_decoded : first_spare_decoded);
+      second_here[j] = {LINES{second_opens}} & (first_opens[j] ? second_spare_decoded : first_spare_decoded);
+      opens_here[j] = ({LINES{first_opens[j]}} & first_spare_decoded) | second_here[j];
+    end
+  end
+
+  // OPENING COPIES
+  // The host line and first byte reach a record one cycle after its line
+  // opens, from copies, because chunk_addr must reach the table compare
+  // early and cannot also drive every record. A line read in that cycle
+  // takes the copies instead.
+  logic [LINES-1:0] opened;              // records that load the copies at this edge
+  logic [LINES-1:0] opened_second;       // opened by chunk 1, one host line on
+  logic [56:0]      opened_host;
+  logic [6:0]       opened_first_start;
+  logic [6:0]       opened_second_start;
+  logic             copy_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      opened <= '0;
+    else
+      opened <= opens_here[first_joins];
+    opened_second <= second_here[first_joins];
+  end
+
+  rxe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (first_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    opened_host <= first_host;
+    opened_first_start <= first_start;
+    opened_second_start <= second_start;
+  end
 
   for (genvar line = 0; line < LINES; line++) begin : g_record
     logic        open_clock;
@@ -248,26 +301,26 @@ module rxe_staging (
 
     rxe_clock_gate u_open_gate (
       .clk         (clk),
-      .enable      ((first_opens && first_spare_decoded[line]) || second_here[line]),
+      .enable      (opened[line]),
       .test_enable (scan_en),
       .gated_clk   (open_clock)
     );
 
     always_ff @(posedge open_clock) begin
-      host <= first_host;
-      next <= second_here[line];
-      first <= second_here[line] ? second_start : first_start;
+      host <= opened_host;
+      next <= opened_second[line];
+      first <= opened_second[line] ? opened_second_start : opened_first_start;
     end
 
     rxe_clock_gate u_last_gate (
       .clk         (clk),
-      .enable      (first_here[line] || second_here[line]),
+      .enable      (first_here[first_joins][line] || second_here[first_joins][line]),
       .test_enable (scan_en),
       .gated_clk   (last_clock)
     );
 
     always_ff @(posedge last_clock) begin
-      last <= second_here[line] ? second_end : first_record_last;
+      last <= second_here[first_joins][line] ? second_end : first_record_last;
     end
 
     assign record_host[line] = host;
@@ -284,9 +337,10 @@ module rxe_staging (
   logic [6:0]            queue_load;
   logic [6:0]            queue_tail;
   logic [2:0][LINES-1:0] at_tail;          // tail, tail + 1, tail + 2
-  logic [LINES-1:0]      write_prior;
-  logic [LINES-1:0]      write_first;
-  logic [LINES-1:0]      write_second;
+  logic [1:0][LINES-1:0] write_prior;
+  logic [1:0][LINES-1:0] write_first;
+  logic [1:0][LINES-1:0] write_second;
+  logic [1:0][LINES-1:0][5:0] queue_next;
 
   always_comb begin
     for (int k = 0; k < LINES; k++) begin
@@ -296,19 +350,26 @@ module rxe_staging (
     end
   end
 
-  assign write_prior = {LINES{close_prior}} & at_tail[0];
-  assign write_first = {LINES{close_first}} & (close_prior ? at_tail[1] : at_tail[0]);
-  assign write_second = {LINES{close_second}} & (close_prior ? at_tail[2] : at_tail[1]);
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      write_prior[j] = {LINES{close_prior[j]}} & at_tail[0];
+      write_first[j] = {LINES{close_first}} & (close_prior[j] ? at_tail[1] : at_tail[0]);
+      write_second[j] = {LINES{close_second}} & (close_prior[j] ? at_tail[2] : at_tail[1]);
+      for (int k = 0; k < LINES; k++) begin
+        if (write_prior[j][k])
+          queue_next[j][k] = prior_line;
+        else if (write_first[j][k])
+          queue_next[j][k] = first_line[j];
+        else if (write_second[j][k])
+          queue_next[j][k] = second_line[j];
+        else
+          queue_next[j][k] = queue_line[k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LINES; k++) begin
-      if (write_prior[k])
-        queue_line[k] <= prior_line;
-      else if (write_first[k])
-        queue_line[k] <= first_line;
-      else if (write_second[k])
-        queue_line[k] <= second_line;
-    end
+    queue_line <= queue_next[first_joins];
   end
 
   // LINE READ
@@ -350,9 +411,27 @@ module rxe_staging (
       offer_taken <= offer_valid;
   end
 
+  // The line record is copied with the offer, so the div4 registers load
+  // straight from core flops and the record mux stays in the core cycle.
+  logic [56:0] offer_host;
+  logic [6:0]  offer_first;
+  logic [6:0]  offer_last;
+  logic [56:0] read_host;
+  logic        read_next;
+
+  assign read_host = opened[read_line] ? opened_host : record_host[read_line];
+  assign read_next = opened[read_line] ? opened_second[read_line] : record_next[read_line];
+
   always_ff @(posedge clk) begin
-    if (read_now)
+    if (read_now) begin
       offer_line <= read_line;
+      offer_last <= record_last[read_line];
+      offer_host <= read_host + {56'd0, read_next};
+      if (!opened[read_line])
+        offer_first <= record_first[read_line];
+      else
+        offer_first <= opened_second[read_line] ? opened_second_start : opened_first_start;
+    end
   end
 
   // DMA PORT
@@ -360,12 +439,8 @@ module rxe_staging (
   logic       loaded;
   logic       accepted;
   logic       address_clock;
-  logic [6:0] offer_first;
-  logic [6:0] offer_last;
 
   assign load = (!dma_valid || dma_ready) && offer_valid && !div4_rst;
-  assign offer_first = record_first[offer_line];
-  assign offer_last = record_last[offer_line];
 
   always_ff @(posedge div4_clk) begin
     if (div4_rst) begin
@@ -392,7 +467,7 @@ module rxe_staging (
   );
 
   always_ff @(posedge address_clock) begin
-    dma_addr[63:7] <= record_host[offer_line] + {56'd0, record_next[offer_line]};
+    dma_addr[63:7] <= offer_host;
   end
 
   assign dma_addr[6:0] = 7'd0;
@@ -408,7 +483,7 @@ module rxe_staging (
       .div4_clk        (div4_clk),
       .chunk_valid     (chunk_valid),
       .chunk_quarter   (first_quarter),
-      .chunk_line      ({second_line, first_line}),
+      .chunk_line      ({second_line[first_joins], first_line[first_joins]}),
       .chunk_data      (chunk_data),
       .read            (read_now || read_repeat),
       .read_line       (read_line),
@@ -461,7 +536,7 @@ module rxe_staging (
       sent <= 1'b0;
     end else begin
       queue_head <= head_next;
-      queue_tail <= queue_tail + {5'd0, closed_count};
+      queue_tail <= queue_tail + {5'd0, closed_count[first_joins]};
       queue_load <= load_next;
       if (rewind)
         sent <= 1'b0;
@@ -475,8 +550,8 @@ module rxe_staging (
   // The line at the load pointer is held in a register, so the read path
   // starts at a flop. A line closed at this edge is taken from the close
   // itself, to be readable in the next cycle.
-  logic [LINES-1:0] at_load;
-  logic [5:0]       read_line_next;
+  logic [LINES-1:0]  at_load;
+  logic [1:0][5:0]   read_line_next;
 
   always_comb begin
     for (int k = 0; k < LINES; k++)
@@ -484,17 +559,19 @@ module rxe_staging (
   end
 
   always_comb begin
-    read_line_next = queue_line[load_next[5:0]];
-    if (|(write_prior & at_load))
-      read_line_next = prior_line;
-    if (|(write_first & at_load))
-      read_line_next = first_line;
-    if (|(write_second & at_load))
-      read_line_next = second_line;
+    for (int j = 0; j < 2; j++) begin
+      read_line_next[j] = queue_line[load_next[5:0]];
+      if (|(write_prior[j] & at_load))
+        read_line_next[j] = prior_line;
+      if (|(write_first[j] & at_load))
+        read_line_next[j] = first_line[j];
+      if (|(write_second[j] & at_load))
+        read_line_next[j] = second_line[j];
+    end
   end
 
   always_ff @(posedge clk) begin
-    read_line <= read_line_next;
+    read_line <= read_line_next[first_joins];
   end
 
   always_ff @(posedge clk) begin
@@ -505,20 +582,20 @@ module rxe_staging (
   // FREE LINES
   // Two spare lines are kept ready so that the chunk path never searches the
   // free map.
-  logic [LINES-1:0] free_map;
-  logic [1:0]       spare_count;
-  logic [LINES-1:0] free_lowest;
-  logic [LINES-1:0] free_rest;
-  logic [LINES-1:0] free_second;
-  logic [5:0]       lowest_line;
-  logic [5:0]       second_free_line;
-  logic [LINES-1:0] released;
-  logic [LINES-1:0] taken;
-  logic [1:0]       kept_count;
-  logic [1:0][5:0]  spare_next;
-  logic [1:0]       spare_count_next;
-  logic [6:0]       free_count;
-  logic [6:0]       free_count_next;
+  logic [LINES-1:0]      free_map;
+  logic [1:0]            spare_count;
+  logic [LINES-1:0]      free_lowest;
+  logic [LINES-1:0]      free_rest;
+  logic [LINES-1:0]      free_second;
+  logic [5:0]            lowest_line;
+  logic [5:0]            second_free_line;
+  logic [LINES-1:0]      released;
+  logic [1:0][LINES-1:0] taken;
+  logic [1:0][1:0]       kept_count;
+  logic [1:0][1:0][5:0]  spare_next;
+  logic [1:0][1:0]       spare_count_next;
+  logic [6:0]            free_count;
+  logic [1:0][6:0]       free_count_next;
 
   assign free_lowest = free_map & (~free_map + LINES'(1));
   assign free_rest = free_map & ~free_lowest;
@@ -533,39 +610,39 @@ module rxe_staging (
     end
   end
 
-  assign kept_count = spare_count - allocated;
-
   always_comb begin
-    spare_next = spare_line;
-    taken = '0;
-    spare_count_next = kept_count;
-    case (kept_count)
-      2'd2: begin
-        spare_next = spare_line;
-      end
-      2'd1: begin
-        spare_next[0] = allocated == 2'd0 ? spare_line[0] : spare_line[1];
-        spare_next[1] = lowest_line;
-        if (|free_map) begin
-          taken = free_lowest;
-          spare_count_next = 2'd2;
+    for (int j = 0; j < 2; j++) begin
+      kept_count[j] = spare_count - allocated[j];
+      spare_next[j] = spare_line;
+      taken[j] = '0;
+      spare_count_next[j] = kept_count[j];
+      case (kept_count[j])
+        2'd2: begin
+          spare_next[j] = spare_line;
         end
-      end
-      default: begin
-        spare_next[0] = lowest_line;
-        spare_next[1] = second_free_line;
-        taken = free_lowest | free_second;
-        spare_count_next = {|free_rest, !(|free_rest) && |free_map};
-      end
-    endcase
+        2'd1: begin
+          spare_next[j][0] = allocated[j] == 2'd0 ? spare_line[0] : spare_line[1];
+          spare_next[j][1] = lowest_line;
+          if (|free_map) begin
+            taken[j] = free_lowest;
+            spare_count_next[j] = 2'd2;
+          end
+        end
+        default: begin
+          spare_next[j][0] = lowest_line;
+          spare_next[j][1] = second_free_line;
+          taken[j] = free_lowest | free_second;
+          spare_count_next[j] = {|free_rest, !(|free_rest) && |free_map};
+        end
+      endcase
+      free_count_next[j] = free_count - {5'd0, allocated[j]} + {6'd0, release_line};
+    end
   end
 
   always_comb begin
     released = '0;
     released[sent_line] = release_line;
   end
-
-  assign free_count_next = free_count - {5'd0, allocated} + {6'd0, release_line};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -575,11 +652,11 @@ module rxe_staging (
       free_count <= 7'(LINES);
       staging_room <= 1'b0;
     end else begin
-      free_map <= (free_map & ~taken) | released;
-      spare_line <= spare_next;
-      spare_count <= spare_count_next;
-      free_count <= free_count_next;
-      staging_room <= free_count_next >= 7'(ROOM_LINES);
+      free_map <= (free_map & ~taken[first_joins]) | released;
+      spare_line <= spare_next[first_joins];
+      spare_count <= spare_count_next[first_joins];
+      free_count <= free_count_next[first_joins];
+      staging_room <= first_joins ? free_count_next[1] >= 7'(ROOM_LINES) : free_count_next[0] >= 7'(ROOM_LINES);
     end
   end
 
@@ -589,7 +666,7 @@ module rxe_staging (
       lines_closed <= '0;
       lines_accepted <= '0;
     end else begin
-      lines_closed <= lines_closed + {6'd0, closed_count};
+      lines_closed <= lines_closed + {6'd0, closed_count[first_joins]};
       lines_accepted <= lines_accepted + {7'd0, release_line};
     end
   end
@@ -599,7 +676,7 @@ module rxe_staging (
   // repeated read finds the line of the first one.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (allocated <= spare_count);
+      assert (allocated[first_joins] <= spare_count);
       assert (!read_repeat || read_line == offer_line);
     end
   end

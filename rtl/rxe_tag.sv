@@ -99,15 +99,16 @@ module rxe_tag (
   assign fw_tag_done = fw_issued && fw_tag_req;
 
   // TAG SRAM
+  // The cycle after a lookup belongs to its progress write, because the
+  // parse stage lets no lookup follow at once and firmware waits for both.
+  // Only the write enable waits for the checks, and a failed check reads the
+  // entry again instead.
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
   logic [127:0] ram_wdata;
   logic [127:0] entry;
-  logic         write_progress;
   logic [31:0]  progress_next;
-
-  assign write_progress = lookup_second && update;
 
   always_comb begin
     ram_ce = 1'b0;
@@ -119,9 +120,9 @@ module rxe_tag (
       ram_we = 1'b1;
       ram_addr = sweep_index;
       ram_wdata = 128'b0;
-    end else if (write_progress) begin
+    end else if (lookup_second) begin
       ram_ce = 1'b1;
-      ram_we = 1'b1;
+      ram_we = update;
       ram_addr = tag_second[7:0];
       ram_wdata = {entry[127:32], progress_next};
     end else if (lookup_first) begin
@@ -178,7 +179,14 @@ module rxe_tag (
 
   // HOST ADDRESS
   // The buffer base is page aligned, so DATAO bits 11:5 pass straight through
-  // and only the page number needs an adder.
-  assign start_chunk = {base_page + {32'b0, offset_second[31:12]}, offset_second[11:5]};
+  // and only the page number needs an adder. The upper page bits take the
+  // carry of the lower ones by a select, to keep the adder short behind the
+  // SRAM.
+  logic [20:0] page_low;
+  logic [31:0] page_high;
+
+  assign page_low = {1'b0, base_page[19:0]} + {1'b0, offset_second[31:12]};
+  assign page_high = page_low[20] ? base_page[51:20] + 32'd1 : base_page[51:20];
+  assign start_chunk = {page_high, page_low[19:0], offset_second[11:5]};
 
 endmodule

@@ -55,6 +55,8 @@ MAX_PLEN = 65535
 MAX_CAPSULE_DATA = 4096
 TERM_REQ_MAX_PLEN = 152
 LINE_BYTES = 128
+CHUNK_BYTES = 32
+OPEN_LINES = 16
 
 # CONNECTION STATES
 
@@ -114,6 +116,7 @@ KIND_WRITE = 2
 KIND_READ = 3
 KIND_IDLE = 4
 KIND_DRAIN = 5
+KIND_HOLD = 6
 
 
 class ModelError(Exception):
@@ -144,6 +147,7 @@ class AxilRead:
     data: int | None = None
     mask: int | None = None
     response: int | None = None
+    overlapped: bool = False    # the beats after it are offered while it is served
 
 
 @dataclass
@@ -154,6 +158,11 @@ class Idle:
 @dataclass
 class Drain:
     pass
+
+
+@dataclass
+class Hold:
+    cycles: int                 # dma_ready low for this long, while the records after it run
 
 
 @dataclass
@@ -168,6 +177,8 @@ class Event:
     epoch: int
     first: int                  # earliest beat at which the block may raise it
     last: float                 # latest beat, infinite until known
+    raised: int = 0             # beat at which the model raises it
+    closed: int = 0             # transfers closed up to the end of that pass
 
 
 @dataclass
@@ -181,6 +192,15 @@ class Body:
     crc: int = 0xFFFFFFFF
     digest: bytearray = field(default_factory=bytearray)
     top_address: int | None = None
+    chunk: list | None = None   # first and last host address of the unwritten chunk
+
+
+@dataclass
+class OpenLine:
+    line: int                   # host address bits 63:7
+    first: int                  # first and next byte in the line
+    next: int
+    age: int
 
 
 def event_word(code, status, conn, fields=0):
@@ -238,6 +258,16 @@ class Model:
         self.window_served = False
         self.expect_drain = False
         self.finished = False
+        self.transfers = []
+        self.open_lines = {}
+        self.line_age = 0
+        self.pass_chunks = []
+        self.pass_close = False
+        self.pass_events = []
+        self.pass_break = False
+        self.closed_by_beat = []
+        self.holding_dma = False
+        self.overlap_conn = None       # connection whose context read the beats may overtake
         self.held = None
 
     # RECORDS
@@ -256,6 +286,7 @@ class Model:
         elif isinstance(record, Beat):
             self._beat(record)
         elif isinstance(record, AxilWrite):
+            self.overlap_conn = None
             response = self._write(record.address & 0xFFFC, record.data, record.strobe)
             if record.response is None:
                 record.response = response
@@ -266,7 +297,13 @@ class Model:
                 held, self.held = self.held, None
                 self._beat(held)
         elif isinstance(record, AxilRead):
+            self.overlap_conn = None
             data, mask, response = self._read(record.address & 0xFFFC)
+            if record.overlapped:
+                window = self._window(record.address & 0xFFFC)
+                if window is None or window[0] != "ctx" or window[2] != 0:
+                    raise ModelError("only a read of context word 0 may overlap beats")
+                self.overlap_conn = window[1]
             if record.response is None:
                 record.data, record.mask, record.response = data, mask, response
             elif (record.data & record.mask, record.mask, record.response) != (data & mask, mask, response):
@@ -277,10 +314,14 @@ class Model:
             if record.cycles >= PAGE_STAGE_IDLE:
                 self.recent_page_takes.clear()
         elif isinstance(record, Drain):
+            self.overlap_conn = None
             self.epoch += 1
             self.quiet_cycles = MEASURE_IDLE
             self.recent_page_takes.clear()
             self.expect_drain = False
+            self.holding_dma = False
+        elif isinstance(record, Hold):
+            self.holding_dma = True
         elif isinstance(record, End):
             self._finish()
         else:
@@ -310,12 +351,20 @@ class Model:
         isolated = self.quiet_cycles + beat.idle >= MEASURE_IDLE
         self.quiet_cycles = 0
         connection = self.connections[beat.conn]
+        before = (connection.state, connection.header_digest, connection.data_digest)
         ended = None
         for offset, value in enumerate(beat.data):
             if connection.position == 0:
                 connection.first_beat = self.beat_index
                 connection.first_isolated = isolated and offset == 0
             ended = self._byte(connection, value)
+            if self.pass_break:
+                self._end_pass(beat.conn)
+        self._end_pass(beat.conn)
+        self.closed_by_beat.append(len(self.transfers))
+        if beat.conn == self.overlap_conn and before != (connection.state, connection.header_digest,
+                                                         connection.data_digest):
+            raise ModelError(f"a beat that may overtake the read of context {beat.conn} changes its state")
         if beat.measure:
             self._measure(beat, connection, ended)
 
@@ -327,6 +376,8 @@ class Model:
             raise ModelError("measured PDU writes no host line")
         if not isolated:
             raise ModelError(f"measured PDU needs {MEASURE_IDLE} idle cycles or a drain before its first beat")
+        if self.holding_dma:
+            raise ModelError("measured PDU while the DMA port may be held")
         if any(conn != beat.conn for conn in self.beat_conns[first_beat:]):
             raise ModelError("measured PDU shares its beats with another connection")
         if any(other.position and other is not connection for other in self.connections):
@@ -408,6 +459,7 @@ class Model:
         return ddgstf == dd and pdo >= 24 + 4 * hd and plen - pdo - 4 * dd >= 1
 
     def _header(self, connection):
+        self.pass_break = True
         header = connection.header
         pdu_type = header[0]
         end_beat = self.beat_index
@@ -519,12 +571,14 @@ class Model:
             self.memory[address] = value
             body.top_address = address
             body.crc = CRC32C_TABLE[(body.crc ^ value) & 0xFF] ^ (body.crc >> 8)
+            self._chunk_byte(body, address, position == body.data_end - 1)
         elif position >= body.data_end and body.pdu_type != H2C_TERM_REQ:
             body.digest.append(value)
         if connection.position == body.plen:
             self._end_pdu(connection)
 
     def _end_pdu(self, connection):
+        self.pass_break = True
         body = connection.body
         conn = connection.index
         if body.pdu_type == H2C_TERM_REQ:
@@ -553,9 +607,88 @@ class Model:
 
     def _event(self, conn, word, first=None):
         first = self.beat_index if first is None else first
-        event = Event(word, conn, self.epoch, first, self.beat_index)
+        event = Event(word, conn, self.epoch, first, self.beat_index, self.beat_index)
         self.events.append(event)
+        self.pass_events.append(event)
         return event
+
+    # HOST LINES
+    # Payload leaves the merge as 32-byte aligned chunks: a chunk goes out
+    # when its last lane is filled, and the rest at the end of the data. The
+    # chunks of one pass update the open-line table together, and the lines
+    # they close are sent in that order.
+
+    def _chunk_byte(self, body, address, data_end):
+        if body.chunk is None:
+            body.chunk = [address, address]
+        body.chunk[1] = address
+        if address % CHUNK_BYTES == CHUNK_BYTES - 1 or data_end:
+            self.pass_chunks.append(tuple(body.chunk))
+            body.chunk = None
+        if data_end:
+            self.pass_close = True
+
+    def _end_pass(self, conn):
+        if self.pass_chunks:
+            self._stage(conn, self.pass_chunks, self.pass_close)
+        for event in self.pass_events:
+            event.closed = len(self.transfers)
+        self.pass_chunks = []
+        self.pass_close = False
+        self.pass_events = []
+        self.pass_break = False
+
+    def _send_line(self, line, first, last):
+        enables = ((1 << (last + 1)) - 1) & ~((1 << first) - 1)
+        self.transfers.append((line * LINE_BYTES, enables))
+
+    def _stage(self, conn, chunks, close):
+        entry = self.open_lines.get(conn)
+        first, last = chunks[0]
+        joins = entry is not None and entry.line == first // LINE_BYTES and entry.next == first % LINE_BYTES
+        second_opens = len(chunks) == 2 and first // CHUNK_BYTES % 4 == 3
+        final_closes = chunks[-1][1] % LINE_BYTES == LINE_BYTES - 1 or close
+
+        # Displaced or evicted line first
+        if entry is not None and not joins:
+            self._send_line(entry.line, entry.first, entry.next - 1)
+        elif entry is None and not final_closes and len(self.open_lines) == OPEN_LINES:
+            victim = min(self.open_lines, key=lambda other: self.open_lines[other].age)
+            oldest = self.open_lines.pop(victim)
+            self._send_line(oldest.line, oldest.first, oldest.next - 1)
+
+        # Line of chunk 0, then that of chunk 1
+        line = entry.line if joins else first // LINE_BYTES
+        start = entry.first if joins else first % LINE_BYTES
+        end = chunks[-1][1] % LINE_BYTES if len(chunks) == 2 and not second_opens else last % LINE_BYTES
+        if second_opens:
+            self._send_line(line, start, end)
+            line = chunks[1][0] // LINE_BYTES
+            start = chunks[1][0] % LINE_BYTES
+            end = chunks[1][1] % LINE_BYTES
+        if final_closes:
+            self._send_line(line, start, end)
+            self.open_lines.pop(conn, None)
+        elif joins and not second_opens:
+            entry.next = end + 1
+        else:
+            self.open_lines[conn] = OpenLine(line, start, end + 1, self.line_age)
+            self.line_age += 1
+
+    def event_lines(self):
+        # Transfers that must be accepted before each event leaves: the lower
+        # count where the event can be raised, the upper one where it must be.
+        counts = []
+        for event in self.events:
+            low = event.closed if event.first == event.raised else self.closed_by_beat[event.first]
+            if event.last == event.raised:
+                high = event.closed
+            elif event.last == float("inf"):
+                high = 0xFFFF
+            else:
+                high = self.closed_by_beat[int(event.last)]
+            counts.append((low, high))
+        return counts
 
     # REGISTERS
 
@@ -691,11 +824,13 @@ def encode_stim(record):
                  | record.strobe << 328 | record.response << 326)
     elif isinstance(record, AxilRead):
         value = (KIND_READ << 380 | record.address << 364 | (record.data & record.mask) << 332
-                 | record.mask << 300 | record.response << 298)
+                 | record.mask << 300 | record.response << 298 | int(record.overlapped) << 297)
     elif isinstance(record, Idle):
         value = KIND_IDLE << 380 | record.cycles << 348
     elif isinstance(record, Drain):
         value = KIND_DRAIN << 380
+    elif isinstance(record, Hold):
+        value = KIND_HOLD << 380 | record.cycles << 348
     elif isinstance(record, End):
         value = KIND_END << 380
     else:
@@ -718,11 +853,13 @@ def decode_stim(line):
     if kind == KIND_WRITE:
         return AxilWrite(bits(379, 364), bits(363, 332), bits(331, 328), bits(327, 326))
     if kind == KIND_READ:
-        return AxilRead(bits(379, 364), bits(363, 332), bits(331, 300), bits(299, 298))
+        return AxilRead(bits(379, 364), bits(363, 332), bits(331, 300), bits(299, 298), bool(bits(297, 297)))
     if kind == KIND_IDLE:
         return Idle(bits(379, 348))
     if kind == KIND_DRAIN:
         return Drain()
+    if kind == KIND_HOLD:
+        return Hold(bits(379, 348))
     if kind == KIND_END:
         return End()
     raise ModelError(f"unknown record kind {kind}")
@@ -732,7 +869,9 @@ def format_outputs(model):
     dma = [f"{address:016x}{enables:032x}{data:0256x}" for address, enables, data in model.dma_lines()]
     cap = [f"{conn:02x}{last:01x}{data:016x}" for conn, last, data in model.capsules]
     evt = [f"{word:016x}" for word in model.event_words()]
-    return {"dma.hex": dma, "cap.hex": cap, "evt.hex": evt}
+    xfer = [f"{address:016x}{enables:032x}" for address, enables in model.transfers]
+    lines = [f"{low:04x}{high:04x}" for low, high in model.event_lines()]
+    return {"dma.hex": dma, "cap.hex": cap, "evt.hex": evt, "xfer.hex": xfer, "evt_lines.hex": lines}
 
 
 def read_hex(path):
@@ -745,7 +884,7 @@ def check_case(directory):
     model = Model().run(records)
     problems = model.order_problems()
     outputs = format_outputs(model)
-    counts = [len(records), len(outputs["dma.hex"]), len(outputs["cap.hex"]), len(outputs["evt.hex"])]
+    counts = [len(records)] + [len(outputs[name]) for name in ("dma.hex", "cap.hex", "evt.hex", "xfer.hex")]
     if read_hex(directory / "counts.hex") != [f"{count:08x}" for count in counts]:
         problems.append("counts.hex differs from the model")
     for name, lines in outputs.items():

@@ -10,6 +10,7 @@ module rxe_tb;
   localparam int DMA_DEPTH = 4096;
   localparam int CAP_DEPTH = 4096;
   localparam int EVT_DEPTH = 4096;
+  localparam int XFER_DEPTH = 4096;
   localparam int BEAT_TIMEOUT = 5000;      // core cycles for one beat to be accepted
   localparam int AXIL_TIMEOUT = 6000;      // core cycles for one AXI4-Lite transaction
   localparam int SETTLE_CYCLES = 300;      // quiet outputs that end a drain in mid-case
@@ -17,6 +18,9 @@ module rxe_tb;
   localparam int RESET_ALLOWANCE = 5;      // domain edges from the reset pin to the port registers
   localparam int SWEEP_CYCLES = 256;
   localparam int SPARE_TAG = 240;          // tags 240 to 247 are left unused by the cases
+  localparam int EVENT_DELAY = 24;         // core cycles from a PDU's last beat to its event
+  localparam int RELEASE_CYCLES = 6;       // from the last line accepted to its event on the port
+  localparam int RELEASE_SLACK = 64;       // cycles that input stalls can add before a beat is parsed
 
   localparam logic [31:0] ID_VALUE = 32'h5258_4501;
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -302,12 +306,15 @@ module rxe_tb;
   logic [1215:0] dma_mem [DMA_DEPTH];
   logic [75:0]   cap_mem [CAP_DEPTH];
   logic [63:0]   evt_mem [EVT_DEPTH];
-  logic [31:0]   count_mem [4];
+  logic [31:0]   evt_lines_mem [EVT_DEPTH];  // transfers due before each event, low and high count
+  logic [191:0]  xfer_mem [XFER_DEPTH];      // transfers in closing order
+  logic [31:0]   count_mem [5];
   bit            rate_flag [STIM_DEPTH];   // beat of a run of 16 or more
   int            stim_count = 0;
   int            dma_count = 0;
   int            cap_count = 0;
   int            evt_count = 0;
+  int            xfer_count = 0;
   int            beat_total = 0;
   int            case_start = 0;          // beats accepted before the case
   int            first_conn = 0;
@@ -323,6 +330,11 @@ module rxe_tb;
   int            cap_index = 0;
   int            evt_index = 0;
   int            output_activity = 0;
+  int            xfer_index = 0;
+  longint        xfer_accept_edge [XFER_DEPTH];
+  longint        evt_show_edge = 0;      // edge at which the event on the port first showed
+  longint        evt_accept_edge = -1000000;
+  bit            release_timed = 1'b0;   // evt_ready has stayed high, so release times are checked
   bit            complete_check = 1'b1;   // cleared when a core reset cuts a case short
 
   // MEASURED PDUS
@@ -411,6 +423,7 @@ module rxe_tb;
   bit ready_low [5];
   int stall_per_mille = 0;
   int toe_gap_percent = 0;   // chance of an extra idle cycle before a beat
+  longint dma_hold_until = 0; // a case holds dma_ready low up to this edge
   bit axil_skew = 1'b0;
   bit axil_busy = 1'b0;
   bit div2_abandon = 1'b0;
@@ -603,6 +616,43 @@ module rxe_tb;
     track_active[conn] = 1'b0;
   endfunction
 
+  // EVENT RELEASE
+  // An event waits for every line closed up to its PDU's end. With the port
+  // free it then leaves at its fixed count or a few cycles after the last of
+  // those lines is accepted. Input stalls can put the parse of the last beat
+  // some cycles after its acceptance, so the bound carries slack.
+  function automatic void release_after_lines(input logic [63:0] event_word);
+    int index;
+    int due;
+    index = evt_index - 1;
+    if (!complete_check || index >= evt_count)
+      return;
+    due = int'(evt_lines_mem[index][31:16]);
+    if (due > xfer_index || (due > 0 && xfer_accept_edge[due - 1] >= evt_show_edge))
+      fail($sformatf("event %016h left before the %0d lines closed up to its PDU's end were accepted",
+                     event_word, due));
+  endfunction
+
+  function automatic void release_on_time(input logic [63:0] event_word, input longint end_edge);
+    int     index;
+    int     due;
+    longint latest;
+    index = evt_index - 1;
+    if (!complete_check || !release_timed || index >= evt_count)
+      return;
+    due = int'(evt_lines_mem[index][15:0]);
+    if (due == 16'hFFFF || due > xfer_index)
+      return;
+    latest = end_edge + EVENT_DELAY;
+    if (due > 0 && xfer_accept_edge[due - 1] + RELEASE_CYCLES > latest)
+      latest = xfer_accept_edge[due - 1] + RELEASE_CYCLES;
+    if (evt_accept_edge + 1 > latest)
+      latest = evt_accept_edge + 1;
+    if (evt_show_edge > latest + RELEASE_SLACK)
+      fail($sformatf("event %016h left %0d cycles after its PDU's last beat, %0d cycles after its lines were accepted",
+                     event_word, evt_show_edge - end_edge, due > 0 ? evt_show_edge - xfer_accept_edge[due - 1] : -1));
+  endfunction
+
   // TRACKER: EVENTS
   function automatic void track_event(input logic [63:0] event_word);
     logic [3:0]  code;
@@ -642,9 +692,10 @@ module rxe_tb;
     if (ended.pdu_type != want_type)
       fail($sformatf("event %016h does not match connection %0d's next PDU (type %02h)",
                      event_word, conn, ended.pdu_type));
-    if (edge_index - ended.end_edge < 24)
-      fail($sformatf("event %016h left %0d cycles after its PDU's last beat, fewer than 24",
-                     event_word, edge_index - ended.end_edge));
+    if (edge_index - ended.end_edge < EVENT_DELAY)
+      fail($sformatf("event %016h left %0d cycles after its PDU's last beat, fewer than %0d",
+                     event_word, edge_index - ended.end_edge, EVENT_DELAY));
+    release_on_time(event_word, ended.end_edge);
 
     // PAYLOAD WRITTEN BEFORE THE EVENT
     if (code == 4'd5 && status <= 4'd1) begin
@@ -736,6 +787,23 @@ module rxe_tb;
     line_last[c] = addr;
   endfunction
 
+  // Lines leave in the order in which the block closes them, which the case
+  // gives transfer by transfer.
+  function automatic void close_order(input logic [63:0] addr, input logic [127:0] enables);
+    if (!complete_check)
+      return;
+    if (xfer_index >= xfer_count) begin
+      fail($sformatf("host write at %016h (enables %032h) is beyond the %0d transfers expected",
+                     addr, enables, xfer_count));
+      return;
+    end
+    if ({addr, enables} != xfer_mem[xfer_index])
+      fail($sformatf("host write %0d at %016h (enables %032h) is out of closing order, expected %016h (enables %032h)",
+                     xfer_index, addr, enables, xfer_mem[xfer_index][191:128], xfer_mem[xfer_index][127:0]));
+    xfer_accept_edge[xfer_index] = edge_index;
+    xfer_index++;
+  endfunction
+
   function automatic void dma_accept();
     longint        line;
     logic [127:0]  wanted;
@@ -773,6 +841,7 @@ module rxe_tb;
                      dma_data[8*k +: 8], expect_data[line][8*k +: 8]));
     end
     line_order(dma_addr, dma_be);
+    close_order(dma_addr, dma_be);
     bytes_written += longint'($countones(dma_be & wanted & ~written_be[line]));
     written_be[line] = written_be[line] | (dma_be & wanted);
     line_accept_edge[line] = edge_index;
@@ -859,6 +928,10 @@ module rxe_tb;
       fail("evt_valid or evt_data changed before evt_ready");
     if (evt_idle_required && evt_valid && !evt_held)
       fail("an event was offered during a core reset");
+    if (evt_valid && !evt_held)
+      evt_show_edge = edge_index;
+    if (!evt_ready || !core_rst_n)
+      release_timed = 1'b0;
     if (evt_valid && evt_ready) begin
       output_activity++;
       if (evt_index >= evt_count)
@@ -866,7 +939,9 @@ module rxe_tb;
       else if (evt_data != evt_mem[evt_index])
         fail($sformatf("event %0d is %016h, expected %016h", evt_index, evt_data, evt_mem[evt_index]));
       evt_index++;
+      release_after_lines(evt_data);
       track_event(evt_data);
+      evt_accept_edge = edge_index;
       if (core_acting)
         evt_idle_required = 1'b1;
     end
@@ -968,7 +1043,7 @@ module rxe_tb;
 
   // READY DRIVER
   function automatic bit next_ready(input int port);
-    if (ready_low[port])
+    if (ready_low[port] || (port == 0 && edge_index < dma_hold_until))
       return 1'b0;
     if (ready_stall[port] > 0) begin
       ready_stall[port]--;
@@ -1266,7 +1341,9 @@ module rxe_tb;
     dma_count = int'(count_mem[1]);
     cap_count = int'(count_mem[2]);
     evt_count = int'(count_mem[3]);
-    if (stim_count > STIM_DEPTH || dma_count > DMA_DEPTH || cap_count > CAP_DEPTH || evt_count > EVT_DEPTH) begin
+    xfer_count = int'(count_mem[4]);
+    if (stim_count > STIM_DEPTH || dma_count > DMA_DEPTH || cap_count > CAP_DEPTH || evt_count > EVT_DEPTH
+        || xfer_count > XFER_DEPTH) begin
       fail($sformatf("case %s is larger than the bench holds", name));
       return;
     end
@@ -1276,8 +1353,12 @@ module rxe_tb;
       $readmemh({dir, "/dma.hex"}, dma_mem, 0, dma_count - 1);
     if (cap_count > 0)
       $readmemh({dir, "/cap.hex"}, cap_mem, 0, cap_count - 1);
-    if (evt_count > 0)
+    if (evt_count > 0) begin
       $readmemh({dir, "/evt.hex"}, evt_mem, 0, evt_count - 1);
+      $readmemh({dir, "/evt_lines.hex"}, evt_lines_mem, 0, evt_count - 1);
+    end
+    if (xfer_count > 0)
+      $readmemh({dir, "/xfer.hex"}, xfer_mem, 0, xfer_count - 1);
 
     // EXPECTED HOST MEMORY
     expect_data.delete();
@@ -1304,6 +1385,10 @@ module rxe_tb;
     end
     cap_index = 0;
     evt_index = 0;
+    xfer_index = 0;
+    evt_accept_edge = -1000000;
+    dma_hold_until = 0;
+    release_timed = ready_percent[2] >= 100 && stall_per_mille == 0;
     cap_word = 0;
     measures.delete();
     complete_check = 1'b1;
@@ -1434,7 +1519,16 @@ module rxe_tb;
         4'd0: break;
         4'd1: drive_beat(record, rate_flag[k]);
         4'd2: stim_write(record);
-        4'd3: stim_read(record);
+        4'd3: begin
+          if (record[297]) begin
+            fork
+              stim_read(record);
+            join_none
+            @(negedge core_clk);
+          end else begin
+            stim_read(record);
+          end
+        end
         4'd4: begin
           wait (!beat_ahead);
           toe_idle();
@@ -1443,9 +1537,12 @@ module rxe_tb;
         4'd5: begin
           wait (!beat_ahead);
           toe_idle();
+          while (edge_index < dma_hold_until || axil_busy)
+            @(negedge core_clk);
           wait_outputs(SETTLE_CYCLES);
           resolve_measures();
         end
+        4'd6: dma_hold_until = edge_index + longint'(record[379:348]);
         default: begin
           fail($sformatf("record %0d of case %s has kind %0d", k, case_name, record[383:380]));
           stim_abort = 1'b1;
@@ -1459,6 +1556,8 @@ module rxe_tb;
   // END OF A CASE
   task automatic finish_case();
     toe_idle();
+    while (edge_index < dma_hold_until || axil_busy)
+      @(negedge core_clk);
     wait_outputs(complete_check ? FINAL_QUIET : SETTLE_CYCLES);
     cycles(200);
     resolve_measures();
@@ -1477,6 +1576,8 @@ module rxe_tb;
       fail($sformatf("case %s: %0d of %0d capsule words seen", case_name, cap_index, cap_count));
     if (evt_index != evt_count)
       fail($sformatf("case %s: %0d of %0d events seen", case_name, evt_index, evt_count));
+    if (xfer_index != xfer_count)
+      fail($sformatf("case %s: %0d of %0d transfers seen in closing order", case_name, xfer_index, xfer_count));
     if (early_events.size() > 0)
       fail($sformatf("case %s: a CapsuleCmd event of connection %0d has no capsule",
                      case_name, early_events[0].conn));
@@ -1948,23 +2049,23 @@ module rxe_tb;
     case (test_name)
       "workload": test_workload();
       "interleave": begin
-        names = {"interleave", "boundaries"};
+        names = {"interleave", "boundaries", "event_wrap"};
         test_cases(names, 100, 0);
       end
       "tag_stream": begin
-        names = {"tag_stream"};
+        names = {"tag_stream", "staging_fill"};
         test_cases(names, 100, 0);
       end
       "firmware": begin
-        names = {"firmware", "pages"};
+        names = {"firmware", "pages", "page_claims", "overlap"};
         test_cases(names, 100, 0);
       end
       "capsules": begin
-        names = {"capsules", "icreq"};
+        names = {"capsules", "icreq", "event_release"};
         test_cases(names, 100, 0);
       end
       "errors": begin
-        names = {"errors", "open_lines", "tag_checks"};
+        names = {"errors", "open_lines", "tag_checks", "line_age"};
         test_cases(names, 100, 0);
       end
       "backpressure_1": begin

@@ -204,6 +204,49 @@ def test_error_windows_that_overlap_are_reported():
     assert model.order_problems()
 
 
+# HOST LINES AND THEIR ORDER
+
+def test_pdu_end_in_quarter_three_sends_two_lines():
+    model = running_model()
+    arm(model, 4, 4096, 0, progress=0x7F)
+    send(model, 0, h2c_data(1, 4, 0x7F, bytes(2), 0, 0, last=True))
+    base = tag_base(4)
+    assert model.transfers == [(base, 1 << 127), (base + 128, 1)]
+    assert model.event_lines()[-1] == (2, 2)
+
+
+def test_full_table_evicts_the_oldest_line():
+    conns = range(17)
+    model = running_model(conns=conns)
+    for conn in conns:
+        arm(model, conn, 4096, conn)
+    pdus = {conn: h2c_data(conn, conn, 0, bytes(range(200)), 0, 0, pdo=32) for conn in conns}
+    for conn in range(16):
+        send(model, conn, pdus[conn][:64])
+    # Connection 0 fills its line and opens the next, so connection 1 is the oldest
+    send(model, 0, pdus[0][64:192])
+    send(model, 16, pdus[16][:64])
+    assert model.transfers == [(tag_base(0), (1 << 128) - 1), (tag_base(1), (1 << 32) - 1)]
+
+
+def test_event_waits_only_for_lines_closed_before_it():
+    model = running_model(conns=(0, 1))
+    arm(model, 1, 4096, 1)
+    send(model, 0, capsule(bytes(64)))
+    send(model, 1, h2c_data(1, 1, 0, bytes(10), 0, 0))
+    assert model.event_lines()[-2:] == [(0, 0), (1, 1)]
+
+
+@pytest.mark.parametrize("case", CASES, ids=[path.name for path in CASES])
+def test_transfers_write_every_byte_once(case):
+    model = rxe_ref.Model().run(rxe_ref.decode_stim(line) for line in rxe_ref.read_hex(case / "stim.hex"))
+    lines = {}
+    for address, enables in model.transfers:
+        assert not lines.get(address, 0) & enables
+        lines[address] = lines.get(address, 0) | enables
+    assert lines == {address: enables for address, enables, _ in model.dma_lines()}
+
+
 # REGISTERS
 
 def test_holding_register_and_snapshot():

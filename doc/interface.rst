@@ -189,7 +189,7 @@ A PDU that fails a check other than the data digest is fatal. Nothing of it is w
 Host writes
 -----------
 
-Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU ends, and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
+Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
@@ -208,7 +208,7 @@ In-capsule data needs a page from the free-page queue (16 entries), which firmwa
 Events
 ------
 
-Every PDU ends in one event (an ICReq in two). Events leave in the order in which their PDUs ended, at a fixed count of 24 core cycles after the edge that accepts the PDU's last beat, or later when the event port is busy or a line of the PDU has not yet been accepted on the DMA port. An event never leaves before the last line of its PDU has been accepted.
+Every PDU ends in one event (an ICReq in two). Events leave in the order in which their PDUs ended, at a fixed count of 24 core cycles after the edge that accepts the PDU's last beat, or later when the event port is busy, when a line closed up to the PDU's end has not yet been accepted on the DMA port, or when the input stalled between accepting the last beat and parsing it. An event never leaves before every line closed up to its PDU's end has been accepted.
 
 .. list-table::
    :header-rows: 1

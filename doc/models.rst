@@ -1,13 +1,13 @@
 Protocol models
 ===============
 
-Two protocols of the block are model-checked in Murphi. The first is the sequence of PDUs and firmware actions on a connection, where a message that the connection's state does not expect must end in exactly the specified error. The second is the context pipeline, which reads a connection's state at the parse stage and writes it back up to three cycles later, while other connections and firmware use the same SRAMs. Both models run at two connections and two tags, the smallest size at which requests collide. The pipeline model has a second run at three connections, because two connections never fill the write-back buffer.
+Two protocols of the block are model-checked in Murphi. The first is the sequence of PDUs and firmware actions on a connection, where a message that the connection's state does not expect must end in exactly the specified error. The second is the context pipeline, which reads a connection's state at the parse stage and writes it back up to three cycles later, while other connections and firmware use the same SRAMs. Both models work at two connections and two tags, the smallest size at which requests collide.
 
-The checker is rumur from the Debian package ``rumur``. Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads. The runs are not part of CI.
+The checker is rumur from the Debian package ``rumur``. Each run is turned into C, compiled with ``-O2 -mcx16`` and run with four threads. The runs are not part of CI.
 
 .. code-block:: sh
 
-   make model                 # three runs, each stopped after 300 s
+   make model                 # every run, each stopped after 300 s
    make -C model faults       # every planted fault must be reported by its check
 
 Logs, generated C and the fault variants go to ``build/model/``.
@@ -62,10 +62,11 @@ Context pipeline model
 
 - stage 1 with its SRAM read, made either at stage 1 or ahead for the beat about to enter it;
 - the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, and the write-back buffer (two entries);
-- the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edge 3 and 4 and the progress write at edge 5;
-- passes of six kinds: header bytes, a header that completes an H2CData and starts its data, data, data end, data end with the next header, and the data start after it, so a beat takes one or two passes;
+- the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edges 3 and 4 and the progress write at edge 5;
+- passes of four kinds: header bytes, a pass that completes an H2CData header, data, and a data end. A pass ends where a header ends, so a beat takes up to three passes (a data end, the next header, its first data). A lookup that meets another lookup is held one byte short and completes in the next pass, and a pass that completes a header always reports bytes left over in the early estimate that lets stage 1 move;
 - a fatal error at the late stage of a pass that completes a header, which stops the connection;
-- context and tag window requests with the stage-1 hold, the drain, the flush of the open context, and the withdrawal of a request by a div2 reset.
+- context and tag window requests with the fence, the stage-1 hold, the drain, the flush of the open context, the write-back of the requested entry first, the 8-cycle rule, and the withdrawal of a request by a div2 reset;
+- up to three beats in the input register and the skid buffer when a request arrives, which pass stage 1 before the access.
 
 Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL: the early fields (state, offsets, saved header bytes) written by the parse at edge 3, the CRC state produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer written at edge 5. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
 
@@ -90,17 +91,38 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
    * - an eviction found no free entry
      - stage 1 waits for write-back room
    * - a window access waited too long
-     - every window access takes its SRAM cycle within 16 cycles of the request
+     - an access to an entry not in use takes its SRAM cycle within 16 cycles of the request
+   * - a window access to an entry in use waited too long
+     - an access to an entry in use takes its SRAM cycle within 32 cycles of the request, a bound of the model since the specification gives none
    * - a beat waited too long at stage 1
      - with no window request open, a beat waits fewer than 8 cycles at stage 1
    * - rumur deadlock check
      - no stuck state
 
-Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, swaps from the write-back buffer, urgent write-backs, flushes, withdrawn requests, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
+An entry is in use when a copy of it is in flight or in the write-back buffer when the request arrives, or when a beat ahead of the request belongs to its connection (context) or completes a header for it (tag).
 
-The capacity run takes three connections, one write-back entry, one tag and beats of data and data end only. It reaches a beat that waits for a free write-back entry, which two connections and two entries never do. The logic is the same for any number of entries.
+Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, swaps from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
 
-The model leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error. A run with four connections and two write-back entries was too slow for the five-minute limit (about 2.3 million states in 267 s).
+The whole model does not finish within five minutes, so ``make model`` runs it in five cut-down settings. ``SET`` adds constants to every run, for example ``make -C model MODELS=context_pipeline-tag-ahead SET="FW_LIMIT 12"``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it leaves out
+   * - context_pipeline
+     - context window requests, and beats ahead of a request in the input register and skid buffer
+   * - context_pipeline-firmware
+     - tag requests, the second tag, the pattern detectors, and beats ahead of a request in the input register and skid buffer
+   * - context_pipeline-context-ahead
+     - tag requests, the second tag, fatal errors, the pattern detectors, and the third beat in the input register and skid buffer
+   * - context_pipeline-tag-ahead
+     - context requests, the second tag, fatal errors and the pattern detectors
+   * - context_pipeline-capacity
+     - headers, tags, fatal errors and the pattern detectors. It takes three connections against one write-back entry, because two connections never fill the buffer.
+
+Every run leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error.
 
 Results
 -------
@@ -116,28 +138,43 @@ From ``make model``:
      - time (s)
      - result
    * - pdu_sequence
-     - 2,787,800
-     - 20,304,273
-     - 163
+     - 
+     - 
+     - 
      - no error, every cover hit, liveness proved
    * - context_pipeline
-     - 2,550,313
-     - 28,819,953
-     - 222
+     - 
+     - 
+     - 
+     - no error, every cover hit
+   * - context_pipeline-firmware
+     - 
+     - 
+     - 
+     - no error, every cover hit
+   * - context_pipeline-context-ahead
+     - 
+     - 
+     - 
+     - no error, every cover hit
+   * - context_pipeline-tag-ahead
+     - 
+     - 
+     - 
      - no error, every cover hit
    * - context_pipeline-capacity
-     - 259,150
-     - 2,161,910
-     - 14
+     - 
+     - 
+     - 
      - no error, every cover hit
 
 From ``make -C model faults``, every planted fault was reported by its check:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 25 45 30
 
-   * - model and fault
+   * - run and fault
      - fault
      - reported by
    * - pdu_sequence 1
@@ -182,8 +219,8 @@ From ``make -C model faults``, every planted fault was reported by its check:
    * - context_pipeline 1
      - no bypass from the write-back buffer
      - a connection lives in at most one slot
-   * - context_pipeline 2
-     - the window drain skips the write-back buffer
+   * - context_pipeline-firmware 2
+     - the drain does not wait for the write-back buffer
      - a write-back undid a newer write
    * - context_pipeline 3
      - a late write goes to the slot that held the context before the edge's moves
@@ -195,27 +232,27 @@ From ``make -C model faults``, every planted fault was reported by its check:
      - no CRC state from the digest engine or the edge-5 register
      - the digest used a stale CRC state
    * - context_pipeline 6
-     - no spacing between tag lookups
+     - no spacing between tag lookups, with the early estimate made exact for passes that complete a header
      - two tag accesses in one cycle
    * - context_pipeline 7
-     - a tag window access does not wait for lookups in flight
+     - a tag access does not wait for the fence and the lookups in flight
      - two tag accesses in one cycle
    * - context_pipeline 8
      - a fatal error does not silence the passes behind it
      - a stopped connection has no live pass after the stop
-   * - context_pipeline 9
-     - the buffered context of the beat held at stage 1 is not written back during a window access
-     - a window access waited too long
+   * - context_pipeline-firmware 9
+     - the buffered context of a held beat is not written back during an access
+     - a window access to an entry in use waited too long
    * - context_pipeline 11
      - the pointer write is skipped like the residue write
      - the host address used a stale pointer
-   * - context_pipeline 12
+   * - context_pipeline-firmware 12
      - the stage-1 hold is not released after the access
      - a beat waited too long at stage 1
    * - context_pipeline-capacity 13
      - stage 1 does not wait for a free write-back entry
      - an eviction found no free entry
-   * - context_pipeline 14
+   * - context_pipeline-firmware 14
      - the open context is flushed while the parse stage holds a beat
      - the parse stage found no context
    * - context_pipeline 15
@@ -225,14 +262,16 @@ From ``make -C model faults``, every planted fault was reported by its check:
 Findings and decisions
 ----------------------
 
-Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification now states.
+Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification states.
 
-- A window access holds stage 1 from the cycle after its request reaches the core, waits until the parse stage is empty and no copy of the entry is at stages 3 and 4, in slot 0 or in the write-back buffer, flushes the open context into the buffer, and then takes the SRAM ahead of every pipeline read and write-back. No request waits for a free SRAM cycle, so there is no 8-cycle rule. The access takes its SRAM cycle at most 7 cycles after the request reaches the core, and its completion follows one cycle later.
-- Tag lookups are two cycles apart. A header that would be looked up in the cycle after another lookup is held one byte short and completes in the next pass, so its read at edge 4 follows the earlier progress write at edge 5 and no forwarding path is needed. A tag window access waits until no lookup is at edge 3 or 4.
+- A window request reaches the core and, one cycle later, fences the input. The beats accepted before it (at most four: the input register, two skid entries and stage 1) pass stage 1 first. After them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. A context access then waits until the parse stage and stages 3 and 4 hold no pass of the connection and its context has left slot 0 and the write-back buffer, with the open context flushed into the buffer and its write-back taken first.
+- Once drained, a context access takes the first SRAM cycle with no pipeline read, or any cycle once the fence has lasted 8 cycles, when the write-back of the requested entry also takes the port from the reads. The RTL has no other priority rule.
+- With four beats ahead of it (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle within 14 cycles of the request for a context and within 12 for a tag, inside the 16 cycles of the specification. An access to an entry in use took it within 24 cycles. These bounds come from runs of context_pipeline-context-ahead with AHEAD 3 and FW_LIMIT 14 or FW_IN_USE_LIMIT 24, and of context_pipeline-tag-ahead with FW_LIMIT 12 or FW_IN_USE_LIMIT 24, which all passed. The context run with AHEAD 3 takes about 4.5 minutes (3.5 million states), too close to the limit for ``make model``. We did not run lower limits at four beats ahead.
+- Tag lookups are at least two cycles apart, so a lookup reads at edge 4 after the earlier progress write at edge 5 and no forwarding path is needed. A pass that completes a header always reports bytes left over in the early estimate, so stage 1 holds for that cycle and the next header reaches the parse stage a cycle later. The parse rule that holds a header one byte short when it meets a lookup at edge 3 therefore never acts: a run of the context_pipeline settings with an error placed at that hold reported none (1,541,345 states). It becomes needed if the estimate is made exact, as fault 6 shows. A tag access waits until the beats ahead are parsed, the parse stage is empty and no lookup is at edge 3 or 4.
 - Late fields follow the context. The edge-5 write goes to slot 0 or to the write-back entry that holds the connection after that edge's moves, so forwarding from the write-back buffer is the buffer itself. The residue write is skipped when the next pass of the same connection is at stage 3, and that pass takes the residue from the edge-5 register. The CRC state comes from the digest engine when the pass ahead is of the same connection, else from the edge-5 register, else from the context.
-- A write-back entry is not written back while a pass of its connection is at stage 3 or 4, or while the connection has a beat at stage 1, unless a window access holds stage 1.
+- A write-back entry is not written back while a pass of its connection is at stage 3 or 4, or while the connection has a beat at stage 1 that a window access does not hold.
 - A fatal error at edge 5 discards the passes of its connection at stages 2 and 3, and the stop reaches the context at that edge.
-- With no window request open, a beat waits at most 2 cycles at stage 1 at two connections, and at most 4 when it needs a free write-back entry.
+- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. Without window requests, STALL_LIMIT 4 passed and 3 failed at two connections, and in the capacity run 5 passed and 4 failed.
 - A PDU whose header was acted on still writes into the buffer of the entry it read, after a later tag write too. Firmware that invalidates a tag reuses its buffer only after the event that completes the transfer (bit 49) or the stop event of the owner connection (code 3 or 6).
 - The host sends nothing between its ICReq and the ICResp, which is the NVMe/TCP rule. The firmware writes a context entry only then or while the connection is closed or stopped, so its write never meets a PDU in progress.
 - Every event waits for the acceptance of every host write queued before it, of any connection.

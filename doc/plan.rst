@@ -240,7 +240,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - connection of the chunks
    * - ``chunk_close``
      - pipe
-     - the PDU ends: close the connection's open line after this cycle's chunks
+     - the PDU's data ends: close the connection's open line after this cycle's chunks
    * - ``staging_room``
      - staging
      - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted

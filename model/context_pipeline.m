@@ -1,520 +1,1006 @@
--- Context pipeline of the ingress, cycle by cycle, at two connections and two tags.
-
 const
   CONNS: 2;
   TAGS: 2;
-  LAST_STAGE: 5;          -- last stage that holds context state
-  WB_SLOTS: 3;
-  WB_THROTTLE: 2;         -- entries at which toe_ready falls
-  WB_HOLD: 2;             -- advancing edges from entering the write-back buffer to the earliest SRAM write
-  FW_FORCE: 8;
-  FW_LIMIT: 16;
-  AGE_MAX: 1;
+  BUFFERED: 2;            -- write-back buffer entries
+  FW_LIMIT: 16;           -- cycles from a request to its SRAM access, entry not in use
+  FW_IN_USE_LIMIT: 32;    -- the same for an entry in use
+  STALL_LIMIT: 8;         -- cycles a beat may wait at stage 1 with no window request open
+  AHEAD: 3;               -- beats in the input register and skid buffer when a request arrives
+  FAULT: 0;               -- planted fault, 0 for the design
+  PATTERNS: 1;            -- 1 adds the pattern detectors and their cover properties
+  HEADERS: 1;             -- 0 offers data beats only, for the runs with more connections
+  WINDOWS: 3;             -- window requests: 1 context, 2 tag, 3 both, 0 none
+  FAILS: 1;               -- 0 leaves out the fatal errors
 
 type
   conn_t: scalarset(CONNS);
   tag_t: scalarset(TAGS);
-  stage_t: 0..LAST_STAGE;
-  slot_t: 0..WB_SLOTS - 1;
-  age_t: 0..AGE_MAX;      -- productions since this copy was the newest value
-  field_t: enum { EARLY, DIGEST, LATE, HEADTAIL };
-  entry_t: array [field_t] of age_t;
-  fw_kind_t: enum { CTX_WRITE, TAG_WRITE };
+  slot_t: 0..BUFFERED;    -- slot 0 holds the open context, the others the write-back buffer
+  age_t: 0..1;            -- 1 once a newer value of the field exists elsewhere
+  field_t: enum { EARLY, DIGEST, RESIDUE, POINTER };
+  window_t: enum { CONTEXT_WINDOW, TAG_WINDOW };
 
-  beat_t: record
-    valid: boolean;
-    conn: conn_t;
-    first: boolean;       -- read the SRAM at edge 1
-    header: boolean;      -- H2CData header in this beat
-    tag: tag_t;
-    tag_copy: age_t;      -- tag entry read at edge 4
-    tag_done: boolean;    -- progress written during a stall
-    ctx: entry_t;
+  -- Work left in a beat, named by its passes. A pass saves header bytes
+  -- (HEAD), completes an H2CData header (LOOKUP), carries data (DATA) or ends
+  -- the data (LAST). A pass ends where a header ends, so data after a header
+  -- takes the next pass.
+  work_t: enum { HEAD, LOOKUP, LOOKUP_DATA, DATA, LAST, LAST_HEAD, LAST_LOOKUP_DATA };
+
+  copy_t: record
+    age: array [field_t] of age_t;
+    stopped: boolean;
   end;
 
-  wb_entry_t: record
+  slot_entry_t: record
+    valid: boolean;
     conn: conn_t;
-    held: 0..WB_HOLD;
-    ctx: entry_t;
+    data: copy_t;
   end;
 
 var
-  pipe: array [stage_t] of beat_t;
-  wb: array [slot_t] of wb_entry_t;
-  wb_count: 0..WB_SLOTS;
-  ctx_sram: array [conn_t] of entry_t;   -- context row with its header/tail rows
-  tag_sram: array [tag_t] of age_t;
-  ready: boolean;
+  stage1: record
+    valid: boolean;
+    conn: conn_t;
+    work: work_t;
+    tag: tag_t;
+    ready: boolean;       -- SRAM data for this beat arrives in this cycle
+    data: copy_t;
+  end;
+
+  stage2: record
+    valid: boolean;
+    conn: conn_t;
+    work: work_t;
+    tag: tag_t;
+  end;
+
+  stage3: record
+    valid: boolean;
+    conn: conn_t;
+    work: work_t;
+    kill: boolean;
+    crc: age_t;           -- CRC state read with the context
+  end;
+
+  stage4: record
+    valid: boolean;
+    conn: conn_t;
+    work: work_t;
+    kill: boolean;
+    crc: age_t;           -- digest engine output
+  end;
+
+  stage5: record
+    valid: boolean;
+    conn: conn_t;
+    crc: age_t;
+    residue_valid: boolean;
+    residue: age_t;
+  end;
+
+  slot: array [slot_t] of slot_entry_t;
+  context_sram: array [conn_t] of copy_t;     -- context row with its header/tail rows
+
+  lookup_first: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
+  lookup_second: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
   fw: record
     pending: boolean;
-    kind: fw_kind_t;
+    window: window_t;
     conn: conn_t;
     tag: tag_t;
-    waited: 0..FW_LIMIT - 1;
+    issued: boolean;
+    waited: 0..FW_IN_USE_LIMIT;
+    in_use: boolean;      -- a copy of the entry or a beat of its connection was ahead of the request
+    extra: 0..AHEAD;      -- beats accepted before the request and not yet at stage 1
   end;
+  context_block: boolean; -- fw_block of the ingress
+  tag_block: boolean;     -- fw_block of the tag unit
+  fence_seen: boolean;
+  ahead: 0..AHEAD + 1;    -- beats ahead of the window access still to pass stage 1
 
--- STAGE QUERIES
+  -- GHOST STATE
+  in_data: array [conn_t] of boolean;         -- protocol phase after the accepted beats
+  stall: 0..STALL_LIMIT;
+  first_conn: conn_t;                         -- A of A A B A A
+  first_step: 0..4;
+  second_conn: conn_t;                        -- A of A A B B A A
+  second_step: 0..5;
+  first_hit: boolean;
+  second_hit: boolean;
 
-function same(k: stage_t; c: conn_t): boolean;
+-- WORK KINDS
+
+function first_pass(w: work_t): work_t;
 begin
-  return pipe[k].valid & pipe[k].conn = c;
+  switch w
+  case LOOKUP, LOOKUP_DATA: return LOOKUP;
+  case LAST, LAST_HEAD, LAST_LOOKUP_DATA: return LAST;
+  else return w;
+  end;
 end;
 
-function holds_copy(k: stage_t): boolean;
+function has_rest(w: work_t): boolean;
 begin
-  return pipe[k].valid & (k >= 2 | (k = 1 & pipe[1].first));
+  return w = LOOKUP_DATA | w = LAST_HEAD | w = LAST_LOOKUP_DATA;
 end;
 
-function in_flight(c: conn_t): boolean;
+function rest(w: work_t): work_t;
 begin
-  for k := 1 to LAST_STAGE do
-    if same(k, c) then return true; end;
+  switch w
+  case LOOKUP_DATA: return DATA;
+  case LAST_HEAD: return HEAD;
+  else return LOOKUP_DATA;
   end;
-  for i: slot_t do
-    if i < wb_count then
-      if wb[i].conn = c then return true; end;
-    end;
-  end;
-  return false;
 end;
 
-function wb_newest(c: conn_t): 0..WB_SLOTS;   -- WB_SLOTS when none
-var found: 0..WB_SLOTS;
+function reads_residue(w: work_t): boolean;
 begin
-  found := WB_SLOTS;
-  for i: slot_t do
-    if i < wb_count then
-      if wb[i].conn = c then found := i; end;
-    end;
+  return w = DATA | w = LAST;
+end;
+
+function reads_pointer(w: work_t): boolean;
+begin
+  return w = DATA | w = LAST;
+end;
+
+function writes_residue(w: work_t): boolean;
+begin
+  return w = DATA;
+end;
+
+function writes_pointer(w: work_t): boolean;
+begin
+  return w = LOOKUP | w = DATA;
+end;
+
+function looks_up(w: work_t): boolean;
+begin
+  return w = LOOKUP | w = LOOKUP_DATA | w = LAST_LOOKUP_DATA;
+end;
+
+function allowed(w: work_t; data_phase: boolean): boolean;
+begin
+  if HEADERS = 0 then return w = DATA | w = LAST; end;
+  if data_phase then
+    return w = DATA | w = LAST | w = LAST_HEAD | w = LAST_LOOKUP_DATA;
+  end;
+  return w = HEAD | w = LOOKUP | w = LOOKUP_DATA;
+end;
+
+function phase_after(w: work_t): boolean;
+begin
+  return w = LOOKUP | w = LOOKUP_DATA | w = DATA | w = LAST_LOOKUP_DATA;
+end;
+
+-- SLOT QUERIES
+
+function holds(k: slot_t; c: conn_t): boolean;
+begin
+  return slot[k].valid & slot[k].conn = c;
+end;
+
+-- buffer entry holding c, 0 when none
+function buffered(c: conn_t): slot_t;
+var found: slot_t;
+begin
+  found := 0;
+  for k := 1 to BUFFERED do
+    if holds(k, c) then found := k; end;
   end;
   return found;
 end;
 
-function push_due(): boolean;
+function home(c: conn_t): 0..BUFFERED + 1;
+var found: 0..BUFFERED + 1;
 begin
-  return pipe[5].valid & !same(4, pipe[5].conn);
-end;
-
-function tag_write_due(): boolean;
-begin
-  return pipe[4].valid & pipe[4].header & !pipe[4].tag_done;
-end;
-
--- A read is saved when the header ahead writes the same tag at the same edge.
-function tag_read_due(): boolean;
-begin
-  if !(pipe[3].valid & pipe[3].header) then return false; end;
-  if tag_write_due() then
-    if pipe[4].tag = pipe[3].tag then return false; end;
+  found := BUFFERED + 1;
+  for k: slot_t do
+    if holds(k, c) then found := k; end;
   end;
-  return true;
+  return found;
 end;
 
-function fw_forced(): boolean;
+function in_stage3(c: conn_t): boolean;
 begin
-  return fw.pending & fw.waited >= FW_FORCE;
+  return stage3.valid & stage3.conn = c;
 end;
 
-function fw_ctx_clear(): boolean;
+function in_stage4(c: conn_t): boolean;
 begin
-  return fw.pending & fw.kind != TAG_WRITE & !in_flight(fw.conn);
+  return stage4.valid & stage4.conn = c;
 end;
 
-function fw_tag_clear(): boolean;
+function uses_tag(t: tag_t): boolean;
 begin
-  if !(fw.pending & fw.kind = TAG_WRITE) then return false; end;
-  if tag_write_due() then
-    if pipe[4].tag = fw.tag then return false; end;
+  if lookup_first.valid then
+    if lookup_first.tag = t then return true; end;
   end;
-  return true;
-end;
-
--- STALLS
--- A stall holds the whole pipeline and the write-back buffer for one edge. No
--- stall looks at the input register, so toe_ready can be a flop loaded from the
--- next state.
-
-function stalled(): boolean;
-begin
-  return (tag_write_due() & tag_read_due())
-       | (fw_forced() & fw_tag_clear() & (tag_write_due() | tag_read_due()));
-end;
-
-function input_ready(): boolean;
-begin
-  return !(stalled() | fw_forced() | wb_count >= WB_THROTTLE | (fw.pending & fw.kind = CTX_WRITE));
+  if lookup_second.valid then
+    if lookup_second.tag = t then return true; end;
+  end;
+  if stage1.valid & looks_up(stage1.work) then
+    if stage1.tag = t then return true; end;
+  end;
+  if stage2.valid & looks_up(stage2.work) then
+    if stage2.tag = t then return true; end;
+  end;
+  return false;
 end;
 
 -- AGES
-
-procedure bump(var a: age_t);
-begin
-  if a < AGE_MAX then a := a + 1; end;
-end;
+-- A production marks every other copy of the field stale. The caller then
+-- marks its destinations fresh.
 
 procedure produce(c: conn_t; f: field_t);
 begin
-  for k: stage_t do
-    if holds_copy(k) then
-      if pipe[k].conn = c then bump(pipe[k].ctx[f]); end;
+  for k: slot_t do
+    if holds(k, c) then slot[k].data.age[f] := 1; end;
+  end;
+  context_sram[c].age[f] := 1;
+  if stage1.valid & stage1.ready then
+    if stage1.conn = c then stage1.data.age[f] := 1; end;
+  end;
+  if f = DIGEST then
+    if in_stage3(c) then stage3.crc := 1; end;
+    if in_stage4(c) then stage4.crc := 1; end;
+    if stage5.valid & stage5.conn = c then stage5.crc := 1; end;
+  end;
+  if f = RESIDUE then
+    if stage5.valid & stage5.residue_valid then
+      if stage5.conn = c then stage5.residue := 1; end;
     end;
   end;
-  for i: slot_t do
-    if i < wb_count then
-      if wb[i].conn = c then bump(wb[i].ctx[f]); end;
+end;
+
+procedure clear_copy(var d: copy_t);
+begin
+  for f: field_t do
+    d.age[f] := 0;
+  end;
+  d.stopped := false;
+end;
+
+-- PATTERN DETECTORS
+-- They follow the connections of the passes made at the parse stage in
+-- consecutive cycles. A cycle with no pass starts them again.
+
+procedure patterns_restart();
+begin
+  first_hit := false;
+  second_hit := false;
+  first_step := 0;
+  second_step := 0;
+  undefine first_conn;
+  undefine second_conn;
+end;
+
+procedure patterns_follow(c: conn_t);
+begin
+  first_hit := false;
+  second_hit := false;
+
+  if first_step = 0 then
+    first_step := 1;
+    first_conn := c;
+  elsif first_step = 1 then
+    if c = first_conn then first_step := 2; else first_conn := c; end;
+  elsif first_step = 2 then
+    if c != first_conn then first_step := 3; end;
+  elsif first_step = 3 then
+    if c = first_conn then first_step := 4; else first_step := 2; first_conn := c; end;
+  else
+    if c = first_conn then
+      first_hit := true;
+      first_step := 2;
+    else
+      first_step := 1;
+      first_conn := c;
     end;
   end;
-  bump(ctx_sram[c][f]);
-end;
 
-procedure produce_tag(t: tag_t);
-begin
-  if pipe[4].valid & pipe[4].header then
-    if pipe[4].tag = t & !pipe[4].tag_done then bump(pipe[4].tag_copy); end;
+  if second_step = 0 then
+    second_step := 1;
+    second_conn := c;
+  elsif second_step = 1 then
+    if c = second_conn then second_step := 2; else second_conn := c; end;
+  elsif second_step = 2 then
+    if c != second_conn then second_step := 3; end;
+  elsif second_step = 3 then
+    if c != second_conn then second_step := 4; else second_step := 1; end;
+  elsif second_step = 4 then
+    if c = second_conn then second_step := 5; else second_step := 2; second_conn := c; end;
+  else
+    if c = second_conn then
+      second_hit := true;
+      second_step := 2;
+    else
+      second_step := 1;
+      second_conn := c;
+    end;
   end;
-  bump(tag_sram[t]);
-end;
-
-procedure clear_beat(var b: beat_t);
-begin
-  undefine b;
-  b.valid := false;
 end;
 
 -- ONE CORE CYCLE
 
-procedure cycle(offer: boolean; oc: conn_t; oh: boolean; ot: tag_t);
+procedure cycle(offer: boolean; offer_conn: conn_t; offer_work: work_t; offer_tag: tag_t; fail: boolean);
 var
-  stall: boolean;
-  first0: boolean;
-  read_now: boolean;
-  fw_ctx_now: boolean;
-  wb_now: boolean;
-  tw_now: boolean;
-  tr_now: boolean;
-  ft_now: boolean;
-  push: boolean;
-  src: 0..WB_SLOTS;
+  context_request: boolean;
+  tag_request: boolean;
+  context_wants: boolean;
+  tag_wants: boolean;
+  fence: boolean;
+  ahead_now: 0..AHEAD + 1;
+  hold: boolean;
+  fence_clear: boolean;
+  fw_urgent: boolean;
+  read_clash: boolean;
+  retire_want: boolean;
+  drained: boolean;
+  context_issue: boolean;
+  tag_issue: boolean;
+  flush: boolean;
+
+  pass_made: boolean;
+  pass_work: work_t;
+  left: boolean;
+  left_work: work_t;
+  allow_tag: boolean;
+  pass_more: boolean;
+
+  open1: boolean;
+  hit1: slot_t;
+  needs_read: boolean;
+  evicts: boolean;
+  free_count: 0..BUFFERED;
+  ready_list: array [slot_t] of boolean;
+  pick: slot_t;
+  urgent: boolean;
+  any_free: boolean;
+  target: slot_t;
+  blocked: boolean;
+  has_context: boolean;
+  advance: boolean;
+  waiting: boolean;
+  load: boolean;
+  head_needs_read: boolean;
+  stage1_read: boolean;
+  head_read: boolean;
+  retire: slot_t;
+  open_swap: boolean;
+  open_load: boolean;
+
+  late_fail: boolean;
+  late_live: boolean;
+  good: boolean;
+  skip_residue: boolean;
+  update: boolean;
   age: age_t;
-  forwarded: age_t;
-  capture: entry_t;
-  found: boolean;
-  next: array [stage_t] of beat_t;
-  pushed: wb_entry_t;
+  where: 0..BUFFERED + 1;
+  before_moves: 0..BUFFERED + 1;
+  read_from: slot_t;
+
+  old_slot: array [slot_t] of slot_entry_t;
+  old_stage3: boolean;
+  kill3: boolean;
+  kill4: boolean;
+  old_stage3_conn: conn_t;
+  old_stage4_crc: age_t;
+  new_stage3_crc: age_t;
+  read_data: copy_t;
 begin
-  stall := stalled();
-  if stall & ready & offer then error "beat accepted during a stall"; end;
-
-  -- context port: read, forced firmware, write-back, firmware
-  first0 := false;
-  if pipe[0].valid then first0 := !same(1, pipe[0].conn); end;
-  read_now := !stall & pipe[0].valid & first0;
-  wb_now := false;
-  if !stall & wb_count > 0 then
-    wb_now := wb[0].held + 1 >= WB_HOLD;
+  -- FIRMWARE FENCE
+  -- Beats accepted before the request pass first. After them the beats of
+  -- the requested connection wait at stage 1 for a context access, and
+  -- every beat waits for a tag access.
+  context_request := fw.pending & fw.window = CONTEXT_WINDOW;
+  tag_request := fw.pending & fw.window = TAG_WINDOW;
+  context_wants := context_block & context_request;
+  tag_wants := tag_block & tag_request;
+  fence := context_block | tag_block;
+  ahead_now := ahead;
+  if fence & !fence_seen then
+    ahead_now := fw.extra;
+    if stage1.valid then ahead_now := ahead_now + 1; end;
   end;
-  fw_ctx_now := !read_now & fw_ctx_clear() & (fw_forced() | !wb_now);
-  wb_now := wb_now & !read_now & !fw_ctx_now;
+  hold := false;
+  if fence & ahead_now = 0 then
+    if tag_block then
+      hold := true;
+    elsif context_request & stage1.valid then
+      hold := stage1.conn = fw.conn;
+    end;
+  end;
+  fence_clear := ahead_now = 0 & !stage2.valid;
+  -- The fence starts a cycle after the request, and after 8 fence cycles
+  -- the access may take the port from a read.
+  fw_urgent := fence & fw.waited >= 9;
 
-  -- tag port
-  tw_now := tag_write_due() & !(stall & fw_forced() & fw_tag_clear());
-  tr_now := !stall & tag_read_due();
-  ft_now := fw_tag_clear() & !tw_now & !tr_now;
-  if tw_now & tr_now then error "two tag accesses in one edge"; end;
-  if tw_now then forwarded := pipe[4].tag_copy; end;
-
-  -- DATA CHECKS AT EACH CONSUMER
-  if !stall & pipe[2].valid then
-    if pipe[2].ctx[EARLY] != 0 then error "parse used a stale early field"; end;
+  tag_issue := tag_wants & fence_clear & !lookup_first.valid & !lookup_second.valid;
+  if FAULT = 7 then
+    tag_issue := tag_wants;
   end;
 
-  if !stall & pipe[3].valid then
-    if same(4, pipe[3].conn) then age := pipe[4].ctx[DIGEST];
-    elsif same(5, pipe[3].conn) then age := pipe[5].ctx[DIGEST];
+  -- PARSE STAGE
+  pass_made := false;
+  left := false;
+  allow_tag := !lookup_first.valid | FAULT = 6;
+  if stage2.valid then
+    if !holds(0, stage2.conn) then error "the parse stage found no context"; end;
+    if slot[0].data.age[EARLY] != 0 then error "the parse used a stale early field"; end;
+    if !slot[0].data.stopped then
+      pass_made := true;
+      pass_work := first_pass(stage2.work);
+      if pass_work = LOOKUP & !allow_tag then
+        -- the header is held one byte short and completes in the next pass
+        pass_work := HEAD;
+        left := true;
+        left_work := stage2.work;
+      elsif has_rest(stage2.work) then
+        left := true;
+        left_work := rest(stage2.work);
+      end;
+    end;
+  end;
+
+  -- The input moves on under an early estimate that a pass completing a
+  -- header always reports as leaving bytes over. This alone keeps two
+  -- lookups two cycles apart.
+  pass_more := left | (pass_made & pass_work = LOOKUP);
+  if FAULT = 6 then
+    pass_more := left;
+  end;
+
+  if PATTERNS = 1 then
+    if pass_made then patterns_follow(stage2.conn); else patterns_restart(); end;
+  end;
+
+  -- DIGEST STAGE
+  if stage3.valid & !stage3.kill then
+    if in_stage4(stage3.conn) then
+      age := stage4.crc;
+      cover "the CRC state comes from the engine at stage 4" true;
+    elsif stage5.valid & stage5.conn = stage3.conn then
+      age := stage5.crc;
+      cover "the CRC state comes from the edge-5 register" true;
     else
-      src := wb_newest(pipe[3].conn);
-      if src < WB_SLOTS then age := wb[src].ctx[DIGEST]; else age := pipe[3].ctx[DIGEST]; end;
+      age := stage3.crc;
     end;
-    if age != 0 then error "digest update used a stale digest state"; end;
+    if FAULT = 5 then age := stage3.crc; end;
+    if age != 0 then error "the digest used a stale CRC state"; end;
   end;
 
-  if !stall & pipe[4].valid then
-    src := wb_newest(pipe[4].conn);
-    for f: field_t do
-      if f = LATE | f = HEADTAIL then
-        if same(5, pipe[4].conn) then age := pipe[5].ctx[f];
-        elsif src < WB_SLOTS then age := wb[src].ctx[f];
-        else age := pipe[4].ctx[f];
-        end;
-        if age != 0 then error "merge used a stale residue or header/tail"; end;
-      end;
-    end;
-  end;
+  -- LATE STAGE
+  late_live := stage4.valid & !stage4.kill;
+  late_fail := late_live & looks_up(stage4.work) & fail;
+  good := late_live & !late_fail;
+  update := lookup_second.valid & good;
+  skip_residue := false;
+  if stage4.valid then skip_residue := in_stage3(stage4.conn); end;
 
-  if tr_now then
-    if tag_sram[pipe[3].tag] != 0 then error "tag check used a stale progress"; end;
-  end;
-
-  -- a read drains like a write, so every write also checks what a read would return
-  if fw_ctx_now then
-    for f: field_t do
-      if f != HEADTAIL & ctx_sram[fw.conn][f] != 0 then error "firmware read a stale context"; end;
-    end;
-  end;
-
-  -- OWNERSHIP AND ORDER AT EACH SRAM WRITE
-  if fw_ctx_now then
-    for k := 1 to LAST_STAGE do
-      if holds_copy(k) & pipe[k].conn = fw.conn then error "firmware access while the pipeline holds the entry"; end;
-    end;
-    if wb_newest(fw.conn) < WB_SLOTS then error "firmware access while a write-back is queued"; end;
-  end;
-
-  if wb_now then
-    for f: field_t do
-      if wb[0].ctx[f] > ctx_sram[wb[0].conn][f] then error "write-back overwrote a newer context"; end;
-    end;
-  end;
-
-  if tw_now then
-    if pipe[4].tag_copy != 0 then error "progress write overwrote a newer tag entry"; end;
-  end;
-
-  if ft_now & pipe[4].valid & pipe[4].header then
-    if pipe[4].tag = fw.tag & !pipe[4].tag_done then error "firmware tag write while a header holds the entry"; end;
-  end;
-
-  -- PRODUCTIONS
-  if !stall & pipe[2].valid then produce(pipe[2].conn, EARLY); end;
-  if !stall & pipe[3].valid then produce(pipe[3].conn, DIGEST); end;
-  if !stall & pipe[4].valid then
-    produce(pipe[4].conn, LATE);
-    produce(pipe[4].conn, HEADTAIL);
-  end;
-  if fw_ctx_now then
-    for f: field_t do
-      if f != HEADTAIL then produce(fw.conn, f); end;
-    end;
-  end;
-  if tw_now then produce_tag(pipe[4].tag); end;
-  if ft_now then produce_tag(fw.tag); end;
-
-  -- NEXT STAGES (from the aged state, before any SRAM or buffer update)
-  for k: stage_t do
-    clear_beat(next[k]);
-  end;
-
-  push := !stall & push_due();
-  if push then
-    pushed.conn := pipe[5].conn;
-    pushed.held := 0;
-    pushed.ctx := pipe[5].ctx;
-  end;
-
-  if !stall then
-    if pipe[4].valid then
-      next[5].valid := true;
-      next[5].conn := pipe[4].conn;
-      next[5].ctx := pipe[4].ctx;
-      next[5].ctx[LATE] := 0;
-      next[5].ctx[HEADTAIL] := 0;
-      next[5].header := false;
-    end;
-
-    if pipe[3].valid then
-      next[4].valid := true;
-      next[4].conn := pipe[3].conn;
-      next[4].ctx := pipe[3].ctx;
-      next[4].ctx[DIGEST] := 0;
-      next[4].header := pipe[3].header;
-      if pipe[3].header then
-        next[4].tag := pipe[3].tag;
-        next[4].tag_done := false;
-        if tr_now then next[4].tag_copy := tag_sram[pipe[3].tag]; else next[4].tag_copy := forwarded; end;
-      end;
-    end;
-
-    if pipe[2].valid then
-      next[3].valid := true;
-      next[3].conn := pipe[2].conn;
-      next[3].ctx := pipe[2].ctx;
-      next[3].ctx[EARLY] := 0;
-      next[3].header := pipe[2].header;
-      if pipe[2].header then next[3].tag := pipe[2].tag; end;
-    end;
-
-    -- edge-2 register: newest in-flight copy, else the SRAM data
-    if pipe[1].valid then
-      found := true;
-      if same(2, pipe[1].conn) then
-        capture := pipe[2].ctx;
-        capture[EARLY] := 0;
-      elsif same(3, pipe[1].conn) then capture := pipe[3].ctx;
-      elsif same(4, pipe[1].conn) then capture := pipe[4].ctx;
-      elsif same(5, pipe[1].conn) then capture := pipe[5].ctx;
+  if late_live then
+    before_moves := home(stage4.conn);
+    if before_moves = BUFFERED + 1 then error "a late field found no context"; end;
+    read_from := 0;
+    if buffered(stage4.conn) != 0 then read_from := buffered(stage4.conn); end;
+    if reads_residue(stage4.work) then
+      if stage5.valid & stage5.residue_valid & stage5.conn = stage4.conn & FAULT != 4 then
+        age := stage5.residue;
+        cover "the residue comes from the edge-5 register" true;
       else
-        src := wb_newest(pipe[1].conn);
-        if src < WB_SLOTS then capture := wb[src].ctx;
-        elsif pipe[1].first then capture := pipe[1].ctx;
-        else found := false;
-        end;
+        age := slot[read_from].data.age[RESIDUE];
       end;
-      if !found then error "beat of an open run found no context"; end;
-      next[2].valid := true;
-      next[2].conn := pipe[1].conn;
-      next[2].ctx := capture;
-      next[2].header := pipe[1].header;
-      if pipe[1].header then next[2].tag := pipe[1].tag; end;
+      if age != 0 then error "the merge used a stale residue"; end;
     end;
-
-    if pipe[0].valid then
-      next[1].valid := true;
-      next[1].conn := pipe[0].conn;
-      next[1].first := first0;
-      if first0 then next[1].ctx := ctx_sram[pipe[0].conn]; end;
-      next[1].header := pipe[0].header;
-      if pipe[0].header then next[1].tag := pipe[0].tag; end;
-    end;
-
-    if ready & offer then
-      next[0].valid := true;
-      next[0].conn := oc;
-      next[0].header := oh;
-      if oh then next[0].tag := ot; end;
+    if reads_pointer(stage4.work) then
+      if slot[read_from].data.age[POINTER] != 0 then error "the host address used a stale pointer"; end;
     end;
   end;
 
-  -- SRAM WRITES
-  if tw_now then
-    tag_sram[pipe[4].tag] := 0;
-    if stall then
-      pipe[4].tag_done := true;
-      undefine pipe[4].tag_copy;
+  -- STAGE 1 AND THE CONTEXT PORT
+  open1 := stage1.valid & holds(0, stage1.conn);
+  hit1 := 0;
+  if stage1.valid & FAULT != 1 then hit1 := buffered(stage1.conn); end;
+  needs_read := stage1.valid & !open1 & hit1 = 0;
+  evicts := stage1.valid & !open1 & slot[0].valid;
+
+  head_needs_read := false;
+  if offer then
+    head_needs_read := !(stage1.valid & stage1.conn = offer_conn) & !holds(0, offer_conn);
+    if FAULT != 1 then
+      head_needs_read := head_needs_read & buffered(offer_conn) = 0;
     end;
   end;
-  if ft_now then tag_sram[fw.tag] := 0; end;
 
-  if fw_ctx_now then
+  free_count := 0;
+  for k := 1 to BUFFERED do
+    if !slot[k].valid then free_count := free_count + 1; end;
+  end;
+
+  for k := 1 to BUFFERED do
+    ready_list[k] := slot[k].valid;
+    if slot[k].valid then
+      if in_stage3(slot[k].conn) | in_stage4(slot[k].conn) then ready_list[k] := false; end;
+      if stage1.valid & stage1.conn = slot[k].conn then
+        if !hold | FAULT = 9 then ready_list[k] := false; end;
+      end;
+    end;
+  end;
+
+  -- The requested entry is written back first, and it takes a cycle from
+  -- the reads only once the request is urgent.
+  retire_want := false;
+  if context_wants then
+    if buffered(fw.conn) != 0 then retire_want := ready_list[buffered(fw.conn)]; end;
+  end;
+  pick := 0;
+  if retire_want then
+    pick := buffered(fw.conn);
+  else
+    for k := BUFFERED to 1 by -1 do
+      if ready_list[k] then pick := k; end;
+    end;
+  end;
+
+  drained := false;
+  if context_request then
+    drained := ahead_now = 0 & !(stage2.valid & stage2.conn = fw.conn) & !in_stage3(fw.conn)
+               & !in_stage4(fw.conn) & home(fw.conn) = BUFFERED + 1;
+    if FAULT = 2 then
+      drained := ahead_now = 0 & !(stage2.valid & stage2.conn = fw.conn) & !in_stage3(fw.conn)
+                 & !in_stage4(fw.conn) & !holds(0, fw.conn);
+    end;
+  end;
+  read_clash := (needs_read & !stage1.ready) | head_needs_read;
+  context_issue := context_wants & drained & (fw_urgent | !read_clash);
+
+  urgent := ((free_count = 0 & pick != 0) | (retire_want & fw_urgent)) & !context_issue;
+  any_free := free_count > 0 | urgent;
+  target := 0;
+  for k := BUFFERED to 1 by -1 do
+    if !slot[k].valid | (urgent & k = pick) then target := k; end;
+  end;
+
+  blocked := hold | (evicts & hit1 = 0 & !any_free);
+  if FAULT = 13 then
+    blocked := hold;
+  end;
+  has_context := !needs_read | stage1.ready;
+  advance := stage1.valid & has_context & !blocked & !pass_more;
+  load := (!stage1.valid | advance) & offer;
+  waiting := stage1.valid & !advance;
+
+  stage1_read := needs_read & !stage1.ready & !blocked & !context_issue & !urgent;
+  head_read := head_needs_read & !context_issue & !stage1_read & !urgent
+               & (!stage1.valid | (has_context & !blocked));
+
+  retire := 0;
+  if urgent | !(context_issue | stage1_read | head_read) then retire := pick; end;
+
+  open_swap := advance & !open1 & hit1 != 0;
+  open_load := advance & !open1 & hit1 = 0;
+  flush := false;
+  if context_wants then
+    flush := ahead_now = 0 & !stage2.valid & holds(0, fw.conn) & any_free;
+    if FAULT = 14 then
+      flush := ahead_now = 0 & holds(0, fw.conn) & any_free;
+    end;
+  end;
+
+  -- COVERAGE
+  -- A cover that the configuration of the run cannot reach holds at once.
+  cover "a beat takes its context from the write-back buffer" open_swap;
+  cover "a beat reads its context at stage 1" stage1_read;
+  cover "a beat reads its context ahead from the head" head_read & load;
+  cover "an urgent write-back takes the port" (CONNS <= BUFFERED + 1 & (WINDOWS = 0 | WINDOWS = 2)) | (urgent & retire != 0);
+  cover "a write-back fills a free port cycle" BUFFERED = 1 | (!urgent & retire != 0);
+  cover "a beat waits for a free write-back entry" CONNS <= BUFFERED + 1 | (evicts & hit1 = 0 & free_count = 0);
+  cover "the open context is flushed for a window access" WINDOWS = 0 | WINDOWS = 2 | flush;
+  cover "a window access waits for its entry to drain" WINDOWS = 0 | WINDOWS = 2 | (context_wants & !drained);
+  cover "a window access waits for beats ahead of it" WINDOWS = 0 | (fence & ahead_now != 0);
+  cover "a window access waits for a cycle with no read" WINDOWS = 0 | WINDOWS = 2 | (context_wants & drained & !fw_urgent & read_clash);
+  cover "an urgent window access takes the port from a read" WINDOWS = 0 | WINDOWS = 2 | (context_issue & read_clash);
+  cover "the requested entry is written back first" WINDOWS = 0 | WINDOWS = 2 | (retire_want & retire != 0);
+  cover "a beat of the requested connection waits at stage 1" WINDOWS = 0 | WINDOWS = 2 | (hold & context_request);
+  cover "another connection passes during a context access" WINDOWS = 0 | WINDOWS = 2 | (context_wants & advance);
+  cover "a context window access" WINDOWS = 0 | WINDOWS = 2 | context_issue;
+  cover "a tag window access" WINDOWS = 0 | WINDOWS = 1 | HEADERS = 0 | tag_issue;
+  cover "a beat takes a second pass" HEADERS = 0 | left;
+  cover "a fatal error" FAILS = 0 | HEADERS = 0 | late_fail;
+  cover "a fatal error silences the pass behind it" FAILS = 0 | HEADERS = 0 | (late_fail & pass_made & stage2.conn = stage4.conn);
+
+  -- CHECKS AT THE SRAM WRITES
+  if retire != 0 then
     for f: field_t do
-      if f != HEADTAIL then ctx_sram[fw.conn][f] := 0; end;
+      if slot[retire].data.age[f] != 0 then error "a write-back undid a newer write"; end;
     end;
   end;
 
-  if wb_now then
-    ctx_sram[wb[0].conn] := wb[0].ctx;
-    for i := 0 to WB_SLOTS - 2 do
-      wb[i] := wb[i + 1];
-    end;
-    undefine wb[WB_SLOTS - 1];
-    wb_count := wb_count - 1;
+  if (lookup_first.valid & update) | (tag_issue & (lookup_first.valid | update)) then
+    error "two tag accesses in one cycle";
   end;
 
-  if !stall then
-    for i: slot_t do
-      if i < wb_count then
-        if wb[i].held < WB_HOLD then wb[i].held := wb[i].held + 1; end;
+  -- EDGE: EARLY WRITE AND SLOT MOVES
+  if pass_made then
+    produce(stage2.conn, EARLY);
+    slot[0].data.age[EARLY] := 0;
+  end;
+
+  old_slot := slot;
+  if FAULT = 15 & pass_made then old_slot[0].data.age[EARLY] := 1; end;
+  new_stage3_crc := 0;
+  if pass_made then new_stage3_crc := old_slot[0].data.age[DIGEST]; end;
+
+  if retire != 0 then
+    context_sram[old_slot[retire].conn] := old_slot[retire].data;
+    undefine slot[retire];
+    slot[retire].valid := false;
+  end;
+
+  if open_swap then
+    slot[0] := old_slot[hit1];
+    if old_slot[0].valid then
+      slot[hit1] := old_slot[0];
+    else
+      undefine slot[hit1];
+      slot[hit1].valid := false;
+    end;
+  elsif open_load then
+    if old_slot[0].valid then
+      if target = 0 then error "an eviction found no free entry"; end;
+      slot[target] := old_slot[0];
+    end;
+    slot[0].valid := true;
+    slot[0].conn := stage1.conn;
+    slot[0].data := stage1.data;
+  elsif flush then
+    slot[target] := old_slot[0];
+    undefine slot[0];
+    slot[0].valid := false;
+  end;
+
+  -- EDGE: LATE WRITES
+  if stage4.valid then old_stage4_crc := stage4.crc; end;
+  if late_live then
+    cover "a late write lands in the write-back buffer" home(stage4.conn) != 0;
+    cover "a late write follows an eviction at the same edge" home(stage4.conn) != 0 & old_slot[0].valid & old_slot[0].conn = stage4.conn;
+    where := home(stage4.conn);
+    if FAULT = 3 then where := before_moves; end;
+    if where = BUFFERED + 1 then error "a late field found no context"; end;
+    if !holds(where, stage4.conn) then error "a late field found no context"; end;
+    slot[where].data.age[DIGEST] := old_stage4_crc;
+    if good & writes_residue(stage4.work) then
+      produce(stage4.conn, RESIDUE);
+      if !skip_residue then slot[where].data.age[RESIDUE] := 0; end;
+    end;
+    if good & writes_pointer(stage4.work) then
+      produce(stage4.conn, POINTER);
+      if !(FAULT = 11 & skip_residue) then slot[where].data.age[POINTER] := 0; end;
+    end;
+    -- The residue is dead once the data ends, so every stored copy is as good as the newest.
+    if stage4.work = LAST then
+      for k: slot_t do
+        if holds(k, stage4.conn) then slot[k].data.age[RESIDUE] := 0; end;
+      end;
+      context_sram[stage4.conn].age[RESIDUE] := 0;
+    end;
+    if late_fail then
+      produce(stage4.conn, EARLY);
+      slot[where].data.age[EARLY] := 0;
+      slot[where].data.stopped := true;
+    end;
+  end;
+
+  -- EDGE: STAGE REGISTERS
+  -- A fatal error silences the later passes of its connection.
+  kill3 := false;
+  if pass_made & late_fail & FAULT != 8 then kill3 := stage2.conn = stage4.conn; end;
+  kill4 := false;
+  if stage3.valid then
+    kill4 := stage3.kill;
+    if late_fail & FAULT != 8 then kill4 := kill4 | stage3.conn = stage4.conn; end;
+  end;
+
+  old_stage3 := stage3.valid & !kill4;
+  if stage3.valid then old_stage3_conn := stage3.conn; end;
+
+  if stage4.valid then
+    stage5.valid := true;
+    stage5.conn := stage4.conn;
+    stage5.crc := old_stage4_crc;
+    stage5.residue_valid := good & writes_residue(stage4.work);
+    if stage5.residue_valid then stage5.residue := 0; else undefine stage5.residue; end;
+  else
+    undefine stage5;
+    stage5.valid := false;
+  end;
+
+  if stage3.valid then
+    stage4.valid := true;
+    stage4.conn := stage3.conn;
+    stage4.work := stage3.work;
+    stage4.kill := kill4;
+    stage4.crc := 0;
+  else
+    undefine stage4;
+    stage4.valid := false;
+  end;
+
+  if lookup_first.valid then
+    lookup_second.valid := true;
+    lookup_second.tag := lookup_first.tag;
+  else
+    undefine lookup_second;
+    lookup_second.valid := false;
+  end;
+  if pass_made & looks_up(pass_work) then
+    lookup_first.valid := true;
+    lookup_first.tag := stage2.tag;
+  else
+    undefine lookup_first;
+    lookup_first.valid := false;
+  end;
+
+  if pass_made then
+    stage3.valid := true;
+    stage3.conn := stage2.conn;
+    stage3.work := pass_work;
+    stage3.kill := kill3;
+    stage3.crc := new_stage3_crc;
+  else
+    undefine stage3;
+    stage3.valid := false;
+  end;
+
+  -- The digest engine output of the pass that left stage 3 is newer than
+  -- every stored CRC state of its connection.
+  if old_stage3 then
+    produce(old_stage3_conn, DIGEST);
+    stage4.crc := 0;
+  end;
+
+  if advance then
+    stage2.valid := true;
+    stage2.conn := stage1.conn;
+    stage2.work := stage1.work;
+    if looks_up(stage1.work) then stage2.tag := stage1.tag; else undefine stage2.tag; end;
+  elsif left then
+    stage2.work := left_work;
+    if !looks_up(left_work) then undefine stage2.tag; end;
+  elsif stage2.valid then
+    undefine stage2;
+    stage2.valid := false;
+  end;
+
+  -- SRAM read data for the beat in stage 1 at the next cycle
+  if stage1_read then read_data := context_sram[stage1.conn]; end;
+  if head_read then read_data := context_sram[offer_conn]; end;
+
+  if load then
+    stage1.valid := true;
+    stage1.conn := offer_conn;
+    stage1.work := offer_work;
+    if looks_up(offer_work) then stage1.tag := offer_tag; else undefine stage1.tag; end;
+    stage1.ready := head_read;
+    if head_read then stage1.data := read_data; else undefine stage1.data; end;
+    in_data[offer_conn] := phase_after(offer_work);
+  elsif advance | !stage1.valid then
+    undefine stage1;
+    stage1.valid := false;
+  else
+    stage1.ready := stage1_read;
+    if stage1_read then stage1.data := read_data; else undefine stage1.data; end;
+  end;
+
+  -- EDGE: WINDOW ACCESS
+  -- A window write puts the connection at a PDU start with no saved bytes,
+  -- so the header/tail rows that it skips hold nothing that is read again.
+  if context_issue then
+    for f: field_t do
+      produce(fw.conn, f);
+    end;
+    clear_copy(context_sram[fw.conn]);
+  end;
+
+  -- EDGE: PROGRESS
+  if waiting & !fw.pending then
+    if stall + 1 >= STALL_LIMIT then error "a beat waited too long at stage 1"; end;
+    stall := stall + 1;
+  else
+    stall := 0;
+  end;
+
+  -- EDGE: FIRMWARE FENCE
+  ahead := 0;
+  if fence & ahead_now != 0 then
+    ahead := ahead_now;
+    if advance then ahead := ahead_now - 1; end;
+  end;
+  fence_seen := fence;
+  if load & fw.pending then
+    if fw.extra > 0 then
+      fw.extra := fw.extra - 1;
+      if context_request then
+        if offer_conn = fw.conn then fw.in_use := true; end;
+      elsif looks_up(offer_work) then
+        if offer_tag = fw.tag then fw.in_use := true; end;
       end;
     end;
   end;
-
-  if push then
-    if wb_count = WB_SLOTS then error "write-back buffer overflow"; end;
-    wb[wb_count] := pushed;
-    wb_count := wb_count + 1;
+  if FAULT = 12 then
+    context_block := context_block | (context_request & !context_issue & !fw.issued);
+  else
+    context_block := context_request & !context_issue & !fw.issued;
   end;
+  tag_block := tag_request & !tag_issue & !fw.issued;
 
-  if !stall then
-    pipe := next;
+  if fw.pending then
+    if fw.issued then
+      undefine fw;
+      fw.pending := false;
+    elsif context_issue | tag_issue then
+      fw.issued := true;
+    else
+      if fw.in_use then
+        if fw.waited + 1 >= FW_IN_USE_LIMIT then error "a window access to an entry in use waited too long"; end;
+      else
+        if fw.waited + 1 >= FW_LIMIT then error "a window access waited too long"; end;
+      end;
+      fw.waited := fw.waited + 1;
+    end;
   end;
-
-  -- FIRMWARE REQUEST
-  if fw_ctx_now | ft_now then
-    undefine fw;
-    fw.pending := false;
-  elsif fw.pending then
-    if fw.waited + 1 >= FW_LIMIT then error "firmware request waited 16 cycles"; end;
-    fw.waited := fw.waited + 1;
-  end;
-
-  ready := input_ready();
 end;
 
 -- RULES
 
 startstate
 begin
-  for k: stage_t do
-    clear_beat(pipe[k]);
+  undefine stage1;
+  stage1.valid := false;
+  undefine stage2;
+  stage2.valid := false;
+  undefine stage3;
+  stage3.valid := false;
+  undefine stage4;
+  stage4.valid := false;
+  undefine stage5;
+  stage5.valid := false;
+  for k: slot_t do
+    undefine slot[k];
+    slot[k].valid := false;
   end;
-  undefine wb;
-  wb_count := 0;
   for c: conn_t do
-    for f: field_t do
-      ctx_sram[c][f] := 0;
-    end;
+    clear_copy(context_sram[c]);
+    in_data[c] := false;
   end;
-  for t: tag_t do
-    tag_sram[t] := 0;
-  end;
+  undefine lookup_first;
+  lookup_first.valid := false;
+  undefine lookup_second;
+  lookup_second.valid := false;
   undefine fw;
   fw.pending := false;
-  ready := true;
+  context_block := false;
+  tag_block := false;
+  fence_seen := false;
+  ahead := 0;
+  stall := 0;
+  undefine first_conn;
+  undefine second_conn;
+  first_step := 0;
+  second_step := 0;
+  first_hit := false;
+  second_hit := false;
 end;
 
-rule "idle cycle"
-  true
-==>
-var none_conn: conn_t; none_tag: tag_t;
+function can_fail(): boolean;
 begin
-  undefine none_conn;
-  undefine none_tag;
-  cycle(false, none_conn, false, none_tag);
+  return FAILS = 1 & stage4.valid & !stage4.kill & looks_up(stage4.work);
 end;
 
-ruleset c: conn_t do
-  rule "beat"
-    true
+ruleset fail: boolean do
+  rule "cycle with no beat"
+    (!fail | can_fail()) & (!fw.pending | fw.extra = 0)
+  ==>
+  var none_conn: conn_t; none_work: work_t; none_tag: tag_t;
+  begin
+    undefine none_conn;
+    undefine none_work;
+    undefine none_tag;
+    cycle(false, none_conn, none_work, none_tag, fail);
+  end;
+end;
+
+ruleset c: conn_t; w: work_t; fail: boolean do
+  rule "cycle with a beat"
+    allowed(w, in_data[c]) & !looks_up(w) & (!fail | can_fail())
   ==>
   var none_tag: tag_t;
   begin
     undefine none_tag;
-    cycle(true, c, false, none_tag);
+    cycle(true, c, w, none_tag, fail);
   end;
 end;
 
-ruleset c: conn_t; t: tag_t do
-  rule "beat with a data header"
-    true
+ruleset c: conn_t; w: work_t; t: tag_t; fail: boolean do
+  rule "cycle with a beat that completes a data header"
+    allowed(w, in_data[c]) & looks_up(w) & (!fail | can_fail())
   ==>
   begin
-    cycle(true, c, true, t);
+    cycle(true, c, w, t, fail);
   end;
 end;
 
-ruleset c: conn_t do
-  rule "firmware context write"
-    !fw.pending
+-- The beats that the TOE already handed over, in the input register and
+-- the skid buffer, are ahead of the request and arrive before any other.
+ruleset c: conn_t; extra: 0..AHEAD do
+  rule "context window request"
+    (WINDOWS = 1 | WINDOWS = 3) & !fw.pending
   ==>
   begin
     fw.pending := true;
-    fw.kind := CTX_WRITE;
+    fw.window := CONTEXT_WINDOW;
     fw.conn := c;
+    fw.issued := false;
     fw.waited := 0;
+    fw.extra := extra;
+    fw.in_use := home(c) != BUFFERED + 1 | (stage1.valid & stage1.conn = c) | (stage2.valid & stage2.conn = c)
+                 | in_stage3(c) | in_stage4(c);
   end;
 end;
 
-ruleset t: tag_t do
-  rule "firmware tag write"
-    !fw.pending
+ruleset t: tag_t; extra: 0..AHEAD do
+  rule "tag window request"
+    WINDOWS >= 2 & !fw.pending & HEADERS = 1
   ==>
   begin
     fw.pending := true;
-    fw.kind := TAG_WRITE;
+    fw.window := TAG_WINDOW;
     fw.tag := t;
+    fw.issued := false;
     fw.waited := 0;
+    fw.extra := extra;
+    fw.in_use := uses_tag(t);
   end;
 end;
 
--- no deadlock: from every state the pipeline can drain to idle
-liveness "pipeline drains"
-  wb_count = 0 & !fw.pending & forall k: stage_t do !pipe[k].valid end;
+-- A div2 reset withdraws the request that has not yet reached its SRAM.
+rule "window request withdrawn"
+  fw.pending & !fw.issued
+==>
+begin
+  undefine fw;
+  fw.pending := false;
+  context_block := false;
+  tag_block := false;
+end;
+
+-- INVARIANTS
+
+invariant "a connection lives in at most one slot"
+  forall c: conn_t do
+    forall j: slot_t do
+      forall k: slot_t do
+        (j != k & holds(j, c)) -> !holds(k, c)
+      end
+    end
+  end;
+
+invariant "a stopped connection has no live pass after the stop"
+  forall c: conn_t do
+    (home(c) != BUFFERED + 1 & stage4.valid & !stage4.kill & stage4.conn = c)
+      -> !slot[home(c)].data.stopped
+  end;
+
+-- Without the detectors both covers hold at once.
+cover "A A B A A at the parse stage"
+  PATTERNS = 0 | first_hit;
+
+cover "A A B B A A at the parse stage"
+  PATTERNS = 0 | second_hit;

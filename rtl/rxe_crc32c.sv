@@ -2,7 +2,7 @@
 module rxe_crc32c (
   input  logic [255:0] data,
   input  logic [5:0]   low,         // first lane of the range
-  input  logic [5:0]   high,        // lane after the last byte, low <= high <= 32
+  input  logic [3:0][5:0] high,     // lane after the last byte (low <= high <= 32), a copy per lane group
   input  logic [31:0]  state_in,    // CRC register before the range
   output logic [31:0]  state_out
 );
@@ -22,6 +22,7 @@ module rxe_crc32c (
   endfunction
 
   logic [5:0]   count;
+  logic [5:0][255:0] levels;
   logic [255:0] rotated;
   logic [255:0] byte_keep;
   logic [287:0] state_shifted;
@@ -31,15 +32,17 @@ module rxe_crc32c (
   // ALIGN RANGE TO FRAME END
   // Lane high-1 lands in frame byte 31 and leading bytes are cleared, so the
   // state can be folded in at the first valid byte for any length.
-  assign count = high - low;
+  assign count = high[0] - low;
+  assign levels[0] = data;
 
-  always_comb begin
-    rotated = data;
-    for (int level = 0; level < 5; level++) begin
-      if (high[level])
-        rotated = (rotated >> (8 << level)) | (rotated << (256 - (8 << level)));
+  for (genvar level = 0; level < 5; level++) begin : g_level
+    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+      assign levels[level + 1][8*lane +: 8] = high[lane / 8][level] ? levels[level][8*((lane + (1 << level)) % 32) +: 8]
+                                                                    : levels[level][8*lane +: 8];
     end
   end
+
+  assign rotated = levels[5];
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin

@@ -4,7 +4,7 @@ module rxe_digest (
   input  logic [255:0] beat_data,
   input  logic [31:0]  carried_state,   // connection CRC register before this pass
   input  logic [5:0]   primary_low,
-  input  logic [5:0]   primary_high,
+  input  logic [3:0][5:0] primary_high,   // a copy per group of eight lanes
   input  logic         primary_init,
   input  logic [5:0]   secondary_low,     // the secondary range always starts a CRC
   input  logic [5:0]   secondary_high,
@@ -34,7 +34,7 @@ module rxe_digest (
   rxe_crc32c u_secondary_crc (
     .data      (beat_data),
     .low       (secondary_low),
-    .high      (secondary_high),
+    .high      ({4{secondary_high}}),
     .state_in  (32'hFFFFFFFF),
     .state_out (secondary_next)
   );

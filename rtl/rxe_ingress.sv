@@ -19,6 +19,7 @@ module rxe_ingress (
   output logic [5:0]     beat_bytes,
   output logic [5:0]     beat_start,
   output logic [255:0]   beat_data,
+  output logic [255:0]   beat_parse_data,    // copy of beat_data that feeds only the parse slices
 
   output logic [1:0]     context_state,      // context of beat_conn
   output logic           context_header_digest,
@@ -166,6 +167,7 @@ module rxe_ingress (
   logic [5:0]   stage2_bytes;
   logic [5:0]   stage2_start;
   logic [255:0] stage2_data;
+  logic [255:0] stage2_parse_data;
   logic         stage2_claimed;
 
   // LOOKUP
@@ -330,7 +332,10 @@ module rxe_ingress (
       retire_pick = retire_ready & ~(retire_ready - BUFFERED'(1));
   end
 
-  assign retire_urgent = ((!(|buffer_free) && |retire_ready) || (fw_retire_want && fw_urgent)) && !sweep_active && !fw_issue;
+  logic retire_forced;
+
+  assign retire_forced = (!(|buffer_free) && |retire_ready) || (fw_retire_want && fw_urgent);
+  assign retire_urgent = retire_forced && !sweep_active && !fw_issue;
   assign stage1_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !sweep_active && !fw_issue && !retire_urgent;
   assign head_read = head_valid && head_needs_read && !sweep_active && !fw_issue && !stage1_read && !retire_urgent
                      && (!stage1_valid || (stage1_has_context && !stage1_blocked));
@@ -355,6 +360,7 @@ module rxe_ingress (
   logic         ram_we;
   logic         tail_we;
   logic [7:0]   ram_addr;
+  logic [7:0]   tail_addr;
   logic [127:0] ram_context_wdata;
   logic [639:0] ram_tail_wdata;      // header/tail row k is bytes 16k to 16k+15
   logic [127:0] ram_context_rdata;
@@ -394,6 +400,16 @@ module rxe_ingress (
       ram_addr = retire_conn;
     else
       ram_addr = head_conn;
+    // The header/tail SRAMs sit out firmware cycles, so their address skips
+    // the firmware choice and has a driver of its own.
+    if (sweep_active)
+      tail_addr = sweep_index;
+    else if (stage1_needs_read && !stage1_ready && !stage1_blocked && !retire_forced)
+      tail_addr = stage1_conn;
+    else if (retire_forced || !head_wants)
+      tail_addr = retire_conn;
+    else
+      tail_addr = head_conn;
     if (sweep_active) begin
       ram_context_wdata = 128'b0;
       ram_tail_wdata = 640'b0;
@@ -421,7 +437,7 @@ module rxe_ingress (
     .clk   (clk),
     .ce    (ram_ce && !fw_issue),
     .we    (tail_we),
-    .addr  (ram_addr),
+    .addr  (tail_addr),
     .wdata (ram_tail_wdata[0 +: 128]),
     .rdata (ram_tail_rdata[0 +: 128])
   );
@@ -430,7 +446,7 @@ module rxe_ingress (
     .clk   (clk),
     .ce    (ram_ce && !fw_issue),
     .we    (tail_we),
-    .addr  (ram_addr),
+    .addr  (tail_addr),
     .wdata (ram_tail_wdata[128 +: 128]),
     .rdata (ram_tail_rdata[128 +: 128])
   );
@@ -439,7 +455,7 @@ module rxe_ingress (
     .clk   (clk),
     .ce    (ram_ce && !fw_issue),
     .we    (tail_we),
-    .addr  (ram_addr),
+    .addr  (tail_addr),
     .wdata (ram_tail_wdata[256 +: 128]),
     .rdata (ram_tail_rdata[256 +: 128])
   );
@@ -448,7 +464,7 @@ module rxe_ingress (
     .clk   (clk),
     .ce    (ram_ce && !fw_issue),
     .we    (tail_we),
-    .addr  (ram_addr),
+    .addr  (tail_addr),
     .wdata (ram_tail_wdata[384 +: 128]),
     .rdata (ram_tail_rdata[384 +: 128])
   );
@@ -457,7 +473,7 @@ module rxe_ingress (
     .clk   (clk),
     .ce    (ram_ce && !fw_issue),
     .we    (tail_we),
-    .addr  (ram_addr),
+    .addr  (tail_addr),
     .wdata (ram_tail_wdata[512 +: 128]),
     .rdata (ram_tail_rdata[512 +: 128])
   );
@@ -571,7 +587,21 @@ module rxe_ingress (
   always_ff @(posedge stage2_clock) begin
     stage2_conn <= stage1_conn;
     stage2_bytes <= stage1_bytes;
+  end
+
+  // The parse stage and the open context form a one-cycle loop at the west
+  // end of the datapath, while the later stages take the beat along the
+  // lanes. Each has its own copy of the beat register, so the parse copy can
+  // sit beside the slices and the loop does not cross the strip. Both copies
+  // are kept processes, because synthesis merges identical flops.
+  (* keep *)
+  always_ff @(posedge stage2_clock) begin
     stage2_data <= stage1_data;
+  end
+
+  (* keep *)
+  always_ff @(posedge stage2_clock) begin
+    stage2_parse_data <= stage1_data;
   end
 
   assign beat_valid = stage2_valid;
@@ -579,6 +609,7 @@ module rxe_ingress (
   assign beat_bytes = stage2_bytes;
   assign beat_start = stage2_start;
   assign beat_data = stage2_data;
+  assign beat_parse_data = stage2_parse_data;
 
   assign context_state = slot_state[0];
   assign context_header_digest = slot_header_digest[0];

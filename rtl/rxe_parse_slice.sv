@@ -81,6 +81,8 @@ module rxe_parse_slice #(
   logic [575:0] header;
   logic [5:0]   available;
   logic [16:0]  natural_end;
+  logic [8:0]   near_end;            // natural_end when the offset is below 256
+  logic         far;                 // the offset is 256 or more, past every header end
   logic         at_start;
   logic         live;
 
@@ -88,6 +90,10 @@ module rxe_parse_slice #(
   assign header = CONTINUES ? header_in : 576'b0;
   assign available = beat_bytes - start;
   assign natural_end = {1'b0, offset} + {11'b0, available};
+
+  // Header ends lie below 256, so the header compares use a short sum.
+  assign near_end = {1'b0, offset[7:0]} + {3'b0, available};
+  assign far = |offset[15:8];
   assign at_start = offset == 16'd0;
   assign live = state_in == 2'd1 || state_in == 2'd2;
 
@@ -235,8 +241,8 @@ module rxe_parse_slice #(
 
     always_comb begin
       for (int c = 0; c < 4; c++) begin
-        past_size[c] = natural_end >= {9'b0, class_size[c]};
-        past_stop[c] = natural_end >= {9'b0, class_stop[c]};
+        past_size[c] = far || near_end >= {1'b0, class_size[c]};
+        past_stop[c] = far || near_end >= {1'b0, class_stop[c]};
         take_end[c] = past_stop[c] ? {9'b0, class_stop[c]} : natural_end;
         end_lane[c] = past_stop[c] ? class_stop[c][5:0] + start - offset[5:0] : beat_bytes;
         end_done[c] = end_lane[c] >= beat_bytes;
@@ -266,7 +272,7 @@ module rxe_parse_slice #(
     end
 
     assign header_taken_any = header_take_end[5:0] != offset[5:0];
-    assign header_stops = live && header_open && (end_past_size || (!allow_high_header && natural_end > 17'd32));
+    assign header_stops = live && header_open && (end_past_size || (!allow_high_header && (far || near_end > 9'd32)));
 
     // The bytes from the offset to the beat end are candidates, and the stop
     // of the type class trims them.
@@ -274,7 +280,7 @@ module rxe_parse_slice #(
 
     always_comb begin
       for (int q = 0; q < 72; q++) begin
-        window[q] = 17'(q) >= {1'b0, offset} && 17'(q) < natural_end;
+        window[q] = !far && 8'(q) >= offset[7:0] && 9'(q) < near_end;
         header_write[q] = header_live && window[q]
                           && |(class_hot & {stop_mask[3][q], stop_mask[2][q], stop_mask[1][q], stop_mask[0][q]});
       end

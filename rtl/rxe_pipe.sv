@@ -60,6 +60,7 @@ module rxe_pipe #(
   logic [5:0]   beat_bytes;
   logic [5:0]   beat_start;
   logic [255:0] beat_data;
+  logic [255:0] beat_parse_data;
   logic [1:0]   context_state;
   logic         context_header_digest;
   logic         context_data_digest;
@@ -123,6 +124,7 @@ module rxe_pipe #(
     .beat_bytes            (beat_bytes),
     .beat_start            (beat_start),
     .beat_data             (beat_data),
+    .beat_parse_data       (beat_parse_data),
     .context_state         (context_state),
     .context_header_digest (context_header_digest),
     .context_data_digest   (context_data_digest),
@@ -289,7 +291,7 @@ module rxe_pipe #(
   rxe_parse_slice #(
     .CONTINUES (1'b1)
   ) u_slice0 (
-    .beat_data         (beat_data),
+    .beat_data         (beat_parse_data),
     .beat_bytes        (beat_bytes),
     .start             (beat_start),
     .state_in          (context_state),
@@ -355,7 +357,7 @@ module rxe_pipe #(
     rxe_parse_slice #(
       .CONTINUES (1'b0)
     ) u_slice1 (
-      .beat_data         (beat_data),
+      .beat_data         (beat_parse_data),
       .beat_bytes        (beat_bytes),
       .start             (second_start),
       .state_in          (second_state),

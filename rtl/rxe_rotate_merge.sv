@@ -22,9 +22,10 @@ module rxe_rotate_merge (
 
   // EDGE 3: AMOUNT, ONE COPY PER LANE GROUP
   // The amount drives over 500 mux selects along the strip, so every group of
-  // eight lanes gets its own register.
-  (* keep *) logic [GROUPS-1:0][4:0] amount_first;
-  (* keep *) logic [GROUPS-1:0][4:0] lane_first;
+  // eight lanes gets its own register. The copies are kept processes, because
+  // synthesis would merge identical flops back into one.
+  logic [GROUPS-1:0][4:0] amount_first;
+  logic [GROUPS-1:0][4:0] lane_first;
   logic write_first;
 
   always_ff @(posedge clk) begin
@@ -34,9 +35,10 @@ module rxe_rotate_merge (
       write_first <= parse_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (parse_write) begin
-      for (int g = 0; g < GROUPS; g++) begin
+  for (genvar g = 0; g < GROUPS; g++) begin : g_first_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (parse_write) begin
         amount_first[g] <= parse_amount;
         lane_first[g] <= parse_lane;
       end
@@ -62,10 +64,10 @@ module rxe_rotate_merge (
   assign partial_next = first_levels[3];
 
   // EDGE 4
-  logic               partial_clock;
-  logic [255:0]       partial;
-  (* keep *) logic [GROUPS-1:0][1:0] amount_second;
-  (* keep *) logic [GROUPS-1:0][4:0] lane_second;
+  logic                   partial_clock;
+  logic [255:0]           partial;
+  logic [GROUPS-1:0][1:0] amount_second;
+  logic [GROUPS-1:0][4:0] lane_second;
 
   rxe_clock_gate u_partial_gate (
     .clk         (clk),
@@ -76,12 +78,13 @@ module rxe_rotate_merge (
 
   always_ff @(posedge partial_clock) begin
     partial <= partial_next;
-    lane_second <= lane_first;
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_amount
+  for (genvar g = 0; g < GROUPS; g++) begin : g_second_copy
+    (* keep *)
     always_ff @(posedge partial_clock) begin
       amount_second[g] <= amount_first[g][4:3];
+      lane_second[g] <= lane_first[g];
     end
   end
 

@@ -1520,6 +1520,7 @@ module rxe_tb;
         4'd1: drive_beat(record, rate_flag[k]);
         4'd2: stim_write(record);
         4'd3: begin
+          // An overlapped read is served while the beats after it are offered
           if (record[297]) begin
             fork
               stim_read(record);

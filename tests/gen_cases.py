@@ -894,9 +894,9 @@ def case_tag_checks():
 
 
 def case_line_age():
-    case = Case("line_age", 1515, "Open lines continued or renewed out of table order, so that the line that later "
-                "connections evict is the oldest opened, not the first entry or the last continued (design review S1).")
-    conns = range(24)
+    case = Case("line_age", 1515, "Open lines continued or renewed out of table order, so that the lines that 16 "
+                "later connections evict go oldest first, not by table entry or by the last continued (design review S1).")
+    conns = range(32)
     case.push_pages(6)
     for conn in conns:
         case.tag_arm(conn, 4096, conn)
@@ -916,16 +916,20 @@ def case_line_age():
         beat(conn)
 
     # A beat that continues its line leaves the line's age alone
-    for conn in (5, 7):
+    for conn in reversed(range(16)):
         beat(conn)
 
     # Lines that reach byte 127 close, and the next beat opens and renews
     for conn in (3, 9, 14, 0, 6):
-        for _ in range(4):
+        for _ in range(3):
             beat(conn)
 
+    # Continued lines keep their age after the renewals as well
+    for conn in range(16):
+        beat(conn)
+
     # Each newcomer evicts the oldest line left, and some owners renew between them
-    order = [16, 1, 17, 18, 12, 19, 20, 2, 21, 22, 23]
+    order = [16, 1, 17, 18, 12, 19, 20, 2, 21, 22, 23] + list(range(24, 32))
     for conn in order:
         if sent[conn] == 0:
             beat(conn)
@@ -1000,10 +1004,10 @@ def case_staging_fill():
     for conn in fillers:
         case.send(conn, long_pdus[conn][:32])
         sent[conn] = 32
+    bursts = range(20, 32)
     spacer = 0
 
-    for round_start, tag_start, queue_start in ((20, 64, 20), (20, 100, 52)):
-        bursts = range(round_start, round_start + 12)
+    for tag_start, queue_start in ((64, 20), (100, 52)):
 
         # Three short PDUs per connection, each with two bytes that straddle
         # a line boundary: the first beat holds the first header, the second
@@ -1044,6 +1048,7 @@ def case_staging_fill():
     case.drain()
     return case.finish()
 
+
 def case_event_wrap():
     case = Case("event_wrap", 1616, "An ICReq's two events enter the event queue together, one cycle after another "
                 "PDU's event, at the queue position whose previous occupant left some 180 lines earlier.")
@@ -1075,7 +1080,8 @@ def case_event_wrap():
 
 def case_overlap():
     case = Case("overlap", 1717, "Context reads while beats of six connections keep arriving in runs of one or two, "
-                "each read naming the connection of the beat just offered (design review R4).")
+                "each read naming the connection of the beat just offered, the first ones while chained CapsuleCmds "
+                "hold the parse stage (design review R4).")
     digests = {0: (1, 1), 1: (0, 0), 2: (1, 0), 3: (0, 1), 4: (1, 1), 5: (0, 0)}
     case.push_pages(6)
     streams = {}
@@ -1088,6 +1094,27 @@ def case_overlap():
     for conn, (hd, dd) in digests.items():
         if hd or dd:
             case.enable_digests(conn, bool(hd), bool(dd))
+
+    # Capsules that complete one after another hold the parse stage while
+    # their SQEs are taken, so the read below reaches the core before the
+    # beat ahead of it is parsed.
+    case.open_connections([6, 7, 8, 9])
+    for round_index, chain in enumerate(((6, 7, 8), (6, 7), (6, 7, 8, 9))):
+        commands = {conn: capsule(sqe(case.random, 0x600 + 16 * round_index + conn)) for conn in chain}
+        for conn in chain:
+            case.send(conn, commands[conn][:64])
+        case.drain()
+        for conn in chain:
+            case.beat(conn, commands[conn][64:])
+        reader = round_index % 3
+        case.beat(reader, streams[reader][:16])
+        streams[reader] = streams[reader][16:]
+        case.read(CTX_WINDOW + 16 * reader, overlapped=True)
+        case.beat(reader, streams[reader][:16])
+        streams[reader] = streams[reader][16:]
+        case.beat(5, streams[5][:16])
+        streams[5] = streams[5][16:]
+        case.drain()
 
     pending = {conn: case.split(data, lambda index: case.random.randint(8, 32)) for conn, data in streams.items()}
     previous = None

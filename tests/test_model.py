@@ -237,6 +237,29 @@ def test_event_waits_only_for_lines_closed_before_it():
     assert model.event_lines()[-2:] == [(0, 0), (1, 1)]
 
 
+def test_read_overlapped_by_a_state_change_is_refused():
+    model = running_model(conns=(0, 1))
+    model.step(AxilRead(rxe_ref.CTX_WINDOW + 16, overlapped=True))
+    send(model, 0, capsule(bytes(64)))
+    with pytest.raises(ModelError):
+        send(model, 1, bytes([0x09, 0, 24, 0, 24, 0, 0, 0]) + bytes(16))
+
+
+def test_only_context_word_0_reads_may_overlap():
+    model = running_model()
+    with pytest.raises(ModelError):
+        model.step(AxilRead(rxe_ref.TAG_WINDOW, overlapped=True))
+
+
+def test_measured_pdu_under_a_held_dma_port_is_refused():
+    model = running_model()
+    arm(model, 1, 4096, 0)
+    model.step(rxe_ref.Drain())
+    model.step(rxe_ref.Hold(100))
+    with pytest.raises(ModelError):
+        model.step(Beat(0, h2c_data(1, 1, 0, bytes(4), 0, 0), idle=40, measure=True))
+
+
 @pytest.mark.parametrize("case", CASES, ids=[path.name for path in CASES])
 def test_transfers_write_every_byte_once(case):
     model = rxe_ref.Model().run(rxe_ref.decode_stim(line) for line in rxe_ref.read_hex(case / "stim.hex"))

@@ -44,3 +44,18 @@ scheme = "other"
 from = ["core_rst_n", "div2_rst_n", "div4_rst_n"]
 modes = ["shift"]
 reason = "resets are held inactive by the tester during scan shift"
+
+# SCAN
+# The RTL has the scan ports; the chains are stitched after the floorplan.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; scan enable and test mode act only in scan shift"
+
+# In functional mode the scan ports are held like the other west-edge core_clk ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]

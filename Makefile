@@ -2,12 +2,14 @@ THREADS ?= 8
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 CORE_PERIOD_PS := 941.176
 
-FLOW := build/flow
+FLOW ?= build/flow
+TOP ?= rxe
+PARSE_SLICES ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl $(SDC_FILES)
 
-export FLOW THREADS DONT_USE_CELLS
+export FLOW THREADS DONT_USE_CELLS TOP PARSE_SLICES
 export TMPDIR := /tmp
 
 STAGE := sh flow/stage.sh
@@ -19,7 +21,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 # SYNTHESIS
 synth:
 	@$(STAGE) synth $(FLOW)/1_synth.v $(RTL_FILES) flow/synth.tcl -- \
-	  env RTL_FILES="$(RTL_FILES)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  env RTL_FILES="$(RTL_FILES)" TOP=$(TOP) PARSE_SLICES=$(PARSE_SLICES) CORE_PERIOD_PS=$(CORE_PERIOD_PS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  yosys -c flow/synth.tcl
 
 # FLOORPLAN
@@ -31,12 +33,12 @@ floorplan: synth
 # PLACEMENT
 place-global: floorplan
 	@$(STAGE) place-global $(FLOW)/3_1_global.odb $(FLOW)/2_floorplan.odb $(SETUP) \
-	  flow/place_global.tcl -- \
+	  flow/place_global.tcl flow/scan_stitch.tcl -- \
 	  $(OPENROAD) flow/place_global.tcl
 
 place: place-global
 	@$(STAGE) place $(FLOW)/3_place.odb $(FLOW)/3_1_global.odb $(SETUP) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report.tcl -- \
+	  flow/place.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/place.tcl
 
 # CLOCK TREE
@@ -90,3 +92,27 @@ signoff: finish views
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Mutants run with the bench; the flow stops after global placement.
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-bench ci-early picture
+
+ci: ci-model ci-bench ci-flow ci-early check-floorplan check-floorplan-bad
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-bench:
+	signoff run signoff/rxe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bench
+
+ci-early: place-global
+	signoff run signoff/rxe.toml --early $(FLOW)/3_1_global.odb -j $(THREADS) --out $(CI_OUT)/early
+
+# LAYOUT PICTURE
+PICTURE_DB ?= $(FLOW)/3_place.odb
+
+picture:
+	env PICTURE_DB=$(PICTURE_DB) PICTURE_DEF=$(FLOW)/picture.def $(OPENROAD) scripts/layout_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW)/picture.def -rd png=doc/layout.png

@@ -6,10 +6,12 @@ create_clock -name core_clk -period 941.176 [get_ports core_clk]
 # DIVIDED CLOCKS
 # Defined on the clock mux outputs, where the divided trees start, and not on the divider
 # flops, so that their source latency runs through the divider and the mux.
+set div2_mux [get_cells -filter "ref_name =~ AO22*" u_clocks/u_mux_div2/*]
 create_generated_clock -name div2_clk -source [get_ports core_clk] -divide_by 2 \
-  [get_pins u_clocks/u_mux_div2/u_mux/Y]
+  [get_pins -filter "direction == output" -of_objects $div2_mux]
+set div4_mux [get_cells -filter "ref_name =~ AO22*" u_clocks/u_mux_div4/*]
 create_generated_clock -name div4_clk -source [get_ports core_clk] -divide_by 4 \
-  [get_pins u_clocks/u_mux_div4/u_mux/Y]
+  [get_pins -filter "direction == output" -of_objects $div4_mux]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -62,7 +64,9 @@ set_output_delay -max 1000.0 {*}[at_mean_arrival div2_clk] $axil_out
 set_output_delay -min 0.0 {*}[at_mean_arrival div2_clk] $axil_out
 
 # SCAN PORTS
-# The chains carry data only in shift. With scan_en held at 0 no scan_in bit is captured, and
-# scan_out is not read in functional mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry nothing in this mode, but their ports keep the budget of the other west-edge
+# core ports, so that the first and last flop of every chain stay constrained.
+set_input_delay -max 470.0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
+set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
+set_output_delay -max 470.0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]
+set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]

@@ -1,7 +1,7 @@
 # SCAN CHAINS
 # 16 chains, each within one clock domain, so that no chain crosses between the trees that
 # scan_clk drives through the three clock muxes. A domain gets chains in proportion to its scan
-# flops, and its flops are split into equal runs from west to east and linked nearest first.
+# flops.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,50 +37,33 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_first {flops} {
-  set remaining {}
+# A chain runs east along the lower half of its band and back west along the upper half, so
+# that it starts and ends near the scan ports on the west edge.
+proc snake {flops} {
+  set by_y {}
   foreach inst $flops {
-    lappend remaining [list $inst {*}[center $inst]]
+    lappend by_y [list $inst {*}[center $inst]]
   }
-  set remaining [lsort -integer -index 1 $remaining]
-  set order {}
-  lassign [lindex $remaining 0] current x y
-  set remaining [lrange $remaining 1 end]
-  lappend order $current
-  while {[llength $remaining]} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach entry $remaining {
-      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lassign [lindex $remaining $best] current x y
-    set remaining [lreplace $remaining $best $best]
-    lappend order $current
-  }
-  return $order
+  set by_y [lsort -integer -index 2 $by_y]
+  set half [expr {[llength $by_y] / 2}]
+  set east [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set west [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
+  return [lmap entry [concat $east $west] {lindex $entry 0}]
 }
 
+# Each domain is cut into horizontal bands of equal flop count, one chain a band, south first.
 set chains {}
 dict for {clock flops} $domains {
   set share [dict get $shares $clock]
-  set by_x {}
+  set by_y {}
   foreach inst $flops {
-    lappend by_x [list $inst [lindex [center $inst] 0]]
+    lappend by_y [list $inst [lindex [center $inst] 1]]
   }
-  set by_x [lsort -integer -index 1 $by_x]
-  set size [expr {int(ceil([llength $by_x] / double($share)))}]
-  for {set start 0} {$start < [llength $by_x]} {incr start $size} {
-    set run {}
-    foreach entry [lrange $by_x $start [expr {$start + $size - 1}]] {
-      lappend run [lindex $entry 0]
-    }
-    lappend chains [nearest_first $run]
+  set by_y [lsort -integer -index 1 $by_y]
+  set size [expr {int(ceil([llength $by_y] / double($share)))}]
+  for {set start 0} {$start < [llength $by_y]} {incr start $size} {
+    set band [lmap entry [lrange $by_y $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+    lappend chains [snake $band]
   }
 }
 if {[llength $chains] != $chain_count} {

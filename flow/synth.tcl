@@ -33,20 +33,21 @@ foreach pattern $::env(DONT_USE_CELLS) {
 
 # ELABORATION
 # The SRAM names are black boxes here, so the kit's Liberty defines them and no model is synthesized.
-set slang_args [list --top rxe --keep-hierarchy --ignore-assertions -D SYNTHESIS]
+set top $::env(TOP)
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions -D SYNTHESIS -G PARSE_SLICES=$::env(PARSE_SLICES)]
 foreach master {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
   lappend slang_args --blackboxed-module $master
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
-hierarchy -check -top rxe
+hierarchy -check -top $top
 
 # Leaf names keep the RTL path with a slash, so the constraints and the floorplan find
 # instances such as u_clocks/u_mux_div2/u_mux.
 scratchpad -set flatten.separator /
 
 # GENERIC SYNTHESIS
-synth -top rxe -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 yosys rename -wire
 opt -purge

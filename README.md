@@ -12,10 +12,10 @@ This is a trial implementation: the full-size design is synthesized and placed, 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench`, 58b15fa |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench`, 286330d |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 11 of 11 | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `--only mutants`, ff946ef |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree of f097f26 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -495.6 ps | place-2, after 58b15fa |
 | div4_clk setup at SS, placed | as above | -280.3 ps | place-2 |
 | div2_clk setup at SS, placed | as above | +285.4 ps | place-2 |
@@ -25,7 +25,7 @@ This is a trial implementation: the full-size design is synthesized and placed, 
 | SLVT share | at most 32% | 2.0% (placed) | place-2 |
 | insertion delay, skew, IR drop, routed timing, DRC, LVS, coverage | see the specification | not yet built | |
 
-Closed: the specification, the reference model and its cases, the full RTL at size with its 12 SRAMs, the testbench with its eleven runs passing, and placement of the full design. Open: timing (the long paths in the parse stage and the staging record read are being cut in the RTL), the cell count (about twice the plan, runs/synth-1.rst), two more mutants to catch, the clock tree, routing and every sign-off check after placement. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the full RTL at size with its 12 SRAMs, the testbench with its eleven runs passing, and placement of the full design. Open: timing (the long paths in the parse stage and the staging record read are being cut in the RTL, and the cut is not yet measured after placement), the cell count (about twice the plan, runs/synth-1.rst), the CI time (global placement alone takes 40 to 50 minutes), the clock tree, routing and every sign-off check after placement. signoff/pending lists each item with its figure.
 
 ## Documents
 

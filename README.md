@@ -12,10 +12,10 @@ This is a trial implementation: the full-size design is synthesized and placed, 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench`, 286330d |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench`, a51377f |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 11 of 11 | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree of f097f26 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree between 2622a09 and 286330d with the tests of f097f26 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -495.6 ps | place-2, after 58b15fa |
 | div4_clk setup at SS, placed | as above | -280.3 ps | place-2 |
 | div2_clk setup at SS, placed | as above | +285.4 ps | place-2 |

@@ -46,3 +46,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 55.2% with macros (130,400 cells)
      - place-2.rst
+   * - place-3
+     - between fba9eed and 2622a09, one slice
+     - global placement; stopped in timing repair
+     - -417.8 at the start of repair
+     - -1,283 (endpoints)
+     - not measured
+     - not routed
+     - not routed
+     - 15,340 cells (120,393 cells)
+     - place-3.rst

@@ -361,6 +361,7 @@ module rxe_ingress (
   logic         tail_we;
   logic [7:0]   ram_addr;
   logic [7:0]   tail_addr;
+  logic         tail_read;
   logic [127:0] ram_context_wdata;
   logic [639:0] ram_tail_wdata;      // header/tail row k is bytes 16k to 16k+15
   logic [127:0] ram_context_rdata;
@@ -370,6 +371,7 @@ module rxe_ingress (
 
   assign head_wants = head_valid && head_needs_read && (!stage1_valid || (stage1_has_context && !stage1_blocked));
   assign idle_retire = !fw_issue && !stage1_read && !head_wants && |retire_pick;
+  assign tail_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !retire_forced;
 
   always_comb begin
     retire_conn = slot_conn[1];
@@ -389,7 +391,6 @@ module rxe_ingress (
   always_comb begin
     ram_ce = sweep_active || fw_issue || stage1_read || head_wants || |retire_pick;
     ram_we = sweep_active || (fw_issue && fw_ctx_write) || retire_urgent || idle_retire;
-    tail_we = sweep_active || retire_urgent || idle_retire;
     if (sweep_active)
       ram_addr = sweep_index;
     else if (fw_issue)
@@ -400,11 +401,12 @@ module rxe_ingress (
       ram_addr = retire_conn;
     else
       ram_addr = head_conn;
-    // The header/tail SRAMs sit out firmware cycles, so their address skips
-    // the firmware choice and has a driver of its own.
+    // The header/tail SRAMs sit out firmware cycles, so their address and
+    // write enable skip the firmware choice and have drivers of their own.
+    tail_we = sweep_active || retire_forced || (!tail_read && !head_wants && |retire_pick);
     if (sweep_active)
       tail_addr = sweep_index;
-    else if (stage1_needs_read && !stage1_ready && !stage1_blocked && !retire_forced)
+    else if (tail_read)
       tail_addr = stage1_conn;
     else if (retire_forced || !head_wants)
       tail_addr = retire_conn;

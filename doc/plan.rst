@@ -181,7 +181,7 @@ Firmware accesses are ordered after the beats accepted before the request reache
 Context pipeline
 ~~~~~~~~~~~~~~~~
 
-The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer and is written in a free SRAM cycle. Early fields (PDU position and state, header fields) are final at edge 3; late fields (residue and destination pointer) at edge 5, digest state at edge 4. Each late field is forwarded at the stage that consumes it, from every later stage and from the write-back buffer, and the edge-2 register takes the newest in-flight copy of the early fields. The pipeline model (doc/models.rst) checks this with the patterns A A B A A and A A B B A A.
+The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer and is written in a free SRAM cycle. Early fields (PDU position and state) are final at edge 3, and saved header bytes reach the connection at edge 4 from a save register, with a bypass to the parse stage; late fields (residue and destination pointer) at edge 5, digest state at edge 4. Each late field is forwarded at the stage that consumes it, from every later stage and from the write-back buffer, and the edge-2 register takes the newest in-flight copy of the early fields. The pipeline model (doc/models.rst) checks this with the patterns A A B A A and A A B B A A.
 
 The header/tail area holds a header that spans beats (up to 76 bytes: a CapsuleCmd header with its digest) while the header is incomplete, and the residue (up to 31 bytes) with the destination pointer during the data section. A PDU's residue is flushed at its end, so the two uses never overlap.
 

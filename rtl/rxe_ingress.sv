@@ -39,7 +39,7 @@ module rxe_ingress (
   input  logic [15:0]    next_offset,
   input  logic [4:0]     next_lane,
   input  logic [4:0]     next_residue_first,
-  input  logic [575:0]   next_header,
+  input  logic [255:0]   next_header,        // header byte q in lane q mod 32
   input  logic [71:0]    next_header_write,
 
   input  logic           late_valid,         // late fields of the edge-4 pass, written at edge 5
@@ -620,7 +620,6 @@ module rxe_ingress (
   assign context_lane = slot_lane[0];
   assign context_residue_first = slot_residue_first[0];
   assign context_crc = slot_crc[0];
-  assign context_header = slot_header[0];
 
   // SLOT MOVES
   // A new connection at the parse stage pushes the open context into a free
@@ -644,25 +643,77 @@ module rxe_ingress (
   logic [15:0]  out_offset;
   logic [4:0]   out_lane;
   logic [4:0]   out_residue_first;
-  logic [575:0] out_header;
 
   always_comb begin
     out_state = slot_state[0];
     out_offset = slot_offset[0];
     out_lane = slot_lane[0];
     out_residue_first = slot_residue_first[0];
-    out_header = slot_header[0];
     if (parse_write) begin
       out_state = next_state;
       out_offset = next_offset;
       out_lane = next_lane;
       out_residue_first = next_residue_first;
-      for (int q = 0; q < 72; q++) begin
-        if (next_header_write[q])
-          out_header[8*q +: 8] = next_header[8*q +: 8];
-      end
     end
   end
+
+  // HEADER SAVE
+  // The header bytes of a pass reach its connection one edge later, from a
+  // register, wherever the context lives by then, and the next pass of the
+  // same connection sees them through a bypass. The byte rotation and the
+  // write mask so end at this register instead of running through the slot
+  // moves. The pass is at stage 3 meanwhile, which keeps its context from
+  // being written back or drained for firmware until the bytes have landed.
+  logic         save_valid;
+  logic         save_open;           // the saving connection is still the open one
+  logic [7:0]   save_conn;
+  logic [71:0]  save_mask;
+  logic [255:0] save_data;
+  logic         save_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_valid <= 1'b0;
+      save_open <= 1'b0;
+    end else begin
+      save_valid <= parse_write;
+      save_open <= parse_write && !open_switch && !fw_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    save_conn <= slot_conn[0];
+    save_mask <= parse_write ? next_header_write : '0;
+  end
+
+  rxe_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (parse_write),
+    .test_enable (scan_en),
+    .gated_clk   (save_clock)
+  );
+
+  always_ff @(posedge save_clock) begin
+    save_data <= next_header;
+  end
+
+  // Each slot's header with the bytes on their way applied where it holds
+  // the saving connection. The slot moves carry these, and slot 0's is what
+  // the parse stage sees.
+  logic [SLOTS-1:0]        save_here;
+  logic [SLOTS-1:0][575:0] landed_header;
+
+  always_comb begin
+    save_here[0] = save_open;
+    for (int j = 0; j < BUFFERED; j++)
+      save_here[j + 1] = save_valid && slot_valid[j + 1] && slot_conn[j + 1] == save_conn;
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int q = 0; q < 72; q++)
+        landed_header[k][8*q +: 8] = (save_here[k] && save_mask[q]) ? save_data[8*(q % 32) +: 8] : slot_header[k][8*q +: 8];
+    end
+  end
+
+  assign context_header = landed_header[0];
 
   // Next slot contents before late writes: index 0 keeps the open context,
   // index 1 switches it
@@ -697,7 +748,7 @@ module rxe_ingress (
       move_crc[m][0] = slot_crc[0];
       move_complete[m][0] = slot_complete[0];
       move_chunk[m][0] = slot_chunk[0];
-      move_header[m][0] = out_header;
+      move_header[m][0] = landed_header[0];
       if (m == 1 && !stage1_buffered) begin
         move_valid[m][0] = 1'b1;
         move_conn[m][0] = stage1_conn;
@@ -718,7 +769,7 @@ module rxe_ingress (
             move_crc[m][0] = slot_crc[j + 1];
             move_complete[m][0] = slot_complete[j + 1];
             move_chunk[m][0] = slot_chunk[j + 1];
-            move_header[m][0] = slot_header[j + 1];
+            move_header[m][0] = landed_header[j + 1];
           end
         end
       end
@@ -736,7 +787,7 @@ module rxe_ingress (
         move_crc[m][j + 1] = slot_crc[j + 1];
         move_complete[m][j + 1] = slot_complete[j + 1];
         move_chunk[m][j + 1] = slot_chunk[j + 1];
-        move_header[m][j + 1] = slot_header[j + 1];
+        move_header[m][j + 1] = landed_header[j + 1];
         if (evict_target[m][j]) begin
           move_valid[m][j + 1] = 1'b1;
           move_conn[m][j + 1] = slot_conn[0];
@@ -749,7 +800,7 @@ module rxe_ingress (
           move_crc[m][j + 1] = slot_crc[0];
           move_complete[m][j + 1] = slot_complete[0];
           move_chunk[m][j + 1] = slot_chunk[0];
-          move_header[m][j + 1] = out_header;
+          move_header[m][j + 1] = landed_header[0];
         end else if (m == 1 && stage1_buffered && stage1_buffer_hit[j]) begin
           move_valid[m][j + 1] = 1'b0;
         end

@@ -79,7 +79,7 @@ module rxe_pipe #(
   logic [15:0]  next_offset;
   logic [4:0]   next_lane;
   logic [4:0]   next_residue_first;
-  logic [575:0] next_header;
+  logic [255:0] next_header;
   logic [71:0]  next_header_write;
 
   logic         late_valid;
@@ -471,10 +471,7 @@ module rxe_pipe #(
   assign next_offset = second_runs ? slice_offset[1] : slice_offset[0];
   assign next_lane = second_runs ? slice_lane[1] : slice_lane[0];
   assign next_residue_first = second_runs ? slice_residue_first[1] : slice_residue_first[0];
-  always_comb begin
-    for (int q = 0; q < 72; q++)
-      next_header[8*q +: 8] = second_runs ? slice_header[1][8*(q % 32) +: 8] : slice_header[0][8*(q % 32) +: 8];
-  end
+  assign next_header = second_runs ? slice_header[1] : slice_header[0];
   assign next_header_write = second_runs ? slice_header_write[1] : slice_header_write[0];
 
   // EDGE 3

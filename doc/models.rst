@@ -127,7 +127,7 @@ Every run leaves out byte values and lengths, the SQE spacing rule, the digest e
 Results
 -------
 
-From ``make model``:
+From ``make model`` (about 13 minutes in all):
 
 .. list-table::
    :header-rows: 1
@@ -138,34 +138,34 @@ From ``make model``:
      - time (s)
      - result
    * - pdu_sequence
-     - 
-     - 
-     - 
+     - 2,787,800
+     - 20,304,273
+     - 178
      - no error, every cover hit, liveness proved
    * - context_pipeline
-     - 
-     - 
-     - 
+     - 1,482,678
+     - 20,324,329
+     - 166
      - no error, every cover hit
    * - context_pipeline-firmware
-     - 
-     - 
-     - 
+     - 2,013,037
+     - 20,004,128
+     - 154
      - no error, every cover hit
    * - context_pipeline-context-ahead
-     - 
-     - 
-     - 
+     - 2,191,431
+     - 19,862,974
+     - 165
      - no error, every cover hit
    * - context_pipeline-tag-ahead
-     - 
-     - 
-     - 
+     - 1,130,660
+     - 10,131,376
+     - 82
      - no error, every cover hit
    * - context_pipeline-capacity
-     - 
-     - 
-     - 
+     - 661,886
+     - 5,300,458
+     - 42
      - no error, every cover hit
 
 From ``make -C model faults``, every planted fault was reported by its check:
@@ -246,8 +246,8 @@ From ``make -C model faults``, every planted fault was reported by its check:
    * - context_pipeline 11
      - the pointer write is skipped like the residue write
      - the host address used a stale pointer
-   * - context_pipeline-firmware 12
-     - the stage-1 hold is not released after the access
+   * - context_pipeline 12
+     - the hold of the tag unit is not released after the access
      - a beat waited too long at stage 1
    * - context_pipeline-capacity 13
      - stage 1 does not wait for a free write-back entry
@@ -262,16 +262,16 @@ From ``make -C model faults``, every planted fault was reported by its check:
 Findings and decisions
 ----------------------
 
-Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification states.
+Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification must state.
 
 - A window request reaches the core and, one cycle later, fences the input. The beats accepted before it (at most four: the input register, two skid entries and stage 1) pass stage 1 first. After them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. A context access then waits until the parse stage and stages 3 and 4 hold no pass of the connection and its context has left slot 0 and the write-back buffer, with the open context flushed into the buffer and its write-back taken first.
 - Once drained, a context access takes the first SRAM cycle with no pipeline read, or any cycle once the fence has lasted 8 cycles, when the write-back of the requested entry also takes the port from the reads. The RTL has no other priority rule.
 - With four beats ahead of it (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle within 14 cycles of the request for a context and within 12 for a tag, inside the 16 cycles of the specification. An access to an entry in use took it within 24 cycles. These bounds come from runs of context_pipeline-context-ahead with AHEAD 3 and FW_LIMIT 14 or FW_IN_USE_LIMIT 24, and of context_pipeline-tag-ahead with FW_LIMIT 12 or FW_IN_USE_LIMIT 24, which all passed. The context run with AHEAD 3 takes about 4.5 minutes (3.5 million states), too close to the limit for ``make model``. We did not run lower limits at four beats ahead.
-- Tag lookups are at least two cycles apart, so a lookup reads at edge 4 after the earlier progress write at edge 5 and no forwarding path is needed. A pass that completes a header always reports bytes left over in the early estimate, so stage 1 holds for that cycle and the next header reaches the parse stage a cycle later. The parse rule that holds a header one byte short when it meets a lookup at edge 3 therefore never acts: a run of the context_pipeline settings with an error placed at that hold reported none (1,541,345 states). It becomes needed if the estimate is made exact, as fault 6 shows. A tag access waits until the beats ahead are parsed, the parse stage is empty and no lookup is at edge 3 or 4.
+- Tag lookups are at least two cycles apart, so a lookup reads at edge 4 after the earlier progress write at edge 5 and no forwarding path is needed. A pass that completes a header always reports bytes left over in the early estimate, so stage 1 holds for that cycle and the next header reaches the parse stage a cycle later. The parse rule that holds a header one byte short when it meets a lookup at edge 3 therefore never acts: a run of the context_pipeline settings with an error placed at that hold reported none (1,482,678 states). It becomes needed if the estimate is made exact, as fault 6 shows. A tag access waits until the beats ahead are parsed, the parse stage is empty and no lookup is at edge 3 or 4.
 - Late fields follow the context. The edge-5 write goes to slot 0 or to the write-back entry that holds the connection after that edge's moves, so forwarding from the write-back buffer is the buffer itself. The residue write is skipped when the next pass of the same connection is at stage 3, and that pass takes the residue from the edge-5 register. The CRC state comes from the digest engine when the pass ahead is of the same connection, else from the edge-5 register, else from the context.
 - A write-back entry is not written back while a pass of its connection is at stage 3 or 4, or while the connection has a beat at stage 1 that a window access does not hold.
 - A fatal error at edge 5 discards the passes of its connection at stages 2 and 3, and the stop reaches the context at that edge.
-- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. Without window requests, STALL_LIMIT 4 passed and 3 failed at two connections, and in the capacity run 5 passed and 4 failed.
+- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. STALL_LIMIT 4 passed and 3 failed in the context_pipeline settings without window requests, and 5 passed and 4 failed in the capacity run.
 - A PDU whose header was acted on still writes into the buffer of the entry it read, after a later tag write too. Firmware that invalidates a tag reuses its buffer only after the event that completes the transfer (bit 49) or the stop event of the owner connection (code 3 or 6).
 - The host sends nothing between its ICReq and the ICResp, which is the NVMe/TCP rule. The firmware writes a context entry only then or while the connection is closed or stopped, so its write never meets a PDU in progress.
 - Every event waits for the acceptance of every host write queued before it, of any connection.

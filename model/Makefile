@@ -45,7 +45,7 @@ FAULTS := \
   context_pipeline:8:no.live.pass.after.the.stop \
   context_pipeline-firmware:9:entry.in.use.waited.too.long \
   context_pipeline:11:host.address.used.a.stale.pointer \
-  context_pipeline-firmware:12:beat.waited.too.long.at.stage.1 \
+  context_pipeline:12:beat.waited.too.long.at.stage.1 \
   context_pipeline-capacity:13:eviction.found.no.free.entry \
   context_pipeline-firmware:14:parse.stage.found.no.context \
   context_pipeline:15:parse.used.a.stale.early.field

@@ -406,9 +406,16 @@ begin
   tag_wants := tag_block & tag_request;
   fence := context_block | tag_block;
   ahead_now := ahead;
-  if fence & !fence_seen then
+  if fence & !fence_seen & fw.pending then
     ahead_now := fw.extra;
-    if stage1.valid then ahead_now := ahead_now + 1; end;
+    if stage1.valid then
+      ahead_now := ahead_now + 1;
+      if context_request then
+        if stage1.conn = fw.conn then fw.in_use := true; end;
+      elsif tag_request & looks_up(stage1.work) then
+        if stage1.tag = fw.tag then fw.in_use := true; end;
+      end;
+    end;
   end;
   hold := false;
   if fence & ahead_now = 0 then
@@ -421,7 +428,8 @@ begin
   fence_clear := ahead_now = 0 & !stage2.valid;
   -- The fence starts a cycle after the request, and after 8 fence cycles
   -- the access may take the port from a read.
-  fw_urgent := fence & fw.waited >= 9;
+  fw_urgent := false;
+  if fence & fw.pending then fw_urgent := fw.waited >= 9; end;
 
   tag_issue := tag_wants & fence_clear & !lookup_first.valid & !lookup_second.valid;
   if FAULT = 7 then
@@ -834,12 +842,12 @@ begin
       end;
     end;
   end;
+  context_block := context_request & !context_issue & !fw.issued;
   if FAULT = 12 then
-    context_block := context_block | (context_request & !context_issue & !fw.issued);
+    tag_block := tag_block | (tag_request & !tag_issue & !fw.issued);
   else
-    context_block := context_request & !context_issue & !fw.issued;
+    tag_block := tag_request & !tag_issue & !fw.issued;
   end;
-  tag_block := tag_request & !tag_issue & !fw.issued;
 
   if fw.pending then
     if fw.issued then

@@ -29,6 +29,14 @@ foreach message $unmatched {
 }
 
 # ENDPOINTS
+# Shift holds scan_en at 1, and OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1, so every gated register would show as unclocked. Here the enable is
+# held at the scan flops alone, and the gates pass the clock as they do on silicon.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 set_parasitics_model
 estimate_parasitics -placement
 set endpoint_report [stage_report unconstrained_$mode.txt]

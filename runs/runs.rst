@@ -48,11 +48,11 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - place-2.rst
    * - place-3
      - between fba9eed and 2622a09, one slice
-     - global placement; stopped in timing repair
-     - -417.8 at the start of repair
-     - -1,283 (endpoints)
-     - not measured
+     - detailed placement
+     - -226.1 (div4 +45.8)
+     - -528
+     - -8.9
      - not routed
      - not routed
-     - 15,340 cells (120,393 cells)
+     - 55.1% with macros (130,450 cells)
      - place-3.rst

@@ -284,9 +284,10 @@ foreach inst $plain_flops {
   }
 }
 
-# The enable reaches every scan flop from the scan_en port through buffers only
+# The enable reaches every scan flop from the scan_en port through buffers only. The tree that
+# repair_design builds for it is a chain of 30 or more buffers, so the walk allows 100.
 proc source_port {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 100} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
       return [[lindex $bterms 0] getName]

@@ -16,13 +16,13 @@ This is a trial implementation: the full-size design is synthesized and placed, 
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 11 of 11 | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree between 2622a09 and 286330d with the tests of f097f26 |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -495.6 ps | place-2, after 58b15fa |
-| div4_clk setup at SS, placed | as above | -280.3 ps | place-2 |
-| div2_clk setup at SS, placed | as above | +285.4 ps | place-2 |
-| hold at SS, placed | 0 | -7.1 ps | place-2 |
-| logic cells | about 50,000 | 108,024 | place-2 |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -226.1 ps | place-3, between fba9eed and 2622a09 |
+| div4_clk setup at SS, placed | as above | +45.8 ps | place-3 |
+| div2_clk setup at SS, placed | as above | +168.1 ps | place-3 |
+| hold at SS, placed | 0 | -8.9 ps | place-3 |
+| logic cells | about 50,000 | 109,592 | place-3 |
 | starting utilization | 50% | 50.2% | place-2 floorplan |
-| SLVT share | at most 32% | 2.0% (placed) | place-2 |
+| SLVT share | at most 32% | 3.7% (placed) | place-3 |
 | insertion delay, skew, IR drop, routed timing, DRC, LVS, coverage | see the specification | not yet built | |
 
 Closed: the specification, the reference model and its cases, the full RTL at size with its 12 SRAMs, the testbench with its eleven runs passing, and placement of the full design. Open: timing (the long paths in the parse stage and the staging record read are being cut in the RTL, and the cut is not yet measured after placement), the cell count (about twice the plan, runs/synth-1.rst), the CI time (global placement alone takes 40 to 50 minutes), the clock tree, routing and every sign-off check after placement. signoff/pending lists each item with its figure.

@@ -76,7 +76,8 @@
       "+test=backpressure_2",
       "+test=reset_core",
       "+test=reset_div",
-      "+test=div_sync"
+      "+test=div_sync",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

@@ -131,6 +131,7 @@ class Beat:
     measure: bool = False
     last_line: int = 0
     ahead: bool = False         # offered while the records after it run
+    limit: int = 0              # core cycles within which the block must take it, 0 for none
 
 
 @dataclass
@@ -139,6 +140,8 @@ class AxilWrite:
     data: int
     strobe: int = 0xF
     response: int | None = None
+    overlapped: bool = False    # the beats after it are offered while it is served
+    limit: int = 0              # core cycles from acceptance to response, 0 for none
 
 
 @dataclass
@@ -147,7 +150,8 @@ class AxilRead:
     data: int | None = None
     mask: int | None = None
     response: int | None = None
-    overlapped: bool = False    # the beats after it are offered while it is served
+    overlapped: bool = False
+    limit: int = 0
 
 
 @dataclass
@@ -162,7 +166,9 @@ class Drain:
 
 @dataclass
 class Hold:
-    cycles: int                 # dma_ready low for this long, while the records after it run
+    cycles: int                 # the port's ready low for this long, while the records after it run
+    port: int = 0               # 0 dma_ready, 2 evt_ready
+    stall: bool = False         # the input must be waiting when the hold ends
 
 
 @dataclass
@@ -268,6 +274,8 @@ class Model:
         self.closed_by_beat = []
         self.holding_dma = False
         self.overlap_conn = None       # connection whose context read the beats may overtake
+        self.overlap_commit = None     # connection whose context commit the beats may overtake
+        self.overlap_tag = None        # tag whose access the headers may overtake
         self.held = None
 
     # RECORDS
@@ -286,8 +294,16 @@ class Model:
         elif isinstance(record, Beat):
             self._beat(record)
         elif isinstance(record, AxilWrite):
-            self.overlap_conn = None
+            self._end_overlap()
             response = self._write(record.address & 0xFFFC, record.data, record.strobe)
+            if record.overlapped:
+                window = self._window(record.address & 0xFFFC)
+                if window is None or window[2] != 3:
+                    raise ModelError("only a commit (word 3) may overlap beats")
+                if window[0] == "ctx":
+                    self.overlap_commit = window[1]
+                else:
+                    self.overlap_tag = window[1]
             if record.response is None:
                 record.response = response
             elif record.response != response:
@@ -297,13 +313,16 @@ class Model:
                 held, self.held = self.held, None
                 self._beat(held)
         elif isinstance(record, AxilRead):
-            self.overlap_conn = None
+            self._end_overlap()
             data, mask, response = self._read(record.address & 0xFFFC)
             if record.overlapped:
                 window = self._window(record.address & 0xFFFC)
-                if window is None or window[0] != "ctx" or window[2] != 0:
-                    raise ModelError("only a read of context word 0 may overlap beats")
-                self.overlap_conn = window[1]
+                if window is None or window[2] != 0:
+                    raise ModelError("only a read of word 0 may overlap beats")
+                if window[0] == "ctx":
+                    self.overlap_conn = window[1]
+                else:
+                    self.overlap_tag = window[1]
             if record.response is None:
                 record.data, record.mask, record.response = data, mask, response
             elif (record.data & record.mask, record.mask, record.response) != (data & mask, mask, response):
@@ -314,19 +333,27 @@ class Model:
             if record.cycles >= PAGE_STAGE_IDLE:
                 self.recent_page_takes.clear()
         elif isinstance(record, Drain):
-            self.overlap_conn = None
+            self._end_overlap()
             self.epoch += 1
             self.quiet_cycles = MEASURE_IDLE
             self.recent_page_takes.clear()
             self.expect_drain = False
             self.holding_dma = False
         elif isinstance(record, Hold):
-            self.holding_dma = True
+            if record.port not in (0, 2):
+                raise ModelError(f"hold of port {record.port}")
+            if record.port == 0:
+                self.holding_dma = True
         elif isinstance(record, End):
             self._finish()
         else:
             raise ModelError(f"unknown record {record!r}")
         return record
+
+    def _end_overlap(self):
+        self.overlap_conn = None
+        self.overlap_commit = None
+        self.overlap_tag = None
 
     def run(self, records):
         for record in records:
@@ -346,6 +373,8 @@ class Model:
             raise ModelError("beat between a measured PDU and the drain after it")
         if not self.pages:
             raise ModelError("beat offered with an empty free-page queue: the input would wait forever")
+        if beat.conn == self.overlap_commit:
+            raise ModelError(f"a beat of connection {beat.conn} may overtake the commit of its context")
         self.beat_index += 1
         self.beat_conns.append(beat.conn)
         isolated = self.quiet_cycles + beat.idle >= MEASURE_IDLE
@@ -516,6 +545,8 @@ class Model:
         datao = le32(header, 12)
         datal = le32(header, 16)
         last_pdu = header[1] >> 2 & 1
+        if ttag == self.overlap_tag:
+            raise ModelError(f"a header of tag {ttag} may overtake the access to that tag")
         if ttag >= 256:
             self._fatal(connection, STATUS_TAG, self.beat_index, 0)
             return
@@ -818,19 +849,21 @@ def encode_stim(record):
         data = int.from_bytes(record.data, "little")
         value = (KIND_BEAT << 380 | record.conn << 372 | (len(record.data) & 0x3F) << 366
                  | record.idle << 350 | int(record.measure) << 349 | int(record.ahead) << 348
-                 | record.last_line << 256 | data)
+                 | record.limit << 320 | record.last_line << 256 | data)
     elif isinstance(record, AxilWrite):
         value = (KIND_WRITE << 380 | record.address << 364 | record.data << 332
-                 | record.strobe << 328 | record.response << 326)
+                 | record.strobe << 328 | record.response << 326 | int(record.overlapped) << 297
+                 | record.limit << 280)
     elif isinstance(record, AxilRead):
         value = (KIND_READ << 380 | record.address << 364 | (record.data & record.mask) << 332
-                 | record.mask << 300 | record.response << 298 | int(record.overlapped) << 297)
+                 | record.mask << 300 | record.response << 298 | int(record.overlapped) << 297
+                 | record.limit << 280)
     elif isinstance(record, Idle):
         value = KIND_IDLE << 380 | record.cycles << 348
     elif isinstance(record, Drain):
         value = KIND_DRAIN << 380
     elif isinstance(record, Hold):
-        value = KIND_HOLD << 380 | record.cycles << 348
+        value = KIND_HOLD << 380 | record.cycles << 348 | record.port << 346 | int(record.stall) << 345
     elif isinstance(record, End):
         value = KIND_END << 380
     else:
@@ -849,17 +882,19 @@ def decode_stim(line):
         count = bits(371, 366)
         data = bits(255, 0).to_bytes(32, "little")[:count]
         return Beat(bits(379, 372), data, bits(365, 350), bool(bits(349, 349)), bits(319, 256),
-                    bool(bits(348, 348)))
+                    bool(bits(348, 348)), bits(335, 320))
     if kind == KIND_WRITE:
-        return AxilWrite(bits(379, 364), bits(363, 332), bits(331, 328), bits(327, 326))
+        return AxilWrite(bits(379, 364), bits(363, 332), bits(331, 328), bits(327, 326),
+                         bool(bits(297, 297)), bits(295, 280))
     if kind == KIND_READ:
-        return AxilRead(bits(379, 364), bits(363, 332), bits(331, 300), bits(299, 298), bool(bits(297, 297)))
+        return AxilRead(bits(379, 364), bits(363, 332), bits(331, 300), bits(299, 298), bool(bits(297, 297)),
+                        bits(295, 280))
     if kind == KIND_IDLE:
         return Idle(bits(379, 348))
     if kind == KIND_DRAIN:
         return Drain()
     if kind == KIND_HOLD:
-        return Hold(bits(379, 348))
+        return Hold(bits(379, 348), bits(347, 346), bool(bits(345, 345)))
     if kind == KIND_END:
         return End()
     raise ModelError(f"unknown record kind {kind}")

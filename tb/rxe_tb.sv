@@ -378,6 +378,7 @@ module rxe_tb;
   int            track_offset [256];
   logic [191:0]  track_header [256];
   logic [31:0]   track_plen [256];
+  logic [63:0]   track_base [256];      // buffer base of the tag that the header names
   logic [63:0]   tag_base [256];
   logic [127:0]  holding = '0;
   bit            holding_open = 1'b0;   // a case has filled part of the holding register
@@ -423,7 +424,7 @@ module rxe_tb;
   bit ready_low [5];
   int stall_per_mille = 0;
   int toe_gap_percent = 0;   // chance of an extra idle cycle before a beat
-  longint dma_hold_until = 0; // a case holds dma_ready low up to this edge
+  longint hold_until [5];     // a case holds a ready low up to this edge
   bit axil_skew = 1'b0;
   bit axil_busy = 1'b0;
   bit div2_abandon = 1'b0;
@@ -561,6 +562,7 @@ module rxe_tb;
       track_offset[c] = 0;
       track_header[c] = '0;
       track_plen[c] = 32'd8;
+      track_base[c] = '0;
       tag_base[c] = '0;
     end
   endfunction
@@ -583,7 +585,8 @@ module rxe_tb;
         range_t span;
         span.conn = conn;
         span.number = pdu_sequence[c];
-        span.first = tag_base[track_header[c][87:80]] + 64'(track_header[c][127:96]);
+        track_base[c] = tag_base[track_header[c][87:80]];
+        span.first = track_base[c] + 64'(track_header[c][127:96]);
         span.last = span.first + 64'(track_header[c][159:128]) - 64'd1;
         ranges.push_back(span);
       end
@@ -600,7 +603,7 @@ module rxe_tb;
         ended.tag = track_header[c][95:80];
         ended.data_offset = track_header[c][127:96];
         ended.data_length = track_header[c][159:128];
-        ended.base = ended.tag < 16'd256 ? tag_base[ended.tag[7:0]] : '0;
+        ended.base = ended.tag < 16'd256 ? track_base[c] : '0;
         pdu_ends.push_back(ended);
         pdu_sequence[c]++;
         offset = 0;
@@ -1043,7 +1046,7 @@ module rxe_tb;
 
   // READY DRIVER
   function automatic bit next_ready(input int port);
-    if (ready_low[port] || (port == 0 && edge_index < dma_hold_until))
+    if (ready_low[port] || edge_index < hold_until[port])
       return 1'b0;
     if (ready_stall[port] > 0) begin
       ready_stall[port]--;
@@ -1070,6 +1073,21 @@ module rxe_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  function automatic bit ready_held();
+    foreach (hold_until[k])
+      if (edge_index < hold_until[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Waiting limits of the case records hold only while every ready is high
+  function automatic bit limits_apply();
+    foreach (ready_percent[k])
+      if (ready_percent[k] < 100)
+        return 1'b0;
+    return stall_per_mille == 0 && toe_gap_percent == 0 && !ready_held();
+  endfunction
+
   // INPUT DRIVER
   task automatic toe_idle();
     toe_valid = 1'b0;
@@ -1084,7 +1102,7 @@ module rxe_tb;
   // so that a firmware access meets a beat that the block must not take yet.
   // The case offers it only with the free-page queue empty, and the page
   // push that follows lets it in.
-  task automatic wait_beat(input int start, input int index);
+  task automatic wait_beat(input int start, input int index, input int limit = 0);
     int waited;
     waited = 0;
     while (toe_accepted == start && !stim_abort) begin
@@ -1096,6 +1114,9 @@ module rxe_tb;
         waited++;
       end
     end
+    if (limit > 0 && waited > limit && limits_apply())
+      fail($sformatf("beat %0d of case %s waited %0d cycles on the port, over its limit of %0d",
+                     index, case_name, waited, limit));
   endtask
 
   task automatic hold_beat(input int start, input int index);
@@ -1139,7 +1160,7 @@ module rxe_tb;
         hold_beat(start, stim_index);
       join_none
     end else begin
-      wait_beat(start, stim_index);
+      wait_beat(start, stim_index, int'(record[335:320]));
     end
   endtask
 
@@ -1148,6 +1169,7 @@ module rxe_tb;
   // at the next falling core edge, which is before the next div2 edge.
   longint axil_write_edge = 0;   // edge that accepted the later of AW and W
   longint axil_read_edge = 0;    // edge that accepted AR
+  int     axil_latency = 0;      // core cycles from acceptance to the response, last transaction
 
   task automatic axil_acquire();
     while (axil_busy)
@@ -1218,6 +1240,7 @@ module rxe_tb;
       end
       if (aw_done && w_done && axil_b_count != b_start) begin
         resp = axil_last_bresp;
+        axil_latency = int'(edge_index - axil_write_edge);
         done = 1'b1;
         return;
       end
@@ -1265,6 +1288,7 @@ module rxe_tb;
       if (ar_done && axil_r_count != r_start) begin
         data = axil_last_rdata;
         resp = axil_last_rresp;
+        axil_latency = int'(edge_index - axil_read_edge);
         done = 1'b1;
         return;
       end
@@ -1387,7 +1411,8 @@ module rxe_tb;
     evt_index = 0;
     xfer_index = 0;
     evt_accept_edge = -1000000;
-    dma_hold_until = 0;
+    foreach (hold_until[k])
+      hold_until[k] = 0;
     release_timed = ready_percent[2] >= 100 && stall_per_mille == 0;
     cap_word = 0;
     measures.delete();
@@ -1469,12 +1494,14 @@ module rxe_tb;
   task automatic stim_write(input logic [383:0] record);
     logic [1:0] resp;
     bit done;
+    int latency;
     if (!beat_ahead)
       toe_idle();
     if (record[379:366] == ADDR_PAGE_HI[15:2])
       ahead_released = 1'b1;
     axil_acquire();
     axil_write(record[379:364], record[363:332], record[331:328], resp, done);
+    latency = axil_latency;
     axil_release();
     if (record[379:366] == ADDR_PAGE_HI[15:2])
       wait (!beat_ahead);
@@ -1489,17 +1516,29 @@ module rxe_tb;
       track_commit(record[379:364], record[363:332], record[331:328]);
     if (record[379:376] == 4'h1 || record[379:376] == 4'h2)
       holding_open = record[367:366] != 2'd3;
+    access_limit(record, done, latency);
   endtask
+
+  function automatic void access_limit(input logic [383:0] record, input bit done, input int latency);
+    int limit;
+    limit = int'(record[295:280]);
+    if (done && limit > 0 && latency > limit && limits_apply())
+      fail($sformatf("record %0d of case %s: the access to %04h took %0d core cycles from acceptance to response, over its limit of %0d",
+                     stim_index, case_name, record[379:364], latency, limit));
+  endfunction
 
   task automatic stim_read(input logic [383:0] record);
     logic [31:0] data;
     logic [1:0]  resp;
     bit done;
+    int latency;
     if (!beat_ahead)
       toe_idle();
     axil_acquire();
     axil_read(record[379:364], data, resp, done);
+    latency = axil_latency;
     axil_release();
+    access_limit(record, done, latency);
     if (stim_abort)
       return;
     if (!done)
@@ -1510,6 +1549,16 @@ module rxe_tb;
                      record[331:300], record[299:298]));
   endtask
 
+  // A hold that must fill the block: the input has to be waiting in the
+  // last cycle before the ready returns.
+  task automatic hold_stall(input int port, input int index);
+    while (edge_index + 1 < hold_until[port])
+      @(negedge core_clk);
+    if (!(toe_valid && !toe_ready))
+      fail($sformatf("record %0d of case %s: the input was not waiting when the held port was released",
+                     index, case_name));
+  endtask
+
   task automatic run_stim();
     for (int k = 0; k < stim_count && !stim_abort; k++) begin
       logic [383:0] record;
@@ -1518,7 +1567,17 @@ module rxe_tb;
       case (record[383:380])
         4'd0: break;
         4'd1: drive_beat(record, rate_flag[k]);
-        4'd2: stim_write(record);
+        4'd2: begin
+          // An overlapped commit is served while the beats after it are offered
+          if (record[297]) begin
+            fork
+              stim_write(record);
+            join_none
+            @(negedge core_clk);
+          end else begin
+            stim_write(record);
+          end
+        end
         4'd3: begin
           // An overlapped read is served while the beats after it are offered
           if (record[297]) begin
@@ -1538,12 +1597,18 @@ module rxe_tb;
         4'd5: begin
           wait (!beat_ahead);
           toe_idle();
-          while (edge_index < dma_hold_until || axil_busy)
+          while (ready_held() || axil_busy)
             @(negedge core_clk);
           wait_outputs(SETTLE_CYCLES);
           resolve_measures();
         end
-        4'd6: dma_hold_until = edge_index + longint'(record[379:348]);
+        4'd6: begin
+          hold_until[record[347:346]] = edge_index + longint'(record[379:348]);
+          if (record[345])
+            fork
+              hold_stall(record[347:346], stim_index);
+            join_none
+        end
         default: begin
           fail($sformatf("record %0d of case %s has kind %0d", k, case_name, record[383:380]));
           stim_abort = 1'b1;
@@ -1557,7 +1622,7 @@ module rxe_tb;
   // END OF A CASE
   task automatic finish_case();
     toe_idle();
-    while (edge_index < dma_hold_until || axil_busy)
+    while (ready_held() || axil_busy)
       @(negedge core_clk);
     wait_outputs(complete_check ? FINAL_QUIET : SETTLE_CYCLES);
     cycles(200);
@@ -2099,6 +2164,16 @@ module rxe_tb;
         test_div4_reset();
       end
       "div_sync": test_div_sync();
+      "models": begin
+        names = {"invalidated_tag_reuse", "capsule_header_digest", "error_event_order", "event_after_data",
+                 "tag_owner", "progress_at_header", "failed_pdu_write", "term_req_events", "icreq_events",
+                 "fatal_error_drop", "event_queue_full", "event_line_release", "event_room_liveness",
+                 "writeback_bypass", "drain_writeback", "late_write_slot", "residue_forward", "crc_forward",
+                 "tag_lookup_spacing", "tag_access_fence", "fatal_error_silence", "held_beat_writeback",
+                 "pointer_forward", "tag_hold_release", "writeback_room", "open_context_flush",
+                 "eviction_parse_result"};
+        test_cases(names, 100, 0);
+      end
       default: begin
         test_begin(test_name == "" ? "no test" : test_name);
         fail($sformatf("no test named '%s'", test_name));

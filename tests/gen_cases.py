@@ -119,14 +119,14 @@ class Case:
 
     # FIRMWARE
 
-    def write(self, address, data, strobe=0xF, expect=OKAY):
-        record = self.add(AxilWrite(address, data & 0xFFFFFFFF, strobe))
+    def write(self, address, data, strobe=0xF, expect=OKAY, overlapped=False, limit=0):
+        record = self.add(AxilWrite(address, data & 0xFFFFFFFF, strobe, overlapped=overlapped, limit=limit))
         if expect is not None and record.response != expect:
             raise ModelError(f"{self.name}: write {address:#06x} answers {record.response}, expected {expect}")
         return record
 
-    def read(self, address, expect=None, response=OKAY, overlapped=False):
-        record = self.add(AxilRead(address, overlapped=overlapped))
+    def read(self, address, expect=None, response=OKAY, overlapped=False, limit=0):
+        record = self.add(AxilRead(address, overlapped=overlapped, limit=limit))
         if expect is not None and record.data & record.mask != expect & record.mask:
             raise ModelError(f"{self.name}: read {address:#06x} gives {record.data:#x}, expected {expect:#x}")
         if record.response != response:
@@ -176,6 +176,14 @@ class Case:
         self.write(REG_PAGE_LO, address & 0xFFFFFFFF)
         self.write(REG_PAGE_HI, address >> 32, expect=expect)
 
+    def push_page_by_bytes(self):
+        # PAGE_LO built one byte lane at a time over a stale value
+        address = self.page_address()
+        self.write(REG_PAGE_LO, ~address & 0xFFFFFFFF)
+        for lane in (1, 2, 3):
+            self.write(REG_PAGE_LO, address & 0xFFFFFFFF, strobe=1 << lane)
+        self.write(REG_PAGE_HI, address >> 32)
+
     def push_pages(self, count):
         for _ in range(count):
             self.push_page()
@@ -188,7 +196,7 @@ class Case:
 
     # INPUT
 
-    def beat(self, conn, data, idle=0, measure=False, ahead=False):
+    def beat(self, conn, data, idle=0, measure=False, ahead=False, limit=0):
         if self.refill:
             low, high = self.refill
             model = self.model
@@ -199,7 +207,7 @@ class Case:
         start = self.stream_positions.get(conn, 0)
         self.stream_positions[conn] = start + len(data)
         self.beat_ranges.append((conn, start, start + len(data)))
-        return self.add(Beat(conn, bytes(data), idle, measure, ahead=ahead))
+        return self.add(Beat(conn, bytes(data), idle, measure, ahead=ahead, limit=limit))
 
     def split(self, data, sizes=32):
         beats = []
@@ -242,6 +250,9 @@ class Case:
 
     def hold_dma(self, cycles):
         self.add(Hold(cycles))
+
+    def hold_events(self, cycles, stall=False):
+        self.add(Hold(cycles, port=2, stall=stall))
 
     def open_connections(self, conns, hd=False, dd=False, drain=True):
         for conn in conns:
@@ -1131,6 +1142,641 @@ def case_overlap():
     return case.finish()
 
 
+
+# COUNTEREXAMPLES OF THE PROTOCOL MODELS
+# Each case drives at the ports the sequence that the planted fault of its
+# name needs, so that the fault would show in the host writes, capsules or
+# events that the reference model gives.
+
+# Window access limits, from AXI4-Lite acceptance to the response. A quiet
+# access takes 6 to 8 core cycles there, most of it the div2 crossing both
+# ways, so 8 is added to the 16 cycles of the specification for an entry not
+# in use, and to the 32 cycles that the pipeline model allows for one in use.
+WINDOW_LIMIT = 24
+IN_USE_LIMIT = 40
+BEAT_LIMIT = 16         # core cycles on the port for the first beat after a tag read
+
+
+def model_case(name, seed, summary, source):
+    return Case(name, seed, f"{summary} Port sequence for the planted fault {source} "
+                            f"(Protocol models, section Results).")
+
+
+def junk(case):
+    return h2c_data(0x999, 0, 0, case.random.randbytes(40), 0, 0)
+
+
+def case_invalidated_tag_reuse():
+    case = model_case("invalidated_tag_reuse", 2101, "Tag 12 is invalidated and armed again for connection 2 "
+                      "with another buffer while connection 1's H2CData on it is still arriving: the rest of "
+                      "that PDU lands in the old buffer, the new owner's PDU in the new one, and connection 1's "
+                      "next PDU on the tag is refused.", "pdu_sequence 1")
+    case.push_pages(6)
+    case.tag_arm(12, 4096, 1)
+    case.open_connections([1, 2])
+    first = h2c_data(0x120, 12, 0, case.random.randbytes(1500), 0, 0)
+    case.send(1, first[:400])
+    case.tag_arm(12, 4096, 1, valid=False)
+    case.tag_arm(12, 4096, 2, base=tag_base(40))
+    case.send(1, first[400:])
+    case.send(2, h2c_data(0x121, 12, 0, case.random.randbytes(600), 0, 0, last=True))
+    case.drain()
+    case.send(1, h2c_data(0x122, 12, 1500, case.random.randbytes(100), 0, 0))
+    case.drain()
+    events = case.model.events
+    expect_event(case, events[-3], 5, 0, 1)
+    expect_event(case, events[-2], 5, 0, 2)
+    expect_event(case, events[-1], 6, 6, 1)
+    case.tag_read(12, progress=600)
+    return case.finish()
+
+
+def case_capsule_header_digest():
+    case = model_case("capsule_header_digest", 2102, "CapsuleCmds whose header digest arrives 40 cycles after "
+                      "the SQE: with a bad digest no capsule may leave, with a good one the capsule carries a "
+                      "page pushed with byte strobes.", "pdu_sequence 2")
+    case.push_page_by_bytes()
+    case.push_pages(5)
+    case.open_connections([3, 4], hd=True, dd=True)
+    for conn, bad in ((3, True), (4, False)):
+        pdu = capsule(sqe(case.random, 0x30 + conn), case.random.randbytes(100), hd=True, dd=True,
+                      bad_header_digest=bad)
+        case.beat(conn, pdu[:32])
+        case.beat(conn, pdu[32:64])
+        case.beat(conn, pdu[64:72])
+        case.beat(conn, pdu[72:76], idle=40)
+        case.send(conn, pdu[76:])
+        case.drain()
+    events = case.model.events
+    expect_event(case, events[-2], 6, 2, 3)
+    expect_event(case, events[-1], 4, 0, 4)
+    case.ctx_read(3, STOPPED)
+    return case.finish()
+
+
+def case_error_event_order():
+    case = model_case("error_event_order", 2103, "With the DMA port held, connection 5 queues two H2CData events "
+                      "behind their lines and connection 6 a CapsuleCmd event, then connection 5 fails a "
+                      "progress check: its stop event leaves last.", "pdu_sequence 3")
+    case.push_pages(6)
+    case.tag_arm(13, 8192, 5)
+    case.open_connections([5, 6])
+    case.hold_dma(400)
+    case.send(5, h2c_data(0x50, 13, 0, case.random.randbytes(300), 0, 0))
+    case.send(6, capsule(sqe(case.random, 0x60)))
+    case.send(5, h2c_data(0x51, 13, 300, case.random.randbytes(200), 0, 0))
+    case.send(5, h2c_data(0x52, 13, 999, case.random.randbytes(200), 0, 0))
+    case.drain()
+    codes = [(code_of(event), status_of(event), event.conn) for event in case.model.events[-4:]]
+    if codes != [(5, 0, 5), (4, 0, 6), (5, 0, 5), (6, 7, 5)]:
+        fail(case, f"events {codes}")
+    return case.finish()
+
+
+def case_event_after_data():
+    case = model_case("event_after_data", 2104, "With the DMA port held for 300 cycles, an H2CData and a "
+                      "CapsuleCmd with data end: neither event may leave before its lines are accepted.",
+                      "pdu_sequence 4")
+    case.push_pages(6)
+    case.tag_arm(14, 4096, 7)
+    case.open_connections([7])
+    case.hold_dma(300)
+    case.send(7, h2c_data(0x70, 14, 0, case.random.randbytes(700), 0, 0))
+    case.send(7, capsule(sqe(case.random, 0x71), case.random.randbytes(300)))
+    case.drain()
+    return case.finish()
+
+
+def case_tag_owner():
+    case = model_case("tag_owner", 2105, "A well-formed H2CData of connection 8 names tag 15, which connection 9 "
+                      "owns: no byte is written and connection 8 stops; connection 9 then fills the buffer.",
+                      "pdu_sequence 5")
+    case.push_pages(6)
+    case.tag_arm(15, 4096, 9)
+    case.open_connections([8, 9], hd=True, dd=True)
+    case.send(8, h2c_data(0x80, 15, 0, case.random.randbytes(200), 1, 1))
+    case.send(8, junk(case))
+    case.drain()
+    expect_event(case, case.model.events[-1], 6, 6, 8)
+    case.ctx_read(8, STOPPED)
+    case.tag_read(15, progress=0)
+    case.send(9, h2c_data(0x90, 15, 0, case.random.randbytes(200), 1, 1, last=True))
+    case.drain()
+    expect_event(case, case.model.events[-1], 5, 0, 9)
+    case.tag_read(15, progress=200)
+    return case.finish()
+
+
+def case_progress_at_header():
+    case = model_case("progress_at_header", 2106, "Two H2CData headers for one tag end in one beat with the same "
+                      "DATAO: the second is checked against the progress that the first wrote and fails, so "
+                      "no host byte is written twice; on another connection three PDUs in a row advance one "
+                      "tag to its length.", "pdu_sequence 6")
+    case.push_pages(6)
+    case.tag_arm(16, 64, 10)
+    case.tag_arm(17, 12, 11)
+    case.open_connections([10, 11])
+    first = h2c_data(0xA0, 16, 0, case.random.randbytes(4), 0, 0)
+    replay = h2c_data(0xA1, 16, 0, case.random.randbytes(4), 0, 0)
+    case.send(10, first + replay + bytes(8), sizes=lambda index: 21 if index == 0 else 32)
+    case.drain()
+    expect_event(case, case.model.events[-2], 5, 0, 10)
+    expect_event(case, case.model.events[-1], 6, 7, 10)
+    case.tag_read(16, progress=4)
+    stream = b"".join(h2c_data(0xB0 + index, 17, 4 * index, case.random.randbytes(4), 0, 0, last=index == 2)
+                      for index in range(3))
+    case.send(11, stream)
+    case.drain()
+    case.tag_read(17, progress=12)
+    if not case.model.events[-1].word >> 49 & 1:
+        fail(case, "transfer not complete")
+    return case.finish()
+
+
+def case_failed_pdu_write():
+    case = model_case("failed_pdu_write", 2107, "PDUs with payload that fail the progress, header digest, DATAL "
+                      "and in-capsule length checks: none writes a host byte or takes a page.",
+                      "pdu_sequence 7")
+    case.push_pages(6)
+    for conn in range(12, 16):
+        case.tag_arm(conn, 4096, conn)
+    case.open_connections(range(12, 16), hd=True, dd=True)
+    failing = {
+        12: (h2c_data(0xC0, 12, 100, case.random.randbytes(500), 1, 1), 7),
+        13: (h2c_data(0xD0, 13, 0, case.random.randbytes(500), 1, 1, bad_header_digest=True), 2),
+        14: (h2c_data(0xE0, 14, 0, case.random.randbytes(500), 1, 1, datal=499), 3),
+        15: (capsule(sqe(case.random, 0xF0), case.random.randbytes(4097), hd=True, dd=True)[:600], 8),
+    }
+    for conn, (pdu, status) in failing.items():
+        case.send(conn, pdu)
+        case.drain()
+        expect_event(case, case.model.events[-1], 6, status, conn)
+        case.ctx_read(conn, STOPPED)
+    case.status(pages=6)
+    if case.model.memory:
+        fail(case, "a failed PDU wrote host bytes")
+    return case.finish()
+
+
+def case_term_req_events():
+    case = model_case("term_req_events", 2108, "H2CTermReqs with and without data give one event each, and the "
+                      "PDUs after them on the stopped connections give none.", "pdu_sequence 8")
+    case.push_pages(6)
+    case.tag_arm(16, 4096, 16)
+    case.open_connections([16, 17])
+    start = len(case.model.events)
+    case.send(16, term_req(0x11, 0x22, case.random.randbytes(60)))
+    case.send(16, h2c_data(0x160, 16, 0, case.random.randbytes(50), 0, 0))
+    case.send(16, capsule(sqe(case.random, 0x161)))
+    case.drain()
+    case.send(17, term_req(0x33, 0x44))
+    case.send(17, capsule(sqe(case.random, 0x171)))
+    case.drain()
+    events = case.events_since(start)
+    if [(code_of(event), event.conn) for event in events] != [(3, 16), (3, 17)]:
+        fail(case, "H2CTermReq events")
+    case.ctx_read(16, STOPPED)
+    case.ctx_read(17, STOPPED)
+    case.tag_read(16, progress=0)
+    return case.finish()
+
+
+def case_icreq_events():
+    case = model_case("icreq_events", 2109, "Four ICReqs in single-beat runs end in consecutive beats: each gives "
+                      "its ICReq event and its MAXR2T event right after it.", "pdu_sequence 9")
+    case.push_pages(6)
+    conns = [18, 19, 20, 21]
+    for conn in conns:
+        case.ctx_write(conn, EXPECTING_ICREQ)
+    requests = {conn: icreq(conn, conn & 3, conn & 3, 0x10000 * conn + 7, case.random.randbytes(112))
+                for conn in conns}
+    for beat in range(4):
+        for conn in conns:
+            case.beat(conn, requests[conn][32 * beat:32 * beat + 32])
+    case.drain()
+    codes = [(code_of(event), event.conn) for event in case.model.events]
+    if codes != [(code, conn) for conn in conns for code in (1, 2)]:
+        fail(case, f"ICReq events {codes}")
+    for conn in conns:
+        case.ctx_read(conn, RUNNING)
+    return case.finish()
+
+
+def case_fatal_error_drop():
+    case = model_case("fatal_error_drop", 2110, "A header with HLEN 25 and one of an unknown type, each followed by "
+                      "the bytes of a well-formed H2CData on a valid tag: the rest of the failed PDU and everything "
+                      "after it is dropped.", "pdu_sequence 10")
+    case.push_pages(6)
+    case.tag_arm(21, 4096, 22)
+    case.tag_arm(22, 4096, 23)
+    case.open_connections([22, 23])
+    good = h2c_data(0x220, 21, 0, case.random.randbytes(100), 0, 0)
+    case.send(22, h2c_data(0x221, 21, 0, case.random.randbytes(100), 0, 0, hlen=25) + good)
+    case.drain()
+    expect_event(case, case.model.events[-1], 6, 3, 22)
+    good = h2c_data(0x230, 22, 0, case.random.randbytes(100), 0, 0)
+    case.send(23, bytes([0x05, 0, 24, 0, 24, 0, 0, 0]) + good)
+    case.drain()
+    expect_event(case, case.model.events[-1], 6, 4, 23)
+    case.tag_read(21, progress=0)
+    case.tag_read(22, progress=0)
+    return case.finish()
+
+
+def case_event_queue_full():
+    case = model_case("event_queue_full", 2111, "With evt_ready held low, one-beat H2CData PDUs and CapsuleCmds "
+                      "fill the event queue until the input waits; after the release every event leaves once, "
+                      "in order.", "pdu_sequence 11")
+    case.push_pages(6)
+    case.tag_arm(22, 4096, 23)
+    case.open_connections([23, 24])
+    case.hold_events(400, stall=True)
+    for index in range(40):
+        case.send(23, h2c_data(0x300 + index, 22, 8 * index, case.random.randbytes(8), 0, 0))
+        if index % 8 == 3:
+            case.send(24, capsule(sqe(case.random, 0x340 + index)))
+    case.drain()
+    return case.finish()
+
+
+def case_event_line_release():
+    case = model_case("event_line_release", 2112, "Events wait behind lines of a held DMA port, one of them a "
+                      "CapsuleCmd event with no line of its own: each leaves soon after the lines closed before it "
+                      "are accepted.", "pdu_sequence 12")
+    case.push_pages(6)
+    case.tag_arm(23, 8192, 25)
+    case.open_connections([25, 26])
+    for index in range(3):
+        case.hold_dma(200)
+        case.send(25, h2c_data(0x250 + index, 23, 300 * index, case.random.randbytes(300), 0, 0))
+        case.send(26, capsule(sqe(case.random, 0x260 + index)))
+        case.drain()
+    return case.finish()
+
+
+def case_event_room_liveness():
+    case = model_case("event_room_liveness", 2113, "With evt_ready held low, 16 ICReqs with two events each fill "
+                      "the event queue until the input waits; after the release every connection completes a "
+                      "CapsuleCmd, so each returns to a PDU boundary.", "pdu_sequence 13")
+    case.push_pages(6)
+    conns = range(32, 48)
+    for conn in conns:
+        case.ctx_write(conn, EXPECTING_ICREQ)
+    case.hold_events(400, stall=True)
+    for conn in conns:
+        case.send(conn, icreq(0, 0, 0, conn))
+    case.drain()
+    for conn in conns:
+        case.send(conn, capsule(sqe(case.random, 0x400 + conn)))
+    case.drain()
+    if len(case.model.events) != 48:
+        fail(case, "events")
+    return case.finish()
+
+
+def streams_for(case, conns, count, low, high, digests=None, starts=None, pad=(0, 8)):
+    streams = {}
+    for conn in conns:
+        hd, dd = (digests or {}).get(conn, (0, 0))
+        start = (starts or {}).get(conn, 0)
+        lengths = unaligned_lengths(case, count, low, high, start)
+        case.tag_arm(conn, start + sum(lengths), conn, progress=start)
+        pdus, _ = data_pdus(case, conn, hd, dd, lengths, start, pad, cccid=0x40 * conn)
+        streams[conn] = b"".join(pdus)
+    return streams
+
+
+def send_pattern(case, streams, pattern, size):
+    sent = {conn: 0 for conn in streams}
+    for conn in pattern:
+        if sent[conn] >= len(streams[conn]):
+            continue
+        step = size(conn) if callable(size) else size
+        case.beat(conn, streams[conn][sent[conn]:sent[conn] + step])
+        sent[conn] += step
+    for conn in streams:
+        while sent[conn] < len(streams[conn]):
+            case.beat(conn, streams[conn][sent[conn]:sent[conn] + 32])
+            sent[conn] += 32
+
+
+def case_writeback_bypass():
+    case = model_case("writeback_bypass", 2201, "Connections 0 and 1 alternate beat by beat (A B A B) with "
+                      "unaligned DATAO and beats of 5 to 31 bytes, so every returning beat finds its context in "
+                      "the write-back buffer.", "context_pipeline 1")
+    case.push_pages(6)
+    streams = streams_for(case, [0, 1], 6, 30, 200, starts={0: 5, 1: 77})
+    case.open_connections([0, 1])
+    pattern = [0, 1] * 200
+    send_pattern(case, streams, pattern, lambda conn: case.random.randint(5, 31))
+    case.drain()
+    return case.finish()
+
+
+def case_drain_writeback():
+    case = model_case("drain_writeback", 2202, "Three times, a connection's ICReq ends, a beat of another connection "
+                      "moves its context to the write-back buffer, and the commit that enables its digests overlaps "
+                      "a stream of single-beat runs that keeps the SRAM busy; the CapsuleCmd that follows must be "
+                      "parsed with digests.", "context_pipeline-firmware 2")
+    case.push_pages(6)
+    case.open_connections([1, 2, 3])
+    streams = streams_for(case, [1, 2, 3], 4, 40, 300)
+    for round_index in range(3):
+        conn = 8 + round_index
+        case.ctx_write(conn, EXPECTING_ICREQ)
+        base = CTX_WINDOW + 16 * conn
+        case.write(base, RUNNING | 1 << 2 | 1 << 3)
+        case.write(base + 4, 0)
+        case.write(base + 8, 0)
+        case.send(conn, icreq(0, 0, 3, conn))
+        others = [1, 2, 3]
+        case.beat(others[round_index], streams[others[round_index]][:round_index + 5])
+        streams[others[round_index]] = streams[others[round_index]][round_index + 5:]
+        case.write(base + 12, 0, overlapped=True, limit=IN_USE_LIMIT)
+        for index in range(12):
+            other = others[index % 3]
+            if streams[other]:
+                case.beat(other, streams[other][:9])
+                streams[other] = streams[other][9:]
+        case.drain()
+        case.ctx_read(conn, RUNNING, hd=1, dd=1)
+        case.send(conn, capsule(sqe(case.random, 0x500 + conn), case.random.randbytes(90), hd=True, dd=True))
+        case.drain()
+        expect_event(case, case.model.events[-1], 4, 0, conn)
+    for conn in (1, 2, 3):
+        case.send(conn, streams[conn])
+    case.drain()
+    return case.finish()
+
+
+def case_late_write_slot():
+    case = model_case("late_write_slot", 2203, "Runs of two beats followed by another connection (A A B A, "
+                      "A A B C A), so a beat's residue and pointer are written at the edge where its context "
+                      "moves out of the open slot.", "context_pipeline 3")
+    case.push_pages(6)
+    streams = streams_for(case, [0, 1, 2], 6, 40, 300, starts={0: 3, 1: 50, 2: 9})
+    case.open_connections([0, 1, 2])
+    pattern = [0, 0, 1, 0, 0, 1, 2, 0, 0, 2, 1, 1, 0] * 30
+    send_pattern(case, streams, pattern, lambda conn: case.random.randint(9, 30))
+    case.drain()
+    return case.finish()
+
+
+def case_residue_forward():
+    case = model_case("residue_forward", 2204, "One connection sends beats of 1 to 31 bytes back to back over "
+                      "PDUs with unaligned DATAO, so each beat merges the residue of the beat just ahead of it.",
+                      "context_pipeline 4")
+    case.push_pages(6)
+    streams = streams_for(case, [0], 12, 20, 400, starts={0: 11})
+    case.open_connections([0])
+    case.send(0, streams[0], sizes=lambda index: case.random.randint(1, 31))
+    case.drain()
+    return case.finish()
+
+
+def case_crc_forward():
+    case = model_case("crc_forward", 2205, "Header and data digests on three connections in runs A A, A B A and "
+                      "A B C A, with CapsuleCmds with data among the H2CData PDUs; every digest passes.",
+                      "context_pipeline 5")
+    case.push_pages(12)
+    digests = {0: (1, 1), 1: (1, 1), 2: (0, 1)}
+    streams = streams_for(case, [0, 1, 2], 5, 20, 200, digests=digests)
+    case.open_connections([0, 1, 2])
+    for conn, (hd, dd) in digests.items():
+        case.enable_digests(conn, bool(hd), bool(dd))
+    for conn, (hd, dd) in digests.items():
+        streams[conn] += capsule(sqe(case.random, 0x600 + conn), case.random.randbytes(150), hd=bool(hd),
+                                 dd=bool(dd))
+    pattern = [0, 0, 1, 0, 2, 1, 2, 0, 1, 1, 2, 0, 0, 2, 2, 1] * 30
+    send_pattern(case, streams, pattern, lambda conn: case.random.randint(7, 29))
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a digest failed")
+    return case.finish()
+
+
+def case_pointer_forward():
+    case = model_case("pointer_forward", 2211, "One connection streams PDUs of 33 to 90 bytes back to back on two "
+                      "tags, so the host pointer moves at every header; one buffer starts 4 KiB below a 4 GiB "
+                      "boundary, so its later PDUs carry into the upper address bits.", "context_pipeline 11")
+    case.push_pages(6)
+    high_base = 0x000000C3_FFFFF000
+    case.tag_arm(1, 8192, 0, progress=4000, base=high_base)
+    case.tag_arm(2, 8192, 0)
+    case.open_connections([0])
+    offsets = {1: 4000, 2: 0}
+    stream = b""
+    for index in range(24):
+        tag = 1 + index % 2
+        length = case.random.randint(33, 90)
+        stream += h2c_data(0x700 + index, tag, offsets[tag], case.random.randbytes(length), 0, 0)
+        offsets[tag] += length
+    case.send(0, stream)
+    case.drain()
+    case.tag_read(1, progress=offsets[1])
+    if max(case.model.memory) < 0x000000C4_00000000:
+        fail(case, "no write above the 4 GiB boundary")
+    return case.finish()
+
+
+def case_tag_lookup_spacing():
+    case = model_case("tag_lookup_spacing", 2206, "40 H2CData PDUs of 1 to 3 bytes on one tag packed back to back, "
+                      "so nearly every beat completes a header, with a second connection's short PDUs between "
+                      "them; the progress reaches the sum of the lengths.", "context_pipeline 6")
+    case.push_pages(6)
+    lengths = [case.random.randint(1, 3) for _ in range(40)]
+    case.tag_arm(0, sum(lengths), 0)
+    case.tag_arm(1, 400, 1)
+    case.open_connections([0, 1])
+    pdus, _ = data_pdus(case, 0, 0, 0, lengths, cccid=0x100)
+    stream = b"".join(pdus)
+    other = b"".join(data_pdus(case, 1, 0, 0, [5] * 20, cccid=0x200)[0])
+    streams = {0: stream, 1: other}
+    pattern = ([0] * 5 + [1]) * 40
+    send_pattern(case, streams, pattern, 32)
+    case.drain()
+    case.tag_read(0, progress=sum(lengths))
+    case.tag_read(1, progress=100)
+    return case.finish()
+
+
+def case_tag_access_fence():
+    case = model_case("tag_access_fence", 2207, "Reads of tag 3 and a commit that arms tag 4 overlap a stream of "
+                      "short H2CData PDUs on tag 0 that completes a header in nearly every beat; the reads return "
+                      "the armed entry and tag 4 then serves connection 1.", "context_pipeline 7")
+    case.push_pages(6)
+    lengths = [case.random.randint(1, 6) for _ in range(60)]
+    case.tag_arm(0, sum(lengths), 0)
+    case.tag_arm(3, 777, 1, progress=5)
+    case.open_connections([0, 1])
+    stream = b"".join(data_pdus(case, 0, 0, 0, lengths, cccid=0x100)[0])
+    beats = case.split(stream, 32)
+    address = TAG_WINDOW + 16 * 4
+    base = tag_base(4)
+    for index, chunk in enumerate(beats):
+        case.beat(0, chunk)
+        if index % 6 == 2:
+            case.read(TAG_WINDOW + 16 * 3, expect=5, overlapped=True, limit=WINDOW_LIMIT)
+        if index == 20:
+            case.write(address, 0)
+            case.write(address + 4, 300)
+            case.write(address + 8, (base & 0xFFFFF000) | 1 << 4 | 1)
+        if index == 22:
+            case.write(address + 12, base >> 32, overlapped=True, limit=WINDOW_LIMIT)
+    case.drain()
+    case.tag_read(0, progress=sum(lengths))
+    case.send(1, h2c_data(0x400, 4, 0, case.random.randbytes(300), 0, 0, last=True))
+    case.drain()
+    case.tag_read(4, progress=300)
+    return case.finish()
+
+
+def case_fatal_error_silence():
+    case = model_case("fatal_error_silence", 2208, "H2CData PDUs that fail the header digest, the progress check and "
+                      "the owner check end their headers inside a beat that goes on with their data, and the beats "
+                      "right behind carry a well-formed H2CData on a valid tag: nothing after a failed header is "
+                      "acted on, while connection 1 goes on.", "context_pipeline 8")
+    case.push_pages(6)
+    for tag in range(4):
+        case.tag_arm(tag, 4096, 0 if tag < 2 else tag)
+    case.tag_arm(4, 4096, 1)
+    case.tag_arm(5, 4096, 5)
+    case.open_connections([0, 1, 2, 3], hd=True, dd=True)
+    other = h2c_data(0x20, 4, 0, case.random.randbytes(300), 1, 1, last=True)
+    good = h2c_data(0x10, 0, 0, case.random.randbytes(50), 1, 1)
+    bad = h2c_data(0x11, 0, 50, case.random.randbytes(60), 1, 1, bad_header_digest=True)
+    after = h2c_data(0x12, 1, 0, case.random.randbytes(200), 1, 1)
+    send_pattern(case, {0: good + bad + after, 1: other}, [0] * 6 + [1] + [0] * 4, 32)
+    case.drain()
+    codes = [(code_of(event), status_of(event), event.conn) for event in case.model.events[-3:]]
+    if sorted(codes) != sorted([(5, 0, 0), (6, 2, 0), (5, 0, 1)]):
+        fail(case, f"events {codes}")
+
+    # Tag checks fail at the same edge as the header digest. DATAO 100 makes
+    # the second beat's chunk end at byte 127, so a pass that escaped the
+    # failure would close a line and show on the DMA port.
+    case.tag_arm(5, 4096, 5, progress=100)
+    failing = {2: h2c_data(0x30, 2, 100, case.random.randbytes(90), 1, 1),
+               3: h2c_data(0x31, 5, 100, case.random.randbytes(90), 1, 1)}
+    for conn, pdu in failing.items():
+        case.send(conn, pdu + h2c_data(0x32, conn, 0, case.random.randbytes(120), 1, 1))
+        case.drain()
+        expect_event(case, case.model.events[-1], 6, 7 if conn == 2 else 6, conn)
+    for tag in range(4):
+        case.tag_read(tag, progress=50 if tag == 0 else 0, words=1)
+    return case.finish()
+
+
+def case_held_beat_writeback():
+    case = model_case("held_beat_writeback", 2209, "A context read of connection 0 arrives while its context waits "
+                      "in the write-back buffer and its next beat waits at stage 1, with single-beat runs of other "
+                      "connections keeping the SRAM busy; the read is answered within its limit.",
+                      "context_pipeline-firmware 9")
+    case.push_pages(6)
+    streams = streams_for(case, [0, 1, 2, 3], 5, 60, 300)
+    case.open_connections([0, 1, 2, 3])
+    for round_index in range(6):
+        other = 1 + round_index % 3
+        for conn in (0, other):
+            case.beat(conn, streams[conn][:11])
+            streams[conn] = streams[conn][11:]
+        case.read(CTX_WINDOW, overlapped=True, limit=IN_USE_LIMIT)
+        case.beat(0, streams[0][:7])
+        streams[0] = streams[0][7:]
+        for index in range(10):
+            conn = 1 + (index + round_index) % 3
+            case.beat(conn, streams[conn][:13])
+            streams[conn] = streams[conn][13:]
+        case.drain()
+    for conn in streams:
+        case.send(conn, streams[conn])
+    case.drain()
+    return case.finish()
+
+
+def case_tag_hold_release():
+    case = model_case("tag_hold_release", 2210, "Tag reads between the beats of a stream: the beat offered after "
+                      "each read must be taken within 16 cycles.", "context_pipeline 12")
+    case.push_pages(6)
+    streams = streams_for(case, [0, 1], 6, 100, 300)
+    case.tag_arm(9, 1000, 5, progress=3)
+    case.open_connections([0, 1])
+    sent = {0: 0, 1: 0}
+    index = 0
+    while any(sent[conn] < len(streams[conn]) for conn in streams):
+        conn = index % 2
+        index += 1
+        if sent[conn] >= len(streams[conn]):
+            continue
+        if index % 5 == 0:
+            case.read(TAG_WINDOW + 16 * 9, expect=3, limit=WINDOW_LIMIT)
+            limit = BEAT_LIMIT
+        else:
+            limit = 0
+        case.beat(conn, streams[conn][sent[conn]:sent[conn] + 32], limit=limit)
+        sent[conn] += 32
+    case.drain()
+    return case.finish()
+
+
+def case_writeback_room():
+    case = model_case("writeback_room", 2212, "Four connections in single-beat runs in turn (A B C D A B C D), so "
+                      "every beat evicts a context while the two write-back entries are still full.",
+                      "context_pipeline-capacity 13")
+    case.push_pages(6)
+    streams = streams_for(case, [0, 1, 2, 3], 5, 50, 300, starts={0: 1, 1: 2, 2: 3, 3: 4})
+    case.open_connections([0, 1, 2, 3])
+    send_pattern(case, streams, [0, 1, 2, 3] * 120, lambda conn: case.random.randint(3, 32))
+    case.drain()
+    return case.finish()
+
+
+def case_open_context_flush():
+    case = model_case("open_context_flush", 2214, "While chained CapsuleCmds hold the parse stage, a beat of "
+                      "connection 0 that needs three passes (a data end, a header, data) is followed by a read of "
+                      "its context, so the access meets the beat in the parse stage.",
+                      "context_pipeline-firmware 14")
+    case.push_pages(6)
+    lengths = [10] * 40
+    case.tag_arm(0, sum(lengths), 0)
+    case.open_connections([0, 6, 7, 8, 9])
+    stream = b"".join(data_pdus(case, 0, 0, 0, lengths, cccid=0x100)[0])
+    # A 28-byte first beat makes each 32-byte beat before a read end two bytes into a PDU's data
+    case.beat(0, stream[:28])
+    stream = stream[28:]
+    for round_index, chain in enumerate(((6, 7, 8), (6, 7), (6, 7, 8, 9), (6,), ())):
+        commands = {conn: capsule(sqe(case.random, 0x600 + 16 * round_index + conn)) for conn in chain}
+        for conn in chain:
+            case.send(conn, commands[conn][:64])
+        case.drain()
+        for conn in chain:
+            case.beat(conn, commands[conn][64:])
+        case.beat(0, stream[:32])
+        stream = stream[32:]
+        case.read(CTX_WINDOW, overlapped=True, limit=IN_USE_LIMIT)
+        case.beat(0, stream[:32])
+        stream = stream[32:]
+        case.drain()
+    case.send(0, stream)
+    case.drain()
+    case.tag_read(0, progress=sum(lengths))
+    return case.finish()
+
+
+def case_eviction_parse_result():
+    case = model_case("eviction_parse_result", 2215, "Connections 0 and 1 alternate every beat with short PDUs "
+                      "whose headers span beats of 5 to 13 bytes, so each beat's early fields are written at the "
+                      "edge where the other connection evicts its context.", "context_pipeline 15")
+    case.push_pages(12)
+    digests = {0: (1, 1), 1: (0, 0)}
+    streams = streams_for(case, [0, 1], 14, 1, 40, digests=digests)
+    case.open_connections([0, 1])
+    case.enable_digests(0)
+    streams[1] += capsule(sqe(case.random, 0x700), case.random.randbytes(20))
+    send_pattern(case, streams, [0, 1] * 300, lambda conn: case.random.randint(5, 13))
+    case.drain()
+    return case.finish()
+
 CASES = {
     "workload": case_workload,
     "interleave": case_interleave,
@@ -1149,6 +1795,33 @@ CASES = {
     "staging_fill": case_staging_fill,
     "event_wrap": case_event_wrap,
     "overlap": case_overlap,
+    "invalidated_tag_reuse": case_invalidated_tag_reuse,
+    "capsule_header_digest": case_capsule_header_digest,
+    "error_event_order": case_error_event_order,
+    "event_after_data": case_event_after_data,
+    "tag_owner": case_tag_owner,
+    "progress_at_header": case_progress_at_header,
+    "failed_pdu_write": case_failed_pdu_write,
+    "term_req_events": case_term_req_events,
+    "icreq_events": case_icreq_events,
+    "fatal_error_drop": case_fatal_error_drop,
+    "event_queue_full": case_event_queue_full,
+    "event_line_release": case_event_line_release,
+    "event_room_liveness": case_event_room_liveness,
+    "writeback_bypass": case_writeback_bypass,
+    "drain_writeback": case_drain_writeback,
+    "late_write_slot": case_late_write_slot,
+    "residue_forward": case_residue_forward,
+    "crc_forward": case_crc_forward,
+    "tag_lookup_spacing": case_tag_lookup_spacing,
+    "tag_access_fence": case_tag_access_fence,
+    "fatal_error_silence": case_fatal_error_silence,
+    "held_beat_writeback": case_held_beat_writeback,
+    "pointer_forward": case_pointer_forward,
+    "tag_hold_release": case_tag_hold_release,
+    "writeback_room": case_writeback_room,
+    "open_context_flush": case_open_context_flush,
+    "eviction_parse_result": case_eviction_parse_result,
 }
 
 

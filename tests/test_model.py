@@ -245,10 +245,39 @@ def test_read_overlapped_by_a_state_change_is_refused():
         send(model, 1, bytes([0x09, 0, 24, 0, 24, 0, 0, 0]) + bytes(16))
 
 
-def test_only_context_word_0_reads_may_overlap():
+def test_only_word_0_reads_and_commits_may_overlap():
     model = running_model()
     with pytest.raises(ModelError):
-        model.step(AxilRead(rxe_ref.TAG_WINDOW, overlapped=True))
+        model.step(AxilRead(rxe_ref.TAG_WINDOW + 4, overlapped=True))
+    with pytest.raises(ModelError):
+        model.step(AxilWrite(rxe_ref.TAG_WINDOW + 8, 0, overlapped=True))
+
+
+def test_header_overtaking_a_tag_access_is_refused():
+    model = running_model()
+    arm(model, 1, 4096, 0)
+    arm(model, 2, 4096, 0)
+    model.step(AxilRead(rxe_ref.TAG_WINDOW + 16 * 2, overlapped=True))
+    send(model, 0, h2c_data(1, 1, 0, bytes(40), 0, 0))
+    with pytest.raises(ModelError):
+        send(model, 0, h2c_data(2, 2, 0, bytes(40), 0, 0))
+
+
+def test_beat_overtaking_a_context_commit_is_refused():
+    model = running_model(conns=(0, 1))
+    write_entry(model, rxe_ref.CTX_WINDOW, 0, [rxe_ref.RUNNING, 0, 0])
+    model.step(AxilWrite(rxe_ref.CTX_WINDOW + 12, 0, overlapped=True))
+    send(model, 1, capsule(bytes(64)))
+    with pytest.raises(ModelError):
+        send(model, 0, capsule(bytes(64)))
+
+
+def test_new_record_fields_survive_encoding():
+    records = [Beat(3, b"abc", limit=17), AxilWrite(0x100C, 5, overlapped=True, limit=40, response=0),
+               AxilRead(0x2000, 7, 0xFFFFFFFF, 0, overlapped=True, limit=33),
+               rxe_ref.Hold(300, port=2, stall=True)]
+    for record in records:
+        assert rxe_ref.decode_stim(rxe_ref.encode_stim(record)) == record
 
 
 def test_measured_pdu_under_a_held_dma_port_is_refused():

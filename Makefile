@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place-global place cts route finish views ci-flow check-floorplan \
+.PHONY: synth floorplan place-global place cts global-route route finish views ci-flow check-floorplan \
         check-floorplan-bad model signoff clean-flow
 
 # SYNTHESIS
@@ -48,15 +48,34 @@ cts: place
 	  $(OPENROAD) flow/cts.tcl
 
 # ROUTING
-route: cts
-	@$(STAGE) route $(FLOW)/5_route.odb $(FLOW)/4_cts.odb $(SETUP) \
+global-route: cts
+	@$(STAGE) global-route $(FLOW)/5_1_grt.odb $(FLOW)/4_cts.odb $(SETUP) \
+	  flow/global_route.tcl flow/report.tcl -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+route: global-route
+	@$(STAGE) route $(FLOW)/5_route.odb $(FLOW)/5_1_grt.odb $(SETUP) \
 	  flow/route.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/route.tcl
 
+# FINISHING
+# The stream is built from the DEF by the platform's merge script, with a technology file
+# made for this folder, since the LEF paths in it count from the DEF's folder.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(KIT)/lef/$(ram).lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 finish: route
-	@$(STAGE) finish $(FLOW)/6_final.gds $(FLOW)/5_route.odb $(SETUP) \
-	  flow/finish.tcl -- \
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_route.odb $(SETUP) \
+	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
+	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(FLOW)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW) && \
+	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/6_final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(FLOW)/6_final.gds \
+	    -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
 # CHECKS
 ci-flow: place-global
@@ -83,11 +102,24 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: every planted fault was reported"
 
+# RESET SIMULATION AND COVERAGE
+.PHONY: reset-sim reset-sim-bad coverage
+
+reset-sim:
+	sh scripts/reset_sim.sh
+
+# The patched copy of the RTL must fail the check and name the outputs that it breaks.
+reset-sim-bad:
+	sh scripts/reset_sim.sh --bad tests/cases/reset_axil_step
+
+coverage:
+	python3 scripts/coverage.py
+
 # MODELS AND SIGNOFF
 model:
 	$(MAKE) -C model
 
-signoff: finish views
+signoff: finish reset-sim coverage
 	signoff run signoff/rxe.toml
 
 clean-flow:
@@ -99,7 +131,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-early picture
 
-ci: ci-model ci-bench ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-model ci-bench reset-sim reset-sim-bad coverage ci-flow ci-early check-floorplan check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q tests

@@ -56,3 +56,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 55.1% with macros (130,450 cells)
      - place-3.rst
+   * - place-4
+     - 3bf3442, one slice
+     - detailed placement
+     - -96.5 (div4 +49.6)
+     - -51
+     - -7.5
+     - not routed
+     - not routed
+     - 55.0% with macros (133,929 cells)
+     - place-4.rst

@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 -sink_clustering_enable \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # SINKS RESTORED
 foreach {iterm root} $dividers {
@@ -94,9 +95,10 @@ read_sdc constraints/rxe_func.sdc
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow > [stage_report 4_cts_skew.txt]
 report_clock_latency >> [stage_report 4_cts_skew.txt]
+write_db $flow_dir/4_1_tree.odb
 
 # REPAIR
-repair_timing -setup -skip_last_gasp -max_passes 4
+# Hold only: setup is repaired once on global-route parasitics, where it is judged.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

@@ -2,10 +2,14 @@ include = "signoff/rxe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's folder; a trial run passes its own with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,42 @@
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $flow_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# GLOBAL ROUTE
+# M2 and M3 carry the cells' pin access, so they keep more room back than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file [stage_report 5_1_congestion.rpt] -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -max_passes 4
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_timing.rpt]
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+set stage 5_1_grt
+source flow/report.tcl
+write_guides $flow_dir/5_1_grt.guide
+write_db $flow_dir/5_1_grt.odb

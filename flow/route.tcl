@@ -1,0 +1,34 @@
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $flow_dir/5_1_grt.odb
+set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_guides $flow_dir/5_1_grt.guide
+
+# FILL
+# Decap and filler go in ahead of the router, since decap added to a routed block can sit
+# too close to its wires.
+filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set drc_report [stage_report 5_route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_global_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# ANTENNAS
+# Each repair adds diodes whose nets are routed again.
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas -report_file [stage_report 5_route_antennas.txt]]} break
+  repair_antennas
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_global_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file [stage_report 5_route_antennas.txt]
+
+estimate_parasitics -placement
+set stage 5_route
+source flow/report.tcl
+write_db $flow_dir/5_route.odb

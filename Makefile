@@ -5,11 +5,12 @@ CORE_PERIOD_PS := 941.176
 FLOW ?= build/flow
 TOP ?= rxe
 PARSE_SLICES ?= 1
+REPAIR ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl $(SDC_FILES)
 
-export FLOW THREADS DONT_USE_CELLS TOP PARSE_SLICES
+export FLOW THREADS DONT_USE_CELLS TOP PARSE_SLICES REPAIR
 export TMPDIR := /tmp
 
 STAGE := sh flow/stage.sh
@@ -45,13 +46,13 @@ place: place-global
 cts: place
 	@$(STAGE) cts $(FLOW)/4_cts.odb $(FLOW)/3_place.odb $(SETUP) \
 	  flow/cts.tcl flow/report.tcl -- \
-	  $(OPENROAD) flow/cts.tcl
+	  env REPAIR=$(REPAIR) $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 global-route: cts
 	@$(STAGE) global-route $(FLOW)/5_1_grt.odb $(FLOW)/4_cts.odb $(SETUP) \
 	  flow/global_route.tcl flow/report.tcl -- \
-	  $(OPENROAD) flow/global_route.tcl
+	  env REPAIR=$(REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: global-route
 	@$(STAGE) route $(FLOW)/5_route.odb $(FLOW)/5_1_grt.odb $(SETUP) \

@@ -99,7 +99,10 @@ write_db $flow_dir/4_1_tree.odb
 
 # REPAIR
 # Hold only: setup is repaired once on global-route parasitics, where it is judged.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# REPAIR=0 leaves both for a quick pass to the GDS.
+if {$::env(REPAIR)} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,12 +23,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_design.rpt]
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_passes 4
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_timing.rpt]
+if {$::env(REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp -max_passes 4
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_timing.rpt]
+}
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

@@ -116,12 +116,66 @@ reset-sim-bad:
 coverage:
 	python3 scripts/coverage.py
 
+# OWN LAYOUT CHECKS
+# Each prints one PASS or FAIL line for one database. The -bad targets plant the faults of
+# tests/cases/ and pass only when the check reports every one of them.
+LAYOUT_DB ?= $(FLOW)/3_place.odb
+CLOCK_DB ?= $(FLOW)/4_cts.odb
+CLOCK_SPEF_DIR ?=
+
+.PHONY: scan-shift scan-shift-bad utilization utilization-bad slvt-share slvt-share-bad \
+        clock-report clock-report-bad
+
+scan-shift:
+	env SCAN_DB=$(LAYOUT_DB) sh scripts/scan_shift.sh
+
+scan-shift-bad:
+	env SCAN_DB=$(LAYOUT_DB) sh scripts/scan_shift.sh --bad tests/cases/scan_faults.tcl
+
+utilization:
+	env CHECK_DB=$(LAYOUT_DB) timeout 600 $(OPENROAD) scripts/utilization.tcl
+
+utilization-bad:
+	@mkdir -p $(FLOW)/logs
+	@if env CHECK_DB=$(LAYOUT_DB) UTILIZATION_FAULTS=tests/cases/utilization_faults.tcl timeout 600 $(OPENROAD) \
+	    scripts/utilization.tcl > $(FLOW)/logs/utilization_bad.log 2>&1; then \
+	  echo "utilization-bad: the check passed a damaged database"; exit 1; \
+	fi
+	@for fault in utilization outline macros; do \
+	  grep -q "^FAIL $$fault:" $(FLOW)/logs/utilization_bad.log || \
+	    { echo "utilization-bad: fault $$fault not reported"; exit 1; }; \
+	done
+	@echo "utilization-bad: every planted fault was reported"
+
+slvt-share:
+	env CHECK_DB=$(LAYOUT_DB) timeout 600 $(OPENROAD) scripts/slvt_share.tcl
+
+slvt-share-bad:
+	@mkdir -p $(FLOW)/logs
+	@if env CHECK_DB=$(LAYOUT_DB) SLVT_FAULTS=tests/cases/slvt_faults.tcl timeout 600 $(OPENROAD) \
+	    scripts/slvt_share.tcl > $(FLOW)/logs/slvt_share_bad.log 2>&1; then \
+	  echo "slvt-share-bad: the check passed a damaged database"; exit 1; \
+	fi
+	@grep -q "^SLVT SHARE FAIL: [0-9.]*% SLVT" $(FLOW)/logs/slvt_share_bad.log || \
+	  { echo "slvt-share-bad: the check did not measure the damaged database"; exit 1; }
+	@echo "slvt-share-bad: the planted share was reported"
+
+clock-report:
+	env CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) sh scripts/clock_report.sh
+
+clock-report-bad:
+	env CLOCK_DB=$(CLOCK_DB) sh scripts/clock_report.sh --bad tests/cases/clock_faults.tcl
+
 # MODELS AND SIGNOFF
 model:
 	$(MAKE) -C model
 
+# The own layout checks read the final database; the clock report takes the sign-off run's
+# extracted parasitics.
 signoff: finish reset-sim coverage
 	signoff run signoff/rxe.toml
+	$(MAKE) scan-shift utilization slvt-share clock-report LAYOUT_DB=$(FLOW)/6_final.odb \
+	  CLOCK_DB=$(FLOW)/6_final.odb CLOCK_SPEF_DIR=build/signoff/rxe/parasitics
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -142,6 +196,7 @@ ci-bench:
 
 ci-early: place-global
 	signoff run signoff/rxe.toml --early $(FLOW)/3_1_global.odb -j $(THREADS) --out $(CI_OUT)/early
+	$(MAKE) utilization utilization-bad slvt-share slvt-share-bad LAYOUT_DB=$(FLOW)/3_1_global.odb
 
 # LAYOUT PICTURE
 PICTURE_DB ?= $(FLOW)/3_place.odb

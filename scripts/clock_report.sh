@@ -1,0 +1,112 @@
+#!/bin/sh
+set -u
+
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "CLOCK REPORT FAIL: $*"
+  exit 1
+}
+
+# ARGUMENTS
+# With --bad FAULTS the faults are applied to the loaded database, and the report must show
+# every miss that the file's "# reports:" lines name.
+faults=""
+flow=${FLOW:-build/flow}
+database=${CLOCK_DB:-$flow/4_cts.odb}
+work=${CLOCK_OUT:-$flow/clock_report}
+report=${CLOCK_REPORT:-$flow/reports/clock_report.txt}
+spef_dir=${CLOCK_SPEF_DIR:-}
+if [ $# -gt 0 ]; then
+  if [ "$1" != "--bad" ] || [ $# -ne 2 ]; then
+    echo "usage: scripts/clock_report.sh [--bad tests/cases/clock_FAULTS.tcl]" >&2
+    exit 2
+  fi
+  faults=$2
+  work=${work}_bad
+  report=$work/clock_report.txt
+fi
+
+# TOOLS AND INPUTS
+for tool in openroad timeout; do
+  command -v $tool > /dev/null || fail "$tool is not installed"
+done
+for file in "$database" scripts/clock_report.tcl constraints/rxe_func.sdc constraints/rxe_shift.sdc $faults; do
+  [ -f "$file" ] || fail "missing $file"
+done
+if [ -n "$spef_dir" ]; then
+  for corner in SS FF; do
+    [ -f "$spef_dir/$corner.spef" ] || fail "missing $spef_dir/$corner.spef"
+  done
+fi
+
+rm -rf "$work"
+mkdir -p "$work" "$(dirname "$report")"
+start=$(date +%s)
+
+# SESSIONS
+# One corner and one mode a session, two sessions at a time on one thread each
+run_part() {
+  mode=$1
+  corner=$2
+  kit_corner=$3
+  spef=""
+  [ -z "$spef_dir" ] || spef=$spef_dir/$kit_corner.spef
+  env CLOCK_DB="$database" CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_PART="$work/${mode}_$corner.txt" \
+    ${spef:+CLOCK_SPEF="$spef"} ${faults:+CLOCK_FAULTS="$faults"} THREADS=1 DONT_USE_CELLS="${DONT_USE_CELLS:-}" \
+    timeout 1800 openroad -no_init -no_splash -exit -threads 1 scripts/clock_report.tcl \
+    > "$work/${mode}_$corner.log" 2>&1
+}
+
+run_part func slow SS &
+run_part func fast FF &
+wait
+run_part shift slow SS &
+run_part shift fast FF &
+wait
+
+parts="func_slow func_fast shift_slow shift_fast"
+for part in $parts; do
+  grep -q "^CLOCK PART " "$work/$part.log" || fail "the $part session did not finish, see $work/$part.log"
+  [ -s "$work/$part.txt" ] || fail "the $part session wrote no table, see $work/$part.log"
+done
+seconds=$(( $(date +%s) - start ))
+
+# REPORT
+{
+  echo "Clock report of $database"
+  echo
+  echo "Latency in ps of the rising edge at register and SRAM clock pins, midway between early and late"
+  echo "arrival, from the clock port (core_clk for the divided clocks). Insertion delay is judged on the"
+  echo "latest sink at the slow corner. Skew is the spread within a clock, and for a crossing the capture"
+  echo "minus the launch arrival of every register pair that a path joins between core_clk and a divided"
+  echo "clock, judged at both corners. scan_clk has no target."
+  for part in $parts; do
+    echo
+    cat "$work/$part.txt"
+  done
+} > "$report"
+
+misses=$(grep -h "^FAIL " $(for part in $parts; do echo "$work/$part.log"; done) | sed 's/^FAIL //')
+count=$(printf '%s' "$misses" | grep -c .)
+core=$(sed -n 's/^FIGURE func slow core_clk .* max \([0-9.-]*\) skew \([0-9.-]*\)$/\1 ps, skew \2 ps/p' "$work/func_slow.log")
+if [ "$count" -eq 0 ]; then
+  verdict="CLOCK REPORT PASS: every clock and crossing within target at slow and fast; core_clk insertion at slow $core; report $report (${seconds} s)"
+  status=0
+else
+  verdict="CLOCK REPORT FAIL: $count misses ($(printf '%s' "$misses" | paste -sd';' | sed 's/;/; /g')); report $report"
+  status=1
+fi
+echo "$verdict"
+
+[ -n "$faults" ] || exit $status
+
+# BAD INPUT OUTCOME
+[ $status -ne 0 ] || { echo "clock_report: the check passed the faults of $faults"; exit 1; }
+planted=$(sed -n 's/^# reports: *//p' "$faults")
+[ -n "$planted" ] || { echo "clock_report: $faults names no misses"; exit 1; }
+printf '%s\n' "$planted" | while read -r miss; do
+  printf '%s\n' "$misses" | grep -q "^$miss [0-9]" || { echo "clock_report: the miss '$miss' was not reported"; exit 1; }
+done || exit 1
+echo "clock_report: the check failed on $faults as it must"
+exit 0

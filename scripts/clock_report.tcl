@@ -1,0 +1,227 @@
+source flow/setup.tcl
+
+# One corner a session, because with two loaded a generated clock's source latency mixes them
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set output $::env(CLOCK_PART)
+set kit_corner [dict get {slow SS fast FF} $corner]
+
+define_corners $corner
+foreach file [liberty_files $kit_corner] {
+  read_liberty -corner $corner $file
+}
+read_db $::env(CLOCK_DB)
+if {[info exists ::env(CLOCK_FAULTS)]} {
+  source $::env(CLOCK_FAULTS)
+}
+
+# The constraints are read with ideal clocks, so that their port delays skip the search for the
+# mean clock arrival, which takes minutes and moves no clock arrival. The clocks are then
+# propagated, and the parasitics estimated once the clock nets are known.
+set ::clock_tree_built 0
+read_sdc constraints/rxe_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Shift holds scan_en at 1, and OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1. The enable is held at the scan flops alone, so the gates pass scan_clk.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+}
+
+set_parasitics_model
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "SPEF $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+sta::find_timing
+
+# TARGETS
+# Insertion delay is a ceiling on the latest sink of each clock, judged at the slow corner where
+# the targets stand. Skew is the spread of arrivals within a clock, and the difference between
+# capture and launch arrival at a crossing pair, judged at both corners because hold depends on it.
+set insertion_limits {core_clk 350.0 div2_clk 420.0 div4_clk 420.0}
+set skew_limit 80.0
+set clocks [dict get {func {core_clk div2_clk div4_clk} shift {scan_clk}} $mode]
+
+# SINK ARRIVALS
+# The latency of the rising edge at every register and SRAM clock pin, in ps, midway between its
+# early and late arrival as sign-off takes the mean clock arrival, so the derates cancel. The
+# divider flops are the sources of the divided clocks and hang on the core root on purpose, so
+# they are listed apart. Their database names escape the hierarchy separators, timer names don't.
+set dividers [lmap inst [lindex [divided_clock_sources] 0] {string map {\\/ /} [$inst getName]}]
+
+proc latency {pin clock} {
+  set edge [[sta::find_clock $clock] time rise]
+  set times {}
+  foreach side {min max} {
+    set worst ""
+    foreach vertex [$pin vertices] {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path ne "NULL"} {
+        set value [expr {([$path arrival] - $edge) * 1e12}]
+        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+          set worst $value
+        }
+      }
+    }
+    if {$worst eq ""} {
+      return ""
+    }
+    lappend times $worst
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+set sinks [dict create]
+set divider_arrivals {}
+foreach clock $clocks {
+  dict set sinks $clock {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_full_name [$pin instance]]
+    set value [latency $pin $clock]
+    if {$value eq ""} {
+      error "no arrival of $clock at [get_full_name $pin]"
+    }
+    if {$inst in $dividers} {
+      lappend divider_arrivals [format "%s %.1f" $inst $value]
+      continue
+    }
+    dict lappend sinks $clock [list $inst $value]
+  }
+}
+
+set report [open $output w]
+puts $report "$mode mode, $corner corner ($kit_corner), parasitics $parasitics"
+puts $report ""
+puts $report [format "%-10s %7s %8s %8s %8s %8s %10s %10s  %s" clock sinks "min" mean "max" skew "max limit" "skew limit" result]
+set failures {}
+set extremes {}
+foreach clock $clocks {
+  set values [lmap sink [dict get $sinks $clock] {lindex $sink 1}]
+  if {![llength $values]} {
+    error "$clock reaches no register"
+  }
+  set sorted [lsort -real -index 1 [dict get $sinks $clock]]
+  lassign [lindex $sorted 0] earliest low
+  lassign [lindex $sorted end] latest high
+  lappend extremes [format "%s earliest %s at %.1f ps, latest %s at %.1f ps" $clock $earliest $low $latest $high]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set skew [expr {$high - $low}]
+  set result ok
+  if {[dict exists $insertion_limits $clock]} {
+    set limit [dict get $insertion_limits $clock]
+    set problems {}
+    if {$corner eq "slow" && $high > $limit} {
+      lappend problems insertion
+      lappend failures [format "%s insertion %.1f ps at %s" $clock $high $corner]
+    }
+    if {$skew > $skew_limit} {
+      lappend problems skew
+      lappend failures [format "%s skew %.1f ps at %s" $clock $skew $corner]
+    }
+    if {[llength $problems]} {
+      set result "FAIL [join $problems { and }]"
+    }
+    set limits [format "%10s %10.0f" [expr {$corner eq "slow" ? [format %.0f $limit] : "-"}] $skew_limit]
+  } else {
+    set result "no target"
+    set limits [format "%10s %10s" - -]
+  }
+  puts $report [format "%-10s %7d %8.1f %8.1f %8.1f %8.1f %s  %s" $clock [llength $values] $low $mean $high $skew $limits $result]
+  puts "FIGURE $mode $corner $clock min [format %.1f $low] mean [format %.1f $mean] max [format %.1f $high] skew [format %.1f $skew]"
+}
+puts $report ""
+foreach line $extremes {
+  puts $report $line
+}
+foreach divider $divider_arrivals {
+  lassign $divider inst value
+  puts $report [format "divider flop %s at %.1f ps, apart from the sinks" $inst $value]
+}
+
+# CROSSINGS
+# Every register pair between core_clk and a divided clock that a timing path joins: the
+# launching sinks in the fan-in of each divided register's data pins, and the capturing sinks
+# in the fan-out of its outputs.
+if {$mode eq "func"} {
+  set core_arrival [dict create]
+  foreach sink [dict get $sinks core_clk] {
+    dict set core_arrival {*}$sink
+  }
+  puts $report ""
+  puts $report [format "%-22s %7s %9s %9s %10s  %s" crossing pairs "min skew" "max skew" "skew limit" "worst pair (launch -> capture)"]
+  foreach clock {div2_clk div4_clk} {
+    set divided_arrival [dict create]
+    foreach sink [dict get $sinks $clock] {
+      dict set divided_arrival {*}$sink
+    }
+
+    set pairs [dict create]
+    foreach pin [all_registers -clock $clock -data_pins] {
+      set capture [get_full_name [$pin instance]]
+      if {![dict exists $divided_arrival $capture]} continue
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[$start is_top_level_port]} continue
+        set launch [get_full_name [$start instance]]
+        if {[dict exists $core_arrival $launch]} {
+          dict set pairs "core_clk -> $clock" [list $launch $capture] \
+            [expr {[dict get $divided_arrival $capture] - [dict get $core_arrival $launch]}]
+        }
+      }
+    }
+    foreach pin [all_registers -clock $clock -output_pins] {
+      set launch [get_full_name [$pin instance]]
+      if {![dict exists $divided_arrival $launch]} continue
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[$end is_top_level_port]} continue
+        set capture [get_full_name [$end instance]]
+        if {[dict exists $core_arrival $capture]} {
+          dict set pairs "$clock -> core_clk" [list $launch $capture] \
+            [expr {[dict get $core_arrival $capture] - [dict get $divided_arrival $launch]}]
+        }
+      }
+    }
+
+    foreach direction [list "core_clk -> $clock" "$clock -> core_clk"] {
+      if {![dict exists $pairs $direction]} {
+        puts $report [format "%-22s %7d %9s %9s %10.0f  %s" $direction 0 - - $skew_limit "no crossing"]
+        continue
+      }
+      set worst ""
+      set worst_size -1.0
+      set low ""
+      set high ""
+      dict for {pair skew} [dict get $pairs $direction] {
+        if {$low eq "" || $skew < $low} {
+          set low $skew
+        }
+        if {$high eq "" || $skew > $high} {
+          set high $skew
+        }
+        if {abs($skew) > $worst_size} {
+          set worst_size [expr {abs($skew)}]
+          set worst $pair
+        }
+      }
+      set count [dict size [dict get $pairs $direction]]
+      set result ok
+      if {$worst_size > $skew_limit} {
+        set result FAIL
+        lappend failures "$direction skew [format %.1f $worst_size] ps at $corner"
+      }
+      puts $report [format "%-22s %7d %9.1f %9.1f %10.0f  %s, %s -> %s" $direction $count $low $high \
+        $skew_limit $result [lindex $worst 0] [lindex $worst 1]]
+      puts "FIGURE $mode $corner crossing $direction pairs $count min [format %.1f $low] max [format %.1f $high]"
+    }
+  }
+}
+close $report
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+puts "CLOCK PART $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]"

@@ -17,7 +17,7 @@ STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan place-global place cts global-route route finish views ci-flow check-floorplan \
-        check-floorplan-bad model signoff clean-flow
+        check-floorplan-bad model model-tools signoff clean-flow
 
 # SYNTHESIS
 synth:
@@ -167,6 +167,10 @@ clock-report-bad:
 	env CLOCK_DB=$(CLOCK_DB) sh scripts/clock_report.sh --bad tests/cases/clock_faults.tcl
 
 # MODELS AND SIGNOFF
+# rumur comes from Debian's packages, installed as root.
+model-tools:
+	$(MAKE) -C model tools
+
 model:
 	$(MAKE) -C model
 

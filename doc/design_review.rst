@@ -56,12 +56,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The unit estimates sum to about 51,200 cells before hold buffers, clock tree, repeaters and spares.
      - minor
      - The planned size counts synthesized logic cells; physical cells are reported apart; ``PARSE_SLICES`` is set from the first synthesis.
-     - runs/synth-1.rst (still open: the block maps to about twice the plan)
+     - *First full synthesis* (still open: the block maps to about twice the plan)
    * - R10
      - The east-end fallback for two header/tail SRAMs needs 45.4 um where the staging band has 1 um.
      - minor
      - The fallback is dropped; the header/tail transport is pipelined over edges 2 to 5 and the context register sits within about 80 um of the parse slices.
-     - placed timing (runs/place-1.rst, still open)
+     - placed timing (*First placement*, still open)
    * - S1
      - Sixteen connections each leave an open line and pause mid-PDU; a 17th connection's payload needs an entry, and the beats that would close the others wait behind it on the single input.
      - fatal
@@ -86,7 +86,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The reset synchronizer's asynchronous assertion reaches flops of one domain on different edges, so the DMA port can show ``dma_valid`` with address 0.
      - serious
      - Two plain flops follow each synchronizer, so assertion as well as release is synchronous and timed.
-     - bench runs ``test=reset_core`` and ``test=reset_div``; reset paths timed as in runs/place-1.rst
+     - bench runs ``test=reset_core`` and ``test=reset_div``; reset paths timed as in *First placement*
    * - S6
      - With one free page left, a CapsuleCmd with data waits in the pipeline for a page while a firmware context write waits for it to drain, and pages arrive only through AXI4-Lite behind that write.
      - serious

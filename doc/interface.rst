@@ -3,7 +3,7 @@ Vivianite-RXE interface
 
 Vivianite-RXE receives the in-order TCP payload of up to 256 NVMe/TCP connections from the TCP offload engine (TOE), finds the PDUs in it and checks them, and writes H2CData and in-capsule data byte-exact into page-aligned host buffers through the DMA engine. Command capsules go to the command processor, and every PDU ends in an event. Firmware sets up connections, transfer tags and free pages over AXI4-Lite.
 
-This note gives what is seen at the ports and in the registers, fully enough to verify the block from. The plan (doc/plan.rst) gives the structure and the budgets.
+This note gives what is seen at the ports and in the registers, fully enough to verify the block from. The plan (*Vivianite-RXE plan*) gives the structure and the budgets.
 
 Ports
 -----
@@ -144,6 +144,8 @@ Each connection has a context entry (see Registers) whose state field decides wh
      - dropped with no event; set by the block after a fatal error or an H2CTermReq
 
 Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes.
+
+Firmware writes a context entry only while the connection is closed or stopped, or between the ICReq event and its ICResp, when the host sends nothing on the connection (the NVMe/TCP rule). The write then never meets a PDU in progress. A write at any other time still lands as section Requests that meet describes, and the bytes that follow it are parsed from the state that it wrote.
 
 PDUs
 ----
@@ -294,7 +296,7 @@ Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries i
 - A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY at once. The holding register keeps its contents after a commit and is 0 after a div2 reset.
 - A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
 - A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
-- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise.
+- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
 - During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
 
 Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge, and a ready rises one ``div2_clk`` cycle after its valid is first seen. A write to word 3 also updates word 3 of the holding register.
@@ -333,7 +335,7 @@ Tag entry:
    * - 3
      - base bits 63:32
 
-Firmware arms a tag by writing it with progress 0, its length, base, owner and valid. The block advances progress at each H2CData header that passes its checks. A firmware write to a tag takes effect at the next header for that tag; a PDU whose header has already been acted on completes with the entry it read.
+Firmware arms a tag by writing it with progress 0, its length, base, owner and valid. The block advances progress at each H2CData header that passes its checks. A firmware write to a tag takes effect at the next header for that tag. A PDU whose header has already been acted on completes with the entry it read, and its data goes to that entry's buffer. Firmware that invalidates or rewrites a tag therefore reuses the old buffer only after the H2CData event that completes the transfer (bit 49) or an event that stops the owner connection (code 3 or 6).
 
 Resets
 ------
@@ -377,7 +379,7 @@ Requests that meet
    * - two H2CData headers for one tag in one beat or back to back
      - the second is checked against the progress that the first wrote
    * - the context and header/tail SRAMs
-     - the pipeline reads first; write-backs and firmware take free cycles; a firmware request that has waited 8 cycles takes the next cycle and stalls the input for one
+     - the pipeline reads first and write-backs take free cycles, and a firmware access is served within the time that section Registers gives
    * - the tag SRAM
      - two accesses in one cycle stall the input for one cycle
    * - a staging bank, between a chunk write and the line read for the DMA port

@@ -3,10 +3,11 @@ Protocol models
 
 Two protocols of the block are model-checked in Murphi. The first is the sequence of PDUs and firmware actions on a connection, where a message that the connection's state does not expect must end in exactly the specified error. The second is the context pipeline, which reads a connection's state at the parse stage and writes it back up to three cycles later, while other connections and firmware use the same SRAMs. Both models work at two connections and two tags, the smallest size at which requests collide.
 
-The checker is rumur from the Debian package ``rumur``. Each run is turned into C, compiled with ``-O2 -mcx16`` and run with four threads. The runs are not part of CI.
+The checker is rumur from the Debian package ``rumur``. Each run is turned into C, compiled with ``-O2 -mcx16`` and run with two threads. The runs are not part of CI.
 
 .. code-block:: sh
 
+   make -C model tools        # installs rumur with apt-get when it is missing (as root)
    make model                 # every run, each stopped after 300 s
    make -C model faults       # every planted fault must be reported by its check
 
@@ -58,17 +59,17 @@ The model leaves out byte positions, beats and the pipeline timing, which the co
 Context pipeline model
 ----------------------
 
-``model/context_pipeline.m`` follows ``rxe_ingress``, ``rxe_pipe`` and ``rxe_tag`` edge by edge, with the stalls and forwarding paths of the RTL and no others. It holds:
+``model/context_pipeline.m`` follows ``rxe_ingress``, ``rxe_pipe`` and ``rxe_tag`` edge by edge, with the stalls and forwarding paths that the plan gives in section Context pipeline and no others. It holds:
 
 - stage 1 with its SRAM read, made either at stage 1 or ahead for the beat about to enter it;
-- the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, and the write-back buffer (two entries);
+- the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, the save register that writes the header bytes of the stage-3 pass, and the write-back buffer (two entries);
 - the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edges 3 and 4 and the progress write at edge 5;
 - passes of four kinds: header bytes, a pass that completes an H2CData header, data, and a data end. A pass ends where a header ends, so a beat takes up to three passes (a data end, the next header, its first data). A lookup that meets another lookup is held one byte short and completes in the next pass, and a pass that completes a header always reports bytes left over in the early estimate that lets stage 1 move;
 - a fatal error at the late stage of a pass that completes a header, which stops the connection;
 - context and tag window requests with the fence, the stage-1 hold, the drain, the flush of the open context, the write-back of the requested entry first, the 8-cycle rule, and the withdrawal of a request by a div2 reset;
 - up to three beats in the input register and the skid buffer when a request arrives, which pass stage 1 before the access.
 
-Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL: the early fields (state, offsets, saved header bytes) written by the parse at edge 3, the CRC state produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer written at edge 5. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
+Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL. The early fields (state and offsets) are written by the parse at edge 3. The saved header bytes go into the save register at edge 3 and land at edge 4 in the slot that holds the connection before that edge's moves, and the parse stage sees them through the bypass meanwhile. Every pass loads the save register, as in the RTL, with an empty byte mask where it saves no header byte, so the model checks the landing of every pass. The CRC state is produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer are written at edge 5. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,10 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
 
    * - check
      - property
-   * - the parse used a stale early field, the digest used a stale CRC state, the merge used a stale residue, the host address used a stale pointer
+   * - the parse used a stale early field, the parse used stale header bytes, the digest used a stale CRC state, the merge used a stale residue, the host address used a stale pointer
      - data: every pass sees the newest state of its connection
+   * - header bytes landed in another connection
+     - ownership: the save register writes only into the context of its own connection
    * - the parse stage found no context, a late field found no context
      - data: the context is open or buffered wherever a pass needs it
    * - a write-back undid a newer write
@@ -99,11 +102,11 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
    * - rumur deadlock check
      - no stuck state
 
-An entry is in use when a copy of it is in flight or in the write-back buffer when the request arrives, or when a beat ahead of the request belongs to its connection (context) or completes a header for it (tag).
+When an entry counts as in use is defined in the Vivianite-RXE interface, section Registers.
 
-Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, swaps from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
+Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, header bytes that reach the parse stage through the bypass, land in the write-back buffer, or land in a context that leaves or enters slot 0 at the same edge, swaps from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
 
-The whole model does not finish within five minutes, so ``make model`` runs it in five cut-down settings. ``SET`` adds constants to every run, for example ``make -C model MODELS=context_pipeline-tag-ahead SET="FW_LIMIT 12"``.
+The whole model does not finish within five minutes, so ``make model`` runs it in six cut-down settings. ``SET`` adds constants to every run, for example ``make -C model MODELS=context_pipeline-tag-ahead SET="FW_LIMIT 12"``.
 
 .. list-table::
    :header-rows: 1
@@ -112,22 +115,24 @@ The whole model does not finish within five minutes, so ``make model`` runs it i
    * - run
      - what it leaves out
    * - context_pipeline
-     - context window requests, and beats ahead of a request in the input register and skid buffer
+     - window requests, and with them the second tag and the beats ahead of a request
+   * - context_pipeline-tag
+     - context requests, the pattern detectors, the withdrawal of a request, and beats ahead of a request in the input register and skid buffer
    * - context_pipeline-firmware
-     - tag requests, the second tag, the pattern detectors, and beats ahead of a request in the input register and skid buffer
+     - tag requests, the second tag, the pattern detectors, the withdrawal of a request, and beats ahead of a request in the input register and skid buffer
    * - context_pipeline-context-ahead
-     - tag requests, the second tag, fatal errors, the pattern detectors, and the third beat in the input register and skid buffer
+     - tag requests, the second tag, fatal errors, the pattern detectors, and the second and third beat in the input register and skid buffer
    * - context_pipeline-tag-ahead
      - context requests, the second tag, fatal errors and the pattern detectors
    * - context_pipeline-capacity
      - headers, tags, fatal errors and the pattern detectors. It takes three connections against one write-back entry, because two connections never fill the buffer.
 
-Every run leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error.
+Every run leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area with the parse hold that keeps them apart, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error.
 
 Results
 -------
 
-From ``make model`` (about 13 minutes in all):
+From ``make model`` with rumur 2025.02.02 on two threads (1,054 s in all):
 
 .. list-table::
    :header-rows: 1
@@ -140,33 +145,40 @@ From ``make model`` (about 13 minutes in all):
    * - pdu_sequence
      - 2,787,800
      - 20,304,273
-     - 178
+     - 172
      - no error, every cover hit, liveness proved
    * - context_pipeline
-     - 1,482,678
-     - 20,324,329
-     - 166
+     - 107,449
+     - 943,877
+     - 15
+     - no error, every cover hit
+   * - context_pipeline-tag
+     - 966,629
+     - 12,244,096
+     - 210
      - no error, every cover hit
    * - context_pipeline-firmware
-     - 2,013,037
-     - 20,004,128
-     - 154
+     - 1,136,900
+     - 10,214,567
+     - 166
      - no error, every cover hit
    * - context_pipeline-context-ahead
-     - 2,191,431
-     - 19,862,974
-     - 165
+     - 1,209,414
+     - 11,040,973
+     - 174
      - no error, every cover hit
    * - context_pipeline-tag-ahead
      - 1,130,660
      - 10,131,376
-     - 82
+     - 147
      - no error, every cover hit
    * - context_pipeline-capacity
      - 661,886
      - 5,300,458
-     - 42
+     - 70
      - no error, every cover hit
+
+The save register adds no states, because the pass at stage 3 already fixes its contents. The runs are cut down so that each takes under five minutes on two threads: the window requests, which make up most of the state space, are split off from the data paths, and the runs that combine fatal errors with window requests leave out the withdrawal of a request.
 
 From ``make -C model faults``, every planted fault was reported by its check:
 
@@ -234,7 +246,7 @@ From ``make -C model faults``, every planted fault was reported by its check:
    * - context_pipeline 6
      - no spacing between tag lookups, with the early estimate made exact for passes that complete a header
      - two tag accesses in one cycle
-   * - context_pipeline 7
+   * - context_pipeline-tag 7
      - a tag access does not wait for the fence and the lookups in flight
      - two tag accesses in one cycle
    * - context_pipeline 8
@@ -246,7 +258,7 @@ From ``make -C model faults``, every planted fault was reported by its check:
    * - context_pipeline 11
      - the pointer write is skipped like the residue write
      - the host address used a stale pointer
-   * - context_pipeline 12
+   * - context_pipeline-tag 12
      - the hold of the tag unit is not released after the access
      - a beat waited too long at stage 1
    * - context_pipeline-capacity 13
@@ -258,20 +270,28 @@ From ``make -C model faults``, every planted fault was reported by its check:
    * - context_pipeline 15
      - an eviction takes the open context without the parse result of that edge
      - the parse used a stale early field
+   * - context_pipeline 16
+     - no bypass from the save register to the parse stage
+     - the parse used stale header bytes
+   * - context_pipeline 17
+     - the save register writes only the open context, not a write-back entry
+     - the parse used stale header bytes
+   * - context_pipeline 18
+     - the save register writes the open context even after a connection change at the save edge
+     - header bytes landed in another connection
 
 Findings and decisions
 ----------------------
 
-Neither model found a fault in the protocol as the RTL builds it. Each planted fault gave a counterexample, and those are the bench cases. Writing the models needed the following rules, which the RTL follows and the specification must state.
+Neither model found a fault in the RTL, the header save at edge 4 and its bypass included. Each planted fault gave a counterexample. Writing the models needed rules that the specification now states, each in one place:
 
-- A window request reaches the core and, one cycle later, fences the input. The beats accepted before it (at most four: the input register, two skid entries and stage 1) pass stage 1 first. After them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. A context access then waits until the parse stage and stages 3 and 4 hold no pass of the connection and its context has left slot 0 and the write-back buffer, with the open context flushed into the buffer and its write-back taken first.
-- Once drained, a context access takes the first SRAM cycle with no pipeline read, or any cycle once the fence has lasted 8 cycles, when the write-back of the requested entry also takes the port from the reads. The RTL has no other priority rule.
-- With four beats ahead of it (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle within 14 cycles of the request for a context and within 12 for a tag, inside the 16 cycles of the specification. An access to an entry in use took it within 24 cycles. These bounds come from runs of context_pipeline-context-ahead with AHEAD 3 and FW_LIMIT 14 or FW_IN_USE_LIMIT 24, and of context_pipeline-tag-ahead with FW_LIMIT 12 or FW_IN_USE_LIMIT 24, which all passed. The context run with AHEAD 3 takes about 4.5 minutes (3.5 million states), too close to the limit for ``make model``. We did not run lower limits at four beats ahead.
-- Tag lookups are at least two cycles apart, so a lookup reads at edge 4 after the earlier progress write at edge 5 and no forwarding path is needed. A pass that completes a header always reports bytes left over in the early estimate, so stage 1 holds for that cycle and the next header reaches the parse stage a cycle later. The parse rule that holds a header one byte short when it meets a lookup at edge 3 therefore never acts: a run of the context_pipeline settings with an error placed at that hold reported none (1,482,678 states). It becomes needed if the estimate is made exact, as fault 6 shows. A tag access waits until the beats ahead are parsed, the parse stage is empty and no lookup is at edge 3 or 4.
-- Late fields follow the context. The edge-5 write goes to slot 0 or to the write-back entry that holds the connection after that edge's moves, so forwarding from the write-back buffer is the buffer itself. The residue write is skipped when the next pass of the same connection is at stage 3, and that pass takes the residue from the edge-5 register. The CRC state comes from the digest engine when the pass ahead is of the same connection, else from the edge-5 register, else from the context.
-- A write-back entry is not written back while a pass of its connection is at stage 3 or 4, or while the connection has a beat at stage 1 that a window access does not hold.
-- A fatal error at edge 5 discards the passes of its connection at stages 2 and 3, and the stop reaches the context at that edge.
-- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. STALL_LIMIT 4 passed and 3 failed in the context_pipeline settings without window requests, and 5 passed and 4 failed in the capacity run.
-- A PDU whose header was acted on still writes into the buffer of the entry it read, after a later tag write too. Firmware that invalidates a tag reuses its buffer only after the event that completes the transfer (bit 49) or the stop event of the owner connection (code 3 or 6).
-- The host sends nothing between its ICReq and the ICResp, which is the NVMe/TCP rule. The firmware writes a context entry only then or while the connection is closed or stopped, so its write never meets a PDU in progress.
-- Every event waits for the acceptance of every host write queued before it, of any connection.
+- The Vivianite-RXE plan, section Context pipeline, gives the single live copy of a context, the edge at which each field is written, the target of the edge-5 write, the source of the CRC state, the skipped residue write, the write-back hold, the passes that a fatal error discards, the spacing of tag lookups, the firmware fence with at most four beats ahead, the drain and the 8-cycle rule.
+- The Vivianite-RXE interface, section Registers, says when a context or tag entry counts as in use. Below the tag entry it says that the data of a PDU whose header was acted on before a tag write still goes to the old buffer, and when firmware may reuse that buffer.
+- The interface, section Connections, says when firmware may write a context entry.
+- The interface, section Events, holds every event until every line closed before it has been accepted, whatever its connection.
+
+The runs also gave these figures:
+
+- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 18 for a tag. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 19"`` (context_pipeline-tag-ahead) pass, and each limit set one lower fails. The tag figures are for one tag, since no run combines beats ahead with two tags.
+- The one-byte hold of a header that meets a lookup at edge 3 never acts, because a pass that completes a header already holds stage 1 for a cycle. Runs of context_pipeline and context_pipeline-tag with an error placed at that hold reported none (107,449 and 966,629 states). The hold becomes needed if the early estimate is made exact, as fault 6 shows.
+- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. ``STALL_LIMIT`` 4 passed and 3 failed in context_pipeline, and 5 passed and 4 failed in context_pipeline-capacity.

@@ -1,7 +1,7 @@
 Vivianite-RXE plan
 ==================
 
-Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port. It takes in-order TCP payload from the TOE as 32-byte beats on ``core_clk``, finds PDU boundaries, checks header and data digests, strips headers, digests and PDO padding, and writes payload byte-exact into page-aligned host buffers as 128-byte lines on the DMA port, which runs on ``div4_clk``. Command capsules go to the command processor, and every PDU ends in an event. The block is hardened flat in ASAP7 as one level, ``rxe``. What is seen at the ports and registers is in doc/interface.rst.
+Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port. It takes in-order TCP payload from the TOE as 32-byte beats on ``core_clk``, finds PDU boundaries, checks header and data digests, strips headers, digests and PDO padding, and writes payload byte-exact into page-aligned host buffers as 128-byte lines on the DMA port, which runs on ``div4_clk``. Command capsules go to the command processor, and every PDU ends in an event. The block is hardened flat in ASAP7 as one level, ``rxe``. What is seen at the ports and registers is in *Vivianite-RXE interface*.
 
 Clocks and modes
 ----------------
@@ -46,7 +46,7 @@ Resets
 
 Each domain has an active-low asynchronous reset through ``rxe_reset_sync``: two DFFASRHQNx1 stages followed by two plain flops. The plain flops make assertion synchronous as well as release, so no register sees the synchronizer's asynchronous edge and every reset path is timed. Every other flop uses synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The divider count has no reset and is set by ``div_sync``.
 
-Reset of one domain alone (the rules are in doc/interface.rst, section Resets):
+Reset of one domain alone (the rules are in *Vivianite-RXE interface*, section Resets):
 
 - Core reset: the capsule and event output stages keep their own "in flight" state out of reset until the current capsule or event has been accepted. The DMA side releases a staging line only when the DMA port accepts it, and the core counts only acceptances of lines it loaded since its own reset.
 - Div2 reset: a request of an abandoned AXI4-Lite transaction carries a sequence bit; the core drops a completion whose bit does not match the live request.
@@ -124,7 +124,7 @@ The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25
 
 The north edge is the densest: 1,218 pins on two layers give each pin about 0.76 um of edge per layer.
 
-The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000. The first full synthesis (runs/synth-1.rst) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1. Both are about twice the planned size; the causes are in the run record.
+The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000. The first full synthesis (run record *First full synthesis*) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1. Both are about twice the planned size; the causes are in the run record.
 
 Units
 -----
@@ -176,16 +176,38 @@ Passes over a beat
 
 A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. A pass also ends where a header ends, and the bytes after it are parsed in the next pass against the saved header. When a beat needs more, the input register keeps it for another pass starting where the first ended, and ``toe_ready`` is 0 for that cycle. With 4 KiB PDUs this happens at most once per PDU; a stream of short capsules without data loses one cycle per capsule. The second slice is used only where a data section ends its PDU at byte 9 or later of a beat, and there it collects the next header's bytes. The length and digest-flag checks are made at edge 4, with the header digest, tag and capsule-length checks.
 
-Firmware accesses are ordered after the beats accepted before the request reaches the core: those beats are parsed first. Later beats of the same connection wait at stage 1 for a context access, and every beat waits at stage 1 for a tag access, while the input goes on accepting. For the page rule, ``toe_ready`` counts a completing capsule and a beat whose pass may continue as page claims, which can delay acceptance by a cycle but changes no outcome.
+For the page rule, ``toe_ready`` counts a completing capsule and a beat whose pass may continue as page claims, which can delay acceptance by a cycle but changes no outcome.
 
 Context pipeline
 ~~~~~~~~~~~~~~~~
 
-The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer and is written in a free SRAM cycle. Early fields (PDU position and state) are final at edge 3, and saved header bytes reach the connection at edge 4 from a save register, with a bypass to the parse stage; late fields (residue and destination pointer) at edge 5, digest state at edge 4. Each late field is forwarded at the stage that consumes it, from every later stage and from the write-back buffer, and the edge-2 register takes the newest in-flight copy of the early fields. The pipeline model (doc/models.rst) checks this with the patterns A A B A A and A A B B A A.
+The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer of two entries and is written in a free SRAM cycle. A beat whose connection waits in the buffer swaps that entry with the open context instead of reading the SRAM. A connection therefore has one live copy, the open context or one buffer entry, and every write to it goes to that copy, so the writes land in order. A beat that would push the open context into a full buffer waits at stage 1 until an entry is written back. The SRAM port serves a write-back first when no buffer entry is free, then the read for the beat at stage 1, then a read ahead for the beat about to enter stage 1, and gives any cycle left to a write-back. Firmware takes its cycles as described below.
+
+The fields are written at three edges:
+
+- The early fields (PDU position and state) at edge 3, by the parse, into the open context. A context pushed into the buffer at that edge takes the parse result with it.
+- The saved header bytes at edge 4, from a save register, into the context of their connection wherever it lives by then. The next pass of the same connection reads them at the parse stage through a bypass.
+- The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own.
+
+A pass that needs a late field before it has reached the context takes it from elsewhere:
+
+- The digest engine takes the CRC state from its own output when the pass just ahead is of the same connection, else from the edge-5 register when the pass two ahead is, else from the context read at the parse stage.
+- The merge takes the residue from the edge-5 register when the pass just ahead is of the same connection, and that pass then skips its residue write.
+- The host address takes the destination pointer from the context, where the pass ahead has always written it by then.
+
+A buffer entry is not written back while a pass of its connection is between the parse stage and its edge-5 write, so no header bytes or late fields arrive after the entry has gone. Nor is it written back while a beat of its connection waits at stage 1, unless a firmware access holds that beat. The context-pipeline model (Protocol models, section Context pipeline model) checks these rules, with the patterns A A B A A and A A B B A A among the sequences it explores.
 
 The header/tail area holds a header that spans beats (up to 76 bytes: a CapsuleCmd header with its digest) while the header is incomplete, and the residue (up to 31 bytes) with the destination pointer during the data section. A PDU's residue is flushed at its end, so the two uses never overlap.
 
-Firmware accesses to a context or tag entry drain it first: the input stalls until no copy of the entry is in flight or waiting for write-back, then the access takes the SRAM. A request that has waited 8 cycles takes the next SRAM cycle and stalls the input for one.
+A fatal error found at edge 5 stops the connection in its context at that edge. The passes of that connection at the parse stage and one cycle past it are discarded, with no chunk, host write or event, and later beats of the connection find it stopped.
+
+An H2CData header reads its tag at edge 4 and writes the new progress at edge 5. Two lookups are always at least two cycles apart, so a lookup never meets the progress write of the one before it on the single tag port, and progress needs no forwarding path. The spacing holds because a pass that completes a header always reports bytes left over, which holds stage 1 for a cycle, so the next header reaches the parse stage a cycle later. A header that would complete while another lookup sits in the edge-3 register is also held one byte short and completes in the next pass.
+
+A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
+
+A context access then waits until the entry has drained: no pass of the connection is at the parse stage or before its edge-5 write, and the context is neither open nor in the buffer. Once the parse stage is empty, an open context of the requested connection is flushed into the buffer, and the requested entry is written back before any other. The drained access takes the first SRAM cycle with no pipeline read. Once the fence has lasted 8 cycles, the access and the write-back that it waits for take the next SRAM cycle even from a read, which stalls the input for one cycle. The header/tail SRAMs sit out the access, because a window write puts the connection at a PDU start with no saved bytes.
+
+A tag access waits until the beats ahead of it have been parsed, the parse stage is empty and no lookup or progress write is in flight, and then takes the tag SRAM.
 
 Rotate and merge
 ~~~~~~~~~~~~~~~~
@@ -209,7 +231,7 @@ Free lines are counted ahead: the input stalls unless staging has room for every
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (doc/interface.rst, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -324,4 +346,4 @@ Clock tree, power and test
 Verification
 ------------
 
-The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from doc/interface.rst by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (doc/models.rst) check the PDU sequence per connection and the context pipeline.
+The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from *Vivianite-RXE interface* by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (*Protocol models*) check the PDU sequence per connection and the context pipeline.

@@ -1,21 +1,24 @@
 RUMUR ?= rumur
 CC ?= cc
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 2
 TIME_LIMIT ?= 300
 BUILD ?= ../build/model
 
 CFLAGS := -std=c11 -O2 -mcx16
-MODELS := pdu_sequence context_pipeline context_pipeline-firmware context_pipeline-context-ahead \
-          context_pipeline-tag-ahead context_pipeline-capacity
+# Unpacked states run about a tenth faster, and every run fits in memory.
+RUMURFLAGS := --quiet --threads $(MODEL_THREADS) --pack-state off
+MODELS := pdu_sequence context_pipeline context_pipeline-tag context_pipeline-firmware \
+          context_pipeline-context-ahead context_pipeline-tag-ahead context_pipeline-capacity
 
 # RUNS OF THE PIPELINE MODEL
 # The whole pipeline model does not finish in the time limit, so every run
 # sets some constants of context_pipeline.m, as name and value pairs. SET
 # adds pairs to every run, for example SET="FW_LIMIT 10".
 SET ?=
-SETTINGS_context_pipeline := WINDOWS 2 AHEAD 0
-SETTINGS_context_pipeline-firmware := TAGS 1 PATTERNS 0 AHEAD 0 WINDOWS 1
-SETTINGS_context_pipeline-context-ahead := TAGS 1 PATTERNS 0 FAILS 0 WINDOWS 1 AHEAD 2
+SETTINGS_context_pipeline := WINDOWS 0 TAGS 1 AHEAD 0
+SETTINGS_context_pipeline-tag := WINDOWS 2 PATTERNS 0 AHEAD 0 WITHDRAW 0
+SETTINGS_context_pipeline-firmware := WINDOWS 1 TAGS 1 PATTERNS 0 AHEAD 0 WITHDRAW 0
+SETTINGS_context_pipeline-context-ahead := TAGS 1 PATTERNS 0 FAILS 0 WINDOWS 1 AHEAD 1
 SETTINGS_context_pipeline-tag-ahead := TAGS 1 PATTERNS 0 FAILS 0 WINDOWS 2
 SETTINGS_context_pipeline-capacity := CONNS 3 TAGS 1 BUFFERED 1 HEADERS 0 PATTERNS 0 AHEAD 1
 
@@ -41,24 +44,27 @@ FAULTS := \
   context_pipeline:4:merge.used.a.stale.residue \
   context_pipeline:5:digest.used.a.stale.CRC.state \
   context_pipeline:6:two.tag.accesses.in.one.cycle \
-  context_pipeline:7:two.tag.accesses.in.one.cycle \
+  context_pipeline-tag:7:two.tag.accesses.in.one.cycle \
   context_pipeline:8:no.live.pass.after.the.stop \
   context_pipeline-firmware:9:entry.in.use.waited.too.long \
   context_pipeline:11:host.address.used.a.stale.pointer \
-  context_pipeline:12:beat.waited.too.long.at.stage.1 \
+  context_pipeline-tag:12:beat.waited.too.long.at.stage.1 \
   context_pipeline-capacity:13:eviction.found.no.free.entry \
   context_pipeline-firmware:14:parse.stage.found.no.context \
-  context_pipeline:15:parse.used.a.stale.early.field
+  context_pipeline:15:parse.used.a.stale.early.field \
+  context_pipeline:16:parse.used.stale.header.bytes \
+  context_pipeline:17:parse.used.stale.header.bytes \
+  context_pipeline:18:header.bytes.landed.in.another.connection
 
 # These run without the deadlock check, so that the liveness property has
 # to find the stuck connection.
 LIVENESS_FAULTS := pdu_sequence:13
 
-.PHONY: all faults clean FORCE
+.PHONY: all faults tools clean FORCE
 
 all: $(MODELS:%=$(BUILD)/%.m)
 	@for model in $(MODELS); do \
-	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(BUILD)/$$model.c $(BUILD)/$$model.m || exit 1; \
+	  $(RUMUR) $(RUMURFLAGS) --output $(BUILD)/$$model.c $(BUILD)/$$model.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$model $(BUILD)/$$model.c -lpthread || exit 1; \
 	  start=$$(date +%s); \
 	  timeout $(TIME_LIMIT) $(BUILD)/$$model > $(BUILD)/$$model.log 2>&1; \
@@ -112,7 +118,7 @@ faults: $(MODELS:%=$(BUILD)/%.m)
 	  grep -q "^  FAULT: $$fault;" $(BUILD)/$$name.m || { echo "$$name: FAIL, no FAULT constant"; exit 1; }; \
 	  options=""; \
 	  case " $(LIVENESS_FAULTS) " in *" $$model:$$fault "*) options="--deadlock-detection off";; esac; \
-	  $(RUMUR) --quiet --threads $(MODEL_THREADS) $$options --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
+	  $(RUMUR) $(RUMURFLAGS) $$options --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
 	  if timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then \
 	    echo "$$name: FAIL, the planted fault passed"; exit 1; \
@@ -123,6 +129,11 @@ faults: $(MODELS:%=$(BUILD)/%.m)
 	  fi; \
 	  echo "$$name: caught by $$check"; \
 	done
+
+# TOOLS
+# The checker comes from the Debian package, installed as root.
+tools:
+	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
 
 clean:
 	rm -rf $(BUILD)

@@ -11,13 +11,14 @@ const
   HEADERS: 1;             -- 0 offers data beats only, for the runs with more connections
   WINDOWS: 3;             -- window requests: 1 context, 2 tag, 3 both, 0 none
   FAILS: 1;               -- 0 leaves out the fatal errors
+  WITHDRAW: 1;            -- 0 leaves out the withdrawal of a request by a div2 reset
 
 type
   conn_t: scalarset(CONNS);
   tag_t: scalarset(TAGS);
   slot_t: 0..BUFFERED;    -- slot 0 holds the open context, the others the write-back buffer
   age_t: 0..1;            -- 1 once a newer value of the field exists elsewhere
-  field_t: enum { EARLY, DIGEST, RESIDUE, POINTER };
+  field_t: enum { EARLY, HEADER, DIGEST, RESIDUE, POINTER };   -- EARLY is the state and offsets
   window_t: enum { CONTEXT_WINDOW, TAG_WINDOW };
 
   -- Work left in a beat, named by its passes. A pass saves header bytes
@@ -60,6 +61,7 @@ var
     work: work_t;
     kill: boolean;
     crc: age_t;           -- CRC state read with the context
+    save_open: boolean;   -- its header bytes in the save register go to slot 0
   end;
 
   stage4: record
@@ -376,6 +378,8 @@ var
   retire: slot_t;
   open_swap: boolean;
   open_load: boolean;
+  bypass: boolean;
+  landing: slot_t;
 
   late_fail: boolean;
   late_live: boolean;
@@ -437,12 +441,19 @@ begin
   end;
 
   -- PARSE STAGE
+  -- Header bytes of the pass at stage 3 are still in the save register, and
+  -- reach the parse through the bypass while that pass's connection is open.
+  -- Every pass loads the register, with an empty mask where it saves no byte.
+  bypass := stage3.valid & stage3.save_open;
   pass_made := false;
   left := false;
   allow_tag := !lookup_first.valid | FAULT = 6;
   if stage2.valid then
     if !holds(0, stage2.conn) then error "the parse stage found no context"; end;
     if slot[0].data.age[EARLY] != 0 then error "the parse used a stale early field"; end;
+    age := slot[0].data.age[HEADER];
+    if bypass & FAULT != 16 then age := 0; end;
+    if age != 0 then error "the parse used stale header bytes"; end;
     if !slot[0].data.stopped then
       pass_made := true;
       pass_work := first_pass(stage2.work);
@@ -621,6 +632,10 @@ begin
   cover "a context window access" WINDOWS = 0 | WINDOWS = 2 | context_issue;
   cover "a tag window access" WINDOWS = 0 | WINDOWS = 1 | HEADERS = 0 | tag_issue;
   cover "a beat takes a second pass" HEADERS = 0 | left;
+  cover "header bytes reach the parse stage through the bypass" bypass & stage2.valid;
+  cover "header bytes land in the write-back buffer" stage3.valid & buffered(stage3.conn) != 0;
+  cover "header bytes land in a context that leaves slot 0" bypass & (open_swap | open_load | flush);
+  cover "header bytes land in a context that enters slot 0" stage3.valid & open_swap & hit1 = buffered(stage3.conn);
   cover "a fatal error" FAILS = 0 | HEADERS = 0 | late_fail;
   cover "a fatal error silences the pass behind it" FAILS = 0 | HEADERS = 0 | (late_fail & pass_made & stage2.conn = stage4.conn);
 
@@ -635,10 +650,23 @@ begin
     error "two tag accesses in one cycle";
   end;
 
+  -- EDGE: HEADER BYTES LAND
+  -- They go to the context of the stage-3 pass where it lives before this
+  -- edge's moves, and the moves carry them.
+  if stage3.valid then
+    if stage3.save_open then
+      if !holds(0, stage3.conn) then error "header bytes landed in another connection"; end;
+      slot[0].data.age[HEADER] := 0;
+    end;
+    landing := buffered(stage3.conn);
+    if landing != 0 & FAULT != 17 then slot[landing].data.age[HEADER] := 0; end;
+  end;
+
   -- EDGE: EARLY WRITE AND SLOT MOVES
   if pass_made then
     produce(stage2.conn, EARLY);
     slot[0].data.age[EARLY] := 0;
+    produce(stage2.conn, HEADER);
   end;
 
   old_slot := slot;
@@ -762,6 +790,8 @@ begin
     stage3.work := pass_work;
     stage3.kill := kill3;
     stage3.crc := new_stage3_crc;
+    stage3.save_open := !open_swap & !open_load & !flush;
+    if FAULT = 18 then stage3.save_open := true; end;
   else
     undefine stage3;
     stage3.valid := false;
@@ -980,7 +1010,7 @@ end;
 
 -- A div2 reset withdraws the request that has not yet reached its SRAM.
 rule "window request withdrawn"
-  fw.pending & !fw.issued
+  WITHDRAW = 1 & fw.pending & !fw.issued
 ==>
 begin
   undefine fw;

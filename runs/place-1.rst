@@ -1,7 +1,7 @@
 First placement
 ===============
 
-The first full-size placement (``make place``, eight threads) ran from the two-slice synthesis of runs/synth-1.rst: floorplan at 50% utilization on a 512 x 131 um die, SRAM bay at the west end, 22,130 flops swapped to SDFH scan flops, 16 chains stitched by placement, then timing-driven global placement with repair and detailed placement. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, the project's constraints (3% setup uncertainty, 5% derates, 10% on the SRAMs) and placement parasitics.
+The first full-size placement (``make place``, eight threads) ran from the two-slice synthesis of *First full synthesis*: floorplan at 50% utilization on a 512 x 131 um die, SRAM bay at the west end, 22,130 flops swapped to SDFH scan flops, 16 chains stitched by placement, then timing-driven global placement with repair and detailed placement. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, the project's constraints (3% setup uncertainty, 5% derates, 10% on the SRAMs) and placement parasitics.
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Second placement, one parse slice
 =================================
 
-The second placement ran the same flow as runs/place-1.rst on the working tree after commit 58b15fa (``PARSE_SLICES`` = 1), which already held the first of the long-path fixes in the pipeline that were still being made. Synthesis gave 107,719 cells; the floorplan became 502 x 129 um at 50.2% utilization.
+The second placement ran the same flow as *First placement* on the working tree after commit 58b15fa (``PARSE_SLICES`` = 1), which already held the first of the long-path fixes in the pipeline that were still being made. Synthesis gave 107,719 cells; the floorplan became 502 x 129 um at 50.2% utilization.
 
 .. code-block:: text
 

@@ -45,4 +45,4 @@ The planned size is about 50,000 logic cells, so ``PARSE_SLICES`` is set to 1, t
 
 The large units hold state that the specification requires in flops: 64 staging line records and the 16-entry open-line table, the 1,217-bit DMA output register and the bank write buffers; 32 capsule slots with connection and page address and the 16-entry page queue; a 32-entry event queue. The capsule unit was rebuilt between the two counts to take the SQE from the pipe's register instead of a five-entry stage (15,655 to 9,580 mapped cells alone). The staging unit later grew by 1,052 flops when each bank's write buffer took a second entry for the held line read.
 
-Not checked here: timing, which needs placement (runs/place-1.rst).
+Not checked here: timing, which needs placement (*First placement*).

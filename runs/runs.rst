@@ -66,3 +66,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 55.0% with macros (133,929 cells)
      - place-4.rst
+   * - cts-1
+     - as place-4
+     - clock tree, no repair
+     - -288.7 (div2 -236.4)
+     - -440
+     - -310.6
+     - not routed
+     - not routed
+     - 56.8% with macros (137,531 cells)
+     - cts-1.rst

@@ -8,8 +8,14 @@ read_guides $flow_dir/5_1_grt.guide
 # FILL
 # Decap and filler go in ahead of the router, since decap added to a routed block can sit
 # too close to its wires.
-filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# Each flavour needs fillers of its own implant.
+set fillers {}
+foreach flavor $vt_flavors {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${base}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

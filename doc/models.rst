@@ -184,101 +184,132 @@ From ``make -C model faults``, every planted fault was reported by its check:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 22 38 25 15
 
    * - run and fault
      - fault
      - reported by
+     - bench test (run models)
    * - pdu_sequence 1
      - the buffer of an invalidated tag is reused at once
      - a buffer was released while a PDU can still write into it
+     - ``invalidated_tag_reuse``
    * - pdu_sequence 2
      - the SQE leaves before the header digest compare
      - a capsule left before its header digest passed
+     - ``capsule_header_digest``
    * - pdu_sequence 3
      - an error event overtakes the queued events
      - an event left after the stop event of its connection
+     - ``error_event_order``
    * - pdu_sequence 4
      - events do not wait for host writes
      - an event left before its data
+     - ``event_after_data``
    * - pdu_sequence 5
      - the tag owner is not checked
      - a host write into another connection's buffer
+     - ``tag_owner``
    * - pdu_sequence 6
      - progress is not advanced at the header
      - a buffer unit written twice
+     - ``progress_at_header``
    * - pdu_sequence 7
      - a failed PDU still writes its data
      - a host write after a fatal error
+     - ``failed_pdu_write``
    * - pdu_sequence 8
      - H2CTermReq also gives a stop event
      - a PDU gave more events than specified
+     - ``term_req_events``
    * - pdu_sequence 9
      - the ICReq MAXR2T event is lost
      - a PDU ended without its events
+     - ``icreq_events``
    * - pdu_sequence 10
      - a fatal error does not drop the rest of the PDU
      - a stopped connection has no PDU acted on
+     - ``fatal_error_drop``
    * - pdu_sequence 11
      - the header end does not wait for room for two events
      - event queue overflow
+     - ``event_queue_full``
    * - pdu_sequence 12
      - line acceptance does not release waiting events
      - deadlock
+     - ``event_line_release``
    * - pdu_sequence 13
      - the header end waits for one event entry too many (run without the deadlock check)
      - every connection can return to a PDU boundary
+     - ``event_room_liveness``
    * - context_pipeline 1
      - no bypass from the write-back buffer
      - a connection lives in at most one slot
+     - ``writeback_bypass``
    * - context_pipeline-firmware 2
      - the drain does not wait for the write-back buffer
      - a write-back undid a newer write
+     - ``drain_writeback``
    * - context_pipeline 3
      - a late write goes to the slot that held the context before the edge's moves
      - a late field found no context
+     - ``late_write_slot``
    * - context_pipeline 4
      - no residue from the edge-5 register
      - the merge used a stale residue
+     - ``residue_forward``
    * - context_pipeline 5
      - no CRC state from the digest engine or the edge-5 register
      - the digest used a stale CRC state
+     - ``crc_forward``
    * - context_pipeline 6
      - no spacing between tag lookups, with the early estimate made exact for passes that complete a header
      - two tag accesses in one cycle
+     - ``tag_lookup_spacing``
    * - context_pipeline-tag 7
      - a tag access does not wait for the fence and the lookups in flight
      - two tag accesses in one cycle
+     - ``tag_access_fence``
    * - context_pipeline 8
      - a fatal error does not silence the passes behind it
      - a stopped connection has no live pass after the stop
+     - ``fatal_error_silence``
    * - context_pipeline-firmware 9
      - the buffered context of a held beat is not written back during an access
      - a window access to an entry in use waited too long
+     - ``held_beat_writeback``
    * - context_pipeline 11
      - the pointer write is skipped like the residue write
      - the host address used a stale pointer
+     - ``pointer_forward``
    * - context_pipeline-tag 12
      - the hold of the tag unit is not released after the access
      - a beat waited too long at stage 1
+     - ``tag_hold_release``
    * - context_pipeline-capacity 13
      - stage 1 does not wait for a free write-back entry
      - an eviction found no free entry
+     - ``writeback_room``
    * - context_pipeline-firmware 14
      - the open context is flushed while the parse stage holds a beat
      - the parse stage found no context
+     - ``open_context_flush``
    * - context_pipeline 15
      - an eviction takes the open context without the parse result of that edge
      - the parse used a stale early field
+     - ``eviction_parse_result``
    * - context_pipeline 16
      - no bypass from the save register to the parse stage
      - the parse used stale header bytes
+     - ``save_bypass``
    * - context_pipeline 17
      - the save register writes only the open context, not a write-back entry
      - the parse used stale header bytes
+     - ``save_to_buffer``
    * - context_pipeline 18
      - the save register writes the open context even after a connection change at the save edge
      - header bytes landed in another connection
+     - ``save_after_switch``
 
 Findings and decisions
 ----------------------

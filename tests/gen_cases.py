@@ -1777,6 +1777,199 @@ def case_eviction_parse_result():
     case.drain()
     return case.finish()
 
+
+# Each PDU of these cases is kept with the length of its header and digest
+# and the offset of its data, so that beats can be cut at header bytes.
+def header_pdus(case, conn, hd, dd, lengths, start, pads):
+    pdus = []
+    datao = start
+    for index, length in enumerate(lengths):
+        pdo = 24 + 4 * hd + case.random.randint(*pads)
+        pdu = h2c_data(0x40 * conn + index, conn, datao, case.random.randbytes(length), hd, dd, pdo=pdo,
+                       last=index == len(lengths) - 1)
+        pdus.append((pdu, 24 + 4 * hd, pdo))
+        datao += length
+    return pdus
+
+
+def cut_beats(case, conn, data, low=1, high=32):
+    while data:
+        size = case.random.randint(low, high)
+        case.beat(conn, data[:size])
+        data = data[size:]
+
+
+def case_save_bypass():
+    case = model_case("save_bypass", 2216, "Connections 0 and 1 take turns in runs that end with some bytes of "
+                      "the next H2CData header, and each run starts with a beat that completes its own header "
+                      "and carries data after it. The data pass parses against the header bytes that the pass "
+                      "ahead saved one edge earlier, and PLEN, PDO and DATAO differ from the previous PDU's.",
+                      "context_pipeline 16")
+    case.push_pages(6)
+    digests = {0: (0, 0), 1: (1, 1)}
+    starts = {0: 7, 1: 45}
+    pdus = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 16, 20, 150, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus[conn] = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 3))
+    case.open_connections([0, 1])
+    case.enable_digests(1)
+
+    # Position of each connection in its current PDU
+    index = {0: 0, 1: 0}
+    position = {0: 0, 1: 0}
+    case.beat(1, pdus[1][0][0][:9])
+    position[1] = 9
+    header_side, data_side = 1, 0
+    while index[0] < len(pdus[0]) - 1 and index[1] < len(pdus[1]) - 1:
+        # header bytes only
+        pdu, header_end, _ = pdus[header_side][index[header_side]]
+        size = case.random.randint(1, header_end - 1 - position[header_side])
+        case.beat(header_side, pdu[position[header_side]:position[header_side] + size])
+        position[header_side] += size
+
+        # the other header completes, and data follows in the same beat
+        pdu, header_end, pdo = pdus[data_side][index[data_side]]
+        end = min(pdo + case.random.randint(1, 32 - pdo + position[data_side]), len(pdu))
+        case.beat(data_side, pdu[position[data_side]:end])
+
+        # rest of the PDU, then up to 20 bytes of the next header
+        rest = pdu[end:]
+        index[data_side] += 1
+        position[data_side] = case.random.choice((0, 0, case.random.randint(1, 20)))
+        cut_beats(case, data_side, rest + pdus[data_side][index[data_side]][0][:position[data_side]])
+        header_side, data_side = data_side, header_side
+    for conn in (0, 1):
+        rest = b"".join(pdu for pdu, _, _ in pdus[conn][index[conn]:])
+        cut_beats(case, conn, rest[position[conn]:])
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a PDU failed a check")
+    for conn in (0, 1):
+        total = sum(len(pdu) - pdo - 4 * digests[conn][1] for pdu, _, pdo in pdus[conn])
+        case.tag_read(conn, progress=starts[conn] + total, words=1)
+    return case.finish()
+
+
+def case_save_to_buffer():
+    case = model_case("save_to_buffer", 2217, "Headers that span beats are sent a few bytes at a time, alternating "
+                      "between connections (A B A B, and A B C A B C), so every header beat of a connection is "
+                      "followed by another connection's beat and its saved bytes must land in the write-back "
+                      "buffer entry that its context has moved to. H2CData headers with and without a digest and "
+                      "CapsuleCmd headers, with data, are mixed.", "context_pipeline 17")
+    case.push_pages(12)
+    case.refill = (6, 12)
+    digests = {0: (0, 0), 1: (1, 1), 2: (1, 0)}
+    starts = {0: 3, 1: 60, 2: 17}
+    streams = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 12, 1, 90, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 8))
+        for number in (3, 7, 10):
+            data = case.random.randbytes(case.random.randint(0, 60))
+            pdu = capsule(sqe(case.random, 0x800 + 0x10 * conn + number), data, hd=bool(hd),
+                          dd=bool(dd) and bool(data))
+            pdus.insert(number, (pdu, 72 + 4 * hd, 72 + 4 * hd))
+        streams[conn] = pdus
+    case.open_connections([0, 1, 2])
+    case.enable_digests(1)
+    case.enable_digests(2, hd=True, dd=False)
+
+    groups = ([0, 1], [1, 0], [0, 1, 2], [2, 1], [2, 0, 1], [1, 2])
+    sent = {conn: 0 for conn in streams}
+    round_index = 0
+    while all(sent[conn] < len(streams[conn]) for conn in streams):
+        group = groups[round_index % len(groups)]
+        round_index += 1
+        # header pieces in turn, the last of each completes its header
+        pieces = {}
+        for conn in group:
+            _, header_end, _ = streams[conn][sent[conn]]
+            cuts = []
+            offset = 0
+            while offset < header_end:
+                offset = min(offset + case.random.randint(3, 12), header_end)
+                cuts.append(offset)
+            pieces[conn] = cuts
+        offsets = {conn: 0 for conn in group}
+        while any(pieces.values()):
+            for conn in group:
+                if pieces[conn]:
+                    cut = pieces[conn].pop(0)
+                    case.beat(conn, streams[conn][sent[conn]][0][offsets[conn]:cut])
+                    offsets[conn] = cut
+        for conn in group:
+            cut_beats(case, conn, streams[conn][sent[conn]][0][offsets[conn]:])
+            sent[conn] += 1
+    for conn in streams:
+        cut_beats(case, conn, b"".join(pdu for pdu, _, _ in streams[conn][sent[conn]:]))
+    case.drain()
+    for conn in streams:
+        if any(status_of(event) for event in case.model.events if event.conn == conn):
+            fail(case, f"connection {conn} failed a check")
+    case.refill = None
+    return case.finish()
+
+
+def case_save_after_switch():
+    case = model_case("save_after_switch", 2218, "Connections 0 and 1 each send the first 8 to 20 bytes of an "
+                      "H2CData header in one beat, one after the other, and then the rest of the header, with "
+                      "or without data, so every header beat is followed by the other connection's beat and its "
+                      "saved bytes must not land in the context that has just opened. Connection 3 then sends "
+                      "CapsuleCmd headers in pieces between the data beats of connection 2.",
+                      "context_pipeline 18")
+    case.push_pages(12)
+    case.refill = (6, 12)
+    digests = {0: (0, 0), 1: (1, 1), 2: (0, 1)}
+    starts = {0: 0, 1: 33, 2: 70}
+    pdus = {}
+    for conn, (hd, dd) in digests.items():
+        count, high = (20, 120) if conn < 2 else (6, 700)
+        lengths = unaligned_lengths(case, count, 1, high, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus[conn] = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 4))
+    case.open_connections([0, 1, 2, 3])
+    case.enable_digests(1)
+    case.enable_digests(2, hd=False, dd=True)
+    case.enable_digests(3, hd=True, dd=False)
+
+    # both headers in two beats each, A B A B or B A B A
+    for number in range(len(pdus[0])):
+        order = (0, 1) if number % 2 == 0 else (1, 0)
+        cuts = {}
+        for conn in order:
+            pdu, _, _ = pdus[conn][number]
+            cuts[conn] = case.random.randint(8, 20)
+            case.beat(conn, pdu[:cuts[conn]])
+        for conn in order:
+            pdu, header_end, _ = pdus[conn][number]
+            end = case.random.choice((header_end, min(len(pdu), cuts[conn] + 32)))
+            case.beat(conn, pdu[cuts[conn]:end])
+            cuts[conn] = end
+        for conn in order:
+            cut_beats(case, conn, pdus[conn][number][0][cuts[conn]:])
+
+    # capsule header pieces between data beats of another connection
+    data = b"".join(pdu for pdu, _, _ in pdus[2])
+    commands = b"".join(capsule(sqe(case.random, 0x900 + number), case.random.randbytes(number * 9), hd=True)
+                        for number in range(8))
+    while data or commands:
+        if data:
+            size = case.random.randint(5, 31)
+            case.beat(2, data[:size])
+            data = data[size:]
+        if commands:
+            size = case.random.randint(8, 16)
+            case.beat(3, commands[:size])
+            commands = commands[size:]
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a PDU failed a check")
+    case.refill = None
+    return case.finish()
+
 CASES = {
     "workload": case_workload,
     "interleave": case_interleave,
@@ -1822,6 +2015,9 @@ CASES = {
     "writeback_room": case_writeback_room,
     "open_context_flush": case_open_context_flush,
     "eviction_parse_result": case_eviction_parse_result,
+    "save_bypass": case_save_bypass,
+    "save_to_buffer": case_save_to_buffer,
+    "save_after_switch": case_save_after_switch,
 }
 
 

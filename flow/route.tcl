@@ -21,16 +21,15 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set drc_report [stage_report 5_route_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_global_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 \
+  -drc_report_iter_step 8 -verbose 1
 
 # ANTENNAS
 # Each repair adds diodes whose nets are routed again.
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file [stage_report 5_route_antennas.txt]]} break
   repair_antennas
-  detailed_route -output_drc $drc_report -bottom_routing_layer $min_global_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file [stage_report 5_route_antennas.txt]
 

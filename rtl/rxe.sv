@@ -109,6 +109,9 @@ module rxe #(
   logic [1:0][255:0] chunk_data;
   logic [7:0]        chunk_conn;
   logic              chunk_close;
+  logic [58:0]       chunk_addr_next;
+  logic [7:0]        chunk_conn_next;
+  logic [4:0]        chunk_first_next;
   logic              staging_room;
   logic [1:0]        event_push;
   logic [1:0][63:0]  event_data;
@@ -153,6 +156,9 @@ module rxe #(
     .chunk_data   (chunk_data),
     .chunk_conn   (chunk_conn),
     .chunk_close  (chunk_close),
+    .chunk_addr_next  (chunk_addr_next),
+    .chunk_conn_next  (chunk_conn_next),
+    .chunk_first_next (chunk_first_next),
     .staging_room (staging_room),
     .event_push   (event_push),
     .event_data   (event_data),
@@ -199,6 +205,9 @@ module rxe #(
     .chunk_data     (chunk_data),
     .chunk_conn     (chunk_conn),
     .chunk_close    (chunk_close),
+    .chunk_addr_next  (chunk_addr_next),
+    .chunk_conn_next  (chunk_conn_next),
+    .chunk_first_next (chunk_first_next),
     .staging_room   (staging_room),
     .lines_closed   (lines_closed),
     .lines_accepted (lines_accepted),

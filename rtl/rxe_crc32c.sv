@@ -1,8 +1,8 @@
 // CRC32C update over a byte range of a beat, using one fixed 32-byte frame.
 module rxe_crc32c (
   input  logic [255:0] data,
-  input  logic [5:0]   low,         // first lane of the range
-  input  logic [3:0][5:0] high,     // lane after the last byte (low <= high <= 32), a copy per lane group
+  input  logic [5:0]   count,       // bytes in the range, 0 to 32
+  input  logic [3:0][5:0] high,     // lane after the last byte (count <= high <= 32), a copy per lane group
   input  logic [31:0]  state_in,    // CRC register before the range
   output logic [31:0]  state_out
 );
@@ -21,18 +21,18 @@ module rxe_crc32c (
     return mask;
   endfunction
 
-  logic [5:0]   count;
   logic [5:0][255:0] levels;
   logic [255:0] rotated;
   logic [255:0] byte_keep;
-  logic [287:0] state_shifted;
-  logic [255:0] frame;
-  logic [31:0]  frame_crc;
+  logic [32:0]  count_is;
+  logic [287:0] state_placed;
+  logic [255:0] data_frame;
+  logic [31:0]  data_crc;
+  logic [31:0]  state_crc;
 
   // ALIGN RANGE TO FRAME END
   // Lane high-1 lands in frame byte 31 and leading bytes are cleared, so the
   // state can be folded in at the first valid byte for any length.
-  assign count = high[0] - low;
   assign levels[0] = data;
 
   for (genvar level = 0; level < 5; level++) begin : g_level
@@ -51,18 +51,30 @@ module rxe_crc32c (
   end
 
   // FOLD STATE AT FIRST BYTE
-  // The state goes to frame byte 32-count after the data is aligned, so it
-  // skips the rotation. State bytes that fall past the frame end were never
-  // shifted through the polynomial and pass straight to the output.
-  assign state_shifted = {state_in, 256'b0} >> {count, 3'b000};
-  assign frame = (rotated & byte_keep) ^ state_shifted[255:0];
+  // State byte b goes to frame byte 32-count+b after the data is aligned, so
+  // it skips the rotation. The state arrives last, so it is placed by a
+  // one-hot select on the count and has its own XOR trees, which join the
+  // data's only at the output. State bytes that fall past the frame end
+  // were never shifted through the polynomial and pass straight out.
+  always_comb begin
+    for (int v = 0; v <= 32; v++)
+      count_is[v] = count == 6'(v);
+    state_placed = '0;
+    for (int v = 0; v <= 32; v++) begin
+      for (int b = 0; b < 4; b++)
+        state_placed[8*(32 - v + b) +: 8] = state_placed[8*(32 - v + b) +: 8] | (state_in[8*b +: 8] & {8{count_is[v]}});
+    end
+  end
+
+  assign data_frame = rotated & byte_keep;
 
   // FRAME MATRIX
   for (genvar b = 0; b < 32; b++) begin : g_column
     localparam logic [255:0] MASK = column_mask(5'(b));
-    assign frame_crc[b] = ^(frame & MASK);
+    assign data_crc[b] = ^(data_frame & MASK);
+    assign state_crc[b] = ^(state_placed[255:0] & MASK);
   end
 
-  assign state_out = frame_crc ^ state_shifted[287:256];
+  assign state_out = data_crc ^ state_crc ^ state_placed[287:256];
 
 endmodule

@@ -3,10 +3,10 @@ module rxe_digest (
   input  logic         clk,
   input  logic [255:0] beat_data,
   input  logic [31:0]  carried_state,   // connection CRC register before this pass
-  input  logic [5:0]   primary_low,
+  input  logic [5:0]   primary_count,
   input  logic [3:0][5:0] primary_high,   // a copy per group of eight lanes
   input  logic         primary_init,
-  input  logic [5:0]   secondary_low,     // the secondary range always starts a CRC
+  input  logic [5:0]   secondary_count,   // the secondary range always starts a CRC
   input  logic [5:0]   secondary_high,
   output logic [31:0]  primary_state,     // registered at edge 4
   output logic [31:0]  secondary_state,
@@ -25,7 +25,7 @@ module rxe_digest (
   // section from the previous pass of the connection.
   rxe_crc32c u_primary_crc (
     .data      (beat_data),
-    .low       (primary_low),
+    .count     (primary_count),
     .high      (primary_high),
     .state_in  (primary_init ? 32'hFFFFFFFF : carried_state),
     .state_out (primary_next)
@@ -33,7 +33,7 @@ module rxe_digest (
 
   rxe_crc32c u_secondary_crc (
     .data      (beat_data),
-    .low       (secondary_low),
+    .count     (secondary_count),
     .high      ({4{secondary_high}}),
     .state_in  (32'hFFFFFFFF),
     .state_out (secondary_next)

@@ -153,12 +153,21 @@ module rxe_events (
   // EVENT PORT
   // Counts are modulo 256 and never more than 64 lines apart. The head may
   // leave once its closed count minus the accepted count is zero or negative.
+  logic [7:0] head_closed;
   logic [7:0] lines_short;
   logic       lines_done;
   logic       release_head;
   logic       port_load;
 
-  assign lines_short = entry_closed[head] - accepted_seen;
+  // The head entry's closed count is copied into a register at the edge
+  // that makes it the head, so the release decision starts at a flop. An
+  // event is ripe only long after its count was written, so the copy is
+  // never older than the entry when it is used.
+  always_ff @(posedge clk) begin
+    head_closed <= pop ? entry_closed[head + 5'd1] : entry_closed[head];
+  end
+
+  assign lines_short = head_closed - accepted_seen;
   assign lines_done = lines_short == 8'd0 || lines_short[7];
   assign release_head = ripe != 6'd0 && lines_done && !rst;
   assign port_load = !evt_valid || evt_ready;

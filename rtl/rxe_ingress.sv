@@ -43,7 +43,6 @@ module rxe_ingress (
   input  logic [71:0]    next_header_write,
 
   input  logic           late_valid,         // late fields of the edge-4 pass, written at edge 5
-  input  logic [7:0]     late_conn,
   input  logic [31:0]    late_crc,
   input  logic           late_residue_write,
   input  logic [255:0]   late_residue,
@@ -53,12 +52,12 @@ module rxe_ingress (
   input  logic           late_complete,
   input  logic           late_stop,
 
-  input  logic [7:0]     read_conn,          // late fields read in cycle 4-5
-  output logic [255:0]   read_residue,
+  output logic [255:0]   read_residue,       // late fields of the edge-4 pass
   output logic [58:0]    read_chunk,
   output logic           read_complete,
 
   input  logic           stage3_valid,       // passes whose late fields are still due
+  input  logic           stage3_write,
   input  logic [7:0]     stage3_conn,
   input  logic           stage4_valid,
   input  logic [7:0]     stage4_conn,
@@ -93,7 +92,9 @@ module rxe_ingress (
     end
   end
 
-  assign sweep_busy = rst || sweep_active;
+  // The sweep flag sets at the first edge of a core reset, so it stands for
+  // the reset as well and the status bit does not wait for the reset tree.
+  assign sweep_busy = sweep_active;
 
   // INPUT REGISTER AT THE PINS
   // Captured every cycle with no logic in front, so acceptance is formed
@@ -121,22 +122,55 @@ module rxe_ingress (
 
   assign accepted = pin_valid && ready_delayed;
 
+  // BEAT STORE
+  // Every accepted beat is written at once into the next of four entries,
+  // and the skid buffer and stages 1 and 2 carry only its index, so no wide
+  // register along the strip waits for the stage moves. Beats leave the
+  // store in order and at most four are held, from acceptance to the end of
+  // their parse, so the next entry is always free or freed at that edge.
+  localparam int STORE = 4;
+
+  logic [1:0]              store_next;         // entry of the next accepted beat
+  logic [STORE-1:0][255:0] store_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      store_next <= 2'd0;
+    else if (accepted)
+      store_next <= store_next + 2'd1;
+  end
+
+  for (genvar e = 0; e < STORE; e++) begin : g_store
+    logic entry_clock;
+
+    rxe_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (accepted && store_next == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      store_data[e] <= pin_data;
+    end
+  end
+
   // SKID BUFFER
   logic [1:0]         skid_count;
   logic               skid_head;          // entry holding the older beat
   logic [1:0][7:0]    skid_conn;
   logic [1:0][5:0]    skid_bytes;
-  logic [1:0][255:0]  skid_data;
+  logic [1:0][1:0]    skid_index;
 
   logic         head_valid;
   logic [7:0]   head_conn;
   logic [5:0]   head_bytes;
-  logic [255:0] head_data;
+  logic [1:0]   head_index;
 
   assign head_valid = skid_count != 2'd0 || accepted;
   assign head_conn = skid_count != 2'd0 ? skid_conn[skid_head] : pin_conn;
   assign head_bytes = skid_count != 2'd0 ? skid_bytes[skid_head] : pin_bytes;
-  assign head_data = skid_count != 2'd0 ? skid_data[skid_head] : pin_data;
+  assign head_index = skid_count != 2'd0 ? skid_index[skid_head] : store_next;
 
   // CONTEXT SLOTS
   // Slot 0 holds the context of the connection at the parse stage, the others
@@ -159,14 +193,14 @@ module rxe_ingress (
   logic         stage1_valid;
   logic [7:0]   stage1_conn;
   logic [5:0]   stage1_bytes;
-  logic [255:0] stage1_data;
+  logic [1:0]   stage1_index;
   logic         stage1_ready;        // SRAM data for stage 1 arrives this cycle
 
   logic         stage2_valid;
   logic [7:0]   stage2_conn;
   logic [5:0]   stage2_bytes;
   logic [5:0]   stage2_start;
-  logic [255:0] stage2_data;
+  logic [1:0]   stage2_index;
   logic [255:0] stage2_parse_data;
   logic         stage2_claimed;
 
@@ -507,19 +541,12 @@ module rxe_ingress (
     end
   end
 
-  logic stage1_clock;
-
-  rxe_clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (stage1_load),
-    .test_enable (scan_en),
-    .gated_clk   (stage1_clock)
-  );
-
-  always_ff @(posedge stage1_clock) begin
-    stage1_conn <= head_conn;
-    stage1_bytes <= head_bytes;
-    stage1_data <= head_data;
+  always_ff @(posedge clk) begin
+    if (stage1_load) begin
+      stage1_conn <= head_conn;
+      stage1_bytes <= head_bytes;
+      stage1_index <= head_index;
+    end
   end
 
   // SKID
@@ -538,20 +565,16 @@ module rxe_ingress (
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_skid
-    logic entry_clock;
-
-    rxe_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (pin_to_skid && skid_write == 1'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      skid_conn[e] <= pin_conn;
-      skid_bytes[e] <= pin_bytes;
-      skid_data[e] <= pin_data;
+  // An entry takes every accepted beat it is next in line for. A beat that
+  // goes straight to stage 1 so lands in a free entry, which keeps the
+  // enable off the stage moves.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (accepted && skid_write == 1'(e)) begin
+        skid_conn[e] <= pin_conn;
+        skid_bytes[e] <= pin_bytes;
+        skid_index[e] <= store_next;
+      end
     end
   end
 
@@ -577,40 +600,39 @@ module rxe_ingress (
       stage2_start <= pass_end;
   end
 
-  logic stage2_clock;
-
-  rxe_clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (stage1_advance),
-    .test_enable (scan_en),
-    .gated_clk   (stage2_clock)
-  );
-
-  always_ff @(posedge stage2_clock) begin
-    stage2_conn <= stage1_conn;
-    stage2_bytes <= stage1_bytes;
+  always_ff @(posedge clk) begin
+    if (stage1_advance) begin
+      stage2_conn <= stage1_conn;
+      stage2_bytes <= stage1_bytes;
+      stage2_index <= stage1_index;
+    end
   end
 
   // The parse stage and the open context form a one-cycle loop at the west
-  // end of the datapath, while the later stages take the beat along the
-  // lanes. Each has its own copy of the beat register, so the parse copy can
-  // sit beside the slices and the loop does not cross the strip. Both copies
-  // are kept processes, because synthesis merges identical flops.
-  (* keep *)
-  always_ff @(posedge stage2_clock) begin
-    stage2_data <= stage1_data;
-  end
+  // end of the datapath, while the later stages take the beat from the store
+  // along the lanes. The parse has its own copy of the beat, so that it can
+  // sit beside the slices and the loop does not cross the strip. The copy
+  // loads on the late stage advance, which is kept off the clock gate: the
+  // gate opens whenever stage 1 holds a beat and the advance holds the value.
+  logic parse_clock;
 
-  (* keep *)
-  always_ff @(posedge stage2_clock) begin
-    stage2_parse_data <= stage1_data;
+  rxe_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clock)
+  );
+
+  always_ff @(posedge parse_clock) begin
+    if (stage1_advance)
+      stage2_parse_data <= store_data[stage1_index];
   end
 
   assign beat_valid = stage2_valid;
   assign beat_conn = stage2_conn;
   assign beat_bytes = stage2_bytes;
   assign beat_start = stage2_start;
-  assign beat_data = stage2_data;
+  assign beat_data = store_data[stage2_index];
   assign beat_parse_data = stage2_parse_data;
 
   assign context_state = slot_state[0];
@@ -638,6 +660,12 @@ module rxe_ingress (
   assign switch_target = !slot_valid[0] ? '0 : (stage1_buffered ? stage1_buffer_hit : first_free);
   assign flush_target = fw_flush ? first_free : '0;
 
+  // Entry taking the open context, for a cycle that keeps it and for one that switches it
+  logic [1:0][BUFFERED-1:0] evict_target;
+
+  assign evict_target[0] = flush_target;
+  assign evict_target[1] = switch_target;
+
   // Open context with this cycle's parse result applied, as it leaves slot 0
   logic [1:0]   out_state;
   logic [15:0]  out_offset;
@@ -664,25 +692,25 @@ module rxe_ingress (
   // write mask so end at this register instead of running through the slot
   // moves. The pass is at stage 3 meanwhile, which keeps its context from
   // being written back or drained for firmware until the bytes have landed.
-  logic         save_valid;
-  logic         save_open;           // the saving connection is still the open one
-  logic [7:0]   save_conn;
-  logic [71:0]  save_mask;
-  logic [255:0] save_data;
-  logic         save_clock;
+  logic [71:0]         open_mask;          // bytes landing in the open context
+  logic [71:0]         save_mask;          // bytes landing in a buffer entry
+  logic [BUFFERED-1:0] save_buffer;        // the saving context was pushed into this entry
+  logic [255:0]        save_data;
+  logic                save_clock;
 
+  // Where the bytes land is settled at the parse edge, so slot 0's bypass,
+  // which the parse stage reads, has a select per byte straight from a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
-      save_valid <= 1'b0;
-      save_open <= 1'b0;
+      open_mask <= '0;
+      save_buffer <= '0;
     end else begin
-      save_valid <= parse_write;
-      save_open <= parse_write && !open_switch && !fw_flush;
+      open_mask <= (parse_write && !open_switch && !fw_flush) ? next_header_write : '0;
+      save_buffer <= parse_write ? evict_target[open_switch] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    save_conn <= slot_conn[0];
     save_mask <= parse_write ? next_header_write : '0;
   end
 
@@ -700,16 +728,14 @@ module rxe_ingress (
   // Each slot's header with the bytes on their way applied where it holds
   // the saving connection. The slot moves carry these, and slot 0's is what
   // the parse stage sees.
-  logic [SLOTS-1:0]        save_here;
   logic [SLOTS-1:0][575:0] landed_header;
 
   always_comb begin
-    save_here[0] = save_open;
-    for (int j = 0; j < BUFFERED; j++)
-      save_here[j + 1] = save_valid && slot_valid[j + 1] && slot_conn[j + 1] == save_conn;
-    for (int k = 0; k < SLOTS; k++) begin
-      for (int q = 0; q < 72; q++)
-        landed_header[k][8*q +: 8] = (save_here[k] && save_mask[q]) ? save_data[8*(q % 32) +: 8] : slot_header[k][8*q +: 8];
+    for (int q = 0; q < 72; q++) begin
+      landed_header[0][8*q +: 8] = open_mask[q] ? save_data[8*(q % 32) +: 8] : slot_header[0][8*q +: 8];
+      for (int j = 0; j < BUFFERED; j++)
+        landed_header[j + 1][8*q +: 8] = (save_buffer[j] && save_mask[q]) ? save_data[8*(q % 32) +: 8]
+                                                                           : slot_header[j + 1][8*q +: 8];
     end
   end
 
@@ -729,10 +755,6 @@ module rxe_ingress (
   logic [1:0][SLOTS-1:0]          move_complete;
   logic [1:0][SLOTS-1:0][58:0]    move_chunk;
   logic [1:0][SLOTS-1:0][575:0]   move_header;
-  logic [1:0][BUFFERED-1:0]       evict_target;
-
-  assign evict_target[0] = flush_target;
-  assign evict_target[1] = switch_target;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -812,15 +834,43 @@ module rxe_ingress (
   // The edge-4 pass writes its connection wherever that context lives after
   // this edge's moves, so a late field follows the context. The entry of the
   // edge-4 connection is never written back in the same cycle.
+  // Where the connection lives is worked out one cycle ahead, from the next
+  // slot contents and the stage-3 connection, so the wide late writes start
+  // at flops.
   logic [1:0][SLOTS-1:0]   late_target;
-  logic                    late_open;
-  logic [BUFFERED-1:0]     late_buffer;
+  logic                    late_open;          // the edge-4 connection is open
+  logic [BUFFERED-1:0]     late_buffer;        // the edge-4 connection waits in this entry
+  logic                    late_stage1;        // the edge-4 connection is at stage 1
+  logic [1:0]              late_open_next;
+  logic [1:0][BUFFERED-1:0] late_buffer_next;
 
-  assign late_open = slot_valid[0] && slot_conn[0] == late_conn;
+  always_comb begin
+    late_open_next[0] = slot_valid[0] && !fw_flush && slot_conn[0] == stage3_conn;
+    late_open_next[1] = stage1_conn == stage3_conn;
+    for (int m = 0; m < 2; m++) begin
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (evict_target[m][j])
+          late_buffer_next[m][j] = slot_conn[0] == stage3_conn;
+        else
+          late_buffer_next[m][j] = slot_valid[j + 1] && !retire[j] && !(m == 1 && stage1_buffered && stage1_buffer_hit[j])
+                                   && slot_conn[j + 1] == stage3_conn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_open <= 1'b0;
+      late_buffer <= '0;
+    end else begin
+      late_open <= late_open_next[open_switch];
+      late_buffer <= late_buffer_next[open_switch];
+    end
+    late_stage1 <= stage1_load ? head_conn == stage3_conn : stage1_conn == stage3_conn;
+  end
 
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
-      late_buffer[j] = slot_valid[j + 1] && slot_conn[j + 1] == late_conn;
       for (int m = 0; m < 2; m++) begin
         if (evict_target[m][j])
           late_target[m][j + 1] = late_valid && late_open;
@@ -829,7 +879,7 @@ module rxe_ingress (
       end
     end
     late_target[0][0] = late_valid && late_open && !fw_flush;
-    late_target[1][0] = late_valid && stage1_conn == late_conn;
+    late_target[1][0] = late_valid && late_stage1;
   end
 
   logic [1:0][SLOTS-1:0][1:0]   final_state;
@@ -898,18 +948,41 @@ module rxe_ingress (
 
   // LATE READ
   always_comb begin
-    logic [575:0] header_value;
-    header_value = slot_header[0];
     read_chunk = slot_chunk[0];
     read_complete = slot_complete[0];
     for (int j = 0; j < BUFFERED; j++) begin
-      if (slot_valid[j + 1] && slot_conn[j + 1] == read_conn) begin
-        header_value = slot_header[j + 1];
+      if (late_buffer[j]) begin
         read_chunk = slot_chunk[j + 1];
         read_complete = slot_complete[j + 1];
       end
     end
-    read_residue = header_value[511:256];
+  end
+
+  // RESIDUE READ
+  // The residue is read while the pass is at stage 3 and registered at the
+  // merge, so the residue loop crosses the strip once per cycle. It cannot
+  // change before stage 4: the pass ahead skips its residue write when this
+  // one is of the same connection, and a payload pass saves no header bytes.
+  logic [255:0] residue_value;
+  logic         residue_clock;
+
+  always_comb begin
+    residue_value = slot_header[0][511:256];
+    for (int j = 0; j < BUFFERED; j++) begin
+      if (slot_valid[j + 1] && slot_conn[j + 1] == stage3_conn)
+        residue_value = slot_header[j + 1][511:256];
+    end
+  end
+
+  rxe_clock_gate u_residue_gate (
+    .clk         (clk),
+    .enable      (stage3_write),
+    .test_enable (scan_en),
+    .gated_clk   (residue_clock)
+  );
+
+  always_ff @(posedge residue_clock) begin
+    read_residue <= residue_value;
   end
 
   // INPUT READY

@@ -36,10 +36,11 @@ module rxe_parse_slice #(
   output logic             data_range,          // digested data bytes in the segment
   output logic [5:0]       header_low,
   output logic [5:0]       header_high,
+  output logic [5:0]       header_count,        // header_high - header_low, formed in parallel
   output logic             header_init,
   output logic             header_check,
-  output logic [5:0]       data_low,
   output logic [5:0]       data_high,
+  output logic [5:0]       data_count,
   output logic             data_init,
   output logic             data_check,
   output logic [1:0]       crc_end,             // 0 none, 1 header engine, 2 data engine
@@ -222,6 +223,7 @@ module rxe_parse_slice #(
     logic [3:0]       past_stop;
     logic [3:0][16:0] take_end;
     logic [3:0][5:0]  end_lane;
+    logic [3:0][5:0]  end_count;         // end_lane - start
     logic [3:0]       end_done;
     logic [3:0][71:0] stop_mask;
 
@@ -245,6 +247,7 @@ module rxe_parse_slice #(
         past_stop[c] = far || near_end >= {1'b0, class_stop[c]};
         take_end[c] = past_stop[c] ? {9'b0, class_stop[c]} : natural_end;
         end_lane[c] = past_stop[c] ? class_stop[c][5:0] + start - offset[5:0] : beat_bytes;
+        end_count[c] = past_stop[c] ? class_stop[c][5:0] - offset[5:0] : available;
         end_done[c] = end_lane[c] >= beat_bytes;
         for (int q = 0; q < 72; q++)
           stop_mask[c][q] = 8'(q) < class_stop[c];
@@ -255,6 +258,7 @@ module rxe_parse_slice #(
     logic        completes;
     logic [16:0] header_take_end;
     logic [5:0]  header_end_lane;
+    logic [5:0]  header_end_count;
     logic        header_taken_any;
     logic        header_live;
 
@@ -265,9 +269,11 @@ module rxe_parse_slice #(
     always_comb begin
       header_take_end = '0;
       header_end_lane = '0;
+      header_end_count = '0;
       for (int c = 0; c < 4; c++) begin
         header_take_end = header_take_end | (take_end[c] & {17{class_hot[c]}});
         header_end_lane = header_end_lane | (end_lane[c] & {6{class_hot[c]}});
+        header_end_count = header_end_count | (end_count[c] & {6{class_hot[c]}});
       end
     end
 
@@ -300,6 +306,7 @@ module rxe_parse_slice #(
     logic [5:0]  write_from;
     logic [5:0]  write_to;
     logic [5:0]  write_count;
+    logic [4:0]  data_low;
     logic        body;
     logic        data_digested;
 
@@ -372,13 +379,15 @@ module rxe_parse_slice #(
     assign header_range = header_live && header_digested && header_taken_any;
     assign header_low = start;
     assign header_high = header_end_lane;
+    assign header_count = header_end_count;
     assign header_init = at_start;
     assign header_check = completes && header_digested;
 
     assign data_digested = body && held_has_data && held_data_flag;
     assign data_range = data_digested && body_length > write_from;
-    assign data_low = start + write_from;
+    assign data_low = start[4:0] + write_from[4:0];
     assign data_high = start + body_length;
+    assign data_count = body_length - write_from;
     assign data_init = !pad_left[16];
     assign data_check = pdu_end && data_digested;
 
@@ -406,7 +415,7 @@ module rxe_parse_slice #(
     assign merge_lane = write_start ? start_lane_of_data : lane_in;
     assign merge_first = write_start ? start_lane_of_data : residue_first_in;
     assign merge_end = {1'b0, merge_lane} + write_count;
-    assign rotate_amount = merge_lane - data_low[4:0];
+    assign rotate_amount = merge_lane - data_low;
     assign merge_full = merge_end[5];
     assign merge_second = merge_end > 6'd32 && write_end;
     assign merge_last = merge_end[5] ? 5'd31 : merge_end[4:0] - 5'd1;
@@ -444,11 +453,12 @@ module rxe_parse_slice #(
     assign header_range = live && !type_error && header_digested;
     assign header_low = start;
     assign header_high = beat_bytes;
+    assign header_count = available;
     assign header_init = 1'b1;
     assign header_check = 1'b0;
     assign data_range = 1'b0;
-    assign data_low = 6'd0;
     assign data_high = 6'd0;
+    assign data_count = 6'd0;
     assign data_init = 1'b1;
     assign data_check = 1'b0;
     assign crc_end = header_range ? 2'd1 : 2'd0;

@@ -19,6 +19,9 @@ module rxe_pipe #(
   output logic [1:0][255:0]   chunk_data,
   output logic [7:0]          chunk_conn,
   output logic                chunk_close,
+  output logic [58:0]         chunk_addr_next,     // chunk_addr, chunk_conn and chunk_first[0] after this edge
+  output logic [7:0]          chunk_conn_next,
+  output logic [4:0]          chunk_first_next,
   input  logic                staging_room,
 
   output logic [1:0]          event_push,
@@ -103,6 +106,7 @@ module rxe_pipe #(
   logic         tag_fw_block;
 
   logic         stage3_valid;
+  logic         stage3_write;
   logic [7:0]   stage3_conn;
   logic         stage4_valid;
   logic [7:0]   stage4_conn;
@@ -145,7 +149,6 @@ module rxe_pipe #(
     .next_header           (next_header),
     .next_header_write     (next_header_write),
     .late_valid            (late_valid),
-    .late_conn             (stage4_conn),
     .late_crc              (late_crc),
     .late_residue_write    (late_residue_write),
     .late_residue          (late_residue),
@@ -154,11 +157,11 @@ module rxe_pipe #(
     .late_complete_write   (late_complete_write),
     .late_complete         (late_complete),
     .late_stop             (late_stop),
-    .read_conn             (stage4_conn),
     .read_residue          (read_residue),
     .read_chunk            (read_chunk),
     .read_complete         (read_complete),
     .stage3_valid          (stage3_valid),
+    .stage3_write          (stage3_write),
     .stage3_conn           (stage3_conn),
     .stage4_valid          (stage4_valid),
     .stage4_conn           (stage4_conn),
@@ -178,9 +181,11 @@ module rxe_pipe #(
   // EDGE-3 REGISTERS
   logic                        late_fail;
   logic                        stage3_kill;
+  logic                        stage3_same_conn;       // the pass just ahead is of the same connection
+  logic                        stage3_same_two;        // so is the pass two ahead
   logic [31:0]                 stage3_crc;
   logic [SLICES-1:0]           stage3_slice;
-  logic [1:0][5:0]             stage3_engine_low;
+  logic [1:0][5:0]             stage3_engine_count;
   logic [3:0][5:0]             stage3_primary_high;    // one copy per group of eight lanes
   logic [5:0]                  stage3_secondary_high;
   logic                        stage3_engine_init;
@@ -200,7 +205,6 @@ module rxe_pipe #(
   logic [SLICES-1:0]           stage3_event_transfer;
   logic [127:0]                stage3_event_header;
   logic [SLICES-1:0][7:0]      stage3_pdu_type;
-  logic                        stage3_write;
   logic                        stage3_write_end;
   logic                        stage3_merge_full;
   logic                        stage3_merge_second;
@@ -229,10 +233,11 @@ module rxe_pipe #(
   logic [SLICES-1:0]            slice_data_range;
   logic [SLICES-1:0][5:0]       slice_header_low;
   logic [SLICES-1:0][5:0]       slice_header_high;
+  logic [SLICES-1:0][5:0]       slice_header_count;
   logic [SLICES-1:0]            slice_header_init;
   logic [SLICES-1:0]            slice_header_check;
-  logic [SLICES-1:0][5:0]       slice_data_low;
   logic [SLICES-1:0][5:0]       slice_data_high;
+  logic [SLICES-1:0][5:0]       slice_data_count;
   logic [SLICES-1:0]            slice_data_init;
   logic [SLICES-1:0]            slice_data_check;
   logic [SLICES-1:0][1:0]       slice_crc_end;
@@ -320,10 +325,11 @@ module rxe_pipe #(
     .data_range        (slice_data_range[0]),
     .header_low        (slice_header_low[0]),
     .header_high       (slice_header_high[0]),
+    .header_count      (slice_header_count[0]),
     .header_init       (slice_header_init[0]),
     .header_check      (slice_header_check[0]),
-    .data_low          (slice_data_low[0]),
     .data_high         (slice_data_high[0]),
+    .data_count        (slice_data_count[0]),
     .data_init         (slice_data_init[0]),
     .data_check        (slice_data_check[0]),
     .crc_end           (slice_crc_end[0]),
@@ -386,10 +392,11 @@ module rxe_pipe #(
       .data_range        (slice_data_range[1]),
       .header_low        (slice_header_low[1]),
       .header_high       (slice_header_high[1]),
+      .header_count      (slice_header_count[1]),
       .header_init       (slice_header_init[1]),
       .header_check      (slice_header_check[1]),
-      .data_low          (slice_data_low[1]),
       .data_high         (slice_data_high[1]),
+      .data_count        (slice_data_count[1]),
       .data_init         (slice_data_init[1]),
       .data_check        (slice_data_check[1]),
       .crc_end           (slice_crc_end[1]),
@@ -434,10 +441,11 @@ module rxe_pipe #(
     assign slice_data_range[1] = 1'b0;
     assign slice_header_low[1] = 6'd0;
     assign slice_header_high[1] = 6'd0;
+    assign slice_header_count[1] = 6'd0;
     assign slice_header_init[1] = 1'b1;
     assign slice_header_check[1] = 1'b0;
-    assign slice_data_low[1] = 6'd0;
     assign slice_data_high[1] = 6'd0;
+    assign slice_data_count[1] = 6'd0;
     assign slice_data_init[1] = 1'b1;
     assign slice_data_check[1] = 1'b0;
     assign slice_crc_end[1] = 2'd0;
@@ -482,8 +490,8 @@ module rxe_pipe #(
   // secondary one starts a CRC for the second.
   logic       first_header;
   logic       first_range;
-  logic [5:0] first_low;
   logic [5:0] first_high;
+  logic [5:0] first_count;
   logic       first_init;
   logic       first_check;
   logic       second_range;
@@ -491,8 +499,8 @@ module rxe_pipe #(
 
   assign first_header = slice_header_range[0];
   assign first_range = slice_header_range[0] || slice_data_range[0];
-  assign first_low = first_header ? slice_header_low[0] : slice_data_low[0];
   assign first_high = first_header ? slice_header_high[0] : slice_data_high[0];
+  assign first_count = first_header ? slice_header_count[0] : slice_data_count[0];
   assign first_init = first_header ? slice_header_init[0] : slice_data_init[0];
   assign first_check = first_header ? slice_header_check[0] : slice_data_check[0];
   assign second_range = second_runs && slice_header_range[1];
@@ -513,9 +521,12 @@ module rxe_pipe #(
   always_ff @(posedge clk) begin
     stage3_kill <= late_fail && beat_conn == stage4_conn;
     stage3_conn <= beat_conn;
+    stage3_same_conn <= beat_conn == stage3_conn;
+    stage3_same_two <= beat_conn == stage4_conn;
     stage3_crc <= context_crc;
     stage3_slice <= pass_slice;
-    stage3_engine_low <= {slice_header_low[1], first_range ? first_low : slice_header_low[1]};
+    stage3_engine_count <= {second_range && first_range ? slice_header_count[1] : 6'd0,
+                            first_range ? first_count : (second_range ? slice_header_count[1] : 6'd0)};
     stage3_secondary_high <= second_range && first_range ? slice_header_high[1] : slice_header_low[1];
     stage3_engine_init <= first_range ? first_init : second_range;
     stage3_engine_check <= {1'b0, first_range && first_check};
@@ -554,13 +565,12 @@ module rxe_pipe #(
     end
   end
 
-  // Header fields for the checks after the parse stage
+  // Header fields for the checks after the parse stage. They load every
+  // cycle and are read only after a pass that completed a header.
   always_ff @(posedge clk) begin
-    if (header_complete) begin
-      stage3_common_header <= common_header;
-      stage3_data_length <= data_length;
-      stage3_digests <= {context_data_digest, context_header_digest};
-    end
+    stage3_common_header <= common_header;
+    stage3_data_length <= data_length;
+    stage3_digests <= {context_data_digest, context_header_digest};
   end
 
   logic beat_clock;
@@ -577,12 +587,14 @@ module rxe_pipe #(
   end
 
   // SQE is held from edge 3 until the capsule unit has taken its rows, so no
-  // other SQE may pass the parse stage before sqe_ready returns.
+  // other SQE may pass the parse stage before sqe_ready returns. The register
+  // loads at every pass that could complete an SQE, because the header
+  // completion is too late for the clock gate.
   logic sqe_clock;
 
   rxe_clock_gate u_sqe_gate (
     .clk         (clk),
-    .enable      (beat_valid && sqe_now),
+    .enable      (beat_valid && allow_sqe),
     .test_enable (scan_en),
     .gated_clk   (sqe_clock)
   );
@@ -653,7 +665,7 @@ module rxe_pipe #(
 
   // DIGESTS
   logic              stage5_valid;
-  logic [7:0]        stage5_conn;
+  logic              stage4_same_conn;    // the pass ahead of stage 4 is of the same connection
   logic [31:0]       stage5_crc;
   logic [31:0]       stage4_crc;
   logic [31:0]       carried_crc;
@@ -661,11 +673,13 @@ module rxe_pipe #(
   logic [1:0]        engine_match;
 
   // The connection's CRC register comes from the pass ahead when it is of
-  // the same connection, because its write-back lands only at edge 5.
+  // the same connection, because its write-back lands only at edge 5. The
+  // connection compares are made a cycle early, so the state loop starts at
+  // flops.
   always_comb begin
-    if (stage4_valid && stage4_conn == stage3_conn)
+    if (stage4_valid && stage3_same_conn)
       carried_crc = stage4_crc;
-    else if (stage5_valid && stage5_conn == stage3_conn)
+    else if (stage5_valid && stage3_same_two)
       carried_crc = stage5_crc;
     else
       carried_crc = stage3_crc;
@@ -675,10 +689,10 @@ module rxe_pipe #(
     .clk           (clk),
     .beat_data     (stage3_data),
     .carried_state (carried_crc),
-    .primary_low     (stage3_engine_low[0]),
+    .primary_count   (stage3_engine_count[0]),
     .primary_high    (stage3_primary_high),
     .primary_init    (stage3_engine_init),
-    .secondary_low   (stage3_engine_low[1]),
+    .secondary_count (stage3_engine_count[1]),
     .secondary_high  (stage3_secondary_high),
     .primary_state   (engine_state[0]),
     .secondary_state (engine_state[1]),
@@ -698,7 +712,7 @@ module rxe_pipe #(
   // register. That pass skips the connection write when this one follows at
   // once, because a third pass of the connection may be saving header bytes
   // over the residue area in the same cycle.
-  assign merge_residue_in = (stage5_residue_valid && stage5_conn == stage4_conn) ? stage5_residue : read_residue;
+  assign merge_residue_in = (stage5_residue_valid && stage4_same_conn) ? stage5_residue : read_residue;
 
   rxe_rotate_merge u_rotate_merge (
     .clk                  (clk),
@@ -817,8 +831,9 @@ module rxe_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    stage4_kill <= stage3_kill || (late_fail && stage3_conn == stage4_conn);
+    stage4_kill <= stage3_kill || (late_fail && stage3_same_conn);
     stage4_conn <= stage3_conn;
+    stage4_same_conn <= stage3_same_conn;
     stage4_slice <= stage3_slice;
     stage4_engine_check <= stage3_engine_check;
     stage4_engine_data <= stage3_engine_data;
@@ -962,7 +977,7 @@ module rxe_pipe #(
   assign late_stop = late_fail;
   assign late_complete_write = slice_live[0] && stage4_tag_request;
   assign late_complete = tag_complete;
-  assign late_residue_write = write_live && !stage4_write_end && !(stage3_valid && stage3_conn == stage4_conn);
+  assign late_residue_write = write_live && !stage4_write_end && !(stage3_valid && stage3_same_conn);
   assign late_residue = merge_residue;
   assign late_chunk_write = start_here || (write_live && !stage4_write_end);
   assign late_chunk = start_here ? start_chunk : chunk_next;
@@ -988,6 +1003,11 @@ module rxe_pipe #(
     end
   end
 
+  // The staging unit looks up its open-line table a cycle ahead.
+  assign chunk_addr_next = stage4_write ? read_chunk : chunk_addr;
+  assign chunk_conn_next = stage4_write ? stage4_conn : chunk_conn;
+  assign chunk_first_next = stage4_write ? stage4_merge_first : chunk_first[0];
+
   always_ff @(posedge clk) begin
     if (stage4_write) begin
       chunk_addr <= read_chunk;
@@ -1001,7 +1021,6 @@ module rxe_pipe #(
       event_data <= event_data_next;
     if (stage4_sqe)
       sqe_conn <= stage4_conn;
-    stage5_conn <= stage4_conn;
     stage5_crc <= stage4_crc;
   end
 

@@ -23,7 +23,8 @@ module rxe_rotate_merge (
   // EDGE 3: AMOUNT, ONE COPY PER LANE GROUP
   // The amount drives over 500 mux selects along the strip, so every group of
   // eight lanes gets its own register. The copies are kept processes, because
-  // synthesis would merge identical flops back into one.
+  // synthesis would merge identical flops back into one. They load every
+  // cycle, since only a write pass uses them and its decision comes late.
   logic [GROUPS-1:0][4:0] amount_first;
   logic [GROUPS-1:0][4:0] lane_first;
   logic write_first;
@@ -38,10 +39,8 @@ module rxe_rotate_merge (
   for (genvar g = 0; g < GROUPS; g++) begin : g_first_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (parse_write) begin
-        amount_first[g] <= parse_amount;
-        lane_first[g] <= parse_lane;
-      end
+      amount_first[g] <= parse_amount;
+      lane_first[g] <= parse_lane;
     end
   end
 

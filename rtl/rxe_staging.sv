@@ -15,6 +15,9 @@ module rxe_staging (
   input  logic [1:0][255:0] chunk_data,
   input  logic [7:0]        chunk_conn,
   input  logic              chunk_close,
+  input  logic [58:0]       chunk_addr_next,
+  input  logic [7:0]        chunk_conn_next,
+  input  logic [4:0]        chunk_first_next,
   output logic              staging_room,
 
   output logic [7:0]        lines_closed,
@@ -66,20 +69,18 @@ module rxe_staging (
   endfunction
 
   // LOOKUP
-  // Every entry compares its own host line, so the join decision does not
-  // wait for the connection match to select an entry.
-  logic [ENTRIES-1:0] match;
-  logic [ENTRIES-1:0] continues;
+  // The table is compared with the next chunk a cycle ahead, against its
+  // contents after this edge's update, so the join decision and every
+  // choice that waits for it start at flops.
+  logic [ENTRIES-1:0] match;          // the entry is the chunk connection's open line
+  logic [ENTRIES-1:0] continues;      // the chunk continues the entry's byte range
   logic               hit;
   logic [5:0]         hit_line;
 
   always_comb begin
     hit_line = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i] && entry_conn[i] == chunk_conn;
-      continues[i] = entry_host[i] == first_host && entry_next[i] == first_start;
+    for (int i = 0; i < ENTRIES; i++)
       hit_line = hit_line | (entry_line[i] & {6{match[i]}});
-    end
   end
 
   assign hit = |match;
@@ -210,6 +211,38 @@ module rxe_staging (
     assign entry_next[i] = next;
   end
 
+  // NEXT LOOKUP
+  logic [56:0]        lookup_host;
+  logic [6:0]         lookup_start;
+  logic               renewed_continues;   // an entry renewed at this edge matches the next chunk
+  logic [ENTRIES-1:0] match_next;
+  logic [ENTRIES-1:0] continues_next;
+
+  assign lookup_host = chunk_addr_next[58:2];
+  assign lookup_start = {chunk_addr_next[1:0], chunk_first_next};
+  assign renewed_continues = (second_opens ? next_host == lookup_host : first_host == lookup_host)
+                             && final_end + 7'd1 == lookup_start;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (keeps_entry && slot[i]) begin
+        match_next[i] = chunk_conn == chunk_conn_next;
+        continues_next[i] = renewed_continues;
+      end else begin
+        match_next[i] = entry_valid[i] && !(drops_entry && match[i]) && entry_conn[i] == chunk_conn_next;
+        continues_next[i] = entry_host[i] == lookup_host && entry_next[i] == lookup_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      match <= '0;
+    else
+      match <= match_next;
+    continues <= continues_next;
+  end
+
   // A renewed entry becomes the youngest.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -291,9 +324,10 @@ module rxe_staging (
     opened_second_start <= second_start;
   end
 
+  // The last byte has no clock gate, because the join decision reaches its
+  // enable too late for one and it holds only seven flops.
   for (genvar line = 0; line < LINES; line++) begin : g_record
     logic        open_clock;
-    logic        last_clock;
     logic [56:0] host;
     logic        next;
     logic [6:0]  first;
@@ -312,15 +346,9 @@ module rxe_staging (
       first <= opened_second[line] ? opened_second_start : opened_first_start;
     end
 
-    rxe_clock_gate u_last_gate (
-      .clk         (clk),
-      .enable      (first_here[first_joins][line] || second_here[first_joins][line]),
-      .test_enable (scan_en),
-      .gated_clk   (last_clock)
-    );
-
-    always_ff @(posedge last_clock) begin
-      last <= second_here[first_joins][line] ? second_end : first_record_last;
+    always_ff @(posedge clk) begin
+      if (first_here[first_joins][line] || second_here[first_joins][line])
+        last <= second_here[first_joins][line] ? second_end : first_record_last;
     end
 
     assign record_host[line] = host;
@@ -378,6 +406,7 @@ module rxe_staging (
   // chunk of the line.
   logic       read_ready;
   logic [5:0] read_line;
+  logic [3:0][5:0] bank_read_line;    // a copy per bank
   logic       read_now;
   logic       read_repeat;
   logic [3:0] bank_conflict;
@@ -486,7 +515,7 @@ module rxe_staging (
       .chunk_line      ({second_line[first_joins], first_line[first_joins]}),
       .chunk_data      (chunk_data),
       .read            (read_now || read_repeat),
-      .read_line       (read_line),
+      .read_line       (bank_read_line[q]),
       .buffer_conflict (bank_conflict[q]),
       .buffer_hazard   (bank_hazard[q]),
       .load            (load),
@@ -570,8 +599,19 @@ module rxe_staging (
     end
   end
 
+  // Each bank has its own copy for its hazard compare and SRAM address, away
+  // from the wide record muxes. All copies are kept processes, because
+  // synthesis merges identical flops.
+  (* keep *)
   always_ff @(posedge clk) begin
     read_line <= read_line_next[first_joins];
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_read_line[q] <= read_line_next[first_joins];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -38,71 +38,51 @@ module rxe_staging_bank #(
   assign incoming_data = take_first ? chunk_data[0] : chunk_data[1];
 
   // WRITE BUFFER
-  // Two entries in arrival order, entry 0 the older. A line read holds the
-  // port for two edges, so a chunk can arrive at each of them.
-  logic [1:0]       held;
-  logic [1:0][5:0]  held_line;
-  logic [255:0]     older_data;
-  logic [255:0]     newer_data;
-  logic             older_load;
-  logic             newer_load;
-  logic [1:0]       held_next;
-  logic             older_clock;
-  logic             newer_clock;
+  // Two entries in arrival order. A line read holds the port for two edges,
+  // so a chunk can arrive at each of them. An arriving chunk is written into
+  // the entry after the buffered ones whether or not it is buffered, because
+  // that entry is free or leaves for the SRAM at the same edge. The entry
+  // enables so come from flops and not from the read decision.
+  logic [1:0]        held_count;
+  logic              held_first;        // entry holding the older chunk
+  logic              write_entry;
+  logic [1:0][5:0]   held_line;
+  logic [1:0][255:0] held_data;
+  logic              drain;             // the older entry goes to the SRAM at this edge
 
-  // Only the older entry is compared, because a read never starts while the
-  // newer one is full.
-  assign buffer_conflict = held[1] || (held[0] && incoming);
-  assign buffer_hazard = held[0] && held_line[0] == read_line;
+  assign write_entry = held_first ^ held_count[0];
+  assign drain = !read && held_count != 2'd0;
 
-  // While the port reads, the chunk takes the first free entry. Otherwise
-  // the oldest of buffer and chunk goes to the SRAM and the rest move up.
-  always_comb begin
-    if (read) begin
-      older_load = incoming && !held[0];
-      newer_load = incoming && held[0];
-      held_next = {held[1] || (held[0] && incoming), held[0] || incoming};
+  // Only the older entry is compared, because a read never starts while both
+  // are full.
+  assign buffer_conflict = held_count == 2'd2 || (held_count == 2'd1 && incoming);
+  assign buffer_hazard = held_count != 2'd0 && held_line[held_first] == read_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_count <= 2'd0;
+      held_first <= 1'b0;
     end else begin
-      older_load = held[0] && (held[1] || incoming);
-      newer_load = held[1] && incoming;
-      held_next = {held[1] && incoming, held[1] || (held[0] && incoming)};
+      held_count <= held_count - {1'b0, drain} + {1'b0, incoming && !(held_count == 2'd0 && !read)};
+      if (drain)
+        held_first <= !held_first;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      held <= 2'b00;
-    else
-      held <= held_next;
-  end
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clock;
 
-  always_ff @(posedge clk) begin
-    if (older_load)
-      held_line[0] <= (held[1] && !read) ? held_line[1] : incoming_line;
-    if (newer_load)
-      held_line[1] <= incoming_line;
-  end
+    rxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (incoming && write_entry == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
-  rxe_clock_gate u_older_gate (
-    .clk         (clk),
-    .enable      (older_load),
-    .test_enable (scan_en),
-    .gated_clk   (older_clock)
-  );
-
-  always_ff @(posedge older_clock) begin
-    older_data <= (held[1] && !read) ? newer_data : incoming_data;
-  end
-
-  rxe_clock_gate u_newer_gate (
-    .clk         (clk),
-    .enable      (newer_load),
-    .test_enable (scan_en),
-    .gated_clk   (newer_clock)
-  );
-
-  always_ff @(posedge newer_clock) begin
-    newer_data <= incoming_data;
+    always_ff @(posedge entry_clock) begin
+      held_line[e] <= incoming_line;
+      held_data[e] <= incoming_data;
+    end
   end
 
   // SRAM PORT
@@ -113,10 +93,10 @@ module rxe_staging_bank #(
   logic [255:0] ram_wdata;
   logic [255:0] ram_rdata;
 
-  assign ram_ce = read || held[0] || incoming;
+  assign ram_ce = read || held_count != 2'd0 || incoming;
   assign ram_we = !read;
-  assign ram_addr = read ? read_line : (held[0] ? held_line[0] : incoming_line);
-  assign ram_wdata = held[0] ? older_data : incoming_data;
+  assign ram_addr = read ? read_line : (held_count != 2'd0 ? held_line[held_first] : incoming_line);
+  assign ram_wdata = held_count != 2'd0 ? held_data[held_first] : incoming_data;
 
   rxe_sram_64x256 u_ram (
     .clk   (clk),
@@ -154,7 +134,7 @@ module rxe_staging_bank #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(read && held[1] && incoming));
+      assert (!(read && held_count == 2'd2 && incoming));
     end
   end
 

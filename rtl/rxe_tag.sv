@@ -43,13 +43,13 @@ module rxe_tag (
       lookup_first <= parse_lookup;
   end
 
+  // The fields load every cycle, because the lookup decision comes late
+  // from the parse and they are read only in the cycle after a lookup.
   always_ff @(posedge clk) begin
-    if (parse_lookup) begin
-      tag_first <= parse_tag;
-      conn_first <= parse_conn;
-      offset_first <= parse_offset;
-      length_first <= parse_length;
-    end
+    tag_first <= parse_tag;
+    conn_first <= parse_conn;
+    offset_first <= parse_offset;
+    length_first <= parse_length;
   end
 
   assign lookup_pending = lookup_first;

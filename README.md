@@ -8,24 +8,29 @@ The picture shows the placed design of run place-2 (runs/place-2.rst), 502 x 129
 
 ## Targets and results
 
-This is a trial implementation: the full-size design is synthesized and placed, not yet clocked, routed or signed off. Figures name the run that made them (runs/, signoff/pending).
+The full-size design has been synthesized, placed and given its clock trees; the first routed pass, without timing repair after placement, is in progress. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench`, a51377f |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage`, 4998b0a |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
-| bench runs | all pass | 11 of 11 | same run |
+| bench runs | all pass | 12 of 12 | same run |
+| line and branch coverage of the RTL | at least 90% each | 99.85%, 98.88% | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree between 2622a09 and 286330d with the tests of f097f26 |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -226.1 ps | place-3, between fba9eed and 2622a09 |
-| div4_clk setup at SS, placed | as above | +45.8 ps | place-3 |
-| div2_clk setup at SS, placed | as above | +168.1 ps | place-3 |
-| hold at SS, placed | 0 | -8.9 ps | place-3 |
-| logic cells | about 50,000 | 109,592 | place-3 |
-| starting utilization | 50% | 50.2% | place-2 floorplan |
-| SLVT share | at most 32% | 3.7% (placed) | place-3 |
-| insertion delay, skew, IR drop, routed timing, DRC, LVS, coverage | see the specification | not yet built | |
+| no control output unknown after reset | pass | pass | `make reset-sim`, 3c4b1a6 |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -96.5 ps | place-4, 3bf3442 |
+| div4_clk and div2_clk setup at SS, placed | as above | +49.6 ps, +67.8 ps | place-4 |
+| hold at SS, placed | 0 | -7.5 ps | place-4 |
+| core_clk setup after the clock tree, no repair | 0 at sign-off | -288.7 ps (a clock-gate enable) | cts-1, 3bf3442 |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 632 ps, 133 ps | `make clock-report` on cts-1 |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 515 ps, 605 ps | same |
+| logic cells | about 50,000 | 113,506 | place-4 |
+| starting utilization | 50% | 50.16% | `make utilization`, place-3 |
+| SLVT share | at most 32% | 2.3% (placed) | place-4 |
+| scan shift through 16 chains | every chain | pass (306 to 1482 flops) | `make scan-shift`, place-3 and its tree |
+| IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
-Closed: the specification, the reference model and its cases, the full RTL at size with its 12 SRAMs, the testbench with its eleven runs passing, and placement of the full design. Open: timing (the long paths in the parse stage and the staging record read are being cut in the RTL, and the cut is not yet measured after placement), the cell count (about twice the plan, runs/synth-1.rst), the CI time (global placement alone takes 40 to 50 minutes), the clock tree, routing and every sign-off check after placement. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the RTL of 3bf3442; the RTL of 4998b0a cuts the worst paths and clock-gate enables further and is not yet placed), the clock trees (about 630 ps of insertion against 350, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.
 
 ## Documents
 
@@ -46,4 +51,6 @@ The test command, run by `.ci/run`, is:
 
 It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart.
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place` (each stage saves a database under build/flow and reruns only when the content of its inputs changes), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
+
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -16,7 +16,7 @@ The full-size design has been synthesized, placed and given its clock trees; the
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 12 of 12 | same run |
 | line and branch coverage of the RTL | at least 90% each | 99.85%, 98.88% | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants`, work tree between 2622a09 and 286330d with the tests of f097f26 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants`, 4998b0a with the tests of abe9e24 |
 | no control output unknown after reset | pass | pass | `make reset-sim`, 3c4b1a6 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -96.5 ps | place-4, 3bf3442 |
 | div4_clk and div2_clk setup at SS, placed | as above | +49.6 ps, +67.8 ps | place-4 |

@@ -32,6 +32,10 @@ The full-size design has been synthesized, placed and given its clock trees; the
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the RTL of 3bf3442; the RTL of 4998b0a cuts the worst paths and clock-gate enables further and is not yet placed), the clock trees (about 630 ps of insertion against 350, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.
 
+## RTL freeze
+
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Documents
 
 - doc/plan.rst: the specification and plan, with clocks, resets, budgets, floorplan and units.

@@ -76,3 +76,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 56.8% with macros (137,531 cells)
      - cts-1.rst
+   * - route-1
+     - as place-4
+     - global route; detailed route stopped at 50% of its first iteration
+     - -332.5 (div2 -168.7)
+     - -733
+     - -343.3
+     - 0
+     - 19,270 at 50% of the first iteration
+     - 56.9% with macros (137,788 cells)
+     - route-1.rst

@@ -86,3 +86,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - 19,270 at 50% of the first iteration
      - 56.9% with macros (137,788 cells)
      - route-1.rst
+   * - place-5
+     - 4998b0a, one slice
+     - detailed placement
+     - -93.5 (div4 +47.0)
+     - -67
+     - -9.1
+     - not routed
+     - not routed
+     - 54.8% with macros (134,579 cells)
+     - place-5.rst

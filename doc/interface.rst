@@ -109,7 +109,7 @@ Clocks
 
 ``phase_div2`` and ``phase_div4`` are 1 in the core cycle that ends on a rising edge of ``div2_clk`` and ``div4_clk``, so a neighbour on ``core_clk`` can sample the DMA and AXI4-Lite ports on the right edge.
 
-In scan shift (``test_mode`` = 1) all three clock trees run from ``scan_clk`` and the dividers are bypassed. ``test_mode`` changes only while the clocks are stopped.
+In scan shift (``test_mode`` = 1) all three clock trees run from ``scan_clk`` and the dividers are bypassed. ``test_mode`` changes only while the clocks are stopped. The tester holds the three resets inactive during scan shift, and no output other than ``scan_out`` has a defined value then.
 
 Input stream
 ------------
@@ -191,7 +191,7 @@ A PDU that fails a check other than the data digest is fatal. Nothing of it is w
 Host writes
 -----------
 
-Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
+Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. The ``dma_data`` bytes whose enable is 0 carry no defined value. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
@@ -273,7 +273,7 @@ The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unma
    * - 0x0004
      - STATUS
      - RO
-     - bit 0: context sweep in progress; bits 12:8: pages in the free-page queue (0 to 16)
+     - bit 0: sweep active, 1 from the first core edge of a core reset until the sweep after it ends (a read in the first core cycle of the reset can still return 0); bits 12:8: pages in the free-page queue (0 to 16)
    * - 0x0008
      - PAGE_LO
      - WO
@@ -348,7 +348,7 @@ Core reset (``core_rst_n``):
 - A capsule or event already on its port is finished first: the remaining words of the capsule in flight, and the event in the output register, are sent when the port accepts them. Then the port stays idle until the reset ends. A capsule is on its port once its word 0 is in the output register.
 - A PAGE_HI write during a core reset answers SLVERR and pushes nothing.
 - A line in the DMA output register belongs to the div4 domain and is sent as usual. The reset core does not count its acceptance. A line offered in the core cycle before the reset reaches the staging unit is also loaded and sent, uncounted, so up to two lines closed before the reset can be written after it, each once.
-- After release, the block sweeps all 256 context entries and all 256 tag entries to 0, one a cycle. ``toe_ready`` stays 0 and window accesses wait until the sweep ends. STATUS bit 0 is 1 during the sweep.
+- After release, the block sweeps all 256 context entries and all 256 tag entries to 0, one a cycle. ``toe_ready`` stays 0 and window accesses wait until the sweep ends, which STATUS bit 0 shows.
 
 Div2 reset (``div2_rst_n``):
 

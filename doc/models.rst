@@ -62,14 +62,14 @@ Context pipeline model
 ``model/context_pipeline.m`` follows ``rxe_ingress``, ``rxe_pipe`` and ``rxe_tag`` edge by edge, with the stalls and forwarding paths that the plan gives in section Context pipeline and no others. It holds:
 
 - stage 1 with its SRAM read, made either at stage 1 or ahead for the beat about to enter it;
-- the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, the save register that writes the header bytes of the stage-3 pass, and the write-back buffer (two entries);
+- the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, the save register that writes the header bytes of the stage-3 pass, the residue register at the merge, and the write-back buffer (two entries);
 - the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edges 3 and 4 and the progress write at edge 5;
 - passes of four kinds: header bytes, a pass that completes an H2CData header, data, and a data end. A pass ends where a header ends, so a beat takes up to three passes (a data end, the next header, its first data). A lookup that meets another lookup is held one byte short and completes in the next pass, and a pass that completes a header always reports bytes left over in the early estimate that lets stage 1 move;
 - a fatal error at the late stage of a pass that completes a header, which stops the connection;
 - context and tag window requests with the fence, the stage-1 hold, the drain, the flush of the open context, the write-back of the requested entry first, the 8-cycle rule, and the withdrawal of a request by a div2 reset;
 - up to three beats in the input register and the skid buffer when a request arrives, which pass stage 1 before the access.
 
-Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL. The early fields (state and offsets) are written by the parse at edge 3. The saved header bytes go into the save register at edge 3 and land at edge 4 in the slot that holds the connection before that edge's moves, and the parse stage sees them through the bypass meanwhile. Every pass loads the save register, as in the RTL, with an empty byte mask where it saves no header byte, so the model checks the landing of every pass. The CRC state is produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer are written at edge 5. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
+Values are not held. Every stored copy of a field carries one bit that is set when a newer value exists elsewhere. A production sets that bit in every other copy of the field, and every consumer checks that its copy is clear. The fields follow the RTL. The early fields (state and offsets) are written by the parse at edge 3. The saved header bytes go into the save register at edge 3 and land at edge 4 in the slot that the parse edge chose (the open context, or the buffer entry that edge pushed it into), before the moves of edge 4, and the parse stage sees them through the bypass meanwhile. Every pass loads the save register, as in the RTL, with an empty byte mask where it saves no header byte, so the model checks the landing of every pass. The CRC state is produced by the digest engine at edge 4 and written back at edge 5, and the residue and pointer are written at edge 5. A payload pass reads the residue at stage 3, from the buffer entry that holds its connection or else from the open context, and the copy in the merge register is used at stage 4 unless the edge-5 register replaces it. A production at edge 4 marks that copy stale, like any other. Where the stage-4 connection lives (open, in a buffer entry, with a beat at stage 1) is worked out at edge 4 from the slot contents before it, with the RTL's terms, and the pointer read and the edge-5 target come from these flags and the edge-5 moves. The input offers any beat of any connection in any cycle, and a beat that stage 1 cannot take is dropped, which covers every behaviour of the skid buffer and ``toe_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
      - data: every pass sees the newest state of its connection
    * - header bytes landed in another connection
      - ownership: the save register writes only into the context of its own connection
-   * - the parse stage found no context, a late field found no context
+   * - the parse stage found no context, the residue read found no context, a late field found no context
      - data: the context is open or buffered wherever a pass needs it
    * - a write-back undid a newer write
      - ownership: a write-back never undoes a window write or a later value
@@ -104,7 +104,7 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
 
 When an entry counts as in use is defined in the Vivianite-RXE interface, section Registers.
 
-Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, header bytes that reach the parse stage through the bypass, land in the write-back buffer, or land in a context that leaves or enters slot 0 at the same edge, swaps from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge.
+Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, header bytes that reach the parse stage through the bypass, land in the write-back buffer, or land in a context that leaves or enters slot 0 at the same edge, swaps from the write-back buffer, residue reads from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge or follow their connection into slot 0.
 
 The whole model does not finish within five minutes, so ``make model`` runs it in six cut-down settings. ``SET`` adds constants to every run, for example ``make -C model MODELS=context_pipeline-tag-ahead SET="FW_LIMIT 12"``.
 
@@ -129,10 +129,12 @@ The whole model does not finish within five minutes, so ``make model`` runs it i
 
 Every run leaves out byte values and lengths, the SQE spacing rule, the digest engine budget, the header bytes 32 to 63 that share the residue area with the parse hold that keeps them apart, the room and page stalls, the core reset and sweep, the capsule path, and the tag check outcome, which is a free choice of fatal error.
 
+Because the header bytes 32 to 63 and the residue are kept apart in the model, the residue read at stage 3 is checked only against the residue writes. Against the shared area it rests on the order of passes. A connection saves header bytes only before its PDU's data starts or after the data ends, and the residue lives only between those points, so no header byte lands over a residue that a later pass still reads. The bytes that land at edge 4 are those of the reading pass itself, which arrive after the read, and a payload pass saves none of bytes 32 to 63 (the second slice saves only bytes below 32 of the next header).
+
 Results
 -------
 
-From ``make model`` with rumur 2025.02.02 on two threads (1,054 s in all):
+From ``make model`` with rumur 2025.02.02 on two threads (1,176 s in all):
 
 .. list-table::
    :header-rows: 1
@@ -145,42 +147,42 @@ From ``make model`` with rumur 2025.02.02 on two threads (1,054 s in all):
    * - pdu_sequence
      - 2,787,800
      - 20,304,273
-     - 172
+     - 212
      - no error, every cover hit, liveness proved
    * - context_pipeline
      - 107,449
      - 943,877
-     - 15
+     - 22
      - no error, every cover hit
    * - context_pipeline-tag
      - 966,629
      - 12,244,096
-     - 210
+     - 259
      - no error, every cover hit
    * - context_pipeline-firmware
      - 1,136,900
      - 10,214,567
-     - 166
+     - 200
      - no error, every cover hit
    * - context_pipeline-context-ahead
      - 1,209,414
      - 11,040,973
-     - 174
+     - 199
      - no error, every cover hit
    * - context_pipeline-tag-ahead
      - 1,130,660
      - 10,131,376
-     - 147
+     - 188
      - no error, every cover hit
    * - context_pipeline-capacity
      - 661,886
      - 5,300,458
-     - 70
+     - 96
      - no error, every cover hit
 
-The save register adds no states, because the pass at stage 3 already fixes its contents. The runs are cut down so that each takes under five minutes on two threads: the window requests, which make up most of the state space, are split off from the data paths, and the runs that combine fatal errors with window requests leave out the withdrawal of a request.
+The save register adds no states, because the pass at stage 3 already fixes its contents. Nor do the residue read at stage 3 and the location flags of the late write, which follow from the rest of the state: every run gives the same counts as with the read at stage 4 and the location found after the moves. The times come from a host shared with other jobs. The PDU sequence model took 172 s in an earlier run, so the times can vary by about a fifth with the host's load. The runs are cut down so that each takes under five minutes on two threads: the window requests, which make up most of the state space, are split off from the data paths, and the runs that combine fatal errors with window requests leave out the withdrawal of a request.
 
-From ``make -C model faults``, every planted fault was reported by its check:
+From ``make -C model faults``, every planted fault was reported by its check. Fault 15 of context_pipeline runs on one thread, because its stale copy can also be written back before it is parsed, and two threads can meet that error first.
 
 .. list-table::
    :header-rows: 1
@@ -310,19 +312,32 @@ From ``make -C model faults``, every planted fault was reported by its check:
      - the save register writes the open context even after a connection change at the save edge
      - header bytes landed in another connection
      - ``save_after_switch``
+   * - context_pipeline 19
+     - the pass ahead writes its residue instead of skipping it, and the merge takes no residue from the edge-5 register
+     - the merge used a stale residue
+     - none yet
+   * - context_pipeline 20
+     - the residue is read at stage 3 from the open context only, not from the write-back buffer
+     - the residue read found no context
+     - none yet
+   * - context_pipeline 21
+     - the flag for the late target that a beat of the connection is at stage 1 ignores the beat loaded at that edge
+     - a late field found no context
+     - none yet
 
 Findings and decisions
 ----------------------
 
-Neither model found a fault in the RTL, the header save at edge 4 and its bypass included. Each planted fault gave a counterexample. Writing the models needed rules that the specification now states, each in one place:
+Neither model found a fault in the RTL, the header save at edge 4 and its bypass, the residue read at stage 3 and the late-write location worked out a cycle ahead included. Each planted fault gave a counterexample. Writing the models needed rules that the specification now states, each in one place:
 
-- The Vivianite-RXE plan, section Context pipeline, gives the single live copy of a context, the edge at which each field is written, the target of the edge-5 write, the source of the CRC state, the skipped residue write, the write-back hold, the passes that a fatal error discards, the spacing of tag lookups, the firmware fence with at most four beats ahead, the drain and the 8-cycle rule.
+- The Vivianite-RXE plan, section Context pipeline, gives the single live copy of a context, the edge at which each field is written, the target of the edge-5 write and the edge at which it is worked out, the residue read at stage 3, the source of the CRC state, the skipped residue write, the write-back hold, the passes that a fatal error discards, the spacing of tag lookups, the firmware fence with at most four beats ahead, the drain and the 8-cycle rule.
 - The Vivianite-RXE interface, section Registers, says when a context or tag entry counts as in use. Below the tag entry it says that the data of a PDU whose header was acted on before a tag write still goes to the old buffer, and when firmware may reuse that buffer.
 - The interface, section Connections, says when firmware may write a context entry.
 - The interface, section Events, holds every event until every line closed before it has been accepted, whatever its connection.
 
 The runs also gave these figures:
 
-- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 18 for a tag. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 19"`` (context_pipeline-tag-ahead) pass, and each limit set one lower fails. The tag figures are for one tag, since no run combines beats ahead with two tags.
-- The one-byte hold of a header that meets a lookup at edge 3 never acts, because a pass that completes a header already holds stage 1 for a cycle. Runs of context_pipeline and context_pipeline-tag with an error placed at that hold reported none (107,449 and 966,629 states). The hold becomes needed if the early estimate is made exact, as fault 6 shows.
+- The residue read at stage 3 depends on the edge-5 register, not on the skipped write of the pass ahead. A run of context_pipeline with the skip removed and the edge-5 register kept reported no error (107,449 states). With both removed, the read at stage 3 fails (fault 19), while the same variant with the residue read at stage 4 reported no error (107,449 states), because that read sees the write of the pass ahead in the slot.
+- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 18 for a tag. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 19"`` (context_pipeline-tag-ahead) pass, and each limit set one lower fails. The two lower context limits were last run with the residue read at stage 4. The tag figures are for one tag, since no run combines beats ahead with two tags.
+- The one-byte hold of a header that meets a lookup at edge 3 never acts, because a pass that completes a header already holds stage 1 for a cycle. Runs of context_pipeline and context_pipeline-tag with an error placed at that hold reported none (107,449 and 966,629 states). The hold becomes needed if the early estimate is made exact, as fault 6 shows. These two runs were made with the residue read at stage 4 and were not repeated.
 - With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. ``STALL_LIMIT`` 4 passed and 3 failed in context_pipeline, and 5 passed and 4 failed in context_pipeline-capacity.

@@ -77,7 +77,7 @@ Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (
    * - 3
      - parse slices: boundaries, byte classes, header fields, next state, rotate amount; tag SRAM address
    * - 4
-     - rotate first half; tag SRAM read; digest fold
+     - rotate first half; residue in the merge register; tag SRAM read; digest fold
    * - 5
      - rotate second half and merge with the residue; header digest compare; tag check and progress write; host address
    * - 6
@@ -143,7 +143,7 @@ Units
      - input register, context fetch and write-back, parse slices, digests, rotate and merge, tags; holds ``toe_ready``
    * - ingress and context
      - ``rxe_ingress``
-     - input register, context and header/tail SRAMs, bypass, write-back buffer, firmware context access, sweep
+     - input register, beat store, context and header/tail SRAMs, bypass, write-back buffer, firmware context access, sweep
    * - parse slice
      - ``rxe_parse_slice`` (x PARSE_SLICES)
      - boundary finding, byte classes, header save, header decode and checks
@@ -174,7 +174,9 @@ Memories, clock gates, clock muxes and reset synchronizers sit behind wrappers: 
 Passes over a beat
 ~~~~~~~~~~~~~~~~~~
 
-A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. A pass also ends where a header ends, and the bytes after it are parsed in the next pass against the saved header. When a beat needs more, the input register keeps it for another pass starting where the first ended, and ``toe_ready`` is 0 for that cycle. With 4 KiB PDUs this happens at most once per PDU; a stream of short capsules without data loses one cycle per capsule. The second slice is used only where a data section ends its PDU at byte 9 or later of a beat, and there it collects the next header's bytes. The length and digest-flag checks are made at edge 4, with the header digest, tag and capsule-length checks.
+Every accepted beat is written into the next of four beat-store entries at the edge after its acceptance. The skid buffer, stage 1 and stage 2 carry only the beat's connection, byte count and 2-bit store index, so no wide register along the strip waits for the stage moves. The one wide copy at the parse stage sits beside the parse slices and is loaded from the store as the beat enters that stage, and stage 3 loads the beat from the store along the lanes. Beats leave the store in order, and at most four are held between acceptance and the end of their parse (two skid entries, stage 1 and the parse stage), so the next entry is always free or freed at that edge.
+
+A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. A pass also ends where a header ends, and the bytes after it are parsed in the next pass against the saved header. When a beat needs more, it stays at the parse stage, its bytes in the beat store, for another pass starting where the first ended. Stage 1 waits meanwhile, so the input loses a cycle. With 4 KiB PDUs this happens at most once per PDU; a stream of short capsules without data loses one cycle per capsule. The second slice is used only where a data section ends its PDU at byte 9 or later of a beat, and there it collects the next header's bytes. The length and digest-flag checks are made at edge 4, with the header digest, tag and capsule-length checks.
 
 For the page rule, ``toe_ready`` counts a completing capsule and a beat whose pass may continue as page claims, which can delay acceptance by a cycle but changes no outcome.
 
@@ -186,13 +188,13 @@ The context SRAM and the five header/tail SRAMs are read at the first beat of a 
 The fields are written at three edges:
 
 - The early fields (PDU position and state) at edge 3, by the parse, into the open context. A context pushed into the buffer at that edge takes the parse result with it.
-- The saved header bytes at edge 4, from a save register, into the context of their connection wherever it lives by then. The next pass of the same connection reads them at the parse stage through a bypass.
-- The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own.
+- The saved header bytes at edge 4, from a save register. Their slot is registered at the parse edge: the open context, or the buffer entry into which that edge pushed it. The edge-4 moves carry the bytes, and the next pass of the same connection reads them at the parse stage through a bypass.
+- The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own. Where the connection lives during stage 4 (open context, buffer entry, and whether a beat of it is at stage 1) is registered at edge 4 from the slot contents that edge produces, and the edge-5 target follows from these flags and the edge-5 moves, so the wide late writes start at flops.
 
 A pass that needs a late field before it has reached the context takes it from elsewhere:
 
 - The digest engine takes the CRC state from its own output when the pass just ahead is of the same connection, else from the edge-5 register when the pass two ahead is, else from the context read at the parse stage.
-- The merge takes the residue from the edge-5 register when the pass just ahead is of the same connection, and that pass then skips its residue write.
+- The merge takes the residue from the edge-5 register when the pass just ahead is of the same connection, and that pass then skips its residue write. Otherwise it takes the residue read while the pass was at stage 3, from the buffer entry that holds the connection or else from the open context, and registered at edge 4 beside the merge. Nothing changes that residue between the read and the merge, because the only write that could reach it at edge 4 is the skipped one, and a payload pass saves no header bytes in the residue area.
 - The host address takes the destination pointer from the context, where the pass ahead has always written it by then.
 
 A buffer entry is not written back while a pass of its connection is between the parse stage and its edge-5 write, so no header bytes or late fields arrive after the entry has gone. Nor is it written back while a beat of its connection waits at stage 1, unless a firmware access holds that beat. The context-pipeline model (Protocol models, section Context pipeline model) checks these rules, with the patterns A A B A A and A A B B A A among the sequences it explores.
@@ -217,21 +219,21 @@ Payload bytes are rotated to their destination lanes (host address mod 32). The 
 Digests
 ~~~~~~~
 
-Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
+Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The parse slice gives each digest range as its byte count and end lane, and the state, which arrives last, is placed by a one-hot select on the count with XOR trees of its own that join the data's at the output. The connection compares that pick the CRC state from the pass just ahead or two ahead are registered at the parse edge, so the state loop starts at flops. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
 
 Staging
 ~~~~~~~
 
-Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, which holds two chunks.
+Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, a queue of two entries. An arriving chunk is written into the entry after the buffered ones whether or not it has to wait, because that entry is free or goes to the SRAM at the same edge. Each bank has its own copy of the line-read address.
 
-A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
+A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. The table is compared a cycle ahead with the chunk fields that the pipe will hold after the edge (``chunk_addr_next``, ``chunk_conn_next``, ``chunk_first_next``), against the table as it will be after that edge, so the join decision starts at flops. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
 
 Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
 
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -263,6 +265,9 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
    * - ``chunk_close``
      - pipe
      - the PDU's data ends: close the connection's open line after this cycle's chunks
+   * - ``chunk_addr_next[58:0]``, ``chunk_conn_next[7:0]``, ``chunk_first_next[4:0]``
+     - pipe
+     - ``chunk_addr``, ``chunk_conn`` and ``chunk_first[0]`` as they will be after this edge, for the open-line lookup a cycle ahead
    * - ``staging_room``
      - staging
      - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted
@@ -295,7 +300,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - the same for the tag window
    * - ``sweep_busy``
      - pipe
-     - core reset or sweep in progress
+     - the sweep flag, 1 from the first core edge of a core reset until the sweep ends
 
 Floorplan
 ---------
@@ -338,7 +343,15 @@ Clock tree, power and test
 --------------------------
 
 - Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider (about 130 ps of source delay), so the core sinks at crossing registers are balanced to the divided ones. SRAM clock pins hang on the register tree. Trunks run on M6 and M7, with a clock wire model of the real layer.
-- Clock gates gate the wide stage registers of the parse, rotate, merge and staging units on their valid.
+- Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
+
+  - the four beat-store entries on acceptance, and the parse copy of the beat while stage 1 holds a beat
+  - the stage-3 beat and the save register on a pass at the parse stage, and the SQE register while a beat is valid and no SQE is in flight, because the header completion comes too late for its gate
+  - the residue register at the merge, the partial rotate, the chunks and the edge-5 residue on a payload pass
+  - each staging write-buffer entry on chunk arrival, the open-line entries, the line records and the DMA output registers
+  - the page, slot, row and word registers of the capsule unit, and the event entries
+
+  The skid entries, stage 1 and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
 - Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.
 - Power grid: M1 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 rails, and upper straps to the block's supply pins on the top straps. Static IR drop is at most 3% per rail with 2.0 mW per 256x128, 1.5 mW per 64x256 and 1.0 mW per 256x64. The block takes its whole 3% here; the chip budgets its own drop above the block's pins.
 - Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. Spare cells, about 1% of the logic, are spread over the datapath and the bay.
@@ -347,3 +360,11 @@ Verification
 ------------
 
 The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from *Vivianite-RXE interface* by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (*Protocol models*) check the PDU sequence per connection and the context pipeline.
+
+Line and branch coverage of the RTL over the twelve bench runs is at least 90% each, with every exclusion and its reason in tests/coverage_exclusions.txt. A four-state reset simulation checks that no valid, ready or phase output is unknown after the resets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4998b0a, where line and branch coverage stood at 99.85% and 98.88%. A later change to rtl/ needs a reason from a run report, a review or a failing test, and its commit names that reason.
+

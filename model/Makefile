@@ -54,11 +54,18 @@ FAULTS := \
   context_pipeline:15:parse.used.a.stale.early.field \
   context_pipeline:16:parse.used.stale.header.bytes \
   context_pipeline:17:parse.used.stale.header.bytes \
-  context_pipeline:18:header.bytes.landed.in.another.connection
+  context_pipeline:18:header.bytes.landed.in.another.connection \
+  context_pipeline:19:merge.used.a.stale.residue \
+  context_pipeline:20:residue.read.found.no.context \
+  context_pipeline:21:late.field.found.no.context
 
 # These run without the deadlock check, so that the liveness property has
 # to find the stuck connection.
 LIVENESS_FAULTS := pdu_sequence:13
+
+# These also trip a second check, which two threads can reach first, so
+# they run on one thread, whose search order is fixed.
+ONE_THREAD_FAULTS := context_pipeline:15
 
 .PHONY: all faults tools clean FORCE
 
@@ -118,6 +125,7 @@ faults: $(MODELS:%=$(BUILD)/%.m)
 	  grep -q "^  FAULT: $$fault;" $(BUILD)/$$name.m || { echo "$$name: FAIL, no FAULT constant"; exit 1; }; \
 	  options=""; \
 	  case " $(LIVENESS_FAULTS) " in *" $$model:$$fault "*) options="--deadlock-detection off";; esac; \
+	  case " $(ONE_THREAD_FAULTS) " in *" $$model:$$fault "*) options="$$options --threads 1";; esac; \
 	  $(RUMUR) $(RUMURFLAGS) $$options --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
 	  if timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then \

@@ -62,6 +62,8 @@ var
     kill: boolean;
     crc: age_t;           -- CRC state read with the context
     save_open: boolean;   -- its header bytes in the save register go to slot 0
+    save_buffer: slot_t;  -- or to this buffer entry, 0 for none
+    residue: age_t;       -- residue read in this cycle, defined only within a cycle
   end;
 
   stage4: record
@@ -70,6 +72,10 @@ var
     work: work_t;
     kill: boolean;
     crc: age_t;           -- digest engine output
+    residue: age_t;       -- residue register, read at stage 3
+    late_open: boolean;   -- the connection is open in this cycle
+    late_buffer: slot_t;  -- or waits in this buffer entry, 0 for none
+    late_stage1: boolean; -- a beat of the connection is at stage 1
   end;
 
   stage5: record
@@ -259,6 +265,7 @@ begin
     if stage5.valid & stage5.residue_valid then
       if stage5.conn = c then stage5.residue := 1; end;
     end;
+    if in_stage3(c) & reads_residue(stage3.work) then stage3.residue := 1; end;
   end;
 end;
 
@@ -388,8 +395,9 @@ var
   update: boolean;
   age: age_t;
   where: 0..BUFFERED + 1;
-  before_moves: 0..BUFFERED + 1;
   read_from: slot_t;
+  late_hit: array [slot_t] of boolean;
+  evict_entry: slot_t;
 
   old_slot: array [slot_t] of slot_entry_t;
   old_stage3: boolean;
@@ -496,25 +504,37 @@ begin
     if age != 0 then error "the digest used a stale CRC state"; end;
   end;
 
+  -- RESIDUE READ
+  -- A payload pass reads the residue at stage 3, from the buffer entry that
+  -- holds its connection or else from the open context, and the register
+  -- beside the merge takes it at the edge.
+  if stage3.valid & reads_residue(stage3.work) then
+    read_from := buffered(stage3.conn);
+    if FAULT = 20 then read_from := 0; end;
+    if !holds(read_from, stage3.conn) then error "the residue read found no context"; end;
+    stage3.residue := slot[read_from].data.age[RESIDUE];
+    cover "the residue is read from the write-back buffer" read_from != 0;
+  end;
+
   -- LATE STAGE
+  -- Where the connection lives in this cycle was worked out at the edge
+  -- before, and the pointer is read there.
   late_live := stage4.valid & !stage4.kill;
   late_fail := late_live & looks_up(stage4.work) & fail;
   good := late_live & !late_fail;
   update := lookup_second.valid & good;
   skip_residue := false;
-  if stage4.valid then skip_residue := in_stage3(stage4.conn); end;
+  if stage4.valid & FAULT != 19 then skip_residue := in_stage3(stage4.conn); end;
 
   if late_live then
-    before_moves := home(stage4.conn);
-    if before_moves = BUFFERED + 1 then error "a late field found no context"; end;
-    read_from := 0;
-    if buffered(stage4.conn) != 0 then read_from := buffered(stage4.conn); end;
+    read_from := stage4.late_buffer;
+    if !holds(read_from, stage4.conn) then error "a late field found no context"; end;
     if reads_residue(stage4.work) then
-      if stage5.valid & stage5.residue_valid & stage5.conn = stage4.conn & FAULT != 4 then
+      if stage5.valid & stage5.residue_valid & stage5.conn = stage4.conn & FAULT != 4 & FAULT != 19 then
         age := stage5.residue;
         cover "the residue comes from the edge-5 register" true;
       else
-        age := slot[read_from].data.age[RESIDUE];
+        age := stage4.residue;
       end;
       if age != 0 then error "the merge used a stale residue"; end;
     end;
@@ -651,15 +671,19 @@ begin
   end;
 
   -- EDGE: HEADER BYTES LAND
-  -- They go to the context of the stage-3 pass where it lives before this
-  -- edge's moves, and the moves carry them.
+  -- They go to the slot that the parse edge of the stage-3 pass chose, the
+  -- open context or the buffer entry it was pushed into, before this edge's
+  -- moves, and the moves carry them.
   if stage3.valid then
     if stage3.save_open then
       if !holds(0, stage3.conn) then error "header bytes landed in another connection"; end;
       slot[0].data.age[HEADER] := 0;
     end;
-    landing := buffered(stage3.conn);
-    if landing != 0 & FAULT != 17 then slot[landing].data.age[HEADER] := 0; end;
+    landing := stage3.save_buffer;
+    if landing != 0 & FAULT != 17 then
+      if !holds(landing, stage3.conn) then error "header bytes landed in another connection"; end;
+      slot[landing].data.age[HEADER] := 0;
+    end;
   end;
 
   -- EDGE: EARLY WRITE AND SLOT MOVES
@@ -671,6 +695,14 @@ begin
 
   old_slot := slot;
   if FAULT = 15 & pass_made then old_slot[0].data.age[EARLY] := 1; end;
+  evict_entry := 0;
+  if old_slot[0].valid then
+    if open_swap then
+      evict_entry := hit1;
+    elsif open_load | flush then
+      evict_entry := target;
+    end;
+  end;
   new_stage3_crc := 0;
   if pass_made then new_stage3_crc := old_slot[0].data.age[DIGEST]; end;
 
@@ -704,11 +736,33 @@ begin
 
   -- EDGE: LATE WRITES
   if stage4.valid then old_stage4_crc := stage4.crc; end;
+  -- The target follows from where the connection lived in this cycle and
+  -- from this edge's moves: the open context goes with an eviction, and a
+  -- beat at stage 1 brings its connection into slot 0.
   if late_live then
     cover "a late write lands in the write-back buffer" home(stage4.conn) != 0;
     cover "a late write follows an eviction at the same edge" home(stage4.conn) != 0 & old_slot[0].valid & old_slot[0].conn = stage4.conn;
-    where := home(stage4.conn);
-    if FAULT = 3 then where := before_moves; end;
+    cover "a late write follows its connection into slot 0" open_swap & stage4.late_stage1;
+    if open_swap | open_load then
+      late_hit[0] := stage4.late_stage1;
+    else
+      late_hit[0] := stage4.late_open & !flush;
+    end;
+    for k := 1 to BUFFERED do
+      if evict_entry = k then
+        late_hit[k] := stage4.late_open;
+      else
+        late_hit[k] := stage4.late_buffer = k & !(open_swap & hit1 = k);
+      end;
+    end;
+    where := BUFFERED + 1;
+    for k: slot_t do
+      if late_hit[k] then
+        if !holds(k, stage4.conn) then error "a late field found no context"; end;
+        where := k;
+      end;
+    end;
+    if FAULT = 3 then where := read_from; end;
     if where = BUFFERED + 1 then error "a late field found no context"; end;
     if !holds(where, stage4.conn) then error "a late field found no context"; end;
     slot[where].data.age[DIGEST] := old_stage4_crc;
@@ -726,6 +780,7 @@ begin
         if holds(k, stage4.conn) then slot[k].data.age[RESIDUE] := 0; end;
       end;
       context_sram[stage4.conn].age[RESIDUE] := 0;
+      if in_stage3(stage4.conn) & reads_residue(stage3.work) then stage3.residue := 0; end;
     end;
     if late_fail then
       produce(stage4.conn, EARLY);
@@ -758,12 +813,34 @@ begin
     stage5.valid := false;
   end;
 
+  -- Where the stage-3 connection lives after this edge is worked out from
+  -- the slot contents before it, as the RTL does.
   if stage3.valid then
     stage4.valid := true;
     stage4.conn := stage3.conn;
     stage4.work := stage3.work;
     stage4.kill := kill4;
     stage4.crc := 0;
+    if reads_residue(stage3.work) then stage4.residue := stage3.residue; else undefine stage4.residue; end;
+    if open_swap | open_load then
+      stage4.late_open := stage1.conn = stage3.conn;
+    else
+      stage4.late_open := old_slot[0].valid & !flush & old_slot[0].conn = stage3.conn;
+    end;
+    stage4.late_buffer := 0;
+    for k := 1 to BUFFERED do
+      if evict_entry = k then
+        if old_slot[0].conn = stage3.conn then stage4.late_buffer := k; end;
+      elsif old_slot[k].valid & retire != k & !(open_swap & hit1 = k) then
+        if old_slot[k].conn = stage3.conn then stage4.late_buffer := k; end;
+      end;
+    end;
+    if load then
+      stage4.late_stage1 := offer_conn = stage3.conn;
+    else
+      stage4.late_stage1 := stage1.valid & !advance & stage1.conn = stage3.conn;
+    end;
+    if FAULT = 21 then stage4.late_stage1 := stage1.valid & stage1.conn = stage3.conn; end;
   else
     undefine stage4;
     stage4.valid := false;
@@ -791,6 +868,8 @@ begin
     stage3.kill := kill3;
     stage3.crc := new_stage3_crc;
     stage3.save_open := !open_swap & !open_load & !flush;
+    stage3.save_buffer := evict_entry;
+    undefine stage3.residue;
     if FAULT = 18 then stage3.save_open := true; end;
   else
     undefine stage3;

@@ -27,7 +27,7 @@ The full-size design has been synthesized, placed and given its clock trees; the
 | logic cells | about 50,000 | 116,094 | place-5 |
 | starting utilization | 50% | 50.16% | `make utilization`, place-3 |
 | SLVT share | at most 32% | 1.1% (placed) | place-5 |
-| scan shift through 16 chains | every chain | pass (306 to 1482 flops) | `make scan-shift`, place-3 and its tree |
+| scan shift through 16 chains | every chain | pass (306 to 1553 flops) | `make scan-shift`, place-5 |
 | IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the frozen RTL, now led by the firmware window request from div2_clk into the open-context slot selects), the clock trees (about 630 ps of insertion against 350, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.

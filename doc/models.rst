@@ -315,15 +315,15 @@ From ``make -C model faults``, every planted fault was reported by its check. Fa
    * - context_pipeline 19
      - the pass ahead writes its residue instead of skipping it, and the merge takes no residue from the edge-5 register
      - the merge used a stale residue
-     - none yet
+     - ``residue_skip``
    * - context_pipeline 20
      - the residue is read at stage 3 from the open context only, not from the write-back buffer
      - the residue read found no context
-     - none yet
+     - ``residue_read_buffer``
    * - context_pipeline 21
      - the flag for the late target that a beat of the connection is at stage 1 ignores the beat loaded at that edge
      - a late field found no context
-     - none yet
+     - ``late_target_load``
 
 Findings and decisions
 ----------------------

@@ -2171,7 +2171,8 @@ module rxe_tb;
                  "writeback_bypass", "drain_writeback", "late_write_slot", "residue_forward", "crc_forward",
                  "tag_lookup_spacing", "tag_access_fence", "fatal_error_silence", "held_beat_writeback",
                  "pointer_forward", "tag_hold_release", "writeback_room", "open_context_flush",
-                 "eviction_parse_result", "save_bypass", "save_to_buffer", "save_after_switch"};
+                 "eviction_parse_result", "save_bypass", "save_to_buffer", "save_after_switch", "residue_skip",
+                 "residue_read_buffer", "late_target_load"};
         test_cases(names, 100, 0);
       end
       default: begin

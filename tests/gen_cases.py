@@ -1970,6 +1970,147 @@ def case_save_after_switch():
     case.refill = None
     return case.finish()
 
+
+def case_residue_skip():
+    case = model_case("residue_skip", 2219, "Two connections, one after the other, send each H2CData PDU as a beat "
+                      "that ends at the header or at PDO, then two data beats back to back, the first ending off "
+                      "a 32-byte boundary of the buffer, then the rest. The second data beat merges the residue "
+                      "of the first, which differs from the residue that the connection held before it.",
+                      "context_pipeline 19")
+    case.push_pages(6)
+    digests = {0: (0, 0), 1: (1, 1)}
+    starts = {0: 9, 1: 70}
+    pdus = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 24, 34, 160, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus[conn] = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 4))
+    case.open_connections([0, 1])
+    case.enable_digests(1)
+
+    for conn in (0, 1):
+        datao = starts[conn]
+        for pdu, header_end, pdo in pdus[conn]:
+            length = len(pdu) - pdo - 4 * digests[conn][1]
+            position = case.random.choice((header_end, pdo))
+            case.beat(conn, pdu[:position])
+
+            # first data beat leaves a residue, the second merges it
+            first = case.random.randint(1, min(32 - pdo + position, length - 2))
+            while (datao + first) % 32 == 0:
+                first = case.random.randint(1, min(32 - pdo + position, length - 2))
+            second = case.random.randint(1, min(32, length - first - 1))
+            case.beat(conn, pdu[position:pdo + first])
+            case.beat(conn, pdu[pdo + first:pdo + first + second])
+            cut_beats(case, conn, pdu[pdo + first + second:])
+            datao += length
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a PDU failed a check")
+    for conn in (0, 1):
+        total = sum(len(pdu) - pdo - 4 * digests[conn][1] for pdu, _, pdo in pdus[conn])
+        case.tag_read(conn, progress=starts[conn] + total, words=1)
+    return case.finish()
+
+
+def case_residue_read_buffer():
+    case = model_case("residue_read_buffer", 2220, "Connections 0 and 1 alternate beat by beat. Each H2CData header "
+                      "arrives in one or two beats of header bytes and a beat that completes it and carries data, "
+                      "and the data follows in beats of 1 to 31 bytes. A beat that completes a header with data is "
+                      "at times followed by a header beat of the other connection. Because the first data pass of "
+                      "a PDU enables no residue byte, the test relies on the data beats that continue a PDU: each "
+                      "is followed by the other connection's beat and merges a residue that sits in the "
+                      "write-back buffer while the beat is at stage 3.", "context_pipeline 20")
+    case.push_pages(6)
+    digests = {0: (0, 0), 1: (1, 0)}
+    starts = {0: 21, 1: 6}
+    plans = {}
+    pdus = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 18, 20, 140, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus[conn] = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 3))
+        beats = []
+        for pdu, header_end, pdo in pdus[conn]:
+            position = 0
+            for _ in range(case.random.randint(1, 2)):
+                if header_end - 1 - position >= 4:
+                    size = case.random.randint(4, min(14, header_end - 1 - position))
+                    beats.append(pdu[position:position + size])
+                    position += size
+            end = pdo + case.random.randint(1, min(32 - (pdo - position), len(pdu) - pdo))
+            beats.append(pdu[position:end])
+            position = end
+            while position < len(pdu):
+                size = case.random.randint(1, 31)
+                beats.append(pdu[position:position + size])
+                position += size
+        plans[conn] = beats
+    case.open_connections([0, 1])
+    case.enable_digests(1, hd=True, dd=False)
+
+    while plans[0] or plans[1]:
+        for conn in (0, 1):
+            if plans[conn]:
+                case.beat(conn, plans[conn].pop(0))
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a PDU failed a check")
+    for conn in (0, 1):
+        total = sum(len(pdu) - pdo - 4 * digests[conn][1] for pdu, _, pdo in pdus[conn])
+        case.tag_read(conn, progress=starts[conn] + total, words=1)
+    return case.finish()
+
+
+def case_late_target_load():
+    case = model_case("late_target_load", 2221, "Rounds on connections 0 and 1 in turn: one sends a beat that "
+                      "completes an H2CData header and carries data, the other the first bytes of its next header, "
+                      "and the first, after 0 to 3 idle cycles, a data beat of the same PDU and then its rest. The "
+                      "data pass ahead writes its late fields near the edge at which the returning beat takes its "
+                      "context from the write-back buffer. Each header that a round leaves open is completed, with "
+                      "data, by the next round.", "context_pipeline 21")
+    case.push_pages(6)
+    digests = {0: (0, 0), 1: (1, 1)}
+    starts = {0: 13, 1: 50}
+    pdus = {}
+    for conn, (hd, dd) in digests.items():
+        lengths = unaligned_lengths(case, 17, 40, 130, starts[conn])
+        case.tag_arm(conn, starts[conn] + sum(lengths), conn, progress=starts[conn])
+        pdus[conn] = header_pdus(case, conn, hd, dd, lengths, starts[conn], (0, 2))
+    case.open_connections([0, 1])
+    case.enable_digests(1)
+
+    index = {0: 0, 1: 0}
+    position = {0: 0, 1: 0}
+    for number in range(32):
+        first, other = (0, 1) if number % 2 == 0 else (1, 0)
+
+        # header and data, then the other connection's header bytes
+        pdu, _, pdo = pdus[first][index[first]]
+        length = len(pdu) - pdo - 4 * digests[first][1]
+        end = pdo + case.random.randint(1, min(32 - pdo + position[first], length - 1))
+        case.beat(first, pdu[position[first]:end])
+        position[first] = end
+        next_pdu, header_end, _ = pdus[other][index[other]]
+        position[other] = case.random.randint(6, header_end - 4)
+        case.beat(other, next_pdu[:position[other]])
+
+        # returning data beat, then the rest of the PDU
+        size = case.random.randint(1, min(31, pdo + length - end))
+        case.beat(first, pdu[position[first]:position[first] + size], idle=number // 2 % 4)
+        cut_beats(case, first, pdu[position[first] + size:])
+        index[first] += 1
+        position[first] = 0
+    cut_beats(case, 0, pdus[0][index[0]][0][position[0]:])
+    index[0] += 1
+    case.drain()
+    if any(status_of(event) for event in case.model.events):
+        fail(case, "a PDU failed a check")
+    for conn in (0, 1):
+        total = sum(len(pdu) - pdo - 4 * digests[conn][1] for pdu, _, pdo in pdus[conn][:index[conn]])
+        case.tag_read(conn, progress=starts[conn] + total, words=1)
+    return case.finish()
+
 CASES = {
     "workload": case_workload,
     "interleave": case_interleave,
@@ -2018,6 +2159,9 @@ CASES = {
     "save_bypass": case_save_bypass,
     "save_to_buffer": case_save_to_buffer,
     "save_after_switch": case_save_after_switch,
+    "residue_skip": case_residue_skip,
+    "residue_read_buffer": case_residue_read_buffer,
+    "late_target_load": case_late_target_load,
 }
 
 

@@ -96,3 +96,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 54.8% with macros (134,579 cells)
      - place-5.rst
+   * - cts-2
+     - as place-5
+     - clock tree, no repair
+     - -204.3 (div4 -117.7)
+     - -247
+     - -299.4
+     - not routed
+     - not routed
+     - 56.5% with macros (137,911 cells)
+     - cts-2.rst

@@ -21,16 +21,16 @@ The full-size design has been synthesized, placed and given its clock trees; the
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -93.5 ps | place-5, 4998b0a |
 | div4_clk and div2_clk setup at SS, placed | as above | +47.0 ps, +319.8 ps | place-5 |
 | hold at SS, placed | 0 | -9.1 ps | place-5 |
-| core_clk setup after the clock tree, no repair | 0 at sign-off | -288.7 ps (a clock-gate enable) | cts-1, 3bf3442 |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 632 ps, 133 ps | `make clock-report` on cts-1 |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 515 ps, 605 ps | same |
+| core_clk setup after the clock tree, no repair | 0 at sign-off | -204.3 ps | cts-2, 4998b0a |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 628 ps, 151 ps | `make clock-report` on cts-2 |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 544 ps, 579 ps | same |
 | logic cells | about 50,000 | 116,094 | place-5 |
 | starting utilization | 50% | 50.16% | `make utilization`, place-3 |
 | SLVT share | at most 32% | 1.1% (placed) | place-5 |
 | scan shift through 16 chains | every chain | pass (306 to 1553 flops) | `make scan-shift`, place-5 |
 | IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the frozen RTL, now led by the firmware window request from div2_clk into the open-context slot selects), the clock trees (about 630 ps of insertion against 350, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the frozen RTL, now led by the firmware window request from div2_clk into the open-context slot selects), the clock trees (about 630 ps of insertion against 350, 151 ps of skew, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 

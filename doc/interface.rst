@@ -296,7 +296,7 @@ Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries i
 - A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY at once. The holding register keeps its contents after a commit and is 0 after a div2 reset.
 - A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
 - A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
-- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
+- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge at which the port accepts the access. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
 - During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
 
 Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge, and a ready rises one ``div2_clk`` cycle after its valid is first seen. A write to word 3 also updates word 3 of the holding register.
@@ -353,7 +353,7 @@ Core reset (``core_rst_n``):
 Div2 reset (``div2_rst_n``):
 
 - The AXI4-Lite transaction in flight is abandoned and its response is never sent; ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The holding register and the snapshot are cleared.
-- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. A commit that had reached the SRAM lands whole; otherwise it does not land at all. A page push that had reached the core stays in the queue, although its response is lost.
+- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. The core sees the cancellation one core cycle after the div2 edge at which the reset asserts, and an access issued in that cycle still takes the SRAM. A commit that had reached the SRAM lands whole; otherwise it does not land at all. A page push that had reached the core stays in the queue, although its response is lost.
 - The pipeline keeps running, since all the state that it reads is in the core domain.
 
 Div4 reset (``div4_rst_n``):

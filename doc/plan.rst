@@ -205,7 +205,7 @@ A fatal error found at edge 5 stops the connection in its context at that edge. 
 
 An H2CData header reads its tag at edge 4 and writes the new progress at edge 5. Two lookups are always at least two cycles apart, so a lookup never meets the progress write of the one before it on the single tag port, and progress needs no forwarding path. The spacing holds because a pass that completes a header always reports bytes left over, which holds stage 1 for a cycle, so the next header reaches the parse stage a cycle later. A header that would complete while another lookup sits in the edge-3 register is also held one byte short and completes in the next pass.
 
-A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
+The AXI4-Lite unit registers a window request, its index and its direction on ``core_clk``, so the request reaches the core one core cycle after the div2 edge that issues it. Stage 1, the parse stage, stages 3 and 4 and each slot carry a flag that marks the requested connection, compared one edge ahead and moved with the slots, so the fence, drain and flush decisions start at flops. A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
 
 A context access then waits until the entry has drained: no pass of the connection is at the parse stage or before its edge-5 write, and the context is neither open nor in the buffer. Once the parse stage is empty, an open context of the requested connection is flushed into the buffer, and the requested entry is written back before any other. The drained access takes the first SRAM cycle with no pipeline read. Once the fence has lasted 8 cycles, the access and the write-back that it waits for take the next SRAM cycle even from a read, which stalls the input for one cycle. The header/tail SRAMs sit out the access, because a window write puts the connection at a PDU start with no saved bytes.
 
@@ -291,7 +291,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - at least 8 free slots
    * - ``fw_ctx_req``, ``fw_ctx_write``, ``fw_ctx_index[7:0]``, ``fw_ctx_wdata[127:0]``
      - axil
-     - context window request, held until done or cancelled
+     - context window request, held until done or cancelled, from core flops
    * - ``fw_ctx_done``, ``fw_ctx_rdata[127:0]``
      - pipe
      - one-cycle completion, with read data

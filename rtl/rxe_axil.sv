@@ -247,22 +247,38 @@ module rxe_axil (
 
   // CORE SIDE
   // The request fields and the holding register are div2 flops that stay
-  // still while a request is open, and the core reads them directly. A div2
-  // reset withdraws the request at once; a commit issued before that lands
-  // whole from the holding register as it was.
-  logic pending;
-  logic push_now;
+  // still while a request is open. The window request, its index and its
+  // direction are copied into core flops before they reach the pipeline,
+  // because they steer the context slots and the SRAM ports. The copy drops
+  // at the edge that completes the request, and one core cycle after a div2
+  // reset withdraws it; a commit issued in that cycle lands whole from the
+  // holding register, which the reset clears only at the next div2 edge.
+  logic       pending;
+  logic       push_now;
+  logic       window_done;
+  logic       context_live;
+  logic       tag_live;
+  logic       live_write;
+  logic [7:0] live_index;
 
   assign pending = request_valid && request_sequence != done_sequence && !div2_rst;
   assign push_now = pending && request_push;
+  assign window_done = fw_ctx_done || fw_tag_done;
 
-  assign fw_ctx_req = pending && !request_push && !request_tag;
-  assign fw_ctx_write = request_write;
-  assign fw_ctx_index = request_index;
+  always_ff @(posedge clk) begin
+    context_live <= pending && !request_push && !request_tag && !window_done;
+    tag_live <= pending && !request_push && request_tag && !window_done;
+    live_write <= request_write;
+    live_index <= request_index;
+  end
+
+  assign fw_ctx_req = context_live;
+  assign fw_ctx_write = live_write;
+  assign fw_ctx_index = live_index;
   assign fw_ctx_wdata = holding;
-  assign fw_tag_req = pending && !request_push && request_tag;
-  assign fw_tag_write = request_write;
-  assign fw_tag_index = request_index;
+  assign fw_tag_req = tag_live;
+  assign fw_tag_write = live_write;
+  assign fw_tag_index = live_index;
   assign fw_tag_wdata = holding;
   assign page_push_addr = {page_high, page_low};
 
@@ -270,7 +286,7 @@ module rxe_axil (
   always_ff @(posedge clk) begin
     if (div2_rst)
       done_sequence <= 1'b0;
-    else if (fw_ctx_done || fw_tag_done || push_now)
+    else if (window_done || push_now)
       done_sequence <= request_sequence;
   end
 

@@ -204,6 +204,19 @@ module rxe_ingress (
   logic [255:0] stage2_parse_data;
   logic         stage2_claimed;
 
+  // REQUESTED CONNECTION
+  // Stage 1, the parse stage, stages 3 and 4 and every slot carry a flag that
+  // is set when they hold the connection of the context request. Each flag is
+  // compared one edge ahead, from the value its register takes, so the fence,
+  // drain and flush that steer the slot moves start at flops. The index
+  // changes only at the edge that raises the request, one edge before
+  // fw_block can rise, so every flag that an access uses matches its index.
+  logic             stage1_requested;
+  logic             stage2_requested;
+  logic             stage3_requested;
+  logic             stage4_requested;
+  logic [SLOTS-1:0] slot_requested;
+
   // LOOKUP
   logic [BUFFERED-1:0] stage1_buffer_hit;
   logic [BUFFERED-1:0] fw_buffer_hit;
@@ -234,7 +247,7 @@ module rxe_ingress (
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
       stage1_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn;
-      fw_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == fw_ctx_index;
+      fw_buffer_hit[j] = slot_valid[j + 1] && slot_requested[j + 1];
       buffer_free[j] = !slot_valid[j + 1];
     end
   end
@@ -280,7 +293,7 @@ module rxe_ingress (
 
   assign fence = fw_block || tag_fw_block;
   assign ahead = (fence && !fence_seen) ? {2'b0, accepted} + {1'b0, skid_count} + {2'b0, stage1_valid} : fence_ahead;
-  assign fw_hold = fence && ahead == 3'd0 && (tag_fw_block || stage1_conn == fw_ctx_index);
+  assign fw_hold = fence && ahead == 3'd0 && (tag_fw_block || stage1_requested);
   assign fw_urgent = fw_wait[3];
   assign fence_clear = ahead == 3'd0 && !stage2_valid;
 
@@ -296,14 +309,14 @@ module rxe_ingress (
   logic fw_retire_want;
 
   assign fw_drained = ahead == 3'd0
-                      && !(stage2_valid && stage2_conn == fw_ctx_index)
-                      && !(stage3_valid && stage3_conn == fw_ctx_index)
-                      && !(stage4_valid && stage4_conn == fw_ctx_index)
-                      && !(slot_valid[0] && slot_conn[0] == fw_ctx_index)
+                      && !(stage2_valid && stage2_requested)
+                      && !(stage3_valid && stage3_requested)
+                      && !(stage4_valid && stage4_requested)
+                      && !(slot_valid[0] && slot_requested[0])
                       && !(|fw_buffer_hit);
   assign fw_read_clash = (stage1_needs_read && !stage1_ready) || (head_valid && head_needs_read);
   assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active && (fw_urgent || !fw_read_clash);
-  assign fw_flush = fw_block && fw_ctx_req && ahead == 3'd0 && !stage2_valid && slot_valid[0] && slot_conn[0] == fw_ctx_index && any_free;
+  assign fw_flush = fw_block && fw_ctx_req && ahead == 3'd0 && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
   assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
   always_ff @(posedge clk) begin
@@ -828,6 +841,42 @@ module rxe_ingress (
         end
       end
     end
+  end
+
+  // REQUESTED FLAGS
+  // The compares are made on the registers as they are, and the flags follow
+  // the same moves as the connection numbers. Stage 3 takes the parse
+  // stage's connection at every edge, and stage 4 that of stage 3.
+  logic                  stage1_match;
+  logic [SLOTS-1:0]      slot_match;
+  logic [1:0][SLOTS-1:0] move_requested;
+
+  assign stage1_match = stage1_conn == fw_ctx_index;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      slot_match[k] = slot_conn[k] == fw_ctx_index;
+    for (int m = 0; m < 2; m++) begin
+      move_requested[m][0] = slot_match[0];
+      if (m == 1 && !stage1_buffered) begin
+        move_requested[m][0] = stage1_match;
+      end else if (m == 1) begin
+        for (int j = 0; j < BUFFERED; j++) begin
+          if (stage1_buffer_hit[j])
+            move_requested[m][0] = slot_match[j + 1];
+        end
+      end
+      for (int j = 0; j < BUFFERED; j++)
+        move_requested[m][j + 1] = evict_target[m][j] ? slot_match[0] : slot_match[j + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_requested <= stage1_load ? head_conn == fw_ctx_index : stage1_match;
+    stage2_requested <= stage1_advance ? stage1_match : stage2_conn == fw_ctx_index;
+    stage3_requested <= stage2_conn == fw_ctx_index;
+    stage4_requested <= stage3_conn == fw_ctx_index;
+    slot_requested <= open_switch ? move_requested[1] : move_requested[0];
   end
 
   // LATE WRITES

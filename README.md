@@ -12,11 +12,11 @@ The full-size design has been synthesized, placed and given its clock trees; the
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage`, 4998b0a |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage`, 989c73a |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 12 of 12 | same run |
-| line and branch coverage of the RTL | at least 90% each | 99.85%, 98.88% | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants`, 4998b0a with the tests of abe9e24 |
+| line and branch coverage of the RTL | at least 90% each | 99.86%, 98.90% | same run |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants`, 989c73a |
 | no control output unknown after reset | pass | pass | `make reset-sim`, 3c4b1a6 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -93.5 ps | place-5, 4998b0a |
 | div4_clk and div2_clk setup at SS, placed | as above | +47.0 ps, +319.8 ps | place-5 |

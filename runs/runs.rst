@@ -106,3 +106,23 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 56.5% with macros (137,911 cells)
      - cts-2.rst
+   * - place-6
+     - 989c73a, one slice
+     - detailed placement
+     - -108.3 (div4 +51.5)
+     - -103
+     - -9.6
+     - not routed
+     - not routed
+     - 55.0% with macros (135,860 cells)
+     - place-6.rst
+   * - route-2
+     - 4998b0a (global route) and 3bf3442 (detailed route)
+     - global route of cts-2 with ten rounds; detailed route of route-1 stopped at 50% of its first iteration
+     -
+     -
+     -
+     - 7
+     - 19,301 at 50% of the first iteration
+     -
+     - route-2.rst

@@ -6,11 +6,12 @@ FLOW ?= build/flow
 TOP ?= rxe
 PARSE_SLICES ?= 1
 REPAIR ?= 1
+PLACE_DRIVEN ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl $(SDC_FILES)
 
-export FLOW THREADS DONT_USE_CELLS TOP PARSE_SLICES REPAIR
+export FLOW THREADS DONT_USE_CELLS TOP PARSE_SLICES REPAIR PLACE_DRIVEN
 export TMPDIR := /tmp
 
 STAGE := sh flow/stage.sh
@@ -35,7 +36,7 @@ floorplan: synth
 place-global: floorplan
 	@$(STAGE) place-global $(FLOW)/3_1_global.odb $(FLOW)/2_floorplan.odb $(SETUP) \
 	  flow/place_global.tcl flow/scan_stitch.tcl -- \
-	  $(OPENROAD) flow/place_global.tcl
+	  env PLACE_DRIVEN=$(PLACE_DRIVEN) $(OPENROAD) flow/place_global.tcl
 
 place: place-global
 	@$(STAGE) place $(FLOW)/3_place.odb $(FLOW)/3_1_global.odb $(SETUP) \
@@ -190,6 +191,9 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-early picture
 
+# Continuous integration places without the timing and routability drives, which take most of
+# an hour at this size; the constraints, taps and floorplan that it checks don't depend on them.
+ci: PLACE_DRIVEN := 0
 ci: ci-model ci-bench reset-sim reset-sim-bad coverage ci-flow ci-early check-floorplan check-floorplan-bad
 
 ci-model:

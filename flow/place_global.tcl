@@ -15,8 +15,11 @@ foreach port {test_mode scan_en} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1
+set drives {}
+if {$::env(PLACE_DRIVEN)} {
+  set drives {-timing_driven -routability_driven}
+}
+global_placement {*}$drives -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Stitched here, so that the database that continuous integration checks carries the chains

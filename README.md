@@ -53,7 +53,7 @@ The test command, run by `.ci/run`, is:
 
     make ci
 
-It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart.
+It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart. CI places without the timing and routability drives (`PLACE_DRIVEN=0`, set by the ci target), which cuts global placement from about 40 minutes to under three at four threads; the constraints, taps, pins and chains that it checks are the same.
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
 

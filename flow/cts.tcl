@@ -6,15 +6,12 @@ set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $
 set block [ord::get_db_block]
 
 # SINKS HELD BACK
-# The divider flops clock straight from the core root, so the divided trees start one mux
-# delay after it and their sinks land near the core sinks. The SRAM clock pins are kept from
-# the tree builder, which would give them a macro tree of their own, and go on the nearest
-# register leaf afterwards.
-set dividers {}
-foreach inst [lindex [divided_clock_sources] 0] {
-  set iterm [$inst findITerm CLK]
-  lappend dividers $iterm [$iterm getNet]
-  $iterm disconnect
+# The divider flops clock straight from the core mux, so the divided trees start one mux
+# delay after it. The SRAM clock pins are kept from the tree builder, which would give them a
+# macro tree of their own, and go on the nearest register leaf afterwards.
+set dividers [lindex [divided_clock_sources] 0]
+foreach inst $dividers {
+  [$inst findITerm CLK] disconnect
 }
 set srams {}
 foreach inst [$block getInsts] {
@@ -29,9 +26,56 @@ clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_AS
   -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
 
-# SINKS RESTORED
-foreach {iterm root} $dividers {
-  $iterm connect $root
+# LEAF BUFFERS
+# The tree builder leaves some leaf buffers tens of um from their registers, some across an
+# SRAM, where a column of them crowded one channel past the global router's limit (GRT-0229).
+# Each leaf buffer and its dummy load go to the middle of the registers that it drives.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set x [expr {int($sum_x / $count)}]
+  set y [expr {int($sum_y / $count)}]
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
+# ROOT BUFFERS
+# The AO22x2 clock muxes drive the long wire to the tree roots poorly (150 ps of slew), so
+# each gets a BUFx24 beside it. The tree builder skips a net that already has a buffer, hence
+# after the trees.
+set roots {}
+foreach {mux name} {u_clocks/u_mux_core/u_mux core u_clocks/u_mux_div2/u_mux div2 u_clocks/u_mux_div4/u_mux div4} {
+  set output [get_pins $mux/Y]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst [get_cells $mux]] getLocation] x y
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkroot_$name -net_name clknet_root_$name
+  lappend roots [sta::sta_to_db_net [get_nets -of_objects $output]]
 }
 
 # Nets of a tree below its root, through the builder's buffers and inverters but not through
@@ -69,6 +113,9 @@ proc register_leaves {root} {
   return $leaves
 }
 
+# SINKS RESTORED
+# Each SRAM clock pin goes on the nearest register leaf, and the divider flops back on the
+# core mux.
 set leaves [dict create]
 foreach {iterm root} $srams {
   if {![dict exists $leaves $root]} {
@@ -87,6 +134,206 @@ foreach {iterm root} $srams {
   }
   $iterm connect $best
 }
+foreach inst $dividers {
+  [$inst findITerm CLK] connect [lindex $roots 0]
+}
+
+# BALANCING
+# The tree builder balances the gated branches against the free ones with delay buffers on the
+# register tree's root, which left 150 ps of skew. Its delay buffers are removed, and every
+# subtree is then delayed by whole buffers, as high up as its latest sink allows, so that its
+# latest sink comes within one buffer delay of the latest sink of all three clocks. The
+# registers on a net that also feeds subtrees are delayed apart from them. Three passes are
+# needed because the buffer delays are only estimated.
+set delay_count 0
+set node_cell BUFx4_ASAP7_75t_L       ;# in front of a tree buffer or clock gate
+set node_step 25.0                     ;# ps at the slow corner
+set group_cell BUFx24_ASAP7_75t_L     ;# drives the registers of a net
+set group_step 27.0
+set window 30.0
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+# A chain of buffers between a set of loads and the net that drives them
+proc insert_chain {loads count cell x y} {
+  global block delay_count
+  set source [[lindex $loads 0] getNet]
+  set master [[ord::get_db] findMaster $cell]
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [odb::dbInst_create $block $master clkdelay_$delay_count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_delay_$delay_count]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    set source $net
+    incr delay_count
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+}
+
+proc map_tree {net} {
+  global children sinks dividers
+  set children($net) {}
+  set sinks($net) {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in $dividers} continue
+    if {[is_tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children($net) [$output getNet]
+          map_tree [$output getNet]
+        }
+      }
+    } else {
+      lappend sinks($net) $iterm
+    }
+  }
+}
+
+proc arrival_range {iterms} {
+  global arrival
+  set low 1e9
+  set high -1e9
+  foreach iterm $iterms {
+    if {[info exists arrival($iterm)]} {
+      set low [expr {min($low, $arrival($iterm))}]
+      set high [expr {max($high, $arrival($iterm))}]
+    }
+  }
+  return [list $low $high]
+}
+
+proc subtree_range {net} {
+  global children sinks range
+  lassign [arrival_range $sinks($net)] low high
+  foreach child $children($net) {
+    lassign [subtree_range $child] child_low child_high
+    set low [expr {min($low, $child_low)}]
+    set high [expr {max($high, $child_high)}]
+  }
+  set range($net) [list $low $high]
+  return $range($net)
+}
+
+proc raise_subtree {net shift latest} {
+  global children sinks range node_cell node_step group_cell group_step window
+  lassign $range($net) low high
+  if {$low > $high} return
+  set driver [driver_of $net]
+  if {$driver ne "" && [is_tree_cell $driver]} {
+    set count [expr {int(($latest - $high - $shift) / $node_step)}]
+    if {$count > 0 && $low + $shift < $latest - $window} {
+      lassign [$driver getLocation] x y
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      insert_chain [list $input] $count $node_cell $x $y
+      set shift [expr {$shift + $count * $node_step}]
+    }
+  }
+
+  set groups {}
+  set registers {}
+  foreach iterm $sinks($net) {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend groups [list $iterm]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] && [llength $children($net)]} {
+    lappend groups $registers
+  }
+  foreach group $groups {
+    lassign [arrival_range $group] group_low group_high
+    set count [expr {int(($latest - $group_high - $shift) / $group_step)}]
+    if {$count > 0 && $group_low + $shift < $latest - $window} {
+      lassign [[lindex $group 0] getAvgXY] found x y
+      if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+      }
+      insert_chain $group $count $group_cell $x $y
+    }
+  }
+
+  foreach child $children($net) {
+    raise_subtree $child $shift $latest
+  }
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "balancing: $removed delay buffers of the tree builder removed"
+
+# Each SRAM clock pin gets a BUFx8 of its own beside the pin, so that it can be delayed apart
+# from the registers on its leaf.
+foreach {iterm root} $srams {
+  lassign [$iterm getAvgXY] found x y
+  insert_chain [list $iterm] 1 BUFx8_ASAP7_75t_L $x $y
+}
+
+set_propagated_clock [all_clocks]
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  sta::find_timing
+  array unset arrival
+  foreach clock {core_clk div2_clk div4_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path eq "NULL"} {
+        puts "balancing: no arrival at [get_full_name $pin]"
+        continue
+      }
+      set arrival([sta::sta_to_db_pin $pin]) [expr {[$path arrival] * 1e12}]
+    }
+  }
+  array unset children
+  array unset sinks
+  array unset range
+  set latest -1e9
+  foreach root $roots {
+    map_tree $root
+    set latest [expr {max($latest, [lindex [subtree_range $root] 1])}]
+  }
+  set before $delay_count
+  foreach root $roots {
+    raise_subtree $root 0.0 $latest
+  }
+  puts [format "balancing pass %d: latest sink %.1f ps, %d delay buffers added" $pass $latest [expr {$delay_count - $before}]]
+}
+detailed_placement
 
 # TIMING WITH PROPAGATED CLOCKS
 # Port budgets now count from the mean clock arrival, so the constraints are read again.
@@ -95,19 +342,12 @@ read_sdc constraints/rxe_func.sdc
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow > [stage_report 4_cts_skew.txt]
 report_clock_latency >> [stage_report 4_cts_skew.txt]
-write_db $flow_dir/4_1_tree.odb
-
-# REPAIR
-# Hold only: setup is repaired once on global-route parasitics, where it is judged.
-# REPAIR=0 leaves both for a quick pass to the GDS.
-if {$::env(REPAIR)} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-}
-detailed_placement
 check_placement -verbose
 global_connect
-
-estimate_parasitics -placement
-set stage 4_cts
+set stage 4_1_tree
 source flow/report.tcl
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_1_tree.odb
+
+# HOLD
+# Repaired in a session of its own with the fast corner alone, which writes 4_cts.odb.
+exec openroad -no_init -no_splash -exit flow/hold.tcl >@ stdout 2>@ stderr

@@ -343,6 +343,8 @@ Clock tree, power and test
 --------------------------
 
 - Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider (about 130 ps of source delay), so the core sinks at crossing registers are balanced to the divided ones. SRAM clock pins hang on the register tree. Trunks run on M6 and M7, with a clock wire model of the real layer.
+- The tree builder's own balancing leaves the gated and ungated branches far apart, so its delay buffers are removed and whole subtrees of all three clocks are delayed towards the latest sink, which gives one skew window for the three clocks and needs no separate balancing at crossings. Each clock mux gets a BUFx24 beside it, each SRAM clock pin a BUFx8 of its own on its nearest register leaf, and each leaf buffer goes to the middle of its registers. With the builder's gated trees this puts insertion near 590 ps, so the 350 and 420 ps targets are missed and need a hand-built trunk.
+- Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner.
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 
   - the four beat-store entries on acceptance, and the parse copy of the beat while stage 1 holds a beat
@@ -354,7 +356,7 @@ Clock tree, power and test
   The skid entries, stage 1 and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
 - Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.
 - Power grid: M1 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 rails, and upper straps to the block's supply pins on the top straps. Static IR drop is at most 3% per rail with 2.0 mW per 256x128, 1.5 mW per 64x256 and 1.0 mW per 256x64. The block takes its whole 3% here; the chip budgets its own drop above the block's pins.
-- Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. Spare cells, about 1% of the logic, are spread over the datapath and the bay.
+- Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. After the clock tree each chain is reordered to visit its registers leaf by leaf, beginning with the leaf of its first register and, where that differs, ending with the leaf of its last, so that only links between leaves can need hold cells. Spare cells, about 1% of the logic, are spread over the datapath and the bay.
 
 Verification
 ------------

@@ -138,6 +138,100 @@ foreach inst $dividers {
   [$inst findITerm CLK] connect [lindex $roots 0]
 }
 
+# SCAN ORDER BY LEAF
+# A chain link between two registers of one leaf needs no hold cell, while a link across
+# leaves can see their whole skew. Each chain keeps its registers and visits them leaf by leaf,
+# in the order in which placement's stitching first reached each leaf, except that the leaf
+# of its last register comes last, so that both ends stay at the scan ports. Repair buffers
+# that served only a chain link are removed.
+proc chain_load {net pin} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![string match scan_out_buffer* [$inst getName]]} {
+      set found [chain_load [[$inst findITerm Y] getNet] $pin]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches {net target} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {$inst eq $target} {
+      return 1
+    }
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [reaches [[$inst findITerm Y] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set links 0
+for {set index 0} {$index < 16} {incr index} {
+  set first [$block findNet "scan_in_buffered_$index"]
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  set chain {}
+  set net $first
+  while {[set flop [chain_load $net SI]] ne ""} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {![llength $chain] || ![reaches $net $out_buffer]} {
+    error "scan: chain $index cannot be traced to its scan_out buffer"
+  }
+
+  set leaves {}
+  foreach flop $chain {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set first_leaf [[[lindex $chain 0] findITerm CLK] getNet]
+  set last_leaf [[[lindex $chain end] findITerm CLK] getNet]
+  if {$last_leaf ne $first_leaf} {
+    set last_flops [dict get $leaves $last_leaf]
+    dict unset leaves $last_leaf
+    dict set leaves $last_leaf $last_flops
+  }
+  set source $first
+  foreach flop [concat {*}[dict values $leaves]] {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+  set input [$out_buffer findITerm A]
+  $input disconnect
+  $input connect $source
+  incr links [expr {[dict size $leaves] - 1}]
+  puts "scan: chain $index has [llength $chain] flops on [dict size $leaves] leaves"
+}
+puts "scan: $links links between leaves"
+
+set unloaded 1
+set removed 0
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set unloaded 1
+  }
+}
+puts "scan: $removed unloaded buffers removed"
+
 # BALANCING
 # The tree builder balances the gated branches against the free ones with delay buffers on the
 # register tree's root, which left 150 ps of skew. Its delay buffers are removed, and every

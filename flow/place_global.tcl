@@ -15,8 +15,12 @@ foreach port {test_mode scan_en} {
 }
 
 # GLOBAL PLACEMENT
+# PLACE_DRIVEN is 1 for both drives, 0 for none, or "routability" for the routability drive
+# alone, which costs minutes where the timing drive costs most of an hour.
 set drives {}
-if {$::env(PLACE_DRIVEN)} {
+if {$::env(PLACE_DRIVEN) eq "routability"} {
+  set drives {-routability_driven}
+} elseif {$::env(PLACE_DRIVEN)} {
   set drives {-timing_driven -routability_driven}
 }
 global_placement {*}$drives -density $place_density -pad_left 1 -pad_right 1

@@ -25,8 +25,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R3
      - The progress write of PDU X at its end and the tag read of PDU Y's header in the same beat collide on the single tag port; Y is checked against the old progress.
      - fatal
-     - Progress is updated at the header (read at edge 4, write at edge 5) and forwarded to later reads of the tag; two tag accesses in one cycle stall the input.
-     - bench run ``test=tag_stream`` (32 PDUs on one 128 KiB tag, header digest off and on); context-pipeline model
+     - Progress is updated at the header (read at edge 4, read again at edge 5, write at edge 6). Lookups are held at least three cycles apart, so no read meets the write of the lookup before it and no forwarding is needed; a firmware tag access waits until no lookup holds the port.
+     - bench runs ``test=tag_stream`` (32 PDUs on one 128 KiB tag, header digest off and on) and ``test=models`` (cases tag_lookup_spacing and tag_access_fence); context-pipeline model
    * - R4
      - A firmware context or tag write is undone by the write-back of a stale in-flight copy, and a context port busy every cycle never serves firmware.
      - fatal

@@ -381,7 +381,7 @@ Requests that meet
    * - the context and header/tail SRAMs
      - the pipeline reads first and write-backs take free cycles, and a firmware access is served within the time that section Registers gives
    * - the tag SRAM
-     - two accesses in one cycle stall the input for one cycle
+     - an H2CData header holds the port for three cycles from its lookup, so the next header is acted on three cycles later at the earliest. A header that would complete sooner waits for another pass over its beat, which stalls the input for one cycle. A firmware access waits until no lookup holds the port.
    * - a staging bank, between a chunk write and the line read for the DMA port
      - the line read goes first; the chunk waits in the bank's write buffer
    * - capsule slots

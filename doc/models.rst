@@ -63,8 +63,8 @@ Context pipeline model
 
 - stage 1 with its SRAM read, made either at stage 1 or ahead for the beat about to enter it;
 - the parse stage (stage 2) and its open context (slot 0), stages 3 to 5, the save register that writes the header bytes of the stage-3 pass, the residue register at the merge, and the write-back buffer (two entries);
-- the context and header/tail SRAMs as one row per connection, and the tag SRAM port with the lookup at edges 3 and 4 and the progress write at edge 5;
-- passes of four kinds: header bytes, a pass that completes an H2CData header, data, and a data end. A pass ends where a header ends, so a beat takes up to three passes (a data end, the next header, its first data). A lookup that meets another lookup is held one byte short and completes in the next pass, and a pass that completes a header always reports bytes left over in the early estimate that lets stage 1 move;
+- the context and header/tail SRAMs as one row per connection, and the tag SRAM port with a lookup in the edge-3, edge-4 and edge-5 registers: the read at edge 4, the read again at edge 5 and the progress write at edge 6, which holds the port whether or not the checks passed. A tag window access waits until all three registers are empty;
+- passes of four kinds: header bytes, a pass that completes an H2CData header, data, and a data end. A pass ends where a header ends, so a beat takes up to three passes (a data end, the next header, its first data). A header that would complete while a lookup sits in the edge-3 or edge-4 register is held one byte short and completes in the next pass, and a pass that completes a header always reports bytes left over in the early estimate that lets stage 1 move;
 - a fatal error at the late stage of a pass that completes a header, which stops the connection;
 - context and tag window requests with the fence, the stage-1 hold, the drain, the flush of the open context, the write-back of the requested entry first, the 8-cycle rule, and the withdrawal of a request by a div2 reset;
 - up to three beats in the input register and the skid buffer when a request arrives, which pass stage 1 before the access.
@@ -88,7 +88,7 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
    * - a connection lives in at most one slot (invariant)
      - order: one live copy, so the writes of an entry land in order
    * - two tag accesses in one cycle
-     - the single tag port, with no forwarding path
+     - the single tag port: the three cycles of every lookup and every firmware access take the port alone, with no forwarding path
    * - a stopped connection has no live pass after the stop (invariant)
      - no pass goes on after a fatal error
    * - an eviction found no free entry
@@ -104,7 +104,7 @@ Values are not held. Every stored copy of a field carries one bit that is set wh
 
 When an entry counts as in use is defined in the Vivianite-RXE interface, section Registers.
 
-Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, header bytes that reach the parse stage through the bypass, land in the write-back buffer, or land in a context that leaves or enters slot 0 at the same edge, swaps from the write-back buffer, residue reads from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge or follow their connection into slot 0.
+Cover properties show that the runs reach the patterns A A B A A and A A B B A A at the parse stage, forwarding from the digest engine and the edge-5 registers, header bytes that reach the parse stage through the bypass, land in the write-back buffer, or land in a context that leaves or enters slot 0 at the same edge, swaps from the write-back buffer, headers held one byte short behind a lookup, residue reads from the write-back buffer, urgent write-backs, flushes, beats ahead of a request, accesses that wait for a cycle with no read and urgent ones that take it, fatal errors that silence the pass behind them, and late writes that follow an eviction at the same edge or follow their connection into slot 0.
 
 The whole model does not finish within five minutes, so ``make model`` runs it in six cut-down settings. ``SET`` adds constants to every run, for example ``make -C model MODELS=context_pipeline-tag-ahead SET="FW_LIMIT 12"``.
 
@@ -134,7 +134,7 @@ Because the header bytes 32 to 63 and the residue are kept apart in the model, t
 Results
 -------
 
-From ``make model`` with rumur 2025.02.02 on two threads (1,176 s in all):
+From ``make model`` with rumur 2025.02.02 on two threads (908 s in all), with the tag write at edge 6:
 
 .. list-table::
    :header-rows: 1
@@ -147,40 +147,40 @@ From ``make model`` with rumur 2025.02.02 on two threads (1,176 s in all):
    * - pdu_sequence
      - 2,787,800
      - 20,304,273
-     - 212
+     - 175
      - no error, every cover hit, liveness proved
    * - context_pipeline
-     - 107,449
-     - 943,877
-     - 22
+     - 112,111
+     - 979,477
+     - 15
      - no error, every cover hit
    * - context_pipeline-tag
-     - 966,629
-     - 12,244,096
-     - 259
+     - 1,172,785
+     - 14,627,044
+     - 210
      - no error, every cover hit
    * - context_pipeline-firmware
-     - 1,136,900
-     - 10,214,567
-     - 200
+     - 1,189,595
+     - 10,646,627
+     - 143
      - no error, every cover hit
    * - context_pipeline-context-ahead
-     - 1,209,414
-     - 11,040,973
-     - 199
+     - 1,209,421
+     - 11,039,953
+     - 153
      - no error, every cover hit
    * - context_pipeline-tag-ahead
-     - 1,130,660
-     - 10,131,376
-     - 188
+     - 1,148,718
+     - 10,278,906
+     - 142
      - no error, every cover hit
    * - context_pipeline-capacity
      - 661,886
      - 5,300,458
-     - 96
+     - 70
      - no error, every cover hit
 
-The save register adds no states, because the pass at stage 3 already fixes its contents. Nor do the residue read at stage 3 and the location flags of the late write, which follow from the rest of the state: every run gives the same counts as with the read at stage 4 and the location found after the moves. The times come from a host shared with other jobs. The PDU sequence model took 172 s in an earlier run, so the times can vary by about a fifth with the host's load. The runs are cut down so that each takes under five minutes on two threads: the window requests, which make up most of the state space, are split off from the data paths, and the runs that combine fatal errors with window requests leave out the withdrawal of a request.
+The save register adds no states, because the pass at stage 3 already fixes its contents. Nor do the residue read at stage 3 and the location flags of the late write, which follow from the rest of the state. The edge-5 tag register and the longer hold add states to the runs with headers, most to context_pipeline-tag, which had 966,629 states with the write at edge 5. The capacity run has no headers and is unchanged. The times come from a host shared with other jobs. The PDU sequence model, which did not change, took 172, 212 and 175 s in three runs, so the times can vary by about a fifth with the host's load. The runs are cut down so that each takes under five minutes on two threads: the window requests, which make up most of the state space, are split off from the data paths, and the runs that combine fatal errors with window requests leave out the withdrawal of a request.
 
 From ``make -C model faults``, every planted fault was reported by its check. Fault 15 of context_pipeline runs on one thread, because its stale copy can also be written back before it is parsed, and two threads can meet that error first.
 
@@ -324,11 +324,19 @@ From ``make -C model faults``, every planted fault was reported by its check. Fa
      - the flag for the late target that a beat of the connection is at stage 1 ignores the beat loaded at that edge
      - a late field found no context
      - ``late_target_load``
+   * - context_pipeline-tag 22
+     - a tag access waits for the lookups in the edge-3 and edge-4 registers but not for the progress write
+     - two tag accesses in one cycle
+     - ``tag_access_fence``
+   * - context_pipeline 23
+     - a header is held only while a lookup sits in the edge-3 register
+     - two tag accesses in one cycle
+     - ``tag_lookup_spacing``
 
 Findings and decisions
 ----------------------
 
-Neither model found a fault in the RTL, the header save at edge 4 and its bypass, the residue read at stage 3 and the late-write location worked out a cycle ahead included. Each planted fault gave a counterexample. Writing the models needed rules that the specification now states, each in one place:
+Neither model found a fault in the RTL, the header save at edge 4 and its bypass, the residue read at stage 3, the late-write location worked out a cycle ahead and the tag progress write at edge 6 included. Each planted fault gave a counterexample. Writing the models needed rules that the specification now states, each in one place:
 
 - The Vivianite-RXE plan, section Context pipeline, gives the single live copy of a context, the edge at which each field is written, the target of the edge-5 write and the edge at which it is worked out, the residue read at stage 3, the source of the CRC state, the skipped residue write, the write-back hold, the passes that a fatal error discards, the spacing of tag lookups, the firmware fence with at most four beats ahead, the drain and the 8-cycle rule.
 - The Vivianite-RXE interface, section Registers, says when a context or tag entry counts as in use. Below the tag entry it says that the data of a PDU whose header was acted on before a tag write still goes to the old buffer, and when firmware may reuse that buffer.
@@ -337,7 +345,7 @@ Neither model found a fault in the RTL, the header save at edge 4 and its bypass
 
 The runs also gave these figures:
 
-- The residue read at stage 3 depends on the edge-5 register, not on the skipped write of the pass ahead. A run of context_pipeline with the skip removed and the edge-5 register kept reported no error (107,449 states). With both removed, the read at stage 3 fails (fault 19), while the same variant with the residue read at stage 4 reported no error (107,449 states), because that read sees the write of the pass ahead in the slot.
-- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 18 for a tag. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 19"`` (context_pipeline-tag-ahead) pass, and each limit set one lower fails. The two lower context limits were last run with the residue read at stage 4. The tag figures are for one tag, since no run combines beats ahead with two tags.
-- The one-byte hold of a header that meets a lookup at edge 3 never acts, because a pass that completes a header already holds stage 1 for a cycle. Runs of context_pipeline and context_pipeline-tag with an error placed at that hold reported none (107,449 and 966,629 states). The hold becomes needed if the early estimate is made exact, as fault 6 shows. These two runs were made with the residue read at stage 4 and were not repeated.
-- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. ``STALL_LIMIT`` 4 passed and 3 failed in context_pipeline, and 5 passed and 4 failed in context_pipeline-capacity.
+- The residue read at stage 3 depends on the edge-5 register, not on the skipped write of the pass ahead. A run of context_pipeline with the skip removed and the edge-5 register kept reported no error (107,449 states). With both removed, the read at stage 3 fails (fault 19), while the same variant with the residue read at stage 4 reported no error (107,449 states), because that read sees the write of the pass ahead in the slot. These two runs were made with the tag write at edge 5 and were not repeated.
+- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 19 for a tag, one more than with the progress write at edge 5. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 20"`` (context_pipeline-tag-ahead, 1,148,718 states, 166 s) pass, and each limit set one lower fails. The context figures were last run with the residue read at stage 4 and the tag write at edge 5, and were not repeated. The tag figures are for one tag, since no run combines beats ahead with two tags.
+- The one-byte hold acts because the progress write is at edge 6. A pass that completes a header holds stage 1 for a cycle, so the next header reaches the parse stage two cycles later at the earliest, while the lookup sits in the edge-4 register, and the cover for the hold is hit in every run with headers. A hold behind the edge-3 register alone gives two tag accesses in one cycle (fault 23), and so does an exact early estimate with no hold (fault 6).
+- With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. ``STALL_LIMIT`` 4 passed and 3 failed in context_pipeline, also with the longer tag hold, and 5 passed and 4 failed in context_pipeline-capacity, which has no headers.

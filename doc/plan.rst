@@ -79,9 +79,9 @@ Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (
    * - 4
      - rotate first half; residue in the merge register; tag SRAM read; digest fold
    * - 5
-     - rotate second half and merge with the residue; header digest compare; tag check and progress write; host address
+     - rotate second half and merge with the residue; header digest compare; tag check; tag entry read again; host address
    * - 6
-     - chunks written to the staging bank write buffers; line closed at PDU end; events pushed
+     - chunks written to the staging bank write buffers; line closed at PDU end; events pushed; tag progress write
    * - 7
      - earliest line read
    * - 8 to 11
@@ -203,13 +203,13 @@ The header/tail area holds a header that spans beats (up to 76 bytes: a CapsuleC
 
 A fatal error found at edge 5 stops the connection in its context at that edge. The passes of that connection at the parse stage and one cycle past it are discarded, with no chunk, host write or event, and later beats of the connection find it stopped.
 
-An H2CData header reads its tag at edge 4 and writes the new progress at edge 5. Two lookups are always at least two cycles apart, so a lookup never meets the progress write of the one before it on the single tag port, and progress needs no forwarding path. The spacing holds because a pass that completes a header always reports bytes left over, which holds stage 1 for a cycle, so the next header reaches the parse stage a cycle later. A header that would complete while another lookup sits in the edge-3 register is also held one byte short and completes in the next pass.
+An H2CData header reads its tag at edge 4 and writes the new progress at edge 6. The entry is read again at edge 5, so that it is still on the SRAM output for the write, and the write enable comes from a flop, which keeps the checks behind the SRAM output off the SRAM inputs. A lookup therefore holds the single tag port for three cycles, whether or not its checks pass. Two lookups are always at least three cycles apart, so a lookup never meets the cycles of the one before it, and progress needs no forwarding path. A pass that completes a header always reports bytes left over, which holds stage 1 for a cycle, so the next header reaches the parse stage two cycles later at the earliest. A header that would complete while another lookup sits in the edge-3 or edge-4 register is held one byte short and completes in the next pass, which costs the input a cycle.
 
 The AXI4-Lite unit registers a window request, its index and its direction on ``core_clk``, so the request reaches the core one core cycle after the div2 edge that issues it. Stage 1, the parse stage, stages 3 and 4 and each slot carry a flag that marks the requested connection, compared one edge ahead and moved with the slots, so the fence, drain and flush decisions start at flops. A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
 
 A context access then waits until the entry has drained: no pass of the connection is at the parse stage or before its edge-5 write, and the context is neither open nor in the buffer. Once the parse stage is empty, an open context of the requested connection is flushed into the buffer, and the requested entry is written back before any other. The drained access takes the first SRAM cycle with no pipeline read. Once the fence has lasted 8 cycles, the access and the write-back that it waits for take the next SRAM cycle even from a read, which stalls the input for one cycle. The header/tail SRAMs sit out the access, because a window write puts the connection at a PDU start with no saved bytes.
 
-A tag access waits until the beats ahead of it have been parsed, the parse stage is empty and no lookup or progress write is in flight, and then takes the tag SRAM.
+A tag access waits until the beats ahead of it have been parsed, the parse stage is empty and no lookup is in the edge-3, edge-4 or edge-5 register, and then takes the tag SRAM.
 
 Rotate and merge
 ~~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Clock tree, power and test
   - the stage-3 beat and the save register on a pass at the parse stage, and the SQE register while a beat is valid and no SQE is in flight, because the header completion comes too late for its gate
   - the residue register at the merge, the partial rotate, the chunks and the edge-5 residue on a payload pass
   - each staging write-buffer entry on chunk arrival, the open-line entries, the line records and the DMA output registers
-  - the page, slot, row and word registers of the capsule unit, and the event entries
+  - the page, slot, row and word registers of the capsule unit, the event entries, and the event port word on a pop, so that ``evt_ready`` drives one gate enable rather than 64 load enables
 
   The skid entries, stage 1 and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
 - Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.

@@ -57,7 +57,9 @@ FAULTS := \
   context_pipeline:18:header.bytes.landed.in.another.connection \
   context_pipeline:19:merge.used.a.stale.residue \
   context_pipeline:20:residue.read.found.no.context \
-  context_pipeline:21:late.field.found.no.context
+  context_pipeline:21:late.field.found.no.context \
+  context_pipeline-tag:22:two.tag.accesses.in.one.cycle \
+  context_pipeline:23:two.tag.accesses.in.one.cycle
 
 # These run without the deadlock check, so that the liveness property has
 # to find the stuck connection.

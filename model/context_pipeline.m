@@ -99,6 +99,11 @@ var
     tag: tag_t;
   end;
 
+  lookup_third: record    -- owns the port for the progress write, whether or not the checks passed
+    valid: boolean;
+    tag: tag_t;
+  end;
+
   fw: record
     pending: boolean;
     window: window_t;
@@ -233,6 +238,9 @@ begin
   end;
   if lookup_second.valid then
     if lookup_second.tag = t then return true; end;
+  end;
+  if lookup_third.valid then
+    if lookup_third.tag = t then return true; end;
   end;
   if stage1.valid & looks_up(stage1.work) then
     if stage1.tag = t then return true; end;
@@ -392,7 +400,7 @@ var
   late_live: boolean;
   good: boolean;
   skip_residue: boolean;
-  update: boolean;
+  tag_users: 0..4;
   age: age_t;
   where: 0..BUFFERED + 1;
   read_from: slot_t;
@@ -443,9 +451,12 @@ begin
   fw_urgent := false;
   if fence & fw.pending then fw_urgent := fw.waited >= 9; end;
 
-  tag_issue := tag_wants & fence_clear & !lookup_first.valid & !lookup_second.valid;
+  tag_issue := tag_wants & fence_clear & !lookup_first.valid & !lookup_second.valid & !lookup_third.valid;
   if FAULT = 7 then
     tag_issue := tag_wants;
+  end;
+  if FAULT = 22 then
+    tag_issue := tag_wants & fence_clear & !lookup_first.valid & !lookup_second.valid;
   end;
 
   -- PARSE STAGE
@@ -455,7 +466,12 @@ begin
   bypass := stage3.valid & stage3.save_open;
   pass_made := false;
   left := false;
-  allow_tag := !lookup_first.valid | FAULT = 6;
+  -- The RTL forms this hold in a flop of its own, from the parse lookup and
+  -- the edge-3 register one edge earlier, which gives the same value.
+  allow_tag := !lookup_first.valid & !lookup_second.valid | FAULT = 6;
+  if FAULT = 23 then
+    allow_tag := !lookup_first.valid;
+  end;
   if stage2.valid then
     if !holds(0, stage2.conn) then error "the parse stage found no context"; end;
     if slot[0].data.age[EARLY] != 0 then error "the parse used a stale early field"; end;
@@ -478,8 +494,8 @@ begin
   end;
 
   -- The input moves on under an early estimate that a pass completing a
-  -- header always reports as leaving bytes over. This alone keeps two
-  -- lookups two cycles apart.
+  -- header always reports as leaving bytes over. This keeps two lookups two
+  -- cycles apart, and the hold above makes it three.
   pass_more := left | (pass_made & pass_work = LOOKUP);
   if FAULT = 6 then
     pass_more := left;
@@ -522,7 +538,6 @@ begin
   late_live := stage4.valid & !stage4.kill;
   late_fail := late_live & looks_up(stage4.work) & fail;
   good := late_live & !late_fail;
-  update := lookup_second.valid & good;
   skip_residue := false;
   if stage4.valid & FAULT != 19 then skip_residue := in_stage3(stage4.conn); end;
 
@@ -652,6 +667,7 @@ begin
   cover "a context window access" WINDOWS = 0 | WINDOWS = 2 | context_issue;
   cover "a tag window access" WINDOWS = 0 | WINDOWS = 1 | HEADERS = 0 | tag_issue;
   cover "a beat takes a second pass" HEADERS = 0 | left;
+  cover "a header is held one byte short behind a lookup" HEADERS = 0 | (pass_made & looks_up(stage2.work) & !allow_tag);
   cover "header bytes reach the parse stage through the bypass" bypass & stage2.valid;
   cover "header bytes land in the write-back buffer" stage3.valid & buffered(stage3.conn) != 0;
   cover "header bytes land in a context that leaves slot 0" bypass & (open_swap | open_load | flush);
@@ -666,7 +682,15 @@ begin
     end;
   end;
 
-  if (lookup_first.valid & update) | (tag_issue & (lookup_first.valid | update)) then
+  -- The tag port serves the read at edge 4, the read again at edge 5 that
+  -- keeps the entry on the SRAM output, the progress write at edge 6, and
+  -- firmware. The RTL gives the port to the later register unchecked.
+  tag_users := 0;
+  if lookup_first.valid then tag_users := tag_users + 1; end;
+  if lookup_second.valid then tag_users := tag_users + 1; end;
+  if lookup_third.valid then tag_users := tag_users + 1; end;
+  if tag_issue then tag_users := tag_users + 1; end;
+  if tag_users > 1 then
     error "two tag accesses in one cycle";
   end;
 
@@ -846,6 +870,13 @@ begin
     stage4.valid := false;
   end;
 
+  if lookup_second.valid then
+    lookup_third.valid := true;
+    lookup_third.tag := lookup_second.tag;
+  else
+    undefine lookup_third;
+    lookup_third.valid := false;
+  end;
   if lookup_first.valid then
     lookup_second.valid := true;
     lookup_second.tag := lookup_first.tag;
@@ -1001,6 +1032,8 @@ begin
   lookup_first.valid := false;
   undefine lookup_second;
   lookup_second.valid := false;
+  undefine lookup_third;
+  lookup_third.valid := false;
   undefine fw;
   fw.pending := false;
   context_block := false;

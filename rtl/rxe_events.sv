@@ -35,28 +35,35 @@ module rxe_events (
   end
 
   // QUEUE POINTERS
-  logic [4:0] head;
+  logic [5:0] head;             // the low five bits index the entries
   logic [4:0] tail;
   logic [5:0] count;
   logic [5:0] count_next;
   logic [1:0] push_count;
   logic       pop;
 
+  // evt_ready arrives late from the port, so every register that depends on
+  // the pop is formed for both outcomes and the pop only selects.
+  logic [5:0] count_kept;
+  logic [5:0] count_left;
+
   assign push_count = {1'b0, event_push[0]} + {1'b0, event_push[1]};
-  assign count_next = count + {4'b0, push_count} - {5'b0, pop};
+  assign count_kept = count + {4'b0, push_count};
+  assign count_left = count_kept - 6'd1;
+  assign count_next = pop ? count_left : count_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= 5'd0;
+      head <= 6'd0;
       tail <= 5'd0;
       count <= 6'd0;
       event_room <= 1'b1;
     end else begin
       if (pop)
-        head <= head + 5'd1;
+        head <= head + 6'd1;
       tail <= tail + {3'b0, push_count};
       count <= count_next;
-      event_room <= (count_next <= 6'(DEPTH - ROOM));
+      event_room <= pop ? count_left <= 6'(DEPTH - ROOM) : count_kept <= 6'(DEPTH - ROOM);
     end
   end
 
@@ -136,17 +143,19 @@ module rxe_events (
   end
 
   // RELEASE DELAY
-  // Push counts per cycle, then ripe events waiting at the head
+  // Push counts per cycle, then a count of the events that have become ripe.
+  // An event waits at the head while this count is ahead of the head, so the
+  // pop moves only the head pointer.
   logic [DELAY-1:0][1:0] delay_count;
-  logic [5:0]            ripe;
+  logic [5:0]            ripe_mark;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_count <= '0;
-      ripe <= 6'd0;
+      ripe_mark <= 6'd0;
     end else begin
       delay_count <= {delay_count[DELAY-2:0], push_count};
-      ripe <= ripe + {4'b0, delay_count[DELAY-1]} - {5'b0, pop};
+      ripe_mark <= ripe_mark + {4'b0, delay_count[DELAY-1]};
     end
   end
 
@@ -164,14 +173,14 @@ module rxe_events (
   // event is ripe only long after its count was written, so the copy is
   // never older than the entry when it is used.
   always_ff @(posedge clk) begin
-    head_closed <= pop ? entry_closed[head + 5'd1] : entry_closed[head];
+    head_closed <= pop ? entry_closed[head[4:0] + 5'd1] : entry_closed[head[4:0]];
   end
 
   assign lines_short = head_closed - accepted_seen;
   assign lines_done = lines_short == 8'd0 || lines_short[7];
-  assign release_head = ripe != 6'd0 && lines_done && !rst;
+  assign release_head = ripe_mark != head && lines_done && !rst;
   assign port_load = !evt_valid || evt_ready;
-  assign pop = port_load && release_head;
+  assign pop = evt_ready ? release_head : !evt_valid && release_head;
 
   // Only a power-up reset clears evt_valid. The event on the port when the
   // core is reset alone is still sent, and then the port stays idle.
@@ -182,9 +191,19 @@ module rxe_events (
       evt_valid <= release_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
-      evt_data <= entry_data[head];
+  // The port word loads through a clock gate, so evt_ready drives one gate
+  // enable and not the 64 flops.
+  logic port_clock;
+
+  rxe_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    evt_data <= entry_data[head[4:0]];
   end
 
 endmodule

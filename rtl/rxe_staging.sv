@@ -184,6 +184,9 @@ module rxe_staging (
     end
   end
 
+  // A kept entry always holds chunk 0's host line, because chunk 1 comes
+  // only with the flush at the PDU's end, which closes the line. So the
+  // table and its lookup never wait for the next-line adder.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clock;
     logic [7:0]  conn;
@@ -200,7 +203,7 @@ module rxe_staging (
 
     always_ff @(posedge entry_clock) begin
       conn <= chunk_conn;
-      host <= second_opens ? next_host : first_host;
+      host <= first_host;
       line <= final_line[first_joins];
       next <= final_end + 7'd1;
     end
@@ -220,8 +223,7 @@ module rxe_staging (
 
   assign lookup_host = chunk_addr_next[58:2];
   assign lookup_start = {chunk_addr_next[1:0], chunk_first_next};
-  assign renewed_continues = (second_opens ? next_host == lookup_host : first_host == lookup_host)
-                             && final_end + 7'd1 == lookup_start;
+  assign renewed_continues = first_host == lookup_host && final_end + 7'd1 == lookup_start;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -256,10 +258,9 @@ module rxe_staging (
   end
 
   // LINE RECORDS
-  // A line opened by chunk 1 keeps chunk 0's host line and a flag that adds
-  // one on the way out, so every record loads its host from one bus.
+  // A line opened by chunk 1 takes the next host line from a copy of its own,
+  // so no adder follows the record mux on the way to the DMA port.
   logic [LINES-1:0][56:0] record_host;
-  logic [LINES-1:0]       record_next;
   logic [LINES-1:0][6:0]  record_first;
   logic [LINES-1:0][6:0]  record_last;
   logic [6:0]             first_record_last;
@@ -299,6 +300,7 @@ module rxe_staging (
   logic [LINES-1:0] opened;              // records that load the copies at this edge
   logic [LINES-1:0] opened_second;       // opened by chunk 1, one host line on
   logic [56:0]      opened_host;
+  logic [56:0]      opened_second_host;
   logic [6:0]       opened_first_start;
   logic [6:0]       opened_second_start;
   logic             copy_clock;
@@ -320,6 +322,7 @@ module rxe_staging (
 
   always_ff @(posedge copy_clock) begin
     opened_host <= first_host;
+    opened_second_host <= next_host;
     opened_first_start <= first_start;
     opened_second_start <= second_start;
   end
@@ -329,7 +332,6 @@ module rxe_staging (
   for (genvar line = 0; line < LINES; line++) begin : g_record
     logic        open_clock;
     logic [56:0] host;
-    logic        next;
     logic [6:0]  first;
     logic [6:0]  last;
 
@@ -341,8 +343,7 @@ module rxe_staging (
     );
 
     always_ff @(posedge open_clock) begin
-      host <= opened_host;
-      next <= opened_second[line];
+      host <= opened_second[line] ? opened_second_host : opened_host;
       first <= opened_second[line] ? opened_second_start : opened_first_start;
     end
 
@@ -352,7 +353,6 @@ module rxe_staging (
     end
 
     assign record_host[line] = host;
-    assign record_next[line] = next;
     assign record_first[line] = first;
     assign record_last[line] = last;
   end
@@ -360,44 +360,51 @@ module rxe_staging (
   // LINE QUEUE
   // Closed lines in closing order. Lines from head to load wait for the DMA
   // port to accept them, lines from load to tail wait to be read.
+  // The lines closed at an edge land in the queue one cycle later, from a
+  // landing register, so the close decision drives a few flops and not every
+  // queue entry. The tail moves at once.
   logic [LINES-1:0][5:0] queue_line;
   logic [6:0]            queue_head;
   logic [6:0]            queue_load;
   logic [6:0]            queue_tail;
-  logic [2:0][LINES-1:0] at_tail;          // tail, tail + 1, tail + 2
-  logic [1:0][LINES-1:0] write_prior;
-  logic [1:0][LINES-1:0] write_first;
-  logic [1:0][LINES-1:0] write_second;
-  logic [1:0][LINES-1:0][5:0] queue_next;
-
-  always_comb begin
-    for (int k = 0; k < LINES; k++) begin
-      at_tail[0][k] = queue_tail[5:0] == 6'(k);
-      at_tail[1][k] = queue_tail[5:0] + 6'd1 == 6'(k);
-      at_tail[2][k] = queue_tail[5:0] + 6'd2 == 6'(k);
-    end
-  end
+  logic [1:0][2:0][5:0]  closing_line;     // lines closed at this edge, in queue order
+  logic [1:0]            landing_count;
+  logic [2:0][5:0]       landing_line;
+  logic [5:0]            landing_tail;     // queue place of the first landing line
+  logic [2:0][LINES-1:0] lands_at;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      write_prior[j] = {LINES{close_prior[j]}} & at_tail[0];
-      write_first[j] = {LINES{close_first}} & (close_prior[j] ? at_tail[1] : at_tail[0]);
-      write_second[j] = {LINES{close_second}} & (close_prior[j] ? at_tail[2] : at_tail[1]);
-      for (int k = 0; k < LINES; k++) begin
-        if (write_prior[j][k])
-          queue_next[j][k] = prior_line;
-        else if (write_first[j][k])
-          queue_next[j][k] = first_line[j];
-        else if (write_second[j][k])
-          queue_next[j][k] = second_line[j];
-        else
-          queue_next[j][k] = queue_line[k];
-      end
+      closing_line[j][0] = close_prior[j] ? prior_line : first_line[j];
+      closing_line[j][1] = close_prior[j] ? first_line[j] : second_line[j];
+      closing_line[j][2] = second_line[j];
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_line <= queue_next[first_joins];
+    if (rst)
+      landing_count <= 2'd0;
+    else
+      landing_count <= closed_count[first_joins];
+    landing_line <= closing_line[first_joins];
+    landing_tail <= queue_tail[5:0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      lands_at[0][k] = landing_count != 2'd0 && landing_tail == 6'(k);
+      lands_at[1][k] = landing_count[1] && landing_tail + 6'd1 == 6'(k);
+      lands_at[2][k] = landing_count == 2'd3 && landing_tail + 6'd2 == 6'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LINES; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (lands_at[i][k])
+          queue_line[k] <= landing_line[i];
+      end
+    end
   end
 
   // LINE READ
@@ -445,21 +452,21 @@ module rxe_staging (
   logic [56:0] offer_host;
   logic [6:0]  offer_first;
   logic [6:0]  offer_last;
-  logic [56:0] read_host;
-  logic        read_next;
-
-  assign read_host = opened[read_line] ? opened_host : record_host[read_line];
-  assign read_next = opened[read_line] ? opened_second[read_line] : record_next[read_line];
 
   always_ff @(posedge clk) begin
     if (read_now) begin
       offer_line <= read_line;
       offer_last <= record_last[read_line];
-      offer_host <= read_host + {56'd0, read_next};
-      if (!opened[read_line])
+      if (!opened[read_line]) begin
+        offer_host <= record_host[read_line];
         offer_first <= record_first[read_line];
-      else
-        offer_first <= opened_second[read_line] ? opened_second_start : opened_first_start;
+      end else if (!opened_second[read_line]) begin
+        offer_host <= opened_host;
+        offer_first <= opened_first_start;
+      end else begin
+        offer_host <= opened_second_host;
+        offer_first <= opened_second_start;
+      end
     end
   end
 
@@ -483,9 +490,19 @@ module rxe_staging (
   end
 
   // No reset: an acceptance at the edge where the reset clears dma_valid
-  // is still a transfer, and the core must count it.
+  // is still a transfer, and the core must count it. The free-line count
+  // has its own copy, because it sits away from the output band. Both are
+  // kept processes, because synthesis merges identical flops.
+  logic accepted_count;
+
+  (* keep *)
   always_ff @(posedge div4_clk) begin
     accepted <= dma_valid && dma_ready;
+  end
+
+  (* keep *)
+  always_ff @(posedge div4_clk) begin
+    accepted_count <= dma_valid && dma_ready;
   end
 
   rxe_clock_gate u_address_gate (
@@ -535,6 +552,7 @@ module rxe_staging (
   logic       sent;          // the output register holds a line loaded since the core reset
   logic [5:0] sent_line;
   logic       release_line;
+  logic       release_count;   // the same for the free-line count
   logic       rewind;
   logic       advance;
   logic [6:0] head_next;
@@ -552,6 +570,7 @@ module rxe_staging (
   end
 
   assign release_line = after_edge && accepted && sent;
+  assign release_count = after_edge && accepted_count && sent;
   assign rewind = after_edge && reset_seen;
   assign advance = after_edge && loaded && offer_taken && !rewind;
   assign head_next = queue_head + {6'd0, release_line};
@@ -577,25 +596,31 @@ module rxe_staging (
   end
 
   // The line at the load pointer is held in a register, so the read path
-  // starts at a flop. A line closed at this edge is taken from the close
-  // itself, to be readable in the next cycle.
-  logic [LINES-1:0]  at_load;
-  logic [1:0][5:0]   read_line_next;
+  // starts at a flop. It follows the load pointer one cycle late, to keep the
+  // div4 port flags off the queue mux. The pointer moves only in the first
+  // cycle after a div4 edge and the next read comes two cycles later at the
+  // earliest, so every read finds the line at the moved pointer.
+  // A close lands on the load pointer only when the queue is empty, because
+  // no more than 64 lines exist. The first line closed at this edge is then
+  // taken from the close itself, to be readable in the next cycle, and one
+  // closed at the edge before from the landing register.
+  logic            queue_empty;
+  logic            load_landing;
+  logic [1:0][5:0] read_line_next;
 
-  always_comb begin
-    for (int k = 0; k < LINES; k++)
-      at_load[k] = load_next[5:0] == 6'(k);
-  end
+  assign queue_empty = !read_ready;
+  assign load_landing = landing_count != 2'd0 && queue_load[5:0] == landing_tail;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      read_line_next[j] = queue_line[load_next[5:0]];
-      if (|(write_prior[j] & at_load))
+      if (queue_empty && close_prior[j])
         read_line_next[j] = prior_line;
-      if (|(write_first[j] & at_load))
+      else if (queue_empty && close_first)
         read_line_next[j] = first_line[j];
-      if (|(write_second[j] & at_load))
-        read_line_next[j] = second_line[j];
+      else if (load_landing)
+        read_line_next[j] = landing_line[0];
+      else
+        read_line_next[j] = queue_line[queue_load[5:0]];
     end
   end
 
@@ -635,7 +660,9 @@ module rxe_staging (
   logic [1:0][1:0][5:0]  spare_next;
   logic [1:0][1:0]       spare_count_next;
   logic [6:0]            free_count;
+  logic [1:0][6:0]       free_count_kept;
   logic [1:0][6:0]       free_count_next;
+  logic [3:0]            room_after;       // room with k - 1 more lines taken than released
 
   assign free_lowest = free_map & (~free_map + LINES'(1));
   assign free_rest = free_map & ~free_lowest;
@@ -675,8 +702,16 @@ module rxe_staging (
           spare_count_next[j] = {|free_rest, !(|free_rest) && |free_map};
         end
       endcase
-      free_count_next[j] = free_count - {5'd0, allocated[j]} + {6'd0, release_line};
+      free_count_kept[j] = free_count - {5'd0, allocated[j]};
+      free_count_next[j] = release_count ? free_count_kept[j] + 7'd1 : free_count_kept[j];
     end
+  end
+
+  // The room flag is decided for every count of taken and released lines
+  // from the register alone, so the late release only picks the result.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      room_after[k] = free_count >= 7'(ROOM_LINES - 1 + k);
   end
 
   always_comb begin
@@ -696,7 +731,7 @@ module rxe_staging (
       spare_line <= spare_next[first_joins];
       spare_count <= spare_count_next[first_joins];
       free_count <= free_count_next[first_joins];
-      staging_room <= first_joins ? free_count_next[1] >= 7'(ROOM_LINES) : free_count_next[0] >= 7'(ROOM_LINES);
+      staging_room <= release_count ? room_after[allocated[first_joins]] : room_after[allocated[first_joins] + 2'd1];
     end
   end
 
@@ -717,7 +752,9 @@ module rxe_staging (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (allocated[first_joins] <= spare_count);
+      assert (!second_valid || chunk_close);
       assert (!read_repeat || read_line == offer_line);
+      assert (!lands_at[1][queue_load[5:0]] && !lands_at[2][queue_load[5:0]]);
     end
   end
 

@@ -12,7 +12,7 @@ module rxe_tag (
   input  logic [31:0]  parse_offset,      // DATAO
   input  logic [31:0]  parse_length,      // DATAL
 
-  output logic         lookup_pending,    // a lookup sits in the edge-3 register
+  output logic         lookup_pending,    // a lookup sits in the edge-3 or edge-4 register
   output logic         fw_block,          // a firmware access is waiting
   input  logic         fence_clear,       // every beat accepted before it has been parsed
 
@@ -52,8 +52,6 @@ module rxe_tag (
     length_first <= parse_length;
   end
 
-  assign lookup_pending = lookup_first;
-
   // EDGE 4
   logic        lookup_second;
   logic [15:0] tag_second;
@@ -77,6 +75,34 @@ module rxe_tag (
     end
   end
 
+  // The progress write takes the port two cycles after the read, so a header
+  // waits while a lookup sits in the edge-3 or the edge-4 register. The flag
+  // has its own flop, because it gates the parse.
+  logic lookup_held;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup_held <= 1'b0;
+    else
+      lookup_held <= parse_lookup || lookup_first;
+  end
+
+  assign lookup_pending = lookup_held;
+
+  // EDGE 5
+  logic lookup_third;
+  logic write_progress;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_third <= 1'b0;
+      write_progress <= 1'b0;
+    end else begin
+      lookup_third <= lookup_second;
+      write_progress <= lookup_second && update;
+    end
+  end
+
   // FIRMWARE ACCESS
   // The access waits until the beats accepted before it have been parsed and
   // no header lookup or progress write is in flight. Later beats are held
@@ -84,7 +110,7 @@ module rxe_tag (
   logic fw_issue;
   logic fw_issued;
 
-  assign fw_issue = fw_block && fw_tag_req && fence_clear && !lookup_first && !lookup_second && !sweep_active;
+  assign fw_issue = fw_block && fw_tag_req && fence_clear && !lookup_first && !lookup_second && !lookup_third && !sweep_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,10 +125,12 @@ module rxe_tag (
   assign fw_tag_done = fw_issued && fw_tag_req;
 
   // TAG SRAM
-  // The cycle after a lookup belongs to its progress write, because the
-  // parse stage lets no lookup follow at once and firmware waits for both.
-  // Only the write enable waits for the checks, and a failed check reads the
-  // entry again instead.
+  // The two cycles after a lookup's read belong to it, because the next
+  // lookup reads three cycles later at the earliest and firmware waits for
+  // all three lookup registers.
+  // The entry is read again at edge 5, so that it is still on the SRAM output
+  // for the progress write at edge 6. The write enable then comes from a flop,
+  // and the checks behind the SRAM output drive only the pipe.
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
@@ -120,11 +148,14 @@ module rxe_tag (
       ram_we = 1'b1;
       ram_addr = sweep_index;
       ram_wdata = 128'b0;
-    end else if (lookup_second) begin
-      ram_ce = 1'b1;
-      ram_we = update;
+    end else if (lookup_third) begin
+      ram_ce = write_progress;
+      ram_we = 1'b1;
       ram_addr = tag_second[7:0];
       ram_wdata = {entry[127:32], progress_next};
+    end else if (lookup_second) begin
+      ram_ce = 1'b1;
+      ram_addr = tag_second[7:0];
     end else if (lookup_first) begin
       ram_ce = 1'b1;
       ram_addr = tag_first[7:0];
@@ -188,5 +219,12 @@ module rxe_tag (
   assign page_low = {1'b0, base_page[19:0]} + {1'b0, offset_second[31:12]};
   assign page_high = page_low[20] ? base_page[51:20] + 32'd1 : base_page[51:20];
   assign start_chunk = {page_high, page_low[19:0], offset_second[11:5]};
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lookup_first && (lookup_second || lookup_third)));
+    end
+  end
 
 endmodule

@@ -126,3 +126,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - 19,301 at 50% of the first iteration
      -
      - route-2.rst
+   * - route-3
+     - 989c73a, one slice
+     - two trees on place-6: global route of the first stopped by a machine shutdown in its repair; the second built to hold repair
+     - -244.1 first tree, no repair; -245.2 second, after hold (div4 -224.6)
+     - -411 first; -431 second
+     - -328.9 first; none negative at the fast corner alone, second
+     - 91 (first tree, after ten rounds)
+     - not routed
+     -
+     - route-3.rst

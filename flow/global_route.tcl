@@ -6,6 +6,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# CLOCK NET RULES
+# The tree builder gives its 463 clock nets a double-spacing rule. With overflow left after the
+# congestion rounds, the router drops that rule from one clock net and runs every round again,
+# which went on for over an hour, so the nets are routed with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 # M2 and M3 carry the cells' pin access, so they keep more room back than the upper layers.
 set_global_routing_layer_adjustment M2 0.45

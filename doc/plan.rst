@@ -178,6 +178,8 @@ Every accepted beat is written into the next of four beat-store entries at the e
 
 A PDU is at least 24 bytes, so a 32-byte beat holds segments of at most three PDUs: the end of one, a whole short one, and the start of the next. A pass over a beat handles the bytes of at most ``PARSE_SLICES`` PDUs, and at most one data segment. A pass also ends where a header ends, and the bytes after it are parsed in the next pass against the saved header. When a beat needs more, it stays at the parse stage, its bytes in the beat store, for another pass starting where the first ended. Stage 1 waits meanwhile, so the input loses a cycle. With 4 KiB PDUs this happens at most once per PDU; a stream of short capsules without data loses one cycle per capsule. The second slice is used only where a data section ends its PDU at byte 9 or later of a beat, and there it collects the next header's bytes. The length and digest-flag checks are made at edge 4, with the header digest, tag and capsule-length checks.
 
+The parse-stage register also holds the segment start as a one-hot lane, the bytes of the beat from that lane on, and, for every lane, whether its byte is the type of an ICReq, H2CTermReq, CapsuleCmd or H2CData PDU, so the parse makes no decode or subtraction before its compares. The parse slice forms the next start lane and byte count beside its segment end. These fields and the parse-stage copy of the beat are loaded whenever the early estimate says that the pass ends the beat, because the parse stage then takes the stage-1 beat or is left empty. Header bytes 3 to 7, which decide whether a PDU ends with its header, are tested in every lane and picked by a one-hot lane select of their own.
+
 For the page rule, ``toe_ready`` counts a completing capsule and a beat whose pass may continue as page claims, which can delay acceptance by a cycle but changes no outcome.
 
 Context pipeline
@@ -190,6 +192,8 @@ The fields are written at three edges:
 - The early fields (PDU position and state) at edge 3, by the parse, into the open context. A context pushed into the buffer at that edge takes the parse result with it.
 - The saved header bytes at edge 4, from a save register. Their slot is registered at the parse edge: the open context, or the buffer entry into which that edge pushed it. The edge-4 moves carry the bytes, and the next pass of the same connection reads them at the parse stage through a bypass.
 - The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own. Where the connection lives during stage 4 (open context, buffer entry, and whether a beat of it is at stage 1) is registered at edge 4 from the slot contents that edge produces, and the edge-5 target follows from these flags and the edge-5 moves, so the wide late writes start at flops.
+
+Whether the connection at stage 1 is open or waits in a buffer entry, and in which entry the connection of the pass entering stage 3 waits, is registered one edge ahead from the slot contents and connections that the edge produces, so the SRAM port choice, the write-back choice and the slot moves start at flops. The firmware hold at stage 1 is formed from the fence registers alone, because in the first fence cycle a beat at stage 1 always counts among the beats ahead.
 
 A pass that needs a late field before it has reached the context takes it from elsewhere:
 
@@ -219,7 +223,7 @@ Payload bytes are rotated to their destination lanes (host address mod 32). The 
 Digests
 ~~~~~~~
 
-Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The parse slice gives each digest range as its byte count and end lane, and the state, which arrives last, is placed by a one-hot select on the count with XOR trees of its own that join the data's at the output. The connection compares that pick the CRC state from the pass just ahead or two ahead are registered at the parse edge, so the state loop starts at flops. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
+Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The parse slice gives each digest range as its byte count and end lane. The end lane is registered in eight copies, one for every four lanes of the frame rotation, and the count in four copies, one for every eight CRC bits. For each CRC bit the count selects the state bits that toggle it, so the state, which arrives last, passes one AND gate and a 32-input XOR tree before it joins the data's XOR tree. The selects that pick the CRC state from the pass just ahead or two ahead are registered at the parse edge from the connection compares and the valid bits of stages 3 and 4, so the state loop starts at flops. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
 
 Staging
 ~~~~~~~
@@ -233,7 +237,7 @@ Free lines are counted ahead: the input stalls unless staging has room for every
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written. The first event word of a pass is formed for both outcomes of the tag check, and both are registered at edge 5 with the outcome, which selects one after the edge, so the tag SRAM read reaches only the outcome flop and the push count.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -273,7 +277,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted
    * - ``event_push[1:0]``, ``event_data[1:0][63:0]``
      - pipe
-     - up to two events a cycle, in order; pushed at edge 6 of the beat that ends the PDU, with its last chunks
+     - up to two events a cycle, in order; pushed at edge 6 of the beat that ends the PDU, with its last chunks. ``event_data[0]`` is selected after the edge-5 registers, between the words for a passing and a failing tag check, by the registered outcome
    * - ``event_room``
      - events
      - at least 16 free entries

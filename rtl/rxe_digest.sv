@@ -3,8 +3,8 @@ module rxe_digest (
   input  logic         clk,
   input  logic [255:0] beat_data,
   input  logic [31:0]  carried_state,   // connection CRC register before this pass
-  input  logic [5:0]   primary_count,
-  input  logic [3:0][5:0] primary_high,   // a copy per group of eight lanes
+  input  logic [3:0][5:0] primary_count,  // a copy per group of eight CRC bits
+  input  logic [7:0][5:0] primary_high,   // a copy per group of four lanes
   input  logic         primary_init,
   input  logic [5:0]   secondary_count,   // the secondary range always starts a CRC
   input  logic [5:0]   secondary_high,
@@ -33,8 +33,8 @@ module rxe_digest (
 
   rxe_crc32c u_secondary_crc (
     .data      (beat_data),
-    .count     (secondary_count),
-    .high      ({4{secondary_high}}),
+    .count     ({4{secondary_count}}),
+    .high      ({8{secondary_high}}),
     .state_in  (32'hFFFFFFFF),
     .state_out (secondary_next)
   );

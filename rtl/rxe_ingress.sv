@@ -18,6 +18,9 @@ module rxe_ingress (
   output logic [7:0]     beat_conn,
   output logic [5:0]     beat_bytes,
   output logic [5:0]     beat_start,
+  output logic [31:0]    beat_start_lane,    // one-hot beat_start[4:0]
+  output logic [5:0]     beat_available,     // beat_bytes - beat_start
+  output logic [3:0][31:0] beat_lane_type,   // lanes holding type 0x00, 0x02, 0x04, 0x06
   output logic [255:0]   beat_data,
   output logic [255:0]   beat_parse_data,    // copy of beat_data that feeds only the parse slices
 
@@ -33,6 +36,8 @@ module rxe_ingress (
   input  logic           pass_used,          // early fields of this pass are written at edge 3
   input  logic           pass_more,          // the pass may leave bytes of the beat over
   input  logic [5:0]     pass_end,
+  input  logic [31:0]    pass_end_lane,      // one-hot pass_end[4:0]
+  input  logic [5:0]     pass_available,     // beat_bytes - pass_end
   input  logic           pass_done,          // the pass ends the beat
   input  logic           pass_claim,
   input  logic [1:0]     next_state,
@@ -218,15 +223,17 @@ module rxe_ingress (
   logic [SLOTS-1:0] slot_requested;
 
   // LOOKUP
-  logic [BUFFERED-1:0] stage1_buffer_hit;
+  logic [BUFFERED-1:0] stage1_buffer_hit;      // registered, see STAGE-1 LOOKUP
   logic [BUFFERED-1:0] fw_buffer_hit;
   logic [BUFFERED-1:0] buffer_free;
   logic [BUFFERED-1:0] usable;             // free now or written back at this edge
   logic [BUFFERED-1:0] retire_pick;
   logic [BUFFERED-1:0] retire_ready;
+  logic [BUFFERED-1:0] stage3_buffer;          // the stage-3 connection waits in this entry
+  logic [BUFFERED-1:0] late_buffer;            // the edge-4 connection waits in this entry
   logic                retire_urgent;
   logic [BUFFERED-1:0] first_free;
-  logic                stage1_open;
+  logic                stage1_open;            // registered, see STAGE-1 LOOKUP
   logic                stage1_buffered;
   logic                stage1_needs_read;
   logic                head_needs_read;
@@ -246,7 +253,6 @@ module rxe_ingress (
 
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
-      stage1_buffer_hit[j] = slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn;
       fw_buffer_hit[j] = slot_valid[j + 1] && slot_requested[j + 1];
       buffer_free[j] = !slot_valid[j + 1];
     end
@@ -255,7 +261,6 @@ module rxe_ingress (
   assign usable = buffer_free | (retire_urgent ? retire_pick : '0);
   assign first_free = usable & ~(usable - BUFFERED'(1));
   assign any_free = |usable;
-  assign stage1_open = slot_valid[0] && slot_conn[0] == stage1_conn;
   assign stage1_buffered = |stage1_buffer_hit;
   assign stage1_needs_read = stage1_valid && !stage1_open && !stage1_buffered;
   // The head lookup is made for the pin beat and both skid entries at once,
@@ -287,15 +292,21 @@ module rxe_ingress (
   logic       fence_seen;
   logic [2:0] fence_ahead;
   logic [2:0] ahead;
+  logic       ahead_none;
   logic       fw_hold;
   logic [3:0] fw_wait;
   logic       fw_urgent;
 
   assign fence = fw_block || tag_fw_block;
   assign ahead = (fence && !fence_seen) ? {2'b0, accepted} + {1'b0, skid_count} + {2'b0, stage1_valid} : fence_ahead;
-  assign fw_hold = fence && ahead == 3'd0 && (tag_fw_block || stage1_requested);
+  // The zero test skips the count, because it steers the SRAM address.
+  assign ahead_none = (fence && !fence_seen) ? !accepted && skid_count == 2'd0 && !stage1_valid : fence_ahead == 3'd0;
+  // The hold matters only while stage 1 holds a beat, which in the first
+  // fence cycle counts as a beat ahead, so the hold skips that cycle and
+  // never waits for the input register.
+  assign fw_hold = fence && fence_seen && fence_ahead == 3'd0 && (tag_fw_block || stage1_requested);
   assign fw_urgent = fw_wait[3];
-  assign fence_clear = ahead == 3'd0 && !stage2_valid;
+  assign fence_clear = ahead_none && !stage2_valid;
 
   // CONTEXT ACCESS
   // The entry is drained when no copy is in flight: the beats ahead have
@@ -308,7 +319,7 @@ module rxe_ingress (
   logic fw_read_clash;
   logic fw_retire_want;
 
-  assign fw_drained = ahead == 3'd0
+  assign fw_drained = ahead_none
                       && !(stage2_valid && stage2_requested)
                       && !(stage3_valid && stage3_requested)
                       && !(stage4_valid && stage4_requested)
@@ -316,7 +327,7 @@ module rxe_ingress (
                       && !(|fw_buffer_hit);
   assign fw_read_clash = (stage1_needs_read && !stage1_ready) || (head_valid && head_needs_read);
   assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active && (fw_urgent || !fw_read_clash);
-  assign fw_flush = fw_block && fw_ctx_req && ahead == 3'd0 && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
+  assign fw_flush = fw_block && fw_ctx_req && ahead_none && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
   assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
   always_ff @(posedge clk) begin
@@ -330,7 +341,7 @@ module rxe_ingress (
       fw_block <= fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
       fw_issued <= fw_issue;
       fence_seen <= fence;
-      fence_ahead <= ahead - {2'b0, ahead != 3'd0 && stage1_advance};
+      fence_ahead <= ahead - {2'b0, !ahead_none && stage1_advance};
       if (!fence)
         fw_wait <= 4'd0;
       else if (!fw_urgent)
@@ -369,9 +380,9 @@ module rxe_ingress (
   always_comb begin
     for (int j = 0; j < BUFFERED; j++) begin
       retire_ready[j] = slot_valid[j + 1]
-                        && !(stage3_valid && stage3_conn == slot_conn[j + 1])
-                        && !(stage4_valid && stage4_conn == slot_conn[j + 1])
-                        && !(stage1_valid && stage1_conn == slot_conn[j + 1] && !fw_hold);
+                        && !(stage3_valid && stage3_buffer[j])
+                        && !(stage4_valid && late_buffer[j])
+                        && !(stage1_valid && stage1_buffer_hit[j] && !fw_hold);
     end
     if (fw_retire_want)
       retire_pick = fw_buffer_hit & retire_ready;
@@ -606,11 +617,25 @@ module rxe_ingress (
     end
   end
 
+  // The start lane also goes one-hot, and the bytes left in the beat are
+  // kept beside it, so the parse does not decode or subtract them first.
+  // The start is chosen by the early estimate alone. A pass that may leave
+  // bytes over keeps stage 1 back, so its beat either takes another pass
+  // from pass_end or leaves the parse stage empty. Otherwise only a beat
+  // entering from stage 1 can be parsed next.
+  logic [31:0] stage2_start_lane;
+  logic [5:0]  stage2_available;
+
   always_ff @(posedge clk) begin
-    if (stage1_advance)
+    if (stage2_last) begin
       stage2_start <= 6'd0;
-    else if (!stage2_done)
+      stage2_start_lane <= 32'd1;
+      stage2_available <= stage1_bytes;
+    end else begin
       stage2_start <= pass_end;
+      stage2_start_lane <= pass_end_lane;
+      stage2_available <= pass_available;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -625,8 +650,9 @@ module rxe_ingress (
   // end of the datapath, while the later stages take the beat from the store
   // along the lanes. The parse has its own copy of the beat, so that it can
   // sit beside the slices and the loop does not cross the strip. The copy
-  // loads on the late stage advance, which is kept off the clock gate: the
-  // gate opens whenever stage 1 holds a beat and the advance holds the value.
+  // loads whenever the early estimate ends the pass, because the parse stage
+  // then takes the stage-1 beat or is left empty. That enable is kept off
+  // the clock gate, which opens whenever stage 1 holds a beat.
   logic parse_clock;
 
   rxe_clock_gate u_parse_gate (
@@ -636,15 +662,34 @@ module rxe_ingress (
     .gated_clk   (parse_clock)
   );
 
+  logic [255:0]     stage1_data;
+  logic [3:0][31:0] stage1_lane_type;
+  logic [3:0][31:0] stage2_lane_type;
+
+  assign stage1_data = store_data[stage1_index];
+
+  // Type byte of every lane, for a PDU that starts there
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      for (int t = 0; t < 4; t++)
+        stage1_lane_type[t][lane] = stage1_data[8*lane +: 8] == 8'(2 * t);
+    end
+  end
+
   always_ff @(posedge parse_clock) begin
-    if (stage1_advance)
-      stage2_parse_data <= store_data[stage1_index];
+    if (stage2_last) begin
+      stage2_parse_data <= stage1_data;
+      stage2_lane_type <= stage1_lane_type;
+    end
   end
 
   assign beat_valid = stage2_valid;
   assign beat_conn = stage2_conn;
   assign beat_bytes = stage2_bytes;
   assign beat_start = stage2_start;
+  assign beat_start_lane = stage2_start_lane;
+  assign beat_available = stage2_available;
+  assign beat_lane_type = stage2_lane_type;
   assign beat_data = store_data[stage2_index];
   assign beat_parse_data = stage2_parse_data;
 
@@ -843,6 +888,65 @@ module rxe_ingress (
     end
   end
 
+  // STAGE-1 LOOKUP
+  // Whether the stage-1 connection is open or waits in a buffer entry is
+  // registered one edge ahead, from the values that the slots and stage 1
+  // take, so the SRAM port choice and the slot moves start at flops. The
+  // flags hold only while stage 1 holds a beat, which every use requires.
+  logic                     open_head;          // slot 0 holds the head beat's connection
+  logic                     open_stays;         // slot 0 holds the stage-1 connection
+  logic                     stage1_head;        // stage 1 holds the head beat's connection
+  logic [BUFFERED-1:0]      buffer_head;
+  logic [BUFFERED-1:0]      buffer_stays;
+  logic [1:0]               open_next;          // per move case
+  logic [1:0][BUFFERED-1:0] hit_next;
+
+  always_comb begin
+    open_head = slot_conn[0] == head_conn;
+    open_stays = slot_conn[0] == stage1_conn;
+    stage1_head = stage1_conn == head_conn;
+    for (int j = 0; j < BUFFERED; j++) begin
+      buffer_head[j] = slot_conn[j + 1] == head_conn;
+      buffer_stays[j] = slot_conn[j + 1] == stage1_conn;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (m == 1)
+        open_next[m] = !stage1_load || stage1_head;
+      else
+        open_next[m] = move_valid[m][0] && (stage1_load ? open_head : open_stays);
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (evict_target[m][j])
+          hit_next[m][j] = stage1_load ? open_head : open_stays;
+        else
+          hit_next[m][j] = move_valid[m][j + 1] && (stage1_load ? buffer_head[j] : buffer_stays[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_open <= open_next[open_switch];
+    stage1_buffer_hit <= hit_next[open_switch];
+  end
+
+  // The same for the connection that the parse stage hands to stage 3, so
+  // the write-back choice starts at flops. Stage 4 uses late_buffer.
+  logic [1:0][BUFFERED-1:0] stage3_buffer_next;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (evict_target[m][j])
+          stage3_buffer_next[m][j] = slot_conn[0] == stage2_conn;
+        else
+          stage3_buffer_next[m][j] = move_valid[m][j + 1] && slot_conn[j + 1] == stage2_conn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_buffer <= stage3_buffer_next[open_switch];
+  end
+
   // REQUESTED FLAGS
   // The compares are made on the registers as they are, and the flags follow
   // the same moves as the connection numbers. Stage 3 takes the parse
@@ -888,7 +992,6 @@ module rxe_ingress (
   // at flops.
   logic [1:0][SLOTS-1:0]   late_target;
   logic                    late_open;          // the edge-4 connection is open
-  logic [BUFFERED-1:0]     late_buffer;        // the edge-4 connection waits in this entry
   logic                    late_stage1;        // the edge-4 connection is at stage 1
   logic [1:0]              late_open_next;
   logic [1:0][BUFFERED-1:0] late_buffer_next;
@@ -1071,6 +1174,22 @@ module rxe_ingress (
       toe_ready <= 1'b0;
     else
       toe_ready <= !sweep_active && room && ready_case[{stage1_advance, pass_more, pass_claim}];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int j = 0; j < BUFFERED; j++) begin
+        assert (!stage3_valid || stage3_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage3_conn));
+        assert (late_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage4_conn));
+      end
+    end
+    if (!rst && stage1_valid) begin
+      assert (stage1_open == (slot_valid[0] && slot_conn[0] == stage1_conn));
+      assert (fw_hold == (fence && ahead_none && (tag_fw_block || stage1_requested)));
+      for (int j = 0; j < BUFFERED; j++)
+        assert (stage1_buffer_hit[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn));
+    end
   end
 
 endmodule

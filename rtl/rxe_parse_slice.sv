@@ -5,6 +5,9 @@ module rxe_parse_slice #(
   input  logic [255:0]     beat_data,           // beat as registered, byte k in lane k
   input  logic [5:0]       beat_bytes,
   input  logic [5:0]       start,               // beat lane of the segment start
+  input  logic [31:0]      start_lane,          // one-hot start[4:0]
+  input  logic [5:0]       available,           // beat_bytes - start
+  input  logic [3:0][31:0] lane_type,           // lanes holding type 0x00, 0x02, 0x04, 0x06
 
   input  logic [1:0]       state_in,
   input  logic             header_digest,
@@ -20,6 +23,8 @@ module rxe_parse_slice #(
   output logic             used,
   output logic [5:0]       segment_end,
   output logic             segment_done,        // the segment ends the beat
+  output logic [31:0]      next_start_lane,     // one-hot segment_end[4:0], where the segment leaves bytes over
+  output logic [5:0]       next_available,      // beat_bytes - segment_end, where the segment leaves bytes over
   output logic             header_stops,        // a header pass may end before the beat does
   output logic             body_stops,          // a body pass ends its PDU before the beat does
   output logic [5:0]       body_left,           // PDU bytes left, where the PDU ends in the segment
@@ -80,7 +85,6 @@ module rxe_parse_slice #(
 
   logic [15:0]  offset;
   logic [575:0] header;
-  logic [5:0]   available;
   logic [16:0]  natural_end;
   logic [8:0]   near_end;            // natural_end when the offset is below 256
   logic         far;                 // the offset is 256 or more, past every header end
@@ -89,7 +93,6 @@ module rxe_parse_slice #(
 
   assign offset = CONTINUES ? offset_in : 16'd0;
   assign header = CONTINUES ? header_in : 576'b0;
-  assign available = beat_bytes - start;
   assign natural_end = {1'b0, offset} + {11'b0, available};
 
   // Header ends lie below 256, so the header compares use a short sum.
@@ -99,25 +102,24 @@ module rxe_parse_slice #(
   assign live = state_in == 2'd1 || state_in == 2'd2;
 
   // PDU TYPE
-  // Every lane decodes its own byte, and the segment start picks one lane,
-  // so the type classes are ready a few gates after the beat register.
-  logic [31:0] start_lane;
+  // Every lane's type byte is decoded as the beat is registered, and the
+  // one-hot segment start picks one lane, so the type classes are ready a
+  // few gates after the registers.
   logic [31:0] lane_icreq;
   logic [31:0] lane_term;
   logic [31:0] lane_capsule;
   logic [31:0] lane_data;
   logic [7:0]  beat_type;
 
+  assign lane_icreq = lane_type[TYPE_ICREQ / 2];
+  assign lane_term = lane_type[TYPE_TERM / 2];
+  assign lane_capsule = lane_type[TYPE_CAPSULE / 2];
+  assign lane_data = lane_type[TYPE_DATA / 2];
+
   always_comb begin
     beat_type = 8'd0;
-    for (int lane = 0; lane < 32; lane++) begin
-      start_lane[lane] = start[4:0] == 5'(lane);
-      lane_icreq[lane] = beat_data[8*lane +: 8] == TYPE_ICREQ;
-      lane_term[lane] = beat_data[8*lane +: 8] == TYPE_TERM;
-      lane_capsule[lane] = beat_data[8*lane +: 8] == TYPE_CAPSULE;
-      lane_data[lane] = beat_data[8*lane +: 8] == TYPE_DATA;
+    for (int lane = 0; lane < 32; lane++)
       beat_type = beat_type | (beat_data[8*lane +: 8] & {8{start_lane[lane]}});
-    end
   end
 
   logic is_icreq;
@@ -157,6 +159,40 @@ module rxe_parse_slice #(
 
   assign header_out = aligned;
 
+  // Header bytes 3 to 7 decide whether a PDU ends with its header. Their
+  // tests are made in every lane and picked by a one-hot lane select of
+  // their own, which skips the wide rotation and its select buffers.
+  logic [31:0] field_lane;             // lane of header byte 0, one-hot
+  logic [31:0] lane_zero;
+  logic [31:0] lane_24;
+  logic [7:3]  field_zero;             // header byte q is 0
+  logic        length_24;              // header byte 4 is 24
+
+  always_comb begin
+    field_lane = start_lane;
+    for (int level = 0; level < 5; level++) begin
+      if (offset[level])
+        field_lane = (field_lane >> (1 << level)) | (field_lane << (32 - (1 << level)));
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_zero[lane] = beat_data[8*lane +: 8] == 8'd0;
+      lane_24[lane] = beat_data[8*lane +: 8] == 8'd24;
+    end
+    for (int q = 3; q < 8; q++) begin
+      if (16'(q) < offset)
+        field_zero[q] = header[8*q +: 8] == 8'd0;
+      else
+        field_zero[q] = |(lane_zero & ((field_lane << q) | (field_lane >> (32 - q))));
+    end
+    if (16'd4 < offset)
+      length_24 = header[39:32] == 8'd24;
+    else
+      length_24 = |(lane_24 & ((field_lane << 4) | (field_lane >> 28)));
+  end
+
   // A header that completes in this segment holds every byte from the
   // offset on, so the fields need no write mask and no type.
   always_comb begin
@@ -165,12 +201,8 @@ module rxe_parse_slice #(
   end
 
   // HEADER FIELDS
-  logic [7:0]  data_pad_offset;
-  logic [15:0] pdu_length;
   logic        header_only;       // the PDU ends with its header
 
-  assign data_pad_offset = merged[31:24];
-  assign pdu_length = merged[47:32];
   assign common_header = {merged[63:8], pdu_type};
   assign tag = merged[95:80];
   assign data_offset = merged[127:96];
@@ -178,8 +210,8 @@ module rxe_parse_slice #(
   assign sqe = merged[575:64];
   assign event_fields = merged[127:8];
 
-  assign header_only = is_icreq || (is_capsule && data_pad_offset == 8'd0)
-                       || (is_term && pdu_length == 16'd24 && merged[63:48] == 16'd0);
+  assign header_only = is_icreq || (is_capsule && field_zero[3])
+                       || (is_term && length_24 && field_zero[5] && field_zero[6] && field_zero[7]);
 
   // EVENTS
   // The pipeline builds the event words from the header fields.
@@ -298,7 +330,8 @@ module rxe_parse_slice #(
     logic [7:0]  held_pad_offset;
     logic        held_data_flag;
     logic        held_has_data;
-    logic [16:0] pdu_left;            // negative when PLEN was already passed
+    logic [16:0] pdu_left;
+    logic        passed;              // PLEN was already passed
     logic        left_short;
     logic [5:0]  body_length;
     logic [16:0] pad_left;
@@ -316,12 +349,15 @@ module rxe_parse_slice #(
     assign held_has_data = is_data || (is_capsule && held_pad_offset != 8'd0);
     assign body = live && !type_error && !header_open;
 
+    // The PDU end is compared with the segment's natural end, so PLEN, which
+    // comes from the saved header, meets no subtraction first.
     assign pdu_left = {1'b0, held_length} - {1'b0, offset};
-    assign left_short = pdu_left[16] || pdu_left[15:0] <= {10'b0, available};
-    assign body_length = left_short ? (pdu_left[16] ? 6'd0 : pdu_left[5:0]) : available;
-    assign body_stops = live && !header_open && (pdu_left[16] || pdu_left[15:0] < {10'b0, available});
+    assign passed = held_length < offset;
+    assign left_short = {1'b0, held_length} <= natural_end;
+    assign body_length = left_short ? (passed ? 6'd0 : pdu_left[5:0]) : available;
+    assign body_stops = live && !header_open && {1'b0, held_length} < natural_end;
     assign body_left = pdu_left[5:0];
-    assign second_fits = !pdu_left[16] && {1'b0, start} + {1'b0, pdu_left[5:0]} > 7'd8;
+    assign second_fits = !passed && {1'b0, start} + {1'b0, pdu_left[5:0]} > 7'd8;
 
     assign pad_left = {9'b0, held_pad_offset} - {1'b0, offset};
     assign data_left = {1'b0, held_length} - (held_data_flag ? 17'd4 : 17'd0) - {1'b0, offset};
@@ -342,6 +378,30 @@ module rxe_parse_slice #(
       else
         write_to = data_left[5:0];
     end
+
+    // NEXT START
+    // Formed beside the segment end from the stop of each type class and
+    // from the PDU bytes left, so the decode runs in parallel with the
+    // compares that choose the end. A segment that leaves bytes over is a
+    // header stopped at its class stop or a body that ends its PDU.
+    logic [31:0] header_next_lane;
+    logic [31:0] body_next_lane;
+    logic [5:0]  header_next_available;
+    logic [5:0]  body_next_available;
+
+    always_comb begin
+      header_next_lane = '0;
+      header_next_available = '0;
+      for (int c = 0; c < 4; c++) begin
+        header_next_lane = header_next_lane | ((32'd1 << (class_stop[c][4:0] + shift)) & {32{class_hot[c]}});
+        header_next_available = header_next_available | ((near_end[5:0] - class_stop[c][5:0]) & {6{class_hot[c]}});
+      end
+    end
+
+    assign body_next_lane = passed ? start_lane : 32'd1 << (start[4:0] + pdu_left[4:0]);
+    assign body_next_available = passed ? available : natural_end[5:0] - held_length[5:0];
+    assign next_start_lane = header_open ? header_next_lane : body_next_lane;
+    assign next_available = header_open ? header_next_available : body_next_available;
 
     // SEGMENT END
     logic consume_all;
@@ -427,7 +487,7 @@ module rxe_parse_slice #(
     assign header_complete = completes;
     assign tag_request = completes && is_data;
     assign sqe_now = completes && is_capsule;
-    assign sqe_has_data = data_pad_offset != 8'd0;
+    assign sqe_has_data = !field_zero[3];
   end else begin : g_first
     // HEADER START
     // This segment follows a PDU end at byte 9 or later, so no header can
@@ -444,6 +504,8 @@ module rxe_parse_slice #(
 
     assign segment_end = beat_bytes;
     assign segment_done = 1'b1;
+    assign next_start_lane = start_lane;
+    assign next_available = available;
     assign pdu_end = 1'b0;
     assign used = live;
 

@@ -62,6 +62,9 @@ module rxe_pipe #(
   logic [7:0]   beat_conn;
   logic [5:0]   beat_bytes;
   logic [5:0]   beat_start;
+  logic [31:0]  beat_start_lane;
+  logic [5:0]   beat_available;
+  logic [3:0][31:0] beat_lane_type;
   logic [255:0] beat_data;
   logic [255:0] beat_parse_data;
   logic [1:0]   context_state;
@@ -76,6 +79,8 @@ module rxe_pipe #(
   logic         pass_used;
   logic         pass_more;
   logic [5:0]   pass_end;
+  logic [31:0]  pass_end_lane;
+  logic [5:0]   pass_available;
   logic         pass_done;
   logic         pass_claim;
   logic [1:0]   next_state;
@@ -127,6 +132,9 @@ module rxe_pipe #(
     .beat_conn             (beat_conn),
     .beat_bytes            (beat_bytes),
     .beat_start            (beat_start),
+    .beat_start_lane       (beat_start_lane),
+    .beat_available        (beat_available),
+    .beat_lane_type        (beat_lane_type),
     .beat_data             (beat_data),
     .beat_parse_data       (beat_parse_data),
     .context_state         (context_state),
@@ -140,6 +148,8 @@ module rxe_pipe #(
     .pass_used             (pass_used),
     .pass_more             (pass_more),
     .pass_end              (pass_end),
+    .pass_end_lane         (pass_end_lane),
+    .pass_available        (pass_available),
     .pass_done             (pass_done),
     .pass_claim            (pass_claim),
     .next_state            (next_state),
@@ -182,11 +192,11 @@ module rxe_pipe #(
   logic                        late_fail;
   logic                        stage3_kill;
   logic                        stage3_same_conn;       // the pass just ahead is of the same connection
-  logic                        stage3_same_two;        // so is the pass two ahead
   logic [31:0]                 stage3_crc;
   logic [SLICES-1:0]           stage3_slice;
-  logic [1:0][5:0]             stage3_engine_count;
-  logic [3:0][5:0]             stage3_primary_high;    // one copy per group of eight lanes
+  logic [3:0][5:0]             stage3_primary_count;   // one copy per group of eight CRC bits
+  logic [5:0]                  stage3_secondary_count;
+  logic [7:0][5:0]             stage3_primary_high;    // one copy per group of four lanes
   logic [5:0]                  stage3_secondary_high;
   logic                        stage3_engine_init;
   logic [1:0]                  stage3_engine_check;
@@ -221,6 +231,8 @@ module rxe_pipe #(
   logic [SLICES-1:0]            slice_used;
   logic [SLICES-1:0][5:0]       slice_segment_end;
   logic [SLICES-1:0]            slice_segment_done;
+  logic [SLICES-1:0][31:0]      slice_next_lane;
+  logic [SLICES-1:0][5:0]       slice_next_available;
   logic [SLICES-1:0]            slice_header_stops;
   logic [SLICES-1:0]            slice_body_stops;
   logic [SLICES-1:0][1:0]       slice_state;
@@ -275,7 +287,7 @@ module rxe_pipe #(
   logic stage3_sqe;
   logic stage4_sqe;
 
-  // A lookup at edge 4 right after one whose progress is written at edge 5
+  // A lookup within two cycles of one whose progress is written at edge 6
   // would meet it on the single tag port, so it waits a pass.
   assign allow_tag = !tag_lookup_pending;
 
@@ -299,6 +311,9 @@ module rxe_pipe #(
     .beat_data         (beat_parse_data),
     .beat_bytes        (beat_bytes),
     .start             (beat_start),
+    .start_lane        (beat_start_lane),
+    .available         (beat_available),
+    .lane_type         (beat_lane_type),
     .state_in          (context_state),
     .header_digest     (context_header_digest),
     .offset_in         (context_offset),
@@ -311,6 +326,8 @@ module rxe_pipe #(
     .used              (slice_used[0]),
     .segment_end       (slice_segment_end[0]),
     .segment_done      (slice_segment_done[0]),
+    .next_start_lane   (slice_next_lane[0]),
+    .next_available    (slice_next_available[0]),
     .header_stops      (slice_header_stops[0]),
     .body_stops        (slice_body_stops[0]),
     .body_left         (body_left),
@@ -366,6 +383,9 @@ module rxe_pipe #(
       .beat_data         (beat_parse_data),
       .beat_bytes        (beat_bytes),
       .start             (second_start),
+      .start_lane        (32'd1 << second_start[4:0]),
+      .available         (beat_bytes - second_start),
+      .lane_type         (beat_lane_type),
       .state_in          (second_state),
       .header_digest     (context_header_digest),
       .offset_in         (16'd0),
@@ -378,6 +398,8 @@ module rxe_pipe #(
       .used              (slice_used[1]),
       .segment_end       (slice_segment_end[1]),
       .segment_done      (slice_segment_done[1]),
+      .next_start_lane   (slice_next_lane[1]),
+      .next_available    (slice_next_available[1]),
       .header_stops      (slice_header_stops[1]),
       .body_stops        (slice_body_stops[1]),
       .body_left         (),
@@ -429,6 +451,8 @@ module rxe_pipe #(
     assign slice_used[1] = 1'b0;
     assign slice_segment_end[1] = slice_segment_end[0];
     assign slice_segment_done[1] = slice_segment_done[0];
+    assign slice_next_lane[1] = slice_next_lane[0];
+    assign slice_next_available[1] = slice_next_available[0];
     assign slice_header_stops[1] = 1'b0;
     assign slice_body_stops[1] = 1'b0;
     assign slice_state[1] = slice_state[0];
@@ -471,6 +495,9 @@ module rxe_pipe #(
   assign pass_end = second_runs ? slice_segment_end[1] : slice_segment_end[0];
   assign pass_done = second_runs ? slice_segment_done[1] : slice_segment_done[0];
   assign pass_more = slice_header_stops[0] || (slice_body_stops[0] && !second_possible);
+  // The second slice always ends the beat, so only the first one gives a next start.
+  assign pass_end_lane = slice_next_lane[0];
+  assign pass_available = slice_next_available[0];
   // A completing capsule counts as a page claim for this cycle whatever its
   // data flag, which is decoded too late for the input ready.
   assign pass_claim = beat_valid && sqe_now;
@@ -522,11 +549,9 @@ module rxe_pipe #(
     stage3_kill <= late_fail && beat_conn == stage4_conn;
     stage3_conn <= beat_conn;
     stage3_same_conn <= beat_conn == stage3_conn;
-    stage3_same_two <= beat_conn == stage4_conn;
     stage3_crc <= context_crc;
     stage3_slice <= pass_slice;
-    stage3_engine_count <= {second_range && first_range ? slice_header_count[1] : 6'd0,
-                            first_range ? first_count : (second_range ? slice_header_count[1] : 6'd0)};
+    stage3_secondary_count <= second_range && first_range ? slice_header_count[1] : 6'd0;
     stage3_secondary_high <= second_range && first_range ? slice_header_high[1] : slice_header_low[1];
     stage3_engine_init <= first_range ? first_init : second_range;
     stage3_engine_check <= {1'b0, first_range && first_check};
@@ -553,15 +578,26 @@ module rxe_pipe #(
   end
 
   // The primary range end selects the digest's frame rotation across the
-  // whole beat, so each lane group has its own kept copy of it.
+  // whole beat, and its length selects the state matrix of every CRC bit,
+  // so every four lanes have their own kept copy of the end, and every
+  // eight CRC bits their own copy of the length.
   logic [5:0] primary_high_next;
+  logic [5:0] primary_count_next;
 
   assign primary_high_next = first_range ? first_high : (second_range ? slice_header_high[1] : slice_header_low[1]);
+  assign primary_count_next = first_range ? first_count : (second_range ? slice_header_count[1] : 6'd0);
 
-  for (genvar g = 0; g < 4; g++) begin : g_primary_high
+  for (genvar g = 0; g < 8; g++) begin : g_primary_high
     (* keep *)
     always_ff @(posedge clk) begin
       stage3_primary_high[g] <= primary_high_next;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_primary_count
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage3_primary_count[g] <= primary_count_next;
     end
   end
 
@@ -664,7 +700,6 @@ module rxe_pipe #(
   end
 
   // DIGESTS
-  logic              stage5_valid;
   logic              stage4_same_conn;    // the pass ahead of stage 4 is of the same connection
   logic [31:0]       stage5_crc;
   logic [31:0]       stage4_crc;
@@ -674,12 +709,25 @@ module rxe_pipe #(
 
   // The connection's CRC register comes from the pass ahead when it is of
   // the same connection, because its write-back lands only at edge 5. The
-  // connection compares are made a cycle early, so the state loop starts at
-  // flops.
+  // selects are registered a cycle early, from the valid bits that stages 4
+  // and 5 will take, so the state loop starts at flops.
+  logic carry_ahead;      // the pass at stage 4 is valid and of the same connection
+  logic carry_two;        // so is the pass at stage 5
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_ahead <= 1'b0;
+      carry_two <= 1'b0;
+    end else begin
+      carry_ahead <= stage3_valid && beat_conn == stage3_conn;
+      carry_two <= stage4_valid && beat_conn == stage4_conn;
+    end
+  end
+
   always_comb begin
-    if (stage4_valid && stage3_same_conn)
+    if (carry_ahead)
       carried_crc = stage4_crc;
-    else if (stage5_valid && stage3_same_two)
+    else if (carry_two)
       carried_crc = stage5_crc;
     else
       carried_crc = stage3_crc;
@@ -689,10 +737,10 @@ module rxe_pipe #(
     .clk           (clk),
     .beat_data     (stage3_data),
     .carried_state (carried_crc),
-    .primary_count   (stage3_engine_count[0]),
+    .primary_count   (stage3_primary_count),
     .primary_high    (stage3_primary_high),
     .primary_init    (stage3_engine_init),
-    .secondary_count (stage3_engine_count[1]),
+    .secondary_count (stage3_secondary_count),
     .secondary_high  (stage3_secondary_high),
     .primary_state   (engine_state[0]),
     .secondary_state (engine_state[1]),
@@ -904,49 +952,78 @@ module rxe_pipe #(
   assign tag_update = first_good && stage4_tag_request;
 
   // EVENTS
-  logic [SLICES-1:0][1:0]  slice_events;
-  logic [SLICES-1:0][63:0] slice_event_word;
-  logic [63:0]             maxr2t_word;
+  // The first word is formed for a tag check that passes and for one that
+  // fails, and both are registered with the outcome, which picks one after
+  // the edge, because the tag status comes from the SRAM late in the cycle.
+  // The second word needs no pair: a tag lookup comes only with an H2CData
+  // header, and its pass never pushes two events of its own.
+  logic [63:0]      second_event_word;
+  logic             second_event;
+  logic [63:0]      maxr2t_word;
+  logic             tag_failed;
+  logic [1:0][1:0]  case_events;
+  logic [1:0][1:0]  case_push;
+  logic [1:0][63:0] case_first;
+
+  assign second_event_word = {stage4_event_first[1][63:16], stage4_conn, stage4_event_first[1][7:0]};
+  assign second_event = stage4_event_error[1] && slice_live[1];
+  assign maxr2t_word = {16'b0, stage4_event_maxr2t, stage4_conn, 4'd0, 4'd2};
+  assign tag_failed = stage4_tag_request && tag_status != 4'd0;
 
   always_comb begin
-    logic [63:0] word;
-    slice_events[0] = 2'd0;
-    word = stage4_event_first[0];
-    if (stage4_event_error[0]) begin
-      slice_events[0] = slice_live[0] ? 2'd1 : 2'd0;
-    end else if (header_fail) begin
-      slice_events[0] = 2'd1;
-      word = {40'b0, stage4_pdu_type[0], 8'b0, late_status, 4'd6};
-    end else if (first_good) begin
-      slice_events[0] = stage4_event_count[0];
-      if (data_bad)
-        word[7:4] = 4'd1;
-      if (stage4_event_transfer[0])
-        word[49] = stage4_tag_request ? tag_complete : read_complete;
+    for (int t = 0; t < 2; t++) begin
+      logic [3:0]  status;
+      logic        fail;
+      logic [1:0]  events;
+      logic [63:0] word;
+      if (stage4_fields_bad)
+        status = 4'd3;
+      else if (header_bad)
+        status = 4'd2;
+      else if (t == 1)
+        status = tag_status;
+      else if (stage4_capsule_too_long)
+        status = 4'd8;
+      else
+        status = 4'd0;
+      // The failed-tag case is used only when the status is not 0, so it
+      // leaves the late status out of the failure decision.
+      fail = slice_live[0] && stage4_late_check && (t == 1 || status != 4'd0);
+
+      events = 2'd0;
+      word = stage4_event_first[0];
+      if (stage4_event_error[0]) begin
+        events = slice_live[0] ? 2'd1 : 2'd0;
+      end else if (fail) begin
+        events = 2'd1;
+        word = {40'b0, stage4_pdu_type[0], 8'b0, status, 4'd6};
+      end else if (slice_live[0]) begin
+        events = stage4_event_count[0];
+        if (data_bad)
+          word[7:4] = 4'd1;
+        if (stage4_event_transfer[0])
+          word[49] = stage4_tag_request ? tag_complete : read_complete;
+      end
+      word[15:8] = stage4_conn;
+
+      case_events[t] = events;
+      case_first[t] = events != 2'd0 ? word : second_event_word;
+      case ({1'b0, events} + {2'b0, second_event})
+        3'd0:    case_push[t] = 2'b00;
+        3'd1:    case_push[t] = 2'b01;
+        default: case_push[t] = 2'b11;
+      endcase
     end
-    word[15:8] = stage4_conn;
-    slice_event_word[0] = word;
-
-    word = stage4_event_first[1];
-    slice_events[1] = (stage4_event_error[1] && slice_live[1]) ? 2'd1 : 2'd0;
-    word[15:8] = stage4_conn;
-    slice_event_word[1] = word;
   end
-
-  assign maxr2t_word = {16'b0, stage4_event_maxr2t, stage4_conn, 4'd0, 4'd2};
 
   logic [1:0]       event_push_next;
-  logic [1:0][63:0] event_data_next;
+  logic [63:0]      event_second_next;
+  logic [1:0][63:0] event_first_pair;    // first word if the tag check passes, if it fails
+  logic             event_tag_failed;
+  logic [63:0]      event_second;
 
-  always_comb begin
-    event_data_next[0] = slice_events[0] != 2'd0 ? slice_event_word[0] : slice_event_word[1];
-    event_data_next[1] = slice_events[0] == 2'd2 ? maxr2t_word : slice_event_word[1];
-    case ({1'b0, slice_events[0]} + {1'b0, slice_events[1]})
-      3'd0:    event_push_next = 2'b00;
-      3'd1:    event_push_next = 2'b01;
-      default: event_push_next = 2'b11;
-    endcase
-  end
+  assign event_push_next = case_push[tag_failed];
+  assign event_second_next = case_events[0] == 2'd2 ? maxr2t_word : second_event_word;
 
   // CHUNKS AND HOST ADDRESS
   // In-capsule data starts at offset 0 of the head page, which the capsule
@@ -990,7 +1067,6 @@ module rxe_pipe #(
       event_push <= 2'b00;
       sqe_valid <= 1'b0;
       sqe_has_data <= 1'b0;
-      stage5_valid <= 1'b0;
       stage5_residue_valid <= 1'b0;
     end else begin
       stage5_residue_valid <= write_live && !stage4_write_end;
@@ -999,7 +1075,6 @@ module rxe_pipe #(
       event_push <= event_push_next;
       sqe_valid <= stage4_sqe && first_good;
       sqe_has_data <= stage4_sqe && first_good && stage4_sqe_has_data;
-      stage5_valid <= stage4_valid;
     end
   end
 
@@ -1017,12 +1092,18 @@ module rxe_pipe #(
       chunk_first[1] <= 5'd0;
       chunk_last[1] <= stage4_merge_second_last;
     end
-    if (stage4_valid)
-      event_data <= event_data_next;
+    if (stage4_valid) begin
+      event_first_pair <= case_first;
+      event_tag_failed <= tag_failed;
+      event_second <= event_second_next;
+    end
     if (stage4_sqe)
       sqe_conn <= stage4_conn;
     stage5_crc <= stage4_crc;
   end
+
+  assign event_data[0] = event_first_pair[event_tag_failed];
+  assign event_data[1] = event_second;
 
   logic residue_clock;
 
@@ -1045,6 +1126,9 @@ module rxe_pipe #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(stage4_write && stage4_start_known));
+      assert (!beat_valid || beat_start_lane == 32'd1 << beat_start[4:0]);
+      assert (!beat_valid || beat_available == beat_bytes - beat_start);
+      assert (!(stage4_valid && stage4_tag_request && stage4_event_count[0] == 2'd2));
     end
   end
 

@@ -274,7 +274,7 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
      - ``chunk_addr``, ``chunk_conn`` and ``chunk_first[0]`` as they will be after this edge, for the open-line lookup a cycle ahead
    * - ``staging_room``
      - staging
-     - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted
+     - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted. In practice lines 56 to 63 stay unused: the passes still in flight open at most about 22 lines, and the fullest stream found (bench case staging_peak) reaches 54 lines in use
    * - ``event_push[1:0]``, ``event_data[1:0][63:0]``
      - pipe
      - up to two events a cycle, in order; pushed at edge 6 of the beat that ends the PDU, with its last chunks. ``event_data[0]`` is selected after the edge-5 registers, between the words for a passing and a failing tag check, by the registered outcome

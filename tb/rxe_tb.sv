@@ -2115,11 +2115,11 @@ module rxe_tb;
     case (test_name)
       "workload": test_workload();
       "interleave": begin
-        names = {"interleave", "boundaries", "event_wrap"};
+        names = {"interleave", "boundaries", "event_wrap", "start_lanes"};
         test_cases(names, 100, 0);
       end
       "tag_stream": begin
-        names = {"tag_stream", "staging_fill"};
+        names = {"tag_stream", "staging_fill", "staging_peak"};
         test_cases(names, 100, 0);
       end
       "firmware": begin

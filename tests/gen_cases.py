@@ -2111,6 +2111,128 @@ def case_late_target_load():
         case.tag_read(conn, progress=starts[conn] + total, words=1)
     return case.finish()
 
+
+def lane_sizes(boundary, lane):
+    # Beat sizes that put byte 'boundary' of a send in the given lane
+    first = (boundary - lane) % 32
+    return lambda index: (first or 32) if index == 0 else 32
+
+
+def lane_of(case, conn, position):
+    for beat_conn, first, last in case.beat_ranges:
+        if beat_conn == conn and first <= position < last:
+            return position - first
+    return None
+
+
+def capsule_before(case, command_id, lane, type_byte):
+    # A header-only CapsuleCmd that ends just before the given lane, with
+    # type_byte in lane 4 of its last beat where that lane holds SQE bytes
+    entry = bytearray(sqe(case.random, command_id))
+    if lane >= 5:
+        entry[68 - lane] = type_byte
+    return capsule(bytes(entry))
+
+
+def case_start_lanes():
+    case = Case("start_lanes", 3301, "Header-only CapsuleCmds end in every lane and the next PDU starts there, "
+                "with a type byte of another class in lane 4: an H2CTermReq of exactly 24 bytes, one with data, "
+                "an H2CData, and PDUs of unknown type, so that header bytes 0 to 7 of a PDU fall in every lane.")
+    case.push_pages(4)
+    types = (H2C_DATA, CAPSULE_CMD, ICREQ)
+    short_conns = range(32, 64)
+    long_conns = range(64, 96)
+    odd_conns = (96, 97, 98)
+    case.tag_arm(5, 32, 20)
+    case.open_connections([20, *short_conns, *long_conns, *odd_conns])
+    starts = {}
+
+    # H2CTERMREQ OF 24 BYTES IN EVERY LANE
+    for lane, conn in enumerate(short_conns):
+        entry = capsule_before(case, 0x500 + lane, lane, types[lane % 3])
+        stream = entry + term_req(0x100 + lane, 0x01010101 * lane)
+        boundary = case.stream_positions[conn] + len(entry)
+        case.send(conn, stream, sizes=lane_sizes(len(entry), lane))
+        starts[conn] = lane_of(case, conn, boundary)
+
+    # H2CTERMREQ WITH DATA IN EVERY LANE
+    for lane, conn in enumerate(long_conns):
+        entry = capsule_before(case, 0x600 + lane, lane, types[(lane + 1) % 3])
+        stream = entry + term_req(0x200 + lane, lane, case.random.randbytes(1 + lane % 8))
+        boundary = case.stream_positions[conn] + len(entry)
+        case.send(conn, stream, sizes=lane_sizes(len(entry), lane))
+        starts[conn] = lane_of(case, conn, boundary)
+
+    # H2CDATA AFTER A CAPSULECMD IN EVERY LANE
+    # A pair of 97 bytes moves the capsule end by one lane.
+    stream = bytearray()
+    for index in range(32):
+        lane = (case.stream_positions[20] + len(stream) + 72) % 32
+        stream += capsule_before(case, 0x700 + index, lane, types[1 + index % 2])
+        stream += h2c_data(0x780 + index, 5, index, case.random.randbytes(1), 0, 0)
+    case.send(20, bytes(stream))
+
+    # UNKNOWN TYPE AFTER A CAPSULECMD
+    for conn, lane, type_byte in zip(odd_conns, (9, 17, 30), (0x10, H2C_DATA, CAPSULE_CMD)):
+        entry = capsule_before(case, 0x800 + conn, lane, type_byte)
+        stream = entry + bytes([0x05, 0, 24, 0, 24, 0, 0, 0]) + case.random.randbytes(16)
+        case.send(conn, stream, sizes=lane_sizes(len(entry), lane))
+    case.drain()
+
+    for conns in (short_conns, long_conns):
+        if [starts[conn] for conn in conns] != list(range(32)):
+            fail(case, "H2CTermReqs do not start in every lane")
+    codes = [(code_of(event), status_of(event)) for event in case.model.events if event.conn in starts]
+    if codes.count((3, 0)) != 64 or codes.count((4, 0)) != 64:
+        fail(case, "an H2CTermReq or CapsuleCmd did not end well")
+    stopped = [status_of(event) for event in case.model.events if event.conn in odd_conns and code_of(event) == 6]
+    if stopped != [4, 4, 4]:
+        fail(case, "a PDU of unknown type was not refused")
+    case.tag_read(5, progress=32, words=1)
+    return case.finish()
+
+
+def case_staging_peak():
+    case = Case("staging_peak", 3302, "With the DMA port held, one connection fills whole lines of a long H2CData, "
+                "then 16 connections each send a beat whose two PDUs, the first begun in an earlier beat, each write "
+                "two bytes across a line boundary, so every beat opens four lines and staging fills as far as its "
+                "admission rule allows. Every line is sent once and in order when the port resumes, and the long PDU "
+                "then completes.")
+    bursts = range(40, 56)
+    case.push_pages(16)
+    case.tag_arm(1, 4096, 1)
+    for index, conn in enumerate(bursts):
+        case.tag_arm(64 + 2 * index, 0x100, conn, progress=0x7F)
+        case.tag_arm(65 + 2 * index, 0x100, conn, progress=0x7E)
+    case.open_connections([1, *bursts])
+
+    # First PDU header and padding, so its data opens the next beat
+    second = {}
+    for index, conn in enumerate(bursts):
+        first = h2c_data(0x400 + index, 64 + 2 * index, 0x7F, case.random.randbytes(2), 0, 0, pdo=32)
+        second[conn] = first[32:] + h2c_data(0x440 + index, 65 + 2 * index, 0x7E, case.random.randbytes(6), 0, 0,
+                                            last=True)
+        case.beat(conn, first[:32])
+    long_pdu = h2c_data(0x100, 1, 0, case.random.randbytes(4096), 0, 0, pdo=32, last=True)
+    case.beat(1, long_pdu[:32])
+    case.drain()
+
+    # Whole lines without an event, then the bursts back to back
+    case.hold_dma(1500)
+    sent = 32 + 128 * 18
+    case.send(1, long_pdu[32:sent])
+    for conn in bursts:
+        case.beat(conn, second[conn])
+    case.drain()
+
+    # Fresh lines after the peak
+    case.send(1, long_pdu[sent:])
+    case.drain()
+    if len(case.model.transfers) != 32 + 4 * len(bursts):
+        fail(case, "a PDU does not write the lines it should")
+    return case.finish()
+
+
 CASES = {
     "workload": case_workload,
     "interleave": case_interleave,
@@ -2162,6 +2284,8 @@ CASES = {
     "residue_skip": case_residue_skip,
     "residue_read_buffer": case_residue_read_buffer,
     "late_target_load": case_late_target_load,
+    "start_lanes": case_start_lanes,
+    "staging_peak": case_staging_peak,
 }
 
 

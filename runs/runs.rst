@@ -136,3 +136,23 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      -
      - route-3.rst
+   * - place-7
+     - 989c73a, one slice
+     - detailed placement twice (flow8 with the routability drive alone, flow8t with both), and the clock tree on each
+     - -511.7 flow8; -108.3 flow8t (after the tree: -573.8; -245.2)
+     - -799 flow8; -103 flow8t (after the tree: -1,202; -431)
+     - -7.5; -9.6 (after the tree and hold repair: none negative at the fast corner alone)
+     - flow8 global route stopped
+     - not routed
+     - 54.5%, 55.0% (133,499 and 135,860 cells)
+     - place-7.rst
+   * - place-8
+     - 41162be, one slice
+     - detailed placement
+     - -50.9 (div4 +38.7)
+     - -9.6
+     - -7.3
+     - not routed
+     - not routed
+     - 54.2% with macros (140,102 cells)
+     - place-8.rst

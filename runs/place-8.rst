@@ -1,7 +1,7 @@
 Eighth placement, RTL after the place-6 changes
 ===============================================
 
-The RTL of 41162be (the staging read side, the tag read-modify-write, the parse start fields and the late connection flags changed for the worst groups of place-6) was placed with both drives at four threads, from a clean folder (build/flow10 in a work tree of 41162be's content). Synthesis took 268 s, the floorplan 62 s, global placement 3,443 s and detailed placement with repair 655 s.
+The RTL of 41162be (the staging read side, the tag read-modify-write, the parse start fields and the late connection flags changed for the worst groups of place-6) was placed with both drives at four threads, from a clean folder (build/flow10 in a work tree of 41162be's content). Synthesis took 402 s, the floorplan 62 s, global placement 3,443 s and detailed placement with repair 655 s.
 
 .. code-block:: text
 

@@ -29,21 +29,18 @@ global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file [stage_report 5_1_congestion.rpt] -verbose
 
 # REPAIR ON ROUTED PARASITICS
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_design.rpt]
-
+# The changed nets are routed in a second full pass. Rerouting them alone (-end_incremental)
+# spent over 50 minutes in maze routing around the overflow that the first pass leaves.
 if {$::env(REPAIR)} {
   estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -skip_last_gasp -max_passes 4
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file [stage_report 5_1_congestion_timing.rpt]
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file [stage_report 5_1_congestion_repair.rpt]
 }
 
 # ANTENNAS

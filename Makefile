@@ -47,7 +47,7 @@ place: place-global
 cts: place
 	@$(STAGE) cts $(FLOW)/4_cts.odb $(FLOW)/3_place.odb $(SETUP) \
 	  flow/cts.tcl flow/hold.tcl flow/report.tcl -- \
-	  $(OPENROAD) flow/cts.tcl
+	  env REPAIR=$(REPAIR) $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 global-route: cts

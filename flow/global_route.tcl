@@ -27,6 +27,8 @@ pin_access
 # rounds ran for more than an hour without clearing them; the detailed router takes them.
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file [stage_report 5_1_congestion.rpt] -verbose
+write_guides $flow_dir/5_1_grt.guide
+write_db $flow_dir/5_1_grt.odb
 
 # REPAIR ON ROUTED PARASITICS
 # The changed nets are routed in a second full pass. Rerouting them alone (-end_incremental)
@@ -44,7 +46,8 @@ if {$::env(REPAIR)} {
 }
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit's technology file has no antenna rules and its library no diode, so there is nothing to
+# repair. repair_antennas, asked all the same, left no routing behind for the parasitics.
 check_placement -verbose
 global_connect
 

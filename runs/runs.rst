@@ -156,3 +156,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 54.2% with macros (140,102 cells)
      - place-8.rst
+   * - cts-4
+     - 41162be, one slice
+     - clock tree of place-8 with hold repair
+     - -192.8 without the scan ports (-259.0 with them)
+     - 
+     - none negative at the fast corner alone
+     - not routed
+     - not routed
+     - 144,671 cells after the tree
+     - cts-4.rst

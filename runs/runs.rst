@@ -160,7 +160,7 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - 41162be, one slice
      - clock tree of place-8 with hold repair
      - -192.8 without the scan ports (-259.0 with them)
-     - 
+     - not read
      - none negative at the fast corner alone
      - not routed
      - not routed

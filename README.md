@@ -4,37 +4,38 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Placed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the placed design of run place-5 (runs/place-5.rst, RTL of 4998b0a), 518 x 133 um: the SRAM bay at the west end in mirrored pairs with the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the placed design of run place-8 (runs/place-8.rst, RTL of 41162be), 523.8 x 134.2 um: the SRAM bay at the west end in mirrored pairs with the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Targets and results
 
-The full-size design has been synthesized, placed and given its clock trees; the first routed pass, without timing repair after placement, is in progress. Figures name the run that made them (runs/, signoff/pending).
+The full-size design has been synthesized, placed, given its clock trees and routed globally; the first detailed route is in progress. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage`, 989c73a |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage,mutants`, 2f7546a |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 12 of 12 | same run |
-| line and branch coverage of the RTL | at least 90% each | 99.86%, 98.90% | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants`, 989c73a |
-| no control output unknown after reset | pass | pass | `make reset-sim`, 3c4b1a6 |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -93.5 ps | place-5, 4998b0a |
-| div4_clk and div2_clk setup at SS, placed | as above | +47.0 ps, +319.8 ps | place-5 |
-| hold at SS, placed | 0 | -9.1 ps | place-5 |
-| core_clk setup after the clock tree, no repair | 0 at sign-off | -204.3 ps | cts-2, 4998b0a |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 628 ps, 151 ps | `make clock-report` on cts-2 |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 544 ps, 579 ps | same |
-| logic cells | about 50,000 | 116,094 | place-5 |
+| line and branch coverage of the RTL | at least 90% each | 99.80%, 99.42% | same run |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | same run |
+| no control output unknown after reset | pass | pass | `make reset-sim`, 2f7546a |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -50.9 ps (786 endpoints, TNS -9.6 ns) | place-8, 41162be |
+| div4_clk and div2_clk setup at SS, placed | as above | +38.7 ps, +288.1 ps | place-8 |
+| hold at SS, placed | 0 | -7.3 ps | place-8 |
+| core_clk setup after the clock tree, no repair | 0 at sign-off | -192.8 ps without the scan ports | cts-4, 41162be |
+| hold at FF after the tree | 0 | none negative (8 endpoints under 10 ps) | cts-4 |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 521 to 587 ps, 66 ps | `make clock-report` on cts-3 |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 564 ps, 562 ps | same |
+| logic cells | about 50,000 | 124,133 | place-8 |
 | starting utilization | 50% | 50.16% | `make utilization`, place-3 |
-| SLVT share | at most 32% | 1.1% (placed) | place-5 |
-| scan shift through 16 chains | every chain | pass (306 to 1553 flops) | `make scan-shift`, place-5 |
+| SLVT share | at most 32% | 0.8% (placed) | place-8 |
+| scan shift through 16 chains | every chain | pass (306 to 1554 flops) | `make scan-shift` on the tree of flow8 (place-7), c3b3f1f |
 | IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs and coverage, and placement of the full design. Open: timing (placed core_clk is twice the -47 ps target on the frozen RTL, now led by the firmware window request from div2_clk into the open-context slot selects), the clock trees (about 630 ps of insertion against 350, 151 ps of skew, and hold repair that stalls), the cell count (about twice the plan), the CI time, routing and the sign-off checks after it. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, and clock trees with hold repaired at the fast corner. Open: placed timing is 4 ps outside the -47 ps target, and the tree costs about 100 ps more that global route has yet to win back; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); detailed routing and every sign-off check after it. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next change, for the worst paths of run place-6, shortens the staging read side and the tag SRAM's read-modify-write: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat. It is not yet placed.
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8).
 
 ## Documents
 

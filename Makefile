@@ -7,6 +7,7 @@ TOP ?= rxe
 PARSE_SLICES ?= 1
 REPAIR ?= 1
 PLACE_DRIVEN ?= 1
+ROUTE_ITERATIONS ?= 24
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl $(SDC_FILES)
@@ -58,7 +59,7 @@ global-route: cts
 route: global-route
 	@$(STAGE) route $(FLOW)/5_route.odb $(FLOW)/5_1_grt.odb $(SETUP) \
 	  flow/route.tcl flow/report.tcl -- \
-	  $(OPENROAD) flow/route.tcl
+	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file

@@ -21,4 +21,4 @@ Global route was run three times on that tree. The first, with repair, finished 
    setup_tns_ps -885480.4
    cells 152113, utilization 58.12%
 
-Detailed route started at twelve threads. Its first iteration reached 90% after 35 minutes with 24,109 violations and 47 GB of memory, the whole of the machine's.
+Detailed route at twelve threads spent 15 minutes on pin access, and its first iteration ended after about 38 minutes with 44,744 violations and 47 GB of memory, the whole of the machine's, with 9 GB more in swap. The second iteration stood at 32,907 violations at 40% after 14 minutes. At about half an hour an iteration, the 24 iterations of the stage could not end within the session, so we stopped it and routed again with ROUTE_ITERATIONS=1, to reach extraction and the sign-off's reports with the first iteration's violations left in.

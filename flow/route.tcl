@@ -6,9 +6,9 @@ set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $
 read_guides $flow_dir/5_1_grt.guide
 
 # DETAILED ROUTE
-# The router stops after ROUTE_ITERATIONS iterations (24 by default, against the usual 64), so
-# that a run at this size ends within the day; what it leaves is in the report and in the
-# sign-off's routing check.
+# The router stops after its iteration number ROUTE_ITERATIONS, counting from 0 (24 by default,
+# against the usual 64), so that a run at this size ends within the day; what it leaves is in
+# the report and in the sign-off's routing check.
 set drc_report [stage_report 5_route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -drc_report_iter_step 1 -verbose 1

@@ -58,4 +58,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` caps the detailed router, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -21,4 +21,8 @@ Global route was run three times on that tree. The first, with repair, finished 
    setup_tns_ps -885480.4
    cells 152113, utilization 58.12%
 
-Detailed route at twelve threads spent 15 minutes on pin access, and its first iteration ended after about 38 minutes with 44,744 violations and 47 GB of memory, the whole of the machine's, with 9 GB more in swap. The second iteration stood at 32,907 violations at 40% after 14 minutes. At about half an hour an iteration, the 24 iterations of the stage could not end within the session, so we stopped it and routed again with ROUTE_ITERATIONS=1, to reach extraction and the sign-off's reports with the first iteration's violations left in.
+Detailed route at twelve threads spent 15 minutes on pin access, and its first iteration ended after about 38 minutes with 44,744 violations and 47 GB of memory, the whole of the machine's, with 9 GB more in swap. The second iteration stood at 32,907 violations at 40% after 14 minutes. At about half an hour an iteration, the 24 iterations of the stage could not end within the session, so we stopped it and routed again with ROUTE_ITERATIONS=1, to reach extraction and the sign-off's reports with the violations left in. That value names the last iteration counting from 0, so the router went on into a second iteration, which stood at 24,097 violations at 50% when the session's time ran short, and we stopped it too.
+
+The global-route overflow lies at the SRAM bay's east edge (x 175 to 181 um, y 71 to 108 um), among the tag SRAM's firmware read data, the tag write data and the register tree's root net, where the earlier runs also crowded.
+
+Not reached: a finished detailed route, fill, extraction, the GDS and any sign-off check after placement. The next full pass needs the bay's east channel widened before routing, and an iteration count chosen from the fall of violations per iteration, which these two attempts give only for the first two: 44,744 after the first, and about 24,000 half way through the second.

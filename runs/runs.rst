@@ -166,3 +166,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 144,671 cells after the tree
      - cts-4.rst
+   * - route-4
+     - 989c73a, one slice
+     - clock tree of flow8t (place-7), global route without repair, detailed route stopped in its second iteration
+     - -399.2 at global route, no repair
+     - -885
+     - none negative at the fast corner alone after the tree
+     - 65
+     - 44,744 after the first iteration; 24,097 at 50% of the second
+     - 58.1% with macros (152,113 cells)
+     - route-4.rst

@@ -8,7 +8,7 @@ The picture shows the placed design of run place-8 (runs/place-8.rst, RTL of 411
 
 ## Targets and results
 
-The full-size design has been synthesized, placed, given its clock trees and routed globally; the first detailed route is in progress. Figures name the run that made them (runs/, signoff/pending).
+The full-size design has been synthesized, placed, given its clock trees and routed globally. The first detailed route (route-4) was stopped in its second iteration with about 24,000 violations left, so there is no GDS and no full sign-off run yet. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The full-size design has been synthesized, placed, given its clock trees and rou
 | scan shift through 16 chains | every chain | pass (306 to 1554 flops) | `make scan-shift` on the tree of flow8 (place-7), c3b3f1f |
 | IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, and clock trees with hold repaired at the fast corner. Open: placed timing is 4 ps outside the -47 ps target, and the tree costs about 100 ps more that global route has yet to win back; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); detailed routing and every sign-off check after it. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, and clock trees with hold repaired at the fast corner. Open: placed timing is 4 ps outside the -47 ps target, and the tree costs about 100 ps more that global route has yet to win back; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); detailed routing, which needs the SRAM bay's east channel widened and takes about half an hour an iteration, and every sign-off check after it. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 

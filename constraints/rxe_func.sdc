@@ -64,11 +64,11 @@ set_output_delay -max 1000.0 {*}[at_mean_arrival div2_clk] $axil_out
 set_output_delay -min 0.0 {*}[at_mean_arrival div2_clk] $axil_out
 
 # SCAN PORTS
-# The chains carry nothing in this mode and the tester holds scan_in still, so the ports are
-# timed with no outside budget. The first and last flop of every chain stay constrained, and
-# the div2 and div4 chains, whose flops stand 300 um or more from the west edge, get the
-# core period for that wire.
-set_input_delay -max 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
+# The chains carry nothing in this mode and the tester holds scan_in still, so the ports get a
+# nominal 50 ps outside budget, the least that the sign-off takes. The first and last flop of
+# every chain stay constrained, and the div2 and div4 chains, whose flops stand 300 um or more
+# from the west edge, get most of the core period for that wire.
+set_input_delay -max 50.0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
 set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_in[*]}]
-set_output_delay -max 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]
+set_output_delay -max 50.0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]
 set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {scan_out[*]}]

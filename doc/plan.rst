@@ -57,7 +57,7 @@ Derived budgets
 
 Stage budget at the slow corner (SS, 0.63 V, 100 C): 941.2 ps minus 28.2 ps of uncertainty leaves 913 ps. With about 55 ps of flop clock-to-output, 25 ps of setup and 5% late derate on the rest, a register-to-register stage has about 790 ps of logic and wire. An SRAM read stage has 240 ps of derated clock-to-output (218 ps typical plus 10%), which leaves about 620 ps from the SRAM pins to the next register.
 
-Port budgets count from the mean clock arrival at the port registers, so insertion delay does not consume them. The TOE inputs leave 941 − 425 − 28 = 488 ps to the input register, and the 470-ps core outputs leave about 440 ps from the output register. The DMA port has 3765 − 1500 − 113 = 2150 ps for ``dma_ready`` to reach the 1,217 load enables of the output register. In ``func`` the scan ports carry nothing and the tester holds ``scan_in`` still, so they are timed with no outside budget. Their first and last chain registers stay constrained, and the div2 and div4 chains, whose registers stand 300 um or more from the west edge, get the core period for that wire.
+Port budgets count from the mean clock arrival at the port registers, so insertion delay does not consume them. The TOE inputs leave 941 − 425 − 28 = 488 ps to the input register, and the 470-ps core outputs leave about 440 ps from the output register. The DMA port has 3765 − 1500 − 113 = 2150 ps for ``dma_ready`` to reach the 1,217 load enables of the output register. In ``func`` the scan ports carry nothing and the tester holds ``scan_in`` still, so they get a nominal 50 ps outside budget. Their first and last chain registers stay constrained, and the div2 and div4 chains, whose registers stand 300 um or more from the west edge, get most of the core period for that wire.
 
 Staging to DMA: the line is read from all four banks at the core edge just before the div4 edge and is captured by the div4 output register at that edge, so the path has one core period. The offer, its line record and the bank read are held across the div4 edge, so every value that the core launches into a div4 register is unchanged across the edge that the two clocks share. The path has 240 ps from the banks plus the wire to the output band (at most about 60 um) and the load-enable mux.
 

@@ -57,9 +57,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; scan enable and test mode act only in scan shift"
 
-# In functional mode the scan ports carry nothing and are timed with no outside budget.
+# In functional mode the scan ports carry nothing and are timed with a nominal 50 ps budget.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]

@@ -27,6 +27,6 @@ Setup after the tree, read in a session of our own with propagated clocks and pl
    -141.0      14  staging reset -> u_staging/match
    -136.7     957  u_pipe/beat_start_lane -> u_ingress/slot_header
 
-Most groups lose about 100 ps against placement, where the clocks were ideal: the stage adds the tree's skew and 8,800 hold delay cells and repairs no setup, which the flow leaves to global route. The scan port groups ran against the functional 470 ps budget, which the constraints no longer give (the ports now have no outside budget in functional mode). The divider restart and the event port's gate enable were not among the placed groups; their paths have not yet been read.
+Most groups lose about 100 ps against placement, where the clocks were ideal: the stage adds the tree's skew and 8,800 hold delay cells and repairs no setup, which the flow leaves to global route. The scan port groups ran against the functional 470 ps budget, which the constraints no longer give (the ports now have a nominal 50 ps budget in functional mode). The divider restart and the event port's gate enable were not among the placed groups; their paths have not yet been read.
 
 Not run: global and detailed routing of this tree, the clock report.

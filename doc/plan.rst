@@ -193,7 +193,7 @@ The fields are written at three edges:
 - The saved header bytes at edge 4, from a save register. Their slot is registered at the parse edge: the open context, or the buffer entry into which that edge pushed it. The edge-4 moves carry the bytes, and the next pass of the same connection reads them at the parse stage through a bypass.
 - The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own. Where the connection lives during stage 4 (open context, buffer entry, and whether a beat of it is at stage 1) is registered at edge 4 from the slot contents that edge produces, and the edge-5 target follows from these flags and the edge-5 moves, so the wide late writes start at flops.
 
-Whether the connection at stage 1 is open or waits in a buffer entry, and in which entry the connection of the pass entering stage 3 waits, is registered one edge ahead from the slot contents and connections that the edge produces, so the SRAM port choice, the write-back choice and the slot moves start at flops. The firmware hold at stage 1 is formed from the fence registers alone, because in the first fence cycle a beat at stage 1 always counts among the beats ahead.
+Whether the connection at stage 1 is open or waits in a buffer entry, and in which entry the connection of the pass entering stage 3 waits, is registered one edge ahead from the slot contents and connections that the edge produces, so the SRAM port choice, the write-back choice and the slot moves start at flops. The firmware hold at stage 1 is a register, set from the values that the fence registers, the tag unit's fence and the stage-1 requested flag take at that edge. In the first fence cycle a beat at stage 1 always counts among the beats ahead. Header bytes 32 and up wait on a register that is set at the parse edge when the pass writes payload and the parse stage keeps its connection. The residue write of the edge-4 pass is registered at edge 4 from the stage-3 fields, and only the kill joins it after the edge.
 
 A pass that needs a late field before it has reached the context takes it from elsewhere:
 
@@ -223,21 +223,21 @@ Payload bytes are rotated to their destination lanes (host address mod 32). The 
 Digests
 ~~~~~~~
 
-Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The parse slice gives each digest range as its byte count and end lane. The end lane is registered in eight copies, one for every four lanes of the frame rotation, and the count in four copies, one for every eight CRC bits. For each CRC bit the count selects the state bits that toggle it, so the state, which arrives last, passes one AND gate and a 32-input XOR tree before it joins the data's XOR tree. The selects that pick the CRC state from the pass just ahead or two ahead are registered at the parse edge from the connection compares and the valid bits of stages 3 and 4, so the state loop starts at flops. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
+Each digest engine folds the connection's CRC state into the data at the first valid byte, with the valid bytes aligned to the end of a fixed 32-byte frame, so one fixed XOR tree serves every length. A variable-length shift of the state would not close in one cycle. Each slice's ``rxe_digest`` has a header engine and a data engine. The parse slice gives each digest range as its byte count and end lane. The end lane is registered in eight copies, one for every four lanes of the frame rotation, and the count in four copies, one for every eight CRC bits. For each CRC bit the count selects the state bits that toggle it, so the state, which arrives last, passes one AND gate and a 32-input XOR tree before it joins the data's XOR tree. The selects that pick the CRC state (either engine's output for the pass just ahead, the edge-5 register, or the context read) are registered one-hot at the parse edge from the connection compares and the valid bits of stages 3 and 4, in four copies, one for every eight CRC bits, so the state loop starts at flops and passes one AND-OR. The primary engine registers its data and state terms apart at edge 4 and adds them after the edge. The header digest is compared at edge 5, and the tag update, payload write and capsule delivery are enabled only by a match.
 
 Staging
 ~~~~~~~
 
 Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, a queue of two entries. An arriving chunk is written into the entry after the buffered ones whether or not it has to wait, because that entry is free or goes to the SRAM at the same edge. Each bank has its own copy of the line-read address.
 
-A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. The table is compared a cycle ahead with the chunk fields that the pipe will hold after the edge (``chunk_addr_next``, ``chunk_conn_next``, ``chunk_first_next``), against the table as it will be after that edge, so the join decision starts at flops. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
+A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. The table is compared a cycle ahead with the chunk fields that the pipe offers for the edge (``chunk_addr_update``, ``chunk_conn_update``, ``chunk_first_update``), against the table as it will be after that edge. When the chunk registers hold, each entry that is not renewed keeps its result, so the late ``chunk_update`` flag only picks one of two results and the join decision starts at flops. The pipe also registers the bank of each chunk one-hot, whether chunk 0 ends its line, and the host line after that of chunk 0, so that the bank writes, the close decision and a line opened by chunk 1 need no compare or adder behind the chunk registers. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
 
 Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
 
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written. The first event word of a pass is formed for both outcomes of the tag check, and both are registered at edge 5 with the outcome, which selects one after the edge, so the tag SRAM read reaches only the outcome flop and the push count.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The staging unit adds the lines closed at an edge to its closed-line count one edge later, and an event entry takes that count three cycles after its push. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written. The first event word of a pass is formed for both outcomes of the tag check, and both are registered at edge 5 with the outcome, which selects one after the edge, so the tag SRAM read reaches only the outcome flop and the push count.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -269,9 +269,18 @@ Signals between ``rxe_pipe`` and the other units, all on ``core_clk`` unless nam
    * - ``chunk_close``
      - pipe
      - the PDU's data ends: close the connection's open line after this cycle's chunks
-   * - ``chunk_addr_next[58:0]``, ``chunk_conn_next[7:0]``, ``chunk_first_next[4:0]``
+   * - ``chunk_update``, ``chunk_addr_update[58:0]``, ``chunk_conn_update[7:0]``, ``chunk_first_update[4:0]``
      - pipe
-     - ``chunk_addr``, ``chunk_conn`` and ``chunk_first[0]`` as they will be after this edge, for the open-line lookup a cycle ahead
+     - ``chunk_addr``, ``chunk_conn`` and ``chunk_first[0]`` load the update values at this edge when ``chunk_update`` is 1, and hold otherwise; the open-line lookup compares the update values a cycle ahead
+   * - ``chunk_banks[1:0][3:0]``
+     - pipe
+     - staging bank of chunk 0 and of chunk 1, one-hot, and 0 for a chunk that is not valid
+   * - ``chunk_line_end``
+     - pipe
+     - chunk 0 is valid and its open line closes after this cycle's chunks
+   * - ``chunk_next_host[56:0]``
+     - pipe
+     - with chunk 0 valid, the host line after that of ``chunk_addr``, for a line opened by chunk 1
    * - ``staging_room``
      - staging
      - at least 32 free lines; the pipe accepts a beat only with it, and up to 26 lines can still be written by passes already accepted. In practice lines 56 to 63 stay unused: the passes still in flight open at most about 22 lines, and the fullest stream found (bench case staging_peak) reaches 54 lines in use
@@ -351,13 +360,14 @@ Clock tree, power and test
 - Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner.
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 
-  - the four beat-store entries on acceptance, and the parse copy of the beat while stage 1 holds a beat
+  - the four beat-store entries on acceptance, and the parse copy of the beat, in eight gates of four lanes each, when stage 1 holds a beat and the early estimate ends the pass
+  - stage 1, whose load comes late from the parse
   - the stage-3 beat and the save register on a pass at the parse stage, and the SQE register while a beat is valid and no SQE is in flight, because the header completion comes too late for its gate
   - the residue register at the merge, the partial rotate, the chunks and the edge-5 residue on a payload pass
   - each staging write-buffer entry on chunk arrival, the open-line entries, the line records and the DMA output registers
   - the page, slot, row and word registers of the capsule unit, the event entries, and the event port word on a pop, so that ``evt_ready`` drives one gate enable rather than 64 load enables
 
-  The skid entries, stage 1 and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
+  The skid entries and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
 - Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.
 - Power grid: M1 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 rails, and upper straps to the block's supply pins on the top straps. Static IR drop is at most 3% per rail with 2.0 mW per 256x128, 1.5 mW per 64x256 and 1.0 mW per 256x64. The block takes its whole 3% here; the chip budgets its own drop above the block's pins.
 - Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. After the clock tree each chain is reordered to visit its registers leaf by leaf, beginning with the leaf of its first register and, where that differs, ending with the leaf of its last, so that only links between leaves can need hold cells. Spare cells, about 1% of the logic, are spread over the datapath and the bay.

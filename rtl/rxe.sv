@@ -103,15 +103,19 @@ module rxe #(
 
   // PIPELINE
   logic [1:0]        chunk_valid;
+  logic [1:0][3:0]   chunk_banks;
   logic [58:0]       chunk_addr;
+  logic [56:0]       chunk_next_host;
   logic [1:0][4:0]   chunk_first;
   logic [1:0][4:0]   chunk_last;
   logic [1:0][255:0] chunk_data;
   logic [7:0]        chunk_conn;
   logic              chunk_close;
-  logic [58:0]       chunk_addr_next;
-  logic [7:0]        chunk_conn_next;
-  logic [4:0]        chunk_first_next;
+  logic              chunk_line_end;
+  logic              chunk_update;
+  logic [58:0]       chunk_addr_update;
+  logic [7:0]        chunk_conn_update;
+  logic [4:0]        chunk_first_update;
   logic              staging_room;
   logic [1:0]        event_push;
   logic [1:0][63:0]  event_data;
@@ -150,15 +154,19 @@ module rxe #(
     .toe_bytes    (toe_bytes),
     .toe_data     (toe_data),
     .chunk_valid  (chunk_valid),
+    .chunk_banks  (chunk_banks),
     .chunk_addr   (chunk_addr),
+    .chunk_next_host (chunk_next_host),
     .chunk_first  (chunk_first),
     .chunk_last   (chunk_last),
     .chunk_data   (chunk_data),
     .chunk_conn   (chunk_conn),
     .chunk_close  (chunk_close),
-    .chunk_addr_next  (chunk_addr_next),
-    .chunk_conn_next  (chunk_conn_next),
-    .chunk_first_next (chunk_first_next),
+    .chunk_line_end (chunk_line_end),
+    .chunk_update       (chunk_update),
+    .chunk_addr_update  (chunk_addr_update),
+    .chunk_conn_update  (chunk_conn_update),
+    .chunk_first_update (chunk_first_update),
     .staging_room (staging_room),
     .event_push   (event_push),
     .event_data   (event_data),
@@ -199,15 +207,19 @@ module rxe #(
     .div4_edge_next (div4_edge_next),
     .div4_edge_soon (div4_edge_soon),
     .chunk_valid    (chunk_valid),
+    .chunk_banks    (chunk_banks),
     .chunk_addr     (chunk_addr),
+    .chunk_next_host (chunk_next_host),
     .chunk_first    (chunk_first),
     .chunk_last     (chunk_last),
     .chunk_data     (chunk_data),
     .chunk_conn     (chunk_conn),
     .chunk_close    (chunk_close),
-    .chunk_addr_next  (chunk_addr_next),
-    .chunk_conn_next  (chunk_conn_next),
-    .chunk_first_next (chunk_first_next),
+    .chunk_line_end (chunk_line_end),
+    .chunk_update       (chunk_update),
+    .chunk_addr_update  (chunk_addr_update),
+    .chunk_conn_update  (chunk_conn_update),
+    .chunk_first_update (chunk_first_update),
     .staging_room   (staging_room),
     .lines_closed   (lines_closed),
     .lines_accepted (lines_accepted),

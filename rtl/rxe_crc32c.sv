@@ -4,7 +4,8 @@ module rxe_crc32c (
   input  logic [3:0][5:0] count,    // bytes in the range, 0 to 32, a copy per group of eight output bits
   input  logic [7:0][5:0] high,     // lane after the last byte (count <= high <= 32), a copy per four lanes
   input  logic [31:0]  state_in,    // CRC register before the range
-  output logic [31:0]  state_out
+  output logic [31:0]  data_term,   // CRC of the range from a zero register
+  output logic [31:0]  state_term   // contribution of state_in, added to data_term
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;   // 0x1EDC6F41 reflected
@@ -89,6 +90,7 @@ module rxe_crc32c (
     assign state_crc[b] = ^(state_in & terms);
   end
 
-  assign state_out = data_crc ^ state_crc;
+  assign data_term = data_crc;
+  assign state_term = state_crc;
 
 endmodule

@@ -76,26 +76,31 @@ module rxe_events (
   assign even_data = tail[0] ? event_data[1] : event_data[0];
   assign odd_data = tail[0] ? event_data[0] : event_data[1];
 
-  // Entries pushed two cycles ago take the closed count of the cycle after
-  // their push.
+  // Entries pushed three cycles ago take the closed count, which counts the
+  // lines closed up to their PDU's end from the cycle after that.
   logic [4:0] mark_tail;
   logic [1:0] mark_count;
+  logic [4:0] wait_tail;
+  logic [1:0] wait_count;
   logic [4:0] closing_tail;
   logic [1:0] closing_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mark_count <= 2'd0;
+      wait_count <= 2'd0;
       closing_count <= 2'd0;
     end else begin
       mark_count <= push_count;
-      closing_count <= mark_count;
+      wait_count <= mark_count;
+      closing_count <= wait_count;
     end
   end
 
   always_ff @(posedge clk) begin
     mark_tail <= tail;
-    closing_tail <= mark_tail;
+    wait_tail <= mark_tail;
+    closing_tail <= wait_tail;
   end
 
   logic [DEPTH-1:0][63:0] entry_data;

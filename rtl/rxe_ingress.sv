@@ -16,6 +16,7 @@ module rxe_ingress (
 
   output logic           beat_valid,         // beat at the parse stage
   output logic [7:0]     beat_conn,
+  output logic           beat_conn_stays,    // the parse stage holds beat_conn after this edge
   output logic [5:0]     beat_bytes,
   output logic [5:0]     beat_start,
   output logic [31:0]    beat_start_lane,    // one-hot beat_start[4:0]
@@ -75,6 +76,7 @@ module rxe_ingress (
   output logic [127:0]   fw_ctx_rdata,
 
   input  logic           tag_fw_block,       // a tag access waits for the beats ahead of it
+  input  logic           tag_fw_block_next,
   output logic           fence_clear,        // those beats have left the parse stage
 
   output logic           sweep_busy,
@@ -303,8 +305,13 @@ module rxe_ingress (
   assign ahead_none = (fence && !fence_seen) ? !accepted && skid_count == 2'd0 && !stage1_valid : fence_ahead == 3'd0;
   // The hold matters only while stage 1 holds a beat, which in the first
   // fence cycle counts as a beat ahead, so the hold skips that cycle and
-  // never waits for the input register.
-  assign fw_hold = fence && fence_seen && fence_ahead == 3'd0 && (tag_fw_block || stage1_requested);
+  // never waits for the input register. It is registered from the values
+  // that its terms take, because it steers the SRAM port and the write-back.
+  logic       fw_block_next;
+  logic       fence_next;
+  logic [2:0] fence_ahead_next;
+  logic       stage1_requested_next;
+
   assign fw_urgent = fw_wait[3];
   assign fence_clear = ahead_none && !stage2_valid;
 
@@ -330,18 +337,24 @@ module rxe_ingress (
   assign fw_flush = fw_block && fw_ctx_req && ahead_none && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
   assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
+  assign fw_block_next = fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
+  assign fence_next = fw_block_next || tag_fw_block_next;
+  assign fence_ahead_next = ahead - {2'b0, !ahead_none && stage1_advance};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fw_block <= 1'b0;
       fw_issued <= 1'b0;
       fence_seen <= 1'b0;
       fence_ahead <= 3'd0;
+      fw_hold <= 1'b0;
       fw_wait <= 4'd0;
     end else begin
-      fw_block <= fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
+      fw_block <= fw_block_next;
       fw_issued <= fw_issue;
       fence_seen <= fence;
-      fence_ahead <= ahead - {2'b0, !ahead_none && stage1_advance};
+      fence_ahead <= fence_ahead_next;
+      fw_hold <= fence_next && fence && fence_ahead_next == 3'd0 && (tag_fw_block_next || stage1_requested_next);
       if (!fence)
         fw_wait <= 4'd0;
       else if (!fw_urgent)
@@ -565,12 +578,21 @@ module rxe_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_load) begin
-      stage1_conn <= head_conn;
-      stage1_bytes <= head_bytes;
-      stage1_index <= head_index;
-    end
+  // The load comes late from the parse, so it drives a clock gate and not
+  // the selects of these flops.
+  logic stage1_clock;
+
+  rxe_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_conn <= head_conn;
+    stage1_bytes <= head_bytes;
+    stage1_index <= head_index;
   end
 
   // SKID
@@ -651,17 +673,9 @@ module rxe_ingress (
   // along the lanes. The parse has its own copy of the beat, so that it can
   // sit beside the slices and the loop does not cross the strip. The copy
   // loads whenever the early estimate ends the pass, because the parse stage
-  // then takes the stage-1 beat or is left empty. That enable is kept off
-  // the clock gate, which opens whenever stage 1 holds a beat.
-  logic parse_clock;
-
-  rxe_clock_gate u_parse_gate (
-    .clk         (clk),
-    .enable      (stage1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (parse_clock)
-  );
-
+  // then takes the stage-1 beat or is left empty. That enable comes late from
+  // the parse, so it goes to eight clock gates of four lanes each and not to
+  // the selects of every flop.
   logic [255:0]     stage1_data;
   logic [3:0][31:0] stage1_lane_type;
   logic [3:0][31:0] stage2_lane_type;
@@ -676,15 +690,26 @@ module rxe_ingress (
     end
   end
 
-  always_ff @(posedge parse_clock) begin
-    if (stage2_last) begin
-      stage2_parse_data <= stage1_data;
-      stage2_lane_type <= stage1_lane_type;
+  for (genvar g = 0; g < 8; g++) begin : g_parse_copy
+    logic parse_clock;
+
+    rxe_clock_gate u_parse_gate (
+      .clk         (clk),
+      .enable      (stage1_valid && stage2_last),
+      .test_enable (scan_en),
+      .gated_clk   (parse_clock)
+    );
+
+    always_ff @(posedge parse_clock) begin
+      stage2_parse_data[32*g +: 32] <= stage1_data[32*g +: 32];
+      for (int t = 0; t < 4; t++)
+        stage2_lane_type[t][4*g +: 4] <= stage1_lane_type[t][4*g +: 4];
     end
   end
 
   assign beat_valid = stage2_valid;
   assign beat_conn = stage2_conn;
+  assign beat_conn_stays = !stage1_advance || stage1_conn == stage2_conn;
   assign beat_bytes = stage2_bytes;
   assign beat_start = stage2_start;
   assign beat_start_lane = stage2_start_lane;
@@ -975,8 +1000,10 @@ module rxe_ingress (
     end
   end
 
+  assign stage1_requested_next = stage1_load ? head_conn == fw_ctx_index : stage1_match;
+
   always_ff @(posedge clk) begin
-    stage1_requested <= stage1_load ? head_conn == fw_ctx_index : stage1_match;
+    stage1_requested <= stage1_requested_next;
     stage2_requested <= stage1_advance ? stage1_match : stage2_conn == fw_ctx_index;
     stage3_requested <= stage2_conn == fw_ctx_index;
     stage4_requested <= stage3_conn == fw_ctx_index;

@@ -13,15 +13,19 @@ module rxe_pipe #(
   input  logic [255:0]        toe_data,
 
   output logic [1:0]          chunk_valid,
+  output logic [1:0][3:0]     chunk_banks,         // staging bank of each valid chunk, one-hot
   output logic [58:0]         chunk_addr,
+  output logic [56:0]         chunk_next_host,     // with chunk 0 valid, the host line after chunk_addr's
   output logic [1:0][4:0]     chunk_first,
   output logic [1:0][4:0]     chunk_last,
   output logic [1:0][255:0]   chunk_data,
   output logic [7:0]          chunk_conn,
   output logic                chunk_close,
-  output logic [58:0]         chunk_addr_next,     // chunk_addr, chunk_conn and chunk_first[0] after this edge
-  output logic [7:0]          chunk_conn_next,
-  output logic [4:0]          chunk_first_next,
+  output logic                chunk_line_end,      // chunk 0 is valid and its line closes with it
+  output logic                chunk_update,        // chunk_addr, chunk_conn and chunk_first[0] load the values below
+  output logic [58:0]         chunk_addr_update,
+  output logic [7:0]          chunk_conn_update,
+  output logic [4:0]          chunk_first_update,
   input  logic                staging_room,
 
   output logic [1:0]          event_push,
@@ -60,6 +64,7 @@ module rxe_pipe #(
   // INGRESS
   logic         beat_valid;
   logic [7:0]   beat_conn;
+  logic         beat_conn_stays;
   logic [5:0]   beat_bytes;
   logic [5:0]   beat_start;
   logic [31:0]  beat_start_lane;
@@ -109,6 +114,7 @@ module rxe_pipe #(
 
   logic         fence_clear;
   logic         tag_fw_block;
+  logic         tag_fw_block_next;
 
   logic         stage3_valid;
   logic         stage3_write;
@@ -130,6 +136,7 @@ module rxe_pipe #(
     .page_claims           (page_claims),
     .beat_valid            (beat_valid),
     .beat_conn             (beat_conn),
+    .beat_conn_stays       (beat_conn_stays),
     .beat_bytes            (beat_bytes),
     .beat_start            (beat_start),
     .beat_start_lane       (beat_start_lane),
@@ -182,6 +189,7 @@ module rxe_pipe #(
     .fw_ctx_done           (fw_ctx_done),
     .fw_ctx_rdata          (fw_ctx_rdata),
     .tag_fw_block          (tag_fw_block),
+    .tag_fw_block_next     (tag_fw_block_next),
     .fence_clear           (fence_clear),
     .sweep_busy            (sweep_busy),
     .sweep_active          (sweep_active),
@@ -283,6 +291,7 @@ module rxe_pipe #(
 
   logic allow_tag;
   logic allow_sqe;
+  logic high_header_held;
   logic tag_lookup_pending;
   logic stage3_sqe;
   logic stage4_sqe;
@@ -322,7 +331,7 @@ module rxe_pipe #(
     .residue_first_in  (context_residue_first),
     .allow_tag         (allow_tag),
     .allow_sqe         (allow_sqe),
-    .allow_high_header (!(stage3_write && stage3_conn == beat_conn)),
+    .allow_high_header (!high_header_held),
     .used              (slice_used[0]),
     .segment_end       (slice_segment_end[0]),
     .segment_done      (slice_segment_done[0]),
@@ -577,6 +586,13 @@ module rxe_pipe #(
     stage3_sqe_has_data <= sqe_has_data_now;
   end
 
+  // Header bytes 32 and up wait while the pass at stage 3 writes payload of
+  // the same connection. The compare is registered from the values that
+  // stage 3 and the parse stage take, so the header stops start at a flop.
+  always_ff @(posedge clk) begin
+    high_header_held <= pass_used && write_valid && pass_slice[0] && beat_conn_stays;
+  end
+
   // The primary range end selects the digest's frame rotation across the
   // whole beat, and its length selects the state matrix of every CRC bit,
   // so every four lanes have their own kept copy of the end, and every
@@ -709,28 +725,35 @@ module rxe_pipe #(
 
   // The connection's CRC register comes from the pass ahead when it is of
   // the same connection, because its write-back lands only at edge 5. The
-  // selects are registered a cycle early, from the valid bits that stages 4
-  // and 5 will take, so the state loop starts at flops.
-  logic carry_ahead;      // the pass at stage 4 is valid and of the same connection
-  logic carry_two;        // so is the pass at stage 5
+  // selects are registered a cycle early and one-hot, from the valid bits
+  // and engine choice that stages 4 and 5 will take, so the state loop
+  // starts at flops and passes one AND-OR. Every eight CRC bits have their
+  // own copy of the selects, like the count.
+  logic [3:0][3:0] carry_select;    // per group: primary, secondary, stage 5, stage 3
+  logic [3:0]      carry_select_next;
+  logic            carry_ahead_next;
+  logic            carry_two_next;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      carry_ahead <= 1'b0;
-      carry_two <= 1'b0;
-    end else begin
-      carry_ahead <= stage3_valid && beat_conn == stage3_conn;
-      carry_two <= stage4_valid && beat_conn == stage4_conn;
+  assign carry_ahead_next = stage3_valid && beat_conn == stage3_conn;
+  assign carry_two_next = stage4_valid && beat_conn == stage4_conn;
+  assign carry_select_next = {!carry_ahead_next && !carry_two_next,
+                              !carry_ahead_next && carry_two_next,
+                              carry_ahead_next && stage3_crc_end[0],
+                              carry_ahead_next && !stage3_crc_end[0]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_carry_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        carry_select[g] <= 4'b1000;
+      else
+        carry_select[g] <= carry_select_next;
     end
-  end
 
-  always_comb begin
-    if (carry_ahead)
-      carried_crc = stage4_crc;
-    else if (carry_two)
-      carried_crc = stage5_crc;
-    else
-      carried_crc = stage3_crc;
+    assign carried_crc[8*g +: 8] = ({8{carry_select[g][0]}} & engine_state[0][8*g +: 8])
+                                   | ({8{carry_select[g][1]}} & engine_state[1][8*g +: 8])
+                                   | ({8{carry_select[g][2]}} & stage5_crc[8*g +: 8])
+                                   | ({8{carry_select[g][3]}} & stage3_crc[8*g +: 8]);
   end
 
   rxe_digest u_digest (
@@ -795,6 +818,7 @@ module rxe_pipe #(
     .parse_length   (data_length),
     .lookup_pending (tag_lookup_pending),
     .fw_block       (tag_fw_block),
+    .fw_block_next  (tag_fw_block_next),
     .fence_clear    (fence_clear),
     .update         (tag_update),
     .status         (tag_status),
@@ -868,13 +892,21 @@ module rxe_pipe #(
   logic [4:0]                  stage4_merge_second_last;
   logic                        stage4_sqe_has_data;
 
+  // The residue write of the edge-4 pass steers every residue byte of the
+  // slots, so all its terms but the kill are registered together one edge
+  // early. It is skipped when the pass that follows is of the same connection.
+  logic residue_due;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage4_valid <= 1'b0;
       stage4_sqe <= 1'b0;
+      residue_due <= 1'b0;
     end else begin
       stage4_valid <= stage3_valid;
       stage4_sqe <= stage3_sqe;
+      residue_due <= stage3_valid && stage3_write && stage3_slice[0] && !stage3_write_end
+                     && !(pass_used && beat_conn == stage3_conn);
     end
   end
 
@@ -897,7 +929,6 @@ module rxe_pipe #(
     stage4_event_first <= event_first;
     stage4_event_maxr2t <= stage3_event_header[127:96];
     stage4_pdu_type <= stage3_pdu_type;
-    stage4_write <= stage3_write;
     stage4_write_end <= stage3_write_end;
     stage4_merge_full <= stage3_merge_full;
     stage4_merge_second <= stage3_merge_second;
@@ -1054,7 +1085,7 @@ module rxe_pipe #(
   assign late_stop = late_fail;
   assign late_complete_write = slice_live[0] && stage4_tag_request;
   assign late_complete = tag_complete;
-  assign late_residue_write = write_live && !stage4_write_end && !(stage3_valid && stage3_same_conn);
+  assign late_residue_write = residue_due && !stage4_kill;
   assign late_residue = merge_residue;
   assign late_chunk_write = start_here || (write_live && !stage4_write_end);
   assign late_chunk = start_here ? start_chunk : chunk_next;
@@ -1063,7 +1094,9 @@ module rxe_pipe #(
   always_ff @(posedge clk) begin
     if (rst) begin
       chunk_valid <= 2'b00;
+      chunk_banks <= '0;
       chunk_close <= 1'b0;
+      chunk_line_end <= 1'b0;
       event_push <= 2'b00;
       sqe_valid <= 1'b0;
       sqe_has_data <= 1'b0;
@@ -1071,17 +1104,38 @@ module rxe_pipe #(
     end else begin
       stage5_residue_valid <= write_live && !stage4_write_end;
       chunk_valid <= {write_live && stage4_merge_second, write_live && (stage4_merge_full || stage4_write_end)};
+      for (int q = 0; q < 4; q++) begin
+        chunk_banks[0][q] <= write_live && (stage4_merge_full || stage4_write_end) && read_chunk[1:0] == 2'(q);
+        chunk_banks[1][q] <= write_live && stage4_merge_second && read_chunk[1:0] + 2'd1 == 2'(q);
+      end
       chunk_close <= write_live && stage4_write_end;
+      chunk_line_end <= write_live && (stage4_write_end || (stage4_merge_full && read_chunk[1:0] == 2'd3));
       event_push <= event_push_next;
       sqe_valid <= stage4_sqe && first_good;
       sqe_has_data <= stage4_sqe && first_good && stage4_sqe_has_data;
     end
   end
 
-  // The staging unit looks up its open-line table a cycle ahead.
-  assign chunk_addr_next = stage4_write ? read_chunk : chunk_addr;
-  assign chunk_conn_next = stage4_write ? stage4_conn : chunk_conn;
-  assign chunk_first_next = stage4_write ? stage4_merge_first : chunk_first[0];
+  // The staging unit looks up its open-line table a cycle ahead. It keeps
+  // its lookup when the chunk registers hold, so the load flag only picks a
+  // result there, and it has a register of its own. Both are kept processes,
+  // because synthesis merges identical flops.
+  logic stage4_update;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage4_write <= stage3_write;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage4_update <= stage3_write;
+  end
+
+  assign chunk_update = stage4_update;
+  assign chunk_addr_update = read_chunk;
+  assign chunk_conn_update = stage4_conn;
+  assign chunk_first_update = stage4_merge_first;
 
   always_ff @(posedge clk) begin
     if (stage4_write) begin
@@ -1100,6 +1154,7 @@ module rxe_pipe #(
     if (stage4_sqe)
       sqe_conn <= stage4_conn;
     stage5_crc <= stage4_crc;
+    chunk_next_host <= chunk_next[58:2];
   end
 
   assign event_data[0] = event_first_pair[event_tag_failed];

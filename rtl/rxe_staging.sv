@@ -9,15 +9,19 @@ module rxe_staging (
   input  logic              div4_edge_soon,
 
   input  logic [1:0]        chunk_valid,
+  input  logic [1:0][3:0]   chunk_banks,
   input  logic [58:0]       chunk_addr,
+  input  logic [56:0]       chunk_next_host,
   input  logic [1:0][4:0]   chunk_first,
   input  logic [1:0][4:0]   chunk_last,
   input  logic [1:0][255:0] chunk_data,
   input  logic [7:0]        chunk_conn,
   input  logic              chunk_close,
-  input  logic [58:0]       chunk_addr_next,
-  input  logic [7:0]        chunk_conn_next,
-  input  logic [4:0]        chunk_first_next,
+  input  logic              chunk_line_end,
+  input  logic              chunk_update,
+  input  logic [58:0]       chunk_addr_update,
+  input  logic [7:0]        chunk_conn_update,
+  input  logic [4:0]        chunk_first_update,
   output logic              staging_room,
 
   output logic [7:0]        lines_closed,
@@ -39,7 +43,6 @@ module rxe_staging (
   logic        first_valid;
   logic        second_valid;
   logic [56:0] first_host;
-  logic [56:0] next_host;
   logic [1:0]  first_quarter;
   logic [6:0]  first_start;
   logic [6:0]  first_end;
@@ -49,7 +52,6 @@ module rxe_staging (
   assign first_valid = chunk_valid[0];
   assign second_valid = chunk_valid[1];
   assign first_host = chunk_addr[58:2];
-  assign next_host = first_host + 57'd1;
   assign first_quarter = chunk_addr[1:0];
   assign first_start = {first_quarter, chunk_first[0]};
   assign first_end = {first_quarter, chunk_last[0]};
@@ -124,7 +126,7 @@ module rxe_staging (
   logic [1:0][1:0] allocated;
 
   assign first_joins = first_valid && |(match & continues);
-  assign second_opens = second_valid && first_quarter == 2'd3;
+  assign second_opens = chunk_banks[1][0];    // chunk 1 lands in bank 0 after quarter 3
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -149,7 +151,7 @@ module rxe_staging (
   logic [1:0][1:0] closed_count;
 
   assign final_end = second_valid ? second_end : first_end;
-  assign final_closes = first_valid && (final_end == 7'd127 || chunk_close);
+  assign final_closes = chunk_line_end;
   assign keeps_entry = first_valid && !final_closes;
   assign drops_entry = hit && (final_closes || (!first_valid && chunk_close));
   assign evicts = keeps_entry && !hit && table_full;
@@ -215,24 +217,32 @@ module rxe_staging (
   end
 
   // NEXT LOOKUP
+  // The compares are made against the chunk that the pipe offers. When the
+  // chunk registers hold, an entry that is not renewed keeps its result, so
+  // the late update flag only picks one of the two.
   logic [56:0]        lookup_host;
   logic [6:0]         lookup_start;
-  logic               renewed_continues;   // an entry renewed at this edge matches the next chunk
+  logic               renewed_continues;   // an entry renewed at this edge continues into the next chunk
+  logic               renewed_self;        // the same, when the chunk registers hold
   logic [ENTRIES-1:0] match_next;
   logic [ENTRIES-1:0] continues_next;
 
-  assign lookup_host = chunk_addr_next[58:2];
-  assign lookup_start = {chunk_addr_next[1:0], chunk_first_next};
+  assign lookup_host = chunk_addr_update[58:2];
+  assign lookup_start = {chunk_addr_update[1:0], chunk_first_update};
   assign renewed_continues = first_host == lookup_host && final_end + 7'd1 == lookup_start;
+  assign renewed_self = final_end + 7'd1 == first_start;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (keeps_entry && slot[i]) begin
-        match_next[i] = chunk_conn == chunk_conn_next;
-        continues_next[i] = renewed_continues;
-      end else begin
-        match_next[i] = entry_valid[i] && !(drops_entry && match[i]) && entry_conn[i] == chunk_conn_next;
+        match_next[i] = !chunk_update || chunk_conn == chunk_conn_update;
+        continues_next[i] = chunk_update ? renewed_continues : renewed_self;
+      end else if (chunk_update) begin
+        match_next[i] = entry_valid[i] && !(drops_entry && match[i]) && entry_conn[i] == chunk_conn_update;
         continues_next[i] = entry_host[i] == lookup_host && entry_next[i] == lookup_start;
+      end else begin
+        match_next[i] = match[i] && !drops_entry;
+        continues_next[i] = continues[i];
       end
     end
   end
@@ -322,7 +332,7 @@ module rxe_staging (
 
   always_ff @(posedge copy_clock) begin
     opened_host <= first_host;
-    opened_second_host <= next_host;
+    opened_second_host <= chunk_next_host;
     opened_first_start <= first_start;
     opened_second_start <= second_start;
   end
@@ -527,8 +537,7 @@ module rxe_staging (
       .rst             (rst),
       .scan_en         (scan_en),
       .div4_clk        (div4_clk),
-      .chunk_valid     (chunk_valid),
-      .chunk_quarter   (first_quarter),
+      .chunk_take      ({chunk_banks[1][q], chunk_banks[0][q]}),
       .chunk_line      ({second_line[first_joins], first_line[first_joins]}),
       .chunk_data      (chunk_data),
       .read            (read_now || read_repeat),
@@ -736,12 +745,14 @@ module rxe_staging (
   end
 
   // EVENT COUNTERS
+  // The closed count adds the lines that landed in the queue, one cycle
+  // after their close, so it starts at a register.
   always_ff @(posedge clk) begin
     if (rst) begin
       lines_closed <= '0;
       lines_accepted <= '0;
     end else begin
-      lines_closed <= lines_closed + {6'd0, closed_count[first_joins]};
+      lines_closed <= lines_closed + {6'd0, landing_count};
       lines_accepted <= lines_accepted + {7'd0, release_line};
     end
   end

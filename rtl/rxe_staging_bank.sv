@@ -7,8 +7,7 @@ module rxe_staging_bank #(
   input  logic              scan_en,
   input  logic              div4_clk,
 
-  input  logic [1:0]        chunk_valid,
-  input  logic [1:0]        chunk_quarter,     // quarter of chunk 0, chunk 1 is in the next
+  input  logic [1:0]        chunk_take,        // chunk 0 or chunk 1 lands in this bank
   input  logic [1:0][5:0]   chunk_line,
   input  logic [1:0][255:0] chunk_data,
 
@@ -31,8 +30,8 @@ module rxe_staging_bank #(
   logic [5:0]   incoming_line;
   logic [255:0] incoming_data;
 
-  assign take_first = chunk_valid[0] && chunk_quarter == QUARTER;
-  assign take_second = chunk_valid[1] && chunk_quarter + 2'd1 == QUARTER;
+  assign take_first = chunk_take[0];
+  assign take_second = chunk_take[1];
   assign incoming = take_first || take_second;
   assign incoming_line = take_first ? chunk_line[0] : chunk_line[1];
   assign incoming_data = take_first ? chunk_data[0] : chunk_data[1];

@@ -14,6 +14,7 @@ module rxe_tag (
 
   output logic         lookup_pending,    // a lookup sits in the edge-3 or edge-4 register
   output logic         fw_block,          // a firmware access is waiting
+  output logic         fw_block_next,     // fw_block after this edge
   input  logic         fence_clear,       // every beat accepted before it has been parsed
 
   input  logic         update,            // cycle 4-5: every check passed, commit
@@ -111,13 +112,14 @@ module rxe_tag (
   logic fw_issued;
 
   assign fw_issue = fw_block && fw_tag_req && fence_clear && !lookup_first && !lookup_second && !lookup_third && !sweep_active;
+  assign fw_block_next = fw_tag_req && !sweep_active && !fw_issue && !fw_issued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fw_block <= 1'b0;
       fw_issued <= 1'b0;
     end else begin
-      fw_block <= fw_tag_req && !sweep_active && !fw_issue && !fw_issued;
+      fw_block <= fw_block_next;
       fw_issued <= fw_issue;
     end
   end

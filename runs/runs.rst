@@ -156,6 +156,16 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 54.2% with macros (140,102 cells)
      - place-8.rst
+   * - place-9
+     - place-9 change on 48f5735, one slice
+     - detailed placement
+     - -7.4 (div4 +212.1)
+     - -0.07
+     - -9.3
+     - not routed
+     - not routed
+     - 53.9% with macros (135,617 cells)
+     - place-9.rst
    * - cts-4
      - 41162be, one slice
      - clock tree of place-8 with hold repair

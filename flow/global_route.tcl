@@ -38,7 +38,9 @@ if {$::env(REPAIR)} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -skip_last_gasp -max_passes 4
+  # Every failing endpoint at once took over 35 minutes without a pass ending, so this round
+  # mends the worst paths and leaves the rest to the routed database.
+  repair_timing -setup -skip_last_gasp -max_passes 4 -repair_tns 10
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   detailed_placement
   global_route -congestion_iterations 10 -allow_congestion \

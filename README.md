@@ -12,22 +12,22 @@ The full-size design has been synthesized, placed, given its clock trees and rou
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,coverage,mutants`, 2f7546a |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,mutants`, 4e217fe |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 12 of 12 | same run |
-| line and branch coverage of the RTL | at least 90% each | 99.80%, 99.42% | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | same run |
-| no control output unknown after reset | pass | pass | `make reset-sim`, 2f7546a |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -50.9 ps (786 endpoints, TNS -9.6 ns) | place-8, 41162be |
-| div4_clk and div2_clk setup at SS, placed | as above | +38.7 ps, +288.1 ps | place-8 |
-| hold at SS, placed | 0 | -7.3 ps | place-8 |
+| line and branch coverage of the RTL | at least 90% each | 99.80%, 99.42% (sign-off); 100% of the coverage script's targets on 4e217fe | `signoff run --only coverage`, 2f7546a; `make coverage`, 4e217fe |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only lock,design,bench,mutants`, 4e217fe |
+| no control output unknown after reset | pass | pass | `make reset-sim`, 4e217fe |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -7.4 ps (TNS -0.07 ns) | place-9, 4e217fe |
+| div4_clk and div2_clk setup at SS, placed | as above | +212.1 ps, +280.6 ps | place-9 |
+| hold at SS, placed | 0 | -9.3 ps | place-9 |
 | core_clk setup after the clock tree, no repair | 0 at sign-off | -192.8 ps without the scan ports | cts-4, 41162be |
 | hold at FF after the tree | 0 | none negative (8 endpoints under 10 ps) | cts-4 |
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 521 to 587 ps, 66 ps | `make clock-report` on cts-3 |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 564 ps, 562 ps | same |
-| logic cells | about 50,000 | 124,133 | place-8 |
+| logic cells | about 50,000 | 121,028 | place-9 |
 | starting utilization | 50% | 50.16% | `make utilization`, place-3 |
-| SLVT share | at most 32% | 0.8% (placed) | place-8 |
+| SLVT share | at most 32% | 1.2% (placed) | place-9 |
 | scan shift through 16 chains | every chain | pass (306 to 1554 flops) | `make scan-shift` on the tree of flow8 (place-7), c3b3f1f |
 | IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
 
@@ -35,7 +35,7 @@ Closed: the specification, the reference model and its cases, the protocol model
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8).
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9).
 
 ## Documents
 

@@ -434,15 +434,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/rxe_func.sdc
 estimate_parasitics -placement
-
-# SETUP
-# The tree costs about 100 ps of setup against ideal clocks. It is repaired here on placement
-# parasitics, where a move takes far less time than on global-route parasitics.
-if {$::env(REPAIR)} {
-  repair_timing -setup -skip_last_gasp -max_passes 4
-  detailed_placement
-  estimate_parasitics -placement
-}
 report_clock_skew -setup -corner slow > [stage_report 4_cts_skew.txt]
 report_clock_latency >> [stage_report 4_cts_skew.txt]
 check_placement -verbose

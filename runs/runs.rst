@@ -186,3 +186,23 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - 44,744 after the first iteration; 24,097 at 50% of the second
      - 58.1% with macros (152,113 cells)
      - route-4.rst
+   * - cts-5
+     - 4e217fe, one slice
+     - clock tree of place-9, setup repair stopped unfinished
+     - -210.6 after the tree, no repair
+     - -30.0
+     - not repaired
+     - not routed
+     - not routed
+     - not written
+     - cts-5.rst
+   * - route-5
+     - 48f5735, one slice
+     - tree of cts-4, global route (repair stopped), detailed route, fill, extraction, GDS
+     - -342.8 after extraction
+     - -918
+     - -133.3 in the flow's report; see route-5.rst for the sign-off's
+     - 20
+     - 9 after six iterations
+     - 153,538 cells
+     - route-5.rst

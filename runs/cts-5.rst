@@ -1,0 +1,16 @@
+Clock tree of place-9, with setup repair after the tree
+=======================================================
+
+The clock stage ran on place-9 (build/flow13) at three threads with setup repair added after the tree, on placement parasitics and propagated clocks, ahead of the hold session. The tree itself and its balancing finished, and repair began:
+
+.. code-block:: text
+
+   Found 3172 endpoints with setup violations.
+   Iter |  WNS (ps) |  StTNS (ns) |  Viol  | Worst
+     0* |  -210.561 |     -30.0   |  3172  | u_pipe/u_ingress/u_stage1_gate/u_icg/ENA
+
+It had not finished its first 3,000 moves after 90 minutes, while the same command on ideal clocks at placement finished 3,409 endpoints in about ten minutes, so we stopped it and took the step out of the stage again. Global route's repair on routed parasitics, also with propagated clocks, behaved the same way (route-5).
+
+The tree costs place-9 about 200 ps, as it cost place-8 (cts-4). The worst endpoint is now the enable of the new stage-1 clock gate: a gate sits high in the tree, so its clock arrives a leaf's depth earlier than the registers that its enable logic starts from. The parse-copy gates and the event port gate are in the same position.
+
+Not written: the tree database and its reports. Next: find what makes each move so slow with propagated clocks, and give the clock gates' enables the early clock they see, either in the RTL or by placing the gates near their registers.

@@ -14,3 +14,16 @@ It had not finished its first 3,000 moves after 90 minutes, while the same comma
 The tree costs place-9 about 200 ps, as it cost place-8 (cts-4). The worst endpoint is now the enable of the new stage-1 clock gate: a gate sits high in the tree, so its clock arrives a leaf's depth earlier than the registers that its enable logic starts from. The parse-copy gates and the event port gate are in the same position.
 
 Not written: the tree database and its reports. Next: find what makes each move so slow with propagated clocks, and give the clock gates' enables the early clock they see, either in the RTL or by placing the gates near their registers.
+
+The stage was then run again on place-9 without the setup step (1,062 s at six threads, beside a sign-off run). It moved 1,815 leaf buffers, left 4,509 chain links between leaves, and balanced all three clocks to a latest sink of 609.2 ps with 1,245 delay buffers. Hold at the fast corner alone went from -308.5 ps with 7,294 endpoints under 10 ps to none negative (35 under 10 ps) with 9,394 delay cells. Setup after the tree, before the hold session:
+
+.. code-block:: text
+
+   stage 4_1_tree
+   core_clk   max   worst   -210.6 ps  u_ingress/candidate_conn[19] -> u_ingress/u_stage1_gate enable
+   div2_clk   max   worst    117.2 ps  sweep_busy -> axil_rdata[0]
+   div4_clk   max   worst     46.4 ps  bank 0 line_first[0] -> dma_be[118]
+   setup_tns_ps -306342.3
+   cells 140191
+   logic_cells 122038
+   utilization_pct 55.76

@@ -49,6 +49,17 @@ from = ["core_rst_n", "div2_rst_n", "div4_rst_n"]
 modes = ["shift"]
 reason = "resets are held inactive by the tester during scan shift"
 
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["dma_addr[0]", "dma_addr[1]", "dma_addr[2]", "dma_addr[3]", "dma_addr[4]", "dma_addr[5]", "dma_addr[6]", "evt_data[3]"]
+reason = "host lines are 128-byte aligned, so address bits 6 to 0 are 0; event codes run from 1 to 6, so bit 3 of the code is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the registers are 32 bits wide, and the AXI4-Lite slave ignores byte address bits 1 to 0"
+
 # SCAN
 # The RTL has the scan ports; the chains are stitched after the floorplan.
 [[inserted]]

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-5 (runs/route-5.rst, RTL of 48f
 
 ## Targets and results
 
-The full-size design has been synthesized, placed, given its clock trees and routed globally. The first detailed route (route-4) was stopped in its second iteration with about 24,000 violations left, so there is no GDS and no full sign-off run yet. Figures name the run that made them (runs/, signoff/pending).
+The full-size design has been taken once to GDS (route-5, RTL of 48f5735): the tree of cts-4, global route without its timing repair, six detailed-route iterations that leave 9 markers, fill, extraction and the stream, followed by a whole `signoff run`. The RTL has moved on since (4e217fe, place-9). Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -29,9 +29,13 @@ The full-size design has been synthesized, placed, given its clock trees and rou
 | starting utilization | 50% | 50.16% | `make utilization`, place-3 |
 | SLVT share | at most 32% | 1.2% (placed) | place-9 |
 | scan shift through 16 chains | every chain | pass (306 to 1554 flops) | `make scan-shift` on the tree of flow8 (place-7), c3b3f1f |
-| IR drop, routed timing, DRC, LVS | see the specification | not yet measured | |
+| detailed-route markers | 0 | 9 (five M3 and M4 spacings and two end-of-line keep-outs to VSS, one short at a staging SRAM pin) | route-5 |
+| core_clk setup at SS after extraction | 0 | -342.8 ps in the flow's report (TNS -918 ns) | route-5 |
+| DRC (kit deck, windows drawn by the command) | no marker | pass on 149 of 742 windows | `signoff run`, route-5 |
+| equivalence, RTL match, gate simulation, crossings, grid, placement | pass | pass | `signoff run`, route-5 |
+| IR drop, LVS, power, sign-off timing | see the specification | run not finished when this was written | `signoff run`, route-5 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, and clock trees with hold repaired at the fast corner. Open: placed timing is 4 ps outside the -47 ps target, and the tree costs about 100 ps more that global route has yet to win back; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); detailed routing, which needs the SRAM bay's east channel widened and takes about half an hour an iteration, and every sign-off check after it. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design within the -47 ps target (place-9), clock trees with hold repaired at the fast corner, and a first layout to GDS with its sign-off run (route-5). Open: the tree costs about 200 ps of setup (cts-4, cts-5), and repair with propagated clocks, at the tree or at global route, did not finish a pass in 35 to 90 minutes; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); the last 9 detailed-route markers; and every sign-off item that signoff/pending lists. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 

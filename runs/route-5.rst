@@ -34,3 +34,26 @@ Extraction gave 153,732 nets. The flow's own report after extraction (both corne
    vt_SL 1570 (1.0%)
 
 The worst setup path starts at the staging reset register, whose net was left without the repair buffers of global route.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/rxe.toml -D flow=build/flow12 -j 8`` was started on this layout, in the work tree of 48f5735. The checks that had ended when this was written:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench (16 of 16), coverage, mutants
+   pass  antenna, equiv, grid, gatesim, crossings, rtl, placement, drc (149 of 742 windows),
+         parasitics, corners, power          (failing only on their stale pending rows)
+   OPEN  structure   8 constant outputs, 4 unread inputs not yet under [[allow]]
+   OPEN  lvs         1 short: net31922 to bank 0 ram_rdata[42], the router's short marker
+   OPEN  electrical  slew: 603 pins over 0.32 ns at SS (worst 0.953 ns); capacitance: 9 pins
+   OPEN  slack       setup func SS -342.8 ps (7,264 of 49,380 endpoints, -917.9 ns)
+                     setup func TT  -95.8 ps
+                     hold  func SS  -97.2 ps, TT -114.6 ps, FF -123.7 ps (cap_ready -> cap_valid)
+                     hold  shift SS -157.8 ps, TT -129.3 ps, FF -132.2 ps
+                     output hold shift -62 to -69 ps at dma_addr
+
+The own checks on the final database pass: ``make utilization`` (50.04% at the start, 56.97% routed without fill), ``make slvt-share`` (1.02%) and ``make scan-shift`` (16 chains of 306 to 1,575 flops, 1,607 shift cycles).
+
+The setup and slew misses follow from the missing global-route repair. Hold was repaired on placement parasitics before routing, and the routed clock nets move the arrivals by up to about 150 ps, so hold needs a repair on the routed database too. The 9 markers would most likely have gone with a few more iterations, since the last three took under 12 minutes together: the route stage keeps its default of 24. Rerouting only the marked nets on the routed database (a scripted stage tried after this run) went through the whole design again in its first iteration, at the pace of a full route, so we stopped it and did not keep it.

@@ -56,4 +56,4 @@ A whole ``signoff run signoff/rxe.toml -D flow=build/flow12 -j 8`` was started o
 
 The own checks on the final database pass: ``make utilization`` (50.04% at the start, 56.97% routed without fill), ``make slvt-share`` (1.02%) and ``make scan-shift`` (16 chains of 306 to 1,575 flops, 1,607 shift cycles).
 
-The setup and slew misses follow from the missing global-route repair. Hold was repaired on placement parasitics before routing, and the routed clock nets move the arrivals by up to about 150 ps, so hold needs a repair on the routed database too. The 9 markers would most likely have gone with a few more iterations, since the last three took under 12 minutes together: the route stage keeps its default of 24. Rerouting only the marked nets on the routed database (a scripted stage tried after this run) went through the whole design again in its first iteration, at the pace of a full route, so we stopped it and did not keep it.
+The setup and slew misses follow from the missing global-route repair. Hold was repaired on placement parasitics before routing and now misses by up to 158 ps. We have not yet read how much of that comes from the routed clock nets and how much from the data wires, but either way hold needs a repair on routed parasitics too. The 9 markers would most likely have gone with a few more iterations, since the last three took under 12 minutes together: the route stage keeps its default of 24. Rerouting only the marked nets on the routed database (a scripted stage tried after this run) went through the whole design again in its first iteration, at the pace of a full route, so we stopped it and did not keep it.

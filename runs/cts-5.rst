@@ -27,3 +27,13 @@ The stage was then run again on place-9 without the setup step (1,062 s at six t
    cells 140191
    logic_cells 122038
    utilization_pct 55.76
+
+Probe of the slow repair
+------------------------
+
+A session of our own (one thread) loaded this tree, estimated placement parasitics and ran ``repair_timing -setup -max_iterations 40 -verbose``:
+
+- With propagated clocks (-210.6 ps, 3,434 endpoints), ten moves took about eight minutes, against some 3,000 in ten minutes on ideal clocks at placement. The eleventh stopped with ODB-0373, a connection to the dont_touch net _000125_.
+- With ideal clocks on the same tree (-193.5 ps), the first move, on phase_div2, stopped with ODB-0372 on the same net.
+
+_000125_ is the output of the div2 divider flop (u_clocks/u_mux_div2/func_clk). The floorplan marks it dont_touch as a clock source, yet it also feeds the divider's next count and the phase logic, so data paths run through a clock net. That fits the slow moves and the two errors, but we have not yet shown that it causes the slowness. The next step is to give the divider's data fanout a flop of its own, so that no data path touches the divided clocks' source nets, and then time the probe again.

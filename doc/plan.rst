@@ -35,7 +35,7 @@ Clocks and modes
      - 300
      - every flop, in shift mode only
 
-Hold uncertainty is 10 ps on every clock. The dividers are ``core_clk`` flops next to the clock entry. A two-bit count drives both divided clocks, which rise together every fourth core edge. Each divided clock passes a clock mux (``rxe_clock_mux``) that selects ``scan_clk`` when ``test_mode`` is 1, and its generated clock is declared on the mux output, never on the divider flop. The count is also the phase reference that the core logic uses at every crossing: ``rxe_clocks`` gives the core one-cycle and two-cycle early flags for each divided rising edge.
+Hold uncertainty is 10 ps on every clock. The dividers are ``core_clk`` flops next to the clock entry. A two-bit count drives both divided clocks, which rise together every fourth core edge. Each divided clock passes a clock mux (``rxe_clock_mux``) that selects ``scan_clk`` when ``test_mode`` is 1, and its generated clock is declared on the mux output, never on the divider flop. The count flops drive only the clock muxes. A second copy of the count, stored inverted so that synthesis keeps it apart, feeds the next count and the phase flags, so that no data path runs through a clock source net. The count is also the phase reference that the core logic uses at every crossing: ``rxe_clocks`` gives the core one-cycle and two-cycle early flags for each divided rising edge.
 
 Every path among the three functional clocks is timed with the default single-edge relationship. A path from ``core_clk`` into a divided clock gets one core period, launched at the core edge just before the divided edge, and a path back gets one core period from the divided edge. There are no synchronizers, false paths, multicycle paths or clock groups between them. The only asynchronous inputs are the three resets.
 

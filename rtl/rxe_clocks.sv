@@ -22,6 +22,7 @@ module rxe_clocks (
 
   logic       sync_seen;
   logic [1:0] count;            // {div4, div2}, counts down so both rise on 0 to 3
+  logic [1:0] count_data_n;     // inverted copy of count for the divider's own logic
   logic [1:0] restart_left;
 
   // CLOCK ROOTS
@@ -64,13 +65,16 @@ module rxe_clocks (
   endfunction
 
   // DIVIDER
-  // No reset: div_sync alone sets the phase.
+  // No reset: div_sync alone sets the phase. The count flops drive only the
+  // clock muxes, and a copy feeds the next count and the phase flags, so
+  // no data path runs through a clock source net. The copy is stored inverted,
+  // because synthesis merges equal flops.
   logic [1:0] count_next;
   logic [1:0] count_after;
   logic [1:0] left_next;
   logic [1:0] left_after;
 
-  assign count_next = divider_step(count, restart_left);
+  assign count_next = divider_step(~count_data_n, restart_left);
   assign left_next = sync_seen ? 2'd3 : restart_step(restart_left);
   assign count_after = divider_step(count_next, left_next);
   assign left_after = restart_step(left_next);
@@ -79,6 +83,10 @@ module rxe_clocks (
     sync_seen <= div_sync;
     restart_left <= left_next;
     count <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    count_data_n <= ~count_next;
   end
 
   // PHASE FLAGS

@@ -37,3 +37,5 @@ A session of our own (one thread) loaded this tree, estimated placement parasiti
 - With ideal clocks on the same tree (-193.5 ps), the first move, on phase_div2, stopped with ODB-0372 on the same net.
 
 _000125_ is the output of the div2 divider flop (u_clocks/u_mux_div2/func_clk). The floorplan marks it dont_touch as a clock source, yet it also feeds the divider's next count and the phase logic, so data paths run through a clock net. That fits the slow moves and the two errors, but we have not yet shown that it causes the slowness. The next step is to give the divider's data fanout a flop of its own, so that no data path touches the divided clocks' source nets, and then time the probe again.
+
+The global route of flow13 (this tree, at six threads) left 99 gcells over (M5 88, M4 5, M6 6, 2,072,216 um of wire), and its repair inserted 456 buffers for 310 slew and 13 capacitance violations. Its timing repair, on the worst tenth of 4,186 failing endpoints from -308.4 ps, had not finished a pass after 45 minutes, so we stopped it. The database saved before repair is kept in that folder. Commit abd1df2 then made the divider change above. It has not yet been placed, so the probe has not been timed on it.

@@ -53,6 +53,9 @@ A whole ``signoff run signoff/rxe.toml -D flow=build/flow12 -j 8`` was started o
                      hold  func SS  -97.2 ps, TT -114.6 ps, FF -123.7 ps (cap_ready -> cap_valid)
                      hold  shift SS -157.8 ps, TT -129.3 ps, FF -132.2 ps
                      output hold shift -62 to -69 ps at dma_addr
+   pass  exceptions, constrained, sdc     (failing only on their stale pending rows)
+   OPEN  clocks      core_clk port registers 172 ps from their mean arrival at SS (limit 47 ps,
+                     263 of 461 over); clock slew 127 ps at TT (limit 60 ps, 51 pins)
 
 The own checks on the final database pass: ``make utilization`` (50.04% at the start, 56.97% routed without fill), ``make slvt-share`` (1.02%) and ``make scan-shift`` (16 chains of 306 to 1,575 flops, 1,607 shift cycles).
 

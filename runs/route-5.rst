@@ -53,7 +53,9 @@ A whole ``signoff run signoff/rxe.toml -D flow=build/flow12 -j 8`` was started o
                      hold  func SS  -97.2 ps, TT -114.6 ps, FF -123.7 ps (cap_ready -> cap_valid)
                      hold  shift SS -157.8 ps, TT -129.3 ps, FF -132.2 ps
                      output hold shift -62 to -69 ps at dma_addr
-   pass  exceptions, constrained, sdc     (failing only on their stale pending rows)
+   pass  exceptions, constrained, sdc, macros   (failing only on their stale pending rows)
+   OPEN  ir          VSS drop 5.43% (38 mV) at clkbuf_0_clk (255.0, 65.9 um), limit 3%;
+                     VDD within it; both fed over their 24 M7 pin shapes
    OPEN  clocks      core_clk port registers 172 ps from their mean arrival at SS (limit 47 ps,
                      263 of 461 over); clock slew 127 ps at TT (limit 60 ps, 51 pins)
 

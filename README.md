@@ -38,7 +38,8 @@ The full-size design has been taken once to GDS (route-5, RTL of 48f5735): the t
 | slew and capacitance | Liberty's and the SDC's limits | 603 slew and 9 capacitance pins over | `signoff run`, route-5 |
 | clock spread at port registers, clock slew | 47 ps, 60 ps | 172 ps (core_clk, SS), 127 ps (TT, 51 pins) | `signoff run`, route-5 |
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-5 |
-| IR drop, routing check | see the specification | run not finished when this was written | `signoff run`, route-5 |
+| static IR drop | at most 3% per rail | VSS 5.43% (38 mV), VDD within 3% | `signoff run`, route-5 |
+| routing check | no marker, open or short | run not finished when this was written | `signoff run`, route-5 |
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design within the -47 ps target (place-9), clock trees with hold repaired at the fast corner, and a first layout to GDS with its sign-off run (route-5). Open: the tree costs about 200 ps of setup (cts-4, cts-5), and repair with propagated clocks, at the tree or at global route, did not finish a pass in 35 to 90 minutes; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); the last 9 detailed-route markers; and every sign-off item that signoff/pending lists. signoff/pending lists each item with its figure.
 

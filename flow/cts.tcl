@@ -427,7 +427,63 @@ foreach pass {1 2 3} {
   }
   puts [format "balancing pass %d: latest sink %.1f ps, %d delay buffers added" $pass $latest [expr {$delay_count - $before}]]
 }
+
+# STRONG CLOCK DRIVERS ON THE SUPPLY STRAPS
+# Route-5's sign-off found VSS 5.43% down at the clock root, where four BUFx24 of the tree
+# sat within 6 um between two M5 strap pairs 5.4 um apart, so that their current ran along the
+# 18 nm rails to the straps. Each strong buffer of the trees is centred on the nearest pair
+# of core M5 straps, whose via stacks then take its current straight up; legalization moves
+# it by a few sites where the pair is taken.
+set strap_centres {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < 50000} continue
+      lappend strap_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set strap_centres [lsort -integer $strap_centres]
+set pairs {}
+foreach left [lrange $strap_centres 0 end-1] right [lrange $strap_centres 1 end] {
+  if {$right - $left < 500} {
+    lappend pairs [expr {($left + $right) / 2}]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set snapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|clkroot|clkdelay)} [$inst getName]]} continue
+  if {![regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set centre [expr {$x + $width / 2}]
+  set best [lindex $pairs 0]
+  foreach pair $pairs {
+    if {abs($pair - $centre) < abs($best - $centre)} {
+      set best $pair
+    }
+  }
+  set x [expr {$row_x + (($best - $width / 2 - $row_x) / $site_width) * $site_width}]
+  $inst setLocation $x $y
+  incr snapped
+}
+puts "supply: [llength $pairs] M5 strap pairs, $snapped strong clock buffers centred on them"
 detailed_placement
+set covering 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|clkroot|clkdelay)} [$inst getName]]} continue
+  if {![regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} continue
+  set x [lindex [$inst getLocation] 0]
+  foreach pair $pairs {
+    if {$pair > $x && $pair < $x + [[$inst getMaster] getWidth]} {
+      incr covering
+      break
+    }
+  }
+}
+puts "supply: $covering of $snapped strong clock buffers span a strap pair after legalization"
 
 # TIMING WITH PROPAGATED CLOCKS
 # Port budgets now count from the mean clock arrival, so the constraints are read again.

@@ -62,3 +62,21 @@ A whole ``signoff run signoff/rxe.toml -D flow=build/flow12 -j 8`` was started o
 The own checks on the final database pass: ``make utilization`` (50.04% at the start, 56.97% routed without fill), ``make slvt-share`` (1.02%) and ``make scan-shift`` (16 chains of 306 to 1,575 flops, 1,607 shift cycles).
 
 The setup and slew misses follow from the missing global-route repair. Hold was repaired on placement parasitics before routing and now misses by up to 158 ps. We have not yet read how much of that comes from the routed clock nets and how much from the data wires, but either way hold needs a repair on routed parasitics too. The 9 markers would most likely have gone with a few more iterations, since the last three took under 12 minutes together: the route stage keeps its default of 24. Rerouting only the marked nets on the routed database (a scripted stage tried after this run) went through the whole design again in its first iteration, at the pace of a full route, so we stopped it and did not keep it.
+
+Probes on the routed database
+-----------------------------
+
+Three sessions of our own read route-5's final database after the sign-off run above.
+
+Clock arrival at the port registers. A script (not a check of the project) took the registers on paths from the inputs and to the outputs, and their clock arrival at the slow corner, first with placement parasitics on the tree of cts-4 (the tree that this layout carries), then with the global routes read back from the guides, then with the flow's extracted SPEF:
+
+.. code-block:: text
+
+   parasitics            core_clk mean   spread from the mean     beyond 47 ps
+   placement (cts-4)     571.1 ps        -16.1 to  +21.3 ps         0 of 463
+   global route guides   428.0 ps        -91.4 to  +45.4 ps       100 of 463
+   extracted SPEF        621.1 ps        -69.7 to +175.5 ps       348 of 463
+
+The latest registers after extraction are the capsule port registers (cap_data, +175 ps); on the global routes they are the earliest (-91 ps). The difference lies in a few long tree nets. On the path to cap_data[21] at the fast corner, the net from clkbuf_1_0_0_clk_regs to its four loads (271 um routed, on M4 and M5, 5.9 kOhm and 51 fF extracted) takes 148 ps to clkdelay_229 against 46 ps on placement parasitics, and the net from max_length33539 to clkdelay_1078, 113 um away from the buffer's other eight loads, takes 105 against 57 ps. The extracted resistance per um matches the platform's layer values, so the excess comes from the routed topology, which reaches the far loads over a longer path than the estimate's tree. Balancing on global-route parasitics would therefore not help, and balancing on placement parasitics leaves the port registers 172 ps apart (the sign-off's figure). The port hold misses (cap_ready to cap_valid, -123.7 ps at FF) are on these late registers.
+
+Static drop. OpenROAD's analyze_power_grid on the final database, with the flow's own layer values and default switching activity (not the sign-off's workload), gave VSS 27.7 mV (4.40%) and VDD 31.6 mV (5.02%) worst, against 1.5 mV on average, at a cluster of XOR2x2 cells of the digest logic near (368, 37 um). There the core straps and their via stacks were all present (M2 to M5 stacks of 3, 2 and 2 cuts at every rail crossing, M5 to M6 and M6 to M7 arrays), so the drop is that of concentrated current on the 18 nm rails between M5 straps 5.4 um apart. At the sign-off's worst point, clkbuf_0_clk, four BUFx24 of the tree sit within 6 um of each other between two strap pairs.

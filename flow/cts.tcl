@@ -232,6 +232,15 @@ while {$unloaded} {
 }
 puts "scan: $removed unloaded buffers removed"
 
+# LONG TREE WIRES
+# Once routed, the tree nets of route-5 that ran over 100 um took up to three times their
+# estimated delay (clknet_1_0_0_clk_regs: 271 um to four loads, 148 ps at the fast corner
+# against 46 ps), which spread the port registers 172 ps around their mean arrival. Buffers
+# now split every tree wire over 60 um (141 nets and 309 buffers on place-9's tree), so that
+# the placement estimate that balancing works from is closer to the routed delay.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+
 # BALANCING
 # The tree builder balances the gated branches against the free ones with delay buffers on the
 # register tree's root, which left 150 ps of skew. Its delay buffers are removed, and every
@@ -490,6 +499,17 @@ puts "supply: $covering of $snapped strong clock buffers span a strap pair after
 set ::clock_tree_built 1
 read_sdc constraints/rxe_func.sdc
 estimate_parasitics -placement
+
+# SETUP
+# The tree costs about 200 ps of setup against ideal clocks. It is repaired here on placement
+# parasitics, before the hold session. With the divider's count driving only the clock muxes,
+# a probe on place-10's tree made 340 moves in about ten minutes (cts-6); before that change,
+# ten moves took eight minutes (cts-5). The worst quarter of the failing endpoints are mended.
+if {$::env(REPAIR)} {
+  repair_timing -setup -skip_last_gasp -max_passes 4 -repair_tns 25
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -setup -corner slow > [stage_report 4_cts_skew.txt]
 report_clock_latency >> [stage_report 4_cts_skew.txt]
 check_placement -verbose

@@ -206,3 +206,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - 9 after six iterations
      - 153,538 cells
      - route-5.rst
+   * - place-10
+     - abd1df2, one slice
+     - detailed placement
+     - -28.8 (div4 +145.5)
+     - -1.30
+     - -9.2
+     - not routed
+     - not routed
+     - 54.14% with macros (135,602 cells)
+     - place-10.rst

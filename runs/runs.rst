@@ -216,3 +216,23 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 54.14% with macros (135,602 cells)
      - place-10.rst
+   * - cts-6
+     - abd1df2, one slice
+     - clock tree of place-10, long tree wires split, setup and hold repaired
+     - -53.5 before setup repair
+     - -23.3
+     - 0.0 after repair
+     - not routed
+     - not routed
+     - 56.15% with macros (140,771 cells)
+     - cts-6.rst
+   * - route-6
+     - abd1df2, one slice
+     - global route of cts-6, setup repair one pass
+     - -499.4 on global-route parasitics
+     - -35.8 (worst tenth)
+     - -127.0 before hold repair
+     - 168
+     - not routed
+     - 
+     - route-6.rst

@@ -8,7 +8,7 @@ route-5's extracted tree showed long tree nets taking up to three times their es
    [INFO RSZ-0048] Inserted 270 buffers in 129 nets.
    balancing pass 3: latest sink 680.9 ps, 319 delay buffers added
    supply: 2171 of 2244 strong clock buffers span a strap pair after legalization
-   setup repair: 803 of 3213 endpoints, final WNS -53.5 ps, 148 buffers, 1,294 resizes
+   setup repair: 803 of 3213 endpoints, WNS -194.3 ps before, -53.5 ps after, 148 buffers, 1,294 resizes
    hold pass 1: 7477 endpoints under 10 ps, worst -73.6 ps, 9,290 delay cells
    after repair: 25 endpoints under 10 ps, worst 0.0 ps
 
@@ -26,7 +26,7 @@ route-5's extracted tree showed long tree nets taking up to three times their es
      - cts-5 (place-9, no setup repair)
      - cts-6
    * - latest sink (ps)
-     - about 585
+     - 609.2
      - 680.9
    * - core_clk WNS (ps)
      - about -200
@@ -37,4 +37,4 @@ route-5's extracted tree showed long tree nets taking up to three times their es
 
 Repair with propagated clocks now runs at the placement pace, as the divider change (abd1df2) meant it to. The split wires added about 100 ps of insertion delay, which moves core_clk further from its 350 ps target. The worst setup path is the event port's clock-gate enable from the evt_ready input, a port budget path, and was not read further.
 
-The summary's WNS is the tree report taken before the setup repair. The routed port-register spread, which the split was for, is not known until this tree is routed and extracted.
+The routed port-register spread, which the split was for, is not known until this tree is routed and extracted.

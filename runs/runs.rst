@@ -219,7 +219,7 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
    * - cts-6
      - abd1df2, one slice
      - clock tree of place-10, long tree wires split, setup and hold repaired
-     - -53.5 before setup repair
+     - -53.5 after setup repair
      - -23.3
      - 0.0 after repair
      - not routed

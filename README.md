@@ -41,11 +41,11 @@ The full-size design has been taken once to GDS (route-5, RTL of 48f5735): the t
 | static IR drop | at most 3% per rail | VSS 5.43% (38 mV), VDD within 3% | `signoff run`, route-5 |
 | routing check | no marker, open or short | run not finished when this was written | `signoff run`, route-5 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design within the -47 ps target (place-9), clock trees with hold repaired at the fast corner, and a first layout to GDS with its sign-off run (route-5). Open: the tree costs about 200 ps of setup (cts-4, cts-5), and repair with propagated clocks, at the tree or at global route, did not finish a pass in 35 to 90 minutes; the clock insertion delay (about 585 ps against 350 and 420); the cell count (about two and a half times the plan); the last 9 detailed-route markers; and every sign-off item that signoff/pending lists. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design within the -47 ps target (place-9), clock trees with hold repaired at the fast corner, and a first layout to GDS with its sign-off run (route-5). Open: on the current RTL (abd1df2), setup repair after the tree now finishes (cts-6: -194.3 to -53.5 ps), but global route leaves 168 gcells over and -512 ps at the header SRAMs' write data, and its one repair pass gained 13 ps (route-6), so that layout has not been detail-routed; the clock insertion delay (681 ps at the latest sink of cts-6 against 350 and 420); the cell count (about two and a half times the plan); a whole sign-off run on the current RTL; and every sign-off item that signoff/pending lists. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, and has not yet been placed.
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, and was placed as place-10 (core_clk -28.8 ps).
 
 ## Documents
 

@@ -38,10 +38,15 @@ if {$::env(REPAIR)} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  # Every failing endpoint at once took over 35 minutes without a pass ending, so this round
-  # mends the worst paths and leaves the rest to the routed database.
-  repair_timing -setup -skip_last_gasp -max_passes 4 -repair_tns 10
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  # No setup repair here. In route-5, every failing endpoint at once ran 35 minutes
+  # without a pass ending; in route-6, one pass over the worst tenth took about two and a half
+  # hours and gained 13 ps (-512.1 to -499.4 ps). Setup is left to the placement and clock stages
+  # and to an ECO on the routed database.
+  #
+  # Nor hold repair. With both corners loaded, the divided clocks take the slow corner's latency
+  # up to the divider at the fast corner too: cts-6's tree showed 3,226 hold misses and -127.0 ps
+  # at axil_rdata[23], which has +20.3 ps with the fast corner alone (1,357 misses, worst -57.3 ps).
+  # The repair chased those and reported no iteration in 15 minutes.
   detailed_placement
   global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file [stage_report 5_1_congestion_repair.rpt]

@@ -105,8 +105,8 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: every planted fault was reported"
 
-# RESET SIMULATION AND COVERAGE
-.PHONY: reset-sim reset-sim-bad coverage
+# RESET SIMULATION, SCAN CLOCKS AND COVERAGE
+.PHONY: reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad coverage
 
 reset-sim:
 	sh scripts/reset_sim.sh
@@ -114,6 +114,14 @@ reset-sim:
 # The patched copy of the RTL must fail the check and name the outputs that it breaks.
 reset-sim-bad:
 	sh scripts/reset_sim.sh --bad tests/cases/reset_axil_step
+
+# The clock trees in scan shift are read inside the block, which the sign-off
+# benches may not do, so this RTL simulation has its own bench.
+scan-clock-sim:
+	sh scripts/scan_clock_sim.sh
+
+scan-clock-sim-bad:
+	sh scripts/scan_clock_sim.sh --bad tests/cases/scan_div4_mux
 
 coverage:
 	python3 scripts/coverage.py
@@ -195,7 +203,7 @@ CI_OUT := build/ci
 # Continuous integration places without the timing and routability drives, which take most of
 # an hour at this size; the constraints, taps and floorplan that it checks don't depend on them.
 ci: PLACE_DRIVEN := 0
-ci: ci-model ci-bench reset-sim reset-sim-bad coverage ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-model ci-bench reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad coverage ci-flow ci-early check-floorplan check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q tests

@@ -379,6 +379,8 @@ The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and ev
 
 Line and branch coverage of the RTL over the twelve bench runs is at least 90% each, with every exclusion and its reason in tests/coverage_exclusions.txt. A four-state reset simulation checks that no valid, ready or phase output is unknown after the resets.
 
+Scan shift is checked on the RTL by a bench of its own (``make scan-clock-sim``). It holds ``test_mode`` at 1 with ``core_clk`` stopped and checks that the core, div2 and div4 trees follow ``scan_clk`` at every phase. It reads the clock mux outputs inside the block, which the sign-off benches may not do, because in scan shift no output but ``scan_out`` has a defined value.
+
 RTL freeze
 ----------
 

@@ -66,6 +66,6 @@ The test command, run by `.ci/run`, is:
 
 It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart. CI places without the timing and routability drives (`PLACE_DRIVEN=0`, set by the ci target), which cuts global placement from about 40 minutes to under three at four threads; the constraints, taps, pins and chains that it checks are the same.
 
-It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
+It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -236,3 +236,13 @@ One row per run of the flow. WNS and TNS are setup at the slow corner for core_c
      - not routed
      - 
      - route-6.rst
+   * - route-7
+     - abd1df2, one slice
+     - GDS: place-10 and cts-6 rebuilt, global route with repair_design only, detailed route, fill, extraction
+     - -333.5 extracted (flow report, both corners)
+     - -326.6
+     - -168.2 (both corners in one session)
+     - 168
+     - 0 after iteration 8
+     - 57.44% without fill (151,139 cells)
+     - route-7.rst

@@ -4,7 +4,7 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-5 (runs/route-5.rst, RTL of 48f5735), 523.8 x 134.2 um: the SRAM bay at the west end in mirrored pairs with the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-7 (runs/route-7.rst, RTL of abd1df2), 523.8 x 134.2 um: the SRAM bay at the west end in mirrored pairs with the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Targets and results
 

@@ -55,6 +55,9 @@ The own layout checks on 6_final.odb:
 
    UTILIZATION PASS: starting 50.17% (target 50%), placed 57.44%, core 517.3 x 129.3 um (4.00 to 1)
    SLVT SHARE PASS: 1.64% SLVT (2482 of 151371 cells; LVT 147521, RVT 1368, other 0), limit 32%
+   SCAN SHIFT PASS: 16 chains, 0 failed, 1615 shift cycles, every chain of the expected length (306 to 1583 flops) and inversion
+
+A probe session with the slow corner alone on the extracted SPEF found 3,852 setup endpoints under zero: 1,081 SRAM pins, 2,746 register inputs and 25 clock-gate enables. The worst are the header SRAMs' write data and address (-333.5 ps at u_hdr_ram0 wd_in[13], -246.4 ps at u_hdr_ram3 addr_in[4]), then staging_room (-245.4 ps) and the ingress slot header registers (-237.7 ps). div2_clk and div4_clk meet there (+141.4 and +51.4 ps).
 
 Hold on global-route parasitics
 -------------------------------
@@ -96,3 +99,22 @@ Two causes stand out on the worst paths, which run from the firmware request and
 - Clock skew. The launching flops' clock arrives at 751 to 757 ps and the header SRAM's at 646 ps, so the SRAM captures about 110 ps early. On placement parasitics the tree was balanced within one buffer delay of the latest sink (681 ps).
 
 Neither was repaired in this run. Buffering long nets at placement, routing them on the upper layers, and delaying the header SRAM clocks (their read paths have the SRAM's 240 ps clock-to-output) are the candidates, and each is to be judged at global route before the next detailed route.
+
+One of these was tried at placement after this run. Placement repeated from place-10's global placement with ``repair_design -max_wire_length 100`` (a probe, not in the flow) buffered 1,994 long wires with 2,521 buffers and placed at -5.3 ps (TNS -0.07 ns, 137,561 cells). Routed globally with ideal clocks it read -293.1 ps (TNS -316 ns, 8 gcells over), against -161.0 ps without the buffering, so the buffering does not carry over. On its worst path to u_hdr_ram0 wd_in[4], each 100 um wire segment carried 32 to 37 fF once routed, and the net from the firmware request's first buffer 49 fF against 32 fF on the placement estimate. The global routes to the header SRAMs are far longer than the placement's Steiner trees. The SRAMs' pins sit on the channel between the two SRAMs of each mirrored pair, so the write data and address of two SRAMs enter one 12 um channel at its ends or from above the macros. That floorplan, and not the buffering, is the next thing to change.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/rxe.toml -j 12 --record`` on this layout (commit 44e384e) passed lock, size, structure, design, bench, equivalence, coverage, mutants, placement, RTL match, gate simulation, crossings, power, DRC, LVS, grid, parasitics, corners, IR drop, macros, exceptions, constrained paths and the SDC checks. It left open slack, electrical and clocks, whose figures are in signoff/pending:
+
+.. code-block:: text
+
+   setup/func/SS: -0.33352 ns, fw_ctx_req to u_hdr_ram0 wd_in[13]; 3855 of 49624 endpoints miss, by 326.6 ns in all
+   hold/func/FF: -0.088906 ns, u_pipe/stage3_data[129] to u_rotate_merge/partial[153]; 2206 of 49624 endpoints miss
+   output_hold/shift/FF: -0.051402 ns, dma_data[636]; 1163 of 1408 endpoints miss
+   slew/func/SS: 309 pins over; worst _168064_/B 0.5754 ns (at most 0.32)
+   port_skew/func/SS/core_clk: 0.11408 ns (at most 0.047059); 6 of 461 port registers over
+   slew/func/TT: 94.578 ps (at most 60); 14 of 23686 pins over
+
+Against route-5, static drop and LVS now pass (the strong clock buffers on the strap pairs, and no short left by the router), the port-register spread fell from 172 to 114 ps with 6 registers over instead of 263, and the slew misses at SS from 603 to 309 pins.
+

@@ -8,44 +8,43 @@ The picture shows the routed design of run route-7 (runs/route-7.rst, RTL of abd
 
 ## Targets and results
 
-The full-size design has been taken once to GDS (route-5, RTL of 48f5735): the tree of cts-4, global route without its timing repair, six detailed-route iterations that leave 9 markers, fill, extraction and the stream, followed by a whole `signoff run`. The RTL has moved on since (4e217fe, place-9). Figures name the run that made them (runs/, signoff/pending).
+The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, global route with slew and capacitance repair only, detailed route to no marker at iteration 8, fill, extraction and the stream, followed by a whole `signoff run`. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only lock,design,bench,mutants`, 4e217fe |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run`, route-7 (44e384e) |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
-| bench runs | all pass | 12 of 12 | same run |
-| line and branch coverage of the RTL | at least 90% each | 99.80%, 99.42% (sign-off); 100% of the coverage script's targets on 4e217fe | `signoff run --only coverage`, 2f7546a; `make coverage`, 4e217fe |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only lock,design,bench,mutants`, 4e217fe |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | same run |
+| line and branch coverage of the RTL | at least 90% each | pass (3 of 3 items) | same run |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (survivors 3, 16, 24, 104) | `signoff run --only lock,design,bench,mutants`, 35475e6 |
 | no control output unknown after reset | pass | pass | `make reset-sim`, 4e217fe |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -7.4 ps (TNS -0.07 ns) | place-9, 4e217fe |
-| div4_clk and div2_clk setup at SS, placed | as above | +212.1 ps, +280.6 ps | place-9 |
-| hold at SS, placed | 0 | -9.3 ps | place-9 |
-| core_clk setup after the clock tree, no repair | 0 at sign-off | -192.8 ps without the scan ports | cts-4, 41162be |
-| hold at FF after the tree | 0 | none negative (8 endpoints under 10 ps) | cts-4 |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 521 to 587 ps, 66 ps | `make clock-report` on cts-3 |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 564 ps, 562 ps | same |
-| logic cells | about 50,000 | 121,028 | place-9 |
-| starting utilization | 50% | 50.04%, 56.97% routed without fill | `make utilization` on route-5 |
-| SLVT share | at most 32% | 1.02% routed, 1.2% placed | `make slvt-share` on route-5; place-9 |
-| scan shift through 16 chains | every chain | pass (306 to 1575 flops, 1607 shift cycles) | `make scan-shift` on route-5 |
-| detailed-route markers | 0 | 9 (five M3 and M4 spacings and two end-of-line keep-outs to VSS, one short at a staging SRAM pin) | route-5 |
-| core_clk setup at SS after extraction | 0 | -342.8 ps in the flow's report (TNS -918 ns) | route-5 |
-| DRC (kit deck, windows drawn by the command) | no marker | pass on 149 of 742 windows | `signoff run`, route-5 |
-| equivalence, RTL match, gate simulation, crossings, grid, placement, antenna, power, corners | pass | pass | `signoff run`, route-5 |
-| LVS (traced, no deck in the kit) | no short or open | one short, at the router's short marker | `signoff run`, route-5 |
-| setup and hold, every mode and corner, extracted | 0 | setup func SS -342.8 ps (7,264 endpoints); hold func FF -123.7 ps, shift SS -157.8 ps | `signoff run`, route-5 |
-| slew and capacitance | Liberty's and the SDC's limits | 603 slew and 9 capacitance pins over | `signoff run`, route-5 |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | 172 ps (core_clk, SS), 127 ps (TT, 51 pins) | `signoff run`, route-5 |
-| constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-5 |
-| static IR drop | at most 3% per rail | VSS 5.43% (38 mV), VDD within 3% | `signoff run`, route-5 |
-| routing check | no marker, open or short | run not finished when this was written | `signoff run`, route-5 |
+| scan clock trees follow scan_clk in shift | pass | pass (64 of 64 rises on each tree) | `make scan-clock-sim`, 35475e6 |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -28.8 ps (TNS -1.30 ns) | place-10, abd1df2 |
+| core_clk setup after the clock tree and its repair | 0 at sign-off | -53.5 ps | cts-6 |
+| hold at FF after the tree | 0 | 0.0 ps (25 endpoints under 10 ps) | cts-6 |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 606 to 797 ps, 191 ps | `make clock-report` on route-7 with the sign-off SPEF |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 788 ps, 656 ps | same |
+| logic cells | about 50,000 | 121,309 placed, 122,272 after the tree | place-10, cts-6 |
+| starting utilization | 50% | 50.17%, 57.44% routed without fill | `make utilization` on route-7 |
+| SLVT share | at most 32% | 1.64% | `make slvt-share` on route-7 |
+| scan shift through 16 chains | every chain | pass (306 to 1583 flops, 1615 shift cycles) | `make scan-shift` on route-7 |
+| detailed-route markers | 0 | 0 | route-7 |
+| core_clk setup at SS after extraction | 0 | -333.5 ps (3,855 endpoints, TNS -326.6 ns) | `signoff run`, route-7 |
+| hold, every mode and corner, extracted | 0 | func FF -88.9 ps (2,206 endpoints), shift SS -95.7 ps; output hold in shift -54.6 ps at the DMA outputs | `signoff run`, route-7 |
+| DRC (kit deck, windows drawn by the command) | no marker | pass | `signoff run`, route-7 |
+| LVS (traced, no deck in the kit) | no short or open | pass | `signoff run`, route-7 |
+| equivalence, RTL match, gate simulation, crossings, grid, placement, power, corners, macros, parasitics | pass | pass | `signoff run`, route-7 |
+| static IR drop | at most 3% per rail | pass | `signoff run`, route-7 |
+| slew and capacitance | Liberty's and the SDC's limits | 309 slew pins over at SS, 1 capacitance pin at every corner | `signoff run`, route-7 |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | 114 ps at SS (6 of 461 over), 94.6 ps at TT (14 pins) | `signoff run`, route-7 |
+| constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
+| routing check | no marker, open or short | see signoff/pending | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design within the -47 ps target (place-9), clock trees with hold repaired at the fast corner, and a first layout to GDS with its sign-off run (route-5). Open: on the current RTL (abd1df2), setup repair after the tree now finishes (cts-6: -194.3 to -53.5 ps), but global route leaves 168 gcells over and -512 ps at the header SRAMs' write data, and its one repair pass gained 13 ps (route-6), so that layout has not been detail-routed; the clock insertion delay (681 ps at the latest sink of cts-6 against 350 and 420); the cell count (about two and a half times the plan); a whole sign-off run on the current RTL; and every sign-off item that signoff/pending lists. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the routing check's markers, the cell count (about two and a half times the plan), and the mutant survivors. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, and was placed as place-10 (core_clk -28.8 ps).
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7.
 
 ## Documents
 

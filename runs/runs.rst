@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow. WNS and TNS are setup at the slow corner for core_clk (worst of all clocks in brackets where another is worse); hold is the worst hold slack at that corner. Placement runs have ideal clocks.
+One row per run of the flow. runs/signoff.csv holds the figures of the last whole sign-off run and is written by ``signoff run signoff/rxe.toml --record``. WNS and TNS are setup at the slow corner for core_clk (worst of all clocks in brackets where another is worse); hold is the worst hold slack at that corner. Placement runs have ideal clocks.
 
 .. list-table::
    :header-rows: 1

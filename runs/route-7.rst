@@ -124,7 +124,7 @@ The open items:
 
 Against route-5, static drop and LVS now pass (the strong clock buffers on the strap pairs, and no short left by the router), the port-register spread fell from 172 to 114 ps with 6 registers over instead of 263, and the slew misses at SS from 603 to 309 pins.
 
-A second whole run with those rows removed (``-j 12 --record``, commit a196548, 5,200 s or so) gave the same figures and the verdict:
+A second whole run with those rows removed (``-j 12 --record``, commit a196548, routing check done at 5,429 s) gave the same figures and the verdict:
 
 .. code-block:: text
 

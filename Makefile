@@ -18,8 +18,11 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place-global place cts global-route route finish views ci-flow check-floorplan \
-        check-floorplan-bad model model-tools signoff clean-flow
+.PHONY: all synth floorplan place-global place cts global-route route finish handoff views ci-flow \
+        check-floorplan check-floorplan-bad model model-tools signoff clean-flow
+
+# The block to its final database, and the views for the top
+all: handoff
 
 # SYNTHESIS
 synth:
@@ -69,16 +72,51 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
   $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(KIT)/lef/$(ram).lef)
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call stream,DEF,GDS)
+stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+    --output $(dir $(1))klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(dir $(1)) && \
+  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
+    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
+    -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
+
 finish: route
 	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_route.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \
-	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	    --output $(FLOW)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW) && \
-	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/6_final.def \
-	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(FLOW)/6_final.gds \
-	    -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
+	  $(call stream,$(FLOW)/6_final.def,$(FLOW)/6_final.gds)
+
+# HAND-OFF VIEWS
+# Built from the final database into $(FLOW)/handoff. On a database made elsewhere, skip the
+# flow with 'make handoff -o finish'. The views under views/ change only by 'make views'.
+HANDOFF := $(FLOW)/handoff
+HANDOFF_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/rxe_$(mode)_$(corner).lib))
+
+handoff: finish
+	@for mode in func shift; do \
+	  $(STAGE) handoff-sdc-$$mode $(HANDOFF)/rxe_$$mode.sdc constraints/rxe_$$mode.sdc constraints/rxe_common.sdc \
+	    flow/handoff_sdc.tcl -- tclsh flow/handoff_sdc.tcl $$mode $(HANDOFF)/rxe_$$mode.sdc || exit 1; \
+	done
+	@$(STAGE) handoff-layout $(HANDOFF)/rxe.lef $(FLOW)/6_final.odb $(SETUP) flow/handoff.tcl -- \
+	  $(OPENROAD) flow/handoff.tcl
+	@$(STAGE) handoff-gds $(HANDOFF)/rxe.gds $(HANDOFF)/rxe.def -- \
+	  $(call stream,$(HANDOFF)/rxe.def,$(HANDOFF)/rxe.gds)
+	@for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(STAGE) handoff-$$mode-$$corner $(HANDOFF)/rxe_$${mode}_$$corner.lib $(FLOW)/6_final.odb \
+	      $(HANDOFF)/rxe_$$mode.sdc $(HANDOFF)/parasitics/$$corner.spef flow/setup.tcl flow/handoff_liberty.tcl -- \
+	      env HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_liberty.tcl || exit 1; \
+	  done; \
+	done
+	@$(STAGE) handoff-clocks $(HANDOFF)/rxe_clock_report.txt $(FLOW)/6_final.odb $(HANDOFF)/parasitics/SS.spef \
+	  $(SETUP) scripts/clock_report.sh scripts/clock_report.tcl flow/handoff_clocks.sh -- \
+	  sh flow/handoff_clocks.sh $(HANDOFF)/rxe_clock_report.txt
+	@grep -h "^CLOCK REPORT" $(FLOW)/logs/handoff-clocks.log
+
+views: handoff
+	mkdir -p views
+	cp $(HANDOFF)/rxe.lef $(HANDOFF_LIBS) $(HANDOFF)/rxe_func.sdc $(HANDOFF)/rxe_shift.sdc \
+	  $(HANDOFF)/rxe_clock_report.txt views/
 
 # CHECKS
 ci-flow: place-global
@@ -186,7 +224,7 @@ model:
 
 # The own layout checks read the final database; the clock report takes the sign-off run's
 # extracted parasitics.
-signoff: finish reset-sim coverage
+signoff: finish handoff reset-sim coverage
 	signoff run signoff/rxe.toml
 	$(MAKE) scan-shift utilization slvt-share clock-report LAYOUT_DB=$(FLOW)/6_final.odb \
 	  CLOCK_DB=$(FLOW)/6_final.odb CLOCK_SPEF_DIR=build/signoff/rxe/parasitics

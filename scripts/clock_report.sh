@@ -58,12 +58,20 @@ run_part() {
     > "$work/${mode}_$corner.log" 2>&1
 }
 
-run_part func slow SS &
-run_part func fast FF &
-wait
-run_part shift slow SS &
-run_part shift fast FF &
-wait
+# CLOCK_SESSIONS=1 runs them one after another, for a machine short of memory
+if [ "${CLOCK_SESSIONS:-2}" = 1 ]; then
+  run_part func slow SS
+  run_part func fast FF
+  run_part shift slow SS
+  run_part shift fast FF
+else
+  run_part func slow SS &
+  run_part func fast FF &
+  wait
+  run_part shift slow SS &
+  run_part shift fast FF &
+  wait
+fi
 
 parts="func_slow func_fast shift_slow shift_fast"
 for part in $parts; do

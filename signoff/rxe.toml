@@ -74,3 +74,22 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.050]
 output_ns = [0.0, 0.050]
+
+# HAND-OFF VIEWS
+# What the top receives, committed under views/ by make views. make handoff builds them again
+# from the final database, and each must come out as committed.
+[[rebuilt]]
+committed = "views/rxe.lef"
+built = "$flow/handoff/rxe.lef"
+
+[[rebuilt]]
+committed = "views/rxe_*.lib"
+built = "$flow/handoff/rxe_*.lib"
+
+[[rebuilt]]
+committed = "views/rxe_*.sdc"
+built = "$flow/handoff/rxe_*.sdc"
+
+[[rebuilt]]
+committed = "views/rxe_clock_report.txt"
+built = "$flow/handoff/rxe_clock_report.txt"

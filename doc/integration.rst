@@ -1,0 +1,306 @@
+Vivianite-RXE integration notes
+===============================
+
+Vivianite-RXE (``rxe``) is a hard block of 521.64 x 133.65 um that sits in the channel between the TCP offload engine (TOE) on its south edge and the DMA engine on its north edge, with AXI4-Lite, capsules, events, test and resets on its west edge. It takes ``core_clk`` from the chip and makes ``div2_clk`` and ``div4_clk`` inside. What is seen at the ports is specified in *Vivianite-RXE interface*, and the structure in *Vivianite-RXE plan*.
+
+Every figure below comes from run route-7 (RTL of abd1df2) and its whole sign-off run. The views will be built again from the database of the later closure runs, and the figures will move with them.
+
+Views
+-----
+
+``make handoff`` builds every view from the final database into build/flow/handoff. The views that the top reads as text are also committed under views/, and the sign-off run checks that they equal the ones it finds built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - file
+     - where
+     - contents
+   * - ``rxe.gds``
+     - build
+     - the stream of the block (see GDS below)
+   * - ``rxe.lef``
+     - views, build
+     - abstract: outline, pins with their layers, obstructions, supply pins
+   * - ``rxe.v``
+     - build
+     - final netlist, without supply pins
+   * - ``parasitics/SS.spef``, ``parasitics/FF.spef``
+     - build
+     - extracted parasitics for the slow and the fast corner
+   * - ``rxe_func_SS.lib``, ``rxe_func_FF.lib``
+     - views, build
+     - timing models of the functional mode
+   * - ``rxe_shift_SS.lib``, ``rxe_shift_FF.lib``
+     - views, build
+     - timing models of scan shift
+   * - ``rxe_func.sdc``, ``rxe_shift.sdc``
+     - views, build
+     - the block's constraints of each mode, standing alone
+   * - ``rxe_clock_report.txt``
+     - views, build
+     - insertion delay and skew of every clock at SS and FF
+
+The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-7 they equal the ones that the sign-off run extracted.
+
+Pins
+----
+
+Every signal pin lies on the outline, 0.2 um deep, on a routing track with one free track between two pins of a layer. Within a group the pins alternate between the two layers of their edge, starting on the lower one. The positions below are pin centres along the edge, from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - edge
+     - layers (pins)
+     - pins
+     - order along the edge
+   * - south
+     - M5 (137), M7 (138)
+     - 275
+     - TOE control from x = 182.3 to 189.3 um (``toe_valid``, ``toe_ready``, ``toe_conn[0]`` to ``[7]``, ``toe_bytes[0]`` to ``[5]``), then ``toe_data[0]`` to ``toe_data[255]`` in byte-lane order from 190.6 to 518.9 um. ``div_sync`` (M5, 259.0 um), ``core_clk`` (M7, 260.0 um) and ``scan_clk`` (M7, 261.0 um) stand among the data bits of lane 6.
+   * - north
+     - M5 (610), M7 (609)
+     - 1,219
+     - bytes 0 to 31 from x = 190.6 to 271.8 um, bytes 32 to 63 from 273.0 to 350.1 um, then ``dma_valid``, ``dma_ready``, ``phase_div4`` and ``dma_addr[0]`` to ``[63]`` from 350.8 to 358.7 um, bytes 64 to 95 from 359.4 to 436.5 um and bytes 96 to 127 from 437.8 to 518.9 um. Byte i is ``dma_data[8i]`` to ``dma_data[8i+7]`` followed by ``dma_be[i]``, each quarter above its staging bank.
+   * - west
+     - M4 (148), M6 (145)
+     - 293
+     - from y = 1.2 um upwards: ``test_mode``, ``scan_en``, ``core_rst_n``, ``div2_rst_n``, ``div4_rst_n``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]`` (to 11.8 um); AXI4-Lite in the order AW, W, B, AR, R (12.1 to 45.4 um) and ``phase_div2`` (45.7 um); events (46.0 to 65.2 um); capsules (65.5 to 87.3 um). The capsule SRAM fills the edge above.
+   * - top
+     - M7 (48)
+     - 2
+     - ``VDD`` and ``VSS`` (see Power)
+
+The TOE and DMA groups follow the order of those engines' own pins, so their wires can run straight across the abutment.
+
+Clocks
+------
+
+``core_clk`` and ``scan_clk`` enter on M7 at the middle of the south edge, beside the centre of the sinks. The tree root is there, and the divider flops of ``div2_clk`` and ``div4_clk`` hang on it next to the entry. The divided trees start at their clock muxes. In scan shift all three trees run from ``scan_clk``.
+
+Insertion delay is counted from the block's clock pin to the register and SRAM clock pins (``make clock-report`` on route-7's extracted parasitics, the mid-point of early and late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 606.1
+     - 668.6
+     - 797.1
+     - 191.0
+   * - ``div2_clk``
+     - SS
+     - 701.5
+     - 747.9
+     - 788.2
+     - 86.7
+   * - ``div4_clk``
+     - SS
+     - 609.1
+     - 636.2
+     - 656.2
+     - 47.1
+   * - ``core_clk``
+     - FF
+     - 370.6
+     - 414.6
+     - 511.8
+     - 141.2
+   * - ``div2_clk``
+     - FF
+     - 428.0
+     - 466.5
+     - 498.2
+     - 70.2
+   * - ``div4_clk``
+     - FF
+     - 359.5
+     - 375.1
+     - 386.7
+     - 27.2
+   * - ``scan_clk``
+     - SS
+     - 522.7
+     - 685.1
+     - 821.3
+     - 298.6
+   * - ``scan_clk``
+     - FF
+     - 318.0
+     - 423.7
+     - 525.9
+     - 207.9
+
+The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew, and route-7 misses them. They stand in signoff/pending until the closure runs meet them.
+
+The top must balance its own registers that meet the block's ports against these arrivals, and not against the clock pin:
+
+- The block's ``core_clk`` pin is a sink with about 670 ps of insertion at SS and 415 ps at FF. The TOE, capsule and event registers at the top should see their clock edge about that much after the block's pin does, so the top delivers ``core_clk`` to the block early. The hold arcs of the TOE inputs (466 to 606 ps at SS) show what is needed otherwise: with the clock reaching the TOE's registers and the block's pin together, every input would need that much data delay.
+- The DMA engine's ``div4_clk`` registers should be balanced to the block's ``div4_clk`` sinks (636 ps mean at SS from the ``core_clk`` pin), and the firmware's ``div2_clk`` registers to its ``div2_clk`` sinks (748 ps).
+- The Liberty clock-tree arcs of ``core_clk`` span 35 to 802 ps at SS and 19 to 516 ps at FF, from the earliest clock pin, next to the root, to the latest register. Their minimum is no port register, so they are no balancing target.
+
+``div_sync`` and the phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_sync`` is registered at the pin on ``core_clk``. Both divided clocks rise together five core edges after the edge at which that register captures 1, and a divider that is already in phase is not disturbed. The top must time the pulse so that the block's divided clocks rise on the same core edges as those of the neighbours that divide ``core_clk`` themselves. It must pulse ``div_sync`` at least once after power-up, because the dividers have no reset.
+
+``phase_div2`` (west edge) and ``phase_div4`` (north edge, among the DMA control pins) are ``core_clk`` outputs that are 1 in the core cycle ending on a rising edge of ``div2_clk`` and ``div4_clk``. A neighbour on ``core_clk`` uses them to sample the AXI4-Lite and DMA ports on the right edge.
+
+Resets
+------
+
+``core_rst_n``, ``div2_rst_n`` and ``div4_rst_n`` are active low and asynchronous at the pins. Each enters its own synchronizer, so the top needs no synchronizer of its own, but the domain's clock must run for a reset to take effect: assertion and release both act on clock edges of the domain. At power-up all three are asserted together, with ``div_sync`` pulsed while or after they are. The block bounds the wire from each reset pin to its synchronizer to one core period.
+
+A reset of one domain alone does this at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - at the ports
+   * - ``core_rst_n``
+     - ``toe_ready`` is 0 during the reset and during the sweep of the context and tag entries after it, which STATUS bit 0 shows. A capsule or event already on its port is finished when the port accepts it, and the port then stays idle until the reset ends. Up to two lines closed before the reset can still be written on the DMA port after it, each once. AXI4-Lite register accesses are served at once, window accesses wait until the sweep ends, and a PAGE_HI write answers SLVERR.
+   * - ``div2_rst_n``
+     - The AXI4-Lite transaction in flight is abandoned and gets no response. ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The other ports go on.
+   * - ``div4_rst_n``
+     - ``dma_valid`` is 0 during the reset, and the line that was waiting is sent again after it. While the port is held, staging fills and ``toe_ready`` falls.
+
+An access in the first cycle after a reset ends is served normally. In scan shift the tester holds the three resets inactive.
+
+Power
+-----
+
+The block's supply pins are its M7 straps: 24 pairs of ``VDD`` and ``VSS``, each 0.544 um wide, 0.16 um apart within a pair, on a 21.6 um pitch, running north to south from y = 2.15 to 131.50 um. Below them the grid has M5 and M6 straps on a 5.4 um pitch, M1 and M2 rails, and M5 straps on a 2.7 um pitch over the SRAMs. The top feeds the block from M8 straps that cross every M7 strap, with V7 vias at each crossing.
+
+The block is signed off against a static drop of 3% per rail at its own pins. Route-7's sign-off run, with the supplies ideal at all 24 strap pins of each net, 0.7 V and 89.1 mW of the bench workload at TT, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop (mV)
+     - drop
+     - limit
+     - worst at
+   * - ``VDD``
+     - 7.0
+     - 1.00% (estimate)
+     - 3%
+     - clkdelay_1139 (273.8, 106.7 um)
+   * - ``VSS``
+     - 14.0
+     - 2.01% (estimate)
+     - 3%
+     - clkbuf_0_clk (250.9, 65.9 um)
+
+Both figures are estimates, because the SRAMs' power (57.4 mW of the total) is only what their typical-only Liberty views and the specification's figure for each SRAM state. The block takes 3% of the chip's static budget on each rail, of which route-7 uses 1.00% on VDD and 2.01% on VSS. The drop of the chip's grid down to the M7 straps adds to the block's, so the chip keeps it within the rest of its budget.
+
+Routing over the block
+----------------------
+
+Inside the block signals route on M2 to M7 (route-7: 265 mm of M2, 445 mm of M3, 451 mm of M4, 264 mm of M5, 291 mm of M6, 60 mm of M7), and M1 carries only cell pins and rails. The abstract therefore blocks M1 to M7 from x = 0 to 519.48 um over the full height, and the top routes over the block on M8 and M9 only. The strip from x = 519.48 um to the east edge holds no shape of the block and is left open in the abstract. The block asks for no placement keep-out around it. Its pins are reached only from outside the outline, so the top keeps routing room on M4 to M7 in front of each pin group, or abuts an engine whose pins face them.
+
+Timing models
+-------------
+
+Each Liberty file was written by write_timing_model in a session with one corner and one mode, from the final database, the extracted parasitics and the hand-off SDC of that mode. The top uses them as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - mode
+     - setup
+     - hold
+     - clock of the arcs
+   * - func
+     - ``rxe_func_SS.lib``
+     - ``rxe_func_FF.lib``
+     - ``core_clk``
+   * - shift
+     - ``rxe_shift_SS.lib``
+     - ``rxe_shift_FF.lib``
+     - ``scan_clk``
+
+The arcs run from the block's clock pin and include its clock tree, so the top must time the block with propagated clocks. With ideal clocks OpenSTA takes the clock-tree arcs out of the checks again (the minimum from setup, the maximum into hold), as a small test of a two-flop model showed. The worst arcs of the ``core_clk`` interfaces (clock-to-output at 5.76 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS (ps)
+     - FF (ps)
+   * - TOE inputs, ``div_sync``
+     - setup
+     - -376.8
+     - -271.1
+   * - TOE inputs, ``div_sync``
+     - hold
+     - 606.3
+     - 405.2
+   * - ``cap_ready``, ``evt_ready``
+     - setup, hold
+     - -238.0, 536.8
+     - -160.8, 349.9
+   * - ``toe_ready``
+     - clock to output
+     - 916.9
+     - 541.4
+   * - capsule and event outputs
+     - clock to output
+     - 1089.1
+     - 641.9
+   * - ``phase_div2``, ``phase_div4``
+     - clock to output
+     - 1028.5
+     - 660.3
+
+The models have these limits, which the top must allow for:
+
+- write_timing_model relates arcs only to clocks that are defined on a port, and ``div2_clk`` and ``div4_clk`` are generated inside the block. In the functional models the DMA port (1,218 pins), the AXI4-Lite port (114 pins), ``div2_rst_n``, ``div4_rst_n`` and the two scan chains on the divided clocks (``scan_in[15:14]``, ``scan_out[15:14]``) therefore have no arcs. Until that changes, the top times these interfaces flat: the netlist with its SPEF, and the divided clocks generated on the two clock mux outputs as ``rxe_func.sdc`` declares them.
+- The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 33 ps at SS (5% of the 669 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
+- In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
+- ``test_mode`` and ``evt_data[3]`` (constant) have no arcs in any model, and in shift neither have ``core_clk``, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]`` (unread) and ``dma_addr[6:0]`` (constant).
+
+The hand-off SDCs are the block's mode constraints with the shared file read in. Each difference carries its reason in the file:
+
+- The clock ports have no driving cell, because write_timing_model would add its delay to every arc, and the top drives them from its own tree.
+- Port delays count from the clock edge at the pin, not from the mean arrival at the port registers.
+- The clocks are always propagated.
+- In shift, ``scan_en`` is held at the scan flops.
+
+Spare cells
+-----------
+
+The block holds 151 groups of spare cells for metal-only changes, 1,208 gates in all (about 1% of the logic cells). Each group has one NAND2x1, NOR2x1, INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1 and AND2x2 (LVT) with their inputs tied low by a TIELOx1 of its own, and is dont_touch. The groups lie on a grid over two areas: the bay top (x = 30 to 190 um, y = 88 to 129 um) and the datapath (x = 192 to 517 um, y = 4 to 50 um). There are no spare flops, because a dont_touch flop stops the tree builder.
+
+GDS
+---
+
+``rxe.gds`` is streamed from the final database with the kit's standard cells merged in. It has a pin shape (datatype 251) and a text label (datatype 2) on M4 to M7 for every port, and on M7 for ``VDD`` and ``VSS``.
+
+The kit's SRAMs (fakeram) have abstracts and timing views but no layout. Each of the 12 SRAMs is therefore a reference to an empty cell of its master's name (``fakeram_256x128`` seven times, ``fakeram7_64x256`` four times, ``fakeram_256x64`` once), with no shape and no bounding box, at its place and orientation. The wires and vias that reach the SRAM pins on M4 and the M5 supply straps over the SRAMs are in ``rxe``'s own cell. A chip stream must take those cells as given, and a DRC or LVS of the chip sees no SRAM content in them, as the block's own DRC and LVS saw none.
+
+Checks of the views
+-------------------
+
+On route-7's views:
+
+- The LEF was read in OpenROAD after the kit's technology LEF: a BLOCK of 521.64 x 133.65 um with 1,787 signal pins (M4 148, M5 747, M6 145, M7 747), 24 ``VDD`` and 24 ``VSS`` shapes on M7, and obstructions on M1 to M7. A top that instantiates ``rxe`` linked against it and ``rxe_func_SS.lib``.
+- Each Liberty file was read in OpenSTA under a top that instantiates ``rxe``, with its clock at the top propagated. Paths from ``toe_valid``, ``evt_ready`` and ``scan_in[0]`` and to ``toe_ready``, ``evt_valid`` and ``scan_out[0]`` were timed in both modes, and from ``dma_ready`` and to ``dma_valid`` in shift only. With no port delay at the top, the hold slack of ``toe_valid`` was -536.2 ps at SS and -342.4 ps at FF in the functional models, which is the block's insertion delay showing.
+- ``signoff run --only rebuilt`` found the eight committed views equal to the built ones, and a second build of ``rxe_func_FF.lib`` came out byte-equal to the first.
+- The netlist, the DEF behind the stream and the SPEF came out equal to those of the flow's finishing stage.
+
+Not checked: a chip-level DRC or LVS with the stream, the models against flat timing of the block at a top, and power at the top.

@@ -105,8 +105,8 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: every planted fault was reported"
 
-# RESET SIMULATION, SCAN CLOCKS AND COVERAGE
-.PHONY: reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad coverage
+# RESET SIMULATION AND SCAN CLOCKS
+.PHONY: reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad
 
 reset-sim:
 	sh scripts/reset_sim.sh
@@ -122,9 +122,6 @@ scan-clock-sim:
 
 scan-clock-sim-bad:
 	sh scripts/scan_clock_sim.sh --bad tests/cases/scan_div4_mux
-
-coverage:
-	python3 scripts/coverage.py
 
 # OWN LAYOUT CHECKS
 # Each prints one PASS or FAIL line for one database. The -bad targets plant the faults of
@@ -186,7 +183,7 @@ model:
 
 # The own layout checks read the final database; the clock report takes the sign-off run's
 # extracted parasitics.
-signoff: finish reset-sim coverage
+signoff: finish reset-sim
 	signoff run signoff/rxe.toml
 	$(MAKE) scan-shift utilization slvt-share clock-report LAYOUT_DB=$(FLOW)/6_final.odb \
 	  CLOCK_DB=$(FLOW)/6_final.odb CLOCK_SPEF_DIR=build/signoff/rxe/parasitics
@@ -195,7 +192,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Mutants run with the bench; the flow stops after global placement.
+# The README's test command. Mutants and coverage run with the bench; the flow stops after global placement.
 CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-early picture
@@ -203,13 +200,13 @@ CI_OUT := build/ci
 # Continuous integration places without the timing and routability drives, which take most of
 # an hour at this size; the constraints, taps and floorplan that it checks don't depend on them.
 ci: PLACE_DRIVEN := 0
-ci: ci-model ci-bench reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad coverage ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-model ci-bench reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad ci-flow ci-early check-floorplan check-floorplan-bad
 
 ci-model:
 	python3 -m pytest -q tests
 
 ci-bench:
-	signoff run signoff/rxe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bench
+	signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bench
 
 ci-early: place-global
 	signoff run signoff/rxe.toml --early $(FLOW)/3_1_global.odb -j $(THREADS) --out $(CI_OUT)/early

@@ -34,6 +34,27 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "rxe_pipe"
+text = ["word[49] = stage4_tag_request ? tag_complete : read_complete;"]
+reason = "a pass ends where a header ends and DATAL is at least 1, so the pass that completes an H2CData header never also ends its data"
+
+[[coverage.exclude]]
+module = "rxe_staging"
+text = ["end else if (!opened_second[read_line]) begin"]
+reason = "a line opened by chunk 1 is queued behind the line of chunk 0, so it is never read in the cycle after it opens"
+
+[[coverage.exclude]]
+module = "rxe_staging"
+text = ["spare_next[j][0] = allocated[j] == 2'd0 ? spare_line[0] : spare_line[1];"]
+reason = "one spare line needs 61 lines in use, and staging_room admits a beat only with 32 free lines, of which passes already accepted can use 26"
+
+[[coverage.exclude]]
+module = "rxe_staging"
+text = ["if (|free_map) begin"]
+reason = "an empty free map needs every line in use, which staging_room prevents for the same reason"
+
 # RESETS
 # Each domain reset is asynchronous at the pin and enters only its own
 # synchronizer; assertion and release are retimed by two plain flops.

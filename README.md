@@ -15,8 +15,8 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run`, route-7 (44e384e) |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 12 of 12 (16 of 16 items) | same run |
-| line and branch coverage of the RTL | at least 90% each | 99.80%, 99.41% | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 90%, 95% (27 of 30, 19 of 20; survivors 3, 16, 24, 104 in the run at 35475e6) | same run |
+| line and branch coverage of the RTL | at least 90% each | 100%, 100% (1,508 lines and 667 branches, 8 points excluded with their reasons in signoff/rxe.toml) | `make ci-bench` (RTL of abd1df2) |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 90%, 95% (27 of 30, 19 of 20; survivors 3, 16, 24, 104 in the run at 35475e6) | `signoff run`, route-7 |
 | no control output unknown after reset | pass | pass | `make reset-sim`, 4e217fe |
 | scan clock trees follow scan_clk in shift | pass | pass (64 of 64 rises on each tree) | `make scan-clock-sim`, 35475e6 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -28.8 ps (TNS -1.30 ns) | place-10, abd1df2 |
@@ -63,8 +63,8 @@ The test command, run by `.ci/run`, is:
 
     make ci
 
-It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart. CI places without the timing and routability drives (`PLACE_DRIVEN=0`, set by the ci target), which cuts global placement from about 40 minutes to under three at four threads; the constraints, taps, pins and chains that it checks are the same.
+It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart. CI places without the timing and routability drives (`PLACE_DRIVEN=0`, set by the ci target), which cuts global placement from about 40 minutes to under three at four threads; the constraints, taps, pins and chains that it checks are the same.
 
-It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the coverage script (`make coverage`), and the utilization and SLVT checks with their damaged counterparts on the placed database.
+It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), and the utilization and SLVT checks with their damaged counterparts on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

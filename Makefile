@@ -106,7 +106,7 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault was reported"
 
 # RESET SIMULATION AND SCAN CLOCKS
-.PHONY: reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad
+.PHONY: reset-sim reset-sim-bad reset-sim-netlist reset-sim-netlist-bad scan-clock-sim scan-clock-sim-bad
 
 reset-sim:
 	sh scripts/reset_sim.sh
@@ -114,6 +114,15 @@ reset-sim:
 # The patched copy of the RTL must fail the check and name the outputs that it breaks.
 reset-sim-bad:
 	sh scripts/reset_sim.sh --bad tests/cases/reset_axil_step
+
+# The same bench on a gate netlist with the kit's cell models, by default the final one
+NETLIST ?= $(FLOW)/6_final.v
+
+reset-sim-netlist:
+	sh scripts/reset_sim.sh --netlist $(NETLIST)
+
+reset-sim-netlist-bad:
+	sh scripts/reset_sim.sh --netlist $(NETLIST) --bad tests/cases/reset_netlist_axil_step
 
 # The clock trees in scan shift are read inside the block, which the sign-off
 # benches may not do, so this RTL simulation has its own bench.
@@ -181,12 +190,13 @@ model-tools:
 model:
 	$(MAKE) -C model
 
-# The own layout checks read the final database; the clock report takes the sign-off run's
-# extracted parasitics.
+# The own layout checks read the final database, and the clock report takes the sign-off run's
+# extracted parasitics. The reset simulation runs again on the final netlist.
 signoff: finish reset-sim
 	signoff run signoff/rxe.toml
 	$(MAKE) scan-shift utilization slvt-share clock-report LAYOUT_DB=$(FLOW)/6_final.odb \
 	  CLOCK_DB=$(FLOW)/6_final.odb CLOCK_SPEF_DIR=build/signoff/rxe/parasitics
+	$(MAKE) reset-sim-netlist reset-sim-netlist-bad NETLIST=$(FLOW)/6_final.v
 
 clean-flow:
 	rm -rf $(FLOW)

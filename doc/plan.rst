@@ -377,7 +377,7 @@ Verification
 
 The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from *Vivianite-RXE interface* by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (*Protocol models*) check the PDU sequence per connection and the context pipeline.
 
-Line and branch coverage of the RTL over the twelve bench runs is at least 90% each, with every exclusion and its reason under ``[[coverage.exclude]]`` in the sign-off configuration (signoff/rxe.toml). A four-state reset simulation checks that no valid, ready or phase output is unknown after the resets.
+Line and branch coverage of the RTL over the twelve bench runs is at least 90% each, with every exclusion and its reason under ``[[coverage.exclude]]`` in the sign-off configuration (signoff/rxe.toml). A four-state reset simulation checks that no valid, ready or phase output is unknown after the resets, on the RTL and again on the final gate netlist with the kit's cell models.
 
 Scan shift is checked on the RTL by a bench of its own (``make scan-clock-sim``). It holds ``test_mode`` at 1 with ``core_clk`` stopped and checks that the core, div2 and div4 trees follow ``scan_clk`` at every phase. It reads the clock mux outputs inside the block, which the sign-off benches may not do, because in scan shift no output but ``scan_out`` has a defined value.
 

@@ -17,7 +17,8 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | bench runs | all pass | 12 of 12 (16 of 16 items) | same run |
 | line and branch coverage of the RTL | at least 90% each | 100%, 100% (1,508 lines and 667 branches, 8 points excluded with their reasons in signoff/rxe.toml) | `make ci-bench` (RTL of abd1df2) |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 90%, 95% (27 of 30, 19 of 20; survivors 3, 16, 24, 104 in the run at 35475e6) | `signoff run`, route-7 |
-| no control output unknown after reset | pass | pass | `make reset-sim`, 4e217fe |
+| no control output unknown after reset | pass | pass | `make reset-sim`, RTL of abd1df2 |
+| the same on the final gate netlist | pass | fail: `evt_valid` and `evt_data` unknown from cycle 71, a four-state artefact of the gates that select `event_push` (signoff/pending) | `make reset-sim-netlist` on route-7's netlist |
 | scan clock trees follow scan_clk in shift | pass | pass (64 of 64 rises on each tree) | `make scan-clock-sim`, 35475e6 |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -28.8 ps (TNS -1.30 ns) | place-10, abd1df2 |
 | core_clk setup after the clock tree and its repair | 0 at sign-off | -53.5 ps | cts-6 |
@@ -40,7 +41,7 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
 | routing check | no marker, open or short | pass | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the cell count (about two and a half times the plan), and the mutant survivors. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the cell count (about two and a half times the plan), the unknown event port in the four-state simulation of the final netlist, and the mutant survivors. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 
@@ -67,4 +68,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), and the utilization and SLVT checks with their damaged counterparts on the placed database.
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make signoff` (every level from a clean checkout to the GDS, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

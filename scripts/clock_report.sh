@@ -10,7 +10,8 @@ fail() {
 
 # ARGUMENTS
 # With --bad FAULTS the faults are applied to the loaded database, and the report must show
-# every miss that the file's "# reports:" lines name.
+# every miss that the file's "# reports: MISS | INSTANCE" lines name, each naming its planted
+# instance, because a clean database can already miss the same target.
 faults=""
 flow=${FLOW:-build/flow}
 database=${CLOCK_DB:-$flow/4_cts.odb}
@@ -79,8 +80,9 @@ seconds=$(( $(date +%s) - start ))
   echo "Latency in ps of the rising edge at register and SRAM clock pins, midway between early and late"
   echo "arrival, from the clock port (core_clk for the divided clocks). Insertion delay is judged on the"
   echo "latest sink at the slow corner. Skew is the spread within a clock, and for a crossing the capture"
-  echo "minus the launch arrival of every register pair that a path joins between core_clk and a divided"
-  echo "clock, judged at both corners. scan_clk has no target."
+  echo "minus the launch arrival of every register pair that a path joins between two functional clocks,"
+  echo "and of every register that drives the enable of a clock gate on another clock (the gate's arrival"
+  echo "taken at its clock pin), judged at both corners. scan_clk has no target."
   for part in $parts; do
     echo
     cat "$work/$part.txt"
@@ -105,8 +107,12 @@ echo "$verdict"
 [ $status -ne 0 ] || { echo "clock_report: the check passed the faults of $faults"; exit 1; }
 planted=$(sed -n 's/^# reports: *//p' "$faults")
 [ -n "$planted" ] || { echo "clock_report: $faults names no misses"; exit 1; }
-printf '%s\n' "$planted" | while read -r miss; do
-  printf '%s\n' "$misses" | grep -q "^$miss [0-9]" || { echo "clock_report: the miss '$miss' was not reported"; exit 1; }
+printf '%s\n' "$planted" | while read -r line; do
+  miss=${line%% | *}
+  instance=${line#* | }
+  [ "$miss" != "$line" ] || { echo "clock_report: '$line' names no instance"; exit 1; }
+  printf '%s\n' "$misses" | grep "^$miss [0-9]" | grep -qF "$instance" \
+    || { echo "clock_report: the miss '$miss' at $instance was not reported"; exit 1; }
 done || exit 1
 echo "clock_report: the check failed on $faults as it must"
 exit 0

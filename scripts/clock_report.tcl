@@ -117,11 +117,11 @@ foreach clock $clocks {
     set problems {}
     if {$corner eq "slow" && $high > $limit} {
       lappend problems insertion
-      lappend failures [format "%s insertion %.1f ps at %s" $clock $high $corner]
+      lappend failures [format "%s insertion %.1f ps at %s (latest %s)" $clock $high $corner $latest]
     }
     if {$skew > $skew_limit} {
       lappend problems skew
-      lappend failures [format "%s skew %.1f ps at %s" $clock $skew $corner]
+      lappend failures [format "%s skew %.1f ps at %s (earliest %s, latest %s)" $clock $skew $corner $earliest $latest]
     }
     if {[llength $problems]} {
       set result "FAIL [join $problems { and }]"
@@ -144,51 +144,86 @@ foreach divider $divider_arrivals {
 }
 
 # CROSSINGS
-# Every register pair between core_clk and a divided clock that a timing path joins: the
-# launching sinks in the fan-in of each divided register's data pins, and the capturing sinks
-# in the fan-out of its outputs.
+# Every register pair between two functional clocks that a timing path joins, and every pair of
+# a register and a clock gate whose enable it drives: the launching sinks in the fan-in of each
+# divided register's data pin and gate enable, and the capturing sinks and gates in the fan-out
+# of each divided register's outputs. A gate's arrival is taken at its clock pin, where its
+# enable is checked. Gate pairs are listed apart, because a gate is no sink of the tree.
 if {$mode eq "func"} {
-  set core_arrival [dict create]
-  foreach sink [dict get $sinks core_clk] {
-    dict set core_arrival {*}$sink
-  }
-  puts $report ""
-  puts $report [format "%-22s %7s %9s %9s %10s  %s" crossing pairs "min skew" "max skew" "skew limit" "worst pair (launch -> capture)"]
-  foreach clock {div2_clk div4_clk} {
-    set divided_arrival [dict create]
+  set arrival [dict create]
+  foreach clock $clocks {
+    dict set arrival "$clock register" {}
+    dict set arrival "$clock gate" {}
     foreach sink [dict get $sinks $clock] {
-      dict set divided_arrival {*}$sink
+      dict set arrival "$clock register" {*}$sink
     }
+  }
 
-    set pairs [dict create]
-    foreach pin [all_registers -clock $clock -data_pins] {
-      set capture [get_full_name [$pin instance]]
-      if {![dict exists $divided_arrival $capture]} continue
-      foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        if {[$start is_top_level_port]} continue
-        set launch [get_full_name [$start instance]]
-        if {[dict exists $core_arrival $launch]} {
-          dict set pairs "core_clk -> $clock" [list $launch $capture] \
-            [expr {[dict get $divided_arrival $capture] - [dict get $core_arrival $launch]}]
+  set gate_enables [dict create]
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set gate [get_full_name $cell]
+    foreach clock [lsort -unique [lmap object [get_property $pin clocks] {get_name $object}]] {
+      if {$clock ni $clocks} continue
+      set value [latency $pin $clock]
+      if {$value eq ""} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
+      dict set arrival "$clock gate" $gate $value
+      dict lappend gate_enables $clock [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+    }
+  }
+
+  set pairs [dict create]
+  foreach clock {div2_clk div4_clk} {
+    set captures [list register [all_registers -clock $clock -data_pins]]
+    if {[dict exists $gate_enables $clock]} {
+      lappend captures gate [dict get $gate_enables $clock]
+    }
+    foreach {kind pins} $captures {
+      set suffix [expr {$kind eq "gate" ? " gates" : ""}]
+      foreach pin $pins {
+        set capture [get_full_name [$pin instance]]
+        if {![dict exists $arrival "$clock $kind" $capture]} continue
+        set capture_time [dict get $arrival "$clock $kind" $capture]
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          if {[$start is_top_level_port]} continue
+          set launch [get_full_name [$start instance]]
+          foreach source $clocks {
+            if {$source ne $clock && [dict exists $arrival "$source register" $launch]} {
+              dict set pairs "$source -> $clock$suffix" [list $launch $capture] \
+                [expr {$capture_time - [dict get $arrival "$source register" $launch]}]
+            }
+          }
         }
       }
     }
+
     foreach pin [all_registers -clock $clock -output_pins] {
       set launch [get_full_name [$pin instance]]
-      if {![dict exists $divided_arrival $launch]} continue
+      if {![dict exists $arrival "$clock register" $launch]} continue
+      set launch_time [dict get $arrival "$clock register" $launch]
       foreach end [get_fanout -from $pin -endpoints_only -flat] {
         if {[$end is_top_level_port]} continue
         set capture [get_full_name [$end instance]]
-        if {[dict exists $core_arrival $capture]} {
-          dict set pairs "$clock -> core_clk" [list $launch $capture] \
-            [expr {[dict get $core_arrival $capture] - [dict get $divided_arrival $launch]}]
+        foreach {kind suffix} {register "" gate " gates"} {
+          if {[dict exists $arrival "core_clk $kind" $capture]} {
+            dict set pairs "$clock -> core_clk$suffix" [list $launch $capture] \
+              [expr {[dict get $arrival "core_clk $kind" $capture] - $launch_time}]
+          }
         }
       }
     }
+  }
 
-    foreach direction [list "core_clk -> $clock" "$clock -> core_clk"] {
+  puts $report ""
+  puts $report [format "%-28s %7s %9s %9s %10s  %s" crossing pairs "min skew" "max skew" "skew limit" "worst pair (launch -> capture)"]
+  foreach suffix {"" " gates"} {
+    foreach {source target} {core_clk div2_clk div2_clk core_clk core_clk div4_clk div4_clk core_clk div2_clk div4_clk div4_clk div2_clk} {
+      set direction "$source -> $target$suffix"
       if {![dict exists $pairs $direction]} {
-        puts $report [format "%-22s %7d %9s %9s %10.0f  %s" $direction 0 - - $skew_limit "no crossing"]
+        puts $report [format "%-28s %7d %9s %9s %10.0f  %s" $direction 0 - - $skew_limit "no crossing"]
+        puts "FIGURE $mode $corner crossing $direction pairs 0"
         continue
       }
       set worst ""
@@ -211,9 +246,9 @@ if {$mode eq "func"} {
       set result ok
       if {$worst_size > $skew_limit} {
         set result FAIL
-        lappend failures "$direction skew [format %.1f $worst_size] ps at $corner"
+        lappend failures "$direction skew [format %.1f $worst_size] ps at $corner ([lindex $worst 0] -> [lindex $worst 1])"
       }
-      puts $report [format "%-22s %7d %9.1f %9.1f %10.0f  %s, %s -> %s" $direction $count $low $high \
+      puts $report [format "%-28s %7d %9.1f %9.1f %10.0f  %s, %s -> %s" $direction $count $low $high \
         $skew_limit $result [lindex $worst 0] [lindex $worst 1]]
       puts "FIGURE $mode $corner crossing $direction pairs $count min [format %.1f $low] max [format %.1f $high]"
     }

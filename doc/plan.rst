@@ -100,7 +100,7 @@ Input rate: with 4 KiB H2CData PDUs in runs of 16 beats or more on 16 connection
 Size, outline and pins
 ----------------------
 
-The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25 x 46.8 um and one 256x64 at 16.72 x 42 um). Utilization counts standard cells, taps and macros over the core area, and starts at 50%. With about 10,000 um2 of standard cells the core is 116 x 464 um, a 4:1 strip. The outline is fixed at the first synthesis from its measured cell area.
+The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25 x 46.8 um and one 256x64 at 16.72 x 42 um). Utilization counts standard cells, taps and macros over the core area, and starts at 50%. The outline has been frozen since RTL freeze and is no longer derived from a later synthesis. The die is 521.64 x 133.65 um (69,717 um2) and the core 517.32 x 129.33 um, a 4:1 strip. At 50% the core leaves about 16,700 um2 for standard cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -109,22 +109,109 @@ The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25
      - pins
      - layers
      - interfaces
-   * - south (464 um)
+   * - south (521.6 um)
      - 275
      - M5, M7
      - TOE input (272), ``core_clk``, ``scan_clk``, ``div_sync``
-   * - north (464 um)
+   * - north (521.6 um)
      - 1,218
      - M5, M7
      - DMA data, byte enables, address, handshake
-   * - west (116 um)
+   * - west (133.7 um)
      - 294
      - M4, M6
      - AXI4-Lite (114), capsules (75), events (66), phases (2), test and reset (37)
 
-The north edge is the densest: 1,218 pins on two layers give each pin about 0.76 um of edge per layer.
+The north edge is the densest: 1,218 pins on two layers give each pin about 0.86 um of edge per layer.
 
-The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It is set from the first synthesis to whichever value brings the logic cell count nearer 50,000. The first full synthesis (run record *First full synthesis*) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1. Both are about twice the planned size; the causes are in the run record.
+The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It was set from the first synthesis to whichever value brought the logic cell count nearer the requirements' estimate of about 50,000. The first full synthesis (run record *First full synthesis*) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1.
+
+The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about 121,000 logic cells (121,309 after placement in run place-10, RTL of abd1df2), where logic cells leave out buffers, tie cells and hold cells. The table gives each unit of run synth-2 (run record *Unit synthesis*), which ran ``flow/synth.tcl`` with each unit kept as a module of its own at commit 7b5f3fb, with the RTL of abd1df2. Logic cells include flops and clock gates but leave out the 12,538 buffers and tie cells, which the area includes. The first estimates are those of the plan as listed in *First full synthesis*. The required state is what this plan and *Vivianite-RXE interface* store in flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 10 12 44
+
+   * - unit
+     - logic cells
+     - flops
+     - area (um2)
+     - first estimate (cells)
+     - required state (flops)
+   * - clocks and resets
+     - 69
+     - 23
+     - 11
+     - none
+     - 24 (count and its inverted copy, restart count, ``div_sync`` register, phase outputs, early flags, three synchronizers of four flops, all-in-reset flag)
+   * - ingress and context
+     - 29,685
+     - 4,612
+     - 3,820
+     - 8,000
+     - about 4,560 (input register 271, beat store 4 x 256, skid and stage indices 68, parse copy with lane types and start lane 416, open context and two write-back entries of 707 bits with a 72-byte header area each, save register with two byte masks 400, edge-4 residue 256, sweep index 8)
+   * - parse slice
+     - 7,772
+     - 0
+     - 760
+     - 15,500 for these four units
+     - 0 (its fields are held in the ingress and pipe registers)
+   * - digests
+     - 23,786
+     - 96
+     - 2,762
+     - 12,000
+     - 96 (primary data and state terms and the secondary state, 32 bits each)
+   * - rotate and merge
+     - 6,627
+     - 829
+     - 760
+     - in the 15,500
+     - about 830 (rotated first half 256, chunks 2 x 256, rotate amounts and lanes copied per lane group)
+   * - tags
+     - 1,895
+     - 184
+     - 239
+     - in the 15,500
+     - about 180 (tag, connection, offset, length and end of the edge-3 and edge-4 lookups, lookup flags)
+   * - pipeline, own logic
+     - 5,455
+     - 1,862
+     - 847
+     - in the 15,500
+     - about 1,850 (SQE register 512, stage-3 beat 256, edge-5 residue 256, chunk registers with their update copies 164, event words for both tag outcomes about 300, stage-3 and stage-4 fields)
+   * - staging
+     - 44,570
+     - 10,188
+     - 6,389
+     - 10,000
+     - about 9,940 (64 line records of 71 bits, open-line table 16 x 79 with 120 age bits and 32 lookup flags, line queue 405, free map 64, write buffers 8 x 262, DMA output register 1,210, opening copies and offer 205)
+   * - capsules
+     - 8,824
+     - 3,195
+     - 1,515
+     - 2,500
+     - about 3,190 (32 slots with page and connection 1,920, page queue 16 x 52 and its head, fetch queue 3 x 64, SRAM row 64, port word 74, pointers)
+   * - events
+     - 6,827
+     - 2,464
+     - 1,196
+     - 1,500
+     - about 2,470 (32 entries of 64 bits with a closed-line count of 8, port word 65, release delay 32, pointers, counts and line counts 68)
+   * - AXI4-Lite
+     - 2,202
+     - 446
+     - 326
+     - none
+     - about 440 (holding register 128, snapshot 128, page push 53, write data and strobes 36, read data and responses 37, addresses 28, request fields, steps and handshakes)
+   * - total
+     - 137,712
+     - 23,899
+     - 18,626
+     - 49,500
+     - about 23,600
+
+Every unit holds about the flops that its required state needs, so the growth over the estimates comes from that state and its muxes. The estimates left most of it out: the staging line records and write buffers with their 64-to-1 record read, the event queue (2,304 flops against 1,500 cells), the capsule slot pages with their 32-to-1 page read, and the three context slots of the ingress. The two digest engines each align their range to a fixed 32-byte frame through a five-level byte rotator ahead of the XOR tree. Two units hold cells that their function does not explain, about 3,100 in the ingress and 3,400 in the digests (run record *Unit synthesis*). Keeping the units apart costs cells, because no logic is shared or simplified across a boundary. The flat synthesis of the same RTL and script (route-7's) has 120,252 logic cells, 23,686 flops and 16,591 um2, about 13% fewer cells than the sum of the units.
 
 Units
 -----

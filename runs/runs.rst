@@ -246,3 +246,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 after iteration 8
      - 57.44% without fill (151,139 cells)
      - route-7.rst
+   * - synth-2
+     - abd1df2, one slice, units kept as modules
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 18,626 (137,712 logic cells)
+     - synth-2.rst

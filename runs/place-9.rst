@@ -1,7 +1,7 @@
 Ninth placement, RTL after the place-8 changes
 ==============================================
 
-The worst groups of place-8 were shortened in the RTL: the staging unit takes its bank writes, its close decision and the host line of a line opened by chunk 1 from pipe registers, and its open-line lookup compares the update values a cycle ahead and keeps its result while the chunk registers hold; the CRC state selects are registered one-hot in four copies; the firmware hold, the header-byte hold and the edge-4 residue write are registered; the parse copy loads through eight clock gates and stage 1 through one. The event entry now takes the closed-line count three cycles after its push, one cycle later than before, with the same value. Bench, coverage (scripts/coverage.py: 899 of 899 lines, 547 of 547 branches), the reset simulation and mutants (27 of 30, 19 of 20) pass on this RTL.
+The worst groups of place-8 were shortened in the RTL: the staging unit takes its bank writes, its close decision and the host line of a line opened by chunk 1 from pipe registers, and its open-line lookup compares the update values a cycle ahead and keeps its result while the chunk registers hold; the CRC state selects are registered one-hot in four copies; the firmware hold, the header-byte hold and the edge-4 residue write are registered; the parse copy loads through eight clock gates and stage 1 through one. The event entry now takes the closed-line count three cycles after its push, one cycle later than before, with the same value. Bench, coverage (899 of 899 lines and 547 of 547 branches by scripts/coverage.py, which has since been removed in favour of the sign-off command's coverage check), the reset simulation and mutants (27 of 30, 19 of 20) pass on this RTL.
 
 The design was placed from a clean folder with both drives at three threads, in a work tree of this content and the constraints of 48f5735 (build/flow13). Synthesis took 308 s, the floorplan 43 s, global placement 3,143 s and detailed placement with repair 863 s, while a detailed route ran beside it.
 

@@ -41,7 +41,7 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
 | routing check | no marker, open or short | pass | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, about 6,500 cells in the ingress and digest units that their function does not explain (runs/synth-2.rst), the unknown event port in the four-state simulation of the final netlist, and the mutant survivors. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, and the mutant survivors. signoff/pending lists each item with its figure. About 6,500 cells in the ingress and digest units are not explained by their function (runs/synth-2.rst).
 
 ## RTL freeze
 

@@ -422,8 +422,7 @@ module rxe_ingress (
 
   // The port controls below are the same choice written flat: the head beat
   // wants the port unless a higher claim takes it, and a write-back takes
-  // whatever cycle is left. Data and address of a write-back follow the
-  // pick, which is what retires whenever a write-back happens.
+  // whatever cycle is left.
   logic         head_wants;
   logic         idle_retire;
   logic [7:0]   retire_conn;
@@ -438,26 +437,33 @@ module rxe_ingress (
   logic [127:0] ram_context_rdata;
   logic [639:0] ram_tail_rdata;
   logic [127:0] retire_context;
+  logic [BUFFERED-1:0][127:0] retire_source;
   logic [575:0] retire_header;
 
   assign head_wants = head_valid && head_needs_read && (!stage1_valid || (stage1_has_context && !stage1_blocked));
   assign idle_retire = !fw_issue && !stage1_read && !head_wants && |retire_pick;
   assign tail_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !retire_forced;
 
+  // WRITE-BACK SOURCE
+  // One select bit picks the entry for the address and the write data of all
+  // six SRAMs. It is used only with a non-zero pick, and then names the same
+  // entry. The firmware request can change the pick only when both entries
+  // are ready, so the select skips fw_retire_want and starts near the flops.
+  logic retire_second;
+
+  assign retire_second = retire_ready[1] && (!retire_ready[0] || (fw_block && fw_ctx_req && fw_buffer_hit[1]));
+
+  assign retire_conn = retire_second ? slot_conn[2] : slot_conn[1];
+  assign retire_header = retire_second ? slot_header[2] : slot_header[1];
+
   always_comb begin
-    retire_conn = slot_conn[1];
-    retire_context = 128'b0;
-    retire_header = 576'b0;
-    for (int j = 0; j < BUFFERED; j++) begin
-      if (retire_pick[j]) begin
-        retire_conn = slot_conn[j + 1];
-        retire_context = {6'b0, slot_chunk[j + 1], slot_complete[j + 1], slot_crc[j + 1],
+    for (int j = 0; j < BUFFERED; j++)
+      retire_source[j] = {6'b0, slot_chunk[j + 1], slot_complete[j + 1], slot_crc[j + 1],
                           slot_residue_first[j + 1], slot_lane[j + 1], slot_offset[j + 1],
                           slot_data_digest[j + 1], slot_header_digest[j + 1], slot_state[j + 1]};
-        retire_header = slot_header[j + 1];
-      end
-    end
   end
+
+  assign retire_context = retire_source[retire_second];
 
   always_comb begin
     ram_ce = sweep_active || fw_issue || stage1_read || head_wants || |retire_pick;
@@ -483,16 +489,13 @@ module rxe_ingress (
       tail_addr = retire_conn;
     else
       tail_addr = head_conn;
-    if (sweep_active) begin
+    if (sweep_active)
       ram_context_wdata = 128'b0;
-      ram_tail_wdata = 640'b0;
-    end else if (fw_issue) begin
+    else if (fw_issue)
       ram_context_wdata = fw_ctx_wdata;
-      ram_tail_wdata = {64'b0, retire_header};
-    end else begin
+    else
       ram_context_wdata = retire_context;
-      ram_tail_wdata = {64'b0, retire_header};
-    end
+    ram_tail_wdata = sweep_active ? 640'b0 : {64'b0, retire_header};
   end
 
   rxe_sram_256x128 u_ctx_ram (
@@ -729,10 +732,10 @@ module rxe_ingress (
   // SLOT MOVES
   // A new connection at the parse stage pushes the open context into a free
   // buffer entry, or swaps with the entry that already holds the new one.
-  // Every slot's next value is formed twice, for a cycle that keeps the open
+  // The narrow slot fields are formed twice, for a cycle that keeps the open
   // context and for one that switches it, because the advance decision comes
   // late from the parse and drives every slot bit. It only picks one of the
-  // two at the flops.
+  // two at the flops. The headers pick first (SLOT HEADERS).
   logic                open_switch;
   logic                parse_write;
   logic [BUFFERED-1:0] switch_target;
@@ -837,7 +840,6 @@ module rxe_ingress (
   logic [1:0][SLOTS-1:0][31:0]    move_crc;
   logic [1:0][SLOTS-1:0]          move_complete;
   logic [1:0][SLOTS-1:0][58:0]    move_chunk;
-  logic [1:0][SLOTS-1:0][575:0]   move_header;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -853,13 +855,11 @@ module rxe_ingress (
       move_crc[m][0] = slot_crc[0];
       move_complete[m][0] = slot_complete[0];
       move_chunk[m][0] = slot_chunk[0];
-      move_header[m][0] = landed_header[0];
       if (m == 1 && !stage1_buffered) begin
         move_valid[m][0] = 1'b1;
         move_conn[m][0] = stage1_conn;
         {move_chunk[m][0], move_complete[m][0], move_crc[m][0], move_residue_first[m][0], move_lane[m][0],
          move_offset[m][0], move_data_digest[m][0], move_header_digest[m][0], move_state[m][0]} = ram_context_rdata[121:0];
-        move_header[m][0] = ram_tail_rdata[575:0];
       end else if (m == 1) begin
         for (int j = 0; j < BUFFERED; j++) begin
           if (stage1_buffer_hit[j]) begin
@@ -874,7 +874,6 @@ module rxe_ingress (
             move_crc[m][0] = slot_crc[j + 1];
             move_complete[m][0] = slot_complete[j + 1];
             move_chunk[m][0] = slot_chunk[j + 1];
-            move_header[m][0] = landed_header[j + 1];
           end
         end
       end
@@ -892,7 +891,6 @@ module rxe_ingress (
         move_crc[m][j + 1] = slot_crc[j + 1];
         move_complete[m][j + 1] = slot_complete[j + 1];
         move_chunk[m][j + 1] = slot_chunk[j + 1];
-        move_header[m][j + 1] = landed_header[j + 1];
         if (evict_target[m][j]) begin
           move_valid[m][j + 1] = 1'b1;
           move_conn[m][j + 1] = slot_conn[0];
@@ -905,7 +903,6 @@ module rxe_ingress (
           move_crc[m][j + 1] = slot_crc[0];
           move_complete[m][j + 1] = slot_complete[0];
           move_chunk[m][j + 1] = slot_chunk[0];
-          move_header[m][j + 1] = landed_header[0];
         end else if (m == 1 && stage1_buffered && stage1_buffer_hit[j]) begin
           move_valid[m][j + 1] = 1'b0;
         end
@@ -1065,7 +1062,6 @@ module rxe_ingress (
   logic [1:0][SLOTS-1:0][31:0]  final_crc;
   logic [1:0][SLOTS-1:0]        final_complete;
   logic [1:0][SLOTS-1:0][58:0]  final_chunk;
-  logic [1:0][SLOTS-1:0][575:0] final_header;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -1074,7 +1070,6 @@ module rxe_ingress (
         final_crc[m][k] = move_crc[m][k];
         final_complete[m][k] = move_complete[m][k];
         final_chunk[m][k] = move_chunk[m][k];
-        final_header[m][k] = move_header[m][k];
         if (late_target[m][k]) begin
           final_crc[m][k] = late_crc;
           if (late_stop)
@@ -1083,8 +1078,6 @@ module rxe_ingress (
             final_complete[m][k] = late_complete;
           if (late_chunk_write)
             final_chunk[m][k] = late_chunk;
-          if (late_residue_write)
-            final_header[m][k][511:256] = late_residue;
         end
       end
     end
@@ -1109,7 +1102,6 @@ module rxe_ingress (
       slot_crc <= final_crc[1];
       slot_complete <= final_complete[1];
       slot_chunk <= final_chunk[1];
-      slot_header <= final_header[1];
     end else begin
       slot_conn <= move_conn[0];
       slot_header_digest <= move_header_digest[0];
@@ -1121,8 +1113,34 @@ module rxe_ingress (
       slot_crc <= final_crc[0];
       slot_complete <= final_complete[0];
       slot_chunk <= final_chunk[0];
-      slot_header <= final_header[0];
     end
+  end
+
+  // SLOT HEADERS
+  // The headers are too wide to build for both move cases, so each slot
+  // picks its source on one-bit selects first and is built once.
+  logic [SLOTS-1:0][575:0] slot_header_next;
+  logic [SLOTS-1:0]        residue_target;
+
+  assign residue_target = late_residue_write ? late_target[open_switch] : '0;
+
+  always_comb begin
+    slot_header_next[0] = landed_header[0];
+    if (open_switch && !stage1_buffered)
+      slot_header_next[0] = ram_tail_rdata[575:0];
+    for (int j = 0; j < BUFFERED; j++) begin
+      if (open_switch && stage1_buffer_hit[j])
+        slot_header_next[0] = landed_header[j + 1];
+      slot_header_next[j + 1] = evict_target[open_switch][j] ? landed_header[0] : landed_header[j + 1];
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      if (residue_target[k])
+        slot_header_next[k][511:256] = late_residue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_header <= slot_header_next;
   end
 
   // LATE READ

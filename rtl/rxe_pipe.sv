@@ -901,10 +901,12 @@ module rxe_pipe #(
     if (rst) begin
       stage4_valid <= 1'b0;
       stage4_sqe <= 1'b0;
+      stage4_tag_request <= 1'b0;
       residue_due <= 1'b0;
     end else begin
       stage4_valid <= stage3_valid;
       stage4_sqe <= stage3_sqe;
+      stage4_tag_request <= stage3_tag_request;
       residue_due <= stage3_valid && stage3_write && stage3_slice[0] && !stage3_write_end
                      && !(pass_used && beat_conn == stage3_conn);
     end
@@ -920,7 +922,6 @@ module rxe_pipe #(
     stage4_engine_slice <= stage3_engine_slice;
     stage4_crc_end <= stage3_crc_end;
     stage4_late_check <= stage3_late_check;
-    stage4_tag_request <= stage3_tag_request;
     stage4_start_known <= stage3_start_known;
     stage4_start_capsule <= stage3_start_capsule;
     stage4_event_count <= stage3_event_count;

@@ -21,10 +21,298 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# TREES
-clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 -sink_clustering_enable \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
+# CLOCK GATES AT THE LEAVES
+# Three quarters of the registers sit behind 231 clock gates of up to 512 registers each,
+# spread over up to 100 um, so each gate needed a tree of its own behind a weak ICGx1 (in
+# cts-6, 110 ps from a staging entry gate's clock pin to its registers). Each gate is split
+# into copies that clock one cluster of at most gate_fanout registers and stand at its centre,
+# so that a gate is the last cell before its registers. The copies share the enable and test
+# enable, and every gate becomes an SLVT ICGx8DC, which drives such a cluster in about 25 ps
+# at the slow corner against 45 ps for an LVT ICGx4.
+set gate_fanout 16
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Halves a set of pins across its longer side until no part exceeds the limit
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  set x0 1e12
+  set x1 -1e12
+  set y0 1e12
+  set y1 -1e12
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend points [list $iterm $x $y]
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low {}
+  set high {}
+  foreach point [lrange $points 0 [expr {$half - 1}]] {
+    lappend low [lindex $point 0]
+  }
+  foreach point [lrange $points $half end] {
+    lappend high [lindex $point 0]
+  }
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+set gate_copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  $gate swapMaster $gate_master
+  set index 0
+  foreach part [split_sinks $loads $gate_fanout] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation {*}[centre_of $part]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "gates: [llength $gates] clock gates, $gate_copies copies added"
+
+# The enables and test enables now reach more pins, so their nets are repaired again with the
+# test inputs released from case analysis.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# ROOT BUFFERS
+# The AO22x2 clock muxes drive long wires poorly (150 ps of slew), so each gets a BUFx24
+# beside it that drives the trunk or tree.
+set roots {}
+set root_nets {}
+foreach {mux name} {u_clocks/u_mux_core/u_mux core u_clocks/u_mux_div2/u_mux div2 u_clocks/u_mux_div4/u_mux div4} {
+  set output [get_pins $mux/Y]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst [get_cells $mux]] getLocation] x y
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkroot_$name -net_name clknet_root_$name
+  set root [sta::sta_to_db_net [get_nets -of_objects $output]]
+  lappend roots $root
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set root_nets $name [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
+# TRUNKS
+# Each clock's sinks are split into columns of equal width over their span along the strip.
+# Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs
+# up to a centre node, which the root buffer at the clock pins drives over a spine. Every
+# node sits midway between its two children, so both branches below it have the same wire.
+# The taps and the level above them are SLVT inverters, about half the delay of a buffer,
+# and the nodes further up, which drive the long wires, are buffers. The taps then feed the
+# tree builder, which works only within its column.
+set trunk_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
+set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set core_box [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+# A point inside a macro moves to the nearest point outside it, one row clear of its edge.
+proc clear_of_macros {x y} {
+  global macro_boxes
+  set margin 1500
+  foreach box $macro_boxes {
+    if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin} continue
+    if {$y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} continue
+    set moves [list \
+      [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+      [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
+    set best ""
+    set best_distance -1
+    foreach move $moves {
+      lassign $move mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $move
+        set best_distance $distance
+      }
+    }
+    return [clear_of_macros {*}$best]
+  }
+  return [list $x $y]
+}
+
+set trunk_count 0
+proc trunk_node {master x y loads} {
+  global block trunk_count
+  lassign [clear_of_macros $x $y] x y
+  set inst [odb::dbInst_create $block $master clktrunk_$trunk_count]
+  set net [odb::dbNet_create $block clknet_trunk_$trunk_count]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr trunk_count
+  return $inst
+}
+
+# Builds the trunk below a root net over the given number of columns (a power of two) and
+# returns the tap nets.
+proc build_trunk {root columns} {
+  global trunk_inverter trunk_buffer
+  set x0 1e12
+  set x1 -1e12
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    lassign [iterm_xy $iterm] x y
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+  }
+  set width [expr {($x1 - $x0 + 1) / double($columns)}]
+  set column_sinks [dict create]
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    dict lappend column_sinks [expr {min($columns - 1, int(($x - $x0) / $width))}] $iterm
+  }
+
+  set level {}
+  set taps {}
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![dict exists $column_sinks $column]} continue
+    set members [dict get $column_sinks $column]
+    set tap [trunk_node [expr {$columns > 1 ? $trunk_inverter : $trunk_buffer}] {*}[centre_of $members] $members]
+    lappend level $tap
+    lappend taps [[$tap findITerm Y] getNet]
+    puts "trunk: [$root getName] column $column, [llength $members] sinks on [$tap getName]"
+  }
+  set master $trunk_inverter
+  while {[llength $level] > 1} {
+    set upper {}
+    foreach {left right} $level {
+      if {$right eq ""} {
+        lassign [$left getLocation] lx ly
+        lappend upper [trunk_node $master $lx $ly [list [$left findITerm A]]]
+        continue
+      }
+      lassign [$left getLocation] lx ly
+      lassign [$right getLocation] rx ry
+      lappend upper [trunk_node $master [expr {($lx + $rx) / 2}] [expr {($ly + $ry) / 2}] \
+        [list [$left findITerm A] [$right findITerm A]]]
+    }
+    set level $upper
+    set master $trunk_buffer
+  }
+  [[lindex $level 0] findITerm A] connect $root
+  return $taps
+}
+
+# Columns of about 65 um, rounded to a power of two, and of at least 64 sinks each
+set tap_nets {}
+foreach name {core div2 div4} {
+  set root [dict get $root_nets $name]
+  set x0 1e12
+  set x1 -1e12
+  set count 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_xy $iterm] x y
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    incr count
+  }
+  set columns 1
+  while {$columns * 65000 < 0.75 * ($x1 - $x0) && $count >= 128 * $columns} {
+    set columns [expr {$columns * 2}]
+  }
+  lappend tap_nets {*}[build_trunk $root $columns]
+}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clktrunk_|clkroot_)} [$inst getName]]} {
+    lappend trunk_nets [[$inst findITerm Y] getNet]
+  }
+}
+puts "trunk: $trunk_count nodes"
+
+# Trunk wires are drawn at twice the width and spacing. Those above the taps are held from
+# the tree builder. Its wire repair is not asked for, since it stops at a held net (RSZ-3006),
+# and no wire below a tap is longer than a column.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {$net ni $tap_nets} {
+    $net setDoNotTouch 1
+  }
+}
+
+# TREES BELOW THE TAPS
+# SLVT buffers, as in the trunk, since every stage of the tree adds to the insertion delay.
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_enable \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30 -macro_clustering_size 6 \
+  -macro_clustering_max_diameter 20
+foreach net $trunk_nets {
+  $net setDoNotTouch 0
+}
 
 # LEAF BUFFERS
 # The tree builder leaves some leaf buffers tens of um from their registers, some across an
@@ -63,20 +351,6 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "cts: $moved leaf buffers moved to their registers"
-
-# ROOT BUFFERS
-# The AO22x2 clock muxes drive the long wire to the tree roots poorly (150 ps of slew), so
-# each gets a BUFx24 beside it. The tree builder skips a net that already has a buffer, hence
-# after the trees.
-set roots {}
-foreach {mux name} {u_clocks/u_mux_core/u_mux core u_clocks/u_mux_div2/u_mux div2 u_clocks/u_mux_div4/u_mux div4} {
-  set output [get_pins $mux/Y]
-  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  lassign [[sta::sta_to_db_inst [get_cells $mux]] getLocation] x y
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clkroot_$name -net_name clknet_root_$name
-  lappend roots [sta::sta_to_db_net [get_nets -of_objects $output]]
-}
 
 # Nets of a tree below its root, through the builder's buffers and inverters but not through
 # clock gates, and the leaf position of each net that clocks a register
@@ -232,22 +506,19 @@ while {$unloaded} {
 }
 puts "scan: $removed unloaded buffers removed"
 
-# LONG TREE WIRES
-# Once routed, the tree nets of route-5 that ran over 100 um took up to three times their
-# estimated delay (clknet_1_0_0_clk_regs: 271 um to four loads, 148 ps at the fast corner
-# against 46 ps), which spread the port registers 172 ps around their mean arrival. Buffers
-# now split every tree wire over 60 um (141 nets and 309 buffers on place-9's tree), so that
-# the placement estimate that balancing works from is closer to the routed delay.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
-
 # BALANCING
 # The tree builder balances the gated branches against the free ones with delay buffers on the
 # register tree's root, which left 150 ps of skew. Its delay buffers are removed, and every
 # subtree is then delayed by whole buffers, as high up as its latest sink allows, so that its
-# latest sink comes within one buffer delay of the latest sink of all three clocks. The
-# registers on a net that also feeds subtrees are delayed apart from them. Three passes are
-# needed because the buffer delays are only estimated.
+# latest sink comes within one buffer delay of its clock's target. The registers on a net that
+# also feeds subtrees are delayed apart from them. Three passes are needed because the buffer
+# delays are only estimated, and the targets are set in the first.
+#
+# Each divided clock's target is its own latest sink. The divided trees start one divider and
+# one clock mux after the core tree, so the core target is its own latest sink but no less than
+# the divided trees' latest less divided_lead, which keeps the crossing registers within the
+# 80 ps skew target with the core clock at most that much earlier.
+set divided_lead 60.0
 set delay_count 0
 set node_cell BUFx4_ASAP7_75t_L       ;# in front of a tree buffer or clock gate
 set node_step 25.0                     ;# ps at the slow corner
@@ -425,16 +696,21 @@ foreach pass {1 2 3} {
   array unset children
   array unset sinks
   array unset range
-  set latest -1e9
+  set highs {}
   foreach root $roots {
     map_tree $root
-    set latest [expr {max($latest, [lindex [subtree_range $root] 1])}]
+    lappend highs [lindex [subtree_range $root] 1]
+  }
+  if {$pass == 1} {
+    lassign $highs core_high div2_high div4_high
+    set targets [list [expr {max($core_high, max($div2_high, $div4_high) - $divided_lead)}] $div2_high $div4_high]
   }
   set before $delay_count
-  foreach root $roots {
-    raise_subtree $root 0.0 $latest
+  foreach root $roots target $targets {
+    raise_subtree $root 0.0 $target
   }
-  puts [format "balancing pass %d: latest sink %.1f ps, %d delay buffers added" $pass $latest [expr {$delay_count - $before}]]
+  puts [format "balancing pass %d: latest sinks %s ps, targets %s ps, %d delay buffers added" $pass \
+    [lmap high $highs {format %.1f $high}] [lmap target $targets {format %.1f $target}] [expr {$delay_count - $before}]]
 }
 
 # STRONG CLOCK DRIVERS ON THE SUPPLY STRAPS
@@ -463,8 +739,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 set snapped 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|clkroot|clkdelay)} [$inst getName]]} continue
-  if {![regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(clkbuf|clkroot|clktrunk|clkdelay)} [$inst getName]]} continue
+  if {![regexp {^(BUFx(12f|16f|24)|INVx13)_} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set centre [expr {$x + $width / 2}]
@@ -482,8 +758,8 @@ puts "supply: [llength $pairs] M5 strap pairs, $snapped strong clock buffers cen
 detailed_placement
 set covering 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|clkroot|clkdelay)} [$inst getName]]} continue
-  if {![regexp {^BUFx(12f|16f|24)_} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(clkbuf|clkroot|clktrunk|clkdelay)} [$inst getName]]} continue
+  if {![regexp {^(BUFx(12f|16f|24)|INVx13)_} [[$inst getMaster] getName]]} continue
   set x [lindex [$inst getLocation] 0]
   foreach pair $pairs {
     if {$pair > $x && $pair < $x + [[$inst getMaster] getWidth]} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import sys
 from collections import deque
 from dataclasses import dataclass, field
@@ -142,6 +143,7 @@ class AxilWrite:
     response: int | None = None
     overlapped: bool = False    # the beats after it are offered while it is served
     limit: int = 0              # core cycles from acceptance to response, 0 for none
+    replay: bool = False        # the word as last read from the entry; of word 0 only bits 3:0 come from data
 
 
 @dataclass
@@ -229,6 +231,10 @@ class Connection:
         self.data_digest = False
         self.window = None          # [event, bytes still to arrive]
         self.ended = None
+        self.bytes_seen = 0         # bytes of the connection accepted, dropped ones too
+        self.bytes_written = 0      # host bytes its PDUs wrote
+        self.cut_at = None          # bytes_seen when a write put it at a PDU start inside a PDU
+        self.header_since_cut = bytearray()
         self.start_pdu()
 
     def start_pdu(self):
@@ -251,8 +257,10 @@ class Model:
         self.pages = deque()
         self.page_lo = 0
         self.holding = [0, 0, 0, 0]
+        self.holding_replay = [None] * 4   # entry whose read gave the word, for words written back
         self.snapshot = [0, 0, 0, 0]
         self.snapshot_masks = [0xFFFFFFFF] * 4
+        self.context_reads = {}            # entry index: its connection as last read
         self.memory = {}
         self.capsules = []
         self.events = []
@@ -295,7 +303,7 @@ class Model:
             self._beat(record)
         elif isinstance(record, AxilWrite):
             self._end_overlap()
-            response = self._write(record.address & 0xFFFC, record.data, record.strobe)
+            response = self._write(record.address & 0xFFFC, record.data, record.strobe, record.replay)
             if record.overlapped:
                 window = self._window(record.address & 0xFFFC)
                 if window is None or window[2] != 3:
@@ -419,12 +427,15 @@ class Model:
 
     def _byte(self, connection, value):
         connection.ended = None
+        connection.bytes_seen += 1
         if connection.state in (CLOSED, STOPPED):
             self._count_dropped(connection)
             return None
         connection.position += 1
         if connection.body is None:
             connection.header.append(value)
+            if connection.cut_at is not None:
+                connection.header_since_cut.append(value)
             connection.header_beats.append(self.beat_index)
             if connection.position == 8:
                 self._common_header(connection)
@@ -600,6 +611,7 @@ class Model:
             if address in self.memory:
                 raise ModelError(f"host byte {address:#x} written twice")
             self.memory[address] = value
+            connection.bytes_written += 1
             body.top_address = address
             body.crc = CRC32C_TABLE[(body.crc ^ value) & 0xFF] ^ (body.crc >> 8)
             self._chunk_byte(body, address, position == body.data_end - 1)
@@ -730,7 +742,7 @@ class Model:
         horizon = self.beat_index - PAGE_STAGE_BEATS
         return sum(1 for beat in self.recent_page_takes if beat > horizon)
 
-    def _write(self, address, data, strobe):
+    def _write(self, address, data, strobe, replay=False):
         if address == REG_PAGE_LO:
             self.page_lo = merge_strobe(self.page_lo, data, strobe) & 0xFFFFF000
             return OKAY
@@ -749,10 +761,21 @@ class Model:
         if window is None:
             return DECERR
         name, index, word = window
-        self.holding[word] = merge_strobe(self.holding[word], data, strobe)
+        if replay:
+            if name != "ctx" or strobe != 0xF:
+                raise ModelError(f"write {address:#06x}: only whole context words can be written back")
+            self.holding[word] = data & 0xF if word == 0 else 0
+            self.holding_replay[word] = index
+        else:
+            self.holding[word] = merge_strobe(self.holding[word], data, strobe)
+            self.holding_replay[word] = None
         if word == 3:
             self.window_served = True
-            if name == "ctx":
+            if any(entry is not None for entry in self.holding_replay):
+                if name != "ctx" or self.holding_replay != [index] * 4:
+                    raise ModelError(f"commit {address:#06x} mixes words read back from an entry with others")
+                self._context_replay(index, self.holding[0] & 0xF)
+            elif name == "ctx":
                 self._context_commit(index)
             else:
                 self.tags[index] = list(self.holding)
@@ -782,6 +805,7 @@ class Model:
                     raise ModelError(f"context {index} read while its stop may still be pending")
                 value = connection.state | connection.header_digest << 2 | connection.data_digest << 3
                 self.snapshot = [value, 0, 0, 0]
+                self.context_reads[index] = self._pending(connection), copy.deepcopy(connection)
                 self.snapshot_masks = list(CTX_WORD_MASKS)
             else:
                 self.snapshot = list(self.tags[index])
@@ -800,14 +824,54 @@ class Model:
         if entry[0] >> 4 or entry[1] or entry[2] or entry[3]:
             raise ModelError(f"context {index} written with internal bits set")
         connection = self.connections[index]
-        if connection.mid_pdu():
-            raise ModelError(f"context {index} written in the middle of a PDU")
         if connection.window is not None:
             raise ModelError(f"context {index} written while its stop may still be pending")
+
+        # A PDU cut short loses the bytes that have not left as a chunk yet.
+        if connection.mid_pdu():
+            for address in self._pending(connection):
+                del self.memory[address]
+            connection.cut_at = connection.bytes_seen
+            connection.header_since_cut = bytearray()
         connection.state = entry[0] & 3
         connection.header_digest = bool(entry[0] >> 2 & 1)
         connection.data_digest = bool(entry[0] >> 3 & 1)
         connection.start_pdu()
+
+    def _pending(self, connection):
+        body = connection.body
+        if body is None or body.chunk is None:
+            return {}
+        first, last = body.chunk
+        return {address: self.memory[address] for address in range(first, last + 1)}
+
+    # The entry as last read brings the connection back as it was then. That is
+    # defined while the bytes since the read left its saved header bytes as
+    # they were: no byte at all, or, after a write to a PDU start, header bytes
+    # that repeat the saved ones and no host byte written.
+    def _context_replay(self, index, bits):
+        if index not in self.context_reads:
+            raise ModelError(f"context {index} written back without a read")
+        pending, saved = self.context_reads[index]
+        connection = self.connections[index]
+        if connection.window is not None:
+            raise ModelError(f"context {index} written while its stop may still be pending")
+        repeated = saved.header.startswith(connection.header_since_cut)
+        if connection.bytes_seen != saved.bytes_seen and (connection.cut_at != saved.bytes_seen or not repeated
+                                                         or connection.bytes_written != saved.bytes_written):
+            raise ModelError(f"context {index} written back after its bytes moved on since the read")
+        restored = copy.deepcopy(saved)
+        restored.bytes_seen = connection.bytes_seen
+        restored.bytes_written = connection.bytes_written
+        restored.cut_at = None
+        restored.header_since_cut = bytearray()
+        restored.state = bits & 3
+        restored.header_digest = bool(bits >> 2 & 1)
+        restored.data_digest = bool(bits >> 3 & 1)
+        for address, value in pending.items():
+            if self.memory.setdefault(address, value) != value:
+                raise ModelError(f"host byte {address:#x} of context {index} changed since the read")
+        self.connections[index] = restored
 
     # CHECKS AT THE END
 
@@ -853,7 +917,7 @@ def encode_stim(record):
     elif isinstance(record, AxilWrite):
         value = (KIND_WRITE << 380 | record.address << 364 | record.data << 332
                  | record.strobe << 328 | record.response << 326 | int(record.overlapped) << 297
-                 | record.limit << 280)
+                 | int(record.replay) << 296 | record.limit << 280)
     elif isinstance(record, AxilRead):
         value = (KIND_READ << 380 | record.address << 364 | (record.data & record.mask) << 332
                  | record.mask << 300 | record.response << 298 | int(record.overlapped) << 297
@@ -885,7 +949,7 @@ def decode_stim(line):
                     bool(bits(348, 348)), bits(335, 320))
     if kind == KIND_WRITE:
         return AxilWrite(bits(379, 364), bits(363, 332), bits(331, 328), bits(327, 326),
-                         bool(bits(297, 297)), bits(295, 280))
+                         bool(bits(297, 297)), bits(295, 280), bool(bits(296, 296)))
     if kind == KIND_READ:
         return AxilRead(bits(379, 364), bits(363, 332), bits(331, 300), bits(299, 298), bool(bits(297, 297)),
                         bits(295, 280))

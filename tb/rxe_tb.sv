@@ -383,6 +383,14 @@ module rxe_tb;
   logic [127:0]  holding = '0;
   bit            holding_open = 1'b0;   // a case has filled part of the holding register
 
+  // Context words as the case last read them, and the tracker at each read
+  // of word 0, for an entry that the case writes back
+  logic [31:0]   read_words [logic [15:0]];
+  int            read_offset [256];
+  logic [191:0]  read_header [256];
+  logic [31:0]   read_plen [256];
+  logic [63:0]   read_base [256];
+
   typedef struct packed {
     logic [7:0]  conn;
     logic [15:0] command_id;
@@ -527,7 +535,7 @@ module rxe_tb;
 
   // TRACKER: FIRMWARE COMMITS
   function automatic void track_commit(input logic [15:0] addr, input logic [31:0] data,
-                                       input logic [3:0] strb);
+                                       input logic [3:0] strb, input bit replay = 1'b0);
     logic [31:0] mask;
     int word;
     int index;
@@ -540,6 +548,12 @@ module rxe_tb;
     holding[32*word +: 32] = (holding[32*word +: 32] & ~mask) | (data & mask);
     if (word != 3)
       return;
+    if (addr[15:12] == 4'h1 && replay) begin
+      track_offset[index] = read_offset[index];
+      track_header[index] = read_header[index];
+      track_plen[index] = read_plen[index];
+      track_base[index] = read_base[index];
+    end
     if (addr[15:12] == 4'h1) begin
       track_active[index] = holding[1:0] == 2'd1 || holding[1:0] == 2'd2;
       if (holding[127:4] == '0)
@@ -1492,15 +1506,30 @@ module rxe_tb;
 
   // STIMULUS
   task automatic stim_write(input logic [383:0] record);
-    logic [1:0] resp;
-    bit done;
-    int latency;
+    logic [1:0]  resp;
+    bit          done;
+    int          latency;
+    logic [31:0] data;
     if (!beat_ahead)
       toe_idle();
     if (record[379:366] == ADDR_PAGE_HI[15:2])
       ahead_released = 1'b1;
+
+    // A written-back word is the one last read, with new state and digest bits
+    data = record[363:332];
+    if (record[296]) begin
+      if (!read_words.exists({record[379:366], 2'b00})) begin
+        fail($sformatf("record %0d of case %s writes back %04h, which it never read",
+                       stim_index, case_name, record[379:364]));
+        data = '0;
+      end else if (record[365:364] == 2'd0 && record[367:366] == 2'd0) begin
+        data = {read_words[{record[379:366], 2'b00}][31:4], record[335:332]};
+      end else begin
+        data = read_words[{record[379:366], 2'b00}];
+      end
+    end
     axil_acquire();
-    axil_write(record[379:364], record[363:332], record[331:328], resp, done);
+    axil_write(record[379:364], data, record[331:328], resp, done);
     latency = axil_latency;
     axil_release();
     if (record[379:366] == ADDR_PAGE_HI[15:2])
@@ -1511,9 +1540,9 @@ module rxe_tb;
       fail($sformatf("record %0d of case %s: write to %04h abandoned", stim_index, case_name, record[379:364]));
     else if (resp != record[327:326])
       fail($sformatf("record %0d of case %s: write of %08h to %04h answered %0d, expected %0d",
-                     stim_index, case_name, record[363:332], record[379:364], resp, record[327:326]));
+                     stim_index, case_name, data, record[379:364], resp, record[327:326]));
     if (done && resp == 2'b00)
-      track_commit(record[379:364], record[363:332], record[331:328]);
+      track_commit(record[379:364], data, record[331:328], record[296]);
     if (record[379:376] == 4'h1 || record[379:376] == 4'h2)
       holding_open = record[367:366] != 2'd3;
     access_limit(record, done, latency);
@@ -1525,6 +1554,18 @@ module rxe_tb;
     if (done && limit > 0 && latency > limit && limits_apply())
       fail($sformatf("record %0d of case %s: the access to %04h took %0d core cycles from acceptance to response, over its limit of %0d",
                      stim_index, case_name, record[379:364], latency, limit));
+  endfunction
+
+  function automatic void note_read(input logic [15:0] addr, input logic [31:0] data);
+    int index;
+    index = int'(addr[11:4]);
+    read_words[{addr[15:2], 2'b00}] = data;
+    if (addr[3:2] == 2'd0) begin
+      read_offset[index] = track_offset[index];
+      read_header[index] = track_header[index];
+      read_plen[index] = track_plen[index];
+      read_base[index] = track_base[index];
+    end
   endfunction
 
   task automatic stim_read(input logic [383:0] record);
@@ -1539,6 +1580,8 @@ module rxe_tb;
     latency = axil_latency;
     axil_release();
     access_limit(record, done, latency);
+    if (done && record[379:376] == 4'h1)
+      note_read(record[379:364], data);
     if (stim_abort)
       return;
     if (!done)
@@ -2123,7 +2166,7 @@ module rxe_tb;
         test_cases(names, 100, 0);
       end
       "firmware": begin
-        names = {"firmware", "pages", "page_claims", "overlap"};
+        names = {"firmware", "pages", "page_claims", "overlap", "context_replay"};
         test_cases(names, 100, 0);
       end
       "capsules": begin

@@ -119,8 +119,9 @@ class Case:
 
     # FIRMWARE
 
-    def write(self, address, data, strobe=0xF, expect=OKAY, overlapped=False, limit=0):
-        record = self.add(AxilWrite(address, data & 0xFFFFFFFF, strobe, overlapped=overlapped, limit=limit))
+    def write(self, address, data, strobe=0xF, expect=OKAY, overlapped=False, limit=0, replay=False):
+        record = self.add(AxilWrite(address, data & 0xFFFFFFFF, strobe, overlapped=overlapped, limit=limit,
+                                    replay=replay))
         if expect is not None and record.response != expect:
             raise ModelError(f"{self.name}: write {address:#06x} answers {record.response}, expected {expect}")
         return record
@@ -140,13 +141,21 @@ class Case:
         self.write(base + 8, 0)
         self.write(base + 12, 0)
 
-    def ctx_read(self, conn, state=None, hd=None, dd=None):
+    def ctx_read(self, conn, state=None, hd=None, dd=None, words=1):
         record = self.read(CTX_WINDOW + 16 * conn)
         if state is not None and record.data & 3 != state:
             raise ModelError(f"{self.name}: connection {conn} in state {record.data & 3}, expected {state}")
         if hd is not None and (record.data >> 2 & 3) != (hd | dd << 1):
             raise ModelError(f"{self.name}: connection {conn} digest enables differ")
+        for word in range(1, words):
+            self.read(CTX_WINDOW + 16 * conn + 4 * word)
         return record
+
+    # Every word as last read from the entry, with new state and digest enables
+    def ctx_write_back(self, conn, state, hd=False, dd=False):
+        base = CTX_WINDOW + 16 * conn
+        for word in range(4):
+            self.write(base + 4 * word, state | hd << 2 | dd << 3 if word == 0 else 0, replay=True)
 
     def enable_digests(self, conn, hd=True, dd=True):
         self.ctx_read(conn, RUNNING)
@@ -1155,6 +1164,49 @@ def case_overlap():
 WINDOW_LIMIT = 24
 IN_USE_LIMIT = 40
 BEAT_LIMIT = 16         # core cycles on the port for the first beat after a tag read
+
+
+def case_context_replay():
+    case = Case("context_replay", 2606, "Firmware reads a context entry 31 bytes into an H2CData's data and puts the "
+                "connection at a PDU start. The same header comes again, split with a fill after it, and is refused "
+                "for its DATAO, which stops the connection. Firmware writes back the entry as read, running, and the "
+                "rest of the data completes the first PDU. Once without digests, once with both.")
+    case.push_pages(4)
+    rounds = ((6, 12, False), (7, 13, True))
+    for conn, tag, digests in rounds:
+        case.tag_arm(tag, 4096, conn)
+        case.ctx_write(conn, EXPECTING_ICREQ)
+        case.send(conn, icreq())
+    case.drain()
+    for conn, tag, digests in rounds:
+        if digests:
+            case.enable_digests(conn)
+
+    for conn, tag, digests in rounds:
+        payload = case.random.randbytes(200)
+        pdu = h2c_data(0x60 + conn, tag, 0, payload, digests, digests, last=True)
+        header = 24 + 4 * digests
+        held = header + 31
+        case.send(conn, pdu[:held])
+        case.idle(40)
+        case.ctx_read(conn, RUNNING, words=4)
+        case.ctx_write(conn, RUNNING, digests, digests)
+
+        # The fill differs from every data byte sent so far, so a dropped byte
+        # that reached the host would show.
+        fill = next(value for value in range(256) if value not in payload[:31])
+        repeat = pdu[:header] + bytes([fill]) * 31
+        case.beat(conn, repeat[:header - 1])
+        case.beat(conn, repeat[header - 1:])
+        case.drain()
+        expect_event(case, case.model.events[-1], 6, 7, conn)
+
+        case.ctx_write_back(conn, RUNNING, digests, digests)
+        case.send(conn, pdu[held:])
+        case.drain()
+        expect_event(case, case.model.events[-1], 5, 0, conn)
+        case.tag_read(tag, progress=200)
+    return case.finish()
 
 
 def model_case(name, seed, summary, source):
@@ -2251,6 +2303,7 @@ CASES = {
     "staging_fill": case_staging_fill,
     "event_wrap": case_event_wrap,
     "overlap": case_overlap,
+    "context_replay": case_context_replay,
     "invalidated_tag_reuse": case_invalidated_tag_reuse,
     "capsule_header_digest": case_capsule_header_digest,
     "error_event_order": case_error_event_order,

@@ -272,8 +272,43 @@ def test_beat_overtaking_a_context_commit_is_refused():
         send(model, 0, capsule(bytes(64)))
 
 
+def write_back_entry(model, conn):
+    for word in range(4):
+        model.step(AxilWrite(rxe_ref.CTX_WINDOW + 16 * conn + 4 * word, rxe_ref.RUNNING if word == 0 else 0,
+                             replay=True))
+
+
+def test_entry_written_back_resumes_the_pdu_it_was_read_in():
+    model = running_model()
+    arm(model, 1, 4096, 0)
+    pdu = h2c_data(1, 1, 0, bytes(range(100)), 0, 0)
+    send(model, 0, pdu[:40])
+    for word in range(4):
+        read(model, rxe_ref.CTX_WINDOW + 4 * word)
+    write_entry(model, rxe_ref.CTX_WINDOW, 0, [rxe_ref.RUNNING, 0, 0, 0])
+    assert tag_base(1) not in model.memory
+    send(model, 0, pdu[:24])
+    assert last_event(model) == (6, 7)
+    write_back_entry(model, 0)
+    send(model, 0, pdu[40:])
+    assert last_event(model) == (5, 0)
+    assert bytes(model.memory[tag_base(1) + k] for k in range(100)) == bytes(range(100))
+
+
+def test_entry_written_back_after_another_header_is_refused():
+    model = running_model()
+    arm(model, 1, 4096, 0)
+    send(model, 0, h2c_data(1, 1, 0, bytes(100), 0, 0)[:40])
+    read(model, rxe_ref.CTX_WINDOW)
+    write_entry(model, rxe_ref.CTX_WINDOW, 0, [rxe_ref.RUNNING, 0, 0, 0])
+    send(model, 0, h2c_data(2, 1, 16, bytes(100), 0, 0)[:24])
+    with pytest.raises(ModelError):
+        write_back_entry(model, 0)
+
+
 def test_new_record_fields_survive_encoding():
     records = [Beat(3, b"abc", limit=17), AxilWrite(0x100C, 5, overlapped=True, limit=40, response=0),
+               AxilWrite(0x1004, 0, response=0, replay=True),
                AxilRead(0x2000, 7, 0xFFFFFFFF, 0, overlapped=True, limit=33),
                rxe_ref.Hold(300, port=2, stall=True)]
     for record in records:

@@ -143,7 +143,7 @@ Each connection has a context entry (see Registers) whose state field decides wh
      - stopped
      - dropped with no event; set by the block after a fatal error or an H2CTermReq
 
-Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes. A write whose internal bits are neither 0 nor the value last read from that entry has no defined outcome.
+Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes. Inside a PDU such a write drops the payload bytes that have not yet left in a chunk, and the cut PDU has no event. A write that brings back the internal bits last read from the entry returns the connection to the point of that read, with the state and digest enables that it writes. This is defined while the bytes since the read leave the saved header bytes as they were: no byte of the connection has been accepted since, or a write with internal bits 0 came after the read with no byte of the connection between them, and the bytes after that write repeat the start of the saved header and write no payload. When the read fell inside a PDU, the write must also keep the digest enables that were read, because the PDU's length checks may already rest on them. Any other write whose internal bits are not 0 has no defined outcome.
 
 Firmware writes a context entry only while the connection is closed or stopped, or between the ICReq event and its ICResp, when the host sends nothing on the connection (the NVMe/TCP rule). The write then never meets a PDU in progress. A write at any other time still lands as section Requests that meet describes, and the bytes that follow it are parsed from the state that it wrote.
 

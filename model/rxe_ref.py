@@ -860,6 +860,8 @@ class Model:
         if connection.bytes_seen != saved.bytes_seen and (connection.cut_at != saved.bytes_seen or not repeated
                                                          or connection.bytes_written != saved.bytes_written):
             raise ModelError(f"context {index} written back after its bytes moved on since the read")
+        if saved.mid_pdu() and bits >> 2 & 3 != saved.header_digest | saved.data_digest << 1:
+            raise ModelError(f"context {index} written back with other digest enables inside a PDU")
         restored = copy.deepcopy(saved)
         restored.bytes_seen = connection.bytes_seen
         restored.bytes_written = connection.bytes_written

@@ -306,6 +306,16 @@ def test_entry_written_back_after_another_header_is_refused():
         write_back_entry(model, 0)
 
 
+def test_entry_written_back_with_other_digest_enables_inside_a_pdu_is_refused():
+    model = running_model()
+    send(model, 0, capsule(bytes(64))[:40])
+    read(model, rxe_ref.CTX_WINDOW)
+    with pytest.raises(ModelError):
+        for word in range(4):
+            model.step(AxilWrite(rxe_ref.CTX_WINDOW + 4 * word, rxe_ref.RUNNING | 4 if word == 0 else 0,
+                                 replay=True))
+
+
 def test_new_record_fields_survive_encoding():
     records = [Beat(3, b"abc", limit=17), AxilWrite(0x100C, 5, overlapped=True, limit=40, response=0),
                AxilWrite(0x1004, 0, response=0, replay=True),

@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route finish handoff views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco finish handoff views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -64,6 +64,13 @@ route: global-route
 	  flow/route.tcl flow/report.tcl -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
+# ECO
+# Hold, slew and capacitance repaired on the extracted routed database
+eco: route
+	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) \
+	  flow/eco.tcl flow/eco_setup.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco_route.tcl -- \
+	  $(OPENROAD) flow/eco.tcl
+
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file
 # made for this folder, since the LEF paths in it count from the DEF's folder.
@@ -79,8 +86,8 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: route
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_route.odb $(SETUP) \
+finish: eco
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

@@ -65,11 +65,12 @@ route: global-route
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
 # ECO
-# Hold, slew and capacitance repaired on the extracted routed database
+# Hold, slew and capacitance repaired on the routed database with its extracted parasitics, in
+# sessions of one corner and mode each, which flow/eco.tcl runs in turn
 eco: route
-	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) \
-	  flow/eco.tcl flow/eco_setup.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco_route.tcl -- \
-	  $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
+	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl -- \
+	  tclsh flow/eco.tcl
 
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file

@@ -1,9 +1,10 @@
 set flow_dir $::env(FLOW)
-file mkdir $flow_dir/logs
+set threads $::env(THREADS)
+file mkdir $flow_dir/logs $flow_dir/reports
 
-# An openroad session in the background, its log in the flow folder. Closing the channel waits for
-# it and raises an error if it failed.
-proc start {name script settings} {
+# An openroad session in the background, its log in the flow folder. Closing the channel waits
+# for it and raises an error if it failed.
+proc session {name script settings} {
   global flow_dir
   foreach {variable value} $settings {
     set ::env($variable) $value
@@ -12,33 +13,68 @@ proc start {name script settings} {
   return [open |[list openroad -no_init -no_splash -exit $script >& $flow_dir/logs/eco_$name.log] w]
 }
 
-# Timing of one database at each corner and mode. The slow functional session extracts the
-# parasitics that the others read.
+# Timing of one database in each corner and mode. The slow functional session extracts the
+# parasitics that the others read, and the other three share the threads.
 proc check {label odb spef} {
+  global threads
   set database [list ECO_LABEL $label ECO_DB $odb ECO_SPEF $spef]
-  close [start ${label}_SS_func flow/eco_check.tcl [concat $database ECO_CORNER SS ECO_MODE func ECO_EXTRACT 1]]
+  close [session ${label}_SS_func flow/eco_check.tcl \
+    [concat $database ECO_CORNER SS ECO_MODE func ECO_EXTRACT 1 THREADS $threads]]
   set sessions {}
   foreach {corner mode} {SS shift FF func FF shift} {
-    lappend sessions [start ${label}_${corner}_$mode flow/eco_check.tcl \
-      [concat $database ECO_CORNER $corner ECO_MODE $mode ECO_EXTRACT 0]]
+    lappend sessions [session ${label}_${corner}_$mode flow/eco_check.tcl \
+      [concat $database ECO_CORNER $corner ECO_MODE $mode ECO_EXTRACT 0 THREADS [expr {max(1, $threads / 3)}]]]
   }
-  foreach session $sessions {
-    close $session
-  }
-}
-
-# BEFORE
-check 5_2_eco_before $flow_dir/5_route.odb $flow_dir/5_route.spef
-
-# HOLD AT THE FAST CORNER, SLEW AND ROUTING AT THE SLOW ONE
-close [start hold flow/eco_hold.tcl {}]
-close [start route flow/eco_route.tcl {}]
-
-# AFTER
-check 5_2_eco $flow_dir/5_2_eco.odb $flow_dir/5_2_eco.spef
-foreach label {5_2_eco_before 5_2_eco} {
-  foreach name {SS_func SS_shift FF_func FF_shift} {
-    puts [read [set channel [open $flow_dir/reports/${label}_$name.txt]]]
+  foreach channel $sessions {
     close $channel
   }
 }
+
+proc figures {name} {
+  global flow_dir
+  set channel [open $flow_dir/$name.figures]
+  set values [dict create {*}[read $channel]]
+  close $channel
+  return $values
+}
+
+# BEFORE
+set before 5_2_eco_before
+check $before $flow_dir/5_route.odb $flow_dir/$before.spef
+
+# HOLD PLAN AT THE FAST CORNER, EDITS AT THE SLOW ONE
+set database [list ECO_LABEL $before ECO_DB $flow_dir/5_route.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
+close [session hold flow/eco_hold.tcl $database]
+close [session edit flow/eco_edit.tcl $database]
+close [session route flow/eco_route.tcl $database]
+
+# AFTER
+set after 5_2_eco
+check $after $flow_dir/5_2_eco.odb $flow_dir/$after.spef
+
+# SUMMARY
+# Setup counts register and port endpoints together. Times in ps, except TNS in ns.
+set summary [open $flow_dir/reports/5_2_eco.txt w]
+puts $summary [format "%-6s %-6s %-22s %12s %12s" corner mode figure before after]
+foreach {corner mode} {SS func SS shift FF func FF shift} {
+  set rows {}
+  foreach label [list $before $after] {
+    set values [figures ${label}_${corner}_$mode]
+    dict set rows "setup WNS" $label [expr {min([dict get $values setup_wns], [dict get $values output_setup_wns])}]
+    dict set rows "setup TNS (ns)" $label [format %.2f [expr {([dict get $values setup_tns] + [dict get $values output_setup_tns]) / 1000.0}]]
+    dict set rows "setup endpoints" $label [expr {[dict get $values setup_count] + [dict get $values output_setup_count]}]
+    dict set rows "hold WNS" $label [dict get $values hold_wns]
+    dict set rows "hold endpoints" $label [dict get $values hold_count]
+    dict set rows "output hold WNS" $label [dict get $values output_hold_wns]
+    dict set rows "output hold endpoints" $label [dict get $values output_hold_count]
+    dict set rows "slew violations" $label [dict get $values slew]
+    dict set rows "capacitance violations" $label [dict get $values capacitance]
+  }
+  dict for {figure values} $rows {
+    puts $summary [format "%-6s %-6s %-22s %12s %12s" $corner $mode $figure [dict get $values $before] [dict get $values $after]]
+  }
+}
+close $summary
+set channel [open $flow_dir/reports/5_2_eco.txt]
+puts [read $channel]
+close $channel

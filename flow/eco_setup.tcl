@@ -32,75 +32,67 @@ proc gate_timed_liberty_files {corner} {
 # clock takes the slow corner's latency up to its divider at the fast corner too. With the shift
 # constraints read into a second mode of one session, the timer aborted in its reference-pin
 # input delays, so each mode has a session of its own as well.
-proc read_corner {corner odb} {
+# The parasitics are read ahead of the constraints, which place the port budgets at the
+# register nearest the mean clock arrival. With extract set, they are extracted first.
+proc read_corner {corner odb spef mode {extract 0}} {
+  global platform_dir
   define_corners $corner
   foreach file [gate_timed_liberty_files $corner] {
     read_liberty -corner $corner $file
   }
   read_db $odb
+  if {$extract} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/rxe_$mode.sdc
 }
 
-# Pin and slack pairs from a table that a check session wrote
+# Pin and value pairs from a table that another session wrote
 proc read_table {file} {
   set pairs {}
   set channel [open $file]
   foreach line [split [string trim [read $channel]] \n] {
-    lappend pairs {*}[split $line \t]
+    if {$line ne ""} {
+      lappend pairs {*}[split $line \t]
+    }
   }
   close $channel
   return $pairs
 }
 
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
-# The masters are those recorded before the edits.
-proc place_new_cells {masters} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+proc write_table {file pairs} {
+  set channel [open $file w]
+  foreach {name value} $pairs {
+    puts $channel "$name\t[format %.2f $value]"
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  close $channel
 }
 
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters $inst [[$inst getMaster] getName]
-  }
-  return $masters
+proc show_report {file} {
+  set channel [open $file]
+  puts [read $channel]
+  close $channel
 }
 
-# Every signal net on a new or resized cell loses its wire, so that the router takes it again.
-proc unroute_changed_nets {masters} {
-  set changed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed $net 1
-      }
-    }
+proc sta_pin {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
   }
-  foreach net [dict keys $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [dict size $changed]
+  return [get_pins $name]
 }
 
-proc open_incremental_routing {} {
-  global min_global_routing_layer max_routing_layer min_clock_layer
-  set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
-  global_route -start_incremental
+# The clock network as it stands: every net that the tree builder marked, and the nets from the
+# divider flops to the clock muxes
+proc clock_nets {} {
+  set nets [lindex [divided_clock_sources] 1]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
 }

@@ -34,10 +34,15 @@ foreach inst [$block getInsts] {
 # The test inputs are released, as in the global route stage, so that scan nets are repaired too.
 set report [open [stage_report 5_2_eco_edit.txt] w]
 unset_case_analysis [get_ports {test_mode scan_en}]
-puts $report "before repair_design: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+# The worst setup slack is printed alongside, to show that the unedited nets keep their parasitics.
+proc electrical {when} {
+  global report
+  puts $report [format "%s repair_design: %d slew and %d capacitance violations, worst setup %.1f ps" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [worst_slack -max]]
+}
+electrical before
 repair_design
-puts $report "after repair_design, edited nets without parasitics: [sta::max_slew_violation_count] slew and\
-  [sta::max_capacitance_violation_count] capacitance violations"
+electrical "after (edited nets without parasitics)"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # HOLD CELLS

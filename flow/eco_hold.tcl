@@ -8,7 +8,10 @@ source flow/eco_setup.tcl
 set label $::env(ECO_LABEL)
 read_corner FF $::env(ECO_DB) $::env(ECO_SPEF) func
 set block [ord::get_db_block]
-set clock_nets [clock_nets]
+set clock_nets [dict create]
+foreach net [clock_nets] {
+  dict set clock_nets $net 1
+}
 
 # HOLD NEED BY ENDPOINT
 # In ps of delay at the fast corner. A delay cell is about 1.9 times slower at the slow corner,
@@ -40,15 +43,15 @@ proc room {name} {
   return [expr {($slack - $setup_guard) / $setup_ratio}]
 }
 
-# A pin that may take a delay cell: a cell input on a data net
+# A pin that may take a delay cell: a cell input on a data net. A port has no slash in its name.
 proc data_input {pin} {
   global clock_nets
-  if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+  if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
     return 0
   }
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  return [expr {$net ne "NULL" && $net ni $clock_nets && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
+  return [expr {$net ne "NULL" && ![dict exists $clock_nets $net] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
 }
 
 # WHERE THE DELAY GOES

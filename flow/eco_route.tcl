@@ -1,0 +1,72 @@
+source flow/setup.tcl
+
+read_db $flow_dir/5_2_eco_edit.odb
+set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The router takes every net without a wire. On a routed block it can stop with DRT-1231, a pin
+# without an access point, on a net that the edits did not touch. The wire of each net named in
+# the message is then destroyed as well, and the router runs again.
+set report [open [stage_report 5_2_eco_route.txt] w]
+set drc_report [stage_report 5_2_eco_drc.rpt]
+set routed 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    set routed 1
+    break
+  }
+  puts $report "detailed route round $round stopped: $message"
+  if {![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set nets {}
+  foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
+    lappend nets [$block findNet $name]
+  }
+  foreach word [regexp -all -inline {\S+/\S+} $message] {
+    set slash [string last / $word]
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string trimright [string range $word [expr {$slash + 1}] end] .,)]]
+      if {$iterm ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set unrouted 0
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  if {!$unrouted} {
+    error "eco_route: no net with a wire named in: $message"
+  }
+  puts $report "  $unrouted nets unrouted as well"
+}
+if {!$routed} {
+  error "eco_route: detailed route stopped three times"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts $report "detailed route done in round $round, $markers markers left"
+
+# FILL
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+close $report
+set channel [open [stage_report 5_2_eco_route.txt]]
+puts [read $channel]
+close $channel
+write_db $flow_dir/5_2_eco.odb

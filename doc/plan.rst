@@ -126,7 +126,7 @@ The north edge is the densest: 1,218 pins on two layers give each pin about 0.86
 
 The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It was set from the first synthesis to whichever value brought the logic cell count nearer the requirements' estimate of about 50,000. The first full synthesis (run record *First full synthesis*) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1.
 
-The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about 121,000 logic cells (121,309 after placement in run place-10, RTL of abd1df2), where logic cells leave out buffers, tie cells and hold cells. The table gives each unit of run synth-2 (run record *Unit synthesis*), which ran ``flow/synth.tcl`` with each unit kept as a module of its own at commit 7b5f3fb, with the RTL of abd1df2. Logic cells include flops and clock gates but leave out the 12,538 buffers and tie cells, which the area includes. The first estimates are those of the plan as listed in *First full synthesis*. The required state is what this plan and *Vivianite-RXE interface* store in flops.
+The 50,000 was an estimate. The flat synthesis of the current RTL (fdc22bc) with ``PARSE_SLICES`` = 1 has 115,038 logic cells (run synth-3), where logic cells leave out buffers, tie cells and hold cells. The last placement, of the RTL of abd1df2, had 121,309 (run place-10). The table gives each unit of run synth-3 (run record *Unit synthesis of the rebuilt ingress*), which ran ``flow/synth.tcl`` on the RTL of fdc22bc with each unit kept as a module of its own. Logic cells include flops and clock gates but leave out the 12,438 buffers and tie cells, which the area includes. The first estimates are those of the plan as listed in *First full synthesis*. The required state is what this plan and *Vivianite-RXE interface* store in flops.
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +145,15 @@ The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about
      - none
      - 24 (count and its inverted copy, restart count, ``div_sync`` register, phase outputs, early flags, three synchronizers of four flops, all-in-reset flag)
    * - ingress and context
-     - 29,685
+     - 26,295
      - 4,612
-     - 3,820
+     - 3,530
      - 8,000
      - about 4,560 (input register 271, beat store 4 x 256, skid and stage indices 68, parse copy with lane types and start lane 416, open context and two write-back entries of 707 bits with a 72-byte header area each, save register with two byte masks 400, edge-4 residue 256, sweep index 8)
    * - parse slice
-     - 7,772
+     - 7,842
      - 0
-     - 760
+     - 778
      - 15,500 for these four units
      - 0 (its fields are held in the ingress and pipe registers)
    * - digests
@@ -161,11 +161,11 @@ The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about
      - 96
      - 2,762
      - 12,000
-     - 96 (primary data and state terms and the secondary state, 32 bits each)
+     - 64 (primary data and state terms, 32 bits each), and the secondary state of 32 with two slices
    * - rotate and merge
-     - 6,627
+     - 6,599
      - 829
-     - 760
+     - 749
      - in the 15,500
      - about 830 (rotated first half 256, chunks 2 x 256, rotate amounts and lanes copied per lane group)
    * - tags
@@ -175,27 +175,27 @@ The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about
      - in the 15,500
      - about 180 (tag, connection, offset, length and end of the edge-3 and edge-4 lookups, lookup flags)
    * - pipeline, own logic
-     - 5,455
+     - 5,466
      - 1,862
-     - 847
+     - 848
      - in the 15,500
      - about 1,850 (SQE register 512, stage-3 beat 256, edge-5 residue 256, chunk registers with their update copies 164, event words for both tag outcomes about 300, stage-3 and stage-4 fields)
    * - staging
-     - 44,570
+     - 44,703
      - 10,188
-     - 6,389
+     - 6,401
      - 10,000
      - about 9,940 (64 line records of 71 bits, open-line table 16 x 79 with 120 age bits and 32 lookup flags, line queue 405, free map 64, write buffers 8 x 262, DMA output register 1,210, opening copies and offer 205)
    * - capsules
      - 8,824
      - 3,195
-     - 1,515
+     - 1,514
      - 2,500
      - about 3,190 (32 slots with page and connection 1,920, page queue 16 x 52 and its head, fetch queue 3 x 64, SRAM row 64, port word 74, pointers)
    * - events
-     - 6,827
+     - 6,826
      - 2,464
-     - 1,196
+     - 1,193
      - 1,500
      - about 2,470 (32 entries of 64 bits with a closed-line count of 8, port word 65, release delay 32, pointers, counts and line counts 68)
    * - AXI4-Lite
@@ -205,13 +205,15 @@ The 50,000 was an estimate. The measured size with ``PARSE_SLICES`` = 1 is about
      - none
      - about 440 (holding register 128, snapshot 128, page push 53, write data and strobes 36, read data and responses 37, addresses 28, request fields, steps and handshakes)
    * - total
-     - 137,712
+     - 134,507
      - 23,899
-     - 18,626
+     - 18,354
      - 49,500
      - about 23,600
 
-Every unit holds about the flops that its required state needs, so the growth over the estimates comes from that state and its muxes. The estimates left most of it out: the staging line records and write buffers with their 64-to-1 record read, the event queue (2,304 flops against 1,500 cells), the capsule slot pages with their 32-to-1 page read, and the three context slots of the ingress. The two digest engines each align their range to a fixed 32-byte frame through a five-level byte rotator ahead of the XOR tree. Two units hold cells that their function does not explain, about 3,100 in the ingress and 3,400 in the digests (run record *Unit synthesis*). Keeping the units apart costs cells, because no logic is shared or simplified across a boundary. The flat synthesis of the same RTL and script (route-7's) has 120,252 logic cells, 23,686 flops and 16,591 um2, about 13% fewer cells than the sum of the units.
+Every unit holds about the flops that its required state needs, so the growth over the estimates comes from that state and its muxes. The estimates left most of it out: the staging line records and write buffers with their 64-to-1 record read, the event queue (2,304 flops against 1,500 cells), the capsule slot pages with their 32-to-1 page read, and the three context slots of the ingress. The two digest engines each align their range to a fixed 32-byte frame through a five-level byte rotator ahead of the XOR tree.
+
+The digest row holds cells that a one-slice build does not use. Only a second parse slice starts a secondary range, so with one slice the pipe holds the secondary count and end lane at 0, and the flat synthesis removes the secondary engine with its state register. A kept unit cannot see those constants and builds the engine in full, about 9,300 of the unit's cells and 32 of its flops. The primary engine is the rest, about 14,500 cells, of which its data path (rotation, byte mask and XOR tree) takes about 9,400 and the count-selected state matrix the remainder. The ingress lost about 3,400 cells when each slot header came to be built once. Keeping the units apart costs cells, because no logic is shared or simplified across a boundary. The flat synthesis of the same RTL and script (synth-3) has 115,038 logic cells, 23,686 flops and 16,232 um2, 14% fewer cells than the sum of the units, and the secondary engine makes up about half of that difference.
 
 Units
 -----

@@ -256,3 +256,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      -
      - 18,626 (137,712 logic cells)
      - synth-2.rst
+   * - synth-3
+     - fdc22bc, one slice, units kept as modules, and flat
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 18,354 (134,507 logic cells); flat 16,232 (115,038 logic cells)
+     - synth-3.rst

@@ -25,7 +25,7 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | hold at FF after the tree | 0 | 0.0 ps (25 endpoints under 10 ps) | cts-6 |
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 606 to 797 ps, 191 ps | `make clock-report` on route-7 with the sign-off SPEF |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 788 ps, 656 ps | same |
-| logic cells | about 50,000 (the requirements' estimate) | 121,309 placed, 122,272 after the tree, per unit in the plan | place-10, cts-6, synth-2 |
+| logic cells | about 50,000 (the requirements' estimate) | 115,038 synthesized (fdc22bc), per unit in the plan; 121,309 placed and 122,272 after the tree (abd1df2) | synth-3; place-10, cts-6 |
 | starting utilization | 50% | 50.17%, 57.44% routed without fill | `make utilization` on route-7 |
 | SLVT share | at most 32% | 1.64% | `make slvt-share` on route-7 |
 | scan shift through 16 chains | every chain | pass (306 to 1583 flops, 1615 shift cycles) | `make scan-shift` on route-7 |
@@ -41,7 +41,7 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
 | routing check | no marker, open or short | pass | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, the mutant survivors, and the missing DMA and AXI4-Lite arcs of the functional timing models. signoff/pending lists each item with its figure. About 6,500 cells in the ingress and digest units are not explained by their function (runs/synth-2.rst).
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, the mutant survivors, and the missing DMA and AXI4-Lite arcs of the functional timing models. signoff/pending lists each item with its figure. In the per-unit table the digest unit carries a secondary engine of about 9,300 cells that only a second parse slice uses. The flat synthesis of the one-slice build removes it (runs/synth-3.rst).
 
 ## RTL freeze
 

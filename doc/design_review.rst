@@ -93,6 +93,112 @@ The plan was reviewed before design work by readers who had only the requirement
      - A beat is accepted only while the free-page queue holds more unclaimed pages than the beats ahead of the page stage.
      - bench run ``test=firmware`` (case pages)
 
+Bay, clock trunk and leaf gates
+-------------------------------
+
+The bay of one channel per SRAM, the clock trunk and the clock gates at the leaves were worked through by one reader who had only the requirements and the changed plan. Rows C1 to C18 give the cases found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``core_clk`` misses its 350 ps insertion on the plan's own budget: about 406 ps at the latest register on placement parasitics, and about 346 ps only if the routed trunk on M6 and M7 saves its full 60 ps.
+     - serious
+     - None within this structure. The plan's budget states the miss and the target stands.
+     - ``make clock-report`` on the routed run (route-8)
+   * - C2
+     - The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output, so ``div4_clk`` reaches 435 to 510 ps against 420 ps. Deriving the divided clocks from the core trunk with enable-gated leaves would remove the offset.
+     - serious
+     - Not taken, since it changes the clock unit of the frozen RTL. The crossing registers are balanced by raising ``core_clk`` to the divided trees' latest less 60 ps.
+     - ``make clock-report`` on route-8 (insertion of each clock and skew at every crossing register)
+   * - C3
+     - The west strip (0 to 28 um) holds the capsule SRAM and the AXI4-Lite, capsule and event logic, more than its area takes at the placement density.
+     - minor
+     - No fence holds that logic in the strip, so the placer spreads it over the west end of the bay top.
+     - layout picture of place-11 (capsule and event flops fill the west end of the bay top)
+   * - C4
+     - The staging band between the banks is 77 to 88% full while the output band above it is 10% full.
+     - minor
+     - The bands are no fences, so the placer fills them together.
+     - ``check_placement`` and global-route overflow of route-8
+   * - C5
+     - Routes east over the SRAMs have only M5 to M7, and the horizontal cut over the bay top runs at 81 to 90% of its tracks.
+     - serious
+     - Each SRAM has a channel of its own, so its pins rise to M5 and M6 before they turn east.
+     - global-route congestion report of route-8
+   * - C6
+     - The tag SRAM, furthest west, is furthest from its logic, so the progress-write loop takes about 890 to 990 ps against 913 ps.
+     - serious
+     - The tag SRAM now stands second from the east end of the bay, beside the context SRAM.
+     - place-11 (run 9), and setup after extraction in route-8
+   * - C7
+     - An SRAM's clock buffer can land on a gated leaf, and the hold-cell budget at the SRAM inputs is not derived.
+     - minor
+     - Each SRAM clock pin has a BUFx8 of its own, hung on the nearest register leaf and balanced with the registers. The hold cells are counted in the channel's area (under 70 um2 of 1,176 um2).
+     - hold at the SRAM inputs in the ECO stage and the sign-off run of route-8
+   * - C8
+     - A crossing register pair shares only about 45 ps of clock path, so the 5% OCV on the unshared tree adds about 40 ps, and the balancing rule for ``core_clk`` only raises it.
+     - serious
+     - The skew at every crossing register is reported against 80 ps, and hold is repaired on the extracted parasitics.
+     - ``make clock-report`` (crossings) and the sign-off hold checks of route-8
+   * - C9
+     - The column rule (about 65 um and at least 64 sinks) does not match where the div2 and div4 sinks lie, at the two ends of their spans.
+     - minor
+     - Columns without sinks get no tap, and the plan gives the columns that the rule made on cts-8.
+     - cts-8 log (trunk lines)
+   * - C10
+     - A one-column tree could end on a single inverter and invert its clock.
+     - minor
+     - The plan states that a one-column tap is a buffer and that the inverters come in pairs. No tree inverts in the code.
+     - ``make scan-clock-sim`` (the three trees follow ``scan_clk``), and the sign-off clock checks
+   * - C11
+     - Splitting the 231 clock gates into about 1,300 copies adds enable loads, area and an equivalence question that the plan does not count.
+     - minor
+     - Each copy has the same enable net, so the function is unchanged, and the enable paths are timed like any other.
+     - sign-off equivalence and setup on route-8, ``make utilization``
+   * - C12
+     - In scan shift the divided trees lose the divider delay, a swing of about 120 ps that moves the DMA output registers ahead of the mean, which is the output hold case in shift.
+     - serious
+     - Output hold in shift is repaired with delay cells in the ECO stage on the extracted parasitics.
+     - ECO stage of route-8 (shift SS and FF output hold) and the sign-off run
+   * - C13
+     - The port budgets assume that insertion lands on target, while the budgets count from the mean arrival at the port registers.
+     - minor
+     - The port registers are checked against their 47 ps spread from the mean.
+     - sign-off clock checks of route-8 (port-register spread)
+   * - C14
+     - The plan gave 269 signal pins per 256x128 SRAM.
+     - note
+     - 267 (8 address, 128 write data, 128 read data, clock, chip enable and write enable), now in the plan.
+     - plan text
+   * - C15
+     - The north pin pitch was stated at twice its value.
+     - note
+     - The plan gives 0.43 um between pins along the edge and 0.86 um on each layer.
+     - plan text, and ``make check-floorplan``
+   * - C16
+     - The Vt rule named LVT clock buffers while the clock section uses SLVT.
+     - note
+     - The Vt rule now names SLVT for the trunk, the buffers below the taps and the clock gates.
+     - plan text, ``make slvt-share``
+   * - C17
+     - The bay leaves only 0.96 um between the last channel and its east edge.
+     - note
+     - Recorded in the plan. No wider channel fits.
+     - ``make check-floorplan``
+   * - C18
+     - About 1,500 scan links between leaves can need hold cells in shift.
+     - minor
+     - The chains are reordered leaf by leaf after the tree (4,164 links between leaves remain on cts-8), and shift hold is repaired in the ECO stage.
+     - shift hold in the ECO stage and the sign-off run of route-8
+
+
 Examined and not taken
 ----------------------
 

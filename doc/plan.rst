@@ -122,7 +122,7 @@ The macros take 16,758 um2 (seven 256x128 at 16.72 x 84 um, four 64x256 at 33.25
      - M4, M6
      - AXI4-Lite (114), capsules (75), events (66), phases (2), test and reset (37)
 
-The north edge is the densest: 1,218 pins on two layers give each pin about 0.86 um of edge per layer.
+The north edge is the densest. Its 1,218 pins stand about 0.43 um apart and alternate between M5 and M7, so each layer has a pin every 0.86 um.
 
 The size parameter is ``PARSE_SLICES`` (1 or 2), the number of PDU boundaries handled in one pass over a beat. It was set from the first synthesis to whichever value brought the logic cell count nearer the requirements' estimate of about 50,000. The first full synthesis (run record *First full synthesis*) gave 117,663 mapped cells with two slices and 107,719 with one, so ``PARSE_SLICES`` is 1.
 
@@ -419,33 +419,61 @@ Floorplan
      - full height
      - AXI4-Lite, events, capsule SRAM at the north-west corner, scan and reset pins
    * - SRAM bay
-     - 28 to 190
-     - 0 to 86
-     - context, five header/tail and tag SRAMs standing on the south edge in mirrored pairs, pins facing shared 12 um channels
+     - 28 to 244
+     - 0 to 88
+     - from west to east the header/tail SRAMs 4 to 0, the tag SRAM and the context SRAM, standing on the south edge with their pins to the east, each with a 14 um channel of its own in front of its pins
    * - bay top
-     - 28 to 190
-     - 86 to 116
+     - 28 to 244
+     - 88 to 134
      - context pipeline, bypass and write-back buffer
    * - datapath
-     - 190 to 464
-     - 0 to 50
+     - 244 to 522
+     - 0 to 67
      - input registers under the TOE pins, parse slices at the west end, digests, rotate and merge in byte lanes 0 to 31 from west to east
    * - staging
-     - 190 to 464
-     - 52 to 100
-     - banks 0 to 3 from west to east under their DMA data pins, write buffers between them
+     - 244 to 522
+     - 67 to 114
+     - banks 0 to 3 from west to east under their DMA data pins (at x = 280, 348, 417 and 486), write buffers between them
    * - output band
-     - 190 to 464
-     - 100 to 116
+     - 244 to 522
+     - 114 to 134
      - div4 output registers under the DMA pins
 
-The TOE control pins sit at the west end of the TOE group next to the bay, because ``toe_conn`` addresses the SRAMs. ``core_clk`` and ``scan_clk`` enter on the south edge near x = 260 um, the centre of the sinks. The header/tail transport from the bay to lanes 16 to 31 crosses up to 300 um and is pipelined over edges 2 to 5. The boundary chain with the bypass loop is the tightest stage, so the context register sits within about 80 um of the parse slices. The SRAM pins (all on the left edge, M4) face channels wide enough for about five hold buffers per input.
+The TOE control pins sit at the west end of the TOE group, in front of the easternmost bay channel, because ``toe_conn`` addresses the SRAMs. ``core_clk`` and ``scan_clk`` enter on the south edge near x = 260 um, the centre of the sinks. The header/tail transport from the bay to lanes 16 to 31 crosses up to 300 um and is pipelined over edges 2 to 5. The boundary chain with the bypass loop is the tightest stage, so the context register sits within about 80 um of the parse slices.
+
+The SRAM pins are all on the left edge, on M4, over the whole 84 um height (read data in the lower half, write data above, address and controls at the top). Route-7 stood the bay SRAMs in mirrored pairs, so that two SRAMs put about 540 pins into one 12 um channel, and the global routes to the header SRAMs ran 1.5 to 2 times longer than the placement estimate. Each SRAM now faces east into a channel of its own. Its 267 signal pins leave on M4 and rise to M5 and M6 in the channel, and M5 to M7 are free over the SRAMs (their obstructions stop at M4), so the routes run east over the SRAMs beside it. At 14 um a channel has about 290 M5 tracks for the 267 pins and 1,176 um2 of area, of which five hold cells on each of the 138 inputs (HB cells of 0.06 to 0.1 um2) take under 70 um2. The context SRAM stands at the east end, nearest the parse slices, because its read data feeds the context register of the boundary chain. With the context SRAM second from the west end, that register was pulled away from the parse slices and placement missed by 166 ps (run place-11). The tag SRAM, whose progress write closes a loop through the context pipeline, stands next to it, and the header/tail SRAMs, whose reads are pipelined over edges 2 to 5, stand west of them. Seven SRAMs with a channel each end 0.96 um short of the bay's east edge at x = 244 um, which leaves no room for a wider channel.
 
 Clock tree, power and test
 --------------------------
 
-- Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider (about 130 ps of source delay), so the core sinks at crossing registers are balanced to the divided ones. SRAM clock pins hang on the register tree. Trunks run on M6 and M7, with a clock wire model of the real layer.
-- The tree builder's own balancing leaves the gated and ungated branches far apart, so its delay buffers are removed and whole subtrees of all three clocks are delayed towards the latest sink, which gives one skew window for the three clocks and needs no separate balancing at crossings. Each clock mux gets a BUFx24 beside it, each SRAM clock pin a BUFx8 of its own on its nearest register leaf, and each leaf buffer goes to the middle of its registers. With the builder's gated trees this puts insertion near 590 ps, so the 350 and 420 ps targets are missed and need a hand-built trunk.
+- Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output.
+- Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the width and spacing and are routed on M4 to M7. Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
+- Clock gates stand at the leaves. The 231 gates of the RTL (``rxe_clock_gate``) drive up to 512 registers over 100 um, so each is split after placement into copies of the same gate, each clocking a cluster of at most 16 registers from its centre, about 1,300 gates in all. Every gate is an SLVT ICGx8DC, which drives its cluster in about 25 ps at SS.
+- The tree builder's own balancing is not used. Each subtree is delayed by whole buffers, as high up as its latest sink allows, towards its clock's target: each divided clock's own latest sink, and for ``core_clk`` its own latest sink but no less than the divided trees' latest less 60 ps, so that the crossing registers stay within the skew target. Each SRAM clock pin has a BUFx8 of its own on its nearest register leaf and is balanced with the registers, so the SRAMs are clocked with the logic around them (route-7 clocked the header SRAMs about 110 ps before their launching registers).
+
+Insertion budget at SS per level, from the probes of this structure on place-10 with placement parasitics and the M5 clock wire model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ps
+   * - clock pin to the core mux output (AO22x2)
+     - 45
+   * - root buffer and spine
+     - 30
+   * - trunk centre and first level (BUFx24, 130 um branches)
+     - 95
+   * - second level and tap (INVx13)
+     - 40
+   * - tree builder below the tap (two or three BUFx24 levels)
+     - 80 to 120
+   * - clock gate copy and its cluster
+     - 25 to 60
+   * - ``core_clk`` at the registers
+     - 315 to 390
+
+The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`` before balancing, so the 350 ps target is not reached on placement parasitics. The estimate takes every clock wire at the M5 values (19 ohm/um). Where the trunk wires take M6 and M7 at twice the width, they have about a third of that resistance, which is worth up to about 60 ps on the trunk, while the short wires below the taps route on M4 and M5 and come out near the estimate. Whether the targets are met is read from the routed and extracted tree.
 - Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner.
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 
@@ -457,7 +485,7 @@ Clock tree, power and test
   - the page, slot, row and word registers of the capsule unit, the event entries, and the event port word on a pop, so that ``evt_ready`` drives one gate enable rather than 64 load enables
 
   The skid entries and stage 2 hold a store index in place of the beat and load through plain enables. So does the line records' last byte, whose enable comes from the join decision too late for a gate.
-- Vt: LVT first (flops and clock buffers), RVT and SLVT for repair, SLVT at most 32% of cells.
+- Vt: LVT first (flops), SLVT for the trunk, the buffers below the taps and the clock gates, RVT and SLVT for repair, SLVT at most 32% of cells.
 - Power grid: M1 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 rails, and upper straps to the block's supply pins on the top straps. Static IR drop is at most 3% per rail with 2.0 mW per 256x128, 1.5 mW per 64x256 and 1.0 mW per 256x64. The block takes its whole 3% here; the chip budgets its own drop above the block's pins.
 - Scan: 16 chains of SDFH flops, stitched by placement. SDFH has only QN, so chains invert. After the clock tree each chain is reordered to visit its registers leaf by leaf, beginning with the leaf of its first register and, where that differs, ending with the leaf of its last, so that only links between leaves can need hold cells. Spare cells, about 1% of the logic, are spread over the datapath and the bay.
 

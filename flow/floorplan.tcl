@@ -25,26 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is a 4:1 strip, sized so that cells, taps and macros fill half of it. Taps come at
-# both ends of every row and every 50 um along it. The die adds a margin around the core, so
-# that the outer rails and their vias lie inside it and no supply shape reaches the edge.
+# Frozen at RTL freeze: a 4:1 strip sized so that cells, taps and macros of the first full
+# synthesis filled half of the core. The die adds a margin around the core, so that the outer
+# rails and their vias lie inside it and no supply shape reaches the edge.
 set row_height 0.27
-set site_width 0.054
-set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_height [expr {round(sqrt($core_area / 4.0) / $row_height) * $row_height}]
-  set core_width [expr {round(4.0 * $core_height / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (2 + int($core_width / 50.0))}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
-}
-set core_width [format %.3f $core_width]
-set core_height [format %.3f $core_height]
-set die_width [format %.3f [expr {$core_width + 2 * $core_margin}]]
-set die_height [format %.3f [expr {$core_height + 2 * $core_margin}]]
-set core_right [format %.3f [expr {$core_width + $core_margin}]]
-set core_top [format %.3f [expr {$core_height + $core_margin}]]
+set die_width 521.64
+set die_height 133.65
+set core_right [format %.3f [expr {$die_width - $core_margin}]]
+set core_top [format %.3f [expr {$die_height - $core_margin}]]
+set core_width [format %.3f [expr {$core_right - $core_margin}]]
+set core_height [format %.3f [expr {$core_top - $core_margin}]]
 puts "floorplan: cells $cell_area um2, macros $macro_area um2, core $core_width x $core_height um"
 
 initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
@@ -70,10 +60,13 @@ proc place_sram {inst x y orientation} {
 }
 
 # SRAM BAY
-# Context, header/tail and tag SRAMs stand on the south edge. Pairs are mirrored so that the
-# pins of both (left edge, M4) face one shared channel. The context SRAM comes last, facing
-# east into the parse slices, and the tag SRAM next to it.
-set bay {}
+# The context, header/tail and tag SRAMs stand on the south edge, each with its pins (left
+# edge, M4) turned east towards the ingress logic and a channel of its own in front of them.
+# The context SRAM comes nearest the datapath, since its read data feeds the context register
+# that the parse slices read in the boundary chain; the tag SRAM, whose progress write closes a
+# loop through the context pipeline, is next, and the five header/tail SRAMs, whose reads are
+# pipelined over edges 2 to 5, stand west of them.
+set headers {}
 set context {}
 set tag {}
 foreach inst [srams fakeram_256x128] {
@@ -83,31 +76,24 @@ foreach inst [srams fakeram_256x128] {
   } elseif {[string match *tag* $name]} {
     lappend tag $inst
   } else {
-    lappend bay $inst
+    lappend headers $inst
   }
 }
-if {[llength $context] != 1 || [llength $tag] != 1 || [llength $bay] != 5} {
+if {[llength $context] != 1 || [llength $tag] != 1 || [llength $headers] != 5} {
   error "floorplan: expected one context, one tag and five header/tail SRAMs of fakeram_256x128"
 }
-lappend bay {*}$tag {*}$context
+set bay [concat [lreverse $headers] $tag $context]
 
 set bay_sram_width 16.72
 set x $west_band
-set index 0
 foreach inst $bay {
-  if {$index % 2 == 0} {
-    place_sram $inst $x $core_margin MY
-    set x [expr {$x + $bay_sram_width + $channel}]
-  } else {
-    place_sram $inst $x $core_margin R0
-    set x [expr {$x + $bay_sram_width}]
-  }
-  incr index
+  place_sram $inst $x $core_margin MY
+  set x [expr {$x + $bay_sram_width + $channel}]
 }
 set bay_top [expr {$core_margin + 84.0}]
 set bay_sram_east [expr {[[[lindex $bay end] getBBox] xMax] / double($dbu)}]
-if {$bay_sram_east + $channel > $bay_east + $channel / 2} {
-  error "floorplan: the SRAM bay ends at $bay_sram_east, too close to $bay_east"
+if {$x > $bay_east + 0.01} {
+  error "floorplan: the SRAM bay ends at $x, past $bay_east"
 }
 
 # CAPSULE SRAM

@@ -107,7 +107,7 @@ place_edge_pin scan_clk south M7 261.0
 place_edge_pin div_sync south M5 259.0
 
 # TOE INPUT
-# Control first, at the west end of the group in front of the context SRAM's channel, then
+# Control first, at the west end of the group in front of the easternmost bay channel, then
 # the data in byte-lane order under the datapath lanes.
 set toe_control [concat toe_valid toe_ready [bus toe_conn 7 0] [bus toe_bytes 5 0]]
 place_group $toe_control south {M5 M7} [expr {$bay_sram_east + 1.0}] [expr {$bay_east - 0.5}]

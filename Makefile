@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route finish handoff views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -104,7 +104,8 @@ handoff: finish
 	@for mode in func shift; do \
 	  for corner in SS FF; do \
 	    $(STAGE) handoff-$$mode-$$corner $(HANDOFF)/rxe_$${mode}_$$corner.lib $(FLOW)/6_final.odb \
-	      $(HANDOFF)/rxe_$$mode.sdc $(HANDOFF)/parasitics/$$corner.spef flow/setup.tcl flow/handoff_liberty.tcl -- \
+	      $(HANDOFF)/rxe_$$mode.sdc $(HANDOFF)/parasitics/$$corner.spef flow/setup.tcl flow/handoff_liberty.tcl \
+	      flow/handoff_divided_arcs.tcl -- \
 	      env HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_liberty.tcl || exit 1; \
 	  done; \
 	done
@@ -112,6 +113,22 @@ handoff: finish
 	  $(SETUP) scripts/clock_report.sh scripts/clock_report.tcl flow/handoff_clocks.sh -- \
 	  sh flow/handoff_clocks.sh $(HANDOFF)/rxe_clock_report.txt
 	@grep -h "^CLOCK REPORT" $(FLOW)/logs/handoff-clocks.log
+
+# The arc check of the timing models must fail on a model with planted gaps, and name each port
+# left without arcs. It reads the hand-off SDC and parasitics, and writes no view.
+ARC_FAULTS := tests/cases/divided_arcs_faults.tcl
+
+handoff-arcs-bad:
+	@mkdir -p $(FLOW)/logs
+	@if env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_ARC_FAULTS=$(ARC_FAULTS) $(OPENROAD) \
+	    flow/handoff_liberty.tcl > $(FLOW)/logs/handoff_arcs_bad.log 2>&1; then \
+	  echo "handoff-arcs-bad: the check passed a model with ports left out"; exit 1; \
+	fi
+	@for port in $$(sed -n 's/^set dropped_arcs {\(.*\)}/\1/p' $(ARC_FAULTS)); do \
+	  grep "timed ports without arcs:" $(FLOW)/logs/handoff_arcs_bad.log | grep -qF "$$port" || \
+	    { echo "handoff-arcs-bad: port $$port not reported"; exit 1; }; \
+	done
+	@echo "handoff-arcs-bad: every planted gap was reported"
 
 views: handoff
 	mkdir -p views
@@ -220,6 +237,33 @@ clock-report:
 clock-report-bad:
 	env CLOCK_DB=$(CLOCK_DB) sh scripts/clock_report.sh --bad tests/cases/clock_faults.tcl
 
+# TIMING MODELS AGAINST FLAT TIMING
+# A small top timed with the functional models and flat with the netlist and SPEF must agree on
+# every pin of the block that it uses. The -bad target leaves out the top's multicycle paths, and
+# the small check writes the models of a block of 14 cells instead of reading the hand-off views.
+.PHONY: model-check model-check-bad model-check-small model-check-small-bad
+
+model-check:
+	sh scripts/model_check.sh
+
+# $(call model_check_bad,TARGET,OPTIONS)
+model_check_bad = @mkdir -p $(FLOW)/logs; \
+	if sh scripts/model_check.sh --bad $(2) > $(FLOW)/logs/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a top without its multicycle paths"; exit 1; \
+	fi; \
+	grep -q "^MODEL CHECK: setup dma_valid " $(FLOW)/logs/$(1).log || \
+	  { echo "$(1): the check did not name dma_valid"; exit 1; }; \
+	echo "$(1): the top without multicycle paths failed"
+
+model-check-bad:
+	$(call model_check_bad,model-check-bad,)
+
+model-check-small:
+	sh scripts/model_check.sh --small
+
+model-check-small-bad:
+	$(call model_check_bad,model-check-small-bad,--small)
+
 # MODELS AND SIGNOFF
 # rumur comes from Debian's packages, installed as root.
 model-tools:
@@ -229,12 +273,14 @@ model:
 	$(MAKE) -C model
 
 # The own layout checks read the final database, and the clock report takes the sign-off run's
-# extracted parasitics. The reset simulation runs again on the final netlist.
+# extracted parasitics. The reset simulation runs again on the final netlist, the arc check of the
+# timing models on a model with planted gaps, and the models against flat timing.
 signoff: finish handoff reset-sim
 	signoff run signoff/rxe.toml
 	$(MAKE) scan-shift utilization slvt-share clock-report LAYOUT_DB=$(FLOW)/6_final.odb \
 	  CLOCK_DB=$(FLOW)/6_final.odb CLOCK_SPEF_DIR=build/signoff/rxe/parasitics
 	$(MAKE) reset-sim-netlist reset-sim-netlist-bad NETLIST=$(FLOW)/6_final.v
+	$(MAKE) handoff-arcs-bad model-check model-check-bad
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -248,7 +294,8 @@ CI_OUT := build/ci
 # Continuous integration places without the timing and routability drives, which take most of
 # an hour at this size; the constraints, taps and floorplan that it checks don't depend on them.
 ci: PLACE_DRIVEN := 0
-ci: ci-model ci-bench reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-model ci-bench reset-sim reset-sim-bad scan-clock-sim scan-clock-sim-bad ci-flow ci-early check-floorplan check-floorplan-bad \
+    model-check-small model-check-small-bad
 
 ci-model:
 	python3 -m pytest -q tests

@@ -214,7 +214,7 @@ Inside the block signals route on M2 to M7 (route-7: 265 mm of M2, 445 mm of M3,
 Timing models
 -------------
 
-Each Liberty file was written by write_timing_model in a session with one corner and one mode, from the final database, the extracted parasitics and the hand-off SDC of that mode. The top uses them as follows:
+Each Liberty file is written by write_timing_model in a session with one corner and one mode, from the final database, the extracted parasitics and the hand-off SDC of that mode. The same session then adds the arcs that the tool leaves out (see Ports on the divided clocks below). The top uses the models as follows:
 
 .. list-table::
    :header-rows: 1
@@ -267,12 +267,119 @@ The arcs run from the block's clock pin and include its clock tree, so the top m
      - 1028.5
      - 660.3
 
-The models have these limits, which the top must allow for:
+The models have these further limits, which the top must allow for:
 
-- write_timing_model relates arcs only to clocks that are defined on a port, and ``div2_clk`` and ``div4_clk`` are generated inside the block. In the functional models the DMA port (1,218 pins), the AXI4-Lite port (114 pins), ``div2_rst_n``, ``div4_rst_n`` and the two scan chains on the divided clocks (``scan_in[15:14]``, ``scan_out[15:14]``) therefore have no arcs. Until that changes, the top times these interfaces flat: the netlist with its SPEF, and the divided clocks generated on the two clock mux outputs as ``rxe_func.sdc`` declares them.
 - The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 33 ps at SS (5% of the 669 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
+- The SS models serve setup only and the FF models hold only, because each output arc holds one arrival (see below).
 - In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
-- ``test_mode`` and ``evt_data[3]`` (constant) have no arcs in any model, and in shift neither have ``core_clk``, ``axil_awaddr[1:0]``, ``axil_araddr[1:0]`` (unread) and ``dma_addr[6:0]`` (constant).
+- ``test_mode``, ``evt_data[3]`` and ``dma_addr[6:0]`` (constant) and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (unread) have no arcs in any model. In func neither have ``scan_en`` and ``scan_clk``, and in shift neither has ``core_clk``.
+
+Ports on the divided clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model relates an arc only to a clock that is defined on a port. ``div2_clk`` and ``div4_clk`` are generated inside the block on their clock muxes, so the tool writes no arc for a port whose registers run on them. ``make handoff`` adds these arcs in the same session once the tool has written the model, and relates them to ``core_clk``:
+
+- An output gets a ``rising_edge`` arc. Its tables give the arrival and the transition at seven loads from 2.88 to 184.32 fF, counted from the ``core_clk`` edge at the pin through the divider flop, the clock mux, the divided tree and the port register.
+- An input gets ``setup_rising`` and ``hold_rising`` arcs with its margins at the divided registers, counted from the same edge. ``div2_rst_n`` and ``div4_rst_n`` get the setup arc alone, which is the recovery margin at their synchronizers, as write_timing_model gives ``core_rst_n``.
+
+The values are reckoned as write_timing_model reckons its own, without derate, uncertainty or port delay and with the hand-off driving cell on the inputs. Applied to the ``core_clk`` ports of the test database below, with the latest arrival for the outputs, the same reckoning gave the tool's own values within 0.002 ps at SS and at FF, for the 155 outputs at every load, the 288 inputs and ``core_rst_n``.
+
+write_timing_model puts the latest arrival of an output into both models. That hides hold misses at the top wherever an output's earliest arrival is less, and on the divided clocks it is several picoseconds less even on the small block below. An output therefore takes its latest arrival in the SS model and its earliest in the FF model, and in the FF models the arcs of the ``core_clk`` outputs (``scan_clk`` in shift) are written again in the same way. On the test database, which has no clock tree, the tool's own arc of ``toe_ready`` read hold at FF 984.0 ps better than flat timing, and the arc written again 0.7 ps worse. The price is setup at FF, which the FF models read better than flat timing by the same spread, 999.2 ps through ``dma_valid`` on that database.
+
+In the functional models these ports now have arcs from ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - clock
+     - core_clk cycles
+     - inputs
+     - outputs
+   * - ``div2_clk``
+     - 2
+     - AXI4-Lite (69, all but ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]``), ``div2_rst_n``, ``scan_in[14]``
+     - AXI4-Lite (41), ``scan_out[14]``
+   * - ``div4_clk``
+     - 4
+     - ``dma_ready``, ``div4_rst_n``, ``scan_in[15]``
+     - ``dma_data``, ``dma_be``, ``dma_valid`` and ``dma_addr[63:7]`` (1,210), ``scan_out[15]``
+
+The scan ports follow the stitching, which puts chain 14 on ``div2_clk`` and chain 15 on ``div4_clk``. The log of each functional model lists the groups on its ``divided arcs`` lines. ``make handoff`` stops when a port with a timed path has no arc in a model, in either mode.
+
+The committed functional models under views/ are route-7's, written before this step, and have none of these arcs until ``make views`` writes them again.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+An arc from ``core_clk`` stands for every ``core_clk`` edge, but the block launches and captures on these ports only at the edges on which their divided clock rises. The top therefore gives every path through them a multicycle of the clock's ratio in ``core_clk`` cycles, and moves hold back to the edge that launched the data. For an instance ``u_rxe``:
+
+.. code-block:: tcl
+
+   set rxe u_rxe
+   foreach {ratio ports} {2 {axil_* div2_rst_n scan_in[14] scan_out[14]}
+                          4 {dma_* div4_rst_n scan_in[15] scan_out[15]}} {
+     set pins [get_pins -quiet [lmap port $ports {string cat $rxe/ $port}]]
+     set inputs [get_pins -quiet $pins -filter "direction == input"]
+     set outputs [get_pins -quiet $pins -filter "direction == output"]
+     set_multicycle_path -setup $ratio -end -to $inputs
+     set_multicycle_path -hold [expr {$ratio - 1}] -end -to $inputs
+     set_multicycle_path -setup $ratio -start -through $outputs
+     set_multicycle_path -hold [expr {$ratio - 1}] -start -through $outputs
+   }
+
+- The inputs are named with ``-to`` and the outputs with ``-through``, because OpenSTA merges two multicycle paths that differ only in ``-start`` and ``-end`` and keeps the choice of the first. With ``-through`` for both, the outputs of the small test took four periods of the top's ``div4_clk`` (capture at 15,058.8 ps).
+- OpenSTA warns that the four unread address pins are no endpoints (Warning 1551). They have no arcs, so nothing is lost.
+- The multicycles are sound only while the top's registers on these ports change and sample on the ``core_clk`` edges on which the block's divided clocks rise. That holds for a ``div2_clk`` or ``div4_clk`` of the top kept in phase by ``div_sync``, and for ``core_clk`` registers enabled by ``phase_div2`` or ``phase_div4``.
+- Without the multicycles, setup through these ports is checked in one ``core_clk`` period, which is pessimistic, and hold is unchanged.
+
+What was tried
+~~~~~~~~~~~~~~
+
+Before writing the arcs ourselves, we looked for a form of the constraints in which write_timing_model writes them, and for a model that names the divided clocks:
+
+- write_timing_model on the test database with the divided clocks defined with ``-master_clock core_clk``, with ``-edges {1 3 5}`` and ``{1 5 9}``, and on the divider flops' outputs. The same 1,344 pins had no arcs each time. Defined on the ``core_clk`` port with ``-add``, the divided clocks reach no divided register, every ``core_clk`` arc came out three times and the clock-tree arcs of ``core_clk`` were lost. On a block of eight cells with ``div4_clk`` alone, a generated clock on the port register's clock pin gave no arc either, ``-combinational`` is refused with ``-divide_by 4`` (Error 382), and a ``-combinational`` clock with the divider output as its source had not finished after 29 minutes, when it was stopped.
+- A Liberty ``generated_clock`` group in the cell of that eight-cell block (``master_pin : core_clk``, ``divided_by : 4``) on an internal pin, with arcs related to that pin whose values were taken from report_checks. OpenSTA reads the group without a message and makes no clock of it, so a top with three buffers in front of the block's pin found no path through the ports. A generated clock that the top declares on the internal pin has no source path (Warning 1062) and ideal latency, so the top's tree in front of the block's pin is lost, and hold through ``dma_ready`` read +35.98 ps where flat timing gave -11.97 ps. A zero-delay arc from ``core_clk`` to the internal pin keeps the latency, and then the slacks equal those of the same arcs related to ``core_clk``, with setup three core periods later. That model still needs a clock that the top declares on a pin known only to this model, and nothing through the ports is timed when the clock is left out.
+- Two ``rising_edge`` arcs from ``core_clk`` on one output of the small block below, one with the latest and one with the earliest arrival. OpenSTA took the same arc for both checks, so each model keeps one arc an output.
+
+We chose the arcs from ``core_clk``. They are of the kinds that write_timing_model itself writes, on ports only, and a top that leaves out the multicycles errs on the safe side.
+
+Tests of the models
+~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` times a small top (``rxe_top`` in tests/cases/divided_arcs) with three buffers in front of the block's clock pin, a divider of its own, and a register on ``toe_ready``, ``toe_valid``, ``axil_rvalid``, ``axil_arvalid``, ``dma_valid``, ``dma_data[0]``, ``dma_ready``, ``div4_rst_n``, ``scan_out[15]`` and ``scan_in[15]``. It is timed once with the functional models and the multicycles above, and once flat with ``rxe.v``, the SPEF of each corner and the block's generated clocks. Setup comes from SS and hold from FF, and the check fails when a slack differs from flat timing by more than 10 ps. ``make model-check-small`` does the same for a block of 14 cells in the same folder, with a two-flop divider, the two clock muxes, the hand-off driving cell on its inputs and one register at the ports on each clock, whose models it writes through the same hand-off script. ``make model-check-bad`` and ``make model-check-small-bad`` leave out the multicycles and must fail. The small pair needs no database and runs in ``make ci``, the others in ``make signoff``.
+
+The test database is the RTL of 977d94a placed globally without the timing and routability drives (``make place-global PLACE_DRIVEN=0``), with no clock tree and timed without parasitics, since only the structure of the arcs was in question. Its clock latency is about 12 ns at SS, so only the differences between the model and flat timing mean anything there. The differences, model less flat, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - small block, ``core_clk`` (``toe_ready``, ``toe_valid``)
+     - +4.02, -1.98
+     - -0.66, +1.96
+   * - small block, ``div2_clk`` (``axil_awready``, ``axil_awvalid``)
+     - +3.41, -3.95
+     - -0.66, +2.15
+   * - small block, ``div4_clk`` (``dma_valid``, ``dma_ready``)
+     - +3.38, -3.96
+     - -0.66, +2.15
+   * - test database, ``core_clk`` (``toe_ready``, ``toe_valid``)
+     - +3.08, -1.35
+     - -0.70, +0.75
+   * - test database, ``div2_clk`` (``axil_rvalid``, ``axil_arvalid``)
+     - +3.09, -4.62
+     - -0.69, +2.09
+   * - test database, ``div4_clk`` outputs (``dma_valid``, ``dma_data[0]``, ``scan_out[15]``)
+     - +3.08
+     - -0.69
+   * - test database, ``div4_clk`` inputs (``dma_ready``, ``div4_rst_n``, ``scan_in[15]``)
+     - -4.62, -4.62, -1.40
+     - +2.09, no hold check, +1.02
+
+Every output reads setup 3 to 4 ps better than flat timing, the tool's own arcs as much as the added ones. The arcs count from an ideal edge at the clock pin, and the top's buffers give that edge a slope. With the small block's clock pin on the top's port instead, the difference fell to 0.00 ps on ``toe_ready`` and 0.54 ps on the divided outputs. Without the multicycles, ``make model-check-bad`` failed on the test database with setup through the eight divided pins one or three core periods worse than flat timing, and hold unchanged, and ``make model-check-small-bad`` failed on the four divided pins of the small block.
 
 The hand-off SDCs are the block's mode constraints with the shared file read in. Each difference carries its reason in the file:
 
@@ -300,7 +407,8 @@ On route-7's views:
 
 - The LEF was read in OpenROAD after the kit's technology LEF: a BLOCK of 521.64 x 133.65 um with 1,787 signal pins (M4 148, M5 747, M6 145, M7 747), 24 ``VDD`` and 24 ``VSS`` shapes on M7, and obstructions on M1 to M7. A top that instantiates ``rxe`` linked against it and ``rxe_func_SS.lib``.
 - Each Liberty file was read in OpenSTA under a top that instantiates ``rxe``, with its clock at the top propagated. Paths from ``toe_valid``, ``evt_ready`` and ``scan_in[0]`` and to ``toe_ready``, ``evt_valid`` and ``scan_out[0]`` were timed in both modes, and from ``dma_ready`` and to ``dma_valid`` in shift only. With no port delay at the top, the hold slack of ``toe_valid`` was -536.2 ps at SS and -342.4 ps at FF in the functional models, which is the block's insertion delay showing.
+- ``make handoff-arcs-bad`` plants five gaps in the functional SS model and passes only when the arc check names each of them. On the test database of Tests of the models above it stopped with "5 timed ports without arcs: axil_rdata[7], axil_wvalid, div4_rst_n, dma_valid, scan_in[15]" and wrote no view.
 - ``signoff run --only rebuilt`` found the eight committed views equal to the built ones, and a second build of ``rxe_func_FF.lib`` came out byte-equal to the first.
 - The netlist, the DEF behind the stream and the SPEF came out equal to those of the flow's finishing stage.
 
-Not checked: a chip-level DRC or LVS with the stream, the models against flat timing of the block at a top, and power at the top.
+Not checked: a chip-level DRC or LVS with the stream, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_generated_clock -name top_div2 -source [get_ports core_clk] -divide_by 2 [get_pins u_div2/Y]
+create_generated_clock -name top_div4 -source [get_ports core_clk] -divide_by 4 [get_pins u_div4/Y]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -41,7 +41,7 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
 | routing check | no marker, open or short | pass | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, the mutant survivors, and the missing DMA and AXI4-Lite arcs of the functional timing models. signoff/pending lists each item with its figure. About 6,500 cells in the ingress and digest units are not explained by their function (runs/synth-2.rst).
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, the mutant survivors, and committed functional timing models that still lack the DMA and AXI4-Lite arcs, which views built now carry. signoff/pending lists each item with its figure. About 6,500 cells in the ingress and digest units are not explained by their function (runs/synth-2.rst).
 
 ## RTL freeze
 
@@ -61,11 +61,11 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-7's (RTL of abd1df2) and will be written again from the database of the later closure runs, by `make views` and a commit, since the sign-off run fails them once the database moves. The timing models cover the `core_clk` and `scan_clk` interfaces. In the functional models the DMA and AXI4-Lite ports have no arcs, because write_timing_model relates arcs only to clocks on ports and `div2_clk` and `div4_clk` are generated inside the block, so the top times those interfaces flat from the netlist and SPEF for now. doc/integration.rst gives the details.
+The committed views are route-7's (RTL of abd1df2) and will be written again from the database of the later closure runs, by `make views` and a commit, since the sign-off run fails them once the database moves. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. The committed functional models are older and lack these arcs until `make views` writes them again. `make model-check` compares the models with flat timing at a small top. doc/integration.rst gives the details.
 
 ## Building and testing
 
-The project needs these installed tools: `signoff` (the sign-off command, which judges the design), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, Python 3 with pytest, and, for `make model` only, the Debian package rumur (`make model-tools` installs it as root; the seven model runs take about 17 minutes on two threads).
+The project needs these installed tools: `signoff` (the sign-off command, which judges the design), Yosys with read_slang, OpenROAD with its sta, Verilator, Icarus Verilog and KLayout, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, Python 3 with pytest, and, for `make model` only, the Debian package rumur (`make model-tools` installs it as root; the seven model runs take about 17 minutes on two threads).
 
 The test command, run by `.ci/run`, is:
 
@@ -73,6 +73,6 @@ The test command, run by `.ci/run`, is:
 
 It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check with its damaged-floorplan counterpart. CI places without the timing and routability drives (`PLACE_DRIVEN=0`, set by the ci target), which cuts global placement from about 40 minutes to under three at four threads; the constraints, taps, pins and chains that it checks are the same.
 
-It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), and the utilization and SLVT checks with their damaged counterparts on the placed database.
+It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -266,3 +266,33 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      -
      - 18,354 (134,507 logic cells); flat 16,232 (115,038 logic cells)
      - synth-3.rst
+   * - place-11
+     - fdc22bc, one slice
+     - detailed placement, bay of one channel per SRAM (run 9; runs C and A in the record)
+     - -91.9 (div4 +280.8)
+     - -113.6
+     - -8.7
+     - not routed
+     - not routed
+     - 53.71% with macros (130,569 cells)
+     - place-11.rst
+   * - cts-8
+     - fdc22bc, one slice
+     - built trunk on place-11 run 9, setup and hold repaired
+     - -158.4 after setup repair
+     - -242.1
+     - 0.0 after repair
+     - not routed
+     - not routed
+     - 55.74% with macros (133,383 cells before hold cells)
+     - cts-8.rst
+   * - route-8
+     - fdc22bc, one slice
+     - global route of cts-8 with repair_design, not detailed-routed
+     - -298.3 on global-route parasitics
+     - -470.2
+     - -92.2 (both corners in one session)
+     - 0
+     - not routed
+     - 56.38% with macros (139,282 cells)
+     - route-8.rst

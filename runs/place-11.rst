@@ -63,3 +63,7 @@ Run A, the paired bay of place-10 on the new RTL, placed at -106.2 ps (TNS -63.7
    setup_tns_ps -63745.3
 
 Utilization after placement was 53.71%, 53.72% and 53.70% for runs 9, C and A. Global placement took 1,673 s and 1,605 s for runs 9 and C, side by side at seven threads each, and detailed placement with repair 533 s and 416 s.
+
+.. image:: place-11.png
+
+The picture (``make picture`` on run 9's 3_place.odb) shows the bay of seven SRAMs with empty channels at the west end, the capsule and event flops (purple, pink) at the west end of the bay top, the ingress and pipeline flops (blue) in a thin band over the bay and in the parse and digest area east of x = 244 um, and the staging unit (orange) over the east half.

@@ -46,3 +46,22 @@ This is the first whole run of the clock stage of 5711b6a (clock gates split to 
 The trunk brings the latest sinks about 300 ps earlier than route-7's stock tree, though still above the 350 ps and 420 ps targets, as the probes of cts-7 foresaw. The divided clocks' latest sinks set the balance targets, and ``core_clk`` is raised to 445 ps, the divided trees' latest less 60 ps. The div2 sinks lie at the two ends of their span (the AXI4-Lite port at the west edge and the firmware registers of the ingress), so two of its four columns hold none and get no tap.
 
 Setup is worse than after placement by 66 ps. The worst paths are those of place-11, from the ingress open decision to the slot headers over the header SRAMs, now with the clock skew between the bay top and the parse logic. Hold needed 5,750 delay cells at the fast corner, and the worst endpoints left after repair are scan inputs (``SI``), so the 4,164 scan links between leaves are a large share. The split of the delay cells by endpoint kind was not counted.
+
+The clock report (``make clock-report`` on 4_cts.odb with placement parasitics, since the tree is not routed) reads:
+
+.. code-block:: text
+
+   func mode, slow corner (SS), parasitics estimated from placement
+   clock        sinks      min     mean      max     skew  max limit skew limit  result
+   core_clk     22171    374.7    404.0    436.0     61.3        350         80  FAIL insertion
+   div2_clk       308    372.0    384.5    408.1     36.2        420         80  ok
+   div4_clk      1217    441.6    460.1    479.0     37.4        420         80  FAIL insertion
+   core_clk -> div4_clk            2621      28.6      85.7         80  FAIL, u_staging/offer_host[26] -> dma_addr[33]
+   div4_clk -> core_clk             205     -93.0     -53.4         80  FAIL, u_staging/accepted_count -> u_staging/free_count[2]
+   core_clk -> div4_clk gates       132      29.4      64.2         80  ok
+
+   func mode, fast corner (FF)
+   core_clk     22171    254.3    270.8    294.9     40.6          -         80  ok
+   div4_clk      1217    296.8    306.5    318.9     22.1          -         80  ok
+
+Skew within each clock now meets 80 ps (route-7: 191 ps for ``core_clk``), ``div2_clk`` meets its 420 ps, and ``core_clk`` misses 350 ps by 86 ps and ``div4_clk`` 420 ps by 59 ps at the latest sink. The two crossing misses at SS follow from the 43 ps between the latest ``core_clk`` and ``div4_clk`` sinks: ``core_clk`` was raised only to 445 ps, the divided trees' latest less 60 ps by the stage's own estimate, while ``div4_clk`` came out at up to 479 ps. At FF every crossing is within 80 ps.

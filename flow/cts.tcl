@@ -170,29 +170,53 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A point inside a macro moves to the nearest point outside it, one row clear of its edge.
-proc clear_of_macros {x y} {
+# A point inside a macro moves to the nearest point outside every macro, one row clear of the
+# edges. Abutting macros, such as a mirrored pair, are left by the move that clears them all.
+proc inside_macro {x y} {
   global macro_boxes
   set margin 1500
   foreach box $macro_boxes {
-    if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin} continue
-    if {$y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} continue
-    set moves [list \
-      [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
-      [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
-    set best ""
-    set best_distance -1
-    foreach move $moves {
-      lassign $move mx my
-      set distance [expr {abs($mx - $x) + abs($my - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $move
-        set best_distance $distance
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc clear_of_macros {x y} {
+  global core_box
+  set margin 1500
+  set points [list [list $x $y]]
+  set best [list $x $y]
+  set best_distance -1
+  for {set round 0} {$round < 16 && [llength $points]} {incr round} {
+    set next {}
+    foreach point $points {
+      lassign $point px py
+      set box [inside_macro $px $py]
+      if {$box eq ""} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $point
+          set best_distance $distance
+        }
+        continue
+      }
+      foreach move [list \
+          [list [expr {[$box xMin] - $margin}] $py] [list [expr {[$box xMax] + $margin}] $py] \
+          [list $px [expr {[$box yMin] - $margin}]] [list $px [expr {[$box yMax] + $margin}]]] {
+        lassign $move mx my
+        if {$mx < [$core_box xMin] || $mx > [$core_box xMax] || $my < [$core_box yMin] || $my > [$core_box yMax]} continue
+        lappend next $move
       }
     }
-    return [clear_of_macros {*}$best]
+    set points [lsort -unique $next]
   }
-  return [list $x $y]
+  if {$best_distance < 0} {
+    error "cts: no point clear of the macros near $x $y"
+  }
+  return $best
 }
 
 set trunk_count 0
@@ -517,8 +541,9 @@ puts "scan: $removed unloaded buffers removed"
 # Each divided clock's target is its own latest sink. The divided trees start one divider and
 # one clock mux after the core tree, so the core target is its own latest sink but no less than
 # the divided trees' latest less divided_lead, which keeps the crossing registers within the
-# 80 ps skew target with the core clock at most that much earlier.
-set divided_lead 60.0
+# 80 ps skew target with the core clock at most that much earlier. With 60 ps, cts-8 read
+# crossings of 85.7 and -93.0 ps at SS, because the core sinks spread over 61 ps below the target.
+set divided_lead 40.0
 set delay_count 0
 set node_cell BUFx4_ASAP7_75t_L       ;# in front of a tree buffer or clock gate
 set node_step 25.0                     ;# ps at the slow corner

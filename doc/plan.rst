@@ -213,7 +213,7 @@ The 50,000 was an estimate. The flat synthesis of the current RTL (fdc22bc) with
 
 Every unit holds about the flops that its required state needs, so the growth over the estimates comes from that state and its muxes. The estimates left most of it out: the staging line records and write buffers with their 64-to-1 record read, the event queue (2,304 flops against 1,500 cells), the capsule slot pages with their 32-to-1 page read, and the three context slots of the ingress. The two digest engines each align their range to a fixed 32-byte frame through a five-level byte rotator ahead of the XOR tree.
 
-The digest row holds cells that a one-slice build does not use. Only a second parse slice starts a secondary range, so with one slice the pipe holds the secondary count and end lane at 0, and the flat synthesis removes the secondary engine with its state register. A kept unit cannot see those constants and builds the engine in full, about 9,300 of the unit's cells and 32 of its flops. The primary engine is the rest, about 14,500 cells, of which its data path (rotation, byte mask and XOR tree) takes about 9,400 and the count-selected state matrix the remainder. The ingress lost about 3,400 cells when each slot header came to be built once. Keeping the units apart costs cells, because no logic is shared or simplified across a boundary. The flat synthesis of the same RTL and script (synth-3) has 115,038 logic cells, 23,686 flops and 16,232 um2, 14% fewer cells than the sum of the units, and the secondary engine makes up about half of that difference.
+The digest row holds cells that a one-slice build does not use. Only a second parse slice starts a secondary range, so with one slice the pipe holds the secondary count and end lane at 0, and the flat synthesis removes the secondary engine with its state register. A kept unit cannot see those constants and builds the engine in full, about 9,300 of the unit's cells and 32 of its flops. The primary engine is the rest, about 14,500 cells, of which its data path (rotation, byte mask and XOR tree) takes about 9,400 and the count-selected state matrix the remainder. The ingress lost about 3,400 cells when each slot header came to be built once (fdc22bc), and takes about 3,600 back since the headers are again formed for both move cases, because the late switch decision ahead of the wide header mux failed most header bits (run place-11, run E). Keeping the units apart costs cells, because no logic is shared or simplified across a boundary. The flat synthesis of the same RTL and script (synth-3) has 115,038 logic cells, 23,686 flops and 16,232 um2, 14% fewer cells than the sum of the units, and the secondary engine makes up about half of that difference.
 
 Units
 -----

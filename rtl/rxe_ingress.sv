@@ -732,10 +732,10 @@ module rxe_ingress (
   // SLOT MOVES
   // A new connection at the parse stage pushes the open context into a free
   // buffer entry, or swaps with the entry that already holds the new one.
-  // The narrow slot fields are formed twice, for a cycle that keeps the open
+  // Every slot's next value is formed twice, for a cycle that keeps the open
   // context and for one that switches it, because the advance decision comes
   // late from the parse and drives every slot bit. It only picks one of the
-  // two at the flops. The headers pick first (SLOT HEADERS).
+  // two at the flops.
   logic                open_switch;
   logic                parse_write;
   logic [BUFFERED-1:0] switch_target;
@@ -1117,30 +1117,29 @@ module rxe_ingress (
   end
 
   // SLOT HEADERS
-  // The headers are too wide to build for both move cases, so each slot
-  // picks its source on one-bit selects first and is built once.
-  logic [SLOTS-1:0][575:0] slot_header_next;
-  logic [SLOTS-1:0]        residue_target;
-
-  assign residue_target = late_residue_write ? late_target[open_switch] : '0;
+  // Each slot's header is formed for both move cases, and the late switch
+  // decision picks one of the two at the flops.
+  logic [1:0][SLOTS-1:0][575:0] header_case;
 
   always_comb begin
-    slot_header_next[0] = landed_header[0];
-    if (open_switch && !stage1_buffered)
-      slot_header_next[0] = ram_tail_rdata[575:0];
-    for (int j = 0; j < BUFFERED; j++) begin
-      if (open_switch && stage1_buffer_hit[j])
-        slot_header_next[0] = landed_header[j + 1];
-      slot_header_next[j + 1] = evict_target[open_switch][j] ? landed_header[0] : landed_header[j + 1];
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      if (residue_target[k])
-        slot_header_next[k][511:256] = late_residue;
+    for (int m = 0; m < 2; m++) begin
+      header_case[m][0] = landed_header[0];
+      if (m == 1 && !stage1_buffered)
+        header_case[m][0] = ram_tail_rdata[575:0];
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (m == 1 && stage1_buffered && stage1_buffer_hit[j])
+          header_case[m][0] = landed_header[j + 1];
+        header_case[m][j + 1] = evict_target[m][j] ? landed_header[0] : landed_header[j + 1];
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (late_residue_write && late_target[m][k])
+          header_case[m][k][511:256] = late_residue;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_header <= slot_header_next;
+    slot_header <= open_switch ? header_case[1] : header_case[0];
   end
 
   // LATE READ

@@ -64,6 +64,18 @@ Run A, the paired bay of place-10 on the new RTL, placed at -106.2 ps (TNS -63.7
 
 Utilization after placement was 53.71%, 53.72% and 53.70% for runs 9, C and A. Global placement took 1,673 s and 1,605 s for runs 9 and C, side by side at seven threads each, and detailed placement with repair 533 s and 416 s.
 
+Run E tests whether the slot headers' structure of fdc22bc costs the slack: the same scripts and bay as run 9, with the slot headers formed again for both move cases and picked at the flops by the switch decision, as before fdc22bc (a patch on a scratch work tree, the write-back source of fdc22bc kept).
+
+.. code-block:: text
+
+   run E (run 9 with the headers formed for both move cases)
+   repair_timing: 3394 endpoints, WNS -196.9 ps before, -90.1 ps after
+   core_clk   max   worst    -91.8 ps  u_pipe/beat_available[5] -> u_pipe/u_ingress/slot_header[1306]
+   setup_tns_ps -19929.3
+   logic_cells 119619
+
+Worst slack is unchanged, but TNS falls from -113.6 to -19.9 ns and the failing endpoints from 2,383 to 707, for 3,573 more logic cells. Picking the header source on the switch decision first, as fdc22bc does, puts that late decision ahead of the wide mux, and most of the header bits then fail. The slot headers therefore need a structure in which the switch decision reaches only a few flops (route-8).
+
 .. image:: place-11.png
 
 The picture (``make picture`` on run 9's 3_place.odb) shows the bay of seven SRAMs with empty channels at the west end, the capsule and event flops (purple, pink) at the west end of the bay top, the ingress and pipeline flops (blue) in a thin band over the bay and in the parse and digest area east of x = 244 um, and the staging unit (orange) over the east half.

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-7 (runs/route-7.rst, RTL of abd
 
 ## Targets and results
 
-The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, global route with slew and capacitance repair only, detailed route to no marker at iteration 8, fill, extraction and the stream, followed by a whole `signoff run`. Figures name the run that made them (runs/, signoff/pending).
+The design is not signed off. The last layout taken to GDS with a whole `signoff run` is route-7 (RTL of abd1df2, the paired SRAM bay and the stock clock tree), and most rows below are its figures. The current RTL (fdc22bc) has been placed in the bay of one channel per SRAM with the built clock trunk (place-11, cts-8) and taken to global route (route-8), where setup is -298.3 ps, so it has not been routed in detail. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -25,6 +25,8 @@ The current RTL (abd1df2) has been taken to GDS as route-7: the tree of cts-6, g
 | hold at FF after the tree | 0 | 0.0 ps (25 endpoints under 10 ps) | cts-6 |
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 606 to 797 ps, 191 ps | `make clock-report` on route-7 with the sign-off SPEF |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 788 ps, 656 ps | same |
+| the same on the built trunk, placement parasitics | 350 ps, 420 ps, 80 ps | core_clk 374.7 to 436.0 ps (skew 61.3 ps), div2_clk to 408.1 ps, div4_clk to 479.0 ps; crossings 85.7 and -93.0 ps at SS | `make clock-report` on cts-8 (fdc22bc) |
+| core_clk setup at SS, global route with the tree | near 0 before detailed routing | -298.3 ps (TNS -470.2 ns), no overflow | route-8 (fdc22bc) |
 | logic cells | about 50,000 (the requirements' estimate) | 115,038 synthesized (fdc22bc), per unit in the plan; 121,309 placed and 122,272 after the tree (abd1df2) | synth-3; place-10, cts-6 |
 | starting utilization | 50% | 50.17%, 57.44% routed without fill | `make utilization` on route-7 |
 | SLVT share | at most 32% | 1.64% | `make slvt-share` on route-7 |
@@ -45,7 +47,7 @@ Closed: the specification, the reference model and its cases, the protocol model
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7.
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7. Commit fdc22bc picks the write-back source of the six ingress SRAMs on one select bit, for route-7's worst path from the firmware request to the header SRAM write data, and resets the stage-4 tag request, for the unknown event port of route-7's netlist in the four-state simulation. It also built each slot header once, on selects that include the late switch decision, and that part is undone again: with it every slot header bit failed (place-11, route-8), and with the headers formed for both move cases placement TNS fell from -113.6 to -19.9 ns (place-11, run E). The RTL with that change passes the bench (16 of 16, 99.23%, 19 cycles), coverage, mutants (28 of 30, 19 of 20, the same survivors) and the RTL reset simulation.
 
 ## Documents
 

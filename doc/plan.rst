@@ -276,11 +276,13 @@ Context pipeline
 
 The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer of two entries and is written in a free SRAM cycle. A beat whose connection waits in the buffer swaps that entry with the open context instead of reading the SRAM. A connection therefore has one live copy, the open context or one buffer entry, and every write to it goes to that copy, so the writes land in order. A beat that would push the open context into a full buffer waits at stage 1 until an entry is written back. The SRAM port serves a write-back first when no buffer entry is free, then the read for the beat at stage 1, then a read ahead for the beat about to enter stage 1, and gives any cycle left to a write-back. Firmware takes its cycles as described below.
 
+The open context and the two buffer entries are slots, and a context held in a slot stays in one of three physical registers (its header and fields) from its SRAM load to its write-back. A slot carries its connection, its valid and requested flags and the number of its register. A push into the buffer, a swap and a flush only exchange register numbers between slot 0 and an entry, so the late advance decision from the parse reaches register numbers and no context data. The read for stage 1 loads the register that slot 0 takes if the beat advances (its own while slot 0 is empty, else that of the entry which takes the open context) whenever the read data arrives, because that register holds no live context. Slot 0's register number and that of the edge-4 connection are also kept one-hot in several copies, so that the open-context read of the parse stage, the late read and the late writes take their selects straight from flops with a small load. The residue read and the write-back read through the register number of their slot.
+
 The fields are written at three edges:
 
 - The early fields (PDU position and state) at edge 3, by the parse, into the open context. A context pushed into the buffer at that edge takes the parse result with it.
-- The saved header bytes at edge 4, from a save register. Their slot is registered at the parse edge: the open context, or the buffer entry into which that edge pushed it. The edge-4 moves carry the bytes, and the next pass of the same connection reads them at the parse stage through a bypass.
-- The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the open context or the buffer entry that holds the connection after that edge's moves, so a late field follows its context and the buffer needs no forwarding path of its own. Where the connection lives during stage 4 (open context, buffer entry, and whether a beat of it is at stage 1) is registered at edge 4 from the slot contents that edge produces, and the edge-5 target follows from these flags and the edge-5 moves, so the wide late writes start at flops.
+- The saved header bytes at edge 4, from a save register. They go to the register of the open context at the parse edge, which the context keeps through that edge's moves, and the next pass of the same connection reads them at the parse stage through a bypass.
+- The late fields at edge 5: the CRC state from the digest engine, the residue and the destination pointer. They go to the register of the connection's context, so a late field follows its context and the buffer needs no forwarding path of its own. Where the connection lives during stage 4 (open context or buffer entry) is registered at edge 4 from the slot contents that edge produces, and the target register follows from these flags and the register numbers, so the wide late writes start at flops and do not wait for the edge-5 moves. The context is never loaded from the SRAMs at edge 5, because an entry is not written back while a pass of its connection is before its edge-5 write.
 
 Whether the connection at stage 1 is open or waits in a buffer entry, and in which entry the connection of the pass entering stage 3 waits, is registered one edge ahead from the slot contents and connections that the edge produces, so the SRAM port choice, the write-back choice and the slot moves start at flops. The firmware hold at stage 1 is a register, set from the values that the fence registers, the tag unit's fence and the stage-1 requested flag take at that edge. In the first fence cycle a beat at stage 1 always counts among the beats ahead. Header bytes 32 and up wait on a register that is set at the parse edge when the pass writes payload and the parse stage keeps its connection. The residue write of the edge-4 pass is registered at edge 4 from the stage-3 fields, and only the kill joins it after the edge.
 

@@ -183,18 +183,37 @@ module rxe_ingress (
   // Slot 0 holds the context of the connection at the parse stage, the others
   // hold contexts waiting for a free SRAM cycle. Every connection lives in at
   // most one slot, and every write to its context goes to that slot.
+  // A context stays in one physical register from its load to its write-back,
+  // and the slots move only the register numbers, so the late switch decision
+  // selects no context data.
   logic [SLOTS-1:0]          slot_valid;
   logic [SLOTS-1:0][7:0]     slot_conn;
-  logic [SLOTS-1:0][1:0]     slot_state;
-  logic [SLOTS-1:0]          slot_header_digest;
-  logic [SLOTS-1:0]          slot_data_digest;
-  logic [SLOTS-1:0][15:0]    slot_offset;
-  logic [SLOTS-1:0][4:0]     slot_lane;
-  logic [SLOTS-1:0][4:0]     slot_residue_first;
-  logic [SLOTS-1:0][31:0]    slot_crc;
-  logic [SLOTS-1:0]          slot_complete;
-  logic [SLOTS-1:0][58:0]    slot_chunk;
-  logic [SLOTS-1:0][575:0]   slot_header;
+  logic [SLOTS-1:0][1:0]     slot_register;      // physical register of the slot's context
+
+  logic [SLOTS-1:0][1:0]     held_state;
+  logic [SLOTS-1:0]          held_header_digest;
+  logic [SLOTS-1:0]          held_data_digest;
+  logic [SLOTS-1:0][15:0]    held_offset;
+  logic [SLOTS-1:0][4:0]     held_lane;
+  logic [SLOTS-1:0][4:0]     held_residue_first;
+  logic [SLOTS-1:0][31:0]    held_crc;
+  logic [SLOTS-1:0]          held_complete;
+  logic [SLOTS-1:0][58:0]    held_chunk;
+  logic [SLOTS-1:0][575:0]   held_header;
+
+  logic [1:0]                open_register;      // register of slot 0
+
+  assign open_register = slot_register[0];
+
+  // Slot 0's register, one-hot, in copies for the CRC, the other fields, the
+  // parse writes and every 64 header bits
+  localparam int CRC_SELECT = 0;
+  localparam int FIELD_SELECT = 1;
+  localparam int WRITE_SELECT = 2;
+  localparam int HEADER_SELECT = 3;
+  localparam int OPEN_COPIES = HEADER_SELECT + 9;
+
+  logic [OPEN_COPIES-1:0][SLOTS-1:0] open_select;
 
   // STAGE 1 AND 2 REGISTERS
   logic         stage1_valid;
@@ -437,7 +456,7 @@ module rxe_ingress (
   logic [127:0] ram_context_rdata;
   logic [639:0] ram_tail_rdata;
   logic [127:0] retire_context;
-  logic [BUFFERED-1:0][127:0] retire_source;
+  logic [SLOTS-1:0][127:0] retire_source;
   logic [575:0] retire_header;
 
   assign head_wants = head_valid && head_needs_read && (!stage1_valid || (stage1_has_context && !stage1_blocked));
@@ -453,17 +472,20 @@ module rxe_ingress (
 
   assign retire_second = retire_ready[1] && (!retire_ready[0] || (fw_block && fw_ctx_req && fw_buffer_hit[1]));
 
+  logic [1:0] retire_register;
+
   assign retire_conn = retire_second ? slot_conn[2] : slot_conn[1];
-  assign retire_header = retire_second ? slot_header[2] : slot_header[1];
+  assign retire_register = retire_second ? slot_register[2] : slot_register[1];
+  assign retire_header = held_header[retire_register];
 
   always_comb begin
-    for (int j = 0; j < BUFFERED; j++)
-      retire_source[j] = {6'b0, slot_chunk[j + 1], slot_complete[j + 1], slot_crc[j + 1],
-                          slot_residue_first[j + 1], slot_lane[j + 1], slot_offset[j + 1],
-                          slot_data_digest[j + 1], slot_header_digest[j + 1], slot_state[j + 1]};
+    for (int r = 0; r < SLOTS; r++)
+      retire_source[r] = {6'b0, held_chunk[r], held_complete[r], held_crc[r],
+                          held_residue_first[r], held_lane[r], held_offset[r],
+                          held_data_digest[r], held_header_digest[r], held_state[r]};
   end
 
-  assign retire_context = retire_source[retire_second];
+  assign retire_context = retire_source[retire_register];
 
   always_comb begin
     ram_ce = sweep_active || fw_issue || stage1_read || head_wants || |retire_pick;
@@ -721,21 +743,32 @@ module rxe_ingress (
   assign beat_data = store_data[stage2_index];
   assign beat_parse_data = stage2_parse_data;
 
-  assign context_state = slot_state[0];
-  assign context_header_digest = slot_header_digest[0];
-  assign context_data_digest = slot_data_digest[0];
-  assign context_offset = slot_offset[0];
-  assign context_lane = slot_lane[0];
-  assign context_residue_first = slot_residue_first[0];
-  assign context_crc = slot_crc[0];
+  always_comb begin
+    context_state = '0;
+    context_header_digest = 1'b0;
+    context_data_digest = 1'b0;
+    context_offset = '0;
+    context_lane = '0;
+    context_residue_first = '0;
+    context_crc = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      context_state = context_state | ({2{open_select[FIELD_SELECT][r]}} & held_state[r]);
+      context_header_digest = context_header_digest | (open_select[FIELD_SELECT][r] & held_header_digest[r]);
+      context_data_digest = context_data_digest | (open_select[FIELD_SELECT][r] & held_data_digest[r]);
+      context_offset = context_offset | ({16{open_select[FIELD_SELECT][r]}} & held_offset[r]);
+      context_lane = context_lane | ({5{open_select[FIELD_SELECT][r]}} & held_lane[r]);
+      context_residue_first = context_residue_first | ({5{open_select[FIELD_SELECT][r]}} & held_residue_first[r]);
+      context_crc = context_crc | ({32{open_select[CRC_SELECT][r]}} & held_crc[r]);
+    end
+  end
 
   // SLOT MOVES
   // A new connection at the parse stage pushes the open context into a free
   // buffer entry, or swaps with the entry that already holds the new one.
-  // The narrow slot fields are formed twice, for a cycle that keeps the open
-  // context and for one that switches it, because the advance decision comes
-  // late from the parse and drives every slot bit. It only picks one of the
-  // two at the flops. The headers pick first (SLOT HEADERS).
+  // Only the valid flag, connection, requested flag and register number of a
+  // slot move. They are formed twice, for a cycle that keeps the open context
+  // and for one that switches it, because the advance decision comes late
+  // from the parse, and it picks one of the two at the flops.
   logic                open_switch;
   logic                parse_write;
   logic [BUFFERED-1:0] switch_target;
@@ -752,47 +785,50 @@ module rxe_ingress (
   assign evict_target[0] = flush_target;
   assign evict_target[1] = switch_target;
 
-  // Open context with this cycle's parse result applied, as it leaves slot 0
-  logic [1:0]   out_state;
-  logic [15:0]  out_offset;
-  logic [4:0]   out_lane;
-  logic [4:0]   out_residue_first;
+  // SRAM LOAD
+  // A context read for stage 1 goes into the register that slot 0 takes if
+  // the beat advances: its own while slot 0 is empty, else that of the entry
+  // which takes the open context. That register holds no live context, so it
+  // is loaded whenever the read data arrives, and the switch decision does
+  // not reach it. With every register live the beat cannot advance.
+  logic       register_load;
+  logic [1:0] load_register;
 
   always_comb begin
-    out_state = slot_state[0];
-    out_offset = slot_offset[0];
-    out_lane = slot_lane[0];
-    out_residue_first = slot_residue_first[0];
-    if (parse_write) begin
-      out_state = next_state;
-      out_offset = next_offset;
-      out_lane = next_lane;
-      out_residue_first = next_residue_first;
+    load_register = slot_register[0];
+    if (slot_valid[0]) begin
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (first_free[j])
+          load_register = slot_register[j + 1];
+      end
     end
   end
 
+  assign register_load = stage1_ready && (!slot_valid[0] || any_free);
+
   // HEADER SAVE
   // The header bytes of a pass reach its connection one edge later, from a
-  // register, wherever the context lives by then, and the next pass of the
-  // same connection sees them through a bypass. The byte rotation and the
+  // register, in the physical register of the context, and the next pass of
+  // the same connection sees them through a bypass. The byte rotation and the
   // write mask so end at this register instead of running through the slot
   // moves. The pass is at stage 3 meanwhile, which keeps its context from
   // being written back or drained for firmware until the bytes have landed.
   logic [71:0]         open_mask;          // bytes landing in the open context
-  logic [71:0]         save_mask;          // bytes landing in a buffer entry
-  logic [BUFFERED-1:0] save_buffer;        // the saving context was pushed into this entry
+  logic [71:0]         save_mask;
+  logic [SLOTS-1:0]    save_register;      // register of the saving context
   logic [255:0]        save_data;
   logic                save_clock;
 
-  // Where the bytes land is settled at the parse edge, so slot 0's bypass,
-  // which the parse stage reads, has a select per byte straight from a flop.
+  // Whether the saving context is still open is settled at the parse edge,
+  // so slot 0's bypass, which the parse stage reads, has a select per byte
+  // straight from a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       open_mask <= '0;
-      save_buffer <= '0;
+      save_register <= '0;
     end else begin
       open_mask <= (parse_write && !open_switch && !fw_flush) ? next_header_write : '0;
-      save_buffer <= parse_write ? evict_target[open_switch] : '0;
+      save_register <= parse_write ? open_select[WRITE_SELECT] : '0;
     end
   end
 
@@ -811,70 +847,45 @@ module rxe_ingress (
     save_data <= next_header;
   end
 
-  // Each slot's header with the bytes on their way applied where it holds
-  // the saving connection. The slot moves carry these, and slot 0's is what
-  // the parse stage sees.
-  logic [SLOTS-1:0][575:0] landed_header;
+  logic [575:0] open_header;
 
   always_comb begin
+    open_header = '0;
     for (int q = 0; q < 72; q++) begin
-      landed_header[0][8*q +: 8] = open_mask[q] ? save_data[8*(q % 32) +: 8] : slot_header[0][8*q +: 8];
-      for (int j = 0; j < BUFFERED; j++)
-        landed_header[j + 1][8*q +: 8] = (save_buffer[j] && save_mask[q]) ? save_data[8*(q % 32) +: 8]
-                                                                           : slot_header[j + 1][8*q +: 8];
+      for (int r = 0; r < SLOTS; r++)
+        open_header[8*q +: 8] = open_header[8*q +: 8] | ({8{open_select[HEADER_SELECT + q / 8][r]}} & held_header[r][8*q +: 8]);
+      context_header[8*q +: 8] = open_mask[q] ? save_data[8*(q % 32) +: 8] : open_header[8*q +: 8];
     end
   end
 
-  assign context_header = landed_header[0];
-
-  // Next slot contents before late writes: index 0 keeps the open context,
-  // index 1 switches it
-  logic [1:0][SLOTS-1:0]          move_valid;
-  logic [1:0][SLOTS-1:0][7:0]     move_conn;
-  logic [1:0][SLOTS-1:0][1:0]     move_state;
-  logic [1:0][SLOTS-1:0]          move_header_digest;
-  logic [1:0][SLOTS-1:0]          move_data_digest;
-  logic [1:0][SLOTS-1:0][15:0]    move_offset;
-  logic [1:0][SLOTS-1:0][4:0]     move_lane;
-  logic [1:0][SLOTS-1:0][4:0]     move_residue_first;
-  logic [1:0][SLOTS-1:0][31:0]    move_crc;
-  logic [1:0][SLOTS-1:0]          move_complete;
-  logic [1:0][SLOTS-1:0][58:0]    move_chunk;
+  // Next slot contents: index 0 keeps the open context, index 1 switches it.
+  // Slot 0 and the entry that takes its context trade register numbers.
+  logic [1:0][SLOTS-1:0]      move_valid;
+  logic [1:0][SLOTS-1:0][7:0] move_conn;
+  logic [1:0][SLOTS-1:0][1:0] move_register;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       // slot 0
       move_valid[m][0] = slot_valid[0] && !fw_flush;
       move_conn[m][0] = slot_conn[0];
-      move_state[m][0] = out_state;
-      move_header_digest[m][0] = slot_header_digest[0];
-      move_data_digest[m][0] = slot_data_digest[0];
-      move_offset[m][0] = out_offset;
-      move_lane[m][0] = out_lane;
-      move_residue_first[m][0] = out_residue_first;
-      move_crc[m][0] = slot_crc[0];
-      move_complete[m][0] = slot_complete[0];
-      move_chunk[m][0] = slot_chunk[0];
+      move_register[m][0] = slot_register[0];
       if (m == 1 && !stage1_buffered) begin
         move_valid[m][0] = 1'b1;
         move_conn[m][0] = stage1_conn;
-        {move_chunk[m][0], move_complete[m][0], move_crc[m][0], move_residue_first[m][0], move_lane[m][0],
-         move_offset[m][0], move_data_digest[m][0], move_header_digest[m][0], move_state[m][0]} = ram_context_rdata[121:0];
+        move_register[m][0] = load_register;
       end else if (m == 1) begin
         for (int j = 0; j < BUFFERED; j++) begin
           if (stage1_buffer_hit[j]) begin
             move_valid[m][0] = 1'b1;
             move_conn[m][0] = slot_conn[j + 1];
-            move_state[m][0] = slot_state[j + 1];
-            move_header_digest[m][0] = slot_header_digest[j + 1];
-            move_data_digest[m][0] = slot_data_digest[j + 1];
-            move_offset[m][0] = slot_offset[j + 1];
-            move_lane[m][0] = slot_lane[j + 1];
-            move_residue_first[m][0] = slot_residue_first[j + 1];
-            move_crc[m][0] = slot_crc[j + 1];
-            move_complete[m][0] = slot_complete[j + 1];
-            move_chunk[m][0] = slot_chunk[j + 1];
+            move_register[m][0] = slot_register[j + 1];
           end
+        end
+      end else begin
+        for (int j = 0; j < BUFFERED; j++) begin
+          if (flush_target[j])
+            move_register[m][0] = slot_register[j + 1];
         end
       end
 
@@ -882,29 +893,14 @@ module rxe_ingress (
       for (int j = 0; j < BUFFERED; j++) begin
         move_valid[m][j + 1] = slot_valid[j + 1] && !retire[j];
         move_conn[m][j + 1] = slot_conn[j + 1];
-        move_state[m][j + 1] = slot_state[j + 1];
-        move_header_digest[m][j + 1] = slot_header_digest[j + 1];
-        move_data_digest[m][j + 1] = slot_data_digest[j + 1];
-        move_offset[m][j + 1] = slot_offset[j + 1];
-        move_lane[m][j + 1] = slot_lane[j + 1];
-        move_residue_first[m][j + 1] = slot_residue_first[j + 1];
-        move_crc[m][j + 1] = slot_crc[j + 1];
-        move_complete[m][j + 1] = slot_complete[j + 1];
-        move_chunk[m][j + 1] = slot_chunk[j + 1];
+        move_register[m][j + 1] = slot_register[j + 1];
         if (evict_target[m][j]) begin
           move_valid[m][j + 1] = 1'b1;
           move_conn[m][j + 1] = slot_conn[0];
-          move_state[m][j + 1] = out_state;
-          move_header_digest[m][j + 1] = slot_header_digest[0];
-          move_data_digest[m][j + 1] = slot_data_digest[0];
-          move_offset[m][j + 1] = out_offset;
-          move_lane[m][j + 1] = out_lane;
-          move_residue_first[m][j + 1] = out_residue_first;
-          move_crc[m][j + 1] = slot_crc[0];
-          move_complete[m][j + 1] = slot_complete[0];
-          move_chunk[m][j + 1] = slot_chunk[0];
+          move_register[m][j + 1] = slot_register[0];
         end else if (m == 1 && stage1_buffered && stage1_buffer_hit[j]) begin
           move_valid[m][j + 1] = 1'b0;
+          move_register[m][j + 1] = slot_register[0];
         end
       end
     end
@@ -1008,15 +1004,13 @@ module rxe_ingress (
   end
 
   // LATE WRITES
-  // The edge-4 pass writes its connection wherever that context lives after
-  // this edge's moves, so a late field follows the context. The entry of the
-  // edge-4 connection is never written back in the same cycle.
-  // Where the connection lives is worked out one cycle ahead, from the next
-  // slot contents and the stage-3 connection, so the wide late writes start
-  // at flops.
-  logic [1:0][SLOTS-1:0]   late_target;
+  // The edge-4 pass writes its connection wherever that context lives, so a
+  // late field follows the context. The entry of the edge-4 connection is
+  // never written back in the same cycle. Where the connection lives is
+  // worked out one cycle ahead, from the next slot contents and the stage-3
+  // connection, so the wide late writes start at flops.
+  logic                    late_held;          // the edge-4 connection is in a slot
   logic                    late_open;          // the edge-4 connection is open
-  logic                    late_stage1;        // the edge-4 connection is at stage 1
   logic [1:0]              late_open_next;
   logic [1:0][BUFFERED-1:0] late_buffer_next;
 
@@ -1042,116 +1036,133 @@ module rxe_ingress (
       late_open <= late_open_next[open_switch];
       late_buffer <= late_buffer_next[open_switch];
     end
-    late_stage1 <= stage1_load ? head_conn == stage3_conn : stage1_conn == stage3_conn;
   end
 
-  always_comb begin
-    for (int j = 0; j < BUFFERED; j++) begin
-      for (int m = 0; m < 2; m++) begin
-        if (evict_target[m][j])
-          late_target[m][j + 1] = late_valid && late_open;
-        else
-          late_target[m][j + 1] = late_valid && late_buffer[j] && !(m == 1 && stage1_buffered && stage1_buffer_hit[j]);
-      end
-    end
-    late_target[0][0] = late_valid && late_open && !fw_flush;
-    late_target[1][0] = late_valid && late_stage1;
-  end
+  // The context keeps its register through the moves, so the target is that
+  // register. The context of the edge-4 pass is held in a slot until its late
+  // fields land, so it never arrives from the SRAMs at this edge.
+  // Its register number is registered one-hot beside the flags (slot 0's
+  // when no entry holds the connection), in copies for the late read, the
+  // field writes and each half of the residue write.
+  localparam int LATE_READ = 0;
+  localparam int LATE_FIELDS = 1;
+  localparam int LATE_RESIDUE = 2;
+  localparam int LATE_COPIES = LATE_RESIDUE + 2;
 
-  logic [1:0][SLOTS-1:0][1:0]   final_state;
-  logic [1:0][SLOTS-1:0][31:0]  final_crc;
-  logic [1:0][SLOTS-1:0]        final_complete;
-  logic [1:0][SLOTS-1:0][58:0]  final_chunk;
+  logic [LATE_COPIES-1:0][SLOTS-1:0] late_select;
+  logic [1:0][SLOTS-1:0]             late_select_next;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        final_state[m][k] = move_state[m][k];
-        final_crc[m][k] = move_crc[m][k];
-        final_complete[m][k] = move_complete[m][k];
-        final_chunk[m][k] = move_chunk[m][k];
-        if (late_target[m][k]) begin
-          final_crc[m][k] = late_crc;
-          if (late_stop)
-            final_state[m][k] = 2'd3;
-          if (late_complete_write)
-            final_complete[m][k] = late_complete;
-          if (late_chunk_write)
-            final_chunk[m][k] = late_chunk;
-        end
+      logic [1:0] number;
+      number = move_register[m][0];
+      for (int j = 0; j < BUFFERED; j++) begin
+        if (late_buffer_next[m][j])
+          number = move_register[m][j + 1];
+      end
+      for (int r = 0; r < SLOTS; r++)
+        late_select_next[m][r] = number == 2'(r);
+    end
+  end
+
+  for (genvar c = 0; c < LATE_COPIES; c++) begin : g_late_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        late_select[c] <= SLOTS'(1);
+      else
+        late_select[c] <= late_select_next[open_switch];
+    end
+  end
+
+  assign late_held = late_valid && (late_open || |late_buffer);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+      slot_register <= {2'd2, 2'd1, 2'd0};
+    end else begin
+      slot_valid <= open_switch ? move_valid[1] : move_valid[0];
+      slot_register <= open_switch ? move_register[1] : move_register[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_conn <= open_switch ? move_conn[1] : move_conn[0];
+  end
+
+  // The open context is read every cycle, and one decoded register number
+  // would drive some 1,900 read selects on the parse loop. Each copy of the
+  // one-hot number selects at most 64 bits, so the reads start at flops.
+  logic [SLOTS-1:0] open_select_next;
+
+  always_comb begin
+    for (int r = 0; r < SLOTS; r++)
+      open_select_next[r] = (open_switch ? move_register[1][0] : move_register[0][0]) == 2'(r);
+  end
+
+  for (genvar c = 0; c < OPEN_COPIES; c++) begin : g_open_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        open_select[c] <= SLOTS'(1);
+      else
+        open_select[c] <= open_select_next;
+    end
+  end
+
+  // REGISTER WRITES
+  // In order: the SRAM load of a free register, the parse result into the
+  // open context, then the late fields.
+  logic residue_write;
+
+  assign residue_write = late_held && late_residue_write;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < SLOTS; r++) begin
+      if (register_load && load_register == 2'(r))
+        {held_chunk[r], held_complete[r], held_crc[r], held_residue_first[r], held_lane[r],
+         held_offset[r], held_data_digest[r], held_header_digest[r], held_state[r]} <= ram_context_rdata[121:0];
+      if (parse_write && open_select[WRITE_SELECT][r]) begin
+        held_state[r] <= next_state;
+        held_offset[r] <= next_offset;
+        held_lane[r] <= next_lane;
+        held_residue_first[r] <= next_residue_first;
+      end
+      if (late_held && late_select[LATE_FIELDS][r]) begin
+        held_crc[r] <= late_crc;
+        if (late_stop)
+          held_state[r] <= 2'd3;
+        if (late_complete_write)
+          held_complete[r] <= late_complete;
+        if (late_chunk_write)
+          held_chunk[r] <= late_chunk;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      slot_valid <= '0;
-    else
-      slot_valid <= open_switch ? move_valid[1] : move_valid[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (open_switch) begin
-      slot_conn <= move_conn[1];
-      slot_header_digest <= move_header_digest[1];
-      slot_data_digest <= move_data_digest[1];
-      slot_offset <= move_offset[1];
-      slot_lane <= move_lane[1];
-      slot_residue_first <= move_residue_first[1];
-      slot_state <= final_state[1];
-      slot_crc <= final_crc[1];
-      slot_complete <= final_complete[1];
-      slot_chunk <= final_chunk[1];
-    end else begin
-      slot_conn <= move_conn[0];
-      slot_header_digest <= move_header_digest[0];
-      slot_data_digest <= move_data_digest[0];
-      slot_offset <= move_offset[0];
-      slot_lane <= move_lane[0];
-      slot_residue_first <= move_residue_first[0];
-      slot_state <= final_state[0];
-      slot_crc <= final_crc[0];
-      slot_complete <= final_complete[0];
-      slot_chunk <= final_chunk[0];
+    for (int r = 0; r < SLOTS; r++) begin
+      for (int q = 0; q < 72; q++) begin
+        if (save_register[r] && save_mask[q])
+          held_header[r][8*q +: 8] <= save_data[8*(q % 32) +: 8];
+      end
+      if (register_load && load_register == 2'(r))
+        held_header[r] <= ram_tail_rdata[575:0];
+      if (residue_write && late_select[LATE_RESIDUE][r])
+        held_header[r][383:256] <= late_residue[127:0];
+      if (residue_write && late_select[LATE_RESIDUE + 1][r])
+        held_header[r][511:384] <= late_residue[255:128];
     end
-  end
-
-  // SLOT HEADERS
-  // The headers are too wide to build for both move cases, so each slot
-  // picks its source on one-bit selects first and is built once.
-  logic [SLOTS-1:0][575:0] slot_header_next;
-  logic [SLOTS-1:0]        residue_target;
-
-  assign residue_target = late_residue_write ? late_target[open_switch] : '0;
-
-  always_comb begin
-    slot_header_next[0] = landed_header[0];
-    if (open_switch && !stage1_buffered)
-      slot_header_next[0] = ram_tail_rdata[575:0];
-    for (int j = 0; j < BUFFERED; j++) begin
-      if (open_switch && stage1_buffer_hit[j])
-        slot_header_next[0] = landed_header[j + 1];
-      slot_header_next[j + 1] = evict_target[open_switch][j] ? landed_header[0] : landed_header[j + 1];
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      if (residue_target[k])
-        slot_header_next[k][511:256] = late_residue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    slot_header <= slot_header_next;
   end
 
   // LATE READ
   always_comb begin
-    read_chunk = slot_chunk[0];
-    read_complete = slot_complete[0];
-    for (int j = 0; j < BUFFERED; j++) begin
-      if (late_buffer[j]) begin
-        read_chunk = slot_chunk[j + 1];
-        read_complete = slot_complete[j + 1];
-      end
+    read_chunk = '0;
+    read_complete = 1'b0;
+    for (int r = 0; r < SLOTS; r++) begin
+      read_chunk = read_chunk | ({59{late_select[LATE_READ][r]}} & held_chunk[r]);
+      read_complete = read_complete | (late_select[LATE_READ][r] & held_complete[r]);
     end
   end
 
@@ -1163,13 +1174,17 @@ module rxe_ingress (
   logic [255:0] residue_value;
   logic         residue_clock;
 
+  logic [1:0]   residue_register;
+
   always_comb begin
-    residue_value = slot_header[0][511:256];
+    residue_register = open_register;
     for (int j = 0; j < BUFFERED; j++) begin
       if (slot_valid[j + 1] && slot_conn[j + 1] == stage3_conn)
-        residue_value = slot_header[j + 1][511:256];
+        residue_register = slot_register[j + 1];
     end
   end
+
+  assign residue_value = held_header[residue_register][511:256];
 
   rxe_clock_gate u_residue_gate (
     .clk         (clk),
@@ -1224,6 +1239,9 @@ module rxe_ingress (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!stage2_valid || slot_valid[0]);
+      assert (!late_open || slot_valid[0]);
+      assert (!late_valid || late_open || |late_buffer);
       for (int j = 0; j < BUFFERED; j++) begin
         assert (!stage3_valid || stage3_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage3_conn));
         assert (late_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage4_conn));

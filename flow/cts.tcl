@@ -544,6 +544,9 @@ puts "scan: $removed unloaded buffers removed"
 # 80 ps skew target with the core clock at most that much earlier. With 60 ps, cts-8 read
 # crossings of 85.7 and -93.0 ps at SS, because the core sinks spread over 61 ps below the target.
 set divided_lead 40.0
+# div2_clk, whose tree is short, is raised to the core target less div2_lag, since with its own
+# latest sink as target run E of place-11 read core to div2 crossings of -91.6 and 94.1 ps at SS.
+set div2_lag 60.0
 set delay_count 0
 set node_cell BUFx4_ASAP7_75t_L       ;# in front of a tree buffer or clock gate
 set node_step 25.0                     ;# ps at the slow corner
@@ -728,7 +731,8 @@ foreach pass {1 2 3} {
   }
   if {$pass == 1} {
     lassign $highs core_high div2_high div4_high
-    set targets [list [expr {max($core_high, max($div2_high, $div4_high) - $divided_lead)}] $div2_high $div4_high]
+    set core_target [expr {max($core_high, max($div2_high, $div4_high) - $divided_lead)}]
+    set targets [list $core_target [expr {max($div2_high, $core_target - $div2_lag)}] $div4_high]
   }
   set before $delay_count
   foreach root $roots target $targets {

@@ -76,6 +76,40 @@ Run E tests whether the slot headers' structure of fdc22bc costs the slack: the 
 
 Worst slack is unchanged, but TNS falls from -113.6 to -19.9 ns and the failing endpoints from 2,383 to 707, for 3,573 more logic cells. Picking the header source on the switch decision first, as fdc22bc does, puts that late decision ahead of the wide mux, and most of the header bits then fail. The slot headers therefore need a structure in which the switch decision reaches only a few flops (route-8).
 
+Run S places the RTL of dece6cc in run 9's floorplan and scripts, at six threads (global placement 1,191 s, detailed placement 291 s). Its ingress keeps each context in one of three fixed registers from its SRAM load to its write-back, and the slot moves exchange 2-bit register numbers, so the switch decision selects register numbers and a few narrow flags but no context data. A first placement with the register numbers decoded at every read placed at -94.4 ps (TNS -70.9 ns), almost every failing path starting at a register number that fanned out to about 1,900 read selects. One-hot copies of slot 0's register number (12 copies) and of the edge-4 connection's (4 copies), each driving at most 64 bits, gave:
+
+.. code-block:: text
+
+   run S (dece6cc)
+   repair_timing: 3248 endpoints, WNS -230.0 ps before, -53.2 ps after, 392 left
+   core_clk   max   worst    -53.7 ps  u_pipe/u_ingress/open_select[10] -> u_pipe/stage3_primary_count[0]
+   setup_tns_ps -6881.1
+   utilization_pct 53.59
+
+.. list-table::
+   :header-rows: 1
+
+   * - group of failing endpoints
+     - run 9
+     - run S
+   * - slot headers
+     - 1,713, worst -91.9 ps
+     - 19, worst -4.4 ps
+   * - write-back source
+     - 219, worst -85.2 ps
+     - none
+   * - SQE register
+     - 10, worst -13.5 ps
+     - 77, worst -40.4 ps
+   * - stage-3 primary high and count
+     - 64
+     - 64, worst -53.7 ps
+   * - all
+     - 2,366
+     - 372
+
+The slot headers leave the list, and the worst path is now the header read into the parse stage. The flat synthesis of dece6cc has 123,287 cells and 16,004 um2, against 126,065 cells and 16,168 um2 for fdc22bc.
+
 .. image:: place-11.png
 
 The picture (``make picture`` on run 9's 3_place.odb) shows the bay of seven SRAMs with empty channels at the west end, the capsule and event flops (purple, pink) at the west end of the bay top, the ingress and pipeline flops (blue) in a thin band over the bay and in the parse and digest area east of x = 244 um, and the staging unit (orange) over the east half.

@@ -108,7 +108,7 @@ Run S places the RTL of dece6cc in run 9's floorplan and scripts, at six threads
      - 2,366
      - 372
 
-The slot headers leave the list, and the worst path is now the header read into the parse stage. The flat synthesis of dece6cc has 123,287 cells and 16,004 um2, against 126,065 cells and 16,168 um2 for fdc22bc.
+The groups come from a timing session on the two placed databases, outside the flow. The slot headers leave the list, and the worst path is now the header read into the parse stage. The flat synthesis of dece6cc has 123,287 cells and 16,004 um2, against 126,065 cells and 16,168 um2 for fdc22bc.
 
 .. image:: place-11.png
 

@@ -111,3 +111,5 @@ Run E of place-11 (the single-channel bay with the headers formed for both move 
 None of the three comes within about 50 ps of zero at global route, so none was routed in detail.
 
 In run 9 the cause is in the RTL's structure rather than in the floorplan: with the headers formed for both move cases (run E), the worst path moves out of the ingress to the staging bank inputs, and the slot headers no longer lead. The paired bay keeps the slot registers nearer the parse logic and placed best after the tree, while the single-channel bay has no overflow. The next step is to judge the paired bay with the headers formed for both cases, and an ingress whose switch decision moves a few slot indices instead of 576-bit headers, so that the late decision drives a handful of flops near the parse.
+
+Run S of place-11 (the ingress of dece6cc, single-channel bay) went through the clock stage of the current commit and global route: after the tree -67.7 ps (TNS -15.2 ns), at global route -259.2 ps (TNS -179.4 ns, no overflow), worst path now ``u_staging/g_bank[0].u_bank/take_first`` to the bank SRAM's ``wd_in[67]``. Run Q places the same RTL in the paired bay of run A: -18.9 ps and TNS -0.11 ns after placement (18 failing endpoints, worst ``open_select[9]`` to ``stage3_merge_last[2]``), the best placement of the current outline. Its clock stage and global route were started and had not finished when this record was written, so no figure of theirs is given. None of these runs was routed in detail.

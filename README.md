@@ -43,7 +43,7 @@ The design is not signed off. The last layout taken to GDS with a whole `signoff
 | constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
 | routing check | no marker, open or short | pass | `signoff run`, route-7 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, placement of the full design, clock trees with hold repaired at the fast corner, and the current RTL taken to GDS with a whole sign-off run (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup after extraction (-333.5 ps, mostly at the header SRAM inputs, whose global routes are far longer than placement's estimate), hold on routed parasitics, which no stage repairs yet, the clock insertion delay and skew, the port-register spread and clock slew, slew at 309 pins, the unknown event port in the four-state simulation of the final netlist, the mutant survivors, and committed functional timing models that still lack the DMA and AXI4-Lite arcs, which views built now carry. signoff/pending lists each item with its figure. In the per-unit table the digest unit carries a secondary engine of about 9,300 cells that only a second parse slice uses. The flat synthesis of the one-slice build removes it (runs/synth-3.rst).
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, the per-unit size table (synth-3), the built clock trunk with skew within 80 ps in each clock on placement parasitics (cts-8), and the first whole sign-off run of an earlier RTL (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup (best at global route -164.6 ps, route-8 run E; the ingress of dece6cc places at -18.9 ps in the paired bay, run Q, not yet routed), clock insertion (core_clk 436 ps and div4_clk 479 ps at the latest sink against 350 and 420 ps, cts-8), hold, slew and capacitance on routed parasitics (the ECO stage, make eco, has not yet run on a routed database), the port-register spread and clock slew (route-7's figures), the netlist reset simulation of the current RTL, the mutant survivors 16, 24 and 104, and committed views that are still route-7's. signoff/pending lists each item with its figure.
 
 ## RTL freeze
 

@@ -190,8 +190,8 @@ The bay of one channel per SRAM, the clock trunk and the clock gates at the leav
    * - C17
      - The bay leaves only 0.96 um between the last channel and its east edge.
      - note
-     - Recorded in the plan. No wider channel fits.
-     - ``make check-floorplan``
+     - Recorded in the plan. No wider channel fits. The bay has since returned to mirrored pairs with 12 um channels (bay east edge at x = 190 um), after the single-channel bay routed worse in runs 9 and S; the pair rules are in the floorplan check.
+     - ``make check-floorplan``, ``make check-floorplan-bad``
    * - C18
      - About 1,500 scan links between leaves can need hold cells in shift.
      - minor

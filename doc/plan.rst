@@ -421,29 +421,31 @@ Floorplan
      - full height
      - AXI4-Lite, events, capsule SRAM at the north-west corner, scan and reset pins
    * - SRAM bay
-     - 28 to 244
+     - 28 to 190
      - 0 to 88
-     - from west to east the header/tail SRAMs 4 to 0, the tag SRAM and the context SRAM, standing on the south edge with their pins to the east, each with a 14 um channel of its own in front of its pins
+     - from west to east the header/tail SRAMs 0 to 4, the tag SRAM and the context SRAM on the south edge, in mirrored pairs (header/tail 0 and 1, 2 and 3, 4 and the tag SRAM) whose pins face one 12 um channel, and the context SRAM alone with its pins to the east and its channel in front of the datapath
    * - bay top
-     - 28 to 244
+     - 28 to 190
      - 88 to 134
      - context pipeline, bypass and write-back buffer
    * - datapath
-     - 244 to 522
+     - 190 to 522
      - 0 to 67
      - input registers under the TOE pins, parse slices at the west end, digests, rotate and merge in byte lanes 0 to 31 from west to east
    * - staging
-     - 244 to 522
+     - 190 to 522
      - 67 to 114
-     - banks 0 to 3 from west to east under their DMA data pins (at x = 280, 348, 417 and 486), write buffers between them
+     - banks 0 to 3 from west to east under their DMA data pins (groups centred near x = 231, 314, 396 and 478), write buffers between them
    * - output band
-     - 244 to 522
+     - 190 to 522
      - 114 to 134
      - div4 output registers under the DMA pins
 
 The TOE control pins sit at the west end of the TOE group, in front of the easternmost bay channel, because ``toe_conn`` addresses the SRAMs. ``core_clk`` and ``scan_clk`` enter on the south edge near x = 260 um, the centre of the sinks. The header/tail transport from the bay to lanes 16 to 31 crosses up to 300 um and is pipelined over edges 2 to 5. The boundary chain with the bypass loop is the tightest stage, so the context register sits within about 80 um of the parse slices.
 
-The SRAM pins are all on the left edge, on M4, over the whole 84 um height (read data in the lower half, write data above, address and controls at the top). Route-7 stood the bay SRAMs in mirrored pairs, so that two SRAMs put about 540 pins into one 12 um channel, and the global routes to the header SRAMs ran 1.5 to 2 times longer than the placement estimate. Each SRAM now faces east into a channel of its own. Its 267 signal pins leave on M4 and rise to M5 and M6 in the channel, and M5 to M7 are free over the SRAMs (their obstructions stop at M4), so the routes run east over the SRAMs beside it. At 14 um a channel has about 290 M5 tracks for the 267 pins and 1,176 um2 of area, of which five hold cells on each of the 138 inputs (HB cells of 0.06 to 0.1 um2) take under 70 um2. The context SRAM stands at the east end, nearest the parse slices, because its read data feeds the context register of the boundary chain. With the context SRAM second from the west end, that register was pulled away from the parse slices and placement missed by 166 ps (run place-11). The tag SRAM, whose progress write closes a loop through the context pipeline, stands next to it, and the header/tail SRAMs, whose reads are pipelined over edges 2 to 5, stand west of them. Seven SRAMs with a channel each end 0.96 um short of the bay's east edge at x = 244 um, which leaves no room for a wider channel.
+The SRAM pins are all on the left edge, on M4, over the whole 84 um height (read data in the lower half, write data above, address and controls at the top). The bay SRAMs stand in mirrored pairs: the west SRAM of a pair is turned MY so that its pins face east, the east one stays R0 with its pins to the west, and the two share a 12 um channel, about 540 pins in all. M5 to M7 are free over the SRAMs (their obstructions stop at M4), so the routes leave the channel on M5 and M6 and run over the SRAMs. The context SRAM stands alone at the east end, MY, with its channel in front of the parse slices, because its read data feeds the context register of the boundary chain; the tag SRAM, whose progress write closes a loop through the context pipeline, is next to it, and the header/tail SRAMs, whose reads are pipelined over edges 2 to 5, stand west of them. The pairs end the bay at x = 181 um, so the datapath and staging begin at 190 um rather than 244 um.
+
+A bay of one 14 um channel per SRAM, all seven turned MY, was built and taken to global route twice (place-11 and route-8): on the RTL of fdc22bc it had no overflow but read -298.3 ps at global route against -184.6 ps in pairs (run A), and on the RTL of the ingress of dece6cc -259.2 ps (run S) where the pairs placed at -18.9 ps against -53.7 ps (run Q). Seven channels push the datapath 54 um east, away from the slot registers and the context pipeline in the bay top; in both comparisons the pairs placed and routed better despite their narrower channels. Route-7, with the stock tree and without the two global-route passes, kept 168 gcells over in the paired channels; run A kept four after the second pass.
 
 Clock tree, power and test
 --------------------------

@@ -60,13 +60,10 @@ proc place_sram {inst x y orientation} {
 }
 
 # SRAM BAY
-# The context, header/tail and tag SRAMs stand on the south edge, each with its pins (left
-# edge, M4) turned east towards the ingress logic and a channel of its own in front of them.
-# The context SRAM comes nearest the datapath, since its read data feeds the context register
-# that the parse slices read in the boundary chain; the tag SRAM, whose progress write closes a
-# loop through the context pipeline, is next, and the five header/tail SRAMs, whose reads are
-# pipelined over edges 2 to 5, stand west of them.
-set headers {}
+# Context, header/tail and tag SRAMs stand on the south edge. Pairs are mirrored so that the
+# pins of both (left edge, M4) face one shared channel. The context SRAM comes last, facing
+# east into the parse slices, and the tag SRAM next to it.
+set bay {}
 set context {}
 set tag {}
 foreach inst [srams fakeram_256x128] {
@@ -76,24 +73,31 @@ foreach inst [srams fakeram_256x128] {
   } elseif {[string match *tag* $name]} {
     lappend tag $inst
   } else {
-    lappend headers $inst
+    lappend bay $inst
   }
 }
-if {[llength $context] != 1 || [llength $tag] != 1 || [llength $headers] != 5} {
+if {[llength $context] != 1 || [llength $tag] != 1 || [llength $bay] != 5} {
   error "floorplan: expected one context, one tag and five header/tail SRAMs of fakeram_256x128"
 }
-set bay [concat [lreverse $headers] $tag $context]
+lappend bay {*}$tag {*}$context
 
 set bay_sram_width 16.72
 set x $west_band
+set index 0
 foreach inst $bay {
-  place_sram $inst $x $core_margin MY
-  set x [expr {$x + $bay_sram_width + $channel}]
+  if {$index % 2 == 0} {
+    place_sram $inst $x $core_margin MY
+    set x [expr {$x + $bay_sram_width + $channel}]
+  } else {
+    place_sram $inst $x $core_margin R0
+    set x [expr {$x + $bay_sram_width}]
+  }
+  incr index
 }
 set bay_top [expr {$core_margin + 84.0}]
 set bay_sram_east [expr {[[[lindex $bay end] getBBox] xMax] / double($dbu)}]
-if {$x > $bay_east + 0.01} {
-  error "floorplan: the SRAM bay ends at $x, past $bay_east"
+if {$bay_sram_east + $channel > $bay_east + $channel / 2} {
+  error "floorplan: the SRAM bay ends at $bay_sram_east, too close to $bay_east"
 }
 
 # CAPSULE SRAM

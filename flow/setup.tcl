@@ -49,9 +49,9 @@ set target_utilization 0.50
 set core_margin 2.16
 set macro_halo 1.08
 set west_band 28.0
-set bay_east 244.0
+set bay_east 190.0
 set output_band 16.0
-set channel 14.0
+set channel 12.0
 
 # ROUTING SETTINGS
 set min_routing_layer M1

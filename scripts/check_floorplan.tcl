@@ -59,10 +59,9 @@ if {$property eq "NULL"} {
 }
 
 # MACROS
-# The bay holds seven 256x128 SRAMs on the south edge of the core, each with its pins to the
-# east and a channel of its own in front of them. The capsule SRAM sits in the north-west corner
-# with its pins to the east, and the four staging banks face west into their channels, in bank
-# order.
+# The bay holds seven 256x128 SRAMs on the south edge of the core in mirrored pairs, each pair's
+# pins facing one channel. The capsule SRAM sits in the north-west corner with its pins to the
+# east, and the four staging banks face west into their channels, in bank order.
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -79,13 +78,14 @@ if {[llength $bay] != 7} {
 }
 set index 0
 foreach inst $bay {
-  if {[$inst getOrient] ne "MY"} {
-    fail orientation "[$inst getName] is [$inst getOrient], a bay SRAM needs MY"
+  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    fail orientation "[$inst getName] is [$inst getOrient], its place in the bay needs $expected"
   }
   if {[[$inst getBBox] yMin] != [$core yMin]} {
     fail orientation "[$inst getName] does not stand on the south edge of the core"
   }
-  if {$index > 0} {
+  if {$index % 2 == 1} {
     set gap [um [expr {[[$inst getBBox] xMin] - [[[lindex $bay [expr {$index - 1}]] getBBox] xMax]}]]
     if {abs($gap - $channel) > 0.5} {
       fail orientation "the pin channel in front of [$inst getName] is $gap um, not $channel"

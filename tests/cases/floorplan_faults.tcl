@@ -3,7 +3,7 @@
 set fault_block [ord::get_db_block]
 set fault_tech [ord::get_db_tech]
 
-# orientation: the westernmost bay SRAM turned to R0
+# orientation: the west SRAM of the first bay pair turned back to R0
 set west_sram ""
 foreach inst [$fault_block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue

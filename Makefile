@@ -69,7 +69,7 @@ route: global-route
 # sessions of one corner and mode each, which flow/eco.tcl runs in turn
 eco: route
 	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
-	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl -- \
+	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl -- \
 	  tclsh flow/eco.tcl
 
 # FINISHING

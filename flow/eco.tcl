@@ -15,11 +15,11 @@ proc session {name script settings} {
 
 # Timing of one database in each corner and mode. The slow functional session extracts the
 # parasitics that the others read, and the other three share the threads.
-proc check {label odb spef} {
+proc check {label odb spef {extract 1}} {
   global threads
   set database [list ECO_LABEL $label ECO_DB $odb ECO_SPEF $spef]
   close [session ${label}_SS_func flow/eco_check.tcl \
-    [concat $database ECO_CORNER SS ECO_MODE func ECO_EXTRACT 1 THREADS $threads]]
+    [concat $database ECO_CORNER SS ECO_MODE func ECO_EXTRACT $extract THREADS $threads]]
   set sessions {}
   foreach {corner mode} {SS shift FF func FF shift} {
     lappend sessions [session ${label}_${corner}_$mode flow/eco_check.tcl \
@@ -42,8 +42,15 @@ proc figures {name} {
 set before 5_2_eco_before
 check $before $flow_dir/5_route.odb $flow_dir/$before.spef
 
+# SETUP BY FLAVOUR
+# The swapped cells keep their layout, so the swapped database is timed on the same parasitics.
+close [session swap flow/eco_swap.tcl \
+  [list ECO_LABEL $before ECO_DB $flow_dir/5_route.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]]
+set swapped 5_2_eco_swapped
+check $swapped $flow_dir/5_2_eco_swap.odb $flow_dir/$before.spef 0
+
 # HOLD PLAN AT THE FAST CORNER, EDITS AT THE SLOW ONE
-set database [list ECO_LABEL $before ECO_DB $flow_dir/5_route.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
+set database [list ECO_LABEL $swapped ECO_DB $flow_dir/5_2_eco_swap.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
 close [session hold flow/eco_hold.tcl $database]
 close [session edit flow/eco_edit.tcl $database]
 close [session route flow/eco_route.tcl $database]
@@ -55,10 +62,10 @@ check $after $flow_dir/5_2_eco.odb $flow_dir/$after.spef
 # SUMMARY
 # Setup counts register and port endpoints together. Times in ps, except TNS in ns.
 set summary [open $flow_dir/reports/5_2_eco.txt w]
-puts $summary [format "%-6s %-6s %-22s %12s %12s" corner mode figure before after]
+puts $summary [format "%-6s %-6s %-22s %12s %12s %12s" corner mode figure before swapped after]
 foreach {corner mode} {SS func SS shift FF func FF shift} {
   set rows {}
-  foreach label [list $before $after] {
+  foreach label [list $before $swapped $after] {
     set values [figures ${label}_${corner}_$mode]
     dict set rows "setup WNS" $label [expr {min([dict get $values setup_wns], [dict get $values output_setup_wns])}]
     dict set rows "setup TNS (ns)" $label [format %.2f [expr {([dict get $values setup_tns] + [dict get $values output_setup_tns]) / 1000.0}]]
@@ -71,7 +78,8 @@ foreach {corner mode} {SS func SS shift FF func FF shift} {
     dict set rows "capacitance violations" $label [dict get $values capacitance]
   }
   dict for {figure values} $rows {
-    puts $summary [format "%-6s %-6s %-22s %12s %12s" $corner $mode $figure [dict get $values $before] [dict get $values $after]]
+    puts $summary [format "%-6s %-6s %-22s %12s %12s %12s" $corner $mode $figure [dict get $values $before] \
+      [dict get $values $swapped] [dict get $values $after]]
   }
 }
 close $summary

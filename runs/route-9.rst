@@ -1,0 +1,61 @@
+Ninth route, run Q in the paired bay
+====================================
+
+Run Q (the ingress of dece6cc in the bay of mirrored pairs, tree of cts-9) went through the global-route stage in 1,515 s at seven threads: the first global route, repair_design on its parasitics, and a second full global route.
+
+.. code-block:: text
+
+   Total          8089950       2809252           34.73%             3 /  0 / 69
+   [INFO GRT-0018] Total wirelength: 1926266 um
+   [INFO RSZ-0038] Inserted 225 buffers in 122 nets.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_root_div229655
+
+   stage 5_1_grt
+   core_clk   max   worst   -209.1 ps  u_staging/g_bank[0].u_bank/take_first -> u_staging/g_bank[0].u_bank/u_ram/u_ram/wd_in[18]
+   setup_tns_ps -42373.2
+   utilization_pct 56.03
+
+The congestion report after the second pass lists 45 gcells one track over, most of them in a horizontal row at y = 53 um across the tag and context SRAMs (x = 150 to 180 um), on the tag SRAM's write data and the firmware read data.
+
+The failing endpoints, grouped by register with global-route parasitics (a script run on 5_1_grt.odb, not part of the flow):
+
+.. code-block:: text
+
+   u_staging/g_bank.u_bank/u_ram       89 endpoints  worst -209.1 ps  from take_first
+   u_pipe/u_ingress/u_ctx_ram         122            -135.1          from stage1_conn[3]
+   u_pipe/u_ingress/u_hdr_ram0 to 4    58             -89.8          from stage3_valid
+   u_staging/offer_host                30             -31.4
+   u_pipe/u_tag/u_tag_ram              18             -34.9
+   u_pipe/u_rotate_merge/amount_first  10             -27.5
+   u_pipe/u_ingress/stage1_*            5             -57.9          from open_select[5]
+
+The ingress no longer leads. Most failing endpoints are SRAM write-data pins. The worst path, read with placement and with global-route parasitics on the same database of run S (the single-channel bay), shows the pattern. ``take_first`` of bank 0 drives the write-data selects of its 256 bits through a chain of five buffers in series, each driving 37 to 56 loads, which costs 550 ps at SS. Two hold cells on the SRAM pin (HB4 and HB1) add 140 ps, because the bank SRAM is clocked about 55 ps before the launching flop. On run S the global-route parasitics read that path 105 ps worse than the placement estimate (-259.2 against -153.8 ps), and over its 309 worst endpoints 83 ps worse on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-8 run S (single-channel bay)
+     - route-9 run Q (paired bay)
+   * - core_clk WNS after the tree (ps)
+     - -67.7
+     - -53.8
+   * - core_clk WNS at global route (ps)
+     - -259.2
+     - -209.1
+   * - TNS at global route (ns)
+     - -179.4
+     - -42.4
+   * - overflow after the second pass
+     - 0
+     - 45 gcells, one track each
+
+Run Q is 50 ps better than run S at the worst endpoint and four times better in total, but still 209 ps from zero. A copy of the ECO stage's swap session, run on 5_1_grt.odb with global-route parasitics, swapped 6,753 cells on failing paths to SLVT (8.2% of cells in all, against the specification's 32%) and left -23.4 ps (TNS -0.1 ns, 12 endpoints) after six rounds:
+
+.. code-block:: text
+
+   before: setup WNS -209.1 ps, TNS -42.4 ns; 4404 of 136300 cells SLVT, budget 33760 swaps
+   round 1: 1401 failing endpoints, 6570 cells swapped, setup WNS -32.6 ps, TNS -0.5 ns
+   round 6: 12 failing endpoints, 0 cells swapped, setup WNS -23.4 ps, TNS -0.1 ns
+
+Run Q was therefore routed in detail, outside the rule of about 50 ps at global route, because the swap belongs to the ECO stage and needs the routed database, and because the hand-off and the release need a routed database of the frozen RTL.

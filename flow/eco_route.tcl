@@ -4,11 +4,42 @@ read_db $flow_dir/5_2_eco_edit.odb
 set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# TRUNK NETS WITH MARKERS
+# Every layer from M2 to M7 takes rectangles only, and where a double-width trunk wire meets a
+# via or pin on M4 and M5 the router leaves shapes that are not (82 markers after iteration 24
+# of route-9, all on trunk nets). Such a net keeps the double spacing, takes the default width
+# and is routed again.
+set report [open [stage_report 5_2_eco_route.txt] w]
+set marked [dict create]
+set drc_before [stage_report 5_route_drc.rpt]
+if {[file exists $drc_before]} {
+  set channel [open $drc_before]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk"} {
+        dict set marked $net 1
+      }
+    }
+  }
+  close $channel
+}
+if {[dict size $marked] > 0} {
+  create_ndr -name clock_trunk_spaced -spacing {*2}
+  foreach net [dict keys $marked] {
+    assign_ndr -ndr clock_trunk_spaced -net [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts $report "[dict size $marked] trunk nets with markers routed again with double spacing alone"
+
 # DETAILED ROUTE
 # The router takes every net without a wire. On a routed block it can stop with DRT-1231, a pin
 # without an access point, on a net that the edits did not touch. The wire of each net named in
 # the message is then destroyed as well, and the router runs again.
-set report [open [stage_report 5_2_eco_route.txt] w]
 set drc_report [stage_report 5_2_eco_drc.rpt]
 set routed 0
 for {set round 1} {$round <= 3} {incr round} {

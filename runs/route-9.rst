@@ -59,3 +59,23 @@ Run Q is 50 ps better than run S at the worst endpoint and four times better in 
    round 6: 12 failing endpoints, 0 cells swapped, setup WNS -23.4 ps, TNS -0.1 ns
 
 Run Q was therefore routed in detail, outside the rule of about 50 ps at global route, because the swap belongs to the ECO stage and needs the routed database, and because the hand-off and the release need a routed database of the frozen RTL.
+
+Detailed route
+--------------
+
+Detailed route at ten threads took 5,806 s with pin access and fill (the router itself 86 minutes). It peaked at 47.8 GB with about 9 GB of swap, so ten threads are the most that this machine takes for this stage at this size.
+
+.. code-block:: text
+
+   iteration   violations   minutes
+   0              28,973      19.6
+   1               4,747      24.2
+   2               3,141      12.0
+   3                 226       5.9
+   4 to 21       157 to 91      14.8
+   22                 82       5.5
+   23, 24             82       2.6
+
+The router ends at its 24th iteration with 82 markers, 81 of them Rect Only and one Metal Spacing, 75 on M5 and 7 on M4, and every one on a trunk net of the clock (ten nets: eight trunk columns and the two roots). Every routing layer of the kit from M2 to M7 takes rectangles only (LEF58_RECTONLY), and the trunk's rule draws its wires at twice the width, so where such a wire meets a via or a pin on M4 or M5 the router leaves shapes that are not rectangles and cannot repair them. Route-7, whose stock tree had double spacing at the default width, ended with none. The ECO stage now gives those ten nets double spacing at the default width and routes them again (c83e8a6). The clock stage still draws the trunk at double width, so the next run will meet the same markers until its rule changes too.
+
+Timing on placement estimates after routing (the stage's own report): core_clk -100.2 ps (TNS -12.3 ns), worst ``candidate_conn[23]`` to the context SRAM's ``wd_in[58]``. Fill placed 975,567 filler cells.

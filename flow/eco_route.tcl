@@ -51,11 +51,14 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![regexp {DRT-1231} $message]} {
     error $message
   }
+  # The error carries only its code. The pin is named in the router's message, in this
+  # session's log, with its escapes.
+  set channel [open $flow_dir/logs/eco_route.log]
+  set text [read $channel]
+  close $channel
   set nets {}
-  foreach {match name} [regexp -all -inline {net\s+(\S+)} $message] {
-    lappend nets [$block findNet $name]
-  }
-  foreach word [regexp -all -inline {\S+/\S+} $message] {
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set word [string map {\\ ""} $name]
     set slash [string last / $word]
     set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
     if {$inst ne "NULL"} {

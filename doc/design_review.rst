@@ -111,12 +111,12 @@ The bay of one channel per SRAM, the clock trunk and the clock gates at the leav
      - ``core_clk`` misses its 350 ps insertion on the plan's own budget: about 406 ps at the latest register on placement parasitics, and about 346 ps only if the routed trunk on M6 and M7 saves its full 60 ps.
      - serious
      - None within this structure. The plan's budget states the miss and the target stands.
-     - ``make clock-report`` on the routed run (route-8)
+     - ``make clock-report`` on the routed run (route-9)
    * - C2
      - The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output, so ``div4_clk`` reaches 435 to 510 ps against 420 ps. Deriving the divided clocks from the core trunk with enable-gated leaves would remove the offset.
      - serious
      - Not taken, since it changes the clock unit of the frozen RTL. The crossing registers are balanced by raising ``core_clk`` to the divided trees' latest less 60 ps.
-     - ``make clock-report`` on route-8 (insertion of each clock and skew at every crossing register)
+     - ``make clock-report`` on route-9 (insertion of each clock and skew at every crossing register)
    * - C3
      - The west strip (0 to 28 um) holds the capsule SRAM and the AXI4-Lite, capsule and event logic, more than its area takes at the placement density.
      - minor
@@ -126,27 +126,27 @@ The bay of one channel per SRAM, the clock trunk and the clock gates at the leav
      - The staging band between the banks is 77 to 88% full while the output band above it is 10% full.
      - minor
      - The bands are no fences, so the placer fills them together.
-     - ``check_placement`` and global-route overflow of route-8
+     - ``check_placement`` and global-route overflow of route-9
    * - C5
      - Routes east over the SRAMs have only M5 to M7, and the horizontal cut over the bay top runs at 81 to 90% of its tracks.
      - serious
-     - Each SRAM has a channel of its own, so its pins rise to M5 and M6 before they turn east.
-     - global-route congestion report of route-8
+     - Each SRAM had a channel of its own, so that its pins rise to M5 and M6 before they turn east. That bay routed without overflow but slower than mirrored pairs (runs 9 and S against A and Q), and the bay is in pairs again. Route-9 keeps 45 gcells one track over after global route, in a row at y = 53 um across the tag and context SRAMs.
+     - global-route congestion report of route-9
    * - C6
      - The tag SRAM, furthest west, is furthest from its logic, so the progress-write loop takes about 890 to 990 ps against 913 ps.
      - serious
      - The tag SRAM now stands second from the east end of the bay, beside the context SRAM.
-     - place-11 (run 9), and setup after extraction in route-8
+     - place-11 (run 9), and setup after extraction in route-9
    * - C7
      - An SRAM's clock buffer can land on a gated leaf, and the hold-cell budget at the SRAM inputs is not derived.
      - minor
-     - Each SRAM clock pin has a BUFx8 of its own, hung on the nearest register leaf and balanced with the registers. The hold cells are counted in the channel's area (under 70 um2 of 1,176 um2).
-     - hold at the SRAM inputs in the ECO stage and the sign-off run of route-8
+     - Each SRAM clock pin has a BUFx8 of its own, hung on the nearest register leaf and balanced with the registers. The hold cells are counted in the channel's area (under 140 um2 for two SRAMs' inputs, of the 1,008 um2 of a 12 um channel shared by a pair).
+     - hold at the SRAM inputs in the ECO stage and the sign-off run of route-9
    * - C8
      - A crossing register pair shares only about 45 ps of clock path, so the 5% OCV on the unshared tree adds about 40 ps, and the balancing rule for ``core_clk`` only raises it.
      - serious
      - The skew at every crossing register is reported against 80 ps, and hold is repaired on the extracted parasitics.
-     - ``make clock-report`` (crossings) and the sign-off hold checks of route-8
+     - ``make clock-report`` (crossings) and the sign-off hold checks of route-9
    * - C9
      - The column rule (about 65 um and at least 64 sinks) does not match where the div2 and div4 sinks lie, at the two ends of their spans.
      - minor
@@ -161,17 +161,17 @@ The bay of one channel per SRAM, the clock trunk and the clock gates at the leav
      - Splitting the 231 clock gates into about 1,300 copies adds enable loads, area and an equivalence question that the plan does not count.
      - minor
      - Each copy has the same enable net, so the function is unchanged, and the enable paths are timed like any other.
-     - sign-off equivalence and setup on route-8, ``make utilization``
+     - sign-off equivalence and setup on route-9, ``make utilization``
    * - C12
      - In scan shift the divided trees lose the divider delay, a swing of about 120 ps that moves the DMA output registers ahead of the mean, which is the output hold case in shift.
      - serious
      - Output hold in shift is repaired with delay cells in the ECO stage on the extracted parasitics.
-     - ECO stage of route-8 (shift SS and FF output hold) and the sign-off run
+     - ECO stage of route-9 (shift SS and FF output hold) and the sign-off run
    * - C13
      - The port budgets assume that insertion lands on target, while the budgets count from the mean arrival at the port registers.
      - minor
      - The port registers are checked against their 47 ps spread from the mean.
-     - sign-off clock checks of route-8 (port-register spread)
+     - sign-off clock checks of route-9 (port-register spread)
    * - C14
      - The plan gave 269 signal pins per 256x128 SRAM.
      - note
@@ -196,7 +196,7 @@ The bay of one channel per SRAM, the clock trunk and the clock gates at the leav
      - About 1,500 scan links between leaves can need hold cells in shift.
      - minor
      - The chains are reordered leaf by leaf after the tree (4,164 links between leaves remain on cts-8), and shift hold is repaired in the ECO stage.
-     - shift hold in the ECO stage and the sign-off run of route-8
+     - shift hold in the ECO stage and the sign-off run of route-9
 
 
 Examined and not taken

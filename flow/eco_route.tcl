@@ -52,13 +52,13 @@ for {set round 1} {$round <= 3} {incr round} {
     error $message
   }
   # The error carries only its code. The pin is named in the router's message, in this
-  # session's log, with its escapes.
+  # session's log, escaped as the database names it.
   set channel [open $flow_dir/logs/eco_route.log]
   set text [read $channel]
   close $channel
   set nets {}
   foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set word [string map {\\ ""} $name]
+    set word $name
     set slash [string last / $word]
     set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
     if {$inst ne "NULL"} {

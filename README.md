@@ -8,7 +8,7 @@ The picture shows the routed design of run route-7 (runs/route-7.rst, RTL of abd
 
 ## Targets and results
 
-The design is not signed off. The last layout taken to GDS with a whole `signoff run` is route-7 (RTL of abd1df2, the paired SRAM bay and the stock clock tree), and most rows below are its figures. The current RTL (fdc22bc) has been placed in the bay of one channel per SRAM with the built clock trunk (place-11, cts-8) and taken to global route (route-8), where setup is -298.3 ps, so it has not been routed in detail. Figures name the run that made them (runs/, signoff/pending).
+The design is not signed off. The last layout taken to GDS with a whole `signoff run` is route-7 (RTL of abd1df2, the paired SRAM bay and the stock clock tree), and most rows below are its figures. The current RTL (dece6cc) has been routed in the paired bay with the built clock trunk as route-9 (run Q): its tree meets 80 ps of skew in every clock and at every crossing on placement parasitics (cts-9), and on the extracted parasitics of the routed database setup at SS reads -215.1 ps before the ECO stage and -49.1 ps after the stage's swap of 6,281 cells to SLVT (runs/route-9.rst). The ECO stage's hold and electrical repair and the sign-off run of route-9 are in progress. Figures name the run that made them (runs/, signoff/pending).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|

@@ -79,3 +79,29 @@ Detailed route at ten threads took 5,806 s with pin access and fill (the router 
 The router ends at its 24th iteration with 82 markers, 81 of them Rect Only and one Metal Spacing, 75 on M5 and 7 on M4, and every one on a trunk net of the clock (ten nets: eight trunk columns and the two roots). Every routing layer of the kit from M2 to M7 takes rectangles only (LEF58_RECTONLY), and the trunk's rule draws its wires at twice the width, so where such a wire meets a via or a pin on M4 or M5 the router leaves shapes that are not rectangles and cannot repair them. Route-7, whose stock tree had double spacing at the default width, ended with none. The ECO stage now gives those ten nets double spacing at the default width and routes them again (c83e8a6). The clock stage still draws the trunk at double width, so the next run will meet the same markers until its rule changes too.
 
 Timing on placement estimates after routing (the stage's own report): core_clk -100.2 ps (TNS -12.3 ns), worst ``candidate_conn[23]`` to the context SRAM's ``wd_in[58]``. Fill placed 975,567 filler cells.
+
+ECO stage
+---------
+
+The ECO stage (``make eco``) ran for the first time on a routed database. Its sessions, one corner and mode each, read the routed database with the parasitics that the slow functional session extracted:
+
+.. code-block:: text
+
+   5_2_eco_before_SS_func   setup 1222 endpoints under 0, worst -215.1 ps, total -37818.5 ps; slew violations 396
+   5_2_eco_before_FF_func   hold 394 endpoints under 0, worst -34.0 ps
+   5_2_eco_before_SS_shift  hold 904 endpoints under 0, worst -103.9 ps; output_hold 9, worst -39.4 ps
+   5_2_eco_before_FF_shift  hold 1415 endpoints under 0, worst -78.4 ps; output_hold 9, worst -38.6 ps
+
+   swap: before: setup WNS -215.1 ps, TNS -37.8 ns; 4404 of 136300 cells SLVT, budget 33760 swaps
+   swap: round 1: 1222 failing endpoints, 5970 cells swapped, setup WNS -55.9 ps, TNS -2.3 ns
+   swap: round 5: 43 failing endpoints, 0 cells swapped, setup WNS -49.1 ps, TNS -0.5 ns
+   swap: after: 6281 cells swapped, 10685 of 136300 cells SLVT (7.8%)
+
+   hold: 1875 endpoints need hold delay, the largest 83.4 ps at the fast corner
+   hold: 0 endpoints limited by setup at the slow corner
+   edit: repair_design 349 slew violations before, 134 after (edited nets without parasitics)
+   edit: 3164 delay cells from the hold plan; 3220 new and 1 resized cells, 4964 nets to route again
+
+The extracted setup (-215.1 ps) is about the global route's (-209.1 ps), and the worst path is the same, from ``take_first`` of bank 0 to its SRAM's write data. The swap takes it to -49.1 ps. The 43 endpoints left have no cell on their worst path that can still be swapped.
+
+The route session stopped twice, ten minutes into the router's first iteration, with DRT-1231 (``u_staging/g_record[31].host[34]`` SE has no access point), a pin that the edits did not touch. The session's recovery, which destroys the wire of the named pin's net and routes again, found no net to destroy: the error that the router raises carries only its code, so the pin is now read from the router's message in the session log (first stop), and with the escapes that the database's instance names carry (second stop). The route session and the check after it were then run alone on the edit session's database, with the stage's other outputs left as they were.

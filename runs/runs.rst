@@ -296,3 +296,23 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - not routed
      - 56.38% with macros (139,282 cells)
      - route-8.rst
+   * - cts-9
+     - dece6cc, one slice
+     - built trunk on place-11 run Q (paired bay), setup and hold repaired
+     - -53.8 after setup repair
+     - -2.1
+     - 0.0 after repair (2 endpoints under 10 ps)
+     - not routed
+     - not routed
+     - 55.42% with macros (130,759 cells before hold cells)
+     - cts-9.rst
+   * - route-9
+     - dece6cc, one slice
+     - global route of cts-9, detailed route at ten threads, ECO stage
+     - -209.1 at global route, -215.1 extracted before the ECO, -49.1 after its SLVT swap
+     - -42.4 at global route, -37.8 extracted
+     - FF func -34.0, SS shift -103.9 extracted before the ECO
+     - 45 gcells one track over
+     - 82 after iteration 24, all on trunk nets
+     - 56.03% with macros at global route (136,078 cells)
+     - route-9.rst

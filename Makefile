@@ -6,6 +6,7 @@ FLOW ?= build/flow
 TOP ?= rxe
 PARSE_SLICES ?= 1
 REPAIR ?= 1
+ECO_HOLD ?= 0
 PLACE_DRIVEN ?= 1
 ROUTE_ITERATIONS ?= 24
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -65,12 +66,13 @@ route: global-route
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
 # ECO
-# Hold, slew and capacitance repaired on the routed database with its extracted parasitics, in
-# sessions of one corner and mode each, which flow/eco.tcl runs in turn
+# Cells on failing setup paths swapped to SLVT on the routed database with its extracted
+# parasitics, in sessions of one corner and mode each, which flow/eco.tcl runs in turn. With
+# ECO_HOLD=1, hold, slew and capacitance are repaired as well and the changed nets routed again.
 eco: route
 	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
 	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl -- \
-	  tclsh flow/eco.tcl
+	  env ECO_HOLD=$(ECO_HOLD) tclsh flow/eco.tcl
 
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file

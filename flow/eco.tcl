@@ -50,14 +50,20 @@ set swapped 5_2_eco_swapped
 check $swapped $flow_dir/5_2_eco_swap.odb $flow_dir/$before.spef 0
 
 # HOLD PLAN AT THE FAST CORNER, EDITS AT THE SLOW ONE
-set database [list ECO_LABEL $swapped ECO_DB $flow_dir/5_2_eco_swap.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
-close [session hold flow/eco_hold.tcl $database]
-close [session edit flow/eco_edit.tcl $database]
-close [session route flow/eco_route.tcl $database]
-
-# AFTER
-set after 5_2_eco
-check $after $flow_dir/5_2_eco.odb $flow_dir/$after.spef
+# Off by default. On route-9 the route session's detailed route stalled at 2,775 markers from
+# its third to its tenth iteration after the 3,220 hold and repair cells, so the swapped
+# database, whose wires are untouched, is the stage's output.
+if {$::env(ECO_HOLD)} {
+  set database [list ECO_LABEL $swapped ECO_DB $flow_dir/5_2_eco_swap.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
+  close [session hold flow/eco_hold.tcl $database]
+  close [session edit flow/eco_edit.tcl $database]
+  close [session route flow/eco_route.tcl $database]
+  set after 5_2_eco
+  check $after $flow_dir/5_2_eco.odb $flow_dir/$after.spef
+} else {
+  file copy -force $flow_dir/5_2_eco_swap.odb $flow_dir/5_2_eco.odb
+  set after $swapped
+}
 
 # SUMMARY
 # Setup counts register and port endpoints together. Times in ps, except TNS in ns.

@@ -104,4 +104,28 @@ The ECO stage (``make eco``) ran for the first time on a routed database. Its se
 
 The extracted setup (-215.1 ps) is about the global route's (-209.1 ps), and the worst path is the same, from ``take_first`` of bank 0 to its SRAM's write data. The swap takes it to -49.1 ps. The 43 endpoints left have no cell on their worst path that can still be swapped.
 
-The route session stopped twice, ten minutes into the router's first iteration, with DRT-1231 (``u_staging/g_record[31].host[34]`` SE has no access point), a pin that the edits did not touch. The session's recovery, which destroys the wire of the named pin's net and routes again, found no net to destroy: the error that the router raises carries only its code, so the pin is now read from the router's message in the session log (first stop), and with the escapes that the database's instance names carry (second stop). The route session and the check after it were then run alone on the edit session's database, with the stage's other outputs left as they were.
+The route session stopped twice, ten minutes into the router's first iteration, with DRT-1231 (``u_staging/g_record[31].host[34]`` SE has no access point), a pin that the edits did not touch. The session's recovery, which destroys the wire of the named pin's net and routes again, found no net to destroy: the error that the router raises carries only its code, so the pin is now read from the router's message in the session log (first stop), and with the escapes that the database's instance names carry (second stop). The route session was then run alone on the edit session's database, with the stage's other outputs left as they were. With the net's wire destroyed the router passed the point of the stop, but after the 3,220 new cells and 4,964 unrouted nets it stalled:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4 to 10
+   markers     7,489  3,139  3,045  2,780  2,776 to 2,775
+
+With 54 iterations left and no progress over seven, the session was stopped at its tenth iteration, and the cause of the stall was not found (the router writes its marker report only at the end). The stage now leaves hold repair off by default (``ECO_HOLD=0``) and hands on the swapped database, whose wires are those of the detailed route. Its summary (reports/5_2_eco.txt, written by the stage's own summary code over the before and swapped checks):
+
+.. code-block:: text
+
+   corner mode   figure                       before      swapped
+   SS     func   setup WNS                    -215.1        -49.1
+   SS     func   setup TNS (ns)               -37.82        -0.52
+   SS     func   setup endpoints                1222           43
+   SS     func   slew violations                 396          349
+   SS     shift  hold WNS                     -103.9       -103.9
+   SS     shift  hold endpoints                  904         1012
+   SS     shift  output hold WNS               -39.4        -39.0
+   FF     func   hold WNS                      -34.0        -38.4
+   FF     func   hold endpoints                  394          490
+   FF     shift  hold WNS                      -78.4        -78.4
+   FF     shift  hold endpoints                 1415         1472
+
+So the database that goes to finishing and sign-off keeps route-9's 82 trunk markers, its hold misses and its slew violations. Hold, slew and the markers need a route session that converges, which is the next work on the ECO stage.

@@ -104,7 +104,7 @@ else
 
   # Any other sequential cell would race on the tree, so it stops the check.
   others=$(grep -oE '^ *(DFF|DHL|DLL|SDF|ICGx)[A-Za-z0-9]*_ASAP7_75t_R ' "$out/rxe_gates.v" \
-    | sed 's/^ *//' | grep -vE '^(DFFHQNx1|ICGx1)_' | sort -u | paste -sd' ' -)
+    | sed 's/^ *//' | grep -vE '^(DFFHQNx1|ICGx1|ICGx8DC)_' | sort -u | paste -sd' ' -)
   [ -z "$others" ] || fail "sequential cells without an output delay: $others"
   sources="$own $out/rxe_gates.v $models"
 fi

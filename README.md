@@ -4,46 +4,46 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-7 (runs/route-7.rst, RTL of abd1df2), 521.6 x 133.7 um: the SRAM bay at the west end in mirrored pairs with the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-9 (runs/route-9.rst, RTL of dece6cc), 521.6 x 133.7 um: the SRAM bay at the west end in mirrored pairs whose pins face shared channels, with the context SRAM alone at its east end and the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+
+## Release 1.0
+
+Release 1.0 is the design of route-9, with its hand-off views under views/, on 2026-12-23. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF OPEN. Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes of the clock trunk break width and bend rules of the kit, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
+
+The sign-off run read the stage databases of run Q, built stage by stage from the committed flow (each stage's fingerprint of its input contents matched), not a `make signoff` from a clean checkout, which takes about eight hours on this machine and did not fit the session.
 
 ## Targets and results
 
-The design is not signed off. The last layout taken to GDS with a whole `signoff run` is route-7 (RTL of abd1df2, the paired SRAM bay and the stock clock tree), and most rows below are its figures. The current RTL (dece6cc) has been routed in the paired bay with the built clock trunk as route-9 (run Q): its tree meets 80 ps of skew in every clock and at every crossing on placement parasitics (cts-9), and on the extracted parasitics of the routed database setup at SS reads -215.1 ps before the ECO stage and -49.1 ps after the stage's swap of 6,281 cells to SLVT (runs/route-9.rst). The ECO stage's hold and electrical repair and the sign-off run of route-9 are in progress. Figures name the run that made them (runs/, signoff/pending).
+Figures are from route-9 and its sign-off run unless a row names another run (runs/, signoff/pending).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run`, route-7 (44e384e) |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run`, route-9 |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | same run |
-| line and branch coverage of the RTL | at least 90% each | 100%, 100% (1,508 lines and 667 branches, 8 points excluded with their reasons in signoff/rxe.toml) | `make ci-bench` (RTL of abd1df2) |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 93%, 95% (28 of 30, 19 of 20; survivors 16, 24, 104, signoff/pending) | `signoff run --only lock,design,bench,mutants`, RTL of fdc22bc |
-| no control output unknown after reset | pass | pass | `make reset-sim`, RTL of abd1df2 |
-| the same on the final gate netlist | pass | fail: `evt_valid` and `evt_data` unknown from cycle 71, a four-state artefact of the gates that select `event_push` (signoff/pending) | `make reset-sim-netlist` on route-7's netlist |
-| scan clock trees follow scan_clk in shift | pass | pass (64 of 64 rises on each tree) | `make scan-clock-sim`, 35475e6 |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 941 ps (-47 ps) now, 0 at sign-off | -28.8 ps (TNS -1.30 ns) | place-10, abd1df2 |
-| core_clk setup after the clock tree and its repair | 0 at sign-off | -53.5 ps | cts-6 |
-| hold at FF after the tree | 0 | 0.0 ps (25 endpoints under 10 ps) | cts-6 |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 606 to 797 ps, 191 ps | `make clock-report` on route-7 with the sign-off SPEF |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 788 ps, 656 ps | same |
-| the same on the built trunk, placement parasitics | 350 ps, 420 ps, 80 ps | core_clk 374.7 to 436.0 ps (skew 61.3 ps), div2_clk to 408.1 ps, div4_clk to 479.0 ps; crossings 85.7 and -93.0 ps at SS | `make clock-report` on cts-8 (fdc22bc) |
-| core_clk setup at SS, global route with the tree | near 0 before detailed routing | -298.3 ps (TNS -470.2 ns), no overflow | route-8 (fdc22bc) |
-| logic cells | about 50,000 (the requirements' estimate) | 115,038 synthesized (fdc22bc), per unit in the plan; 121,309 placed and 122,272 after the tree (abd1df2) | synth-3; place-10, cts-6 |
-| starting utilization | 50% | 50.17%, 57.44% routed without fill | `make utilization` on route-7 |
-| SLVT share | at most 32% | 1.64% | `make slvt-share` on route-7 |
-| scan shift through 16 chains | every chain | pass (306 to 1583 flops, 1615 shift cycles) | `make scan-shift` on route-7 |
-| detailed-route markers | 0 | 0 | route-7 |
-| core_clk setup at SS after extraction | 0 | -333.5 ps (3,855 endpoints, TNS -326.6 ns) | `signoff run`, route-7 |
-| hold, every mode and corner, extracted | 0 | func FF -88.9 ps (2,206 endpoints), shift SS -95.7 ps; output hold in shift -54.6 ps at the DMA outputs | `signoff run`, route-7 |
-| DRC (kit deck, windows drawn by the command) | no marker | pass | `signoff run`, route-7 |
-| LVS (traced, no deck in the kit) | no short or open | pass | `signoff run`, route-7 |
-| equivalence, RTL match, gate simulation, crossings, grid, placement, power, corners, macros, parasitics | pass | pass | `signoff run`, route-7 |
-| static IR drop | at most 3% per rail | pass | `signoff run`, route-7 |
-| slew and capacitance | Liberty's and the SDC's limits | 309 slew pins over at SS, 1 capacitance pin at every corner | `signoff run`, route-7 |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | 114 ps at SS (6 of 461 over), 94.6 ps at TT (14 pins) | `signoff run`, route-7 |
-| constraints, exceptions, unconstrained paths on the final database | pass | pass | `signoff run`, route-7 |
-| routing check | no marker, open or short | pass | `signoff run`, route-7 |
+| bench runs | all pass | 16 of 16 items | same run |
+| line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
+| mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20 on dece6cc; survivors 16, 24, 104 in signoff/pending) | same run |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | same run |
+| no control output unknown after reset | pass | pass on the RTL | `make reset-sim` |
+| the same on the final gate netlist | pass | fail: `evt_valid` and `evt_data` unknown from cycle 72 (signoff/pending) | `make reset-sim-netlist` on route-9's netlist |
+| core_clk setup at SS after extraction | 0 | -49.1 ps (43 of 50,830 endpoints, TNS -0.52 ns), after the ECO stage's swap of 6,281 cells to SLVT; -215.1 ps before it | `signoff run`; ECO stage |
+| hold, every mode and corner, extracted | 0 | func SS -17.9 ps (5), TT -19.9 ps (44), FF -38.4 ps (490); shift SS -103.9 ps (1,012), FF -78.4 ps (1,472); output hold in shift -39.0 ps (9 AXI4-Lite outputs) | `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 349 slew pins over at SS (worst 0.472 ns against 0.32 ns), 220 at TT, 300 at FF; capacitance met | `signoff run` |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 382.0 to 470.2 ps, 88.2 ps | `make clock-report` on the final database (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 374.2 ps, 498.0 ps | same |
+| skew at crossing registers | 80 ps | core to div2 and back within 80 ps; core to div4 83.4 ps, div4 to core -97.6 ps | same |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | not reported when this was written (the sign-off run was still in its last checks) | `signoff run` |
+| logic cells | about 50,000 (the requirements' estimate) | 123,287 synthesized (dece6cc), 136,300 in the final database with buffers, hold and tree cells | synth of dece6cc; route-9 |
+| starting utilization | 50% | 49.39%, 56.03% placed and routed without fill | `make utilization` on route-9 |
+| SLVT share | at most 32% | 7.84% (10,685 of 136,300 cells) | `make slvt-share` on route-9 |
+| scan shift through 16 chains | every chain | pass (306 to 1,587 flops, 1,619 shift cycles) | `make scan-shift` on route-9 |
+| detailed-route markers | 0 | 82, all on ten double-width clock trunk nets | route-9 |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: 15 markers in 6 rules (M4, M5 and M7 width an even multiple of the minimum, M4 and M5 bends, one M3 corner spacing) | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, power | pass | pass | `signoff run` |
+| static IR drop | at most 3% per rail | not reported when this was written | `signoff run` |
+| hand-off views equal to the rebuilt ones | pass | not reported when this was written | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench with its twelve runs, coverage and mutants, the per-unit size table (synth-3), the built clock trunk with skew within 80 ps in each clock on placement parasitics (cts-8), and the first whole sign-off run of an earlier RTL (route-7), in which DRC, LVS, the routing check and IR drop pass. Open: setup (best at global route -164.6 ps, route-8 run E; the ingress of dece6cc places at -18.9 ps in the paired bay, run Q, not yet routed), clock insertion (core_clk 436 ps and div4_clk 479 ps at the latest sink against 350 and 420 ps, cts-8), hold, slew and capacitance on routed parasitics (the ECO stage, make eco, has not yet run on a routed database), the port-register spread and clock slew (route-7's figures), the netlist reset simulation of the current RTL, the mutant survivors 16, 24 and 104, and committed views that are still route-7's. signoff/pending lists each item with its figure.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, and the mutant survivors 16, 24 and 104. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

@@ -129,3 +129,87 @@ With 54 iterations left and no progress over seven, the session was stopped at i
    FF     shift  hold endpoints                 1415         1472
 
 So the database that goes to finishing and sign-off keeps route-9's 82 trunk markers, its hold misses and its slew violations. Hold, slew and the markers need a route session that converges, which is the next work on the ECO stage.
+
+Finishing, views and sign-off
+-----------------------------
+
+The finish stage wrote 6_final.odb, its DEF, netlist and SPEF and streamed the GDS (26 s). The flow's own report after extraction, with both corners in one session, so that its hold figures are not the sign-off's:
+
+.. code-block:: text
+
+   stage 6_final
+   core_clk   max   worst    -49.1 ps  u_staging/g_bank[0].u_bank/take_first -> u_staging/g_bank[0].u_bank/u_ram/u_ram/wd_in[49]
+   setup_tns_ps -510.1
+   vt_SL 10685 (7.9%)
+
+``make handoff`` built the views in about 19 minutes at four threads beside the sign-off run, and ``make views`` committed them (6d58816): the Liberty models changed, the LEF and both hand-off SDCs came out equal to route-7's. The clock report on the final database with the hand-off SPEF:
+
+.. code-block:: text
+
+   CLOCK REPORT FAIL: 7 misses (core_clk insertion 470.2 ps at slow; core_clk skew 88.2 ps at slow;
+     div4_clk insertion 498.0 ps at slow; core_clk -> div4_clk skew 83.4 ps at slow;
+     div4_clk -> core_clk skew 97.6 ps at slow; core_clk skew 91.6 ps at fast;
+     core_clk -> div4_clk skew 85.6 ps at fast)
+
+The own checks on 6_final.odb and 6_final.v:
+
+.. code-block:: text
+
+   UTILIZATION PASS: starting 49.39% (target 50%), placed 56.03%, core 517.3 x 129.3 um (4.00 to 1)
+   SLVT SHARE PASS: 7.84% SLVT (10685 of 136300 cells; LVT 124715, RVT 900, other 0), limit 32%
+   SCAN SHIFT PASS: 16 chains, 0 failed, 1619 shift cycles, every chain of the expected length (306 to 1587 flops) and inversion (207 s)
+   RESET SIM FAIL: unknown after reset (output@cycle) in readies_high: evt_valid@72 evt_data@72(valid not 0) readies_low: evt_valid@72 evt_data@72(valid not 0)
+
+The reset simulation had first stopped on the leaf clock gates (ICGx8DC), which no earlier final netlist had, and now takes the kit model for them as for ICGx1.
+
+The sign-off run (``signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record``, eleven cores beside the hand-off):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench (16 of 16), equiv, coverage, mutants, gatesim, rtl
+   FAIL  drc          3 of 9 items passed
+   PASS  crossings, lvs, grid, placement, macros
+   OPEN  electrical   7 of 13 items passed
+   PASS  parasitics
+   OPEN  slack        32 of 42 items passed
+   PASS  corners, power
+
+   fail setup/func/SS: -0.049078 ns, take_first to g_bank[0] u_ram wd_in[49]; 43 of 50830 endpoints miss, by 0.5217 ns in all
+   fail hold/func/FF: -0.038379 ns, offer_host[12] to dma_addr[19]; 490 of 50830 endpoints miss
+   fail hold/shift/SS: -0.10389 ns, page_push_addr[39] to g_page[4].page_value[39]; 1012 of 50830 endpoints miss
+   fail output_hold/shift/SS: -0.038951 ns, axil_bresp[0]; 9 of 1408 endpoints miss
+   fail slew/func/SS: 349 pins over; worst _153755_/A2 0.4724 ns (at most 0.32)
+   fail rule/M4.W.3: 5 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   fail rule/M5.AUX.3: 2 of 'M5 may not bend'
+
+Against route-7, the last whole sign-off run (RTL of abd1df2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-7
+     - route-9
+   * - setup func SS (ps), endpoints
+     - -333.5, 3,855
+     - -49.1, 43
+   * - hold func FF (ps), endpoints
+     - -88.9, 2,206
+     - -38.4, 490
+   * - hold shift SS (ps), endpoints
+     - -95.7, 982
+     - -103.9, 1,012
+   * - slew pins over at SS
+     - 309
+     - 349
+   * - capacitance pins over
+     - 1
+     - 0
+   * - core_clk latest sink at SS (ps), skew
+     - 797, 191
+     - 470.2, 88.2
+   * - DRC
+     - pass
+     - 15 markers in 6 rules
+
+The width and bend markers lie on the trunk: the clock stage draws trunk wires at twice the minimum width, and the kit allows only odd multiples on M4 to M7 and no bends, which the router's 82 Rect Only markers already showed. The next run needs a trunk rule of double spacing at the default width (or three times the width) in the clock stage, and an ECO route that converges, before hold and slew can be repaired on the routed database.

@@ -32,7 +32,7 @@ Figures are from route-9 and its sign-off run unless a row names another run (ru
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 382.0 to 470.2 ps, 88.2 ps | `make clock-report` on the final database (hand-off SPEF) |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 374.2 ps, 498.0 ps | same |
 | skew at crossing registers | 80 ps | core to div2 and back within 80 ps; core to div4 83.4 ps, div4 to core -97.6 ps | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | not reported when this was written (the sign-off run was still in its last checks) | `signoff run` |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | spread met; clock slew 94.5 ps at TT at 49 of 23,740 clock pins | `signoff run` |
 | logic cells | about 50,000 (the requirements' estimate) | 123,287 synthesized (dece6cc), 136,300 in the final database with buffers, hold and tree cells | synth of dece6cc; route-9 |
 | starting utilization | 50% | 49.39%, 56.03% placed and routed without fill | `make utilization` on route-9 |
 | SLVT share | at most 32% | 7.84% (10,685 of 136,300 cells) | `make slvt-share` on route-9 |
@@ -40,7 +40,7 @@ Figures are from route-9 and its sign-off run unless a row names another run (ru
 | detailed-route markers | 0 | 82, all on ten double-width clock trunk nets | route-9 |
 | DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: 15 markers in 6 rules (M4, M5 and M7 width an even multiple of the minimum, M4 and M5 bends, one M3 corner spacing) | `signoff run` |
 | LVS, grid, placement, macros, parasitics, corners, power | pass | pass | `signoff run` |
-| static IR drop | at most 3% per rail | not reported when this was written | `signoff run` |
+| static IR drop | at most 3% per rail | pass (VDD 0.76%, VSS 2.71%) | `signoff run` |
 | hand-off views equal to the rebuilt ones | pass | not reported when this was written | `signoff run` |
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, and the mutant survivors 16, 24 and 104. signoff/pending lists each item with its figure and cause.

@@ -308,11 +308,11 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - cts-9.rst
    * - route-9
      - dece6cc, one slice
-     - global route of cts-9, detailed route at ten threads, ECO stage
-     - -209.1 at global route, -215.1 extracted before the ECO, -49.1 after its SLVT swap
-     - -42.4 at global route, -37.8 extracted
-     - FF func -34.0, SS shift -103.9 extracted before the ECO
+     - global route of cts-9, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run (SIGNOFF OPEN)
+     - -209.1 at global route, -215.1 extracted before the ECO, -49.1 after its SLVT swap and at sign-off
+     - -42.4 at global route, -0.52 at sign-off
+     - func FF -38.4, shift SS -103.9 at sign-off
      - 45 gcells one track over
-     - 82 after iteration 24, all on trunk nets
-     - 56.03% with macros at global route (136,078 cells)
+     - 82 router markers on trunk nets; sign-off DRC 15 markers in 6 rules
+     - 56.03% with macros (136,300 cells, 7.84% SLVT)
      - route-9.rst

@@ -213,3 +213,16 @@ Against route-7, the last whole sign-off run (RTL of abd1df2):
      - 15 markers in 6 rules
 
 The width and bend markers lie on the trunk: the clock stage draws trunk wires at twice the minimum width, and the kit allows only odd multiples on M4 to M7 and no bends, which the router's 82 Rect Only markers already showed. The next run needs a trunk rule of double spacing at the default width (or three times the width) in the clock stage, and an ECO route that converges, before hold and slew can be repaired on the routed database.
+
+The sign-off run ended after 6,943 s with ``SIGNOFF FAIL rxe (not signed off): 23 passed; failed: routing, drc, rebuilt; open: slack, clocks, electrical``. Its remaining checks:
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed: there is no file build/runQ/handoff/rxe.lef
+   PASS  exceptions, constrained, sdc
+   OPEN  clocks       14 of 16 items passed: slew/func/TT 94.51 ps (at most 60), 49 of 23740 pins over
+   PASS  ir           VDD 0.76%, VSS 2.71% (static, ideal supplies on the M7 pin shapes)
+   FAIL  routing      4 of 8 items passed: Rect_Only/M5 75, Rect_Only/M4 6, Metal_Spacing/M4 1, Corner_Spacing/M3 1
+   PASS  goals        3 of 3 items passed
+
+The rebuilt check runs first, and the run was started beside ``make handoff``, before the views existed, so that check could not pass in this run. ``signoff run --only rebuilt`` on the finished views then passed 8 of 8. The port-register spread, open since route-7, passes. runs/signoff.csv holds this run's figures (``--record``).

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-9 (runs/route-9.rst, RTL of dec
 
 ## Release 1.0
 
-Release 1.0 is the design of route-9, with its hand-off views under views/, on 2026-12-23. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF OPEN. Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes of the clock trunk break width and bend rules of the kit, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
+Release 1.0 is the design of route-9, with its hand-off views under views/, on 2026-12-23. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF FAIL (23 checks pass; routing, drc and rebuilt fail; slack, clocks and electrical are open). Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes break width, bend and spacing rules of the kit and the routing check finds 83 rule faults, nearly all on the double-width wires of the clock trunk, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
 
 The sign-off run read the stage databases of run Q, built stage by stage from the committed flow (each stage's fingerprint of its input contents matched), not a `make signoff` from a clean checkout, which takes about eight hours on this machine and did not fit the session.
 
@@ -39,9 +39,10 @@ Figures are from route-9 and its sign-off run unless a row names another run (ru
 | scan shift through 16 chains | every chain | pass (306 to 1,587 flops, 1,619 shift cycles) | `make scan-shift` on route-9 |
 | detailed-route markers | 0 | 82, all on ten double-width clock trunk nets | route-9 |
 | DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: 15 markers in 6 rules (M4, M5 and M7 width an even multiple of the minimum, M4 and M5 bends, one M3 corner spacing) | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, power | pass | pass | `signoff run` |
+| routing check | no marker, open or short | fail: 83 markers (75 Rect Only on M5 and 6 on M4, one M4 spacing, all on trunk nets; one M3 corner spacing at a capsule slot clock) | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, power, constraints, exceptions, SDC | pass | pass | `signoff run` |
 | static IR drop | at most 3% per rail | pass (VDD 0.76%, VSS 2.71%) | `signoff run` |
-| hand-off views equal to the rebuilt ones | pass | not reported when this was written | `signoff run` |
+| hand-off views equal to the rebuilt ones | pass | fail in the whole run, which started before `make handoff` had written them (no file build/runQ/handoff/rxe.lef); pass, 8 of 8, in `signoff run --only rebuilt` on the finished views | `signoff run`; `--only rebuilt` after it |
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, and the mutant survivors 16, 24 and 104. signoff/pending lists each item with its figure and cause.
 

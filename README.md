@@ -8,7 +8,7 @@ The picture shows the routed design of run route-9 (runs/route-9.rst, RTL of dec
 
 ## Release 1.0
 
-Release 1.0 is the design of route-9, with its hand-off views under views/, on 2026-12-23. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF FAIL (23 checks pass; routing, drc and rebuilt fail; slack, clocks and electrical are open). Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes break width, bend and spacing rules of the kit and the routing check finds 83 rule faults, nearly all on the double-width wires of the clock trunk, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
+Release 1.0 is the design of route-9, with its hand-off views under views/, released on 2026-12-23 by the commit that adds this note; the sign-off run was made at 2c19866 with the same RTL, constraints and flow. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF FAIL (23 checks pass; routing, drc and rebuilt fail; slack, clocks and electrical are open). Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes break width, bend and spacing rules of the kit and the routing check finds 83 rule faults, nearly all on the double-width wires of the clock trunk, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
 
 The sign-off run read the stage databases of run Q, built stage by stage from the committed flow (each stage's fingerprint of its input contents matched), not a `make signoff` from a clean checkout, which takes about eight hours on this machine and did not fit the session.
 
@@ -64,7 +64,7 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-7's (RTL of abd1df2) and will be written again from the database of the later closure runs, by `make views` and a commit, since the sign-off run fails them once the database moves. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. The committed functional models are older and lack these arcs until `make views` writes them again. `make model-check` compares the models with flat timing at a small top. doc/integration.rst gives the details.
+The committed views are route-9's (RTL of dece6cc), written by `make views` from its final database (6d58816). write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
 
 ## Building and testing
 
@@ -78,4 +78,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` repairs hold, slew and capacitance on the routed database with its extracted parasitics and writes its before-and-after table to build/flow/reports/5_2_eco.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` swaps cells on failing setup paths to SLVT on the routed database with its extracted parasitics, and with `ECO_HOLD=1` also repairs hold, slew and capacitance and routes the changes again, which stalled on route-9; it writes its before-and-after table to build/flow/reports/5_2_eco.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

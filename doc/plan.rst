@@ -451,7 +451,7 @@ Clock tree, power and test
 --------------------------
 
 - Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output.
-- Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the width and spacing and are routed on M4 to M7. Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
+- Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the width and spacing and are routed on M4 to M7. That width breaks the kit's rules, which allow only odd multiples of the minimum width and no bends on M4 to M7 (route-9: 15 sign-off DRC markers and 82 Rect Only markers of the router, all on trunk nets), so the rule must change to double spacing at the default width or three times the width. Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
 - Clock gates stand at the leaves. The 231 gates of the RTL (``rxe_clock_gate``) drive up to 512 registers over 100 um, so each is split after placement into copies of the same gate, each clocking a cluster of at most 16 registers from its centre, about 1,300 gates in all. Every gate is an SLVT ICGx8DC, which drives its cluster in about 25 ps at SS.
 - The tree builder's own balancing is not used. Each subtree is delayed by whole buffers, as high up as its latest sink allows, towards its clock's target: for ``core_clk`` its own latest sink but no less than the divided trees' latest less 40 ps (with 60 ps, cts-8 read crossings of 85.7 and -93.0 ps at SS), for ``div4_clk`` its own latest sink, and for ``div2_clk`` its own latest sink but no less than the core target less 60 ps (with its own latest sink alone, run E of place-11 read core to div2 crossings of -91.6 and 94.1 ps). On run Q the crossings then lie within -61.2 and 62.8 ps at SS (cts-9). Each SRAM clock pin has a BUFx8 of its own on its nearest register leaf and is balanced with the registers, so the SRAMs are clocked with the logic around them (route-7 clocked the header SRAMs about 110 ps before their launching registers).
 

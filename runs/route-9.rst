@@ -226,3 +226,5 @@ The sign-off run ended after 6,943 s with ``SIGNOFF FAIL rxe (not signed off): 2
    PASS  goals        3 of 3 items passed
 
 The rebuilt check runs first, and the run was started beside ``make handoff``, before the views existed, so that check could not pass in this run. ``signoff run --only rebuilt`` on the finished views then passed 8 of 8. The port-register spread, open since route-7, passes. runs/signoff.csv holds this run's figures (``--record``).
+
+Reading route-9's functional models for the integration notes showed 207 clock-to-output tables at SS and 421 at FF whose delay falls as the load rises (at FF the ``toe_ready`` arc is flat at 399.6 ps up to 11.52 fF and 388.5 ps at 23.04 fF), among them the ``axil_rdata`` arcs that the hand-off adds for the divided clocks. The cause was not looked into, and no check of the project covers it.

@@ -44,7 +44,7 @@ Figures are from route-9 and its sign-off run unless a row names another run (ru
 | static IR drop | at most 3% per rail | pass (VDD 0.76%, VSS 2.71%) | `signoff run` |
 | hand-off views equal to the rebuilt ones | pass | fail in the whole run, which started before `make handoff` had written them (no file build/runQ/handoff/rxe.lef); pass, 8 of 8, in `signoff run --only rebuilt` on the finished views | `signoff run`; `--only rebuilt` after it |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, and the mutant survivors 16, 24 and 104. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, the mutant survivors 16, 24 and 104, and clock-to-output tables in route-9's models whose delay falls with load (runs/route-9.rst, not looked into). signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

@@ -319,7 +319,7 @@ Each digest engine folds the connection's CRC state into the data at the first v
 Staging
 ~~~~~~~
 
-Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, a queue of two entries. An arriving chunk is written into the entry after the buffered ones whether or not it has to wait, because that entry is free or goes to the SRAM at the same edge. Each bank has its own copy of the line-read address.
+Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fakeram7_64x256), so the div4 side reads a whole line in one core cycle. A line holds one contiguous byte range, kept as its first and last byte in the line queue. Lines stay open across connection changes in a 16-entry open-line table. When a chunk needs an entry and the table is full, the oldest open line is closed as a partial line, so a 17th connection never waits for beats of the other 16. The line read takes each bank's port at the core edge before the div4 edge and again at the div4 edge, where the same read is repeated so that the bank output does not change while the div4 register captures it. A chunk that meets it waits in the bank's write buffer, a queue of two entries. An arriving chunk is written into the entry after the buffered ones whether or not it has to wait, because that entry is free or goes to the SRAM at the same edge. Each bank has its own copy of the line-read address. The selects of a bank's 256 write-data bits come from flops that are kept as four copies, one for each 64-bit group: the flag that chunk 0 lands in the bank, the oldest buffer entry and whether the buffer holds a chunk. With one flop each, the flag drove its bank's selects through five buffers in series, about 550 ps at SS (route-9). The bank asserts that every copy equals its flag.
 
 A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. The table is compared a cycle ahead with the chunk fields that the pipe offers for the edge (``chunk_addr_update``, ``chunk_conn_update``, ``chunk_first_update``), against the table as it will be after that edge. When the chunk registers hold, each entry that is not renewed keeps its result, so the late ``chunk_update`` flag only picks one of two results and the join decision starts at flops. The pipe also registers the bank of each chunk one-hot, whether chunk 0 ends its line, and the host line after that of chunk 0, so that the bank writes, the close decision and a line opened by chunk 1 need no compare or adder behind the chunk registers. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
 
@@ -451,7 +451,7 @@ Clock tree, power and test
 --------------------------
 
 - Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output.
-- Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the width and spacing and are routed on M4 to M7. That width breaks the kit's rules, which allow only odd multiples of the minimum width and no bends on M4 to M7 (route-9: 15 sign-off DRC markers and 82 Rect Only markers of the router, all on trunk nets), so the rule must change to double spacing at the default width or three times the width. Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
+- Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the spacing at the default width and are routed on M4 to M7. route-9 drew them at twice the width, which breaks the kit's rules: its width tables allow on M4 to M7 only the minimum width and 5, 9, 13 and more times it, and its rect-only rule forbids bends in wide wires (route-9: 15 sign-off DRC markers and 82 Rect Only markers of the router, all on trunk nets). Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
 - Clock gates stand at the leaves. The 231 gates of the RTL (``rxe_clock_gate``) drive up to 512 registers over 100 um, so each is split after placement into copies of the same gate, each clocking a cluster of at most 16 registers from its centre, about 1,300 gates in all. Every gate is an SLVT ICGx8DC, which drives its cluster in about 25 ps at SS.
 - The tree builder's own balancing is not used. Each subtree is delayed by whole buffers, as high up as its latest sink allows, towards its clock's target: for ``core_clk`` its own latest sink but no less than the divided trees' latest less 40 ps (with 60 ps, cts-8 read crossings of 85.7 and -93.0 ps at SS), for ``div4_clk`` its own latest sink, and for ``div2_clk`` its own latest sink but no less than the core target less 60 ps (with its own latest sink alone, run E of place-11 read core to div2 crossings of -91.6 and 94.1 ps). On run Q the crossings then lie within -61.2 and 62.8 ps at SS (cts-9). Each SRAM clock pin has a BUFx8 of its own on its nearest register leaf and is balanced with the registers, so the SRAMs are clocked with the logic around them (route-7 clocked the header SRAMs about 110 ps before their launching registers).
 
@@ -477,7 +477,7 @@ Insertion budget at SS per level, from the probes of this structure on place-10 
    * - ``core_clk`` at the registers
      - 315 to 390
 
-The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`` before balancing, so the 350 ps target is not reached on placement parasitics. The estimate takes every clock wire at the M5 values (19 ohm/um). Where the trunk wires take M6 and M7 at twice the width, they have about a third of that resistance, which is worth up to about 60 ps on the trunk, while the short wires below the taps route on M4 and M5 and come out near the estimate. Whether the targets are met is read from the routed and extracted tree.
+The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`` before balancing, so the 350 ps target is not reached on placement parasitics. The estimate takes every clock wire at the M5 values (19 ohm/um). The trunk wires on M6 and M7 have less resistance than that, though at the default width no longer the third of it that route-9's double width gave (worth up to about 60 ps on the trunk), while the short wires below the taps route on M4 and M5 and come out near the estimate. Whether the targets are met is read from the routed and extracted tree.
 - Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner.
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 

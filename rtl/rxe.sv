@@ -104,6 +104,7 @@ module rxe #(
   // PIPELINE
   logic [1:0]        chunk_valid;
   logic [1:0][3:0]   chunk_banks;
+  logic [3:0][3:0]   chunk_first_groups;
   logic [58:0]       chunk_addr;
   logic [56:0]       chunk_next_host;
   logic [1:0][4:0]   chunk_first;
@@ -155,6 +156,7 @@ module rxe #(
     .toe_data     (toe_data),
     .chunk_valid  (chunk_valid),
     .chunk_banks  (chunk_banks),
+    .chunk_first_groups (chunk_first_groups),
     .chunk_addr   (chunk_addr),
     .chunk_next_host (chunk_next_host),
     .chunk_first  (chunk_first),
@@ -208,6 +210,7 @@ module rxe #(
     .div4_edge_soon (div4_edge_soon),
     .chunk_valid    (chunk_valid),
     .chunk_banks    (chunk_banks),
+    .chunk_first_groups (chunk_first_groups),
     .chunk_addr     (chunk_addr),
     .chunk_next_host (chunk_next_host),
     .chunk_first    (chunk_first),

@@ -14,6 +14,7 @@ module rxe_pipe #(
 
   output logic [1:0]          chunk_valid,
   output logic [1:0][3:0]     chunk_banks,         // staging bank of each valid chunk, one-hot
+  output logic [3:0][3:0]     chunk_first_groups,  // chunk_banks[0][bank] again, one copy per 64-bit group
   output logic [58:0]         chunk_addr,
   output logic [56:0]         chunk_next_host,     // with chunk 0 valid, the host line after chunk_addr's
   output logic [1:0][4:0]     chunk_first,
@@ -568,7 +569,11 @@ module rxe_pipe #(
     stage3_engine_slice <= {1'b1, !first_range};
     stage3_crc_end <= crc_end_code;
     stage3_late_check <= header_complete && pass_slice[0];
-    stage3_tag_request <= tag_request && pass_slice[0];
+    // Qualified by pass_used, so that without a pass the request is 0 and not a function of
+    // the beat registers, which have no reset. Unqualified, it reached evt_valid through the
+    // tag check's select of the event push as an unknown after reset in the gate netlist's
+    // four-state simulation (route-9), where the RTL's mux hid it.
+    stage3_tag_request <= pass_used && tag_request && pass_slice[0];
     stage3_start_known <= (tag_request || (sqe_now && sqe_has_data_now)) && pass_slice[0];
     stage3_start_capsule <= sqe_now;
     stage3_event_count <= slice_event_count;
@@ -1114,6 +1119,22 @@ module rxe_pipe #(
       event_push <= event_push_next;
       sqe_valid <= stage4_sqe && first_good;
       sqe_has_data <= stage4_sqe && first_good && stage4_sqe_has_data;
+    end
+  end
+
+  // Copies of chunk_banks[0], one for each 64-bit group of a bank's write data, so
+  // that no flag selects all 256 bits of its bank. With one flag, the selects were
+  // driven through five buffers in series, about 550 ps at the slow corner (runs,
+  // route-9). The staging bank asserts that every copy equals its flag.
+  for (genvar q = 0; q < 4; q++) begin : g_bank_copy
+    for (genvar g = 0; g < 4; g++) begin : g_group_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst)
+          chunk_first_groups[q][g] <= 1'b0;
+        else
+          chunk_first_groups[q][g] <= write_live && (stage4_merge_full || stage4_write_end) && read_chunk[1:0] == 2'(q);
+      end
     end
   end
 

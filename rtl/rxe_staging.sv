@@ -10,6 +10,7 @@ module rxe_staging (
 
   input  logic [1:0]        chunk_valid,
   input  logic [1:0][3:0]   chunk_banks,
+  input  logic [3:0][3:0]   chunk_first_groups,  // chunk_banks[0][bank], one copy per 64-bit group
   input  logic [58:0]       chunk_addr,
   input  logic [56:0]       chunk_next_host,
   input  logic [1:0][4:0]   chunk_first,
@@ -538,6 +539,7 @@ module rxe_staging (
       .scan_en         (scan_en),
       .div4_clk        (div4_clk),
       .chunk_take      ({chunk_banks[1][q], chunk_banks[0][q]}),
+      .take_first_groups (chunk_first_groups[q]),
       .chunk_line      ({second_line[first_joins], first_line[first_joins]}),
       .chunk_data      (chunk_data),
       .read            (read_now || read_repeat),

@@ -8,6 +8,7 @@ module rxe_staging_bank #(
   input  logic              div4_clk,
 
   input  logic [1:0]        chunk_take,        // chunk 0 or chunk 1 lands in this bank
+  input  logic [3:0]        take_first_groups, // chunk_take[0] again, one copy per 64-bit group
   input  logic [1:0][5:0]   chunk_line,
   input  logic [1:0][255:0] chunk_data,
 
@@ -34,7 +35,11 @@ module rxe_staging_bank #(
   assign take_second = chunk_take[1];
   assign incoming = take_first || take_second;
   assign incoming_line = take_first ? chunk_line[0] : chunk_line[1];
-  assign incoming_data = take_first ? chunk_data[0] : chunk_data[1];
+
+  // Each 64-bit group takes its own copy of the chunk 0 flag.
+  for (genvar g = 0; g < 4; g++) begin : g_incoming_group
+    assign incoming_data[64*g +: 64] = take_first_groups[g] ? chunk_data[0][64*g +: 64] : chunk_data[1][64*g +: 64];
+  end
 
   // WRITE BUFFER
   // Two entries in arrival order. A line read holds the port for two edges,
@@ -48,9 +53,15 @@ module rxe_staging_bank #(
   logic [1:0][5:0]   held_line;
   logic [1:0][255:0] held_data;
   logic              drain;             // the older entry goes to the SRAM at this edge
+  logic [1:0]        held_count_next;
+  // Copies of held_first and of held_count != 0, one for each 64-bit group of the
+  // SRAM write data, so that no flop selects all 256 bits (runs, route-9).
+  logic [3:0]        held_first_groups;
+  logic [3:0]        held_any_groups;
 
   assign write_entry = held_first ^ held_count[0];
   assign drain = !read && held_count != 2'd0;
+  assign held_count_next = held_count - {1'b0, drain} + {1'b0, incoming && !(held_count == 2'd0 && !read)};
 
   // Only the older entry is compared, because a read never starts while both
   // are full.
@@ -62,9 +73,23 @@ module rxe_staging_bank #(
       held_count <= 2'd0;
       held_first <= 1'b0;
     end else begin
-      held_count <= held_count - {1'b0, drain} + {1'b0, incoming && !(held_count == 2'd0 && !read)};
+      held_count <= held_count_next;
       if (drain)
         held_first <= !held_first;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_held_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_first_groups[g] <= 1'b0;
+        held_any_groups[g] <= 1'b0;
+      end else begin
+        held_any_groups[g] <= held_count_next != 2'd0;
+        if (drain)
+          held_first_groups[g] <= !held_first_groups[g];
+      end
     end
   end
 
@@ -95,7 +120,10 @@ module rxe_staging_bank #(
   assign ram_ce = read || held_count != 2'd0 || incoming;
   assign ram_we = !read;
   assign ram_addr = read ? read_line : (held_count != 2'd0 ? held_line[held_first] : incoming_line);
-  assign ram_wdata = held_count != 2'd0 ? held_data[held_first] : incoming_data;
+  for (genvar g = 0; g < 4; g++) begin : g_wdata_group
+    assign ram_wdata[64*g +: 64] = held_any_groups[g] ? held_data[held_first_groups[g]][64*g +: 64]
+                                                      : incoming_data[64*g +: 64];
+  end
 
   rxe_sram_64x256 u_ram (
     .clk   (clk),
@@ -134,6 +162,9 @@ module rxe_staging_bank #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read && held_count == 2'd2 && incoming));
+      assert (take_first_groups == {4{take_first}});
+      assert (held_first_groups == {4{held_first}});
+      assert (held_any_groups == {4{held_count != 2'd0}});
     end
   end
 

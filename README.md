@@ -48,7 +48,7 @@ Closed: the specification, the reference model and its cases, the protocol model
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7. Commit fdc22bc picks the write-back source of the six ingress SRAMs on one select bit, for route-7's worst path from the firmware request to the header SRAM write data, and resets the stage-4 tag request, for the unknown event port of route-7's netlist in the four-state simulation. It also built each slot header once, on selects that include the late switch decision, and with that every slot header bit failed setup (place-11, route-8). Forming the headers for both move cases again (1070e13) took placement TNS from -113.6 to -19.9 ns (place-11, run E). Commit dece6cc then keeps each context in one of three fixed registers and lets the slot moves exchange register numbers, so that the late decision selects no context data: placed at -53.7 ps (TNS -6.9 ns, run S of place-11), with 123,287 synthesized cells against 126,065. Each of these RTL changes passes the bench (16 of 16, 99.23%, 19 cycles), coverage, mutants (28 of 30, 19 of 20, the same survivors) and the RTL reset simulation. dece6cc was also run side by side with the RTL before it under the bench's runs and 18 more seeds, comparing every output, every ingress SRAM pin and the context seen by the parse stage at every edge, with no difference (a harness outside the repository).
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7. Commit fdc22bc picks the write-back source of the six ingress SRAMs on one select bit, for route-7's worst path from the firmware request to the header SRAM write data, and resets the stage-4 tag request, for the unknown event port of route-7's netlist in the four-state simulation. It also built each slot header once, on selects that include the late switch decision, and with that every slot header bit failed setup (place-11, route-8). Forming the headers for both move cases again (1070e13) took placement TNS from -113.6 to -19.9 ns (place-11, run E). Commit dece6cc then keeps each context in one of three fixed registers and lets the slot moves exchange register numbers, so that the late decision selects no context data: placed at -53.7 ps (TNS -6.9 ns, run S of place-11), with 123,287 synthesized cells against 126,065. Each of these RTL changes passes the bench (16 of 16, 99.23%, 19 cycles), coverage, mutants (28 of 30, 19 of 20, the same survivors) and the RTL reset simulation. The next change, for route-9, keeps four copies of each staging bank's write-data select flops, one for each 64-bit group (route-9's worst path drove 256 selects from one flop through five buffers in series), and qualifies the stage-3 tag request with the pass valid, so that it no longer carries the unreset beat registers' unknown into the event push select of the gate netlist (the netlist reset simulation failed on evt_valid from cycle 72; the same simulation on the scan-inserted floorplan netlist fails without the qualification and passes with it). It passes the bench (16 of 16, 99.23%, 19 cycles), coverage and mutants (28 of 30, 19 of 20; the survivors are 16, 24 and 105, which is the former 104 on the same line, renumbered by the draw). dece6cc was also run side by side with the RTL before it under the bench's runs and 18 more seeds, comparing every output, every ingress SRAM pin and the context seen by the parse stage at every edge, with no difference (a harness outside the repository).
 
 ## Documents
 

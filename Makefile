@@ -51,7 +51,7 @@ place: place-global
 # CLOCK TREE
 cts: place
 	@$(STAGE) cts $(FLOW)/4_cts.odb $(FLOW)/3_place.odb $(SETUP) \
-	  flow/cts.tcl flow/hold.tcl flow/report.tcl -- \
+	  flow/cts.tcl flow/hold.tcl flow/eco_setup.tcl flow/report.tcl -- \
 	  env REPAIR=$(REPAIR) $(OPENROAD) flow/cts.tcl
 
 # ROUTING

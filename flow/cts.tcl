@@ -317,10 +317,13 @@ foreach inst [$block getInsts] {
 }
 puts "trunk: $trunk_count nodes"
 
-# Trunk wires are drawn at twice the width and spacing. Those above the taps are held from
-# the tree builder. Its wire repair is not asked for, since it stops at a held net (RSZ-3006),
-# and no wire below a tap is longer than a column.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk wires are drawn at the default width with twice the spacing. The kit's width tables
+# allow on M4 to M7 only the minimum width and widths of 5, 9, 13 ... times it, and its
+# rect-only rule forbids bends in wide wires, which a rule of twice the width broke (runs,
+# route-9: 82 router markers and 14 width and bend markers on the trunk).
+# Those above the taps are held from the tree builder. Its wire repair is not asked for, since
+# it stops at a held net (RSZ-3006), and no wire below a tap is longer than a column.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   if {$net ni $tap_nets} {
@@ -824,5 +827,9 @@ source flow/report.tcl
 write_db $flow_dir/4_1_tree.odb
 
 # HOLD
-# Repaired in a session of its own with the fast corner alone, which writes 4_cts.odb.
-exec openroad -no_init -no_splash -exit flow/hold.tcl >@ stdout 2>@ stderr
+# Repaired in sessions of their own with the fast corner alone, one for each mode; the second
+# writes 4_cts.odb.
+foreach mode {func shift} {
+  set ::env(HOLD_MODE) $mode
+  exec openroad -no_init -no_splash -exit flow/hold.tcl >@ stdout 2>@ stderr
+}

@@ -37,13 +37,14 @@ if {[dict size $marked] > 0} {
 puts $report "[dict size $marked] trunk nets with markers routed again with double spacing alone"
 
 # DETAILED ROUTE
-# The router takes every net without a wire. On a routed block it can stop with DRT-1231, a pin
+# The marker report is written after every iteration as well, so that a route that stops
+# converging can be read while it runs. The router takes every net without a wire. On a routed block it can stop with DRT-1231, a pin
 # without an access point, on a net that the edits did not touch. The wire of each net named in
 # the message is then destroyed as well, and the router runs again.
 set drc_report [stage_report 5_2_eco_drc.rpt]
 set routed 0
 for {set round 1} {$round <= 3} {incr round} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
     set routed 1
     break
   }

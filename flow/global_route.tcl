@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # The tree builder gives its 463 clock nets a double-spacing rule. With overflow left after the
 # congestion rounds, the router drops that rule from one clock net and runs every round again,
 # which went on for over an hour, so those nets are routed with the default rule. The few trunk
-# nets keep their double width and spacing.
+# nets keep their double spacing.
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {

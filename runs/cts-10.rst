@@ -72,3 +72,18 @@ The clock report with placement parasitics (``make clock-report CLOCK_DB=build/f
    div4_clk -> core_clk             237     -59.5     -27.5         80  ok
 
 Against cts-9 (423.6, 370.5 and 436.3 ps) the latest sinks are 69, 57 and 76 ps later, which is the trunk's resistance at the default width and the balancing that follows it. The kit allows no width between the minimum and five times it, and a wide wire may not bend, so a trunk with less resistance needs a different structure (fewer bends on wide straight spines, or higher layers), which has not been tried.
+
+Clock gate leaves
+-----------------
+
+The gate copies split each gate's registers in halves across the longer side until no part has more than 16, and each copy stands at its part's centre. Nothing bounds a part's extent, and registers that share a gate are often placed far apart, beside the logic that reads them. On 4_cts.odb (a session outside the flow), 609 of the 1,329 gate copies have a net whose half-perimeter, gate included, exceeds 30 um, up to 135 um:
+
+.. code-block:: text
+
+     135.1 um   16 sinks  u_pipe/u_ingress/u_stage1_gate/u_icg
+     129.5 um   16 sinks  u_staging/g_record[51].u_open_gate/u_icg_leaf1
+     129.0 um   16 sinks  u_staging/g_record[50].u_open_gate/u_icg_leaf1
+     102.1 um   15 sinks  u_capsule/g_slot[26].u_slot_gate/u_icg_leaf3
+     over 30 um: 609
+
+An ICGx8DC driving 16 registers over 100 um of wire has the slew that route-9's sign-off found at the clock pins (94.5 ps at TT at 49 pins, its worst the latest core_clk sink), and the routed wire adds to the spread within core_clk. The split needs a bound on the part's extent as well as on its count (halving until a part spans no more than about 30 um), at the cost of more copies. That change needs a new clock stage and was not made in this run.

@@ -36,3 +36,68 @@ The staging bank selects are gone from the failing paths. The failing endpoints 
         702     (all)
 
 The worst path is 42 ps better than route-9's at global route, but the total is about 4.6 times larger (-195.5 against -42.4 ns). The global-route parasitics read the ingress far worse than the placement estimate (702 endpoints and -123.3 ps there), as in route-9. Under the flow's rule this database would not go to detailed routing; it did, because a release database was needed within the session and the ECO stage's SLVT swap took route-9 from -215.1 to -49.1 ps.
+
+Detailed route
+--------------
+
+Detailed route at ten threads took 4,511 s with pin access and fill, the router itself 63.5 minutes, with a peak of 47.8 GB and about 7 GB of swap. It ended with no marker after its sixth iteration:
+
+.. code-block:: text
+
+   iteration   violations   minutes
+   0              45,367      20.7
+   1               6,206      24.1
+   2               4,086      about 13
+   3                 104       5.2
+   4                   4       0.4
+   5                   0       0.0
+
+Route-9 ended at its 24th iteration with 82 markers, all on the double-width trunk nets. At the default width with double spacing the trunk routes clean.
+
+Timing on placement estimates after routing (the stage's own report): core_clk -123.3 ps (TNS -13.9 ns), worst ``stage1_conn[1]`` to the context SRAM's ``wd_in[65]``.
+
+ECO stage
+---------
+
+The ECO stage (ECO_HOLD=0) took 1,017 s. On the extracted parasitics setup at SS was -195.5 ps on 3,439 endpoints (TNS -224.3 ns), close to the global route's -167.0 ps and far over route-9's -215.1 ps in total. The SLVT swap took it to -76.5 ps:
+
+.. code-block:: text
+
+   before: setup WNS -195.5 ps, TNS -224.3 ns; 4923 of 138137 cells SLVT, budget 33755 swaps
+   round 1: 3439 failing endpoints, 13651 cells swapped, setup WNS -76.5 ps, TNS -2.9 ns
+   round 6: 100 failing endpoints, 23 cells swapped, setup WNS -76.5 ps, TNS -1.7 ns
+   after: 14002 cells swapped, 18925 of 138137 cells SLVT (13.7%)
+
+.. code-block:: text
+
+   corner mode   figure                       before      swapped
+   SS     func   setup WNS                    -195.5        -76.5
+   SS     func   setup TNS (ns)              -224.26        -1.69
+   SS     func   setup endpoints                3439           98
+   SS     func   slew violations                 422          408
+   SS     shift  hold WNS                      -63.6        -78.0
+   SS     shift  hold endpoints                  131          144
+   FF     func   hold WNS                      -21.8        -28.2
+   FF     func   hold endpoints                  340          383
+   FF     shift  hold WNS                      -68.3        -77.8
+   FF     shift  hold endpoints                  792          845
+   FF     shift  output hold WNS                -3.6         -2.6
+
+Against route-9 before its hold repair, hold in shift at SS went from -103.9 ps on 904 endpoints to -63.6 ps on 131, and in func at FF from -34.0 ps on 394 to -21.8 ps on 340, which is the clock stage's shift session. The swap costs hold a few ps, as in route-9.
+
+The worst path left runs from ``late_buffer[0]`` of the ingress to the write data of ``u_hdr_ram2``. The flop (SDFHx1) drives 25 fF in 126 ps, and a buffer chain ending in a BUFx5 with 42 loads takes the select to the write-data muxes of the header SRAMs, 754 ps from the flop's output to the SRAM pin at SS, 305 ps of them in that chain and the first mux gate behind it. It is the pattern of the staging bank selects that route-9 led with: one select flop for the write data of several SRAMs across the bay. Per-SRAM copies of ``late_buffer`` and of ``stage1_conn`` (the context SRAM's write-data select, the largest group at global route) are the next RTL change.
+
+Timing model tables
+-------------------
+
+Route-9's models had clock-to-output tables whose delay falls as the load rises. The cause is in how the timer treats a load set on an output port whose net has parasitics. On route-10's final database with its SPEF at FF and the hand-off SDC (a session outside the flow), the path to ``toe_ready`` read:
+
+.. code-block:: text
+
+   set_load (fF)   load on output1837/Y (fF)   wire delay to the port (ps)   arrival (ps)
+   0 to 11.52             18.69                        16.35                    460.03
+   23.04                  23.04                         0.00                    452.43
+   46.08                  46.08                         0.00                    466.65
+   92.16                  92.16                         0.00                    494.90
+
+A port load below the net's own capacitance changes nothing, and one above it replaces the net, wire resistance included. write_timing_model sweeps the load through both regimes, so its tables step down by up to the port wire's delay where they meet. Above that point the model leaves out the block's own wire to the pin (16.35 ps here at FF), which is optimistic for setup at the top. The views are written by the tool as they are; a fix would need the sweep done by script with the port wire kept, which has not been written.

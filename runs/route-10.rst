@@ -101,3 +101,48 @@ Route-9's models had clock-to-output tables whose delay falls as the load rises.
    92.16                  92.16                         0.00                    494.90
 
 A port load below the net's own capacitance changes nothing, and one above it replaces the net, wire resistance included. write_timing_model sweeps the load through both regimes, so its tables step down by up to the port wire's delay where they meet. Above that point the model leaves out the block's own wire to the pin (16.35 ps here at FF), which is optimistic for setup at the top. The views are written by the tool as they are; a fix would need the sweep done by script with the port wire kept, which has not been written.
+
+Hold repair on the routed database
+----------------------------------
+
+The stage's hold path (ECO_HOLD=1) was run beside the flow on the swapped database, in a folder of its own at four threads, with the stage's own hold, edit and route scripts. The hold session planned delay for 1,544 endpoints (20,640 ps in all, 363 of them served from an upstream pin, none limited by setup), and the edit session repaired slew on the extracted parasitics (408 to 73 violations on the edited nets' estimates) and placed the cells:
+
+.. code-block:: text
+
+   1810 delay cells from the hold plan
+   1912 new and 6 resized cells, 3390 nets to route again
+
+The route session's first iteration went over the whole block at the pace of a full route: 35 minutes at four threads, 44 GB, and 7,041 markers (route-9's ECO route: 7,489). No marker report was written for it despite ``-drc_report_iter_step 1``. The session was stopped in its second iteration, so that the sign-off run beside it had memory, so it is still not known whether this route converges or stalls as route-9's did at 2,775 markers. What the two attempts show is that the router takes a few thousand new cells as a whole-block route, about an hour and a half at ten threads, which does not fit beside a sign-off run on this machine. The stage keeps ECO_HOLD=0, and the database that goes on keeps the swapped database's hold misses and slew violations.
+
+Finishing, views and own checks
+-------------------------------
+
+Finishing took 429 s and the stream 26 s; ``make handoff`` wrote every view in about 20 minutes at ten threads, and ``make views`` committed them (162aef6): the four Liberty models and the clock report changed, the LEF and both hand-off SDCs came out equal to route-9's. The project's own checks on the final database and netlist:
+
+.. code-block:: text
+
+   RESET SIM PASS: no control output unknown after reset in build/flow/6_final.v (readies_high readies_low; 61 s)
+   reset_sim: the check failed on tests/cases/reset_netlist_axil_step as it must
+   UTILIZATION PASS: starting 49.48% (target 50%), placed 56.31%, core 517.3 x 129.3 um (4.00 to 1)
+   SLVT SHARE PASS: 13.70% SLVT (18925 of 138137 cells; LVT 118481, RVT 731, other 0), limit 32%
+   SCAN SHIFT PASS: 16 chains, 0 failed, 1622 shift cycles, every chain of the expected length (306 to 1590 flops) and inversion (201 s)
+
+The netlist reset simulation passes for the first time, with the stage-3 tag request qualified by the pass valid (fab6eb6).
+
+The clock report on the hand-off SPEF:
+
+.. code-block:: text
+
+   func mode, slow corner (SS)
+   clock        sinks      min     mean      max     skew  max limit skew limit  result
+   core_clk     22273    415.5    446.0    487.5     72.0        350         80  FAIL insertion
+   div2_clk       308    381.0    387.6    396.2     15.2        420         80  ok
+   div4_clk      1217    457.8    469.5    491.0     33.3        420         80  FAIL insertion
+   div2_clk -> core_clk            1428      38.6      94.5         80  FAIL, fw_ctx_wdata[14] -> u_pipe/u_tag/u_tag_ram/u_ram
+
+   func mode, fast corner (FF)
+   core_clk     22273    280.6    304.1    336.7     56.1          -         80  ok
+   div2_clk       308    252.2    267.0    278.3     26.0          -         80  ok
+   div4_clk      1217    301.9    319.7    346.7     44.8          -         80  ok
+
+Against route-9 the core_clk skew is within 80 ps at both corners (88.2 and 91.6 ps before), every crossing but one is within 80 ps (core to div4 and div4 to core failed before), and div4_clk's latest sink is 7 ps earlier. core_clk's latest sink is 17 ps later and its insertion still misses 350 ps by 137.5 ps. The one crossing over is the firmware write data into the tag SRAM, whose clock pin hangs on a late core leaf.

@@ -308,7 +308,7 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - cts-9.rst
    * - route-9
      - dece6cc, one slice
-     - global route of cts-9, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run (SIGNOFF OPEN)
+     - global route of cts-9, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run (SIGNOFF FAIL)
      - -209.1 at global route, -215.1 extracted before the ECO, -49.1 after its SLVT swap and at sign-off
      - -42.4 at global route, -0.52 at sign-off
      - func FF -38.4, shift SS -103.9 at sign-off
@@ -316,3 +316,23 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 82 router markers on trunk nets; sign-off DRC 15 markers in 6 rules
      - 56.03% with macros (136,300 cells, 7.84% SLVT)
      - route-9.rst
+   * - cts-10
+     - fab6eb6, one slice
+     - whole flow from an empty folder to the clock stage, trunk at the default width with double spacing, hold repaired in func and in shift
+     - -14.1 placed, -38.7 after the tree's setup repair
+     - -0.19 placed, -4.5 after the tree
+     - 0.0 in func; shift -39.1 at 465 endpoints limited by setup
+     - not routed
+     - not routed
+     - 55.36% with macros (129,908 cells before hold cells)
+     - cts-10.rst
+   * - route-10
+     - fab6eb6, one slice
+     - global route of cts-10, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run
+     - -167.0 at global route, -195.5 extracted before the ECO, -76.5 after its SLVT swap
+     - -195.5 at global route, -1.69 after the swap
+     - ECO check before the swap: func FF -21.8, shift FF -68.3, shift SS -63.6
+     - one gcell one track over
+     - 0 router markers
+     - 56.31% with macros (138,137 cells, 13.70% SLVT)
+     - route-10.rst

@@ -4,47 +4,41 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-9 (runs/route-9.rst, RTL of dece6cc), 521.6 x 133.7 um: the SRAM bay at the west end in mirrored pairs whose pins face shared channels, with the context SRAM alone at its east end and the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-10 (runs/route-10.rst, RTL of fab6eb6), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
-## Release 1.0
+## Release
 
-Release 1.0 is the design of route-9, with its hand-off views under views/, released on 2026-12-23 by the commit that adds this note; the sign-off run was made at 2c19866 with the same RTL, constraints and flow. It is not signed off: the sign-off run of route-9 (`signoff run signoff/rxe.toml -D flow=build/runQ -j 11 --record`, started at commit 2c19866, whose flow built the database; the route-9 views were committed as 6d58816 while it ran) gives SIGNOFF FAIL (23 checks pass; routing, drc and rebuilt fail; slack, clocks and electrical are open). Setup misses by 49 ps at SS on 43 endpoints, hold is not repaired on the routed database, 349 pins exceed the slew limit, 15 drawn shapes break width, bend and spacing rules of the kit and the routing check finds 83 rule faults, nearly all on the double-width wires of the clock trunk, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure.
+Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had not ended when this note was written; runs/route-10.rst gives its verdict once it has.
 
-The sign-off run read the stage databases of run Q, built stage by stage from the committed flow (each stage's fingerprint of its input contents matched), not a `make signoff` from a clean checkout, which takes about eight hours on this machine and did not fit the session.
+Against route-9 the clock trunk now keeps the kit's width rules and the detailed route ends with no marker, hold is repaired in scan shift as well before routing, the gate netlist passes the four-state reset simulation, and core_clk skew is within 80 ps. Setup misses by 76.5 ps after the ECO stage's SLVT swap, hold is not repaired on the routed database, slew is over its limit on about 400 pins, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run read the databases that the committed flow built.
 
 ## Targets and results
 
-Figures are from route-9 and its sign-off run unless a row names another run (runs/, signoff/pending).
+Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run`, route-9 |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run` (bench), fab6eb6 |
 | last beat to last host write, uncontended | at most 20 core cycles | 19 | same run |
 | bench runs | all pass | 16 of 16 items | same run |
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20 on dece6cc; survivors 16, 24, 104 in signoff/pending) | same run |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | same run |
-| no control output unknown after reset | pass | pass on the RTL | `make reset-sim` |
-| the same on the final gate netlist | pass | fail: `evt_valid` and `evt_data` unknown from cycle 72 (signoff/pending) | `make reset-sim-netlist` on route-9's netlist |
-| core_clk setup at SS after extraction | 0 | -49.1 ps (43 of 50,830 endpoints, TNS -0.52 ns), after the ECO stage's swap of 6,281 cells to SLVT; -215.1 ps before it | `signoff run`; ECO stage |
-| hold, every mode and corner, extracted | 0 | func SS -17.9 ps (5), TT -19.9 ps (44), FF -38.4 ps (490); shift SS -103.9 ps (1,012), FF -78.4 ps (1,472); output hold in shift -39.0 ps (9 AXI4-Lite outputs) | `signoff run` |
-| slew and capacitance | Liberty's and the SDC's limits | 349 slew pins over at SS (worst 0.472 ns against 0.32 ns), 220 at TT, 300 at FF; capacitance met | `signoff run` |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 382.0 to 470.2 ps, 88.2 ps | `make clock-report` on the final database (hand-off SPEF) |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 374.2 ps, 498.0 ps | same |
-| skew at crossing registers | 80 ps | core to div2 and back within 80 ps; core to div4 83.4 ps, div4 to core -97.6 ps | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | spread met; clock slew 94.5 ps at TT at 49 of 23,740 clock pins | `signoff run` |
-| logic cells | about 50,000 (the requirements' estimate) | 123,287 synthesized (dece6cc), 136,300 in the final database with buffers, hold and tree cells | synth of dece6cc; route-9 |
-| starting utilization | 50% | 49.39%, 56.03% placed and routed without fill | `make utilization` on route-9 |
-| SLVT share | at most 32% | 7.84% (10,685 of 136,300 cells) | `make slvt-share` on route-9 |
-| scan shift through 16 chains | every chain | pass (306 to 1,587 flops, 1,619 shift cycles) | `make scan-shift` on route-9 |
-| detailed-route markers | 0 | 82, all on ten double-width clock trunk nets | route-9 |
-| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: 15 markers in 6 rules (M4, M5 and M7 width an even multiple of the minimum, M4 and M5 bends, one M3 corner spacing) | `signoff run` |
-| routing check | no marker, open or short | fail: 83 markers (75 Rect Only on M5 and 6 on M4, one M4 spacing, all on trunk nets; one M3 corner spacing at a capsule slot clock) | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, power, constraints, exceptions, SDC | pass | pass | `signoff run` |
-| static IR drop | at most 3% per rail | pass (VDD 0.76%, VSS 2.71%) | `signoff run` |
-| hand-off views equal to the rebuilt ones | pass | fail in the whole run, which started before `make handoff` had written them (no file build/runQ/handoff/rxe.lef); pass, 8 of 8, in `signoff run --only rebuilt` on the finished views | `signoff run`; `--only rebuilt` after it |
+| mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 24, 105 in signoff/pending) | same run |
+| no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` on route-10 |
+| core_clk setup at SS after extraction | 0 | -76.5 ps (98 endpoints, TNS -1.69 ns) after the ECO stage's swap of 14,002 cells to SLVT, -195.5 ps before it | ECO stage |
+| hold, every mode and corner, extracted | 0 | after the swap: func SS -8.0 ps (3 endpoints), FF -28.2 ps (383); shift SS -78.0 ps (144), FF -77.8 ps (845); output hold in shift at FF -2.6 ps (18) | ECO stage |
+| slew and capacitance | Liberty's and the SDC's limits | 408 slew pins over at SS, 177 at FF; capacitance met | ECO stage |
+| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 415.5 to 487.5 ps, 72.0 ps (56.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 396.2 ps, 491.0 ps | same |
+| skew at crossing registers | 80 ps | every crossing within 80 ps but div2_clk to core_clk at SS, 94.5 ps (firmware write data to the tag SRAM) | same |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | to be read from the sign-off run | `signoff run` |
+| logic cells | about 50,000 (the requirements' estimate) | 123,154 synthesized (fab6eb6), 138,137 in the final database with buffers, hold and tree cells | route-10 |
+| starting utilization | 50% | 49.48%, 56.31% placed and routed without fill | `make utilization` on route-10 |
+| SLVT share | at most 32% | 13.70% (18,925 of 138,137 cells) | `make slvt-share` on route-10 |
+| scan shift through 16 chains | every chain | pass (306 to 1,590 flops, 1,622 shift cycles) | `make scan-shift` on route-10 |
+| detailed-route markers | 0 | 0 after the sixth iteration | route-10 |
+| other sign-off checks | pass | to be read from the sign-off run | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, equivalence, gate simulation, crossings, LVS, the power grid and power checks, the per-unit size table, utilization, SLVT share, scan shift, the built clock trunk with skew within 80 ps in each clock and at every crossing on placement parasitics (cts-9), the paired bay, and the hand-off views of route-9. Open: setup (-49.1 ps on 43 SRAM write-data and register inputs behind the staging bank selects), hold and slew on the routed database (the ECO stage's hold repair routes its changes again, and that route stalled at 2,775 markers on route-9), the trunk's double-width wires, which break the kit's width and bend rules, the routed clock insertion (core_clk 470.2 ps and div4_clk 498.0 ps against 350 and 420 ps) and skew (88.2 ps), the netlist reset simulation, the mutant survivors 16, 24 and 104, and clock-to-output tables in route-9's models whose delay falls with load (runs/route-9.rst, not looked into). signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, skew within each clock, and the hand-off views of route-10. Open: setup (-76.5 ps, the ingress select flops that drive the write data of several SRAMs), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay (core_clk 487.5 ps, div4_clk 491.0 ps against 350 and 420 ps), one crossing at 94.5 ps, clock slew, the mutant survivors 16, 24 and 105, and clock-to-output tables of the models that leave out the block's port wire above the net's own load (runs/route-10.rst). signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
@@ -64,7 +58,7 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-9's (RTL of dece6cc), written by `make views` from its final database (6d58816). write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
+The committed views are route-10's (RTL of fab6eb6), written by `make views` from its final database (162aef6). write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
 
 ## Building and testing
 
@@ -78,4 +72,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` swaps cells on failing setup paths to SLVT on the routed database with its extracted parasitics, and with `ECO_HOLD=1` also repairs hold, slew and capacitance and routes the changes again, which stalled on route-9; it writes its before-and-after table to build/flow/reports/5_2_eco.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` swaps cells on failing setup paths to SLVT on the routed database with its extracted parasitics, and with `ECO_HOLD=1` also repairs hold, slew and capacitance and routes the changes again, which stalled on route-9 and rerouted the whole block in its first iteration on route-10; it writes its before-and-after table to build/flow/reports/5_2_eco.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

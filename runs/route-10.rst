@@ -146,3 +146,27 @@ The clock report on the hand-off SPEF:
    div4_clk      1217    301.9    319.7    346.7     44.8          -         80  ok
 
 Against route-9 the core_clk skew is within 80 ps at both corners (88.2 and 91.6 ps before), every crossing but one is within 80 ps (core to div4 and div4 to core failed before), and div4_clk's latest sink is 7 ps earlier. core_clk's latest sink is 17 ps later and its insertion still misses 350 ps by 137.5 ps. The one crossing over is the firmware write data into the tag SRAM, whose clock pin hangs on a late core leaf.
+
+Sign-off
+--------
+
+``signoff run signoff/rxe.toml -j 11 --record`` was started at 162aef6, after ``make views``, with the routing, drc, rebuilt and reset_sim rows taken out of signoff/pending, since the router ended with no marker, the trunk no longer breaks the width rules and the netlist passes the reset simulation. ``signoff run --only routing`` on the same database, run beforehand, had found nothing under the routing row. The checks that had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 131 s
+   PASS  coverage     7 of 7 items passed, 249 s
+   PASS  mutants      2 of 2 items passed, 391 s
+   PASS  gatesim      24 of 24 items passed, 699 s
+   FAIL  drc          3 of 4 items passed, 1082 s
+         fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (26.78, 95.75) in rxe; stock blocks have none
+   PASS  crossings    4 of 4 items passed, 1498 s
+   PASS  lvs          7 of 7 items passed, 1827 s
+   OPEN  electrical   7 of 13 items passed, 2630 s
+   OPEN  slack        34 of 42 items passed, 2637 s
+         fail setup/func/SS: -0.076517 ns, late_buffer[0] to u_hdr_ram2 wd_in[49]; 98 of 50926 endpoints miss
+         fail hold/shift/SS: -0.077983 ns, fw_ctx_wdata[71] to u_ctx_ram wd_in[71]; 144 of 50926 endpoints miss
+         fail hold/func/FF: -0.02821 ns, fw_ctx_wdata[71] to u_ctx_ram wd_in[71]; 383 of 50926 endpoints miss
+
+Lock, size, structure, design, placement, equivalence, grid, RTL match, parasitics, macros and corners passed as well. The DRC marker is the one failure that no pending row named, so the verdict cannot be better than SIGNOFF FAIL. The via rule is one the detailed router does not model, and route-9's corner-spacing marker on M3 was of the same kind; a reroute of the two nets would need the ECO route, which reroutes the whole block (see above). signoff/pending now has a drc row with it.

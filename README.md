@@ -8,7 +8,7 @@ The picture shows the routed design of run route-10 (runs/route-10.rst, RTL of f
 
 ## Release
 
-Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had not ended when this note was written; runs/route-10.rst gives its verdict once it has.
+Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had, when this note was written, passed 17 checks (among them rebuilt, bench, coverage, mutants, equivalence, gate simulation, crossings and LVS), left slack and electrical open, and failed drc on one via-spacing marker (V1.S.2) that no pending row named when it started, so its verdict cannot be better than SIGNOFF FAIL; the clock, power, IR and routing checks had not reported. runs/route-10.rst records the rest once the run has ended.
 
 Against route-9 the clock trunk now keeps the kit's width rules and the detailed route ends with no marker, hold is repaired in scan shift as well before routing, the gate netlist passes the four-state reset simulation, and core_clk skew is within 80 ps. Setup misses by 76.5 ps after the ECO stage's SLVT swap, hold is not repaired on the routed database, slew is over its limit on about 400 pins, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run read the databases that the committed flow built.
 
@@ -24,21 +24,22 @@ Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst) unless a row name
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 24, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` on route-10 |
-| core_clk setup at SS after extraction | 0 | -76.5 ps (98 endpoints, TNS -1.69 ns) after the ECO stage's swap of 14,002 cells to SLVT, -195.5 ps before it | ECO stage |
-| hold, every mode and corner, extracted | 0 | after the swap: func SS -8.0 ps (3 endpoints), FF -28.2 ps (383); shift SS -78.0 ps (144), FF -77.8 ps (845); output hold in shift at FF -2.6 ps (18) | ECO stage |
-| slew and capacitance | Liberty's and the SDC's limits | 408 slew pins over at SS, 177 at FF; capacitance met | ECO stage |
+| core_clk setup at SS after extraction | 0 | -76.5 ps (98 of 50,926 endpoints, TNS -1.69 ns) after the ECO stage's swap of 14,002 cells to SLVT, -195.5 ps before it | ECO stage; `signoff run` |
+| hold, every mode and corner, extracted | 0 | func SS -8.0 ps (3 endpoints), TT -16.6 ps (75), FF -28.2 ps (383); shift SS -78.0 ps (144), TT -78.9 ps (276), FF -77.8 ps (845); output hold in shift at FF -2.6 ps (18 of 1,408) | `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 408 slew pins over at SS (worst 0.465 ns against 0.32 ns), 167 at TT, 177 at FF; capacitance met | `signoff run` |
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 415.5 to 487.5 ps, 72.0 ps (56.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 396.2 ps, 491.0 ps | same |
 | skew at crossing registers | 80 ps | every crossing within 80 ps but div2_clk to core_clk at SS, 94.5 ps (firmware write data to the tag SRAM) | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | to be read from the sign-off run | `signoff run` |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | not reported when this note was written | `signoff run` |
 | logic cells | about 50,000 (the requirements' estimate) | 123,154 synthesized (fab6eb6), 138,137 in the final database with buffers, hold and tree cells | route-10 |
 | starting utilization | 50% | 49.48%, 56.31% placed and routed without fill | `make utilization` on route-10 |
 | SLVT share | at most 32% | 13.70% (18,925 of 138,137 cells) | `make slvt-share` on route-10 |
 | scan shift through 16 chains | every chain | pass (306 to 1,590 flops, 1,622 shift cycles) | `make scan-shift` on route-10 |
 | detailed-route markers | 0 | 0 after the sixth iteration | route-10 |
-| other sign-off checks | pass | to be read from the sign-off run | `signoff run` |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: one V1.S.2 via corner spacing marker at (26.78, 95.75) um | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, hand-off views rebuilt | pass | pass | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, skew within each clock, and the hand-off views of route-10. Open: setup (-76.5 ps, the ingress select flops that drive the write data of several SRAMs), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay (core_clk 487.5 ps, div4_clk 491.0 ps against 350 and 420 ps), one crossing at 94.5 ps, clock slew, the mutant survivors 16, 24 and 105, and clock-to-output tables of the models that leave out the block's port wire above the net's own load (runs/route-10.rst). signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, skew within each clock, and the hand-off views of route-10. Open: setup (-76.5 ps, the ingress select flops that drive the write data of several SRAMs), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay (core_clk 487.5 ps, div4_clk 491.0 ps against 350 and 420 ps), one crossing at 94.5 ps, clock slew, one via spacing marker of the kit's deck, the mutant survivors 16, 24 and 105, and clock-to-output tables of the models that leave out the block's port wire above the net's own load (runs/route-10.rst). signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-10 (runs/route-10.rst, RTL of f
 
 ## Release
 
-Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had, when this note was written, passed 17 checks (among them rebuilt, bench, coverage, mutants, equivalence, gate simulation, crossings and LVS), left slack and electrical open, and failed drc on one via-spacing marker (V1.S.2) that no pending row named when it started, so its verdict cannot be better than SIGNOFF FAIL; the clock, power, IR and routing checks had not reported. runs/route-10.rst records the rest once the run has ended.
+Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had, when this note was written, passed 18 checks (among them rebuilt, bench, coverage, mutants, equivalence, gate simulation, crossings and LVS), left slack and electrical open, and failed drc on one via-spacing marker (V1.S.2) that no pending row named when it started, so its verdict cannot be better than SIGNOFF FAIL; the clock, power, IR and routing checks had not reported. runs/route-10.rst records the rest once the run has ended.
 
 Against route-9 the clock trunk now keeps the kit's width rules and the detailed route ends with no marker, hold is repaired in scan shift as well before routing, the gate netlist passes the four-state reset simulation, and core_clk skew is within 80 ps. Setup misses by 76.5 ps after the ECO stage's SLVT swap, hold is not repaired on the routed database, slew is over its limit on about 400 pins, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run read the databases that the committed flow built.
 

@@ -30,7 +30,7 @@ Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst) unless a row name
 | core_clk insertion delay, skew at SS | 350 ps, 80 ps | 415.5 to 487.5 ps, 72.0 ps (56.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 396.2 ps, 491.0 ps | same |
 | skew at crossing registers | 80 ps | every crossing within 80 ps but div2_clk to core_clk at SS, 94.5 ps (firmware write data to the tag SRAM) | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | not reported when this note was written | `signoff run` |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | spread met; clock slew 69.7 ps at TT at 32 of 23,788 clock pins | `signoff run` |
 | logic cells | about 50,000 (the requirements' estimate) | 123,154 synthesized (fab6eb6), 138,137 in the final database with buffers, hold and tree cells | route-10 |
 | starting utilization | 50% | 49.48%, 56.31% placed and routed without fill | `make utilization` on route-10 |
 | SLVT share | at most 32% | 13.70% (18,925 of 138,137 cells) | `make slvt-share` on route-10 |

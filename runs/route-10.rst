@@ -170,3 +170,18 @@ Sign-off
          fail hold/func/FF: -0.02821 ns, fw_ctx_wdata[71] to u_ctx_ram wd_in[71]; 383 of 50926 endpoints miss
 
 Lock, size, structure, design, placement, equivalence, grid, RTL match, parasitics, macros and corners passed as well. The DRC marker is the one failure that no pending row named, so the verdict cannot be better than SIGNOFF FAIL. The via rule is one the detailed router does not model, and route-9's corner-spacing marker on M3 was of the same kind; a reroute of the two nets would need the ECO route, which reroutes the whole block (see above). signoff/pending now has a drc row with it.
+
+The run ended after 6,423 s with ``SIGNOFF FAIL rxe (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical``. The checks that reported after the record above was first written:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  clocks       14 of 16 items passed: slew/func/TT 69.673 ps (at most 60), u_pipe/u_ingress/stage1_conn[2]$_DFF_P_/CLK; 32 of 23788 pins over
+   PASS  sdc          21 of 21 items passed
+   PASS  power        4 of 4 items passed (100.92 mW, an estimate: the SRAMs' views are typical-only)
+   PASS  ir           2 of 2 items passed (worst rail 1.52%, 10.7 mV, static with ideal supplies on the M7 pin shapes)
+   PASS  routing      5 of 5 items passed
+   PASS  goals        3 of 3 items passed
+
+Clock slew at the clock pins fell from 94.5 ps at 49 pins (route-9) to 69.7 ps at 32, and its cause is the gate copies' extent (cts-10). runs/signoff.csv was written by this run.

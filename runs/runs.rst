@@ -328,7 +328,7 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - cts-10.rst
    * - route-10
      - fab6eb6, one slice
-     - global route of cts-10, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run
+     - global route of cts-10, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run (SIGNOFF FAIL on one DRC marker; slack, clocks, electrical open)
      - -167.0 at global route, -195.5 extracted before the ECO, -76.5 after its SLVT swap
      - -195.5 at global route, -1.69 after the swap
      - ECO check before the swap: func FF -21.8, shift FF -68.3, shift SS -63.6

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-10 (runs/route-10.rst, RTL of f
 
 ## Release
 
-Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed) had, when this note was written, passed 18 checks (among them rebuilt, bench, coverage, mutants, equivalence, gate simulation, crossings and LVS), left slack and electrical open, and failed drc on one via-spacing marker (V1.S.2) that no pending row named when it started, so its verdict cannot be better than SIGNOFF FAIL; the clock, power, IR and routing checks had not reported. runs/route-10.rst records the rest once the run has ended.
+Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed, 6,423 s at eleven jobs) gives SIGNOFF FAIL: 25 checks pass, drc fails on one via corner-spacing marker (V1.S.2) that no pending row named when the run started, and slack, clocks and electrical are open. runs/signoff.csv holds its figures.
 
 Against route-9 the clock trunk now keeps the kit's width rules and the detailed route ends with no marker, hold is repaired in scan shift as well before routing, the gate netlist passes the four-state reset simulation, and core_clk skew is within 80 ps. Setup misses by 76.5 ps after the ECO stage's SLVT swap, hold is not repaired on the routed database, slew is over its limit on about 400 pins, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run read the databases that the committed flow built.
 
@@ -37,7 +37,8 @@ Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst) unless a row name
 | scan shift through 16 chains | every chain | pass (306 to 1,590 flops, 1,622 shift cycles) | `make scan-shift` on route-10 |
 | detailed-route markers | 0 | 0 after the sixth iteration | route-10 |
 | DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: one V1.S.2 via corner spacing marker at (26.78, 95.75) um | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, hand-off views rebuilt | pass | pass | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, hand-off views rebuilt | pass | pass (power 100.92 mW, an estimate since the SRAMs' views are typical-only) | `signoff run` |
+| static IR drop | at most 3% per rail | pass (1.52% at the worst rail, 10.7 mV) | `signoff run` |
 
 Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, skew within each clock, and the hand-off views of route-10. Open: setup (-76.5 ps, the ingress select flops that drive the write data of several SRAMs), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay (core_clk 487.5 ps, div4_clk 491.0 ps against 350 and 420 ps), one crossing at 94.5 ps, clock slew, one via spacing marker of the kit's deck, the mutant survivors 16, 24 and 105, and clock-to-output tables of the models that leave out the block's port wire above the net's own load (runs/route-10.rst). signoff/pending lists each item with its figure and cause.
 

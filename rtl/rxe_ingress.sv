@@ -218,6 +218,7 @@ module rxe_ingress (
   // STAGE 1 AND 2 REGISTERS
   logic         stage1_valid;
   logic [7:0]   stage1_conn;
+  logic [1:0][7:0] stage1_conn_copy;  // for the context SRAM's write-data select, a copy a half
   logic [5:0]   stage1_bytes;
   logic [1:0]   stage1_index;
   logic         stage1_ready;        // SRAM data for stage 1 arrives this cycle
@@ -252,6 +253,10 @@ module rxe_ingress (
   logic [BUFFERED-1:0] retire_ready;
   logic [BUFFERED-1:0] stage3_buffer;          // the stage-3 connection waits in this entry
   logic [BUFFERED-1:0] late_buffer;            // the edge-4 connection waits in this entry
+  // Copies of late_buffer, one for the write data of each SRAM half or SRAM
+  // that takes a write-back (see WRITE-BACK SOURCE).
+  localparam int RETIRE_COPIES = 7;            // context halves 0 and 1, header SRAMs 0 to 4
+  logic [RETIRE_COPIES-1:0][BUFFERED-1:0] late_buffer_copy;
   logic                retire_urgent;
   logic [BUFFERED-1:0] first_free;
   logic                stage1_open;            // registered, see STAGE-1 LOOKUP
@@ -353,6 +358,29 @@ module rxe_ingress (
                       && !(|fw_buffer_hit);
   assign fw_read_clash = (stage1_needs_read && !stage1_ready) || (head_valid && head_needs_read);
   assign fw_issue = fw_block && fw_ctx_req && fw_drained && !sweep_active && (fw_urgent || !fw_read_clash);
+
+  // The same choice for the context SRAM's write-data select, one a half,
+  // each from its own copy of stage1_conn. In route-10 the stage-1
+  // connection reached the 128 write-data muxes through the one read-clash
+  // test that also steers the port, and led the global route's failing
+  // paths into that SRAM (101 endpoints, -123.3 ps on placement parasitics).
+  logic [1:0] fw_issue_wdata;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] needs_read;
+      logic       clash;
+      for (int c = 0; c < 3; c++) begin
+        needs_read[c] = !(stage1_valid && stage1_conn_copy[h] == candidate_conn[c])
+                        && !(slot_valid[0] && slot_conn[0] == candidate_conn[c]);
+        for (int j = 0; j < BUFFERED; j++)
+          needs_read[c] = needs_read[c] && !(slot_valid[j + 1] && slot_conn[j + 1] == candidate_conn[c]);
+      end
+      clash = (stage1_needs_read && !stage1_ready)
+              || (head_valid && (skid_count != 2'd0 ? needs_read[skid_head] : needs_read[2]));
+      fw_issue_wdata[h] = fw_block && fw_ctx_req && fw_drained && !sweep_active && (fw_urgent || !clash);
+    end
+  end
   assign fw_flush = fw_block && fw_ctx_req && ahead_none && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
   assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
@@ -457,16 +485,16 @@ module rxe_ingress (
   logic [639:0] ram_tail_rdata;
   logic [127:0] retire_context;
   logic [SLOTS-1:0][127:0] retire_source;
-  logic [575:0] retire_header;
+  logic [639:0] retire_header;      // the header SRAMs' write-back data, from the copies
 
   assign head_wants = head_valid && head_needs_read && (!stage1_valid || (stage1_has_context && !stage1_blocked));
   assign idle_retire = !fw_issue && !stage1_read && !head_wants && |retire_pick;
   assign tail_read = stage1_needs_read && !stage1_ready && !stage1_blocked && !retire_forced;
 
   // WRITE-BACK SOURCE
-  // One select bit picks the entry for the address and the write data of all
-  // six SRAMs. It is used only with a non-zero pick, and then names the same
-  // entry. The firmware request can change the pick only when both entries
+  // One select bit picks the entry for the addresses, and copies of it pick
+  // it for the write data of the six SRAMs. It is used only with a non-zero
+  // pick, and then names the same entry. The firmware request can change the pick only when both entries
   // are ready, so the select skips fw_retire_want and starts near the flops.
   logic retire_second;
 
@@ -476,7 +504,34 @@ module rxe_ingress (
 
   assign retire_conn = retire_second ? slot_conn[2] : slot_conn[1];
   assign retire_register = retire_second ? slot_register[2] : slot_register[1];
-  assign retire_header = held_header[retire_register];
+
+  // The write data takes the same select from copies, one for each context
+  // SRAM half and each header SRAM, each from its own copy of late_buffer.
+  // In route-10 one late_buffer flop drove the write-data muxes of all six
+  // SRAMs through a buffer chain that ended in 42 loads, and led the
+  // extracted setup paths (-76.5 ps at the slow corner after the SLVT swap).
+  logic [RETIRE_COPIES-1:0][1:0] retire_register_copy;
+
+  always_comb begin
+    for (int c = 0; c < RETIRE_COPIES; c++) begin
+      logic [BUFFERED-1:0] ready;
+      for (int j = 0; j < BUFFERED; j++)
+        ready[j] = slot_valid[j + 1]
+                   && !(stage3_valid && stage3_buffer[j])
+                   && !(stage4_valid && late_buffer_copy[c][j])
+                   && !(stage1_valid && stage1_buffer_hit[j] && !fw_hold);
+      retire_register_copy[c] = (ready[1] && (!ready[0] || (fw_block && fw_ctx_req && fw_buffer_hit[1])))
+                                ? slot_register[2] : slot_register[1];
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 5; h++) begin
+      logic [639:0] header;
+      header = {64'b0, held_header[retire_register_copy[h + 2]]};
+      retire_header[h * 128 +: 128] = header[h * 128 +: 128];
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < SLOTS; r++)
@@ -485,7 +540,7 @@ module rxe_ingress (
                           held_data_digest[r], held_header_digest[r], held_state[r]};
   end
 
-  assign retire_context = retire_source[retire_register];
+  assign retire_context = {retire_source[retire_register_copy[1]][127:64], retire_source[retire_register_copy[0]][63:0]};
 
   always_comb begin
     ram_ce = sweep_active || fw_issue || stage1_read || head_wants || |retire_pick;
@@ -511,13 +566,15 @@ module rxe_ingress (
       tail_addr = retire_conn;
     else
       tail_addr = head_conn;
-    if (sweep_active)
-      ram_context_wdata = 128'b0;
-    else if (fw_issue)
-      ram_context_wdata = fw_ctx_wdata;
-    else
-      ram_context_wdata = retire_context;
-    ram_tail_wdata = sweep_active ? 640'b0 : {64'b0, retire_header};
+    for (int h = 0; h < 2; h++) begin
+      if (sweep_active)
+        ram_context_wdata[h * 64 +: 64] = 64'b0;
+      else if (fw_issue_wdata[h])
+        ram_context_wdata[h * 64 +: 64] = fw_ctx_wdata[h * 64 +: 64];
+      else
+        ram_context_wdata[h * 64 +: 64] = retire_context[h * 64 +: 64];
+    end
+    ram_tail_wdata = sweep_active ? 640'b0 : retire_header;
   end
 
   rxe_sram_256x128 u_ctx_ram (
@@ -618,6 +675,15 @@ module rxe_ingress (
     stage1_conn <= head_conn;
     stage1_bytes <= head_bytes;
     stage1_index <= head_index;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_stage1_conn
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      (* keep *)
+      always_ff @(posedge stage1_clock) begin
+        stage1_conn_copy[h][b] <= head_conn[b];
+      end
+    end
   end
 
   // SKID
@@ -1038,6 +1104,18 @@ module rxe_ingress (
     end
   end
 
+  for (genvar c = 0; c < RETIRE_COPIES; c++) begin : g_late_buffer
+    for (genvar j = 0; j < BUFFERED; j++) begin : g_bit
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst)
+          late_buffer_copy[c][j] <= 1'b0;
+        else
+          late_buffer_copy[c][j] <= late_buffer_next[open_switch][j];
+      end
+    end
+  end
+
   // The context keeps its register through the moves, so the target is that
   // register. The context of the edge-4 pass is held in a slot until its late
   // fields land, so it never arrives from the SRAMs at this edge.
@@ -1242,6 +1320,11 @@ module rxe_ingress (
       assert (!stage2_valid || slot_valid[0]);
       assert (!late_open || slot_valid[0]);
       assert (!late_valid || late_open || |late_buffer);
+      for (int c = 0; c < RETIRE_COPIES; c++) begin
+        assert (late_buffer_copy[c] == late_buffer);
+        assert (retire_register_copy[c] == retire_register);
+      end
+      assert (fw_issue_wdata == {2{fw_issue}});
       for (int j = 0; j < BUFFERED; j++) begin
         assert (!stage3_valid || stage3_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage3_conn));
         assert (late_buffer[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage4_conn));
@@ -1249,6 +1332,7 @@ module rxe_ingress (
     end
     if (!rst && stage1_valid) begin
       assert (stage1_open == (slot_valid[0] && slot_conn[0] == stage1_conn));
+      assert (stage1_conn_copy == {2{stage1_conn}});
       assert (fw_hold == (fence && ahead_none && (tag_fw_block || stage1_requested)));
       for (int j = 0; j < BUFFERED; j++)
         assert (stage1_buffer_hit[j] == (slot_valid[j + 1] && slot_conn[j + 1] == stage1_conn));

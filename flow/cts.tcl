@@ -29,7 +29,13 @@ foreach inst [$block getInsts] {
 # so that a gate is the last cell before its registers. The copies share the enable and test
 # enable, and every gate becomes an SLVT ICGx8DC, which drives such a cluster in about 25 ps
 # at the slow corner against 45 ps for an LVT ICGx4.
+# A cluster is also bounded in extent: split by count alone, 609 of 1,329 copies in cts-10
+# drove nets of over 30 um half-perimeter (up to 135 um), which set the clock slew that
+# route-10's sign-off found (69.7 ps at the typical corner, against 60 ps) and widened the
+# spread of core_clk's sinks. A part is halved until it has at most gate_fanout registers and
+# a half-perimeter of at most gate_span.
 set gate_fanout 16
+set gate_span 30000
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 
 proc iterm_xy {iterm} {
@@ -40,9 +46,10 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# Halves a set of pins across its longer side until no part exceeds the limit
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+# Halves a set of pins across its longer side until no part exceeds the count limit or the
+# half-perimeter span (in database units)
+proc split_sinks {iterms limit span} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set points {}
@@ -58,6 +65,9 @@ proc split_sinks {iterms limit} {
     set y0 [expr {min($y0, $y)}]
     set y1 [expr {max($y1, $y)}]
   }
+  if {[llength $iterms] <= $limit && ($x1 - $x0) + ($y1 - $y0) <= $span} {
+    return [list $iterms]
+  }
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
   set points [lsort -real -index $axis $points]
   set half [expr {[llength $points] / 2}]
@@ -69,7 +79,7 @@ proc split_sinks {iterms limit} {
   foreach point [lrange $points $half end] {
     lappend high [lindex $point 0]
   }
-  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+  return [concat [split_sinks $low $limit $span] [split_sinks $high $limit $span]]
 }
 
 proc centre_of {iterms} {
@@ -101,7 +111,7 @@ foreach gate $gates {
   }
   $gate swapMaster $gate_master
   set index 0
-  foreach part [split_sinks $loads $gate_fanout] {
+  foreach part [split_sinks $loads $gate_fanout $gate_span] {
     if {$index == 0} {
       set copy $gate
     } else {

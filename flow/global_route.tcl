@@ -38,7 +38,10 @@ write_db $flow_dir/5_1_grt.odb
 if {$::env(REPAIR)} {
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  # With no margin, route-10's sign-off found 408 pins over the 0.32 ns slew limit at the slow
+  # corner (up to 0.465 ns) on nets that this repair had passed on global-route parasitics, and
+  # no later stage repairs slew. The margin asks for a quarter under the limit here.
+  repair_design -slew_margin 25 -cap_margin 10
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   # No setup repair here. In route-5, every failing endpoint at once ran 35 minutes
   # without a pass ending; in route-6, one pass over the worst tenth took about two and a half

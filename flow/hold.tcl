@@ -55,7 +55,13 @@ if {$mode eq "func"} {
   set_timing_derate -late -data -cell_delay $late_derate
 }
 
-set hold_margin 10.0
+# The margin covers the change from placement parasitics to the routed ones and the SLVT swap
+# of the ECO stage: with 10 ps everywhere, route-10 missed hold at the fast corner in func on
+# 141 SRAM inputs (to -28.2 ps), 206 register data inputs (to -23.7 ps) and 36 scan inputs (to
+# -21.2 ps), 7 of these under -10 ps. Scan inputs, four fifths of the endpoints near a miss,
+# keep 10 ps; 20 ps on them as well asked for 24,440 delay cells against 5,506 on cts-10's tree.
+set hold_margin 20.0
+set scan_hold_margin 10.0
 set setup_guard 20.0      ;# ps of setup slack kept
 
 # Failing endpoints as pin and slack pairs. They are read out at once, because the next
@@ -65,9 +71,23 @@ proc hold_failures {} {
   estimate_parasitics -placement
   set failures {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-    lappend failures [get_property $path endpoint] [get_property $path slack]
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {$slack < [margin_of $pin]} {
+      lappend failures $pin $slack
+    }
   }
   return $failures
+}
+
+# Output ports take the smaller margin too: route-10 missed output hold in shift by at most
+# 2.6 ps after routing.
+proc margin_of {pin} {
+  global hold_margin scan_hold_margin
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] eq "SI"} {
+    return $scan_hold_margin
+  }
+  return $hold_margin
 }
 
 proc worst_of {failures} {
@@ -131,58 +151,124 @@ if {$mode eq "shift"} {
   set room_table [dict create {*}[read_table $room_file]]
 }
 
+# A pin that may take a delay cell: a cell input on a data net. A port has no slash in its name.
+set clock_nets [dict create]
+foreach net [clock_nets] {
+  dict set clock_nets $net 1
+}
+proc data_input {pin} {
+  global clock_nets
+  if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && ![dict exists $clock_nets $net] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
+}
+
+# WHERE THE DELAY GOES
+# At the endpoint where its setup room allows. Otherwise at the input nearest the endpoint
+# along the fast corner's shortest path to it whose own room allows, since the long paths to
+# an input often share only its last gates with the short one: the context SRAM's write data
+# in route-10 missed hold in shift by up to 78 ps from the firmware write data, while its
+# setup came from the write-back select through the same last mux. Failing both, the input
+# with the most room takes what it allows. Returns the pin and the delay.
+proc delay_target {pin need} {
+  set target ""
+  set best -1e9
+  if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SI"} {
+    return [list $pin $need]
+  }
+  if {[data_input $pin]} {
+    set target $pin
+    set best [room $pin]
+  }
+  if {$best < $need} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+      foreach point [lrange [get_property $path points] 0 end-1] {
+        lappend pins [get_property $point pin]
+      }
+    }
+    foreach candidate [lreverse $pins] {
+      if {![data_input $candidate]} continue
+      set candidate_room [room $candidate]
+      if {$candidate_room > $best} {
+        set target $candidate
+        set best $candidate_room
+      }
+      if {$best >= $need} break
+    }
+  }
+  if {$target eq ""} {
+    return {}
+  }
+  return [list $target [expr {min($need, $best)}]]
+}
+
 # HOLD BY ENDPOINT
 # repair_timing takes seconds a move at this size, and it had 20,000 endpoints to mend, four
 # fifths of them scan inputs on flop-to-flop chain links. Each failing register or SRAM pin
-# gets delay cells in front of it instead, sized from its slack. A functional input takes only
-# what its setup slack allows. Output ports and the rest go to repair_timing in func.
+# gets delay cells in front of it or upstream of it instead, sized from its slack, and so does
+# each failing output port, in front of its buffer. A functional input takes only what its
+# setup room allows. What is left goes to repair_timing in func.
 set report [open [stage_report 4_cts_hold.txt] [expr {$mode eq "func" ? "w" : "a"}]]
 puts $report "mode $mode"
 foreach pass {1 2} {
   set failures [hold_failures]
-  puts $report [format "pass %d: %d endpoints under %.0f ps, worst %.1f ps" $pass [expr {[llength $failures] / 2}] \
-    $hold_margin [worst_of $failures]]
+  puts $report [format "pass %d: %d endpoints under the margin (%.0f ps, %.0f ps at scan inputs), worst %.1f ps" \
+    $pass [expr {[llength $failures] / 2}] $hold_margin $scan_hold_margin [worst_of $failures]]
   if {![llength $failures] || !$::env(REPAIR)} break
 
-  set fixes {}
+  set plan [dict create]
   set limited 0
+  set upstream 0
   foreach {pin slack} $failures {
-    if {[$pin is_top_level_port]} continue
-    set need [expr {$hold_margin - $slack}]
-    if {[get_property $pin lib_pin_name] ne "SI"} {
-      set room [room $pin]
-      if {$room < $need} {
-        set need $room
-        incr limited
-      }
+    set need [expr {[margin_of $pin] - $slack}]
+    set target [delay_target $pin $need]
+    if {![llength $target]} {
+      incr limited
+      continue
     }
-    if {$need > 0.0} {
-      lappend fixes [sta::sta_to_db_pin $pin] $need
-      if {$mode eq "shift" && [dict exists $room_table [get_full_name $pin]]} {
-        dict set room_table [get_full_name $pin] [expr {[dict get $room_table [get_full_name $pin]] - $need}]
-      }
+    lassign $target target_pin delay
+    if {$delay < $need} {
+      incr limited
+    }
+    if {$target_pin ne $pin} {
+      incr upstream
+    }
+    set name [get_full_name $target_pin]
+    if {$delay > 0.0 && (![dict exists $plan $name] || [lindex [dict get $plan $name] 1] < $delay)} {
+      dict set plan $name [list $target_pin $delay]
     }
   }
   set before $hold_count
-  foreach {iterm need} $fixes {
-    delay_input $iterm $need
+  dict for {name entry} $plan {
+    lassign $entry target_pin delay
+    delay_input [sta::sta_to_db_pin $target_pin] $delay
+    if {$mode eq "shift" && [dict exists $room_table $name]} {
+      dict set room_table $name [expr {[dict get $room_table $name] - $delay}]
+    }
   }
-  puts $report "pass $pass: [expr {$hold_count - $before}] delay cells, $limited endpoints limited by setup"
+  puts $report "pass $pass: [expr {$hold_count - $before}] delay cells at [dict size $plan] pins,\
+    $upstream endpoints served upstream, $limited endpoints limited by setup"
 }
 
 # REPAIR
 # In func only: repair_timing in shift would not see the functional setup slack.
 if {$::env(REPAIR) && $mode eq "func"} {
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  # The smaller margin, since with 20 ps it buffered the scan links that the passes above
+  # leave at 10 ps (14,457 buffers, then RSZ-0060)
+  repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 10
 }
 detailed_placement
 check_placement -verbose
 global_connect
 
 set failures [hold_failures]
-puts $report [format "after repair: %d endpoints under %.0f ps, worst %.1f ps" [expr {[llength $failures] / 2}] \
-  $hold_margin [worst_of $failures]]
+puts $report [format "after repair: %d endpoints under the margin (%.0f ps, %.0f ps at scan inputs), worst %.1f ps" \
+  [expr {[llength $failures] / 2}] $hold_margin $scan_hold_margin [worst_of $failures]]
 foreach clock [all_clocks] {
   foreach path [find_timing_paths -path_delay min -path_group [get_name $clock] -group_path_count 1] {
     puts $report [format "%-10s min   worst %8.1f ps  %s -> %s" [get_name $clock] [get_property $path slack] \
@@ -193,11 +279,18 @@ close $report
 puts [read [set channel [open [stage_report 4_cts_hold.txt]]]]
 close $channel
 
-# The setup room of every register and SRAM input for the shift session, in ps at the fast corner
+# The setup room of every data input of a cell for the shift session, in ps at the fast
+# corner, so that its search upstream reads the functional room of each pin on the way
 if {$mode eq "func"} {
   set pairs {}
-  set pins [concat [all_registers -data_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]]
+  set pins {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $clock_nets [$iterm getNet]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
   foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < 1e5} {

@@ -276,7 +276,7 @@ Context pipeline
 
 The context SRAM and the five header/tail SRAMs are read at the first beat of a run of beats on one connection, and later beats of the run use the copy in flight. When the connection changes, the run's final state goes into a write-back buffer of two entries and is written in a free SRAM cycle. A beat whose connection waits in the buffer swaps that entry with the open context instead of reading the SRAM. A connection therefore has one live copy, the open context or one buffer entry, and every write to it goes to that copy, so the writes land in order. A beat that would push the open context into a full buffer waits at stage 1 until an entry is written back. The SRAM port serves a write-back first when no buffer entry is free, then the read for the beat at stage 1, then a read ahead for the beat about to enter stage 1, and gives any cycle left to a write-back. Firmware takes its cycles as described below.
 
-The open context and the two buffer entries are slots, and a context held in a slot stays in one of three physical registers (its header and fields) from its SRAM load to its write-back. A slot carries its connection, its valid and requested flags and the number of its register. A push into the buffer, a swap and a flush only exchange register numbers between slot 0 and an entry, so the late advance decision from the parse reaches register numbers and no context data. The read for stage 1 loads the register that slot 0 takes if the beat advances (its own while slot 0 is empty, else that of the entry which takes the open context) whenever the read data arrives, because that register holds no live context. Slot 0's register number and that of the edge-4 connection are also kept one-hot in several copies, so that the open-context read of the parse stage, the late read and the late writes take their selects straight from flops with a small load. The residue read and the write-back read through the register number of their slot.
+The open context and the two buffer entries are slots, and a context held in a slot stays in one of three physical registers (its header and fields) from its SRAM load to its write-back. A slot carries its connection, its valid and requested flags and the number of its register. A push into the buffer, a swap and a flush only exchange register numbers between slot 0 and an entry, so the late advance decision from the parse reaches register numbers and no context data. The read for stage 1 loads the register that slot 0 takes if the beat advances (its own while slot 0 is empty, else that of the entry which takes the open context) whenever the read data arrives, because that register holds no live context. Slot 0's register number and that of the edge-4 connection are also kept one-hot in several copies, so that the open-context read of the parse stage, the late read and the late writes take their selects straight from flops with a small load. The residue read and the write-back read through the register number of their slot. The write-back's choice of entry is made once for the SRAM addresses and again, from its own copy of the edge-4 entry flags, for the write data of each context SRAM half and each header SRAM, and the context SRAM's choice between firmware and write-back data has its own copy of the stage-1 connection: in route-10 one flag flop drove the write-data muxes of six SRAMs through a buffer chain ending in 42 loads and led setup (-76.5 ps at SS).
 
 The fields are written at three edges:
 
@@ -452,7 +452,7 @@ Clock tree, power and test
 
 - Insertion delay targets are 350 ps for ``core_clk`` and 420 ps for the divided clocks, with 80 ps of skew within each clock and between core and divided sinks at crossing registers. The divided trees start after the divider flop and a second clock mux, about 120 ps after the core mux output.
 - Each clock has a trunk built by script from the placement. The sinks of a clock are split into columns of equal width over their span, about 65 um wide and with at least 64 sinks each. On the placement of run cts-8 that gave eight columns for ``core_clk``, four for ``div2_clk``, of which only the two end columns hold sinks (71 at the west end and 237 at the east end), and two for ``div4_clk``. Each column's tap stands at the centre of its sinks, and an H-tree joins the taps in pairs up to a centre node that the root buffer beside the clock mux drives over a spine, so both branches below every node have the same wire. The taps and the level above them are SLVT INVx13, and the nodes above, which drive the 130 um branches, are SLVT BUFx24. The two inverter levels keep every tree's polarity, and a clock of one column would have a BUFx24 as its tap. Trunk nets carry a rule of twice the spacing at the default width and are routed on M4 to M7. route-9 drew them at twice the width, which breaks the kit's rules: its width tables allow on M4 to M7 only the minimum width and 5, 9, 13 and more times it, and its rect-only rule forbids bends in wide wires (route-9: 15 sign-off DRC markers and 82 Rect Only markers of the router, all on trunk nets). Below each tap the tree builder works within its column with SLVT buffers, in clusters of at most 24 registers within 30 um, and of at most six clock gates within 20 um.
-- Clock gates stand at the leaves. The 231 gates of the RTL (``rxe_clock_gate``) drive up to 512 registers over 100 um, so each is split after placement into copies of the same gate, each clocking a cluster of at most 16 registers from its centre, about 1,300 gates in all. Every gate is an SLVT ICGx8DC, which drives its cluster in about 25 ps at SS.
+- Clock gates stand at the leaves. The 231 gates of the RTL (``rxe_clock_gate``) drive up to 512 registers over 100 um, so each is split after placement into copies of the same gate, each clocking a cluster of at most 16 registers within a half-perimeter of 30 um from its centre. Split by count alone (about 1,300 gates), 609 copies spanned more than 30 um, up to 135 um, which set the clock slew at the typical corner (route-10). Every gate is an SLVT ICGx8DC, which drives its cluster in about 25 ps at SS.
 - The tree builder's own balancing is not used. Each subtree is delayed by whole buffers, as high up as its latest sink allows, towards its clock's target: for ``core_clk`` its own latest sink but no less than the divided trees' latest less 40 ps (with 60 ps, cts-8 read crossings of 85.7 and -93.0 ps at SS), for ``div4_clk`` its own latest sink, and for ``div2_clk`` its own latest sink but no less than the core target less 60 ps (with its own latest sink alone, run E of place-11 read core to div2 crossings of -91.6 and 94.1 ps). On run Q the crossings then lie within -61.2 and 62.8 ps at SS (cts-9). Each SRAM clock pin has a BUFx8 of its own on its nearest register leaf and is balanced with the registers, so the SRAMs are clocked with the logic around them (route-7 clocked the header SRAMs about 110 ps before their launching registers).
 
 Insertion budget at SS per level, from the probes of this structure on place-10 with placement parasitics and the M5 clock wire model:
@@ -478,7 +478,7 @@ Insertion budget at SS per level, from the probes of this structure on place-10 
      - 315 to 390
 
 The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`` before balancing, so the 350 ps target is not reached on placement parasitics. The estimate takes every clock wire at the M5 values (19 ohm/um). The trunk wires on M6 and M7 have less resistance than that, though at the default width no longer the third of it that route-9's double width gave (worth up to about 60 ps on the trunk), while the short wires below the taps route on M4 and M5 and come out near the estimate. Whether the targets are met is read from the routed and extracted tree.
-- Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner. A second session does the same in shift, where every tree is clocked from ``scan_clk`` and the divided trees, no longer behind their divider flops, lead the core tree at the crossings (route-9 missed hold in shift by 103.9 ps at SS, which no functional session sees). It reads the clock gates without their SE condition, as sign-off does, and limits each pin's delay by the functional setup room that the first session wrote.
+- Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner. A second session does the same in shift, where every tree is clocked from ``scan_clk`` and the divided trees, no longer behind their divider flops, lead the core tree at the crossings (route-9 missed hold in shift by 103.9 ps at SS, which no functional session sees). It reads the clock gates without their SE condition, as sign-off does, and limits each pin's delay by the functional setup room that the first session wrote for every cell input. Where an endpoint has no room, both sessions put the delay upstream, at the input nearest the endpoint along the shortest path whose room allows it, since the long and short paths often share only the last gate (route-10: the context SRAM's write data missed hold in shift by 78 ps from the firmware write data, while its setup came from the write-back select through the same mux). Failing output ports get their delay in front of the port buffer. The margin is 20 ps at register and SRAM inputs and 10 ps at scan inputs and output ports, for what routing and the SLVT swap take away (route-10, with 10 ps everywhere: 383 hold misses at FF after routing, the worst -28.2 ps).
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 
   - the four beat-store entries on acceptance, and the parse copy of the beat, in eight gates of four lanes each, when stage 1 holds a beat and the early estimate ends the pass

@@ -62,7 +62,14 @@ if {$mode eq "func"} {
 # keep 10 ps; 20 ps on them as well asked for 24,440 delay cells against 5,506 on cts-10's tree.
 set hold_margin 20.0
 set scan_hold_margin 10.0
-set setup_guard 20.0      ;# ps of setup slack kept
+set setup_guard 40.0      ;# ps of setup slack kept
+
+# A ps of delay cell at the fast corner costs more than the cells' slow to fast ratio in setup:
+# on the global route of a first run S, three delay cells planned as about 70 ps at the fast
+# corner in front of the context SRAM's wd_in[114] took 236 ps at the slow corner, since the
+# slow corner's slews are larger too, and made that pin the worst setup path (-188.9 ps). Room
+# is counted with this ratio.
+set delay_ratio 3.0
 
 # Failing endpoints as pin and slack pairs. They are read out at once, because the next
 # timing search frees the paths.
@@ -136,9 +143,9 @@ proc delay_input {iterm delay} {
 # session wrote, less what this session has already put in front of the pin. A pin that is not
 # in the table has no functional path and no limit.
 proc room {pin} {
-  global mode setup_guard late_derate room_table
+  global mode setup_guard delay_ratio room_table
   if {$mode eq "func"} {
-    return [expr {([get_property $pin slack_max] - $setup_guard) / $late_derate}]
+    return [expr {([get_property $pin slack_max] - $setup_guard) / $delay_ratio}]
   }
   set name [get_full_name $pin]
   if {[dict exists $room_table $name]} {
@@ -167,37 +174,35 @@ proc data_input {pin} {
 }
 
 # WHERE THE DELAY GOES
-# At the endpoint where its setup room allows. Otherwise at the input nearest the endpoint
-# along the fast corner's shortest path to it whose own room allows, since the long paths to
-# an input often share only its last gates with the short one: the context SRAM's write data
-# in route-10 missed hold in shift by up to 78 ps from the firmware write data, while its
-# setup came from the write-back select through the same last mux. Failing both, the input
-# with the most room takes what it allows. Returns the pin and the delay.
+# At the endpoint where its setup room allows, since there it serves every short path.
+# Otherwise at the input with the most room among the inputs along the fast corner's shortest
+# path to it, since the long paths to an input often share only its last gates with the short
+# one: the context SRAM's write data in route-10 missed hold in shift by up to 78 ps from the
+# firmware write data, while its setup came from the write-back select through the same last
+# mux, and in a first run S delay at that endpoint, which its room as then counted allowed on
+# placement parasitics, led setup at global route. If even that input has too little room, it
+# takes what it allows. Returns the pin and the delay.
 proc delay_target {pin need} {
   set target ""
   set best -1e9
   if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SI"} {
     return [list $pin $need]
   }
-  if {[data_input $pin]} {
-    set target $pin
-    set best [room $pin]
+  if {[data_input $pin] && [room $pin] >= $need} {
+    return [list $pin $need]
   }
-  if {$best < $need} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
-      foreach point [lrange [get_property $path points] 0 end-1] {
-        lappend pins [get_property $point pin]
-      }
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
     }
-    foreach candidate [lreverse $pins] {
-      if {![data_input $candidate]} continue
-      set candidate_room [room $candidate]
-      if {$candidate_room > $best} {
-        set target $candidate
-        set best $candidate_room
-      }
-      if {$best >= $need} break
+  }
+  foreach candidate [lreverse $pins] {
+    if {![data_input $candidate]} continue
+    set candidate_room [room $candidate]
+    if {$candidate_room > $best} {
+      set target $candidate
+      set best $candidate_room
     }
   }
   if {$target eq ""} {
@@ -214,7 +219,7 @@ proc delay_target {pin need} {
 # setup room allows. What is left goes to repair_timing in func.
 set report [open [stage_report 4_cts_hold.txt] [expr {$mode eq "func" ? "w" : "a"}]]
 puts $report "mode $mode"
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   set failures [hold_failures]
   puts $report [format "pass %d: %d endpoints under the margin (%.0f ps, %.0f ps at scan inputs), worst %.1f ps" \
     $pass [expr {[llength $failures] / 2}] $hold_margin $scan_hold_margin [worst_of $failures]]
@@ -294,7 +299,7 @@ if {$mode eq "func"} {
   foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < 1e5} {
-      lappend pairs [get_full_name $pin] [expr {($slack - $setup_guard) / $late_derate}]
+      lappend pairs [get_full_name $pin] [expr {($slack - $setup_guard) / $delay_ratio}]
     }
   }
   write_table $room_file.[pid] $pairs

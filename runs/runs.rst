@@ -336,3 +336,23 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers
      - 56.31% with macros (138,137 cells, 13.70% SLVT)
      - route-10.rst
+   * - cts-11
+     - 2939a59, one slice
+     - whole flow from an empty folder to the clock stage, clock gate copies bounded to 30 um, hold placed upstream with 20 ps margin (a first clock stage discarded at global route)
+     - -27.4 placed, -52.6 after the tree's setup repair
+     - -0.24 placed, -2.8 after the tree
+     - 0.0 in func and shift on placement parasitics
+     - not routed
+     - not routed
+     - 56.67% with macros (131,649 cells before hold cells)
+     - cts-11.rst
+   * - route-11
+     - 2939a59, one slice
+     - global route of cts-11 with a 25% slew margin, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views
+     - -128.8 at global route, -151.3 extracted before the ECO, -32.1 after its SLVT swap
+     - -46.9 at global route, -0.05 after the swap
+     - ECO check after the swap: func FF -22.6 (34), shift FF -19.0 (72), output hold shift FF -17.0 (13)
+     - three gcells one track over
+     - 0 router markers
+     - 58.10% with macros (143,536 cells, 11.47% SLVT)
+     - route-11.rst

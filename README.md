@@ -8,13 +8,13 @@ The picture shows the routed design of run route-10 (runs/route-10.rst, RTL of f
 
 ## Release
 
-Release 1.1 is the design of route-10, built stage by stage from an empty folder by `make handoff THREADS=10` at commit b4f36ff (RTL of fab6eb6), with its hand-off views under views/ (162aef6), released on 2026-12-24. It replaces release 1.0 (route-9, 2026-12-23). It is not signed off. The whole sign-off run on it (`signoff run signoff/rxe.toml -j 11 --record`, started at 162aef6 after the views were committed, 6,423 s at eleven jobs) gives SIGNOFF FAIL: 25 checks pass, drc fails on one via corner-spacing marker (V1.S.2) that no pending row named when the run started, and slack, clocks and electrical are open. runs/signoff.csv holds its figures.
+Release 1.2 is the design of route-11 (runs/route-11.rst, runs/cts-11.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of 2939a59, flow of 4ec416e), with its hand-off views under views/ (c4bb9ca), released on 2026-12-24. It replaces release 1.1 (route-10). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 11 --record`, started at c4bb9ca) had not ended when this was written; the table below gives route-10's sign-off figures, and route-11's own figures so far follow.
 
-Against route-9 the clock trunk now keeps the kit's width rules and the detailed route ends with no marker, hold is repaired in scan shift as well before routing, the gate netlist passes the four-state reset simulation, and core_clk skew is within 80 ps. Setup misses by 76.5 ps after the ECO stage's SLVT swap, hold is not repaired on the routed database, slew is over its limit on about 400 pins, and the clock insertion delay is over its targets. Every open item stands in signoff/pending with its figure. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run read the databases that the committed flow built.
+Route-11 against route-10, from the ECO stage's check on the extracted parasitics: setup at SS -32.1 ps on 2 endpoints (route-10: -76.5 ps on 98), hold in func at FF -22.6 ps on 34 endpoints (-28.2 ps on 383), hold in shift at FF -19.0 ps on 72 (-77.8 ps on 845), output hold in shift at FF -17.0 ps on 13 (-2.6 ps on 18), 95 slew pins at SS (408). The detailed route ended with no marker. Clock insertion at SS: core_clk 435.4 to 509.4 ps (skew 74.1 ps), div2_clk 395.6 to 437.3 ps, div4_clk 476.7 to 531.0 ps, and the div2_clk to core_clk crossing 92.5 ps, against 350 ps, 420 ps and 80 ps. Scan shift, utilization (58.10% placed) and SLVT share (11.47%) pass on the final database. The four-state reset simulation passes on the RTL and fails on route-11's gate netlist (`toe_ready` unknown from cycle 309), a miss whose cause is not yet traced. Every open item stands in signoff/pending. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run reads the databases that the committed flow built.
 
 ## Targets and results
 
-Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst) unless a row names another run.
+Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst, release 1.1) unless a row names another run; route-11's are above.
 
 | target | limit | measured | run |
 |---|---|---|---|

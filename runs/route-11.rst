@@ -86,4 +86,20 @@ The four-state reset simulation of the RTL of 2939a59 passes (``make reset-sim``
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/rxe.toml -j 11 --record``) started at c4bb9ca after the views were committed; its result is not in this record yet.
+The whole sign-off run (``signoff run signoff/rxe.toml -j 11 --record``) started at c4bb9ca after the views were committed. Its checks as they ended, with the time from the start:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design, bench (16 of 16), equiv, placement, coverage, mutants, lvs, gatesim, rtl, grid, crossings, parasitics, corners, macros, power
+   FAIL  drc          3 of 4 items passed, 1095 s
+         fail rule/V1.S.2: 4 markers, at (74.73, 99.19), (316.61, 54.71), (88.73, 115.73) um and one more
+   OPEN  electrical   1 of 13 items passed, 2785 s
+         slew/func/SS: 95 pins over; worst u_pipe/read_residue[192]$_DFF_P_/D 0.4797 ns (at most 0.32); TT 44, FF 39
+         capacitance: 2 pins over at every corner; worst _143951_/Y 25.17 fF (at most 23.04) at SS
+   OPEN  slack        32 of 42 items passed, 2797 s
+         setup/func/SS: -0.032063 ns, stage3_valid to u_hdr_ram0 wd_in[120]; 2 of 52058 endpoints
+         hold/func SS -15.8 ps (3), TT -14.5 ps (3), FF -22.6 ps (34, offer_host[32] to dma_addr[39])
+         hold/shift SS -15.8 ps (3), TT -15.6 ps (9), FF -19.0 ps (72, fw_ctx_wdata[86] to the tag SRAM wd_in[86])
+         output_hold/shift SS -2.5 ps (1), TT -11.8 ps (12), FF -17.0 ps (13, axil_rresp[0])
+
+The DRC markers had no pending row when the run started (route-10 had one such marker), so the verdict cannot be better than SIGNOFF FAIL; the drc row was added afterwards. The clocks, IR and the remaining checks had not ended when this record was written.

@@ -102,4 +102,4 @@ The whole sign-off run (``signoff run signoff/rxe.toml -j 11 --record``) started
          hold/shift SS -15.8 ps (3), TT -15.6 ps (9), FF -19.0 ps (72, fw_ctx_wdata[86] to the tag SRAM wd_in[86])
          output_hold/shift SS -2.5 ps (1), TT -11.8 ps (12), FF -17.0 ps (13, axil_rresp[0])
 
-The DRC markers had no pending row when the run started (route-10 had one such marker), so the verdict cannot be better than SIGNOFF FAIL; the drc row was added afterwards. The clocks, IR and the remaining checks had not ended when this record was written.
+The DRC markers had no pending row when the run started (route-10 had one such marker), so the verdict cannot be better than SIGNOFF FAIL; the drc row was added afterwards. Then clocks passed (16 of 16: clock slew and port-register spread met; route-10 failed its clock slew), sdc, ir, routing and goals passed, and the run ended SIGNOFF FAIL: 26 passed; failed: drc; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record.

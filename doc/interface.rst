@@ -195,12 +195,12 @@ Payload bytes are written as 128-byte lines. Each DMA transfer carries one line 
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
-With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat, when no line of an earlier PDU is still waiting.
+With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat. This holds when the DMA port carries no line of another PDU and ``toe_ready`` stays 1 from the edge that accepts the end of the PDU's header until the last line is accepted. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one.
 
 Capsule port
 ------------
 
-Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two.
+Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two, or by up to ten while an SQE is being stored.
 
 Free pages
 ----------

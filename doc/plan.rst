@@ -93,7 +93,7 @@ Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (
    * - 24
      - event on the event port
 
-The last line is accepted at edge 19 at worst against a limit of 20. The event leaves at edge 24, after the last line of an uncontended PDU; under contention it waits for the line.
+The last line is accepted at edge 19 at worst against a limit of 20. This holds when the DMA port carries no line of another PDU and ``toe_ready`` stays 1 from the edge that accepts the end of the PDU's header until the last line is accepted. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one. Outside that condition the DMA port carries one line per div4 cycle, which is the input's byte rate, so the partial lines at the ends of short PDUs can close faster than the port takes them and leave a backlog in front of a later PDU's own lines. The event leaves at edge 24, after the last line of a PDU that meets the condition, and otherwise waits for the line.
 
 Input rate: with 4 KiB H2CData PDUs in runs of 16 beats or more on 16 connections, the input loses a cycle only where a run of one beat meets a write-back and a read in the same cycle, and where a beat holds segments of more PDUs than there are parse slices. Both are rare in that workload, so the rate stays above 97%.
 
@@ -496,7 +496,7 @@ The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`
 Verification
 ------------
 
-The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from *Vivianite-RXE interface* by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of uncontended PDUs, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (*Protocol models*) check the PDU sequence per connection and the context pipeline.
+The reference model (``model/rxe_ref.py``) gives the DMA writes, capsules and events for an input beat stream and writes test inputs to tests/cases/. The self-checking testbench is written from *Vivianite-RXE interface* by a different author from the RTL. Its runs cover sustained traffic, connection interleave, two boundaries in one beat, capsules with and without in-capsule data, digest and protocol errors, each reset alone in mid-traffic with an access in the first cycle after it, ``div_sync`` in and out of phase, and backpressure on every output. The workload run prints ``FIGURE input_rate_pct`` (accepted beats per cycle with ``toe_valid`` high, 4 KiB H2CData PDUs on 16 connections in runs of 16 beats or more, DMA always ready) and ``FIGURE write_latency_cycles`` (the largest latency of the workload's five measured PDUs, each sent alone after 40 idle cycles, from the edge that accepts the PDU's last beat to the div4 edge that accepts its last line, in core cycles). Two Murphi models (*Protocol models*) check the PDU sequence per connection and the context pipeline.
 
 Line and branch coverage of the RTL over the twelve bench runs is at least 90% each, with every exclusion and its reason under ``[[coverage.exclude]]`` in the sign-off configuration (signoff/rxe.toml). A four-state reset simulation checks that no valid, ready or phase output is unknown after the resets, on the RTL and again on the final gate netlist with the kit's cell models.
 

@@ -161,7 +161,7 @@ The top must balance its own registers that meet the block's ports against these
 Resets
 ------
 
-``core_rst_n``, ``div2_rst_n`` and ``div4_rst_n`` are active low and asynchronous at the pins. Each enters its own synchronizer, so the top needs no synchronizer of its own, but the domain's clock must run for a reset to take effect: assertion and release both act on clock edges of the domain. At power-up all three are asserted together, with ``div_sync`` pulsed while or after they are. The block bounds the wire from each reset pin to its synchronizer to one core period.
+``core_rst_n``, ``div2_rst_n`` and ``div4_rst_n`` are active low and asynchronous at the pins. Each enters its own synchronizer, so the top needs no synchronizer of its own, but the domain's clock must run for a reset to take effect: assertion and release both act on clock edges of the domain, with the counts that *Vivianite-RXE interface* gives in section Resets. At power-up all three are asserted together, with ``div_sync`` pulsed while or after they are. The block bounds the wire from each reset pin to its synchronizer to one core period.
 
 A reset of one domain alone does this at the ports:
 
@@ -172,7 +172,7 @@ A reset of one domain alone does this at the ports:
    * - reset
      - at the ports
    * - ``core_rst_n``
-     - ``toe_ready`` is 0 during the reset and during the sweep of the context and tag entries after it, which STATUS bit 0 shows. A capsule or event already on its port is finished when the port accepts it, and the port then stays idle until the reset ends. Up to two lines closed before the reset can still be written on the DMA port after it, each once. AXI4-Lite register accesses are served at once, window accesses wait until the sweep ends, and a PAGE_HI write answers SLVERR.
+     - ``toe_ready`` is 0 during the reset and during the sweep of the context and tag entries after it, which STATUS bit 0 shows. A capsule or event already on its port is finished when the port accepts it, and the port then stays idle until the reset ends. Up to two lines closed before the reset can still be written on the DMA port after it, each once. Window accesses wait until the sweep ends, AXI4-Lite register accesses are served at once unless a window access waits ahead of them, and a PAGE_HI write answers SLVERR.
    * - ``div2_rst_n``
      - The AXI4-Lite transaction in flight is abandoned and gets no response. ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The other ports go on.
    * - ``div4_rst_n``

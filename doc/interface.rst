@@ -176,7 +176,7 @@ A CapsuleCmd carries in-capsule data exactly when its PDO is not 0. An H2CTermRe
 
 The header digest, when present, is the CRC32C of the HLEN header bytes and follows them. Bytes between the header (and its digest) and PDO are padding and are dropped. The data digest, when present, is the CRC32C of the data bytes and follows them. CRC32C uses the Castagnoli polynomial 0x1EDC6F41, reflected, with initial value and final XOR 0xFFFFFFFF, and is sent little endian.
 
-A PDU's header is acted on only when the whole header and its digest have arrived and the digest matches: until then no tag is read or changed, no capsule is delivered, no page is taken and no payload byte is written. The checks run in this order, and the first that fails decides the status: type and connection state, the length fields and digest flags, the header digest, then (H2CData) the transfer tag and (CapsuleCmd) the data length.
+A PDU's header is acted on only when the whole header and its digest have arrived and the digest matches: until then no tag is read or changed, no capsule is delivered, no page is taken and no payload byte is written. The checks run in this order, and the first that fails decides the status: type and connection state, the length fields and digest flags, the header digest, then (H2CData) the transfer tag and (CapsuleCmd) the data length. A type byte other than 0x00, 0x02, 0x04 and 0x06 is status 4 in state 1 as in state 2.
 
 H2CData tag checks, with the tag entry read when the header is acted on:
 
@@ -191,7 +191,7 @@ A PDU that fails a check other than the data digest is fatal. Nothing of it is w
 Host writes
 -----------
 
-Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. The ``dma_data`` bytes whose enable is 0 carry no defined value. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
+Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. The ``dma_data`` bytes whose enable is 0 carry no defined value. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Payload enters a line in host-aligned 32-byte words. The bytes short of a word wait with the connection until the word fills or the data ends, so a line closed as it stands holds the whole words written so far. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
@@ -200,7 +200,7 @@ With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core
 Capsule port
 ------------
 
-Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules; the input waits while it is full. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two, or by up to ten while an SQE is being stored.
+Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules. The input waits while more than 24 are held, since the beats already accepted can still complete up to eight. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two, or by up to ten while an SQE is being stored.
 
 Free pages
 ----------
@@ -210,7 +210,7 @@ In-capsule data needs a page from the free-page queue (16 entries), which firmwa
 Events
 ------
 
-Every PDU ends in one event (an ICReq in two). Events leave in the order in which their PDUs ended, at a fixed count of 24 core cycles after the edge that accepts the PDU's last beat, or later when the event port is busy, when a line closed up to the PDU's end has not yet been accepted on the DMA port, or when the input stalled between accepting the last beat and parsing it. An event never leaves before every line closed up to its PDU's end has been accepted.
+Every PDU ends in one event (an ICReq in two). Events leave in the order in which their PDUs ended. Counting the edge that accepts the PDU's last beat as edge 0, the event is accepted at edge 24 (``evt_valid`` from edge 23). It leaves later when the event port is busy, when a line closed up to the PDU's end has not yet been accepted on the DMA port, when the input stalled between accepting the last beat and parsing it, or one cycle later for each pass over the last beat before the one in which the PDU ends. An event never leaves before every line closed up to its PDU's end has been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unma
    * - 0x0004
      - STATUS
      - RO
-     - bit 0: sweep active, 1 from the first core edge of a core reset until the sweep after it ends (a read in the first core cycle of the reset can still return 0); bits 12:8: pages in the free-page queue (0 to 16)
+     - bit 0: sweep active, 1 from the first core edge of a core reset until the sweep after it ends (a read in the first core cycle of the reset can still return 0); bits 12:8: pages in the free-page queue (0 to 16). A page leaves the count when the checked SQE of its CapsuleCmd takes a capsule slot.
    * - 0x0008
      - PAGE_LO
      - WO
@@ -281,7 +281,7 @@ The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unma
    * - 0x000C
      - PAGE_HI
      - WO
-     - page address bits 63:32; the write pushes {PAGE_HI, PAGE_LO} into the free-page queue, or answers SLVERR (2) and changes nothing when the queue is full
+     - page address bits 63:32; the write pushes {PAGE_HI, PAGE_LO} into the free-page queue, or answers SLVERR (2) and changes nothing when the queue is full. PAGE_LO and PAGE_HI keep their contents after a push and are 0 after a div2 reset.
    * - 0x1000 + 16n + 4w
      - CTX[n]
      - RW
@@ -297,9 +297,9 @@ Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries i
 - A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
 - A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
 - A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge at which the port accepts the access. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
-- During a core reset and the sweep after it, window accesses wait; they are served once the sweep ends. Register accesses are served at once.
+- During a core reset and the sweep after it, window accesses wait and are served once the sweep ends. Register accesses do not wait for the sweep, but the slave accepts no access while another is open, so a register access presented while a window access waits for the sweep is accepted and served after it.
 
-Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge, and a ready rises one ``div2_clk`` cycle after its valid is first seen. A write to word 3 also updates word 3 of the holding register.
+Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge. An idle slave raises the ready at the second ``div2_clk`` edge after the valid (for a write, both valids) is first driven and takes the transfer at the third. A write to word 3 also updates word 3 of the holding register.
 
 Context entry (firmware view; word 0 is bits 31:0 of the entry):
 
@@ -340,7 +340,7 @@ Firmware arms a tag by writing it with progress 0, its length, base, owner and v
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset. Assertion and release both act on clock edges of the domain. Each can be asserted alone; all three are asserted together at power-up, with ``div_sync`` pulsed while or after they are.
+Each domain has its own asynchronous, active-low reset, which acts on rising edges of the domain's clock. A reset takes effect at the third edge after its pin falls, so a port of the domain can still transfer at that edge and before it. The domain runs again from the fifth edge after the pin rises. Each can be asserted alone; all three are asserted together at power-up, with ``div_sync`` pulsed while or after they are.
 
 Core reset (``core_rst_n``):
 
@@ -353,13 +353,15 @@ Core reset (``core_rst_n``):
 Div2 reset (``div2_rst_n``):
 
 - The AXI4-Lite transaction in flight is abandoned and its response is never sent; ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are 0 during the reset. The holding register and the snapshot are cleared.
-- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. The core sees the cancellation one core cycle after the div2 edge at which the reset asserts, and an access issued in that cycle still takes the SRAM. A commit that had reached the SRAM lands whole; otherwise it does not land at all. A page push that had reached the core stays in the queue, although its response is lost.
+- A request of the abandoned transaction that has reached the core is cancelled and its completion is dropped. The core sees the cancellation one core cycle after the div2 edge at which the reset takes effect, and an access issued in that cycle still takes the SRAM. A commit that had reached the SRAM lands whole; otherwise it does not land at all. A page push that had reached the core stays in the queue, although its response is lost.
 - The pipeline keeps running, since all the state that it reads is in the core domain.
 
 Div4 reset (``div4_rst_n``):
 
 - ``dma_valid`` is 0 during the reset. A line that was waiting in the output register is not lost: a line leaves staging only when the DMA port accepts it, so the same line is sent again after the reset ends.
 - While the port is held, staging fills and the input waits.
+
+When all three are asserted together, as at power-up, every port is cleared at once, a capsule or event on it included, so the command processor and the event consumer are reset with the block.
 
 An access in the first cycle after any reset ends is served normally (for window accesses after a core reset, once the sweep ends).
 

@@ -90,10 +90,12 @@ Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (
      - line accepted
    * - 16 to 19
      - second line of a last beat that straddles a line boundary
+   * - 23
+     - event in the event port register, ``evt_valid`` high
    * - 24
-     - event on the event port
+     - event accepted
 
-The last line is accepted at edge 19 at worst against a limit of 20. This holds when the DMA port carries no line of another PDU and ``toe_ready`` stays 1 from the edge that accepts the end of the PDU's header until the last line is accepted. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one. Outside that condition the DMA port carries one line per div4 cycle, which is the input's byte rate, so the partial lines at the ends of short PDUs can close faster than the port takes them and leave a backlog in front of a later PDU's own lines. The event leaves at edge 24, after the last line of a PDU that meets the condition, and otherwise waits for the line.
+The last line is accepted at edge 19 at worst against a limit of 20. This holds when the DMA port carries no line of another PDU and ``toe_ready`` stays 1 from the edge that accepts the end of the PDU's header until the last line is accepted. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one. Outside that condition the DMA port carries one line per div4 cycle, which is the input's byte rate, so the partial lines at the ends of short PDUs can close faster than the port takes them and leave a backlog in front of a later PDU's own lines. The event is accepted at edge 24, after the last line of a PDU that meets the condition, and otherwise waits for the line.
 
 Input rate: with 4 KiB H2CData PDUs in runs of 16 beats or more on 16 connections, the input loses a cycle only where a run of one beat meets a write-back and a read in the same cycle, and where a beat holds segments of more PDUs than there are parse slices. Both are rare in that workload, so the rate stays above 97%.
 
@@ -328,7 +330,7 @@ Free lines are counted ahead: the input stalls unless staging has room for every
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue releases an event at edge 24 after its PDU's last beat, and not before the staging unit has counted the acceptance of every line closed up to that PDU's end. The staging unit adds the lines closed at an edge to its closed-line count one edge later, and an event entry takes that count three cycles after its push. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written. The first event word of a pass is formed for both outcomes of the tag check, and both are registered at edge 5 with the outcome, which selects one after the edge, so the tag SRAM read reaches only the outcome flop and the push count.
+A capsule slot (eight 64-bit rows of the capsule SRAM) is taken only by a complete, checked SQE. The capsule unit copies the SQE from the pipe's own register one row a cycle, so an SQE waits at the parse stage until the previous one is in the SRAM, at most 9 cycles, and that wait depends on nothing else. The page for in-capsule data is taken at the same moment, and the input waits before it accepts a beat unless enough pages are unclaimed (*Vivianite-RXE interface*, section Free pages). The event queue loads an event into the port register at edge 23 after its PDU's last beat, so that it is accepted at edge 24, but only once the staging unit has counted the acceptance of every line closed up to that PDU's end. The staging unit adds the lines closed at an edge to its closed-line count one edge later, and an event entry takes that count three cycles after its push. The head entry's count of closed lines is copied into a register when the entry becomes the head, and an event is ripe only long after its count was written. The first event word of a pass is formed for both outcomes of the tag check, and both are registered at edge 5 with the outcome, which selects one after the edge, so the tag SRAM read reaches only the outcome flop and the push count.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

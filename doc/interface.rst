@@ -143,7 +143,7 @@ Each connection has a context entry (see Registers) whose state field decides wh
      - stopped
      - dropped with no event; set by the block after a fatal error or an H2CTermReq
 
-Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes. Inside a PDU such a write drops the payload bytes that have not yet left in a chunk, and the cut PDU has no event. A write that brings back the internal bits last read from the entry returns the connection to the point of that read, with the state and digest enables that it writes. This is defined while the bytes since the read leave the saved header bytes as they were: no byte of the connection has been accepted since, or a write with internal bits 0 came after the read with no byte of the connection between them, and the bytes after that write repeat the start of the saved header and write no payload. When the read fell inside a PDU, the write must also keep the digest enables that were read, because the PDU's length checks may already rest on them. Any other write whose internal bits are not 0 has no defined outcome.
+Firmware opens a connection by writing its entry with state 1, the digest enables 0 and all internal bits 0. After the ICReq event it may enable header and data digests by reading the entry, setting bits 2 and 3, and writing the whole entry back before it answers the ICReq, so that no byte of the connection is in flight. Any write of the entry with internal bits 0 puts the connection at a PDU start with no saved bytes. Inside a PDU such a write drops the payload bytes that have not yet left in a chunk, and the cut PDU has no event. Every context write, whatever its internal bits, closes the connection's open line. The write is answered only after that line, if there is one, has been closed and every line closed up to then, that line included, has been accepted at the DMA port, so with ``dma_ready`` low the answer waits. No byte of a PDU that the write cuts reaches the host after the answer, and firmware may reuse that PDU's buffer once the write is answered. A write that brings back the internal bits last read from the entry returns the connection to the point of that read, with the state and digest enables that it writes. This is defined while the bytes since the read leave the saved header bytes as they were: no byte of the connection has been accepted since, or a write with internal bits 0 came after the read with no byte of the connection between them, and the bytes after that write repeat the start of the saved header and write no payload. When the read fell inside a PDU, the write must also keep the digest enables that were read, because the PDU's length checks may already rest on them. Any other write whose internal bits are not 0 has no defined outcome.
 
 Firmware writes a context entry only while the connection is closed or stopped, or between the ICReq event and its ICResp, when the host sends nothing on the connection (the NVMe/TCP rule). The write then never meets a PDU in progress. A write at any other time still lands as section Requests that meet describes, and the bytes that follow it are parsed from the state that it wrote.
 
@@ -191,7 +191,7 @@ A PDU that fails a check other than the data digest is fatal. Nothing of it is w
 Host writes
 -----------
 
-Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. The ``dma_data`` bytes whose enable is 0 carry no defined value. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Payload enters a line in host-aligned 32-byte words. The bytes short of a word wait with the connection until the word fills or the data ends, so a line closed as it stands holds the whole words written so far. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
+Payload bytes are written as 128-byte lines. Each DMA transfer carries one line with a contiguous range of enabled bytes. Every payload byte of a PDU that passed its header checks is written exactly once, at its host address, and no byte outside the payload is enabled. The ``dma_data`` bytes whose enable is 0 carry no defined value. A host line can take more than one transfer, with disjoint byte enables: a line is closed when it is full, when its PDU's data ends (at the last payload byte, before any data digest), when its connection's context entry is written (section Connections), and when the open-line table (16 entries) needs room for another connection, in which case the oldest open line is closed as it stands. Payload enters a line in host-aligned 32-byte words. The bytes short of a word wait with the connection until the word fills or the data ends, so a line closed as it stands holds the whole words written so far. Because host buffers are page aligned and lines never cross a page, no transfer crosses a 4 KiB page.
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
@@ -293,13 +293,13 @@ The AXI4-Lite slave decodes a 16-bit byte address; bits 1 to 0 are ignored. Unma
 
 Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries in single-port SRAMs without write masks, so the block moves whole entries:
 
-- A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY at once. The holding register keeps its contents after a commit and is 0 after a div2 reset.
-- A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written.
+- A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY without a core request. The holding register keeps its contents after a commit and is 0 after a div2 reset.
+- A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written, and for a context entry also after the lines that section Connections names have been accepted.
 - A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
-- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge at which the port accepts the access. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
+- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge that follows the port's acceptance of the access. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
 - During a core reset and the sweep after it, window accesses wait and are served once the sweep ends. Register accesses do not wait for the sweep, but the slave accepts no access while another is open, so a register access presented while a window access waits for the sweep is accepted and served after it.
 
-Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge. An idle slave raises the ready at the second ``div2_clk`` edge after the valid (for a write, both valids) is first driven and takes the transfer at the third. A write to word 3 also updates word 3 of the holding register.
+A transfer takes place only at a ``div2_clk`` edge where valid and ready are both high. A write or read whose valid falls before that edge, as when the master is reset together with the div2 domain, is not taken and changes nothing. Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge. An idle slave raises the ready at the second ``div2_clk`` edge after the valid (for a write, both valids) is first driven and takes the transfer at the third. The block acts on an accepted write or read at the ``div2_clk`` edge after the handshake. An access that needs no core request (any but a commit, a PAGE_HI write or a read of word 0 of a window) therefore has its response valid from the fourth ``div2_clk`` edge after the valid is first driven. A write to word 3 also updates word 3 of the holding register.
 
 Context entry (firmware view; word 0 is bits 31:0 of the entry):
 
@@ -335,7 +335,7 @@ Tag entry:
    * - 3
      - base bits 63:32
 
-Firmware arms a tag by writing it with progress 0, its length, base, owner and valid. The block advances progress at each H2CData header that passes its checks. A firmware write to a tag takes effect at the next header for that tag. A PDU whose header has already been acted on completes with the entry it read, and its data goes to that entry's buffer. Firmware that invalidates or rewrites a tag therefore reuses the old buffer only after the H2CData event that completes the transfer (bit 49) or an event that stops the owner connection (code 3 or 6).
+Firmware arms a tag by writing it with progress 0, its length, base, owner and valid. The block advances progress at each H2CData header that passes its checks. A firmware write to a tag takes effect at the next header for that tag. A PDU whose header has already been acted on completes with the entry it read, and its data goes to that entry's buffer. Firmware that invalidates or rewrites a tag therefore reuses the old buffer only after the H2CData event that completes the transfer (bit 49), an event that stops the owner connection (code 3 or 6), or the answer to a context write that cuts the owner connection's PDU.
 
 Resets
 ------

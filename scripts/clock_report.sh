@@ -87,10 +87,10 @@ seconds=$(( $(date +%s) - start ))
   echo
   echo "Latency in ps of the rising edge at register and SRAM clock pins, midway between early and late"
   echo "arrival, from the clock port (core_clk for the divided clocks). Insertion delay is judged on the"
-  echo "latest sink at the slow corner. Skew is the spread within a clock, and for a crossing the capture"
-  echo "minus the launch arrival of every register pair that a path joins between two functional clocks,"
-  echo "and of every register that drives the enable of a clock gate on another clock (the gate's arrival"
-  echo "taken at its clock pin), judged at both corners. scan_clk has no target."
+  echo "latest sink at the slow corner for core_clk, div2_clk and div4_clk. Skew is the spread within each"
+  echo "clock, scan_clk included, and for a crossing the capture minus the launch arrival of every register"
+  echo "pair that a path joins between two functional clocks, and of every register that drives the enable"
+  echo "of a clock gate on another clock (the gate's arrival taken at its clock pin), judged at both corners."
   for part in $parts; do
     echo
     cat "$work/$part.txt"

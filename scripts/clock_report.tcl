@@ -40,9 +40,10 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 sta::find_timing
 
 # TARGETS
-# Insertion delay is a ceiling on the latest sink of each clock, judged at the slow corner where
-# the targets stand. Skew is the spread of arrivals within a clock, and the difference between
-# capture and launch arrival at a crossing pair, judged at both corners because hold depends on it.
+# Insertion delay is a ceiling on the latest sink of core_clk and the divided clocks, judged at the
+# slow corner where the targets stand. Skew is the spread of arrivals within each clock, scan_clk
+# included, and the difference between capture and launch arrival at a crossing pair, judged at
+# both corners because hold depends on it.
 set insertion_limits {core_clk 350.0 div2_clk 420.0 div4_clk 420.0}
 set skew_limit 80.0
 set clocks [dict get {func {core_clk div2_clk div4_clk} shift {scan_clk}} $mode]
@@ -111,26 +112,27 @@ foreach clock $clocks {
   lappend extremes [format "%s earliest %s at %.1f ps, latest %s at %.1f ps" $clock $earliest $low $latest $high]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set skew [expr {$high - $low}]
-  set result ok
+  set problems {}
+  set max_limit -
   if {[dict exists $insertion_limits $clock]} {
     set limit [dict get $insertion_limits $clock]
-    set problems {}
+    if {$corner eq "slow"} {
+      set max_limit [format %.0f $limit]
+    }
     if {$corner eq "slow" && $high > $limit} {
       lappend problems insertion
       lappend failures [format "%s insertion %.1f ps at %s (latest %s)" $clock $high $corner $latest]
     }
-    if {$skew > $skew_limit} {
-      lappend problems skew
-      lappend failures [format "%s skew %.1f ps at %s (earliest %s, latest %s)" $clock $skew $corner $earliest $latest]
-    }
-    if {[llength $problems]} {
-      set result "FAIL [join $problems { and }]"
-    }
-    set limits [format "%10s %10.0f" [expr {$corner eq "slow" ? [format %.0f $limit] : "-"}] $skew_limit]
-  } else {
-    set result "no target"
-    set limits [format "%10s %10s" - -]
   }
+  if {$skew > $skew_limit} {
+    lappend problems skew
+    lappend failures [format "%s skew %.1f ps at %s (earliest %s, latest %s)" $clock $skew $corner $earliest $latest]
+  }
+  set result ok
+  if {[llength $problems]} {
+    set result "FAIL [join $problems { and }]"
+  }
+  set limits [format "%10s %10.0f" $max_limit $skew_limit]
   puts $report [format "%-10s %7d %8.1f %8.1f %8.1f %8.1f %s  %s" $clock [llength $values] $low $mean $high $skew $limits $result]
   puts "FIGURE $mode $corner $clock min [format %.1f $low] mean [format %.1f $mean] max [format %.1f $high] skew [format %.1f $skew]"
 }

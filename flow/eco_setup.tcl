@@ -96,3 +96,15 @@ proc clock_nets {} {
   }
   return [lsort -unique $nets]
 }
+
+# A pin that may take a delay cell: a cell input on a data net, with clock_nets a dict of the
+# clock network's nets. A port has no slash in its name.
+proc data_input {pin} {
+  global clock_nets
+  if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && ![dict exists $clock_nets $net] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
+}

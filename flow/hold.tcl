@@ -41,6 +41,162 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# SCAN CLOCK BALANCE
+# In shift scan_clk enters each divided tree at its clock mux, without the core root and the
+# divider flop that come before that mux in func, so the divided sinks lead the core sinks
+# (route-11: scan_clk skew 214.5 ps at SS, 129.9 ps at FF, earliest sink on div2_clk). A chain of
+# buffers in front of the scan input (B1) of each divided clock's mux brings the mean arrival of
+# its sinks to that of the core sinks. Func never selects that input.
+if {$mode eq "shift"} {
+  set scan_cell BUFx4_ASAP7_75t_L
+  set scan_step 9.0       ;# ps a buffer at the fast corner, a first guess that the loop corrects
+  set scan_count 0
+  set mux_tree [dict create]
+  foreach {mux tree} {u_clocks/u_mux_core/u_mux core u_clocks/u_mux_div2/u_mux div2 u_clocks/u_mux_div4/u_mux div4} {
+    dict set mux_tree [[sta::sta_to_db_inst [get_cells $mux]] getName] $tree
+  }
+
+  # The mux at the top of the tree that drives a net
+  proc tree_of {net} {
+    global mux_tree tree_memo
+    set key [$net getName]
+    if {[info exists tree_memo($key)]} {
+      return $tree_memo($key)
+    }
+    set tree ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $mux_tree [$inst getName]]} {
+        set tree [dict get $mux_tree [$inst getName]]
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] in {A CLK} && [$input getNet] ne "NULL"} {
+            set tree [tree_of [$input getNet]]
+            break
+          }
+        }
+      }
+      break
+    }
+    set tree_memo($key) $tree
+    return $tree
+  }
+
+  # Mean of the early and late rising arrival of scan_clk at a clock pin, in ps
+  proc scan_arrival {pin} {
+    set times {}
+    foreach side {min max} {
+      set worst ""
+      foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path ne "NULL"} {
+          set value [expr {[$path arrival] * 1e12}]
+          if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+            set worst $value
+          }
+        }
+      }
+      if {$worst eq ""} {
+        error "scan balance: no arrival at [get_full_name $pin]"
+      }
+      lappend times $worst
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  }
+
+  # Count, mean, earliest and latest arrival of each tree's sinks
+  proc scan_trees {} {
+    estimate_parasitics -placement
+    set trees [dict create]
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+      set tree [tree_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$tree eq ""} {
+        error "scan balance: [get_full_name $pin] hangs on no clock mux"
+      }
+      set value [scan_arrival $pin]
+      if {![dict exists $trees $tree]} {
+        dict set trees $tree [list 0 0.0 $value $value]
+      }
+      lassign [dict get $trees $tree] count sum low high
+      dict set trees $tree [list [incr count] [expr {$sum + $value}] [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+    foreach tree {core div2 div4} {
+      if {![dict exists $trees $tree]} {
+        error "scan balance: no sink on the $tree tree"
+      }
+    }
+    return $trees
+  }
+
+  proc scan_mean {trees tree} {
+    lassign [dict get $trees $tree] count sum
+    return [expr {$sum / $count}]
+  }
+
+  proc scan_chain {mux count} {
+    global block scan_cell scan_count
+    set pin [[sta::sta_to_db_inst [get_cells $mux]] findITerm B1]
+    lassign [$pin getAvgXY] found x y
+    set source [$pin getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_cell] scan_delay_$scan_count]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block scan_delay_net_$scan_count]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect $source
+      [$inst findITerm Y] connect $net
+      set source $net
+      incr scan_count
+    }
+    $pin disconnect
+    $pin connect $source
+  }
+
+  # The first round adds part of the estimate, and later rounds take each buffer's delay from
+  # what the rounds before it gained.
+  set report [open [stage_report 4_cts_scan_balance.txt] w]
+  set step [dict create div2 $scan_step div4 $scan_step]
+  set placed [dict create div2 0 div4 0]
+  set first_lead [dict create]
+  foreach round {1 2 3 4} {
+    set trees [scan_trees]
+    set core_mean [scan_mean $trees core]
+    set added 0
+    foreach {tree mux} {div2 u_clocks/u_mux_div2/u_mux div4 u_clocks/u_mux_div4/u_mux} {
+      set lead [expr {$core_mean - [scan_mean $trees $tree]}]
+      puts $report [format "round %d: %s %s, core %s, %.1f ps ahead of core" $round $tree \
+        [dict get $trees $tree] [dict get $trees core] $lead]
+      if {$round == 1} {
+        dict set first_lead $tree $lead
+        set count [expr {int(0.6 * $lead / $scan_step)}]
+      } else {
+        set gained [expr {[dict get $first_lead $tree] - $lead}]
+        if {[dict get $placed $tree] > 0 && $gained > 1.0} {
+          dict set step $tree [expr {$gained / [dict get $placed $tree]}]
+        }
+        set count [expr {int(round($lead / [dict get $step $tree]))}]
+      }
+      if {$count > 0 && $round < 4} {
+        scan_chain $mux $count
+        dict incr placed $tree $count
+        incr added $count
+      }
+    }
+    puts $report "round $round: $added buffers added"
+    if {!$added} break
+  }
+  set trees [scan_trees]
+  dict for {tree values} $trees {
+    lassign $values count sum low high
+    puts $report [format "after: %s %d sinks, mean %.1f ps, %.1f to %.1f ps" $tree $count [expr {$sum / $count}] $low $high]
+  }
+  close $report
+  puts [read [set channel [open [stage_report 4_cts_scan_balance.txt]]]]
+  close $channel
+}
+
 # HOLD CELLS
 # The platform's dont-use list bars the HB delay cells along with every *xp* cell. They are
 # freed here for hold alone, not for the stages that read DONT_USE_CELLS.
@@ -158,19 +314,9 @@ if {$mode eq "shift"} {
   set room_table [dict create {*}[read_table $room_file]]
 }
 
-# A pin that may take a delay cell: a cell input on a data net. A port has no slash in its name.
 set clock_nets [dict create]
 foreach net [clock_nets] {
   dict set clock_nets $net 1
-}
-proc data_input {pin} {
-  global clock_nets
-  if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
-    return 0
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  return [expr {$net ne "NULL" && ![dict exists $clock_nets $net] && [[$iterm getMTerm] getSigType] ne "CLOCK"}]
 }
 
 # WHERE THE DELAY GOES

@@ -347,6 +347,16 @@ module rxe_tb;
   int       latency_max = -1;
   int       latency_count = 0;
 
+  // HOST WRITE LOG FOR DIRECTED TESTS
+  typedef struct packed {
+    longint        accept_edge;
+    logic [63:0]   addr;
+    logic [127:0]  enables;
+  } host_write_t;
+
+  host_write_t   host_log [$];
+  bit            host_log_on = 1'b0;
+
   // PDU TRACKER
   // Beats are split into PDUs by PLEN, so each event can be matched to the
   // edge of its PDU's last beat and to the host bytes that it reports.
@@ -830,6 +840,13 @@ module rxe_tb;
     logic [1023:0] differ;
     line = line_of(dma_addr);
     output_activity++;
+    if (host_log_on) begin
+      host_write_t entry;
+      entry.accept_edge = edge_index;
+      entry.addr = dma_addr;
+      entry.enables = dma_be;
+      host_log.push_back(entry);
+    end
     if (dma_addr[6:0] != 7'd0)
       fail($sformatf("host write address %016h is not line aligned", dma_addr));
     if (dma_be == '0)
@@ -2122,6 +2139,363 @@ module rxe_tb;
     test_end();
   endtask
 
+  // DIRECTED TESTS
+  // These drive the ports without a case file. The scoreboard takes only
+  // the host bytes that a test lists, and no event or capsule is expected.
+  typedef logic [7:0] byte_queue_t [$];
+
+  task automatic directed_start(input string name);
+    case_name = name;
+    expect_data.delete();
+    expect_be.delete();
+    written_be.delete();
+    line_accept_edge.delete();
+    bytes_expected = 0;
+    bytes_written = 0;
+    stim_count = 0;
+    dma_count = 0;
+    cap_count = 0;
+    evt_count = 0;
+    xfer_count = 0;
+    cap_index = 0;
+    evt_index = 0;
+    xfer_index = 0;
+    cap_word = 0;
+    evt_accept_edge = -1000000;
+    foreach (hold_until[k])
+      hold_until[k] = 0;
+    measures.delete();
+    complete_check = 1'b0;
+    stim_abort = 1'b0;
+    holding_open = 1'b0;
+    host_log.delete();
+    host_log_on = 1'b1;
+  endtask
+
+  function automatic void expect_bytes(input logic [63:0] addr, input byte_queue_t stream, input int count);
+    for (int k = 0; k < count; k++) begin
+      logic [63:0] byte_addr;
+      longint line;
+      byte_addr = addr + 64'(k);
+      line = line_of(byte_addr);
+      if (!expect_be.exists(line)) begin
+        expect_data[line] = '0;
+        expect_be[line] = '0;
+        written_be[line] = '0;
+      end
+      expect_data[line][8*int'(byte_addr[6:0]) +: 8] = stream[k];
+      expect_be[line][byte_addr[6:0]] = 1'b1;
+      bytes_expected++;
+    end
+  endfunction
+
+  function automatic byte_queue_t random_bytes(input int count);
+    byte_queue_t stream;
+    for (int k = 0; k < count; k++)
+      stream.push_back(8'($urandom));
+    return stream;
+  endfunction
+
+  // The start of an H2CData PDU without digests: header, PDO 24, then data
+  function automatic byte_queue_t h2c_data_start(input int tag, input int data_length, input byte_queue_t data);
+    byte_queue_t stream;
+    logic [191:0] header;
+    header = '0;
+    header[7:0] = 8'h06;
+    header[23:16] = 8'd24;                  // HLEN
+    header[31:24] = 8'd24;                  // PDO
+    header[63:32] = 32'(24 + data_length);  // PLEN
+    header[79:64] = 16'(tag + 16'h0100);    // CCCID
+    header[95:80] = 16'(tag);               // TTAG
+    header[127:96] = 32'd0;                 // DATAO
+    header[159:128] = 32'(data_length);     // DATAL
+    for (int k = 0; k < 24; k++)
+      stream.push_back(header[8*k +: 8]);
+    foreach (data[k])
+      stream.push_back(data[k]);
+    return stream;
+  endfunction
+
+  // Full-size beats back to back, the last one short
+  task automatic toe_send(input logic [7:0] conn, input byte_queue_t stream);
+    for (int first = 0; first < stream.size() && !stim_abort; first += 32) begin
+      int count;
+      int start;
+      logic [255:0] data;
+      count = stream.size() - first < 32 ? stream.size() - first : 32;
+      data = noise256();
+      for (int k = 0; k < count; k++)
+        data[8*k +: 8] = stream[first + k];
+      toe_valid = 1'b1;
+      toe_conn = conn;
+      toe_bytes = 6'(count);
+      toe_data = data;
+      start = toe_accepted;
+      wait_beat(start, first / 32);
+    end
+    toe_idle();
+  endtask
+
+  task automatic open_running(input int conn);
+    reg_write(ctx_addr(conn, 0), 32'd2, 2'b00);
+    for (int w = 1; w < 4; w++)
+      reg_write(ctx_addr(conn, w), 32'd0, 2'b00);
+  endtask
+
+  task automatic arm_tag(input int tag, input int conn, input logic [63:0] base, input int length);
+    reg_write(tag_addr(tag, 0), 32'd0, 2'b00);
+    reg_write(tag_addr(tag, 1), 32'(length), 2'b00);
+    reg_write(tag_addr(tag, 2), {base[31:12], 8'(conn), 4'b0001}, 2'b00);
+    reg_write(tag_addr(tag, 3), base[63:32], 2'b00);
+  endtask
+
+  // Enough pages that the input never waits for one
+  task automatic fill_pages(input int count);
+    for (int k = 0; k < count; k++) begin
+      reg_write(ADDR_PAGE_LO, 32'h0070_0000 + 32'(k << 12), 2'b00);
+      reg_write(ADDR_PAGE_HI, 32'h0000_00d0, 2'b00);
+    end
+  endtask
+
+  // TEST: CONTEXT WRITE THAT CUTS A PDU
+  // Connection 5 has sent an H2CData header and 100 of its 1000 data bytes
+  // when firmware writes its context to 0. The 96 bytes that left in chunks
+  // must be on the host before the commit is answered, nothing may reach
+  // the buffer after the answer, and the 4 bytes short of a chunk are
+  // dropped. Seventeen other connections then need the open-line table.
+  localparam int CUT_CONN = 5;
+  localparam int CUT_TAG = 6;
+  localparam int CUT_SENT = 100;        // data bytes sent before the cut
+  localparam int CUT_CHUNKED = 96;      // of those, the bytes that leave in chunks
+  localparam int CUT_OTHERS = 17;
+  localparam int OTHER_SENT = 70;
+
+  task automatic cut_pdu_round(input bit hold_dma, input logic [63:0] base);
+    byte_queue_t payload;
+    logic [1:0]  resp;
+    bit          done;
+    longint      answer_edge;
+    bit          answered_low;
+    logic [63:0] missing;
+    string       variant;
+    string       still_low;
+
+    directed_start(hold_dma ? "cut_pdu_flush, dma_ready held" : "cut_pdu_flush");
+    variant = hold_dma ? " (dma_ready low from 20 cycles before the commit to 500 after)" : "";
+    axil_acquire();
+    fill_pages(8);
+    open_running(CUT_CONN);
+    arm_tag(CUT_TAG, CUT_CONN, base, 4096);
+    for (int k = 0; k < CUT_OTHERS; k++) begin
+      open_running(32 + k);
+      arm_tag(64 + k, 32 + k, base + 64'((k + 1) * 4096), 4096);
+    end
+    axil_release();
+
+    // Header and the first data bytes at full rate
+    payload = random_bytes(CUT_SENT);
+    expect_bytes(base, payload, CUT_CHUNKED);
+    toe_send(8'(CUT_CONN), h2c_data_start(CUT_TAG, 1000, payload));
+    cycles(50);
+
+    // Firmware closes the connection in mid-PDU
+    axil_acquire();
+    for (int w = 0; w < 3; w++)
+      reg_write(ctx_addr(CUT_CONN, w), 32'd0, 2'b00);
+    if (hold_dma) begin
+      ready_low[0] = 1'b1;
+      cycles(20);
+    end
+    answer_edge = -1;
+    answered_low = 1'b0;
+    fork
+      begin
+        axil_write(ctx_addr(CUT_CONN, 3), 32'd0, 4'hf, resp, done);
+        answer_edge = edge_index;
+        answered_low = ready_low[0];
+      end
+      begin
+        if (hold_dma) begin
+          cycles(500);
+          ready_low[0] = 1'b0;
+        end
+      end
+    join
+    axil_release();
+    if (done && resp != 2'b00)
+      fail($sformatf("the context write that cut connection %0d's PDU answered %0d, expected OKAY%s",
+                     CUT_CONN, resp, variant));
+    if (done) begin
+      track_commit(ctx_addr(CUT_CONN, 3), 32'd0, 4'hf);
+      still_low = "";
+      if (answered_low)
+        still_low = ", with dma_ready still low,";
+      if (!range_written(base, 32'(CUT_CHUNKED), answer_edge - 1, missing))
+        fail($sformatf("the context write that cut connection %0d's PDU was answered at edge %0d%s before the line at %016h holding its chunked bytes %016h to %016h was accepted on the DMA port%s",
+                       CUT_CONN, answer_edge, still_low, missing, base, base + 64'(CUT_CHUNKED - 1), variant));
+    end
+
+    // Quiet, then other connections that each leave a partial line open
+    cycles(5000);
+    for (int k = 0; k < CUT_OTHERS; k++) begin
+      byte_queue_t other;
+      other = random_bytes(OTHER_SENT);
+      expect_bytes(base + 64'((k + 1) * 4096), other, OTHER_SENT);
+      toe_send(8'(32 + k), h2c_data_start(64 + k, 1000, other));
+    end
+    cycles(1000);
+
+    // Writes into the cut PDU's buffer
+    foreach (host_log[k]) begin
+      host_write_t entry;
+      entry = host_log[k];
+      if (entry.addr < base || entry.addr >= base + 64'd4096 || entry.enables == '0)
+        continue;
+      if (done && entry.accept_edge > answer_edge)
+        fail($sformatf("host write at %016h (enables %032h) into the buffer of connection %0d's cut PDU was accepted %0d core cycles after the context write was answered%s",
+                       entry.addr, entry.enables, CUT_CONN, entry.accept_edge - answer_edge, variant));
+      if (entry.addr == base && entry.enables[CUT_SENT - 1:CUT_CHUNKED] != '0)
+        fail($sformatf("host bytes %016h to %016h, short of a chunk when the PDU was cut, were written at edge %0d%s",
+                       base + 64'(CUT_CHUNKED), base + 64'(CUT_SENT - 1), entry.accept_edge, variant));
+    end
+    host_log_on = 1'b0;
+  endtask
+
+  task automatic test_cut_pdu_flush();
+    test_begin("cut_pdu_flush");
+    set_readies(100, 0);
+    cut_pdu_round(1'b0, 64'h0000_0041_2380_0000);
+    core_reset_quiet();
+    cut_pdu_round(1'b1, 64'h0000_0041_2390_0000);
+    set_readies(100, 0);
+    test_end();
+  endtask
+
+  // TEST: AXI4-LITE ACCESSES CUT OFF BEFORE THEIR HANDSHAKE
+  // The master presents an access right after div2 edge D0. Its ready rises
+  // at D2, and the master is reset with the div2 domain some core cycles
+  // after the valids came up, before D3, so no transfer takes place.
+  task automatic axil_cut_off(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                              input int delay);
+    int    aw_start;
+    int    w_start;
+    int    ar_start;
+    string access;
+    access = write ? "write" : "read";
+    aw_start = axil_aw_count;
+    w_start = axil_w_count;
+    ar_start = axil_ar_count;
+    do
+      @(negedge core_clk);
+    while (!(div2_now && known_now));
+    if (write) begin
+      axil_awvalid = 1'b1;
+      axil_awaddr = addr;
+      axil_wvalid = 1'b1;
+      axil_wdata = data;
+      axil_wstrb = 4'hf;
+    end else begin
+      axil_arvalid = 1'b1;
+      axil_araddr = addr;
+    end
+    cycles(delay);
+
+    // Both readies high and still no handshake, so the cut falls before D3
+    if (axil_aw_count != aw_start || axil_w_count != w_start || axil_ar_count != ar_start)
+      fail($sformatf("the %s of %04h was accepted within %0d core cycles of its valids, before it could be cut",
+                     access, addr, delay));
+    else if (write ? !(axil_awready && axil_wready) : !axil_arready)
+      fail($sformatf("the %s of %04h had no ready high %0d core cycles after its valids",
+                     access, addr, delay));
+
+    div2_rst_n = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    cycles(20);
+    div2_rst_n = 1'b1;
+    holding = '0;
+    cycles(20);
+  endtask
+
+  task automatic abandoned_tag_commit(input int tag, input int delay, input int salt);
+    logic [31:0]  words [4];
+    logic [127:0] old_entry;
+    logic [127:0] new_entry;
+    logic [127:0] found;
+    string        landed;
+    for (int w = 0; w < 4; w++) begin
+      old_entry[32*w +: 32] = pattern(tag, w, salt);
+      new_entry[32*w +: 32] = ~pattern(tag, w, salt);
+    end
+    for (int w = 0; w < 4; w++)
+      reg_write(tag_addr(tag, w), old_entry[32*w +: 32], 2'b00);
+    for (int w = 0; w < 3; w++)
+      reg_write(tag_addr(tag, w), new_entry[32*w +: 32], 2'b00);
+    axil_cut_off(1'b1, tag_addr(tag, 3), new_entry[127:96], delay);
+    for (int w = 0; w < 4; w++)
+      reg_read(tag_addr(tag, w), 32'd0, 32'd0, 2'b00, words[w]);
+    found = {words[3], words[2], words[1], words[0]};
+    landed = found == new_entry ? "; the cut commit landed" : "";
+    if (found != old_entry)
+      fail($sformatf("TAG[%0d] is %032h after a commit cut off %0d core cycles after its valids by a div2 reset, expected the old %032h%s",
+                     tag, found, delay, old_entry, landed));
+  endtask
+
+  task automatic abandoned_page_push(input int delay);
+    logic [31:0] status;
+    logic [4:0]  pages;
+    reg_read(ADDR_STATUS, 32'd0, 32'd0, 2'b00, status);
+    pages = status[12:8];
+    reg_write(ADDR_PAGE_LO, 32'h0091_0000 + 32'(delay << 12), 2'b00);
+    axil_cut_off(1'b1, ADDR_PAGE_HI, 32'h0000_00e4, delay);
+    reg_read(ADDR_STATUS, 32'd0, 32'd0, 2'b00, status);
+    if (status[12:8] != pages)
+      fail($sformatf("a PAGE_HI write cut off %0d core cycles after its valids by a div2 reset changed the page count from %0d to %0d",
+                     delay, pages, status[12:8]));
+
+    // A whole push still counts
+    pages = status[12:8];
+    reg_write(ADDR_PAGE_LO, 32'h0092_0000 + 32'(delay << 12), 2'b00);
+    reg_write(ADDR_PAGE_HI, 32'h0000_00e4, 2'b00);
+    reg_read(ADDR_STATUS, {19'd0, pages + 5'd1, 8'd0}, 32'h0000_1f00, 2'b00, status);
+  endtask
+
+  // The snapshot is 0 after a div2 reset, and a read of word 0 that never
+  // took place must not load it.
+  task automatic abandoned_snapshot_load(input int tag, input int delay, input int salt);
+    logic [31:0] data;
+    for (int w = 0; w < 4; w++)
+      reg_write(tag_addr(tag, w), pattern(tag, w, salt), 2'b00);
+    axil_cut_off(1'b0, tag_addr(tag, 0), 32'd0, delay);
+    for (int w = 1; w < 4; w++) begin
+      reg_read(tag_addr(tag, w), 32'd0, 32'd0, 2'b00, data);
+      if (data != 32'd0)
+        fail($sformatf("word %0d of the snapshot is %08h after a read of TAG[%0d] word 0 cut off %0d core cycles after its valid by a div2 reset, expected 0",
+                       w, data, tag, delay));
+    end
+  endtask
+
+  task automatic test_axil_abandoned_write();
+    int tags [3] = '{3, 130, 255};
+    int salt;
+    test_begin("axil_abandoned_write");
+    set_readies(100, 0);
+    axil_acquire();
+    salt = 40;
+    foreach (tags[k])
+      for (int delay = 4; delay <= 5; delay++) begin
+        abandoned_tag_commit(tags[k], delay, salt);
+        salt++;
+      end
+    for (int delay = 4; delay <= 5; delay++)
+      abandoned_page_push(delay);
+    for (int delay = 4; delay <= 5; delay++)
+      abandoned_snapshot_load(77, delay, 60 + delay);
+    axil_release();
+    test_end();
+  endtask
+
   // RUN
   initial begin
     string names [$];
@@ -2168,6 +2542,8 @@ module rxe_tb;
       "firmware": begin
         names = {"firmware", "pages", "page_claims", "overlap", "context_replay"};
         test_cases(names, 100, 0);
+        core_reset_quiet();
+        test_cut_pdu_flush();
       end
       "capsules": begin
         names = {"capsules", "icreq", "event_release"};
@@ -2205,6 +2581,8 @@ module rxe_tb;
         test_div2_reset();
         core_reset_quiet();
         test_div4_reset();
+        core_reset_quiet();
+        test_axil_abandoned_write();
       end
       "div_sync": test_div_sync();
       "models": begin

@@ -69,9 +69,13 @@ module rxe_axil (
 
   // DECODE
   // The readies rise for one cycle only after the valids were seen at the
-  // pins, so the pin registers hold the transaction at the handshake edge.
+  // pins. The step after the handshake edge acts on the pin registers that
+  // captured that edge, and only if the valids were still high there: a
+  // master reset with the domain drops them, and no transfer takes place.
   typedef enum logic [2:0] {
     IDLE,
+    OFFER_WRITE,
+    OFFER_READ,
     TAKE_WRITE,
     TAKE_READ,
     WAIT_CORE,
@@ -83,14 +87,18 @@ module rxe_axil (
   logic        is_register;
   logic        is_window;
   logic [1:0]  word;
+  logic        write_taken;
+  logic        read_taken;
   logic        request_start;
 
   assign address = (step == TAKE_WRITE) ? aw_address : ar_address;
   assign is_register = address[15:4] == 12'd0;
   assign is_window = address[15:12] == 4'd1 || address[15:12] == 4'd2;
   assign word = address[3:2];
-  assign request_start = (step == TAKE_WRITE && word == 2'd3 && (is_register || is_window))
-                         || (step == TAKE_READ && word == 2'd0 && is_window);
+  assign write_taken = step == TAKE_WRITE && aw_seen && w_seen;
+  assign read_taken = step == TAKE_READ && ar_seen;
+  assign request_start = (write_taken && word == 2'd3 && (is_register || is_window))
+                         || (read_taken && word == 2'd0 && is_window);
 
   // STROBES
   function automatic logic [31:0] merge_strobe(input logic [31:0] old, input logic [31:0] data,
@@ -117,7 +125,7 @@ module rxe_axil (
       holding <= '0;
       page_low <= 20'd0;
       page_high <= 32'd0;
-    end else if (step == TAKE_WRITE) begin
+    end else if (write_taken) begin
       if (is_window)
         holding[word] <= merge_strobe(holding[word], w_data, w_strobe);
       if (is_register && word == 2'd2)
@@ -144,7 +152,7 @@ module rxe_axil (
   always_ff @(posedge div2_clk) begin
     if (request_start) begin
       request_sequence <= !done_sequence;
-      request_write <= step == TAKE_WRITE;
+      request_write <= write_taken;
       request_tag <= address[13];
       request_push <= is_register;
       request_index <= address[11:4];
@@ -182,18 +190,27 @@ module rxe_axil (
       case (step)
         IDLE: begin
           if (aw_seen && w_seen) begin
-            step <= TAKE_WRITE;
+            step <= OFFER_WRITE;
             axil_awready <= 1'b1;
             axil_wready <= 1'b1;
           end else if (ar_seen) begin
-            step <= TAKE_READ;
+            step <= OFFER_READ;
             axil_arready <= 1'b1;
           end
         end
-        TAKE_WRITE: begin
+        OFFER_WRITE: begin
+          step <= TAKE_WRITE;
           axil_awready <= 1'b0;
           axil_wready <= 1'b0;
-          if (request_start) begin
+        end
+        OFFER_READ: begin
+          step <= TAKE_READ;
+          axil_arready <= 1'b0;
+        end
+        TAKE_WRITE: begin
+          if (!write_taken) begin
+            step <= IDLE;
+          end else if (request_start) begin
             step <= WAIT_CORE;
             request_valid <= 1'b1;
           end else begin
@@ -202,8 +219,9 @@ module rxe_axil (
           end
         end
         TAKE_READ: begin
-          axil_arready <= 1'b0;
-          if (request_start) begin
+          if (!read_taken) begin
+            step <= IDLE;
+          end else if (request_start) begin
             step <= WAIT_CORE;
             request_valid <= 1'b1;
           end else begin
@@ -231,11 +249,11 @@ module rxe_axil (
 
   // RESPONSE DATA
   always_ff @(posedge div2_clk) begin
-    if (step == TAKE_WRITE)
+    if (write_taken)
       axil_bresp <= (is_register || is_window) ? OKAY : DECERR;
     if (step == WAIT_CORE)
       axil_bresp <= request_push ? push_resp : OKAY;
-    if (step == TAKE_READ) begin
+    if (read_taken) begin
       axil_rdata <= read_value;
       axil_rresp <= read_resp;
     end

@@ -827,6 +827,8 @@ class Model:
         if connection.window is not None:
             raise ModelError(f"context {index} written while its stop may still be pending")
 
+        self._close_open_line(index)
+
         # A PDU cut short loses the bytes that have not left as a chunk yet.
         if connection.mid_pdu():
             for address in self._pending(connection):
@@ -837,6 +839,13 @@ class Model:
         connection.header_digest = bool(entry[0] >> 2 & 1)
         connection.data_digest = bool(entry[0] >> 3 & 1)
         connection.start_pdu()
+
+    # Every context write closes the connection's open line, and is answered
+    # once that line has been sent.
+    def _close_open_line(self, index):
+        entry = self.open_lines.pop(index, None)
+        if entry is not None:
+            self._send_line(entry.line, entry.first, entry.next - 1)
 
     def _pending(self, connection):
         body = connection.body
@@ -862,6 +871,7 @@ class Model:
             raise ModelError(f"context {index} written back after its bytes moved on since the read")
         if saved.mid_pdu() and bits >> 2 & 3 != saved.header_digest | saved.data_digest << 1:
             raise ModelError(f"context {index} written back with other digest enables inside a PDU")
+        self._close_open_line(index)
         restored = copy.deepcopy(saved)
         restored.bytes_seen = connection.bytes_seen
         restored.bytes_written = connection.bytes_written

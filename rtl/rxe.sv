@@ -135,6 +135,9 @@ module rxe #(
   logic [127:0]      fw_ctx_wdata;
   logic              fw_ctx_done;
   logic [127:0]      fw_ctx_rdata;
+  logic              flush_request;
+  logic              flush_closing;
+  logic              flush_done;
   logic              fw_tag_req;
   logic              fw_tag_write;
   logic [7:0]        fw_tag_index;
@@ -187,6 +190,9 @@ module rxe #(
     .fw_ctx_wdata (fw_ctx_wdata),
     .fw_ctx_done  (fw_ctx_done),
     .fw_ctx_rdata (fw_ctx_rdata),
+    .flush_request (flush_request),
+    .flush_closing (flush_closing),
+    .flush_done   (flush_done),
     .fw_tag_req   (fw_tag_req),
     .fw_tag_write (fw_tag_write),
     .fw_tag_index (fw_tag_index),
@@ -224,6 +230,10 @@ module rxe #(
     .chunk_conn_update  (chunk_conn_update),
     .chunk_first_update (chunk_first_update),
     .staging_room   (staging_room),
+    .flush_request  (flush_request),
+    .flush_conn     (fw_ctx_index),
+    .flush_closing  (flush_closing),
+    .flush_done     (flush_done),
     .lines_closed   (lines_closed),
     .lines_accepted (lines_accepted),
     .dma_valid      (dma_valid),

@@ -74,6 +74,9 @@ module rxe_ingress (
   input  logic [127:0]   fw_ctx_wdata,
   output logic           fw_ctx_done,
   output logic [127:0]   fw_ctx_rdata,
+  output logic           flush_request,      // the connection's open line must close before the answer
+  input  logic           flush_closing,
+  input  logic           flush_done,
 
   input  logic           tag_fw_block,       // a tag access waits for the beats ahead of it
   input  logic           tag_fw_block_next,
@@ -384,7 +387,7 @@ module rxe_ingress (
   assign fw_flush = fw_block && fw_ctx_req && ahead_none && !stage2_valid && slot_valid[0] && slot_requested[0] && any_free;
   assign fw_retire_want = fw_block && fw_ctx_req && |(fw_buffer_hit & retire_ready);
 
-  assign fw_block_next = fw_ctx_req && !sweep_active && !fw_issue && !fw_issued;
+  assign fw_block_next = fw_ctx_req && !sweep_active && !fw_issue && !fw_issued && !flush_request;
   assign fence_next = fw_block_next || tag_fw_block_next;
   assign fence_ahead_next = ahead - {2'b0, !ahead_none && stage1_advance};
 
@@ -409,11 +412,35 @@ module rxe_ingress (
     end
   end
 
-  assign fw_ctx_done = fw_issued && fw_ctx_req;
+  // CONTEXT WRITE FLUSH
+  // A context write is answered after the staging unit has closed the
+  // connection's open line and the DMA port has accepted every line up to
+  // it. Stage 1 waits until the line closes, so no chunk written after the
+  // access reaches that line. A flush whose request was withdrawn by a div2
+  // reset still runs, but answers nothing.
+  logic flush_hold;
+  logic flush_answers;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_request <= 1'b0;
+      flush_hold <= 1'b0;
+      flush_answers <= 1'b0;
+    end else begin
+      if (fw_issue && fw_ctx_write)
+        flush_request <= 1'b1;
+      else if (flush_done)
+        flush_request <= 1'b0;
+      flush_hold <= (fw_issue && fw_ctx_write) || (flush_hold && !flush_closing);
+      flush_answers <= (fw_issue && fw_ctx_write) || (flush_answers && fw_ctx_req);
+    end
+  end
+
+  assign fw_ctx_done = fw_ctx_req && ((fw_issued && !fw_ctx_write) || (flush_done && flush_answers));
 
   // STAGE MOVES
   assign stage1_evicts = stage1_valid && !stage1_open && slot_valid[0];
-  assign stage1_blocked = fw_hold || (stage1_evicts && !stage1_buffered && !any_free);
+  assign stage1_blocked = fw_hold || flush_hold || (stage1_evicts && !stage1_buffered && !any_free);
   assign stage1_has_context = !stage1_needs_read || stage1_ready;
   assign stage2_last = !stage2_valid || !pass_more;
   assign stage2_done = !stage2_valid || pass_done;

@@ -25,6 +25,11 @@ module rxe_staging (
   input  logic [4:0]        chunk_first_update,
   output logic              staging_room,
 
+  input  logic              flush_request,    // a context write waits for its connection's open line
+  input  logic [7:0]        flush_conn,
+  output logic              flush_closing,    // the open line closes in this cycle
+  output logic              flush_done,
+
   output logic [7:0]        lines_closed,
   output logic [7:0]        lines_accepted,
 
@@ -140,6 +145,7 @@ module rxe_staging (
 
   // CLOSING
   logic            final_closes;
+  logic            close_request;     // a chunk or a context write closes the open line
   logic [6:0]      final_end;
   logic [1:0][5:0] final_line;
   logic            keeps_entry;
@@ -153,8 +159,9 @@ module rxe_staging (
 
   assign final_end = second_valid ? second_end : first_end;
   assign final_closes = chunk_line_end;
+  assign close_request = chunk_close || flush_closing;
   assign keeps_entry = first_valid && !final_closes;
-  assign drops_entry = hit && (final_closes || (!first_valid && chunk_close));
+  assign drops_entry = hit && (final_closes || (!first_valid && close_request));
   assign evicts = keeps_entry && !hit && table_full;
   assign close_first = first_valid && (second_opens || final_closes);
   assign close_second = second_opens && final_closes;
@@ -163,7 +170,7 @@ module rxe_staging (
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       final_line[j] = second_valid ? second_line[j] : first_line[j];
-      close_prior[j] = (hit && (first_valid ? j == 0 : chunk_close)) || evicts;
+      close_prior[j] = (hit && (first_valid ? j == 0 : close_request)) || evicts;
       closed_count[j] = {1'b0, close_prior[j]} + {1'b0, close_first} + {1'b0, close_second};
     end
   end
@@ -227,6 +234,8 @@ module rxe_staging (
   logic               renewed_self;        // the same, when the chunk registers hold
   logic [ENTRIES-1:0] match_next;
   logic [ENTRIES-1:0] continues_next;
+  logic               flush_start;         // a context write takes the lookup
+  logic [ENTRIES-1:0] flush_match;
 
   assign lookup_host = chunk_addr_update[58:2];
   assign lookup_start = {chunk_addr_update[1:0], chunk_first_update};
@@ -251,6 +260,8 @@ module rxe_staging (
   always_ff @(posedge clk) begin
     if (rst)
       match <= '0;
+    else if (flush_start)
+      match <= flush_match;
     else
       match <= match_next;
     continues <= continues_next;
@@ -746,6 +757,44 @@ module rxe_staging (
     end
   end
 
+  // CONTEXT WRITE FLUSH
+  // A context write closes its connection's open line in a cycle with no
+  // chunk, so the line goes through the close path of an empty closing
+  // chunk. The lookup takes the flush compare at the edge before, which
+  // follows a cycle without a chunk, so the table is the same at both
+  // edges. The write is answered once every line closed up to the flush has
+  // been accepted, and no byte of a cut PDU reaches the host after that.
+  logic               flush_waiting;
+  logic [6:0]         flush_target;
+
+  assign flush_start = flush_request && !flush_closing && !flush_waiting && !flush_done
+                       && !chunk_update && !(|chunk_valid) && !chunk_close;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      flush_match[i] = entry_valid[i] && entry_conn[i] == flush_conn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_closing <= 1'b0;
+      flush_waiting <= 1'b0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_closing <= flush_start;
+      if (flush_closing)
+        flush_waiting <= 1'b1;
+      else if (flush_waiting && queue_head == flush_target)
+        flush_waiting <= 1'b0;
+      flush_done <= flush_waiting && queue_head == flush_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_closing)
+      flush_target <= queue_tail + {5'd0, closed_count[0]};
+  end
+
   // EVENT COUNTERS
   // The closed count adds the lines that landed in the queue, one cycle
   // after their close, so it starts at a register.
@@ -766,6 +815,7 @@ module rxe_staging (
     if (!rst) begin
       assert (allocated[first_joins] <= spare_count);
       assert (!second_valid || chunk_close);
+      assert (!flush_closing || !(|chunk_valid) && !chunk_close);
       assert (!read_repeat || read_line == offer_line);
       assert (!lands_at[1][queue_load[5:0]] && !lands_at[2][queue_load[5:0]]);
     end

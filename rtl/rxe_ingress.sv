@@ -1308,6 +1308,10 @@ module rxe_ingress (
   // every beat not yet parsed may still claim a free page.
   // The parse stage settles stage1_advance, pass_more and pass_claim last, so
   // the ready is worked out for each of their values and they pick one.
+  // pass_more is formed from the open context whether or not stage 2 holds a
+  // beat, and it counts only with one, so it picks only then. After reset the
+  // open context is unknown until its first load, and the mapped netlist
+  // carried that unknown through the pick into toe_ready.
   logic [7:0] ready_case;              // index {advance, more, claim}
 
   always_comb begin
@@ -1338,7 +1342,7 @@ module rxe_ingress (
     if (rst)
       toe_ready <= 1'b0;
     else
-      toe_ready <= !sweep_active && room && ready_case[{stage1_advance, pass_more, pass_claim}];
+      toe_ready <= !sweep_active && room && ready_case[{stage1_advance, pass_more && stage2_valid, pass_claim}];
   end
 
   // CHECKS

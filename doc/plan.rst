@@ -302,7 +302,7 @@ A fatal error found at edge 5 stops the connection in its context at that edge. 
 
 An H2CData header reads its tag at edge 4 and writes the new progress at edge 6. The entry is read again at edge 5, so that it is still on the SRAM output for the write, and the write enable comes from a flop, which keeps the checks behind the SRAM output off the SRAM inputs. A lookup therefore holds the single tag port for three cycles, whether or not its checks pass. Two lookups are always at least three cycles apart, so a lookup never meets the cycles of the one before it, and progress needs no forwarding path. A pass that completes a header always reports bytes left over, which holds stage 1 for a cycle, so the next header reaches the parse stage two cycles later at the earliest. A header that would complete while another lookup sits in the edge-3 or edge-4 register is held one byte short and completes in the next pass, which costs the input a cycle.
 
-The AXI4-Lite unit registers a window request, its index and its direction on ``core_clk``, so the request reaches the core one core cycle after the div2 edge that issues it. Stage 1, the parse stage, stages 3 and 4 and each slot carry a flag that marks the requested connection, compared one edge ahead and moved with the slots, so the fence, drain and flush decisions start at flops. A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
+The AXI4-Lite unit acts on an access at the div2 edge after the handshake, from the pin registers that captured the handshake edge, and only if the valids were high there, so a transfer that a reset of the master cut off changes nothing. It registers a window request, its index and its direction on ``core_clk``, so the request reaches the core one core cycle after the div2 edge that issues it. Stage 1, the parse stage, stages 3 and 4 and each slot carry a flag that marks the requested connection, compared one edge ahead and moved with the slots, so the fence, drain and flush decisions start at flops. A firmware request for a context or tag entry raises a fence on the input at the first edge after it reaches the core. The beats accepted up to that edge, at most four (the input register, the two skid entries and stage 1), pass stage 1 first and are parsed before the access. Behind them, stage 1 holds the beats of the requested connection for a context access and every beat for a tag access. The input goes on accepting meanwhile, and during a context access the beats of other connections go on flowing until a beat of the requested connection reaches stage 1.
 
 A context access then waits until the entry has drained: no pass of the connection is at the parse stage or before its edge-5 write, and the context is neither open nor in the buffer. Once the parse stage is empty, an open context of the requested connection is flushed into the buffer, and the requested entry is written back before any other. The drained access takes the first SRAM cycle with no pipeline read. Once the fence has lasted 8 cycles, the access and the write-back that it waits for take the next SRAM cycle even from a read, which stalls the input for one cycle. The header/tail SRAMs sit out the access, because a window write puts the connection at a PDU start with no saved bytes.
 
@@ -326,6 +326,8 @@ Staging holds 64 lines of 128 bytes. Quarter q of every line lives in bank q (fa
 A chunk joins its connection's open line only when it continues the line's byte range exactly; otherwise the open line is closed first. The table is compared a cycle ahead with the chunk fields that the pipe offers for the edge (``chunk_addr_update``, ``chunk_conn_update``, ``chunk_first_update``), against the table as it will be after that edge. When the chunk registers hold, each entry that is not renewed keeps its result, so the late ``chunk_update`` flag only picks one of two results and the join decision starts at flops. The pipe also registers the bank of each chunk one-hot, whether chunk 0 ends its line, and the host line after that of chunk 0, so that the bank writes, the close decision and a line opened by chunk 1 need no compare or adder behind the chunk registers. A line is closed as soon as its range reaches byte 127. The oldest open line is the one opened earliest. When several lines close in one cycle they enter the line queue in this order: the evicted or displaced line, then the line of chunk 0, then that of chunk 1. A div4 edge carries no line when a bank's buffer could overflow during the read (both entries full, or one full with a chunk arriving) or still holds a chunk of the line, which happens only under contention. The banks are read once per div4 period even while ``dma_ready`` is low, and ``lines_accepted`` moves one core cycle after the accepting div4 edge.
 
 Free lines are counted ahead: the input stalls unless staging has room for every chunk that the accepted beats can still write.
+
+A context write closes its connection's open line. Once the write has taken the context SRAM, stage 1 waits and the staging unit closes the line in the first cycle that follows a cycle without a chunk, through the close path of an empty closing chunk. The lookup is loaded at the edge before with a compare of the written connection against the table, which that edge leaves unchanged. The write is answered when the line queue's head has passed every line closed up to then, so no byte of a cut PDU reaches the host after the answer. A div2 reset that withdraws the request lets the close run and drops the answer.
 
 Capsules, pages and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -108,6 +108,7 @@ if {$mode eq "shift"} {
   # Count, mean, earliest and latest arrival of each tree's sinks
   proc scan_trees {} {
     estimate_parasitics -placement
+    sta::find_timing
     set trees [dict create]
     foreach pin [all_registers -clock scan_clk -clock_pins] {
       set tree [tree_of [[sta::sta_to_db_pin $pin] getNet]]

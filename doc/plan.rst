@@ -483,6 +483,7 @@ Insertion budget at SS per level, from the probes of this structure on place-10 
 
 The estimate gives 364 ps of mean and 406 ps of latest insertion for ``core_clk`` before balancing, so the 350 ps target is not reached on placement parasitics. The estimate takes every clock wire at the M5 values (19 ohm/um). The trunk wires on M6 and M7 have less resistance than that, though at the default width no longer the third of it that route-9's double width gave (worth up to about 60 ps on the trunk), while the short wires below the taps route on M4 and M5 and come out near the estimate. Whether the targets are met is read from the routed and extracted tree.
 - Hold is repaired with the fast corner alone in its own session, because with both corners loaded a divided clock takes the slow corner's latency up to its divider. Delay cells (HB, freed for this step only) go in front of each failing register or SRAM pin, limited by the setup slack of a view that derates data cells late by 1.75 as an estimate of the slow corner. A second session does the same in shift, where every tree is clocked from ``scan_clk`` and the divided trees, no longer behind their divider flops, lead the core tree at the crossings (route-9 missed hold in shift by 103.9 ps at SS, which no functional session sees). It reads the clock gates without their SE condition, as sign-off does, and limits each pin's delay by the functional setup room that the first session wrote for every cell input. Where an endpoint has too little room, both sessions put the delay upstream, at the input with the most room along the shortest path, since the long and short paths often share only the last gate (route-10: the context SRAM's write data missed hold in shift by 78 ps from the firmware write data, while its setup came from the write-back select through the same mux). Room is the setup slack less 40 ps, counted at 3 ps of slow-corner setup for each ps of delay cell at the fast corner: a first run S, which counted the cells' 1.84 ratio of delays at equal slew and kept 20 ps, put about 70 ps of delay at the context SRAM's write data, which took 236 ps at the slow corner on global-route parasitics and led setup there (-188.9 ps). Failing output ports get their delay in front of the port buffer. The margin is 20 ps at register and SRAM inputs and 10 ps at scan inputs and output ports, for what routing and the SLVT swap take away (route-10, with 10 ps everywhere: 383 hold misses at FF after routing, the worst -28.2 ps).
+- In shift ``scan_clk`` enters each divided tree at its clock mux, without the divider flop and the core root that come before that mux in func, so the divided sinks lead the core sinks (route-11: ``scan_clk`` skew 214.5 ps at SS). Before it repairs hold, the shift session puts a chain of BUFx4 in front of the scan input of each divided clock's mux and sizes it in rounds until the mean arrival of that tree's sinks matches the core tree's at the fast corner. Func never selects that input. The balance at the fast corner leaves the div4 tree ahead at SS (route-12: 145.1 ps at SS, 99.4 ps at FF, with the latest sink behind the SQE register's gate).
 - Clock gates (``rxe_clock_gate``) gate wide registers on the event that loads them:
 
   - the four beat-store entries on acceptance, and the parse copy of the beat, in eight gates of four lanes each, when stage 1 holds a beat and the early estimate ends the pass

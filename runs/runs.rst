@@ -356,3 +356,23 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers
      - 58.10% with macros (143,536 cells, 11.47% SLVT)
      - route-11.rst
+   * - cts-12
+     - a824a56, one slice
+     - run T from an empty folder: placement, clock stage with the scan clock balance in the shift hold session (006f49d)
+     - -48.2 placed, -59.7 after the tree
+     - -0.57 placed, -2.77 after the tree
+     - func and shift sessions leave 14 and 19 endpoints under the margin, none failing
+     - not routed
+     - not routed
+     - 56.86% after the tree (132,927 cells)
+     - cts-12.rst
+   * - route-12
+     - a824a56, one slice
+     - global route of cts-12, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views
+     - -216.1 at global route, -185.0 extracted before the ECO, -38.2 after its SLVT swap
+     - -75.5 at global route, -2.06 after the swap
+     - ECO check after the swap: func FF -48.4 (228), shift FF -48.4 (328), output hold met
+     - 7 overflow at global route
+     - 0 router markers
+     - 58.25% with macros (144,172 cells, 11.08% SLVT)
+     - route-12.rst

@@ -1,0 +1,90 @@
+Twelfth route, run T
+====================
+
+Run T (RTL of a824a56, flow of 006f49d, clock stage in cts-12) went on from its clock stage in the same ``make handoff THREADS=10``.
+
+Global route
+------------
+
+Global route took 3,816 s (route-11: 2,226 s). The final congestion report has 7 overflow on M2, M4 and M6 (route-11: 3 gcells one track over), and the router took the double-spacing rule off two trunk nets to reduce congestion (GRT-0273 on ``clknet_trunk_9`` and ``clknet_trunk_12``). Repair inserted 778 buffers in 398 nets. Timing on global-route parasitics:
+
+.. code-block:: text
+
+   stage 5_1_grt
+   core_clk   max   worst   -216.1 ps  u_pipe/u_ingress/fw_hold$_SDFF_PP0_/QN -> u_pipe/u_ingress/u_hdr_ram3/u_ram/wd_in[93]
+   core_clk   min   worst    -88.3 ps  u_pipe/u_ingress/held_header[1586]$_DFFE_PP_/QN -> sqe_data[370]$_DFF_P_/D
+   setup_tns_ps -75542.3
+   utilization_pct 58.25
+
+Route-11 had -128.8 ps (TNS -46.9 ns) here. The worst path launches from ``fw_hold`` at a clock arrival of 652.1 ps and is captured by the header SRAM at 495.0 ps, so 157 ps of the period go to skew between the ingress flops and the SRAM clock pin. The path ends in a functional hold cell (HB2xp67) at the SRAM's write data that takes 161.9 ps at SS behind an input slew of 120 ps. One trunk input (``clktrunk_20/A``) has a slew of 498.6 ps on global-route parasitics, among 74 slew violations. The database went to detailed routing at -216.1 ps, outside the rule of about 50 ps, because a routed database of the repaired RTL was needed within the session.
+
+Detailed route
+--------------
+
+Detailed route at ten threads took 5,882 s with pin access and fill, the router 83.0 minutes, with a peak of 47.8 GB (about 6 GB of it in swap):
+
+.. code-block:: text
+
+   iteration   violations
+   0              47,761
+   1               7,042
+   2               4,946
+   3                 102
+   4                   5
+   5                   0
+
+Timing on placement estimates after routing (the stage's own report): core_clk -77.1 ps (TNS -6.3 ns), worst ``stage3_valid`` to the write data of header SRAM 1 (route-11: -65.6 ps).
+
+ECO stage
+---------
+
+The ECO stage (ECO_HOLD=0) took 1,099 s. On the extracted parasitics setup at SS was -185.0 ps on 2,130 endpoints (TNS -63.2 ns), and the swap of 9,478 cells to SLVT took it to -38.2 ps on 163 endpoints:
+
+.. code-block:: text
+
+   corner mode   figure                       before      swapped     route-11 swapped
+   SS     func   setup WNS                    -185.0        -38.2        -32.1
+   SS     func   setup TNS (ns)               -63.23        -2.06        -0.05
+   SS     func   setup endpoints                2130          163            2
+   SS     func   hold WNS                      -20.8        -20.2        -15.8
+   SS     func   slew violations                 105          103           95
+   SS     func   capacitance violations            0            0            2
+   SS     shift  hold WNS                      -26.9        -27.5        -15.8
+   SS     shift  output hold WNS                 0.0          0.0         -2.5
+   FF     func   hold WNS                      -43.4        -48.4        -22.6
+   FF     func   hold endpoints                  198          228           34
+   FF     shift  hold WNS                      -43.4        -48.4        -19.0
+   FF     shift  hold endpoints                  298          328           72
+   FF     shift  output hold WNS                 0.0          0.0        -17.0
+   FF     shift  output hold endpoints              0            0           13
+   FF     func   slew violations                  54           54           39
+
+The worst setup path is ``fw_hold`` to the write data of header SRAM 1 (-38.2 ps), and the worst hold path at FF is ``held_header[1586]`` to ``sqe_data[370]`` (-48.4 ps), the same in both modes. Output hold in shift is met (route-11: -17.0 ps on 13 ports), and the capacitance violations are gone. Setup, hold in func and the slew count are worse than route-11's. Both runs use the same flow up to the scan clock balance, so the difference comes from the new netlist's placement (placed at -48.2 against -27.4 ps) and its clock tree, which is 40 to 45 ps later in every clock (cts-12).
+
+Finish took 449 s with the GDS.
+
+Hand-off views and own checks
+-----------------------------
+
+The clock report of ``make handoff`` (final database, hand-off SPEF):
+
+.. code-block:: text
+
+   clock        sinks      min     mean      max     skew  max limit skew limit  result
+   core_clk     22308    482.0    514.3    584.5    102.5        350         80  FAIL insertion and skew   (SS)
+   div2_clk       310    478.6    497.4    512.5     33.9        420         80  FAIL insertion           (SS)
+   div4_clk      1217    517.4    529.5    548.3     31.0        420         80  FAIL insertion           (SS)
+   core_clk     22308    319.6    347.4    411.5     92.0          -         80  FAIL skew                (FF)
+   scan_clk     23835    464.4    536.8    609.5    145.1          -         80  FAIL skew                (SS)
+   scan_clk     23835    326.4    361.3    425.8     99.4          -         80  FAIL skew                (FF)
+
+Every crossing is within 80 ps at both corners (route-11: div2_clk to core_clk 92.5 ps at SS). The latest sink of core_clk and of scan_clk is ``sqe_data[437]``, behind the SQE register's clock gate, 34 ps after the next latest at SS, and it sets the core_clk skew that route-11 met (74.1 ps). ``scan_clk`` skew fell from 214.5 to 145.1 ps at SS and from 129.9 to 99.4 ps at FF; the earliest sinks are on the div4 tree (``dma_data``), which the balance at the fast corner leaves ahead at SS (cts-12).
+
+Own checks on the final database: scan shift passes (16 chains, 308 to 1,593 flops, 1,625 shift cycles), utilization 49.58% starting and 58.25% placed, SLVT 11.08% (15,968 of 144,172 cells), and the four-state reset simulation of the final netlist passes in both reset orders (``make reset-sim-netlist``, 64 s), which route-11's failed.
+
+``make clock-report-bad`` on cts-12's 4_cts.odb failed its own expectation: with the planted faults the report fails with 14 misses, but its ``div4_clk`` skew miss names ``dma_addr[35]`` (394.9 ps at SS), a sink of the moved address gate, as the earliest, and the two moved flops arrive at 415.6 and 419.4 ps over the unbuffered root wire, so the case's line naming ``u_staging/accepted$`` is not found.
+
+Sign-off
+--------
+
+``signoff run signoff/rxe.toml -j 13 --record`` was started on the views of 50afd0f. Route-11's whole run took about two hours.

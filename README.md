@@ -4,47 +4,46 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-11 (runs/route-11.rst, RTL of 2939a59), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Release
 
-Release 1.2 is the design of route-11 (runs/route-11.rst, runs/cts-11.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of 2939a59, flow of 4ec416e), with its hand-off views under views/ (c4bb9ca), released on 2026-12-24. It replaces release 1.1 (route-10). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 11 --record`, started at c4bb9ca) had not ended when this was written; the table below gives route-10's sign-off figures, and route-11's own figures so far follow.
-
-Route-11 against route-10, from the ECO stage's check on the extracted parasitics: setup at SS -32.1 ps on 2 endpoints (route-10: -76.5 ps on 98), hold in func at FF -22.6 ps on 34 endpoints (-28.2 ps on 383), hold in shift at FF -19.0 ps on 72 (-77.8 ps on 845), output hold in shift at FF -17.0 ps on 13 (-2.6 ps on 18), 95 slew pins at SS (408). The detailed route ended with no marker. Clock insertion at SS: core_clk 435.4 to 509.4 ps (skew 74.1 ps), div2_clk 395.6 to 437.3 ps, div4_clk 476.7 to 531.0 ps, and the div2_clk to core_clk crossing 92.5 ps, against 350 ps, 420 ps and 80 ps. Scan shift, utilization (58.10% placed) and SLVT share (11.47%) pass on the final database. The four-state reset simulation passes on the RTL and fails on route-11's gate netlist (`toe_ready` unknown from cycle 309), a miss whose cause is not yet traced. Every open item stands in signoff/pending. A `make signoff` from a clean checkout takes about six hours on this machine and was not run; the sign-off run reads the databases that the committed flow built.
+Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record`, started at 50afd0f, about two hours) had not ended when this was written; the checks it had judged by then are in runs/route-12.rst.
 
 ## Targets and results
 
-Figures are from route-10 (runs/route-10.rst, runs/cts-10.rst, release 1.1) unless a row names another run; route-11's are above.
+Figures are route-12's unless a row names another run. Rows marked `signoff run` on route-11 come from route-11's whole sign-off run (c4bb9ca, runs/signoff.csv), since route-12's had not reported them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run` (bench), fab6eb6 |
-| last beat to last host write, with no line of another PDU on the DMA port and `toe_ready` 1 from the end of the PDU's header to its last line | at most 20 core cycles | 19 (five PDUs, each sent alone) | same run |
+| input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only design,bench,mutants,coverage`, a824a56 |
+| last beat to last host write, with no line of another PDU on the DMA port and `toe_ready` 1 from the end of the PDU's header to its last line | at most 20 core cycles | 17 (five PDUs, each sent alone) | same run |
 | bench runs | all pass | 16 of 16 items | same run |
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
-| mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 24, 105 in signoff/pending) | same run |
-| no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` on route-10 |
-| core_clk setup at SS after extraction | 0 | -76.5 ps (98 of 50,926 endpoints, TNS -1.69 ns) after the ECO stage's swap of 14,002 cells to SLVT, -195.5 ps before it | ECO stage; `signoff run` |
-| hold, every mode and corner, extracted | 0 | func SS -8.0 ps (3 endpoints), TT -16.6 ps (75), FF -28.2 ps (383); shift SS -78.0 ps (144), TT -78.9 ps (276), FF -77.8 ps (845); output hold in shift at FF -2.6 ps (18 of 1,408) | `signoff run` |
-| slew and capacitance | Liberty's and the SDC's limits | 408 slew pins over at SS (worst 0.465 ns against 0.32 ns), 167 at TT, 177 at FF; capacitance met | `signoff run` |
-| core_clk insertion delay, skew at SS | 350 ps, 80 ps | 415.5 to 487.5 ps, 72.0 ps (56.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 396.2 ps, 491.0 ps | same |
-| skew at crossing registers | 80 ps | every crossing within 80 ps but div2_clk to core_clk at SS, 94.5 ps (firmware write data to the tag SRAM) | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | spread met; clock slew 69.7 ps at TT at 32 of 23,788 clock pins | `signoff run` |
-| logic cells | about 50,000 (the requirements' estimate) | 123,154 synthesized (fab6eb6), 138,137 in the final database with buffers, hold and tree cells | route-10 |
-| starting utilization | 50% | 49.48%, 56.31% placed and routed without fill | `make utilization` on route-10 |
-| SLVT share | at most 32% | 13.70% (18,925 of 138,137 cells) | `make slvt-share` on route-10 |
-| scan shift through 16 chains | every chain | pass (306 to 1,590 flops, 1,622 shift cycles) | `make scan-shift` on route-10 |
-| detailed-route markers | 0 | 0 after the sixth iteration | route-10 |
-| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: one V1.S.2 via corner spacing marker at (26.78, 95.75) um | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, hand-off views rebuilt | pass | pass (power 100.92 mW, an estimate since the SRAMs' views are typical-only) | `signoff run` |
-| static IR drop | at most 3% per rail | pass (1.52% at the worst rail, 10.7 mV) | `signoff run` |
+| mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
+| no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
+| core_clk setup at SS after extraction | 0 | -38.2 ps (163 endpoints, TNS -2.06 ns) after the ECO stage's swap of 9,478 cells to SLVT, -185.0 ps before it | ECO stage |
+| hold, every mode and corner, extracted | 0 | func SS -20.2 ps (13 endpoints), FF -48.4 ps (228); shift SS -27.5 ps (13), FF -48.4 ps (328); output hold met | ECO stage |
+| slew and capacitance | Liberty's and the SDC's limits | 103 slew pins over at SS, 54 at FF; capacitance met | ECO stage |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 482.0 to 584.5 ps at SS, skew 102.5 ps (92.0 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 512.5 ps, 548.3 ps (skew 33.9 and 31.0 ps) | same |
+| scan_clk skew | 80 ps | 145.1 ps at SS, 99.4 ps at FF | same |
+| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners | same |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | pass | `signoff run` on route-11 |
+| logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,172 in the final database with buffers, hold and tree cells | route-12 |
+| starting utilization | 50% | 49.58%, 58.25% placed and routed without fill | `make utilization` |
+| SLVT share | at most 32% | 11.08% (15,968 of 144,172 cells) | `make slvt-share` |
+| scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
+| detailed-route markers | 0 | 0 after the fifth iteration | route-12 |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: four V1.S.2 via corner spacing markers | `signoff run` on route-11 |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, hand-off views rebuilt | pass | pass (power 110.4 mW, an estimate since the SRAMs' views are typical-only) | `signoff run` on route-11 |
+| static IR drop | at most 3% per rail | pass | `signoff run` on route-11 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, skew within each clock, and the hand-off views of route-10. Open: setup (-76.5 ps, the ingress select flops that drive the write data of several SRAMs), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay (core_clk 487.5 ps, div4_clk 491.0 ps against 350 and 420 ps), one crossing at 94.5 ps, clock slew, one via spacing marker of the kit's deck, the mutant survivors 16, 24 and 105, and clock-to-output tables of the models that leave out the block's port wire above the net's own load (runs/route-10.rst). signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, the mutant survivors 16, 26 and 105, the expectation of `make clock-report-bad`, and route-12's whole sign-off run. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7. Commit fdc22bc picks the write-back source of the six ingress SRAMs on one select bit, for route-7's worst path from the firmware request to the header SRAM write data, and resets the stage-4 tag request, for the unknown event port of route-7's netlist in the four-state simulation. It also built each slot header once, on selects that include the late switch decision, and with that every slot header bit failed setup (place-11, route-8). Forming the headers for both move cases again (1070e13) took placement TNS from -113.6 to -19.9 ns (place-11, run E). Commit dece6cc then keeps each context in one of three fixed registers and lets the slot moves exchange register numbers, so that the late decision selects no context data: placed at -53.7 ps (TNS -6.9 ns, run S of place-11), with 123,287 synthesized cells against 126,065. Each of these RTL changes passes the bench (16 of 16, 99.23%, 19 cycles), coverage, mutants (28 of 30, 19 of 20, the same survivors) and the RTL reset simulation. The next change, for route-9, keeps four copies of each staging bank's write-data select flops, one for each 64-bit group (route-9's worst path drove 256 selects from one flop through five buffers in series), and qualifies the stage-3 tag request with the pass valid, so that it no longer carries the unreset beat registers' unknown into the event push select of the gate netlist (the netlist reset simulation failed on evt_valid from cycle 72; the same simulation on the scan-inserted floorplan netlist fails without the qualification and passes with it). It passes the bench (16 of 16, 99.23%, 19 cycles), coverage and mutants (28 of 30, 19 of 20; the survivors are 16, 24 and 105, which is the former 104 on the same line, renumbered by the draw). dece6cc was also run side by side with the RTL before it under the bench's runs and 18 more seeds, comparing every output, every ingress SRAM pin and the context seen by the parse stage at every edge, with no difference (a harness outside the repository).
+The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and 98.88% on the twelve bench runs. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. Since the freeze, commit 989c73a registers the firmware window request in the core domain, for the worst paths of run place-5. The next changes, for the worst paths of run place-6, shorten the staging read side and the tag SRAM's read-modify-write (67bf055: the tag entry is read at edge 4 and its progress written at edge 6, so lookups stand three cycles apart and a header that would complete sooner waits one more pass over its beat), and register the parse start fields and the late connection flags an edge earlier (41162be). Together they took placed core_clk from -108.3 to -50.9 ps (place-8). Commit 4e217fe, for the worst paths of place-8, gives the staging unit its bank, close and next-line flags from pipe registers, registers the CRC state selects one-hot and the firmware and header holds, and gates the parse copy; the event entry now takes the closed-line count one cycle later, with the same value. Placed core_clk went to -7.4 ps (place-9). Commit abd1df2 gives the clock divider a second, inverted copy of its count for its own logic, so that the count flops drive only the clock muxes; timing repair with propagated clocks had crawled and then stopped on the divider output, which was both a clock source and a data net (runs/cts-5.rst). It passes the bench, mutants, coverage and the reset simulation, was placed as place-10 (core_clk -28.8 ps), and taken to GDS as route-7. Commit fdc22bc picks the write-back source of the six ingress SRAMs on one select bit, for route-7's worst path from the firmware request to the header SRAM write data, and resets the stage-4 tag request, for the unknown event port of route-7's netlist in the four-state simulation. It also built each slot header once, on selects that include the late switch decision, and with that every slot header bit failed setup (place-11, route-8). Forming the headers for both move cases again (1070e13) took placement TNS from -113.6 to -19.9 ns (place-11, run E). Commit dece6cc then keeps each context in one of three fixed registers and lets the slot moves exchange register numbers, so that the late decision selects no context data: placed at -53.7 ps (TNS -6.9 ns, run S of place-11), with 123,287 synthesized cells against 126,065. Each of these RTL changes passes the bench (16 of 16, 99.23%, 19 cycles), coverage, mutants (28 of 30, 19 of 20, the same survivors) and the RTL reset simulation. The next change, for route-9, keeps four copies of each staging bank's write-data select flops, one for each 64-bit group (route-9's worst path drove 256 selects from one flop through five buffers in series), and qualifies the stage-3 tag request with the pass valid, so that it no longer carries the unreset beat registers' unknown into the event push select of the gate netlist (the netlist reset simulation failed on evt_valid from cycle 72; the same simulation on the scan-inserted floorplan netlist fails without the qualification and passes with it). It passes the bench (16 of 16, 99.23%, 19 cycles), coverage and mutants (28 of 30, 19 of 20; the survivors are 16, 24 and 105, which is the former 104 on the same line, renumbered by the draw). dece6cc was also run side by side with the RTL before it under the bench's runs and 18 more seeds, comparing every output, every ingress SRAM pin and the context seen by the parse stage at every edge, with no difference (a harness outside the repository). Three changes follow for failing tests: 0497895 (bench test axil_abandoned_write) acts on an AXI4-Lite write or read at the div2 edge after the handshake, from the pin registers of that edge and only if its valids were high there, so every access is answered one div2_clk cycle later; 18ff1a4 (bench test cut_pdu_flush) closes the connection's open line at every context write and answers the write once the DMA port has accepted every line closed up to it; a824a56 (the netlist reset simulation, toe_ready unknown from cycle 309) picks the input ready by pass_more only while stage 2 holds a beat. With them the bench passes 16 of 16 items, coverage 7 of 7 and mutants 28 of 30 and 19 of 20, with the survivors 16, 26 and 105.
 
 ## Documents
 

@@ -273,7 +273,7 @@ The models have these further limits, which the top must allow for:
 
 - The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 26 ps at SS (5% of the 514 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
 - The SS models serve setup only and the FF models hold only, because each output arc holds one arrival (see below).
-- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. That wire delay is still route-10's figure, 16.35 ps at FF on ``toe_ready``, whose port net had 18.69 fF on route-10's final database. It has not been measured on route-12, where the same net has 13.13 fF of wire. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-12's functional models, counting a fall of more than 0.01 ps).
+- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-12's final database at FF this is 14.00 ps on ``toe_ready``, whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-12's functional models, counting a fall of more than 0.01 ps).
 - In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
 - ``test_mode``, ``evt_data[3]`` and ``dma_addr[6:0]`` (constant) and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (unread) have no arcs in any model. In func neither have ``scan_en`` and ``scan_clk``, and in shift neither has ``core_clk``.
 

@@ -87,4 +87,4 @@ Own checks on the final database: scan shift passes (16 chains, 308 to 1,593 flo
 Sign-off
 --------
 
-``signoff run signoff/rxe.toml -j 13 --record`` was started on the views of 50afd0f. Route-11's whole run took about two hours.
+``signoff run signoff/rxe.toml -j 13 --record`` was started on the views of 50afd0f. Route-11's whole run took about two hours. After 43 minutes, when this record was written, lock, rebuilt, size, structure, design, bench, placement, equiv, coverage, mutants, rtl, gatesim, crossings and power had passed (frozen and antenna do not apply to this configuration). Gatesim passed 24 of 24 items on the final netlist and crossings 4 of 4. drc, lvs, macros, grid, routing, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals and faults had not reported, and runs/signoff.csv still holds route-11's figures.

@@ -8,7 +8,7 @@ The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a
 
 ## Release
 
-Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record`, started at 50afd0f, about two hours) had not ended when this was written; the checks it had judged by then are in runs/route-12.rst.
+Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record`, started at 50afd0f, about two hours) had not ended when this was written. By then lock, rebuilt, size, structure, design, bench, placement, equiv, coverage, mutants, rtl, gatesim, crossings and power had passed (frozen and antenna do not apply), and drc, lvs, slack, clocks, electrical, ir and the rest had not reported.
 
 ## Targets and results
 

@@ -84,6 +84,29 @@ Own checks on the final database: scan shift passes (16 chains, 308 to 1,593 flo
 
 ``make clock-report-bad`` on cts-12's 4_cts.odb failed its own expectation: with the planted faults the report fails with 14 misses, but its ``div4_clk`` skew miss names ``dma_addr[35]`` (394.9 ps at SS), a sink of the moved address gate, as the earliest, and the two moved flops arrive at 415.6 and 419.4 ps over the unbuffered root wire, so the case's line naming ``u_staging/accepted$`` is not found.
 
+The moved pins hung on the output of the div4 clock mux, so the mux (AO22x2) drove their unbuffered wire and the whole div4 tree came about 110 ps later at SS (mean 554.3 to 664.3 ps). Unplanted pairs then set three of the four planted misses at SS. The case now hangs the moved pins on a BUFx12f of their own, placed on the mux and fed from its output, which leaves the tree 10 ps later (div4_clk latest 570.1 to 580.2 ps). Which moved instance is the extreme still depends on the tree, because the sinks of the moved address gate come before the two moved flops here. Each line of the case therefore lists every moved instance that can set its miss, and the fault file lists the sinks clocked through the moved gate, which count as the gate.
+
+.. list-table:: Planted misses at SS, before and after the change
+   :header-rows: 1
+
+   * - Miss
+     - Before
+     - After
+   * - ``div4_clk`` skew
+     - 288.8 ps, ``dma_addr[35]`` to ``dma_data[287]``
+     - 259.5 ps, ``dma_addr[35]`` to ``dma_data[287]``
+   * - ``core_clk -> div4_clk`` skew
+     - 178.3 ps, ``line_first[3]`` to ``dma_be[26]``
+     - 200.2 ps, ``offer_host[31]`` to ``dma_addr[38]``
+   * - ``div4_clk -> core_clk`` skew
+     - 178.5 ps, ``div4_rst`` to ``held_first_groups[0]``
+     - 194.3 ps, ``accepted`` to ``lines_accepted[0]``
+   * - ``core_clk -> div4_clk gates`` skew
+     - 149.5 ps, ``offer_valid`` to a bank output gate
+     - 221.0 ps, ``offer_valid`` to ``u_address_gate/u_icg``
+
+``make clock-report-bad`` now passes on 4_cts.odb and on 6_final.odb (14 misses on each, every planted miss found at both corners, 77 s and 100 s). On placement parasitics the two databases give the same clock arrivals to 0.1 ps, so the second run is no test on a different tree. ``dma_valid`` is named by no miss on either, since the gated ``dma_addr`` sinks come earlier, so its fault is checked only through the lines that also list the gate. A copy of the case with a wrong instance on one line failed as it must. ``make clock-report`` gives the same report as before the change.
+
 Sign-off
 --------
 

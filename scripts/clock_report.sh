@@ -10,8 +10,8 @@ fail() {
 
 # ARGUMENTS
 # With --bad FAULTS the faults are applied to the loaded database, and the report must show
-# every miss that the file's "# reports: MISS | INSTANCE" lines name, each naming its planted
-# instance, because a clean database can already miss the same target.
+# every miss that the file's "# reports: MISS | INSTANCE ..." lines name, each naming one of
+# the planted instances of its line, because a clean database can already miss the same target.
 faults=""
 flow=${FLOW:-build/flow}
 database=${CLOCK_DB:-$flow/4_cts.odb}
@@ -112,15 +112,30 @@ echo "$verdict"
 [ -n "$faults" ] || exit $status
 
 # BAD INPUT OUTCOME
+# A planted miss counts when it names one of its line's instances, or a sink that the fault file
+# lists as clocked through one of them.
 [ $status -ne 0 ] || { echo "clock_report: the check passed the faults of $faults"; exit 1; }
 planted=$(sed -n 's/^# reports: *//p' "$faults")
 [ -n "$planted" ] || { echo "clock_report: $faults names no misses"; exit 1; }
+behind=$(sed -n 's/^PLANTED //p' "$work/func_slow.log")
+set -f
 printf '%s\n' "$planted" | while read -r line; do
   miss=${line%% | *}
-  instance=${line#* | }
+  instances=${line#* | }
   [ "$miss" != "$line" ] || { echo "clock_report: '$line' names no instance"; exit 1; }
-  printf '%s\n' "$misses" | grep "^$miss [0-9]" | grep -qF "$instance" \
-    || { echo "clock_report: the miss '$miss' at $instance was not reported"; exit 1; }
+  named=$(printf '%s\n' "$misses" | grep "^$miss [0-9]" \
+    | sed 's/.*(//; s/)$//; s/earliest //; s/, latest / /; s/latest //; s/ -> / /' | tr ' ' '\n')
+  found=$(printf '%s\n' "$named" | while read -r name; do
+    [ -n "$name" ] || continue
+    for instance in $instances; do
+      case $name in
+        "$instance"*) echo "$name" ;;
+      esac
+      printf '%s\n' "$behind" | grep -qxF "$instance $name" && echo "$name"
+    done
+  done)
+  [ -n "$found" ] || { echo "clock_report: the miss '$miss' at $instances was not reported"; exit 1; }
+  echo "clock_report: $miss reported at $(printf '%s\n' "$found" | sort -u | paste -sd' ')"
 done || exit 1
 echo "clock_report: the check failed on $faults as it must"
 exit 0

@@ -39,7 +39,7 @@ Figures are route-12's unless a row names another run. Rows marked `signoff run`
 | LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, hand-off views rebuilt | pass | pass (power 110.4 mW, an estimate since the SRAMs' views are typical-only) | `signoff run` on route-11 |
 | static IR drop | at most 3% per rail | pass | `signoff run` on route-11 |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, the mutant survivors 16, 26 and 105, the expectation of `make clock-report-bad`, and route-12's whole sign-off run. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, the mutant survivors 16, 26 and 105, and route-12's whole sign-off run. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

@@ -6,7 +6,7 @@ FLOW ?= build/flow
 TOP ?= rxe
 PARSE_SLICES ?= 1
 REPAIR ?= 1
-ECO_HOLD ?= 0
+ECO_HOLD ?= 1
 PLACE_DRIVEN ?= 1
 ROUTE_ITERATIONS ?= 24
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco eco-late finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -89,8 +89,15 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: eco
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco.odb $(SETUP) \
+# A second SLVT swap on the routed ECO database, for the paths that its hold cells made fail.
+# Only masters change, so nothing is routed again.
+eco-late: eco
+	@$(STAGE) eco-late $(FLOW)/5_3_eco_late.odb $(FLOW)/5_2_eco.odb $(SETUP) flow/eco_late.tcl \
+	  flow/eco_late_swap.tcl flow/eco_late_hold.tcl flow/eco_setup.tcl flow/eco_check.tcl -- \
+	  tclsh flow/eco_late.tcl
+
+finish: eco-late
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_3_eco_late.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

@@ -50,9 +50,7 @@ set swapped 5_2_eco_swapped
 check $swapped $flow_dir/5_2_eco_swap.odb $flow_dir/$before.spef 0
 
 # HOLD PLAN AT THE FAST CORNER, EDITS AT THE SLOW ONE
-# Off by default. On route-9 the route session's detailed route stalled at 2,775 markers from
-# its third to its tenth iteration after the 3,220 hold and repair cells, so the swapped
-# database, whose wires are untouched, is the stage's output.
+# With ECO_HOLD=0 the swapped database, whose wires are untouched, is the stage's output.
 if {$::env(ECO_HOLD)} {
   set database [list ECO_LABEL $swapped ECO_DB $flow_dir/5_2_eco_swap.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
   close [session hold flow/eco_hold.tcl $database]

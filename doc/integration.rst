@@ -3,7 +3,7 @@ Vivianite-RXE integration notes
 
 Vivianite-RXE (``rxe``) is a hard block of 521.64 x 133.65 um that sits in the channel between the TCP offload engine (TOE) on its south edge and the DMA engine on its north edge, with AXI4-Lite, capsules, events, test and resets on its west edge. It takes ``core_clk`` from the chip and makes ``div2_clk`` and ``div4_clk`` inside. What is seen at the ports is specified in *Vivianite-RXE interface*, and the structure in *Vivianite-RXE plan*.
 
-The pins, clocks, timing models and spare cells below are those of route-12 (run T, RTL of a824a56, flow of 006f49d), read from its hand-off views, final database and final netlist. The power and IR drop, the wire length per layer and most checks of the views are still those of route-7 (RTL of abd1df2) and its sign-off run. Route-12's sign-off run has not reported yet. The tests of the models ran on their own test database (RTL of 977d94a).
+The pins, clocks, timing models and spare cells below are those of route-12 (run T, RTL of a824a56, flow of 006f49d), read from its hand-off views, final database and final netlist. The power, IR drop and wire length per layer come from route-12's sign-off run (at a10486e). Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
 
 Views
 -----
@@ -42,7 +42,7 @@ Views
      - views, build
      - insertion delay and skew of every clock at SS and FF
 
-The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-7 they equal the ones that the sign-off run extracted.
+The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-12 they equal the ones that its sign-off run extracted, apart from the date line.
 
 Pins
 ----
@@ -185,7 +185,7 @@ Power
 
 The block's supply pins are its M7 straps: 24 pairs of ``VDD`` and ``VSS``, each 0.544 um wide, 0.16 um apart within a pair, on a 21.6 um pitch, running north to south from y = 2.15 to 131.50 um. Below them the grid has M5 and M6 straps on a 5.4 um pitch, M1 and M2 rails, and M5 straps on a 2.7 um pitch over the SRAMs. The top feeds the block from M8 straps that cross every M7 strap, with V7 vias at each crossing.
 
-The block is signed off against a static drop of 3% per rail at its own pins. Route-7's sign-off run, with the supplies ideal at all 24 strap pins of each net, 0.7 V and 89.1 mW of the bench workload at TT, gives:
+The block is signed off against a static drop of 3% per rail at its own pins. Route-12's sign-off run, with the supplies ideal at all 24 strap pins of each net, 0.7 V and 109.8 mW of the bench workload at TT, gives:
 
 .. list-table::
    :header-rows: 1
@@ -196,22 +196,22 @@ The block is signed off against a static drop of 3% per rail at its own pins. Ro
      - limit
      - worst at
    * - ``VDD``
-     - 7.0
-     - 1.00% (estimate)
+     - 7.6
+     - 1.09% (estimate)
      - 3%
-     - clkdelay_1139 (273.8, 106.7 um)
+     - clkbuf_leaf_3_clknet_trunk_5 (319.5, 87.8 um)
    * - ``VSS``
-     - 14.0
-     - 2.01% (estimate)
+     - 12.3
+     - 1.76% (estimate)
      - 3%
-     - clkbuf_0_clk (250.9, 65.9 um)
+     - wire29558 (335.5, 65.9 um)
 
-Both figures are estimates, because the SRAMs' power (57.4 mW of the total) is only what their typical-only Liberty views and the specification's figure for each SRAM state. The block takes 3% of the chip's static budget on each rail, of which route-7 uses 1.00% on VDD and 2.01% on VSS. The drop of the chip's grid down to the M7 straps adds to the block's, so the chip keeps it within the rest of its budget.
+Both figures are estimates, because the SRAMs' power (57.3 mW of the total) is only what their typical-only Liberty views and the specification's figure for each SRAM state. Of the total, 33.4 mW is clock power and 2.2 mW leakage at TT. The block takes 3% of the chip's static budget on each rail, of which route-12 uses 1.09% on VDD and 1.76% on VSS. The drop of the chip's grid down to the M7 straps adds to the block's, so the chip keeps it within the rest of its budget.
 
 Routing over the block
 ----------------------
 
-Inside the block signals route on M2 to M7 (route-7: 265 mm of M2, 445 mm of M3, 451 mm of M4, 264 mm of M5, 291 mm of M6, 60 mm of M7), and M1 carries only cell pins and rails. The abstract therefore blocks M1 to M7 from x = 0 to 519.48 um over the full height, and the top routes over the block on M8 and M9 only. The strip from x = 519.48 um to the east edge holds no shape of the block and is left open in the abstract. The block asks for no placement keep-out around it. Its pins are reached only from outside the outline, so the top keeps routing room on M4 to M7 in front of each pin group, or abuts an engine whose pins face them.
+Inside the block signals route on M2 to M7 (route-12: 241 mm of M2, 430 mm of M3, 437 mm of M4, 228 mm of M5, 266 mm of M6, 46 mm of M7), and M1 carries only cell pins and rails. The abstract therefore blocks M1 to M7 from x = 0 to 519.48 um over the full height, and the top routes over the block on M8 and M9 only. The strip from x = 519.48 um to the east edge holds no shape of the block and is left open in the abstract. The block asks for no placement keep-out around it. Its pins are reached only from outside the outline, so the top keeps routing room on M4 to M7 in front of each pin group, or abuts an engine whose pins face them.
 
 Timing models
 -------------
@@ -421,4 +421,6 @@ On route-12's views only the following was done, by reading and comparing the fi
 - The netlist and the DEF behind the stream equal those of the flow's finishing stage, and the SPEF equals the finishing stage's extraction apart from its date line. ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` equals the finishing stage's stream apart from the dates in its library and structure headers.
 - The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist were read for Clocks, Ports on the divided clocks and Spare cells.
 
-Not checked: a chip-level DRC or LVS with the stream, the reading of route-12's LEF and Liberty files under a top, ``signoff run --only rebuilt`` on route-12's views, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).
+The rebuilt check of route-12's sign-off run found the eight committed views equal to the ones built from the final database.
+
+Not checked: a chip-level DRC or LVS with the stream, the reading of route-12's LEF and Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).

@@ -110,4 +110,37 @@ The moved pins hung on the output of the div4 clock mux, so the mux (AO22x2) dro
 Sign-off
 --------
 
-``signoff run signoff/rxe.toml -j 13 --record`` was started on the views of 50afd0f. Route-11's whole run took about two hours. After 43 minutes, when this record was written, lock, rebuilt, size, structure, design, bench, placement, equiv, coverage, mutants, rtl, gatesim, crossings and power had passed (frozen and antenna do not apply to this configuration). Gatesim passed 24 of 24 items on the final netlist and crossings 4 of 4. drc, lvs, macros, grid, routing, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals and faults had not reported, and runs/signoff.csv still holds route-11's figures.
+``signoff run signoff/rxe.toml -j 13 --record`` ran at a10486e on the views of 50afd0f and took 6,724 s. It ended with ``SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical``, and every open check is one that signoff/pending names. A first run, started at 50afd0f, stopped with the machine's session after 14 checks had passed.
+
+.. list-table:: Route-12 against route-11 in the sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - route-11
+     - route-12
+   * - setup func SS
+     - -32.1 ps
+     - -38.2 ps (163 endpoints, TNS -2.06 ns)
+   * - hold func FF / TT / SS
+     - -22.6 ps (34) / -14.5 ps (3) / -15.8 ps (3)
+     - -48.4 ps (228) / -36.1 ps (72) / -20.2 ps (13)
+   * - hold shift FF / TT / SS
+     - -19.0 ps (72) / -15.6 ps (9) / -15.8 ps (3), output hold FF -17.0 ps (13)
+     - -48.4 ps (328) / -36.1 ps (98) / -27.5 ps (13)
+   * - slew pins over SS / TT / FF
+     - 95 / 44 / 39, 2 capacitance pins over
+     - 103 / 61 / 54, capacitance met
+   * - V1.S.2 markers on 149 of 742 windows
+     - 4 (verdict FAIL, no pending row then)
+     - 4
+   * - power at TT, bench workload
+     - 110.4 mW
+     - 109.8 mW (57.3 mW in the SRAMs)
+   * - static IR drop VDD / VSS
+     - pass (figure not recorded)
+     - 1.09% / 1.76%
+   * - wire length
+     - 1,620 mm
+     - 1,649 mm
+
+The slack check reads the same worst paths as the ECO stage's check: ``fw_hold`` to ``wd_in[45]`` of header SRAM 1 for setup, ``held_header[1586]`` to ``sqe_data[370]`` for hold at FF and TT, and ``scan_in[1]`` to ``u_axil/snapshot[31]`` at SS. The worst slew is 540 ps at ``_192304_/A2``. The DRC markers lie at (230.04, 106.01), (441.39, 13.67), (67.02, 104.59) um and one more. The clock check passed, with a port-register spread of 32.2 ps on ``core_clk`` at SS against 47 ps and a clock slew of 45.4 ps against 60 ps. Gatesim passed 24 of 24 items on the final netlist, crossings 4 of 4, and rebuilt found the eight committed views equal to the built ones.

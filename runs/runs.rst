@@ -368,7 +368,7 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - cts-12.rst
    * - route-12
      - a824a56, one slice
-     - global route of cts-12, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views
+     - global route of cts-12, detailed route at ten threads, ECO stage with the SLVT swap alone, finish, hand-off views, sign-off run (SIGNOFF OPEN: drc, slack, electrical open)
      - -216.1 at global route, -185.0 extracted before the ECO, -38.2 after its SLVT swap
      - -75.5 at global route, -2.06 after the swap
      - ECO check after the swap: func FF -48.4 (228), shift FF -48.4 (328), output hold met

@@ -8,11 +8,11 @@ The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a
 
 ## Release
 
-Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record`, started at 50afd0f, about two hours) had not ended when this was written. By then lock, rebuilt, size, structure, design, bench, placement, equiv, coverage, mutants, rtl, gatesim, crossings and power had passed (frozen and antenna do not apply), and drc, lvs, slack, clocks, electrical, ir and the rest had not reported.
+Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at a10486e, 6,724 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
 
 ## Targets and results
 
-Figures are route-12's unless a row names another run. Rows marked `signoff run` on route-11 come from route-11's whole sign-off run (c4bb9ca, runs/signoff.csv), since route-12's had not reported them.
+Figures are route-12's unless a row names another run. Rows marked `signoff run` come from route-12's whole sign-off run at a10486e (runs/signoff.csv, runs/route-12.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,24 +22,24 @@ Figures are route-12's unless a row names another run. Rows marked `signoff run`
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
-| core_clk setup at SS after extraction | 0 | -38.2 ps (163 endpoints, TNS -2.06 ns) after the ECO stage's swap of 9,478 cells to SLVT, -185.0 ps before it | ECO stage |
-| hold, every mode and corner, extracted | 0 | func SS -20.2 ps (13 endpoints), FF -48.4 ps (228); shift SS -27.5 ps (13), FF -48.4 ps (328); output hold met | ECO stage |
-| slew and capacitance | Liberty's and the SDC's limits | 103 slew pins over at SS, 54 at FF; capacitance met | ECO stage |
+| core_clk setup at SS after extraction | 0 | -38.2 ps (163 endpoints, TNS -2.06 ns) after the ECO stage's swap of 9,478 cells to SLVT, -185.0 ps before it | ECO stage, `signoff run` |
+| hold, every mode and corner, extracted | 0 | func SS -20.2 ps (13 endpoints), TT -36.1 ps (72), FF -48.4 ps (228); shift SS -27.5 ps (13), TT -36.1 ps (98), FF -48.4 ps (328); output hold met | ECO stage (SS, FF), `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 103 slew pins over at SS, 61 at TT, 54 at FF (worst 540 ps against 320); capacitance met | ECO stage, `signoff run` |
 | core_clk insertion delay, skew | 350 ps, 80 ps | 482.0 to 584.5 ps at SS, skew 102.5 ps (92.0 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 512.5 ps, 548.3 ps (skew 33.9 and 31.0 ps) | same |
 | scan_clk skew | 80 ps | 145.1 ps at SS, 99.4 ps at FF | same |
 | skew at crossing registers | 80 ps | every crossing within 80 ps at both corners | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | pass | `signoff run` on route-11 |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (32.2 ps on core_clk at SS, 45.4 ps) | `signoff run` |
 | logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,172 in the final database with buffers, hold and tree cells | route-12 |
 | starting utilization | 50% | 49.58%, 58.25% placed and routed without fill | `make utilization` |
 | SLVT share | at most 32% | 11.08% (15,968 of 144,172 cells) | `make slvt-share` |
 | scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
 | detailed-route markers | 0 | 0 after the fifth iteration | route-12 |
-| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | fail: four V1.S.2 via corner spacing markers | `signoff run` on route-11 |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, hand-off views rebuilt | pass | pass (power 110.4 mW, an estimate since the SRAMs' views are typical-only) | `signoff run` on route-11 |
-| static IR drop | at most 3% per rail | pass | `signoff run` on route-11 |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.8 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
+| static IR drop | at most 3% per rail | 1.09% on VDD, 1.76% on VSS | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, the mutant survivors 16, 26 and 105, and route-12's whole sign-off run. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

@@ -3,7 +3,7 @@ Vivianite-RXE integration notes
 
 Vivianite-RXE (``rxe``) is a hard block of 521.64 x 133.65 um that sits in the channel between the TCP offload engine (TOE) on its south edge and the DMA engine on its north edge, with AXI4-Lite, capsules, events, test and resets on its west edge. It takes ``core_clk`` from the chip and makes ``div2_clk`` and ``div4_clk`` inside. What is seen at the ports is specified in *Vivianite-RXE interface*, and the structure in *Vivianite-RXE plan*.
 
-The pins, clocks, timing models and spare cells below are those of route-12 (run T, RTL of a824a56, flow of 006f49d), read from its hand-off views, final database and final netlist. The power, IR drop and wire length per layer come from route-12's sign-off run (at a10486e). Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
+The pins, clocks, timing models and spare cells below are those of route-13 (run U), read from its hand-off views, final database and final netlist. Route-13 is route-12's routed database (run T, RTL of a824a56) taken through the ECO stage with hold repair and the late SLVT swap, with the flow of 78b357a. The power, IR drop and wire length per layer are still route-12's, from its sign-off run at a10486e. Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
 
 Views
 -----
@@ -42,7 +42,7 @@ Views
      - views, build
      - insertion delay and skew of every clock at SS and FF
 
-The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-12 they equal the ones that its sign-off run extracted, apart from the date line.
+The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-13 they equal the finishing stage's extraction, apart from the date line.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Clocks
 
 ``core_clk`` and ``scan_clk`` enter on M7 at the middle of the south edge, beside the centre of the sinks. The tree root is there, and the divider flops of ``div2_clk`` and ``div4_clk`` hang on it next to the entry. The divided trees start at their clock muxes. In scan shift all three trees run from ``scan_clk``.
 
-Insertion delay is counted from the block's clock pin to the register and SRAM clock pins, taken midway between early and late arrival. The figures are route-12's, from the clock report that ``make handoff`` wrote from its final database with the hand-off SPEF (views/rxe_clock_report.txt). The mean is taken over the sinks of each clock.
+Insertion delay is counted from the block's clock pin to the register and SRAM clock pins, taken midway between early and late arrival. The figures are route-13's, from the clock report that ``make handoff`` wrote from its final database with the hand-off SPEF (views/rxe_clock_report.txt). The mean is taken over the sinks of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -94,62 +94,62 @@ Insertion delay is counted from the block's clock pin to the register and SRAM c
      - skew (ps)
    * - ``core_clk``
      - SS
-     - 482.0
+     - 481.4
      - 514.3
-     - 584.5
-     - 102.5
+     - 585.1
+     - 103.7
    * - ``div2_clk``
      - SS
-     - 478.6
-     - 497.4
-     - 512.5
-     - 33.9
+     - 478.9
+     - 497.9
+     - 513.1
+     - 34.2
    * - ``div4_clk``
      - SS
-     - 517.4
-     - 529.5
-     - 548.3
+     - 516.9
+     - 529.1
+     - 547.9
      - 31.0
    * - ``core_clk``
      - FF
-     - 319.6
+     - 319.0
      - 347.4
-     - 411.5
-     - 92.0
+     - 412.1
+     - 93.1
    * - ``div2_clk``
      - FF
-     - 342.2
-     - 348.6
-     - 356.5
-     - 14.3
+     - 342.5
+     - 349.2
+     - 357.1
+     - 14.6
    * - ``div4_clk``
      - FF
-     - 349.5
-     - 363.8
-     - 378.3
+     - 349.0
+     - 363.4
+     - 377.8
      - 28.8
    * - ``scan_clk``
      - SS
-     - 464.4
+     - 463.9
      - 536.8
-     - 609.5
-     - 145.1
+     - 610.0
+     - 146.1
    * - ``scan_clk``
      - FF
-     - 326.4
+     - 326.0
      - 361.3
-     - 425.8
-     - 99.4
+     - 426.4
+     - 100.4
 
-The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-12 only ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps, at both corners. ``core_clk`` is over it by 22.5 ps at SS and 12.0 ps at FF, and ``scan_clk`` by 65.1 ps at SS and 19.4 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner, and the div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is a DMA data register at both corners). The latest sink of ``core_clk`` and of ``scan_clk`` is ``sqe_data[437]``, behind the SQE register's clock gate. Every clock misses its insertion delay at SS: ``core_clk`` by 234.5 ps, ``div2_clk`` by 92.5 ps and ``div4_clk`` by 128.3 ps. Every crossing is within 80 ps at both corners. The largest is ``div2_clk`` to ``core_clk`` at SS (63.1 ps, from ``page_push_addr[15]`` to a page register of the capsule unit). The insertion and skew entries of signoff/pending give these misses.
+The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-13 only ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps, at both corners. ``core_clk`` is over it by 23.7 ps at SS and 13.1 ps at FF, and ``scan_clk`` by 66.1 ps at SS and 20.4 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner, and the div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is a DMA data register at both corners). The latest sink of ``core_clk`` and of ``scan_clk`` is ``sqe_data[437]``, behind the SQE register's clock gate. Every clock misses its insertion delay at SS: ``core_clk`` by 235.1 ps, ``div2_clk`` by 93.1 ps and ``div4_clk`` by 127.9 ps. Every crossing is within 80 ps at both corners. The largest is ``div2_clk`` to ``core_clk`` at SS (63.1 ps, from ``page_push_addr[15]`` to a page register of the capsule unit). The insertion and skew entries of signoff/pending list these misses, with route-12's figures.
 
 The 12 SRAM clock pins are among the sinks, and their arrivals rest on the SRAMs' typical-only Liberty views, so they are estimates. None of them is the earliest or the latest sink of a clock in the table.
 
 The top must balance its own registers that meet the block's ports against these arrivals, and not against the clock pin:
 
-- The block's ``core_clk`` pin is a sink with about 514 ps of insertion at SS and 347 ps at FF. The TOE, capsule and event registers at the top should see their clock edge about that much after the block's pin does, so the top delivers ``core_clk`` to the block early. The hold arcs of the TOE inputs (291 to 415 ps at SS) show what is needed otherwise: with the clock reaching the TOE's registers and the block's pin together, every input would need that much data delay.
-- The DMA engine's ``div4_clk`` registers should be balanced to the block's ``div4_clk`` sinks (mean 530 ps at SS and 364 ps at FF from the ``core_clk`` pin), and the firmware's ``div2_clk`` registers to its ``div2_clk`` sinks (497 ps at SS, 349 ps at FF).
-- The Liberty clock-tree arcs of ``core_clk`` span 30 to 596 ps at SS and 16 to 422 ps at FF, from the earliest clock pin, next to the root, to the latest register. Their minimum is no port register, so they are no balancing target.
+- The block's ``core_clk`` pin is a sink with about 514 ps of insertion at SS and 347 ps at FF. The TOE, capsule and event registers at the top should see their clock edge about that much after the block's pin does, so the top delivers ``core_clk`` to the block early. The hold arcs of the TOE inputs (291 to 395 ps at SS) show what is needed otherwise: with the clock reaching the TOE's registers and the block's pin together, every input would need that much data delay.
+- The DMA engine's ``div4_clk`` registers should be balanced to the block's ``div4_clk`` sinks (mean 529 ps at SS and 363 ps at FF from the ``core_clk`` pin), and the firmware's ``div2_clk`` registers to its ``div2_clk`` sinks (498 ps at SS, 349 ps at FF).
+- The Liberty clock-tree arcs of ``core_clk`` span 30 to 597 ps at SS and 16 to 422 ps at FF, from the earliest clock pin, next to the root, to the latest register. Their minimum is no port register, so they are no balancing target.
 
 ``div_sync`` and the phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,6 +182,8 @@ An access in the first cycle after a reset ends is served normally. In scan shif
 
 Power
 -----
+
+SIGNOFF-FIGURES-PENDING
 
 The block's supply pins are its M7 straps: 24 pairs of ``VDD`` and ``VSS``, each 0.544 um wide, 0.16 um apart within a pair, on a 21.6 um pitch, running north to south from y = 2.15 to 131.50 um. Below them the grid has M5 and M6 straps on a 5.4 um pitch, M1 and M2 rails, and M5 straps on a 2.7 um pitch over the SRAMs. The top feeds the block from M8 straps that cross every M7 strap, with V7 vias at each crossing.
 
@@ -235,7 +237,7 @@ Each Liberty file is written by write_timing_model in a session with one corner 
      - ``rxe_shift_FF.lib``
      - ``scan_clk``
 
-The arcs run from the block's clock pin and include its clock tree, so the top must time the block with propagated clocks. With ideal clocks OpenSTA takes the clock-tree arcs out of the checks again (the minimum from setup, the maximum into hold), as a small test of a two-flop model showed. The worst arcs of the ``core_clk`` interfaces in route-12's functional models are given below. Clock-to-output is read at 5.76 fF, the largest value at SS and the smallest at FF, where the output arcs hold the earliest arrival. The SS table of ``toe_ready`` starts at 11.52 fF, which is below the 13.13 fF of its port net, so its value there stands for every smaller load.
+The arcs run from the block's clock pin and include its clock tree, so the top must time the block with propagated clocks. With ideal clocks OpenSTA takes the clock-tree arcs out of the checks again (the minimum from setup, the maximum into hold), as a small test of a two-flop model showed. The worst arcs of the ``core_clk`` interfaces in route-13's functional models are given below. Clock-to-output is read at 5.76 fF, the largest value at SS and the smallest at FF, where the output arcs hold the earliest arrival. The SS table of ``toe_ready`` starts at 11.52 fF, which is below the 13.12 fF of its port net, so its value there stands for every smaller load.
 
 .. list-table::
    :header-rows: 1
@@ -246,34 +248,34 @@ The arcs run from the block's clock pin and include its clock tree, so the top m
      - FF (ps)
    * - TOE inputs, ``div_sync``
      - setup
-     - -211.2
+     - -211.7
      - -191.5
    * - TOE inputs, ``div_sync``
      - hold
-     - 415.3
-     - 288.8
+     - 395.2
+     - 279.0
    * - ``cap_ready``, ``evt_ready``
      - setup, hold
-     - -154.1, 322.1
-     - -129.0, 242.3
+     - -153.7, 321.7
+     - -128.6, 242.0
    * - ``toe_ready``
      - clock to output
      - 780.3
-     - 461.7
+     - 461.6
    * - capsule and event outputs
      - clock to output
-     - 773.4
-     - 379.5
+     - 773.0
+     - 379.2
    * - ``phase_div2``, ``phase_div4``
      - clock to output
-     - 837.7
+     - 834.5
      - 448.0
 
 The models have these further limits, which the top must allow for:
 
 - The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 26 ps at SS (5% of the 514 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
 - The SS models serve setup only and the FF models hold only, because each output arc holds one arrival (see below).
-- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-12's final database at FF this is 14.00 ps on ``toe_ready``, whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-12's functional models, counting a fall of more than 0.01 ps).
+- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-12's final database at FF this is 14.00 ps on ``toe_ready``, whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-13's functional models, counting a fall of more than 0.01 ps).
 - In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
 - ``test_mode``, ``evt_data[3]`` and ``dma_addr[6:0]`` (constant) and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (unread) have no arcs in any model. In func neither have ``scan_en`` and ``scan_clk``, and in shift neither has ``core_clk``.
 
@@ -310,7 +312,7 @@ In the functional models these ports now have arcs from ``core_clk``:
 
 The scan ports follow the stitching, which puts chain 14 on ``div2_clk`` and chain 15 on ``div4_clk``. The log of each functional model lists the groups on its ``divided arcs`` lines. ``make handoff`` stops when a port with a timed path has no arc in a model, in either mode.
 
-The functional models committed under views/ are route-12's, written by ``make views``, and equal the ones that ``make handoff`` built. ``rxe_func_SS.lib`` and ``rxe_func_FF.lib`` have arcs related to ``core_clk`` on every ``dma_`` and ``axil_`` port of the table above: setup and hold on ``dma_ready`` and on the 69 AXI4-Lite inputs, and ``rising_edge`` on the 1,210 DMA outputs and the 41 AXI4-Lite outputs. The log of each of route-12's four models reports 1,771 timed ports, every one with arcs. Its ``divided arcs`` lines give 113 ports on ``div2_clk`` and 1,214 on ``div4_clk``, and the FF models write again 155 outputs in func and 1,408 in shift.
+The functional models committed under views/ are route-13's, written by ``make views``, and equal the ones that ``make handoff`` built. ``rxe_func_SS.lib`` and ``rxe_func_FF.lib`` have arcs related to ``core_clk`` on every ``dma_`` and ``axil_`` port of the table above: setup and hold on ``dma_ready`` and on the 69 AXI4-Lite inputs, and ``rising_edge`` on the 1,210 DMA outputs and the 41 AXI4-Lite outputs. The log of each of route-13's four models reports 1,771 timed ports, every one with arcs. Its ``divided arcs`` lines give 113 ports on ``div2_clk`` and 1,214 on ``div4_clk``, and the FF models write again 155 outputs in func and 1,408 in shift.
 
 What the top must do
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +396,7 @@ The hand-off SDCs are the block's mode constraints with the shared file read in.
 Spare cells
 -----------
 
-The block holds 143 groups of spare cells for metal-only changes, 1,144 gates in all (about 0.8% of the 144,172 cells other than fill, tap and decap cells). The counts are route-12's, read from the instance names ``spare_N_`` in its final netlist, 44 groups in the bay top and 99 in the datapath. Each group has one NAND2x1, NOR2x1, INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1 and AND2x2 (LVT) with their inputs tied low by a TIELOx1 of its own, and is dont_touch. The groups lie on a grid over two areas: the bay top (x = 30 to 190 um, y = 88 to 129 um) and the datapath (x = 192 to 517 um, y = 4 to 50 um). There are no spare flops, because a dont_touch flop stops the tree builder.
+The block holds 143 groups of spare cells for metal-only changes, 1,144 gates in all (about 0.8% of the 144,684 standard cells other than fill, tap and decap cells). The counts are route-13's, read from the instance names ``spare_N_`` in its final netlist, and the split of 44 groups in the bay top and 99 in the datapath from their places in its final DEF. Each group has one NAND2x1, NOR2x1, INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1 and AND2x2 (LVT) with their inputs tied low by a TIELOx1 of its own, and is dont_touch. The groups lie on a grid over two areas: the bay top (x = 30 to 190 um, y = 88 to 129 um) and the datapath (x = 192 to 517 um, y = 4 to 50 um). There are no spare flops, because a dont_touch flop stops the tree builder.
 
 GDS
 ---
@@ -414,13 +416,11 @@ On route-7's views:
 - ``signoff run --only rebuilt`` found the eight committed views equal to the built ones, and a second build of ``rxe_func_FF.lib`` came out byte-equal to the first.
 - The netlist, the DEF behind the stream and the SPEF came out equal to those of the flow's finishing stage.
 
-On route-12's views only the following was done, by reading and comparing the files:
+On route-13's views only the following was done, by reading and comparing the files:
 
 - The eight files under views/ are byte-equal to the ones that ``make handoff`` wrote into build/flow/handoff.
-- ``rxe.lef`` and both hand-off SDCs are byte-equal to route-7's, so the outline, pins, layers and obstructions above are unchanged.
-- The netlist and the DEF behind the stream equal those of the flow's finishing stage, and the SPEF equals the finishing stage's extraction apart from its date line. ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` equals the finishing stage's stream apart from the dates in its library and structure headers.
-- The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist were read for Clocks, Ports on the divided clocks and Spare cells.
+- ``rxe.lef`` and both hand-off SDCs are byte-equal to route-12's and route-7's, so the outline, pins, layers and obstructions above are unchanged. The clock report and the four Liberty files differ from route-12's.
+- ``rxe.v`` and the DEF behind the stream are byte-equal to the finishing stage's netlist and DEF. ``SS.spef`` equals the finishing stage's extraction apart from its date line, and ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` has the same size and records as the finishing stage's stream, and differs only in the dates of its library header and of the 175 structure headers.
+- The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The same script gives route-12's figures from route-12's models. The clock report, the hand-off logs, the ``spare_N_`` instances of the final netlist and their places in the final DEF were read for Clocks, Ports on the divided clocks and Spare cells.
 
-The rebuilt check of route-12's sign-off run found the eight committed views equal to the ones built from the final database.
-
-Not checked: a chip-level DRC or LVS with the stream, the reading of route-12's LEF and Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).
+Not checked: the sign-off command's rebuilt check on route-13's views, a chip-level DRC or LVS with the stream, the reading of route-13's Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).

@@ -275,7 +275,7 @@ The models have these further limits, which the top must allow for:
 
 - The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 26 ps at SS (5% of the 514 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
 - The SS models serve setup only and the FF models hold only, because each output arc holds one arrival (see below).
-- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-12's final database at FF this is 14.00 ps on ``toe_ready``, whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-13's functional models, counting a fall of more than 0.01 ps).
+- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-13's final database at FF this is 14.0 ps on ``toe_ready`` (late arrival, rising and falling), whose driver sees 17.12 fF (13.12 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (207 tables at SS and 387 at FF in route-13's functional models, counting a fall of more than 0.01 ps).
 - In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
 - ``test_mode``, ``evt_data[3]`` and ``dma_addr[6:0]`` (constant) and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (unread) have no arcs in any model. In func neither have ``scan_en`` and ``scan_clk``, and in shift neither has ``core_clk``.
 
@@ -422,5 +422,6 @@ On route-13's views only the following was done, by reading and comparing the fi
 - ``rxe.lef`` and both hand-off SDCs are byte-equal to route-12's and route-7's, so the outline, pins, layers and obstructions above are unchanged. The clock report and the four Liberty files differ from route-12's.
 - ``rxe.v`` and the DEF behind the stream are byte-equal to the finishing stage's netlist and DEF. ``SS.spef`` equals the finishing stage's extraction apart from its date line, and ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` has the same size and records as the finishing stage's stream, and differs only in the dates of its library header and of the 175 structure headers.
 - The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The same script gives route-12's figures from route-12's models. The clock report, the hand-off logs, the ``spare_N_`` instances of the final netlist and their places in the final DEF were read for Clocks, Ports on the divided clocks and Spare cells.
+- The wire of ``toe_ready`` was timed in OpenSTA on the final database with the FF models of the kit, the hand-off SPEF and the functional hand-off SDC, at the SDC's load, at no load and at 23.04 fF.
 
 Not checked: the sign-off command's rebuilt check on route-13's views, a chip-level DRC or LVS with the stream, the reading of route-13's Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).

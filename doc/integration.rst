@@ -3,7 +3,7 @@ Vivianite-RXE integration notes
 
 Vivianite-RXE (``rxe``) is a hard block of 521.64 x 133.65 um that sits in the channel between the TCP offload engine (TOE) on its south edge and the DMA engine on its north edge, with AXI4-Lite, capsules, events, test and resets on its west edge. It takes ``core_clk`` from the chip and makes ``div2_clk`` and ``div4_clk`` inside. What is seen at the ports is specified in *Vivianite-RXE interface*, and the structure in *Vivianite-RXE plan*.
 
-The pins, clocks, timing models and spare cells below are those of route-13 (run U), read from its hand-off views, final database and final netlist. Route-13 is route-12's routed database (run T, RTL of a824a56) taken through the ECO stage with hold repair and the late SLVT swap, with the flow of 78b357a. The power, IR drop and wire length per layer are still route-12's, from its sign-off run at a10486e. Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
+The pins, clocks, timing models and spare cells below are those of route-13 (run U), read from its hand-off views, final database and final netlist. Route-13 is route-12's routed database (run T, RTL of a824a56) taken through the ECO stage with hold repair and the late SLVT swap, with the flow of 78b357a. The power, IR drop and wire length per layer are route-12's, from its sign-off run at a10486e. Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
 
 Views
 -----

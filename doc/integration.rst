@@ -141,7 +141,7 @@ Insertion delay is counted from the block's clock pin to the register and SRAM c
      - 426.4
      - 100.4
 
-The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-13 only ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps, at both corners. ``core_clk`` is over it by 23.7 ps at SS and 13.1 ps at FF, and ``scan_clk`` by 66.1 ps at SS and 20.4 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner, and the div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is a DMA data register at both corners). The latest sink of ``core_clk`` and of ``scan_clk`` is ``sqe_data[437]``, behind the SQE register's clock gate. Every clock misses its insertion delay at SS: ``core_clk`` by 235.1 ps, ``div2_clk`` by 93.1 ps and ``div4_clk`` by 127.9 ps. Every crossing is within 80 ps at both corners. The largest is ``div2_clk`` to ``core_clk`` at SS (63.1 ps, from ``page_push_addr[15]`` to a page register of the capsule unit). The insertion and skew entries of signoff/pending list these misses, with route-12's figures.
+The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-13 only ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps, at both corners. ``core_clk`` is over it by 23.7 ps at SS and 13.1 ps at FF, and ``scan_clk`` by 66.1 ps at SS and 20.4 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner, and the div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is a DMA data register at both corners). The latest sink of ``core_clk`` and of ``scan_clk`` is ``sqe_data[437]``, behind the SQE register's clock gate. Every clock misses its insertion delay at SS: ``core_clk`` by 235.1 ps, ``div2_clk`` by 93.1 ps and ``div4_clk`` by 127.9 ps. Every crossing is within 80 ps at both corners. The largest is ``div2_clk`` to ``core_clk`` at SS (63.1 ps, from ``page_push_addr[15]`` to a page register of the capsule unit). The insertion and skew entries of signoff/pending list these misses.
 
 The 12 SRAM clock pins are among the sinks, and their arrivals rest on the SRAMs' typical-only Liberty views, so they are estimates. None of them is the earliest or the latest sink of a clock in the table.
 

@@ -4,15 +4,15 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of route-13 (runs/route-13.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Release
 
-Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at a10486e, 6,724 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
+Release 1.4 is the design of route-13 (runs/route-13.rst): route-12's routed database (runs/route-12.rst, runs/cts-12.rst, RTL of a824a56) taken by `make handoff THREADS=10` through the ECO stage with its hold repair, now on by default, and the new late SLVT swap stage (flow of 78b357a), with its hand-off views under views/ (2a5cb11). It replaces release 1.3 (route-12), whose layout, clock tree and wires it keeps, with 487 delay cells and 25 repair cells routed in and 200 more cells swapped to SLVT. Against route-12 it meets hold at SS, brings hold at FF from -48.4 ps on 228 endpoints to -34.8 ps on 11 and the slew violations at SS from 103 to 29, with setup at -37.9 ps on 96 endpoints against -38.2 ps on 163. It is not signed off. @@SIGNOFF@@
 
 ## Targets and results
 
-Figures are route-12's unless a row names another run. Rows marked `signoff run` come from route-12's whole sign-off run at a10486e (runs/signoff.csv, runs/route-12.rst).
+Figures are route-13's unless a row names another run. Rows marked `signoff run` come from route-13's whole sign-off run at @@COMMIT@@ (runs/signoff.csv, runs/route-13.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,24 +22,24 @@ Figures are route-12's unless a row names another run. Rows marked `signoff run`
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
-| core_clk setup at SS after extraction | 0 | -38.2 ps (163 endpoints, TNS -2.06 ns) after the ECO stage's swap of 9,478 cells to SLVT, -185.0 ps before it | ECO stage, `signoff run` |
-| hold, every mode and corner, extracted | 0 | func SS -20.2 ps (13 endpoints), TT -36.1 ps (72), FF -48.4 ps (228); shift SS -27.5 ps (13), TT -36.1 ps (98), FF -48.4 ps (328); output hold met | ECO stage (SS, FF), `signoff run` |
-| slew and capacitance | Liberty's and the SDC's limits | 103 slew pins over at SS, 61 at TT, 54 at FF (worst 540 ps against 320); capacitance met | ECO stage, `signoff run` |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 482.0 to 584.5 ps at SS, skew 102.5 ps (92.0 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 512.5 ps, 548.3 ps (skew 33.9 and 31.0 ps) | same |
-| scan_clk skew | 80 ps | 145.1 ps at SS, 99.4 ps at FF | same |
+| core_clk setup at SS after extraction | 0 | -37.9 ps (96 endpoints, TNS -1.2 ns) after the late swap, -62.4 ps after the ECO stage's hold repair, -38.2 ps before it (route-12) | late swap stage, `signoff run` |
+| hold, every mode and corner, extracted | 0 | met at SS in both modes; FF -34.8 ps (11 endpoints) in both modes; @@TTHOLD@@; output hold met | late swap stage (SS, FF), `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 29 slew pins over at SS, @@TTSLEW@@, 11 at FF; capacitance met | late swap stage, `signoff run` |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 481.4 to 585.1 ps at SS, skew 103.7 ps (93.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 513.1 ps, 547.9 ps (skew 34.2 and 31.0 ps) | same |
+| scan_clk skew | 80 ps | 146.1 ps at SS, 100.4 ps at FF | same |
 | skew at crossing registers | 80 ps | every crossing within 80 ps at both corners | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (32.2 ps on core_clk at SS, 45.4 ps) | `signoff run` |
-| logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,172 in the final database with buffers, hold and tree cells | route-12 |
-| starting utilization | 50% | 49.58%, 58.25% placed and routed without fill | `make utilization` |
-| SLVT share | at most 32% | 11.08% (15,968 of 144,172 cells) | `make slvt-share` |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | @@CLOCKS@@ | `signoff run` |
+| logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,684 in the final database with buffers, hold and tree cells | route-13 |
+| starting utilization | 50% | 49.58%, 58.30% placed and routed without fill | `make utilization` |
+| SLVT share | at most 32% | 11.18% (16,175 of 144,684 cells) | `make slvt-share` |
 | scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
-| detailed-route markers | 0 | 0 after the fifth iteration | route-12 |
-| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.8 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
-| static IR drop | at most 3% per rail | 1.09% on VDD, 1.76% on VSS | `signoff run` |
+| detailed-route markers | 0 | 0 after the fifth iteration of the route and of the ECO route | route-12, route-13 |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | @@DRC@@ | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | @@OTHERS@@ | `signoff run` |
+| static IR drop | at most 3% per rail | @@IR@@ | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair reroutes the whole block and has not been seen to converge), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, the ECO stage's hold repair and route on the routed database, and the hand-off views of route-13. Open: setup (-37.9 ps at the header SRAMs' write data), hold at FF on 11 endpoints, 29 slew pins at SS, clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
@@ -73,4 +73,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` swaps cells on failing setup paths to SLVT on the routed database with its extracted parasitics, and with `ECO_HOLD=1` also repairs hold, slew and capacitance and routes the changes again, which stalled on route-9 and rerouted the whole block in its first iteration on route-10; it writes its before-and-after table to build/flow/reports/5_2_eco.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco`, `eco-late` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco` swaps cells on failing setup paths to SLVT on the routed database with its extracted parasitics, then repairs hold, slew and capacitance and routes the changes again (`ECO_HOLD=0` stops after the swap), and writes its before-and-after table to build/flow/reports/5_2_eco.txt; `eco-late` swaps the cells of the setup paths that the hold cells made fail, undoes any swap on a path that then fails hold at FF, and writes build/flow/reports/5_3_eco_late.txt), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -376,3 +376,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers
      - 58.25% with macros (144,172 cells, 11.08% SLVT)
      - route-12.rst
+   * - route-13
+     - a824a56, one slice
+     - run U: route-12's routed database through the ECO stage with hold repair (512 cells routed again) and a late SLVT swap (200 cells), finish, hand-off views, sign-off run (drc open and lvs failed on the ECO-routed wires; not the release)
+     - -62.4 after the hold repair, -37.9 after the late swap
+     - -2.25 after the hold repair, -1.2 after the late swap
+     - func and shift SS met, FF -34.8 (11)
+     - route-12's
+     - 0 router markers after the ECO route, 38,291 V1.M2.EN.2 deck markers
+     - 58.30% with macros (144,684 cells, 11.18% SLVT)
+     - route-13.rst

@@ -68,7 +68,7 @@ The ECO stage's comment on ECO_HOLD was rewritten when its default became 1. As 
 Sign-off
 --------
 
-``signoff run signoff/rxe.toml -j 13 --record`` ran on the views of 2a5cb11. When this record was written, after 6,493 s, every check but routing had reported: drc open, lvs failed, slack and electrical open, and the others passed (clocks, crossings, power, ir, sdc, exceptions and constrained among them); its verdict can be no better than SIGNOFF FAIL. Slack and electrical read what the late swap's check read: setup func SS -37.9 ps (96 endpoints), hold met at SS, -17.1 ps at TT on one endpoint, -34.8 ps at FF on 11, and 29, 15 and 11 slew pins over at SS, TT and FF. The layout checks failed:
+``signoff run signoff/rxe.toml -j 13 --record`` ran on the views of 2a5cb11. When this record was written, after 6,493 s, every check but routing had reported: drc open, lvs failed, slack and electrical open, and the others passed (clocks, crossings, power, ir, sdc, exceptions and constrained among them); its verdict can be no better than SIGNOFF FAIL. The run was then stopped, so routing never reported and runs/signoff.csv keeps route-12's figures. Slack and electrical read what the late swap's check read: setup func SS -37.9 ps (96 endpoints), hold met at SS, -17.1 ps at TT on one endpoint, -34.8 ps at FF on 11, and 29, 15 and 11 slew pins over at SS, TT and FF. The layout checks failed:
 
 .. code-block:: text
 

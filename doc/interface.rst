@@ -195,7 +195,7 @@ Payload bytes are written as 128-byte lines. Each DMA transfer carries one line 
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
-With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat. This holds when the DMA port carries no line of another PDU and ``toe_ready`` stays 1 from the edge that accepts the end of the PDU's header until the last line is accepted. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one.
+With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat. This holds when, from the edge that accepts the end of the PDU's header until its last line is accepted, the DMA port carries no line of another PDU and no firmware access to a context or tag entry is open (accepted and not yet answered), and ``toe_ready`` stays 1 from the edge that accepts the PDU's last beat until then. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one.
 
 Capsule port
 ------------

@@ -79,7 +79,7 @@ Sign-off
    FAIL  lvs          6 of 7 items passed, 4512 s
          fail gds/wires: the same 17 wires
 
-The markers spread over the whole die. The detailed router in the ECO route session wrote the wires of every net again, not only of the 975 nets that had lost theirs: of route-12's 145,253 nets only 68 come out identical in route-13's final DEF. The rewritten wires lack the M2 patch rectangles that the first route left at its via stacks, for example on ``_035766_``:
+The markers spread over the whole die. In route-13's final DEF every net's wires are written again, only 68 of route-12's 145,253 nets come out identical, and the wires lack the M2 patch rectangles that the router left at its via stacks, for example on ``_035766_``:
 
 .. code-block:: text
 
@@ -89,4 +89,17 @@ The markers spread over the whole die. The detailed router in the ECO route sess
               NEW M2 ( 480177 93105 ) RECT ( -23 -9 0 9 )  ;
    route-13   + ROUTED M1 ( 480177 93105 ) VIA12 VIA23 ( * 93267 ) VIA23 ( 479925 * ) VIA12 ;
 
-Without those rectangles the V1 cuts lose their M2 end-cap, which the router's own check, ended at 0 markers, does not see. The GDS stream also joined 20 short M2 path segments of the new wires with a warning, and 17 of those wires are missing from the GDS. A routed ECO therefore needs either a router run that keeps the untouched nets' wires and patches, or the patches restored afterwards. Neither was tried in this run.
+Without those rectangles the V1 cuts lose their M2 end-cap. The GDS stream also joined 20 short M2 path segments with a warning, and 17 of those wires are missing from the GDS.
+
+Cause, found afterwards by counting the patch rectangles (odb's wire decoder) in each database of the run's folder:
+
+.. code-block:: text
+
+   database                     nets with patches   patch rectangles
+   route-12 5_route.odb              96,542             264,401
+   route-13 5_2_eco_edit.odb         96,236             263,753
+   route-13 5_2_eco.odb              96,700             264,672
+   route-13 5_3_eco_late_swap.odb         0                   0
+   route-13 6_final.odb                   0                   0
+
+The ECO route kept the untouched nets: of the 145,185 nets that route-12's routed database and route-13's 5_2_eco.odb share, 144,630 have identical wires, and the rest are nets that the edit session unrouted or that the router moved beside them. The patches were lost in the late swap session, which extracted parasitics and then wrote its database: extraction rewrites the wires without the patches, as the finish stage's comment already said. The ECO route and its 0 router markers were not the cause. The ECO stage now swaps late in the same way but reads the parasitics that its check extracted and never writes a database from a session that extracted.

@@ -378,7 +378,7 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - route-12.rst
    * - route-13
      - a824a56, one slice
-     - run U: route-12's routed database through the ECO stage with hold repair (512 cells routed again) and a late SLVT swap (200 cells), finish, hand-off views, sign-off run (drc open and lvs failed on the ECO-routed wires; not the release)
+     - run U: route-12's routed database through the ECO stage with hold repair (512 cells routed again) and a late SLVT swap (200 cells), finish, hand-off views, sign-off run (drc open and lvs failed: the late swap session wrote its database after extraction, which dropped the router's patches; not the release)
      - -62.4 after the hold repair, -37.9 after the late swap
      - -2.25 after the hold repair, -1.2 after the late swap
      - func and shift SS met, FF -34.8 (11)

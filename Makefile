@@ -6,7 +6,7 @@ FLOW ?= build/flow
 TOP ?= rxe
 PARSE_SLICES ?= 1
 REPAIR ?= 1
-ECO_HOLD ?= 0
+ECO_HOLD ?= 1
 PLACE_DRIVEN ?= 1
 ROUTE_ITERATIONS ?= 24
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -65,13 +65,23 @@ route: global-route
 	  flow/route.tcl flow/report.tcl -- \
 	  env ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl
 
+# CLOCK EDITS
+# The clock tree edits of flow/eco_clock.tsv on the routed database, and the changed nets routed
+# again. The edit list names the instances of the database that it was written for.
+eco-clock: route
+	@$(STAGE) eco-clock $(FLOW)/5_2_clock.odb $(FLOW)/5_route.odb $(SETUP) flow/eco_setup.tcl flow/eco_clock.tcl \
+	  flow/eco_clock.tsv flow/eco_route.tcl -- \
+	  sh -c '$(OPENROAD) flow/eco_clock.tcl && env ECO_ROUTE_IN=5_2_clock_edit ECO_ROUTE_OUT=5_2_clock \
+	    ECO_ROUTE_LOG=$(FLOW)/logs/eco-clock.log $(OPENROAD) flow/eco_route.tcl'
+
 # ECO
 # Cells on failing setup paths swapped to SLVT on the routed database with its extracted
 # parasitics, in sessions of one corner and mode each, which flow/eco.tcl runs in turn. With
-# ECO_HOLD=1, hold, slew and capacitance are repaired as well and the changed nets routed again.
-eco: route
-	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_route.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
-	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl -- \
+# ECO_HOLD=1, hold, slew and capacitance are repaired as well, the changed nets routed again, and
+# the paths that the delay cells made fail swapped too.
+eco: eco-clock
+	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_2_clock.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
+	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_revert.tcl -- \
 	  env ECO_HOLD=$(ECO_HOLD) tclsh flow/eco.tcl
 
 # FINISHING

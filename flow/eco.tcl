@@ -39,39 +39,56 @@ proc figures {name} {
 }
 
 # BEFORE
+# The routed database with the clock edits of the eco-clock stage
 set before 5_2_eco_before
-check $before $flow_dir/5_route.odb $flow_dir/$before.spef
+check $before $flow_dir/5_2_clock.odb $flow_dir/$before.spef
 
 # SETUP BY FLAVOUR
 # The swapped cells keep their layout, so the swapped database is timed on the same parasitics.
-close [session swap flow/eco_swap.tcl \
-  [list ECO_LABEL $before ECO_DB $flow_dir/5_route.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]]
+close [session swap flow/eco_swap.tcl [list ECO_LABEL $before ECO_DB $flow_dir/5_2_clock.odb \
+  ECO_SPEF $flow_dir/$before.spef ECO_SWAP_OUT 5_2_eco_swap ECO_SWAP_KEEP "" THREADS $threads]]
 set swapped 5_2_eco_swapped
 check $swapped $flow_dir/5_2_eco_swap.odb $flow_dir/$before.spef 0
+set labels [list $before $swapped]
 
 # HOLD PLAN AT THE FAST CORNER, EDITS AT THE SLOW ONE
-# Off by default. On route-9 the route session's detailed route stalled at 2,775 markers from
-# its third to its tenth iteration after the 3,220 hold and repair cells, so the swapped
-# database, whose wires are untouched, is the stage's output.
+# With ECO_HOLD=0 the swapped database, whose wires are untouched, is the stage's output.
 if {$::env(ECO_HOLD)} {
   set database [list ECO_LABEL $swapped ECO_DB $flow_dir/5_2_eco_swap.odb ECO_SPEF $flow_dir/$before.spef THREADS $threads]
   close [session hold flow/eco_hold.tcl $database]
   close [session edit flow/eco_edit.tcl $database]
-  close [session route flow/eco_route.tcl $database]
+  close [session route flow/eco_route.tcl [concat $database ECO_ROUTE_IN 5_2_eco_edit ECO_ROUTE_OUT 5_2_eco_route \
+    ECO_ROUTE_LOG $flow_dir/logs/eco_route.log]]
+  set routed 5_2_eco_route
+  check $routed $flow_dir/5_2_eco_route.odb $flow_dir/$routed.spef
+
+  # LATE SWAP
+  # The delay cells lengthen paths whose cells the first swap left in LVT. Those cells go to
+  # SLVT too, the delay cells and the clock network excepted, and a swapped cell on a path that
+  # fails hold at the fast corner goes back. Only masters change, so the routed database's
+  # extraction serves every session; the database is never written from a session that
+  # extracted, because extraction drops the router's patch rectangles (route-13 lost them so).
+  set spef $flow_dir/$routed.spef
+  close [session late_swap flow/eco_swap.tcl [list ECO_LABEL $routed ECO_DB $flow_dir/5_2_eco_route.odb \
+    ECO_SPEF $spef ECO_SWAP_OUT 5_2_eco_late ECO_SWAP_KEEP HB* THREADS $threads]]
+  close [session revert_func flow/eco_revert.tcl [list ECO_DB $flow_dir/5_2_eco_late.odb ECO_SPEF $spef \
+    ECO_MODE func ECO_SWAP_TABLE $flow_dir/5_2_eco_late_swapped.tsv ECO_OUT $flow_dir/5_2_eco_revert_func.odb]]
+  close [session revert_shift flow/eco_revert.tcl [list ECO_DB $flow_dir/5_2_eco_revert_func.odb ECO_SPEF $spef \
+    ECO_MODE shift ECO_SWAP_TABLE $flow_dir/5_2_eco_late_swapped.tsv ECO_OUT $flow_dir/5_2_eco.odb]]
   set after 5_2_eco
-  check $after $flow_dir/5_2_eco.odb $flow_dir/$after.spef
+  check $after $flow_dir/5_2_eco.odb $spef 0
+  lappend labels $routed $after
 } else {
   file copy -force $flow_dir/5_2_eco_swap.odb $flow_dir/5_2_eco.odb
-  set after $swapped
 }
 
 # SUMMARY
 # Setup counts register and port endpoints together. Times in ps, except TNS in ns.
 set summary [open $flow_dir/reports/5_2_eco.txt w]
-puts $summary [format "%-6s %-6s %-22s %12s %12s %12s" corner mode figure before swapped after]
+puts $summary [format "%-6s %-6s %-22s %s" corner mode figure [join [lmap label $labels {format %16s $label}] ""]]
 foreach {corner mode} {SS func SS shift FF func FF shift} {
   set rows {}
-  foreach label [list $before $swapped $after] {
+  foreach label $labels {
     set values [figures ${label}_${corner}_$mode]
     dict set rows "setup WNS" $label [expr {min([dict get $values setup_wns], [dict get $values output_setup_wns])}]
     dict set rows "setup TNS (ns)" $label [format %.2f [expr {([dict get $values setup_tns] + [dict get $values output_setup_tns]) / 1000.0}]]
@@ -84,8 +101,7 @@ foreach {corner mode} {SS func SS shift FF func FF shift} {
     dict set rows "capacitance violations" $label [dict get $values capacitance]
   }
   dict for {figure values} $rows {
-    puts $summary [format "%-6s %-6s %-22s %12s %12s %12s" $corner $mode $figure [dict get $values $before] \
-      [dict get $values $swapped] [dict get $values $after]]
+    puts $summary [format "%-6s %-6s %-22s %s" $corner $mode $figure [join [lmap label $labels {format %16s [dict get $values $label]}] ""]]
   }
 }
 close $summary

@@ -45,52 +45,99 @@ proc room {name} {
 
 
 # WHERE THE DELAY GOES
-# At the endpoint where its setup slack leaves room. Otherwise at the pin nearest the endpoint,
-# along the fast corner's shortest path to it, whose own setup slack leaves room, since the long
-# paths to a register often share only its last gates with the short one. Failing both, the pin
-# with the most room takes what it allows. Output ports are never the target, so that every
-# port keeps its buffer: the delay goes in front of that buffer.
+# At the endpoint where its setup slack leaves room. Otherwise on each failing path to it at the
+# fast corner, one path per startpoint, since the long paths to a register often share only its
+# last gates with the short ones: a path that the delay already planned on its pins does not
+# cover gets it at the pin nearest the endpoint whose own setup slack leaves room, or failing
+# that at the pin with the most room, as much as that allows. Planned for the shortest path
+# alone, route-13 left 11 endpoints failing on another startpoint's path. An endpoint whose
+# need comes from another corner or mode, with no failing path here, takes the shortest path.
+# Output ports are never the target, so that every port keeps its buffer: the delay goes in
+# front of that buffer.
 set plan [dict create]
 set upstream 0
 set limited {}
+proc covered {path_pins planned} {
+  set sum 0.0
+  foreach pin $path_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $planned $name]} {
+      set sum [expr {$sum + [dict get $planned $name]}]
+    }
+  }
+  return $sum
+}
 dict for {name need} $needs {
   set pin [sta_pin $name]
-  set target ""
-  set best -1e9
-  if {[data_input $pin]} {
-    set target $name
-    set best [room $name]
-  }
-  if {$best < $need} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
-      foreach point [lrange [get_property $path points] 0 end-1] {
-        lappend pins [get_property $point pin]
-      }
+  if {[data_input $pin] && [room $name] >= $need} {
+    if {![dict exists $plan $name] || [dict get $plan $name] < $need} {
+      dict set plan $name $need
     }
+    continue
+  }
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 50 -endpoint_path_count 50 \
+    -unique_paths_to_endpoint -slack_max $hold_margin]
+  set path_needs {}
+  foreach path $paths {
+    lappend path_needs [list $path [expr {$hold_margin - [get_property $path slack]}]]
+  }
+  if {![llength $path_needs]} {
+    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+      lappend path_needs [list $path $need]
+    }
+  }
+  # The endpoint's need may come from another corner or mode and exceed its worst path here: each
+  # path then takes the difference too.
+  set worst [tcl::mathfunc::max {*}[lmap item $path_needs {lindex $item 1}]]
+  if {$need > $worst} {
+    set path_needs [lmap item $path_needs {list [lindex $item 0] [expr {[lindex $item 1] + $need - $worst}]}]
+  }
+  set planned [dict create]
+  set reason ""
+  foreach item $path_needs {
+    lassign $item path path_need
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    set rest [expr {$path_need - [covered $pins $planned]}]
+    if {$rest <= 0.0} continue
+    set target ""
+    set best -1e9
     foreach candidate [lreverse $pins] {
       if {![data_input $candidate]} continue
-      set candidate_room [room [get_full_name $candidate]]
+      set candidate_room [expr {[room [get_full_name $candidate]] - [covered [list $candidate] $planned]}]
       if {$candidate_room > $best} {
         set target [get_full_name $candidate]
         set best $candidate_room
       }
-      if {$best >= $need} break
+      if {$best >= $rest} break
     }
-    if {$target ne $name} {
-      incr upstream
+    if {$target eq ""} {
+      set reason "no data input on its path"
+      continue
+    }
+    if {$best < $rest} {
+      set reason [format "%.1f ps of room at %s" $best $target]
+      set rest $best
+    }
+    if {$rest > 0.0} {
+      if {![dict exists $planned $target]} {
+        dict set planned $target 0.0
+      }
+      dict set planned $target [expr {[dict get $planned $target] + $rest}]
     }
   }
-  if {$target eq ""} {
-    lappend limited $name [format %.1f $need] "no data input on its path"
-    continue
+  if {$reason ne ""} {
+    lappend limited $name [format %.1f $need] $reason
   }
-  if {$best < $need} {
-    lappend limited $name [format %.1f $need] [format "%.1f ps of room at %s" $best $target]
-    set need $best
+  if {[llength [lsearch -all -inline -not -exact [dict keys $planned] $name]]} {
+    incr upstream
   }
-  if {$need > 0.0 && (![dict exists $plan $target] || [dict get $plan $target] < $need)} {
-    dict set plan $target $need
+  dict for {target delay} $planned {
+    if {![dict exists $plan $target] || [dict get $plan $target] < $delay} {
+      dict set plan $target $delay
+    }
   }
 }
 

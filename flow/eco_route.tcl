@@ -1,6 +1,11 @@
-source flow/setup.tcl
+source flow/eco_setup.tcl
 
-read_db $flow_dir/5_2_eco_edit.odb
+# The database in and out, and the session's log, which the DRT-1231 retry reads: the ECO stage's
+# by default, the clock edits' when they are set.
+set route_in [expr {[info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "5_2_eco_edit"}]
+set route_out [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "5_2_eco_route"}]
+set route_log [expr {[info exists ::env(ECO_ROUTE_LOG)] ? $::env(ECO_ROUTE_LOG) : "$flow_dir/logs/eco_route.log"}]
+read_db $flow_dir/$route_in.odb
 set_routing_layers -signal $min_global_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -9,7 +14,7 @@ set block [ord::get_db_block]
 # via or pin on M4 and M5 the router leaves shapes that are not (82 markers after iteration 24
 # of route-9, all on trunk nets). Such a net keeps the double spacing, takes the default width
 # and is routed again.
-set report [open [stage_report 5_2_eco_route.txt] w]
+set report [open [stage_report $route_out.txt] w]
 set marked [dict create]
 set drc_before [stage_report 5_route_drc.rpt]
 if {[file exists $drc_before]} {
@@ -41,7 +46,7 @@ puts $report "[dict size $marked] trunk nets with markers routed again with doub
 # converging can be read while it runs. The router takes every net without a wire. On a routed block it can stop with DRT-1231, a pin
 # without an access point, on a net that the edits did not touch. The wire of each net named in
 # the message is then destroyed as well, and the router runs again.
-set drc_report [stage_report 5_2_eco_drc.rpt]
+set drc_report [stage_report ${route_out}_drc.rpt]
 set routed 0
 for {set round 1} {$round <= 3} {incr round} {
   if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
@@ -54,7 +59,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   # The error carries only its code. The pin is named in the router's message, in this
   # session's log, escaped as the database names it.
-  set channel [open $flow_dir/logs/eco_route.log]
+  set channel [open $route_log]
   set text [read $channel]
   close $channel
   set nets {}
@@ -101,7 +106,5 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 close $report
-set channel [open [stage_report 5_2_eco_route.txt]]
-puts [read $channel]
-close $channel
-write_db $flow_dir/5_2_eco.odb
+show_report [stage_report $route_out.txt]
+write_db $flow_dir/$route_out.odb

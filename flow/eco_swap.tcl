@@ -3,8 +3,14 @@ source flow/eco_setup.tcl
 # SLOW CORNER, FUNCTIONAL MODE
 # Cells on failing setup paths are swapped to the SLVT flavour of the same cell. The flavours
 # share their layout apart from the implant, so the routed wires and the extracted parasitics
-# stay valid and no net is routed again.
+# stay valid and no net is routed again. The session runs twice in the ECO stage: on the routed
+# database, and again after the hold repair, whose delay cells lengthen paths that the first
+# swap left alone because they met timing then. The second keeps the delay cells (ECO_SWAP_KEEP)
+# and writes each swapped cell's old master, so that a swap on a path that fails hold at the
+# fast corner can be undone (flow/eco_revert.tcl).
 set label $::env(ECO_LABEL)
+set output $::env(ECO_SWAP_OUT)
+set keep [expr {[info exists ::env(ECO_SWAP_KEEP)] ? $::env(ECO_SWAP_KEEP) : ""}]
 read_corner SS $::env(ECO_DB) $::env(ECO_SPEF) func
 set block [ord::get_db_block]
 set database [ord::get_db]
@@ -42,7 +48,8 @@ proc slvt_master {inst} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> cell flavor]} {
     return ""
   }
-  if {[string match ICG* $cell]} {
+  global keep
+  if {[string match ICG* $cell] || ($keep ne "" && [string match $keep $cell])} {
     return ""
   }
   set master [$database findMaster ${cell}_ASAP7_75t_SL]
@@ -55,10 +62,11 @@ proc slvt_master {inst} {
 # SWAP ROUNDS
 # Each round takes the worst path to every failing endpoint, worst first, and swaps every cell
 # on it that can be swapped, until the budget is spent.
-set report [open [stage_report 5_2_eco_swap.txt] w]
+set report [open [stage_report $output.txt] w]
 puts $report [format "before: setup WNS %.1f ps, TNS %.1f ns; %d of %d cells SLVT, budget %d swaps" \
   [worst_slack -max] [expr {[total_negative_slack -max] / 1000.0}] $slvt $cells $swap_budget]
 set swapped 0
+set old_masters {}
 for {set round 1} {$round <= 6 && $swapped < $swap_budget} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} break
@@ -71,6 +79,7 @@ for {set round 1} {$round <= 6 && $swapped < $swap_budget} {incr round} {
       if {[dict exists $held $inst]} continue
       set master [slvt_master $inst]
       if {$master eq ""} continue
+      lappend old_masters [$inst getName] [[$inst getMaster] getName]
       $inst swapMaster $master
       incr swapped
       if {$swapped >= $swap_budget} break
@@ -85,5 +94,10 @@ for {set round 1} {$round <= 6 && $swapped < $swap_budget} {incr round} {
 puts $report [format "after: %d cells swapped, %d of %d cells SLVT (%.1f%%)" $swapped [expr {$slvt + $swapped}] $cells \
   [expr {100.0 * ($slvt + $swapped) / $cells}]]
 close $report
-show_report [stage_report 5_2_eco_swap.txt]
-write_db $flow_dir/5_2_eco_swap.odb
+show_report [stage_report $output.txt]
+set channel [open $flow_dir/${output}_swapped.tsv w]
+foreach {name master} $old_masters {
+  puts $channel "$name\t$master"
+}
+close $channel
+write_db $flow_dir/$output.odb

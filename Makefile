@@ -81,7 +81,8 @@ eco-clock: route
 # the paths that the delay cells made fail swapped too.
 eco: eco-clock
 	@$(STAGE) eco $(FLOW)/5_2_eco.odb $(FLOW)/5_2_clock.odb $(SETUP) flow/eco.tcl flow/eco_setup.tcl \
-	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_revert.tcl -- \
+	  flow/eco_check.tcl flow/eco_hold.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_revert.tcl \
+	  flow/eco_trim.tcl flow/eco_trim.tsv -- \
 	  env ECO_HOLD=$(ECO_HOLD) tclsh flow/eco.tcl
 
 # FINISHING

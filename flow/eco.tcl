@@ -38,14 +38,18 @@ proc figures {name} {
   return $values
 }
 
+# CLOCK CELL FLAVOURS
+# The routed database with the clock edits of the eco-clock stage, with some clock cells in
+# another flavour (flow/eco_trim.tsv)
+close [session trim flow/eco_trim.tcl {}]
+
 # BEFORE
-# The routed database with the clock edits of the eco-clock stage
 set before 5_2_eco_before
-check $before $flow_dir/5_2_clock.odb $flow_dir/$before.spef
+check $before $flow_dir/5_2_clock_trim.odb $flow_dir/$before.spef
 
 # SETUP BY FLAVOUR
 # The swapped cells keep their layout, so the swapped database is timed on the same parasitics.
-close [session swap flow/eco_swap.tcl [list ECO_LABEL $before ECO_DB $flow_dir/5_2_clock.odb \
+close [session swap flow/eco_swap.tcl [list ECO_LABEL $before ECO_DB $flow_dir/5_2_clock_trim.odb \
   ECO_SPEF $flow_dir/$before.spef ECO_SWAP_OUT 5_2_eco_swap ECO_SWAP_KEEP "" THREADS $threads]]
 set swapped 5_2_eco_swapped
 check $swapped $flow_dir/5_2_eco_swap.odb $flow_dir/$before.spef 0

@@ -256,6 +256,16 @@ if {$mode eq "func"} {
     }
   }
 }
+# Every crossing pair with its skew, for scripts/clock_eco/plan.py, when CLOCK_PAIRS names a file
+if {[info exists ::env(CLOCK_PAIRS)] && [info exists pairs]} {
+  set dump [open $::env(CLOCK_PAIRS) w]
+  dict for {direction items} $pairs {
+    dict for {pair skew} $items {
+      puts $dump "$direction\t[lindex $pair 0]\t[lindex $pair 1]\t$skew"
+    }
+  }
+  close $dump
+}
 close $report
 
 foreach failure $failures {

@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -85,6 +85,12 @@ eco: eco-clock
 	  flow/eco_trim.tcl flow/eco_trim.tsv -- \
 	  env ECO_HOLD=$(ECO_HOLD) tclsh flow/eco.tcl
 
+# ROUTER MARKERS
+# The nets at the markers that the ECO route left are routed again (flow/eco_fix.tcl).
+eco-fix: eco
+	@$(STAGE) eco-fix $(FLOW)/5_2_eco_fixed.odb $(FLOW)/5_2_eco.odb $(SETUP) flow/eco_setup.tcl flow/eco_fix.tcl -- \
+	  $(OPENROAD) flow/eco_fix.tcl
+
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file
 # made for this folder, since the LEF paths in it count from the DEF's folder.
@@ -100,8 +106,8 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: eco
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco.odb $(SETUP) \
+finish: eco-fix
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_fixed.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

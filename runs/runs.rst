@@ -386,3 +386,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers after the ECO route, 38,291 V1.M2.EN.2 deck markers
      - 58.30% with macros (144,684 cells, 11.18% SLVT)
      - route-13.rst
+   * - route-14
+     - a824a56, one slice
+     - run V: route-12's routed database with clock edits (42 delay buffers removed, a repeater, eco-clock stage) and clock cell flavours, the ECO stage with hold repair planned per startpoint and a late swap; eco-fix, finish, views and sign-off not yet run
+     - -33.6 after the first swap, -32.9 after the hold repair and the late swap
+     - -1.50 after the first swap, -1.50 at the end
+     - met in func and shift at SS and FF
+     - route-12's
+     - 0 after the clock route; 60 after the ECO route
+     - not yet measured
+     - route-14.rst

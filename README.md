@@ -8,7 +8,7 @@ The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a
 
 ## Release
 
-Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at a10486e, 6,724 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv. A later run, route-13 (runs/route-13.rst), took this routed database through the ECO stage's hold repair and a late SLVT swap: hold at FF -34.8 ps on 11 endpoints, 29 slew pins and setup -37.9 ps. Its ECO route wrote every net's wires again without their M2 patches, so its GDS fails the kit's deck (38,291 V1 enclosure markers) and the LVS wire check, and it is not released.
+Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at a10486e, 6,724 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv. A later run, route-13 (runs/route-13.rst), took this routed database through the ECO stage's hold repair and a late SLVT swap: hold at FF -34.8 ps on 11 endpoints, 29 slew pins and setup -37.9 ps. Its late swap session wrote its database after extracting parasitics, which drops the router's M2 patches, so its GDS fails the kit's deck (38,291 V1 enclosure markers) and the LVS wire check, and it is not released. Route-14 (runs/route-14.rst) edits the clock tree of route-12's routed database (flow/eco_clock.tsv, flow/eco_trim.tsv) and repairs hold on it. On the ECO stage's extraction its clock report reads `core_clk` 411.9 to 487.9 ps at SS (skew 76.0 ps, 68.3 ps at FF), `div2_clk` up to 435.8 ps, `div4_clk` up to 516.8 ps, every crossing within 80 ps and `scan_clk` skew 132.9 ps at SS and 82.2 ps at FF, and its timing reads setup -32.9 ps on 122 endpoints (TNS -1.50 ns), hold met in both modes at SS and FF, and 28 and 11 slew pins at SS and FF. Its ECO route left 60 router markers, which the eco-fix stage routes again; its finish, hand-off views, own checks and sign-off had not run when this was written, so it is not released.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Figures are route-12's unless a row names another run. Rows marked `signoff run`
 | LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.8 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
 | static IR drop | at most 3% per rail | 1.09% on VDD, 1.76% on VSS | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the routed database (the ECO stage's hold repair rewrites every net's wires without their M2 patches), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the released database (route-14 repairs them, and is not finished), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 

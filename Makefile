@@ -86,10 +86,13 @@ eco: eco-clock
 	  env ECO_HOLD=$(ECO_HOLD) tclsh flow/eco.tcl
 
 # ROUTER MARKERS
-# The nets at the markers that the ECO route left are routed again (flow/eco_fix.tcl).
+# The nets at the markers that the ECO route left lose their wires (flow/eco_fix.tcl) and are
+# routed again (flow/eco_route.tcl).
 eco-fix: eco
-	@$(STAGE) eco-fix $(FLOW)/5_2_eco_fixed.odb $(FLOW)/5_2_eco.odb $(SETUP) flow/eco_setup.tcl flow/eco_fix.tcl -- \
-	  $(OPENROAD) flow/eco_fix.tcl
+	@$(STAGE) eco-fix $(FLOW)/5_2_eco_fixed.odb $(FLOW)/5_2_eco.odb $(SETUP) flow/eco_setup.tcl flow/eco_fix.tcl \
+	  flow/eco_route.tcl -- \
+	  sh -c '$(OPENROAD) flow/eco_fix.tcl && env ECO_ROUTE_IN=5_2_eco_unrouted ECO_ROUTE_OUT=5_2_eco_fixed \
+	    ECO_ROUTE_LOG=$(FLOW)/logs/eco-fix.log $(OPENROAD) flow/eco_route.tcl'
 
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file

@@ -83,4 +83,9 @@ The first swap changed 11,070 cells. The hold plan asked 413 pins for 3,265 ps a
 
 The ECO route stopped in its second iteration with DRT-1231 (no access point for ``lines_closed[5]$_SDFF_PP0_/SE``). The session destroyed that net's wire and ran the router again from the start, whose iterations read 2,137, 131, 116, 63 and then 60 markers from the fourth to the 64th iteration (26 metal spacing, 25 shorts, 5 cut spacing, 4 end-of-line, spread over the block). Each routing round took about 45 minutes with a peak of 47.8 GB and about 10 GB of swap. The timing above was read on that database, markers and all.
 
-Open when this record was written: the new eco-fix stage (flow/eco_fix.tcl), which routes again every net that those markers name, was running, and finish, the hand-off views, the own checks and the sign-off had not run on this run. Route-12 stays the release.
+Router markers (eco-fix)
+------------------------
+
+The eco-fix stage destroys the wires of every signal net that those markers name and routes them again. Its first form ran the router in its own session: iteration 0 read 1,165 markers and iteration 1 33, and in iteration 2 the router stopped with DRT-1231 (no access point for ``sqe_data[464]$_DFF_P_/SE``), which that session did not retry. The stage now only unroutes those nets and hands the database to the ECO stage's route session (flow/eco_route.tcl), which destroys the wire of a net named by DRT-1231 and runs again.
+
+Open when this record was written: the eco-fix stage's second form was running, and finish, the hand-off views, the own checks and the sign-off had not run on this run. Route-12 stays the release.

@@ -88,4 +88,6 @@ Router markers (eco-fix)
 
 The eco-fix stage destroys the wires of every signal net that those markers name and routes them again. Its first form ran the router in its own session: iteration 0 read 1,165 markers and iteration 1 33, and in iteration 2 the router stopped with DRT-1231 (no access point for ``sqe_data[464]$_DFF_P_/SE``), which that session did not retry. The stage now only unroutes those nets and hands the database to the ECO stage's route session (flow/eco_route.tcl), which destroys the wire of a net named by DRT-1231 and runs again.
 
-Open when this record was written: the eco-fix stage's second form was running, and finish, the hand-off views, the own checks and the sign-off had not run on this run. Route-12 stays the release.
+The second form read the same 1,165 and 33 markers and stopped in iteration 2 with DRT-1231 on the same pin, ``sqe_data[464]$_DFF_P_/SE``, so the route session destroyed the wire of that pin's net and started the router again. The repeat at the same pin suggests a cell placed beside that register by the hold repair; it has not been looked at.
+
+Open when this record was written: that second round was running, and finish, the hand-off views, the own checks and the sign-off had not run on this run. Route-12 stays the release.

@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix eco-fix-2 finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -94,6 +94,15 @@ eco-fix: eco
 	  sh -c '$(OPENROAD) flow/eco_fix.tcl && env ECO_ROUTE_IN=5_2_eco_unrouted ECO_ROUTE_OUT=5_2_eco_fixed \
 	    ECO_ROUTE_LOG=$(FLOW)/logs/eco-fix.log $(OPENROAD) flow/eco_route.tcl'
 
+# The second round takes the first round's markers and the nets within 0.3 um of them.
+eco-fix-2: eco-fix
+	@$(STAGE) eco-fix-2 $(FLOW)/5_2_eco_fixed_2.odb $(FLOW)/5_2_eco_fixed.odb $(SETUP) flow/eco_setup.tcl \
+	  flow/eco_fix.tcl flow/eco_route.tcl -- \
+	  sh -c 'env ECO_FIX_IN=5_2_eco_fixed ECO_FIX_MARKERS=5_2_eco_fixed_drc.rpt ECO_FIX_OUT=5_2_eco_unrouted_2 \
+	    ECO_FIX_REPORT=5_2_eco_fix_2.txt ECO_FIX_HALO=0.3 $(OPENROAD) flow/eco_fix.tcl && \
+	    env ECO_ROUTE_IN=5_2_eco_unrouted_2 ECO_ROUTE_OUT=5_2_eco_fixed_2 \
+	    ECO_ROUTE_LOG=$(FLOW)/logs/eco-fix-2.log $(OPENROAD) flow/eco_route.tcl'
+
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file
 # made for this folder, since the LEF paths in it count from the DEF's folder.
@@ -109,8 +118,8 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: eco-fix
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_fixed.odb $(SETUP) \
+finish: eco-fix-2
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_fixed_2.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix eco-fix-2 finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix eco-fix-2 eco-skew finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -103,6 +103,13 @@ eco-fix-2: eco-fix
 	    env ECO_ROUTE_IN=5_2_eco_unrouted_2 ECO_ROUTE_OUT=5_2_eco_fixed_2 \
 	    ECO_ROUTE_LOG=$(FLOW)/logs/eco-fix-2.log $(OPENROAD) flow/eco_route.tcl'
 
+# Flavour swaps on the rerouted database, for the last setup paths (flow/eco_skew.tsv)
+eco-skew: eco-fix-2
+	@$(STAGE) eco-skew $(FLOW)/5_2_eco_skew.odb $(FLOW)/5_2_eco_fixed_2.odb $(SETUP) flow/eco_trim.tcl \
+	  flow/eco_skew.tsv -- \
+	  env ECO_TRIM_IN=5_2_eco_fixed_2 ECO_TRIM_LIST=flow/eco_skew.tsv ECO_TRIM_OUT=5_2_eco_skew \
+	  $(OPENROAD) flow/eco_trim.tcl
+
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file
 # made for this folder, since the LEF paths in it count from the DEF's folder.
@@ -118,8 +125,8 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: eco-fix-2
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_fixed_2.odb $(SETUP) \
+finish: eco-skew
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_skew.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

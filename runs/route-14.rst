@@ -1,7 +1,7 @@
 Fourteenth route, run V
 =======================
 
-Run V takes route-12's routed database (run T, RTL of a824a56) through clock tree edits, the ECO stage with its hold repair and late SLVT swap, finish and the hand-off views, at ten threads in a copy of run T's flow folder, with the flow of 288703e. Every stage up to detailed routing was up to date there, so placement, the tree as built and the routed wires before the edits are route-12's (runs/cts-12.rst, runs/route-12.rst).
+Run V takes route-12's routed database (run T, RTL of a824a56) through clock tree edits, the ECO stage with its hold repair and late SLVT swap, two rounds of rerouting at router markers, one flavour swap, finish, the hand-off views and a sign-off run, at ten threads in a copy of run T's flow folder. The eco-clock stage ran with the flow of 288703e, the ECO stage with that of 0c0c273 and the later stages with those of 2bd6555, fa33799 and 0aaa418; the flow of 0aaa418 builds the release. Every stage up to detailed routing was up to date there, so placement, the tree as built and the routed wires before the edits are route-12's (runs/cts-12.rst, runs/route-12.rst).
 
 What route-12's tree carried
 ----------------------------
@@ -83,11 +83,66 @@ The first swap changed 11,070 cells. The hold plan asked 413 pins for 3,265 ps a
 
 The ECO route stopped in its second iteration with DRT-1231 (no access point for ``lines_closed[5]$_SDFF_PP0_/SE``). The session destroyed that net's wire and ran the router again from the start, whose iterations read 2,137, 131, 116, 63 and then 60 markers from the fourth to the 64th iteration (26 metal spacing, 25 shorts, 5 cut spacing, 4 end-of-line, spread over the block). Each routing round took about 45 minutes with a peak of 47.8 GB and about 10 GB of swap. The timing above was read on that database, markers and all.
 
-Router markers (eco-fix)
-------------------------
+Router markers (eco-fix, eco-fix-2)
+-----------------------------------
 
-The eco-fix stage destroys the wires of every signal net that those markers name and routes them again. Its first form ran the router in its own session: iteration 0 read 1,165 markers and iteration 1 33, and in iteration 2 the router stopped with DRT-1231 (no access point for ``sqe_data[464]$_DFF_P_/SE``), which that session did not retry. The stage now only unroutes those nets and hands the database to the ECO stage's route session (flow/eco_route.tcl), which destroys the wire of a net named by DRT-1231 and runs again.
+The eco-fix stage destroys the wires of every signal net that those markers name (68 nets) and routes them again in the ECO stage's route session (flow/eco_route.tcl). Iteration 0 read 1,165 markers and iteration 1 33, and in iteration 2 the router stopped with DRT-1231 (no access point for ``sqe_data[464]$_DFF_P_/SE``). A first form of the stage, with a route session of its own and no retry, stopped there; the register kept its place and went to SLVT in the swaps, and why the router found no access point was not found out. The route session destroyed the wire of that pin's scan-enable net (74 pins) and ran the router again, which routed the pin and then held 28 markers from iteration 3 to iteration 63:
 
-The second form read the same 1,165 and 33 markers and stopped in iteration 2 with DRT-1231 on the same pin, ``sqe_data[464]$_DFF_P_/SE``, so the route session destroyed the wire of that pin's net and started the router again. The repeat at the same pin suggests a cell placed beside that register by the hold repair; it has not been looked at.
+.. code-block:: text
 
-Open when this record was written: that second round was running, and finish, the hand-off views, the own checks and the sign-off had not run on this run. Route-12 stays the release.
+   round   iterations                 markers
+   1       0, 1, stop in 2            1,165, 33, DRT-1231
+   2       0, 1, 2, 3 ... 63          1,221, 66, 45, 28 ... 28
+
+Three of the 28 were V5 cut spacing markers within one net (``net29692``, ``net29693``, ``_082915_``), at the same places as before the stage, so a round on the marked nets alone was not expected to clear them. The stage took 5,210 s.
+
+The eco-fix-2 stage reads that database and its markers, and flow/eco_fix.tcl with ECO_FIX_HALO of 0.3 um also destroys the wire of every signal net with a path on a marker's layer within 0.3 um of it: 25 marked nets and 162 neighbours. The router then reached no marker in iteration 5 (2,218, 76, 57, 4, 4, 0 from iteration 0), in 34.9 minutes with a peak of 47.7 GB, and no DRT-1231. The stage took about 46 minutes.
+
+Last setup path (eco-skew)
+--------------------------
+
+The worst setup path of the ECO stage's table, ``open_select[3]`` to ``open_select[28]`` (-32.9 ps, every cell SLVT), is captured 92 ps before it is launched, and its last net (``place16205``, five loads) adds 55.6 ps of wire delay. In analysis sessions on 5_2_eco.odb with 5_2_eco_route.spef, its capture leaf ``clkbuf_leaf_4_clknet_trunk_2_regs`` in RVT took that endpoint out of the worst, to a worst of -31.3 ps (``sqe_data[444]``) on the same 122 endpoints and a TNS of -1.49 ns, with hold met in func and shift at SS and FF as before. The eco-skew stage makes that swap (flow/eco_skew.tsv) on the eco-fix-2 database, and finish reads its output.
+
+Finish and hand-off
+-------------------
+
+finish (336 s) read the eco-skew database, and ``make handoff`` built the views from it (about 15 minutes), which ``make views`` copied under views/ (166d708); the LEF and both SDCs are unchanged. The hand-off clock report, on the final database with the hand-off SPEF:
+
+.. code-block:: text
+
+   clock        sinks      min     mean      max     skew   (SS)        min     max    skew   (FF)
+   core_clk     22308    414.0    445.8    488.1     74.1               279.2   352.7    73.5
+   div2_clk       310    411.3    421.0    434.0     22.7               281.8   309.8    28.1
+   div4_clk      1217    451.3    484.8    517.0     65.8               315.3   374.1    58.9
+   scan_clk     23835    401.9    469.5    533.1    131.2               291.9   372.5    80.6
+
+   crossing               SS min    SS max    FF min    FF max
+   core_clk -> div2_clk    -61.7     -27.1     -57.4      -7.6
+   div2_clk -> core_clk     -0.7      68.4     -10.5      58.1
+   core_clk -> div4_clk    -21.0      60.5       0.2      73.2
+   div4_clk -> core_clk    -56.3      16.0     -45.0      17.6
+   core_clk -> div4 gates  -15.0      49.5      -2.6      46.8
+
+The latest core sink is ``u_rotate_merge/partial[15]`` at SS and ``sqe_data[437]`` at FF; the latest ``scan_clk`` sink is ``u_axil/aw_address[11]`` on the div2 tree at both corners. Against route-12's hand-off report the core skew fell from 102.5 to 74.1 ps at SS and from 92.0 to 73.5 ps at FF, and the latest sinks came 96.4 ps (core), 78.5 ps (div2) and 31.3 ps (div4) earlier.
+
+The own checks on the final database and netlist all passed: ``make utilization`` (58.29% placed and routed without fill), ``make slvt-share`` (12.17%, 17,596 of 144,574 cells), ``make scan-shift`` (16 chains, 1,625 shift cycles) and ``make reset-sim-netlist`` (``reset-sim-netlist-bad`` failed as it must).
+
+Sign-off
+--------
+
+``signoff run signoff/rxe.toml -j 13 --record`` at 166d708 (5,805 s) ended ``SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`` and wrote runs/signoff.csv. Against route-12's run at a10486e:
+
+.. code-block:: text
+
+   check / figure            route-12 (a10486e)                      route-14 (166d708)
+   setup func SS             -38.2 ps, 163 endpoints, TNS -2.06 ns   -33.3 ps, 141 endpoints, TNS -1.72 ns
+   hold func SS / TT / FF    -20.2 / -36.1 / -48.4 ps                met / met / -1.0 ps (6 endpoints)
+   hold shift SS / TT / FF   -27.5 / -36.1 / -48.4 ps                met / met / -1.7 ps (6 endpoints)
+   slew pins SS / TT / FF    103 / 61 / 54, worst 540 ps             28 / 14 / 9, worst 488 ps
+   drc                       four V1.S.2 markers                     the same four
+   IR drop VDD / VSS         1.09% / 1.76%                           1.09% / 1.75%
+   power at TT               109.8 mW                                109.8 mW
+
+The worst setup path now runs from ``slot_valid[2]`` to ``wd_in[56]`` of header SRAM 1 through the functional hold cell ``eco_hold_24229960`` at the SRAM pin, whose clock comes 122 ps before the launch register's at SS. On the ECO stage's extraction that endpoint read -29.4 ps, and the path that eco-skew moved, ``open_select[3]`` to ``open_select[28]``, is not among the five worst that the run reports (the next are ``open_mask[23]`` at -31.9 ps and ``open_mask[21]`` at -30.3 ps). The hold misses are on ``sqe_data[111]`` and ``sqe_data[378]`` (from ``held_header``), the context SRAM (from ``held_chunk[65]`` and ``[67]``) and ``scan_in[2]`` into ``u_axil/snapshot[91]``, each by 1.7 ps or less; the ECO stage's own check had read hold met there. Between that check and the sign-off run, the two eco-fix rounds routed 256 nets again, one clock leaf went to RVT, and the sign-off run extracts the final database itself; which of these moved the figures was not analysed. The four V1.S.2 markers sit where route-12's were, on wires that no ECO stage routed again.
+
+Not done on this run: a reroute of the nets at the four V1.S.2 points, flavour swaps for the six hold endpoints in each mode and for the worst setup path, and ``make model-check`` on the routed database. The eco-fix-2 stage's stamp was written from its fingerprint after the stage's commands had run to their end, because ``make`` was stopped while they ran; the eco-fix and ECO stages' stamps were written again after their scripts took their names from the environment with the old values as defaults (fa33799, 0aaa418).

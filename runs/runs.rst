@@ -388,11 +388,11 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - route-13.rst
    * - route-14
      - a824a56, one slice
-     - run V: route-12's routed database with clock edits (42 delay buffers removed, a repeater, eco-clock stage) and clock cell flavours, the ECO stage with hold repair planned per startpoint and a late swap; eco-fix, finish, views and sign-off not yet run
-     - -33.6 after the first swap, -32.9 after the hold repair and the late swap
-     - -1.50 after the first swap, -1.50 at the end
-     - met in func and shift at SS and FF
+     - run V: route-12's routed database with clock edits (42 delay buffers removed, a repeater, eco-clock stage) and clock cell flavours, the ECO stage with hold repair planned per startpoint and a late swap, two eco-fix rounds, one clock leaf in RVT (eco-skew), finish, hand-off views, sign-off run (SIGNOFF OPEN: drc, slack, electrical open); release 1.4
+     - -32.9 at the ECO stage's end, -33.3 at sign-off
+     - -1.50 at the ECO stage's end, -1.72 at sign-off
+     - ECO stage: met at SS and FF; sign-off: met at SS and TT, FF -1.0 (6) in func and -1.7 (6) in shift
      - route-12's
-     - 0 after the clock route; 60 after the ECO route
-     - not yet measured
+     - 0 router markers after eco-fix-2 (60 after the ECO route, 28 after eco-fix); four V1.S.2 deck markers
+     - 58.29% with macros (144,574 cells, 12.17% SLVT)
      - route-14.rst

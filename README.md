@@ -4,15 +4,15 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-12 (runs/route-12.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-14 (runs/route-14.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Release
 
-Release 1.3 is the design of route-12 (runs/route-12.rst, runs/cts-12.rst), built stage by stage from an empty folder by `make handoff THREADS=10` (RTL of a824a56, flow of 006f49d), with its hand-off views under views/ (50afd0f). It replaces release 1.2 (route-11). Against route-11 its RTL acts on an AXI4-Lite write or read only when the valids were high at the handshake edge, closes a connection's open line at every context write and answers the write once that line has been accepted at the DMA port, and qualifies the input ready's pick so that the final netlist passes the four-state reset simulation; its flow balances `scan_clk` over the divided trees. It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at a10486e, 6,724 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv. A later run, route-13 (runs/route-13.rst), took this routed database through the ECO stage's hold repair and a late SLVT swap: hold at FF -34.8 ps on 11 endpoints, 29 slew pins and setup -37.9 ps. Its late swap session wrote its database after extracting parasitics, which drops the router's M2 patches, so its GDS fails the kit's deck (38,291 V1 enclosure markers) and the LVS wire check, and it is not released. Route-14 (runs/route-14.rst) edits the clock tree of route-12's routed database (flow/eco_clock.tsv, flow/eco_trim.tsv) and repairs hold on it. On the ECO stage's extraction its clock report reads `core_clk` 411.9 to 487.9 ps at SS (skew 76.0 ps, 68.3 ps at FF), `div2_clk` up to 435.8 ps, `div4_clk` up to 516.8 ps, every crossing within 80 ps and `scan_clk` skew 132.9 ps at SS and 82.2 ps at FF, and its timing reads setup -32.9 ps on 122 endpoints (TNS -1.50 ns), hold met in both modes at SS and FF, and 28 and 11 slew pins at SS and FF. Its ECO route left 60 router markers, which the eco-fix stage routes again; its finish, hand-off views, own checks and sign-off had not run when this was written, so it is not released.
+Release 1.4 is the design of route-14 (runs/route-14.rst), with its hand-off views under views/ (166d708). It replaces release 1.3 (route-12) and keeps its RTL (a824a56). Route-14 takes route-12's routed database (runs/route-12.rst, runs/cts-12.rst) through the ECO stages of the flow of 0aaa418, run by `make handoff THREADS=10` in a copy of route-12's flow folder, whose stages up to detailed routing were up to date: clock tree edits (flow/eco_clock.tsv) and clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair, two rounds of rerouting at the router's markers, and one clock leaf in RVT (flow/eco_skew.tsv). Against route-12 it meets the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` at both corners, brings every clock's latest sink 31 to 96 ps earlier, and leaves hold missing by at most 1.7 ps at FF on six endpoints in each mode, where route-12 missed it by up to 48.4 ps (228 endpoints in func and 328 in shift at FF). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at 166d708, 5,805 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
 
 ## Targets and results
 
-Figures are route-12's unless a row names another run. Rows marked `signoff run` come from route-12's whole sign-off run at a10486e (runs/signoff.csv, runs/route-12.rst).
+Figures are route-14's unless a row names another run. Rows marked `signoff run` come from route-14's whole sign-off run at 166d708 (runs/signoff.csv, runs/route-14.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,24 +22,24 @@ Figures are route-12's unless a row names another run. Rows marked `signoff run`
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
-| core_clk setup at SS after extraction | 0 | -38.2 ps (163 endpoints, TNS -2.06 ns) after the ECO stage's swap of 9,478 cells to SLVT, -185.0 ps before it | ECO stage, `signoff run` |
-| hold, every mode and corner, extracted | 0 | func SS -20.2 ps (13 endpoints), TT -36.1 ps (72), FF -48.4 ps (228); shift SS -27.5 ps (13), TT -36.1 ps (98), FF -48.4 ps (328); output hold met | ECO stage (SS, FF), `signoff run` |
-| slew and capacitance | Liberty's and the SDC's limits | 103 slew pins over at SS, 61 at TT, 54 at FF (worst 540 ps against 320); capacitance met | ECO stage, `signoff run` |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 482.0 to 584.5 ps at SS, skew 102.5 ps (92.0 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 512.5 ps, 548.3 ps (skew 33.9 and 31.0 ps) | same |
-| scan_clk skew | 80 ps | 145.1 ps at SS, 99.4 ps at FF | same |
-| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (32.2 ps on core_clk at SS, 45.4 ps) | `signoff run` |
-| logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,172 in the final database with buffers, hold and tree cells | route-12 |
-| starting utilization | 50% | 49.58%, 58.25% placed and routed without fill | `make utilization` |
-| SLVT share | at most 32% | 11.08% (15,968 of 144,172 cells) | `make slvt-share` |
+| core_clk setup at SS after extraction | 0 | -33.3 ps (141 endpoints, TNS -1.72 ns), from `slot_valid[2]` to the write data of header SRAM 1 | `signoff run` |
+| hold, every mode and corner, extracted | 0 | met at SS and TT in both modes; FF -1.0 ps (6 endpoints) in func and -1.7 ps (6) in shift; output hold met | `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 28 slew pins over at SS, 14 at TT, 9 at FF (worst 488 ps against 320); capacitance met | `signoff run` |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 414.0 to 488.1 ps at SS, skew 74.1 ps (73.5 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 434.0 ps, 517.0 ps (skew 22.7 and 65.8 ps) | same |
+| scan_clk skew | 80 ps | 131.2 ps at SS, 80.6 ps at FF | same |
+| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners (at most 73.2 ps) | same |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (16 of 16 items of the clocks check) | `signoff run` |
+| logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,574 in the final database with buffers, hold and tree cells | `make slvt-share` |
+| starting utilization | 50% | 49.58%, 58.29% placed and routed without fill | `make utilization` |
+| SLVT share | at most 32% | 12.17% (17,596 of 144,574 cells) | `make slvt-share` |
 | scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
-| detailed-route markers | 0 | 0 after the fifth iteration | route-12 |
+| detailed-route markers | 0 | 0 after iteration 5 of the eco-fix-2 stage | route-14 |
 | DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows | `signoff run` |
 | LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.8 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
-| static IR drop | at most 3% per rail | 1.09% on VDD, 1.76% on VSS | `signoff run` |
+| static IR drop | at most 3% per rail | 1.09% on VDD, 1.75% on VSS | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, and the hand-off views of route-12. Open: setup (-38.2 ps at the header SRAMs' write data), hold and slew on the released database (route-14 repairs them, and is not finished), clock insertion delay, core_clk skew (set by one gated sink, `sqe_data[437]`), scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, skew within `core_clk`, `div2_clk` and `div4_clk`, and the hand-off views of route-14. Open: setup (-33.3 ps at the header SRAMs' write data, 141 endpoints), hold at FF (-1.7 ps, six endpoints in each mode), 28 slew pins, clock insertion delay, scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-12's (RTL of a824a56, flow of 006f49d), written by `make views` from run T's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
+The committed views are route-14's (RTL of a824a56, flow of 0aaa418), written by `make views` from run V's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
 
 ## Building and testing
 
@@ -73,4 +73,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco-clock`, `eco` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco-clock` makes the clock tree edits of flow/eco_clock.tsv on the routed database and routes the changed nets again; `eco` gives the clock cells of flow/eco_trim.tsv another flavour, swaps cells on failing setup paths to SLVT with the extracted parasitics, repairs hold, slew and capacitance, routes the changes again and swaps the paths that the delay cells made fail, and with `ECO_HOLD=0` stops after the first swap; it writes its table of figures after each step to build/flow/reports/5_2_eco.txt. Both edit lists name the instances of route-12's routed database, which `make` rebuilds at `THREADS=10`; another routed database needs lists of its own, which scripts/clock_eco/plan.py writes from its sink paths and crossing pairs), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco-clock`, `eco`, `eco-fix`, `eco-fix-2`, `eco-skew` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco-clock` makes the clock tree edits of flow/eco_clock.tsv on the routed database and routes the changed nets again; `eco` gives the clock cells of flow/eco_trim.tsv another flavour, swaps cells on failing setup paths to SLVT with the extracted parasitics, repairs hold, slew and capacitance, routes the changes again and swaps the paths that the delay cells made fail, and with `ECO_HOLD=0` stops after the first swap; it writes its table of figures after each step to build/flow/reports/5_2_eco.txt; `eco-fix` unroutes the nets at the router markers that the ECO route left and routes them again, and `eco-fix-2` does the same for the first round's markers together with every net within 0.3 um of them; `eco-skew` gives the cells of flow/eco_skew.tsv another flavour. The three edit lists name the instances of route-12's routed database and of the ECO stage's database, which `make` rebuilds at `THREADS=10`; another routed database needs lists of its own, which scripts/clock_eco/plan.py writes from its sink paths and crossing pairs), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

@@ -145,4 +145,6 @@ Sign-off
 
 The worst setup path now runs from ``slot_valid[2]`` to ``wd_in[56]`` of header SRAM 1 through the functional hold cell ``eco_hold_24229960`` at the SRAM pin, whose clock comes 122 ps before the launch register's at SS. On the ECO stage's extraction that endpoint read -29.4 ps, and the path that eco-skew moved, ``open_select[3]`` to ``open_select[28]``, is not among the five worst that the run reports (the next are ``open_mask[23]`` at -31.9 ps and ``open_mask[21]`` at -30.3 ps). The hold misses are on ``sqe_data[111]`` and ``sqe_data[378]`` (from ``held_header``), the context SRAM (from ``held_chunk[65]`` and ``[67]``) and ``scan_in[2]`` into ``u_axil/snapshot[91]``, each by 1.7 ps or less; the ECO stage's own check had read hold met there. Between that check and the sign-off run, the two eco-fix rounds routed 256 nets again, one clock leaf went to RVT, and the sign-off run extracts the final database itself; which of these moved the figures was not analysed. The four V1.S.2 markers sit where route-12's were, on wires that no ECO stage routed again.
 
-Not done on this run: a reroute of the nets at the four V1.S.2 points, flavour swaps for the six hold endpoints in each mode and for the worst setup path, and ``make model-check`` on the routed database. The eco-fix-2 stage's stamp was written from its fingerprint after the stage's commands had run to their end, because ``make`` was stopped while they ran; the eco-fix and ECO stages' stamps were written again after their scripts took their names from the environment with the old values as defaults (fa33799, 0aaa418).
+After the sign-off run, analysis sessions on the final database with the sign-off run's parasitics (one corner and mode a session) tried flavour swaps on the failing paths. Six cells one flavour slower on the hold paths (``eco_hold_3829756`` HB2xp67, ``eco_hold_8329801``, ``eco_hold_7729795`` and ``hold_9472`` HB1xp67, ``wire29717`` BUFx2 and ``_211326_`` AOI221x1, all to RVT) cleared hold in both modes at FF and left setup as it was; with the hold cell at the SRAM pin, ``eco_hold_24229960``, in SLVT as well, ``wd_in[56]`` went to -18.3 ps and the worst setup to -31.9 ps on 141 endpoints (TNS -1.71 ns, ``open_mask[23]``), with hold met at SS, TT and FF in both modes (41.9 ps at that SRAM pin at FF).
+
+Not done on this run: those seven swaps in the flow (with finish, the views and a sign-off run they need about two hours), a reroute of the nets at the four V1.S.2 points, and ``make model-check`` on the routed database. The eco-fix-2 stage's stamp was written from its fingerprint after the stage's commands had run to their end, because ``make`` was stopped while they ran; the eco-fix and ECO stages' stamps were written again after their scripts took their names from the environment with the old values as defaults (fa33799, 0aaa418).

@@ -195,12 +195,12 @@ Payload bytes are written as 128-byte lines. Each DMA transfer carries one line 
 
 Order: the lines of one PDU are sent in address order, and every line of a PDU is sent before any line of the next PDU of the same connection. Lines of different connections interleave in the order the block closes them.
 
-With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat. This holds when, from the edge that accepts the end of the PDU's header until its last line is accepted, the DMA port carries no line of another PDU and no firmware access to a context or tag entry is open (accepted and not yet answered), and ``toe_ready`` stays 1 from the edge that accepts the PDU's last beat until then. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one.
+With ``dma_ready`` held high, the last line of a PDU is accepted at most 20 core cycles after the edge that accepts the PDU's last beat. This holds when, from the edge that accepts the end of the PDU's header until its last line is accepted, the DMA port carries no line of another PDU, no firmware access to a context or tag entry is open (accepted and not yet answered) and no SQE waits (section Capsule port), and ``toe_ready`` stays 1 from the edge that accepts the PDU's last beat until then. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one.
 
 Capsule port
 ------------
 
-Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules. The input waits while more than 24 are held, since the beats already accepted can still complete up to eight. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two, or by up to ten while an SQE is being stored.
+Each accepted CapsuleCmd sends nine words on the capsule port, in the order in which the SQEs completed: words 0 to 7 carry SQE bytes 0 to 63 (word k holds bytes 8k to 8k+7, byte 8k in bits 7 to 0), and word 8 carries the 64-bit page address of the in-capsule data, or 0 when there is none. ``cap_last`` is 1 with word 8, and ``cap_conn`` holds the connection on all nine words. The capsule SRAM takes one SQE in ten cycles. An SQE is taken at the third edge after the edge that accepts the end of its CapsuleCmd's header (with its digest), or ten cycles after the SQE before it if that is later, when nothing else stalls the input. Until then it waits at the parse stage, and every beat behind it waits too, whatever its connection. The capsule leaves when its SQE and header digest have been checked, which can be before its in-capsule data arrives. The command processor must therefore not start a command that has in-capsule data until the CapsuleCmd event with status 0 for that connection and command ID has arrived. The capsule buffer holds 32 capsules. The input waits while more than 24 are held, since the beats already accepted can still complete up to eight. The words of one capsule may be separated by idle cycles, and consecutive capsules by up to two, or by up to ten while an SQE is being stored.
 
 Free pages
 ----------
@@ -296,7 +296,7 @@ Writes honour ``axil_wstrb``. The context and tag windows hold 128-bit entries i
 - A write to word 0, 1 or 2 of either window goes into a 128-bit write holding register, shared by both windows, and answers OKAY without a core request. The holding register keeps its contents after a commit and is 0 after a div2 reset.
 - A write to word 3 completes the holding register and commits all 128 bits to entry n of that window. Its response comes after the entry has been written, and for a context entry also after the lines that section Connections names have been accepted.
 - A read of word 0 loads a snapshot of the entry and returns word 0. A read of word 1, 2 or 3 returns that word of the snapshot at once, whatever n it names. There is one snapshot for both windows, and it is 0 after a div2 reset.
-- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge that follows the port's acceptance of the access. An access is served within 16 core cycles of reaching the core when the entry is not in use, and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
+- A read or commit first drains the entry: the input stalls until no copy of the entry is in flight in the pipeline, then the SRAM access takes place, and the next beat of that connection reads the new entry. A tag commit likewise waits until no header access to that tag is in flight. A request reaches the core one core cycle after the div2 edge that follows the port's acceptance of the access. An access is served within 16 core cycles of reaching the core when the entry is not in use and no SQE waits meanwhile (section Capsule port), and as soon as the entry has drained otherwise. A context entry is in use when, in the cycle that the request reaches the core, the pipeline or the write-back buffer holds a copy of it or a beat of its connection, or when a beat accepted before the request belongs to that connection. A tag entry is in use when, in that cycle, a header lookup of it is in flight or a beat in the pipeline completes an H2CData header naming it, or when a beat accepted before the request does.
 - During a core reset and the sweep after it, window accesses wait and are served once the sweep ends. Register accesses do not wait for the sweep, but the slave accepts no access while another is open, so a register access presented while a window access waits for the sweep is accepted and served after it.
 
 A transfer takes place only at a ``div2_clk`` edge where valid and ready are both high. A write or read whose valid falls before that edge, as when the master is reset together with the div2 domain, is not taken and changes nothing. Writes and reads are served one at a time, in the order of their acceptance on the AXI4-Lite port; a write and a read that arrive together are taken write first. The write address and write data are accepted at the same edge. An idle slave raises the ready at the second ``div2_clk`` edge after the valid (for a write, both valids) is first driven and takes the transfer at the third. The block acts on an accepted write or read at the ``div2_clk`` edge after the handshake. An access that needs no core request (any but a commit, a PAGE_HI write or a read of word 0 of a window) therefore has its response valid from the fourth ``div2_clk`` edge after the valid is first driven. A write to word 3 also updates word 3 of the holding register.

@@ -346,6 +346,6 @@ Neither model found a fault in the RTL, the header save at edge 4 and its bypass
 The runs also gave these figures:
 
 - The residue read at stage 3 depends on the edge-5 register, not on the skipped write of the pass ahead. A run of context_pipeline with the skip removed and the edge-5 register kept reported no error (107,449 states). With both removed, the read at stage 3 fails (fault 19), while the same variant with the residue read at stage 4 reported no error (107,449 states), because that read sees the write of the pass ahead in the slot. These two runs were made with the tag write at edge 5 and were not repeated.
-- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. An access to an entry in use took it at most 20 cycles after the request for a context and 19 for a tag, one more than with the progress write at edge 5. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 20"`` (context_pipeline-tag-ahead, 1,148,718 states, 166 s) pass, and each limit set one lower fails. The context figures were last run with the residue read at stage 4 and the tag write at edge 5, and were not repeated. The tag figures are for one tag, since no run combines beats ahead with two tags.
+- With four beats ahead of a request (three in the input register and skid buffer, one at stage 1), an access to an entry not in use took its SRAM cycle at most 12 cycles after the request for a context and at most 9 for a tag, inside the 16 cycles of the interface. The model has no capsule unit, so the beats ahead never wait behind an SQE there (*Vivianite-RXE interface*, section Capsule port). An access to an entry in use took it at most 20 cycles after the request for a context and 19 for a tag, one more than with the progress write at edge 5. The context run with ``SET="AHEAD 3 FW_LIMIT 13 FW_IN_USE_LIMIT 21"`` (context_pipeline-context-ahead, 3,473,923 states, about 8 minutes, too long for ``make model``) and the tag run with ``SET="FW_LIMIT 10 FW_IN_USE_LIMIT 20"`` (context_pipeline-tag-ahead, 1,148,718 states, 166 s) pass, and each limit set one lower fails. The context figures were last run with the residue read at stage 4 and the tag write at edge 5, and were not repeated. The tag figures are for one tag, since no run combines beats ahead with two tags.
 - The one-byte hold acts because the progress write is at edge 6. A pass that completes a header holds stage 1 for a cycle, so the next header reaches the parse stage two cycles later at the earliest, while the lookup sits in the edge-4 register, and the cover for the hold is hit in every run with headers. A hold behind the edge-3 register alone gives two tag accesses in one cycle (fault 23), and so does an exact early estimate with no hold (fault 6).
 - With no window request open, a beat waited at most 3 cycles at stage 1 at two connections, and at most 4 when it needed a free write-back entry. ``STALL_LIMIT`` 4 passed and 3 failed in context_pipeline, also with the longer tag hold, and 5 passed and 4 failed in context_pipeline-capacity, which has no headers.

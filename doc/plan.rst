@@ -95,7 +95,7 @@ Latency budget, counted from edge 0, the edge that accepts the PDU's last beat (
    * - 24
      - event accepted
 
-The last line is accepted at edge 19 at worst against a limit of 20. This holds when, from the edge that accepts the end of the PDU's header until its last line is accepted, the DMA port carries no line of another PDU and no firmware access to a context or tag entry is open (accepted and not yet answered), and ``toe_ready`` stays 1 from the edge that accepts the PDU's last beat until then. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one. Outside that condition the DMA port carries one line per div4 cycle, which is the input's byte rate, so the partial lines at the ends of short PDUs can close faster than the port takes them and leave a backlog in front of a later PDU's own lines. The event is accepted at edge 24, after the last line of a PDU that meets the condition, and otherwise waits for the line.
+The last line is accepted at edge 19 at worst against a limit of 20. This holds when, from the edge that accepts the end of the PDU's header until its last line is accepted, the DMA port carries no line of another PDU, no firmware access to a context or tag entry is open (accepted and not yet answered) and no SQE waits at the parse stage, and ``toe_ready`` stays 1 from the edge that accepts the PDU's last beat until then. A PDU that ends in a later pass over its last beat takes a cycle more for each pass before that one. Outside that condition the DMA port carries one line per div4 cycle, which is the input's byte rate, so the partial lines at the ends of short PDUs can close faster than the port takes them and leave a backlog in front of a later PDU's own lines. The event is accepted at edge 24, after the last line of a PDU that meets the condition, and otherwise waits for the line.
 
 Input rate: with 4 KiB H2CData PDUs in runs of 16 beats or more on 16 connections, the input loses a cycle only where a run of one beat meets a write-back and a read in the same cycle, and where a beat holds segments of more PDUs than there are parse slices. Both are rare in that workload, so the rate stays above 97%.
 

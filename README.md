@@ -17,7 +17,7 @@ Figures are route-14's unless a row names another run. Rows marked `signoff run`
 | target | limit | measured | run |
 |---|---|---|---|
 | input rate, 4 KiB H2CData on 16 connections | at least 97% | 99.23% | `signoff run --only design,bench,mutants,coverage`, a824a56 |
-| last beat to last host write, with no line of another PDU on the DMA port and no firmware context or tag access open from the end of the PDU's header to its last line, and `toe_ready` 1 from its last beat to its last line | at most 20 core cycles | 17 (five PDUs, each sent alone) | same run |
+| last beat to last host write, with no line of another PDU on the DMA port, no firmware context or tag access open and no SQE waiting from the end of the PDU's header to its last line, and `toe_ready` 1 from its last beat to its last line | at most 20 core cycles | 17 (five PDUs, each sent alone) | same run |
 | bench runs | all pass | 16 of 16 items | same run |
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |

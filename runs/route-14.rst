@@ -147,4 +147,4 @@ The worst setup path now runs from ``slot_valid[2]`` to ``wd_in[56]`` of header 
 
 After the sign-off run, analysis sessions on the final database with the sign-off run's parasitics (one corner and mode a session) tried flavour swaps on the failing paths. Six cells one flavour slower on the hold paths (``eco_hold_3829756`` HB2xp67, ``eco_hold_8329801``, ``eco_hold_7729795`` and ``hold_9472`` HB1xp67, ``wire29717`` BUFx2 and ``_211326_`` AOI221x1, all to RVT) cleared hold in both modes at FF and left setup as it was; with the hold cell at the SRAM pin, ``eco_hold_24229960``, in SLVT as well, ``wd_in[56]`` went to -18.3 ps and the worst setup to -31.9 ps on 141 endpoints (TNS -1.71 ns, ``open_mask[23]``), with hold met at SS, TT and FF in both modes (41.9 ps at that SRAM pin at FF).
 
-Not done on this run: those seven swaps in the flow (with finish, the views and a sign-off run they need about two hours), a reroute of the nets at the four V1.S.2 points, and ``make model-check`` on the routed database. The eco-fix-2 stage's stamp was written from its fingerprint after the stage's commands had run to their end, because ``make`` was stopped while they ran; the eco-fix and ECO stages' stamps were written again after their scripts took their names from the environment with the old values as defaults (fa33799, 0aaa418).
+Not done on this run: those seven swaps in the flow (route-15 makes them, with 65 more; runs/route-15.rst), a reroute of the nets at the four V1.S.2 points, and ``make model-check`` on the routed database. The eco-fix-2 stage's stamp was written from its fingerprint after the stage's commands had run to their end, because ``make`` was stopped while they ran; the eco-fix and ECO stages' stamps were written again after their scripts took their names from the environment with the old values as defaults (fa33799, 0aaa418).

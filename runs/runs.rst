@@ -396,3 +396,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers after eco-fix-2 (60 after the ECO route, 28 after eco-fix); four V1.S.2 deck markers
      - 58.29% with macros (144,574 cells, 12.17% SLVT)
      - route-14.rst
+   * - route-15
+     - a824a56, one slice
+     - run W: route-14's flow folder with the eco-skew stage again (73 cells in another flavour of the same size: 60 clock cells for useful skew, 13 data cells on hold and setup paths), finish, hand-off views, sign-off run (SIGNOFF OPEN: drc, slack, electrical open); release 1.5
+     - -20.7 at sign-off (-31.9 at sign-off of the first eight swaps alone, 913a09b)
+     - -0.26 at sign-off
+     - sign-off: met at SS, TT and FF in both modes
+     - route-12's
+     - route-14's wires: four V1.S.2 deck markers
+     - 58.29% with macros (144,574 cells, 12.16% SLVT)
+     - route-15.rst

@@ -4,15 +4,15 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-14 (runs/route-14.rst, RTL of a824a56), 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-15 (runs/route-15.rst, RTL of a824a56), whose cells and wires lie where route-14's do, 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Release
 
-Release 1.4 is the design of route-14 (runs/route-14.rst), with its hand-off views under views/ (166d708). It replaces release 1.3 (route-12) and keeps its RTL (a824a56). Route-14 takes route-12's routed database (runs/route-12.rst, runs/cts-12.rst) through the ECO stages of the flow of 0aaa418, run by `make handoff THREADS=10` in a copy of route-12's flow folder, whose stages up to detailed routing were up to date: clock tree edits (flow/eco_clock.tsv) and clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair, two rounds of rerouting at the router's markers, and one clock leaf in RVT (flow/eco_skew.tsv). Against route-12 it meets the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` at both corners, brings every clock's latest sink 31 to 96 ps earlier, and leaves hold missing by at most 1.7 ps at FF on six endpoints in each mode, where route-12 missed it by up to 48.4 ps (228 endpoints in func and 328 in shift at FF). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at 166d708, 5,805 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
+Release 1.5 is the design of route-15 (runs/route-15.rst), with its hand-off views under views/ (c47cd23). It replaces release 1.4 (route-14) and keeps its RTL (a824a56), placement, clock tree and routed wires. Route-15 runs the eco-skew stage of the flow of ada1180 again on route-14's flow folder (runs/route-14.rst), whose stages up to the second eco-fix round were up to date, and then finish and `make handoff THREADS=10`. Route-14 had taken route-12's routed database (runs/route-12.rst) through clock tree edits (flow/eco_clock.tsv), clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair and two rounds of rerouting at the router's markers. The eco-skew stage now gives 73 cells another flavour of the same size (flow/eco_skew.tsv), so no wire moves: 60 clock cells, for useful skew towards the failing setup paths, and 13 data cells on hold and setup paths. Against route-14 it takes setup at SS from -33.3 ps on 141 endpoints to -20.7 ps on 37 (TNS from -1.72 to -0.26 ns), meets hold at SS, TT and FF in both modes where route-14 missed it by 1.7 ps at FF, and keeps the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` (core 72.9 ps at SS, 70.5 ps at FF). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at c47cd23, about 6,100 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
 
 ## Targets and results
 
-Figures are route-14's unless a row names another run. Rows marked `signoff run` come from route-14's whole sign-off run at 166d708 (runs/signoff.csv, runs/route-14.rst).
+Figures are route-15's unless a row names another run. Rows marked `signoff run` come from route-15's whole sign-off run at c47cd23 (runs/signoff.csv, runs/route-15.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,24 +22,24 @@ Figures are route-14's unless a row names another run. Rows marked `signoff run`
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
-| core_clk setup at SS after extraction | 0 | -33.3 ps (141 endpoints, TNS -1.72 ns), from `slot_valid[2]` to the write data of header SRAM 1 | `signoff run` |
-| hold, every mode and corner, extracted | 0 | met at SS and TT in both modes; FF -1.0 ps (6 endpoints) in func and -1.7 ps (6) in shift; output hold met | `signoff run` |
+| core_clk setup at SS after extraction | 0 | -20.7 ps (37 endpoints, TNS -0.26 ns), from `open_select[3]` to `sqe_data[444]`, captured behind the SQE register's clock gate among the latest core sinks | `signoff run` |
+| hold, every mode and corner, extracted | 0 | met at SS, TT and FF in both modes; output hold met | `signoff run` |
 | slew and capacitance | Liberty's and the SDC's limits | 28 slew pins over at SS, 14 at TT, 9 at FF (worst 488 ps against 320); capacitance met | `signoff run` |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 414.0 to 488.1 ps at SS, skew 74.1 ps (73.5 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 415.2 to 488.1 ps at SS, skew 72.9 ps (70.5 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
 | div2_clk, div4_clk insertion delay at SS | 420 ps | 434.0 ps, 517.0 ps (skew 22.7 and 65.8 ps) | same |
 | scan_clk skew | 80 ps | 131.2 ps at SS, 80.6 ps at FF | same |
-| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners (at most 73.2 ps) | same |
+| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners (at most 73.3 ps) | same |
 | clock spread at port registers, clock slew | 47 ps, 60 ps | pass (16 of 16 items of the clocks check) | `signoff run` |
 | logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,574 in the final database with buffers, hold and tree cells | `make slvt-share` |
 | starting utilization | 50% | 49.58%, 58.29% placed and routed without fill | `make utilization` |
-| SLVT share | at most 32% | 12.17% (17,596 of 144,574 cells) | `make slvt-share` |
+| SLVT share | at most 32% | 12.16% (17,575 of 144,574 cells) | `make slvt-share` |
 | scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
-| detailed-route markers | 0 | 0 after iteration 5 of the eco-fix-2 stage | route-14 |
+| detailed-route markers | 0 | 0 after iteration 5 of the eco-fix-2 stage | route-14 (the same wires) |
 | DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.8 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.6 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
 | static IR drop | at most 3% per rail | 1.09% on VDD, 1.75% on VSS | `signoff run` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, skew within `core_clk`, `div2_clk` and `div4_clk`, and the hand-off views of route-14. Open: setup (-33.3 ps at the header SRAMs' write data, 141 endpoints), hold at FF (-1.7 ps, six endpoints in each mode), 28 slew pins, clock insertion delay, scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, skew within `core_clk`, `div2_clk` and `div4_clk`, hold, and the hand-off views of route-15. Open: setup (-20.7 ps, 37 endpoints), 28 slew pins, clock insertion delay, scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-14's (RTL of a824a56, flow of 0aaa418), written by `make views` from run V's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
+The committed views are route-15's (RTL of a824a56, flow of ada1180), written by `make views` from run W's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
 
 ## Building and testing
 

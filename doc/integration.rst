@@ -421,7 +421,7 @@ On route-15's views only the following was done, by reading and comparing the fi
 - ``rxe.v`` and ``rxe.def`` are byte-equal to the finishing stage's netlist and DEF. ``SS.spef`` equals the finishing stage's extraction apart from its date line, and ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` equals the finishing stage's stream record for record, apart from the dates in its library header and its 184 structure headers.
 - The labels of ``rxe.gds`` were counted by layer for GDS (148, 747, 145 and 749 on M4 to M7). The SRAM references and pin shapes were read on route-14's stream, whose wires and macros route-15 keeps.
 - The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The same script, run on route-14's committed models, gave route-14's figures again. Against route-14's models the arcs of ``toe_data[99]`` to ``[125]`` moved by up to 22.6 ps at SS, because one clock leaf of their port registers went to RVT; the worst figures of the table moved by 0.2 ps at most.
-- The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist (143 groups, 1,144 gates besides their ties) were read for Clocks, Ports on the divided clocks and Spare cells. The groups' places were read in route-14's final DEF, since route-15's swaps change masters only and none is a spare. The cell count was taken from the final database (``make slvt-share``).
+- The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist (143 groups, 1,144 gates besides their ties) were read for Clocks, Ports on the divided clocks and Spare cells. Their places in route-15's DEF are line for line those in route-14's, where the groups' places were read. The cell count was taken from the final database (``make slvt-share``).
 - The port net of ``toe_ready`` under Timing models and the dont_touch of the 1,287 spare instances were read in OpenROAD sessions on route-14's final database, whose wires and spares route-15 keeps.
 
 The rebuilt check of route-15's sign-off run found the eight committed views equal to the ones built from the final database.

@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 STAGE := sh flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix eco-fix-2 eco-skew finish handoff handoff-arcs-bad views ci-flow \
+.PHONY: all synth floorplan place-global place cts global-route route eco-clock eco eco-fix eco-fix-2 eco-skew eco-size eco-size-skew finish handoff handoff-arcs-bad views ci-flow \
         check-floorplan check-floorplan-bad model model-tools signoff clean-flow
 
 # The block to its final database, and the views for the top
@@ -110,6 +110,23 @@ eco-skew: eco-fix-2
 	  env ECO_TRIM_IN=5_2_eco_fixed_2 ECO_TRIM_LIST=flow/eco_skew.tsv ECO_TRIM_OUT=5_2_eco_skew \
 	  $(OPENROAD) flow/eco_trim.tcl
 
+# SIZING
+# Cells on the last failing setup paths sized up on the extracted parasitics of the eco-skew
+# stage's database, those on paths that then fail hold at the fast corner sized back, the nets at
+# the via markers of flow/eco_size_markers.rpt unrouted, and every changed net routed again. The
+# steps are listed in flow/eco_size.sh.
+eco-size: eco-skew
+	@$(STAGE) eco-size $(FLOW)/5_3_size.odb $(FLOW)/5_2_eco_skew.odb $(SETUP) flow/eco_size.sh flow/eco_size.tcl \
+	  flow/eco_size_markers.rpt flow/eco_setup.tcl flow/eco_check.tcl flow/eco_revert.tcl flow/eco_fix.tcl flow/eco_route.tcl -- \
+	  sh flow/eco_size.sh
+
+# Flavour swaps on the sized and rerouted database (flow/eco_size_skew.tsv)
+eco-size-skew: eco-size
+	@$(STAGE) eco-size-skew $(FLOW)/5_3_size_skew.odb $(FLOW)/5_3_size.odb $(SETUP) flow/eco_trim.tcl \
+	  flow/eco_size_skew.tsv -- \
+	  env ECO_TRIM_IN=5_3_size ECO_TRIM_LIST=flow/eco_size_skew.tsv ECO_TRIM_OUT=5_3_size_skew \
+	  $(OPENROAD) flow/eco_trim.tcl
+
 # FINISHING
 # The stream is built from the DEF by the platform's merge script, with a technology file
 # made for this folder, since the LEF paths in it count from the DEF's folder.
@@ -125,8 +142,8 @@ stream = sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --templ
     -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
     -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
-finish: eco-skew
-	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_2_eco_skew.odb $(SETUP) \
+finish: eco-size-skew
+	@$(STAGE) finish $(FLOW)/6_final.odb $(FLOW)/5_3_size_skew.odb $(SETUP) \
 	  flow/finish.tcl flow/report.tcl -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) gds $(FLOW)/6_final.gds $(FLOW)/6_final.def -- \

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $flow_dir/5_2_eco_skew.odb
+load_stage $flow_dir/5_3_size_skew.odb
 
 # DATABASE
 # Written ahead of extraction, which drops the router's patches.

@@ -3,7 +3,7 @@ Vivianite-RXE integration notes
 
 Vivianite-RXE (``rxe``) is a hard block of 521.64 x 133.65 um that sits in the channel between the TCP offload engine (TOE) on its south edge and the DMA engine on its north edge, with AXI4-Lite, capsules, events, test and resets on its west edge. It takes ``core_clk`` from the chip and makes ``div2_clk`` and ``div4_clk`` inside. What is seen at the ports is specified in *Vivianite-RXE interface*, and the structure in *Vivianite-RXE plan*.
 
-The pins, clocks, timing models and spare cells below are those of route-15 (run W, RTL of a824a56, flow of ada1180), read from its hand-off views, final database and final netlist. Route-15 is route-12's routed database taken through clock tree edits, the ECO stage's hold repair and SLVT swaps, two rounds of rerouting at the router's markers (route-14), flavour swaps of 73 cells of the same size for useful skew and hold, and finish. The power and IR drop come from route-15's sign-off run (at c47cd23), and the wire length per layer from the detailed router's last report. Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
+The pins, clocks, timing models and spare cells below are those of route-16 (run X, RTL of a824a56, flow of 8c28141), read from its hand-off views, final database and final netlist. Route-16 is route-12's routed database taken through clock tree edits, the ECO stage's hold repair and SLVT swaps, two rounds of rerouting at the router's markers (route-14), flavour swaps of 73 cells of the same size for useful skew and hold (route-15), the sizing of 145 cells on setup paths with their nets routed again, flavour swaps of 21 more cells, and finish. The power and IR drop come from route-15's sign-off run (at c47cd23), since no whole sign-off run has been made on route-16, and the wire length per layer from the detailed router's last report. Some checks of the views were made on route-7's views (RTL of abd1df2) and are marked so below. The tests of the models ran on their own test database (RTL of 977d94a).
 
 Views
 -----
@@ -42,7 +42,7 @@ Views
      - views, build
      - insertion delay and skew of every clock at SS and FF
 
-The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-15 they equal the ones that its sign-off run extracted, apart from the date line.
+The kit has one extraction model, so the two SPEF files hold the same parasitics. On route-15 they equalled the ones that its sign-off run extracted, apart from the date line; route-16's have not been compared with a sign-off extraction.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Clocks
 
 ``core_clk`` and ``scan_clk`` enter on M7 at the middle of the south edge, beside the centre of the sinks. The tree root is there, and the divider flops of ``div2_clk`` and ``div4_clk`` hang on it next to the entry. The divided trees start at their clock muxes. In scan shift all three trees run from ``scan_clk``.
 
-Insertion delay is counted from the block's clock pin to the register and SRAM clock pins, taken midway between early and late arrival. The figures are route-15's, from the clock report that ``make handoff`` wrote from its final database with the hand-off SPEF (views/rxe_clock_report.txt). The mean is taken over the sinks of each clock.
+Insertion delay is counted from the block's clock pin to the register and SRAM clock pins, taken midway between early and late arrival. The figures are route-16's, from the clock report that ``make handoff`` wrote from its final database with the hand-off SPEF (views/rxe_clock_report.txt). The mean is taken over the sinks of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -95,53 +95,53 @@ Insertion delay is counted from the block's clock pin to the register and SRAM c
    * - ``core_clk``
      - SS
      - 415.2
-     - 446.2
-     - 488.1
-     - 72.9
+     - 446.5
+     - 494.9
+     - 79.7
    * - ``div2_clk``
      - SS
      - 411.3
-     - 421.0
+     - 420.9
      - 434.0
      - 22.7
    * - ``div4_clk``
      - SS
      - 451.3
      - 484.8
-     - 517.0
-     - 65.8
+     - 517.2
+     - 65.9
    * - ``core_clk``
      - FF
-     - 282.1
-     - 307.6
-     - 352.7
-     - 70.5
+     - 282.2
+     - 307.7
+     - 352.2
+     - 70.1
    * - ``div2_clk``
      - FF
-     - 281.8
-     - 292.9
+     - 281.7
+     - 292.8
      - 309.8
-     - 28.1
+     - 28.0
    * - ``div4_clk``
      - FF
      - 315.3
-     - 344.1
-     - 374.1
-     - 58.9
+     - 344.2
+     - 374.2
+     - 59.0
    * - ``scan_clk``
      - SS
      - 401.9
-     - 469.9
+     - 470.2
      - 533.1
-     - 131.2
+     - 131.1
    * - ``scan_clk``
      - FF
      - 291.9
-     - 322.3
+     - 322.4
      - 372.5
-     - 80.6
+     - 80.5
 
-The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-15 ``core_clk``, ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps at both corners. ``scan_clk`` is over it by 51.2 ps at SS and 0.6 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner. The div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is the byte enable register ``dma_be[93]`` at SS and the div4 reset register ``div4_rst`` at FF), and the latest ``scan_clk`` sink is the AXI4-Lite register ``u_axil/aw_address[11]`` on the div2 tree at both corners. The latest ``core_clk`` sink is ``u_rotate_merge/partial[15]`` at SS and ``sqe_data[437]``, behind the SQE register's clock gate, at FF. Every clock misses its insertion delay at SS: ``core_clk`` by 138.1 ps, ``div2_clk`` by 14.0 ps and ``div4_clk`` by 97.0 ps. Every crossing is within 80 ps at both corners. The largest is ``core_clk`` to ``div4_clk`` at FF (73.2 ps, from ``line_first[4]`` of staging bank 0 to ``dma_be[44]``). The insertion_delay and scan_clk_skew entries of signoff/pending cover these misses.
+The targets are 350 ps for ``core_clk``, 420 ps for the divided clocks and 80 ps of skew. In route-16 ``core_clk``, ``div2_clk`` and ``div4_clk`` keep their skew within 80 ps at both corners, ``core_clk`` by 0.3 ps at SS. ``scan_clk`` is over it by 51.1 ps at SS and 0.5 ps at FF. In shift the divided trees take ``scan_clk`` at their clock muxes, without the divider flop that leads to them in func. A chain of buffers in front of each divided mux's scan input makes up for it, sized at the fast corner. The div4 tree still leads the core sinks (the earliest ``scan_clk`` sink is the byte enable register ``dma_be[93]`` at SS and the div4 reset register ``div4_rst`` at FF), and the latest ``scan_clk`` sink is the AXI4-Lite register ``u_axil/aw_address[11]`` on the div2 tree at both corners. The latest ``core_clk`` sink is the header register ``held_header[1056]`` at SS, below a leaf that was made slower for useful skew, and ``sqe_data[437]``, behind the SQE register's clock gate, at FF. Every clock misses its insertion delay at SS: ``core_clk`` by 144.9 ps, ``div2_clk`` by 14.0 ps and ``div4_clk`` by 97.2 ps. Every crossing is within 80 ps at both corners. The largest is ``core_clk`` to ``div4_clk`` at FF (73.4 ps, from ``line_first[4]`` of staging bank 0 to ``dma_be[44]``). The insertion_delay and scan_clk_skew entries of signoff/pending cover these misses.
 
 The 12 SRAM clock pins are among the sinks, and their arrivals rest on the SRAMs' typical-only Liberty views, so they are estimates. None of them is the earliest or the latest sink of a clock in the table.
 
@@ -211,7 +211,7 @@ Both figures are estimates, because the SRAMs' power (57.3 mW of the total) is o
 Routing over the block
 ----------------------
 
-Inside the block signals route on M2 to M7 (route-14's wires, which route-15 keeps: 243 mm of M2, 431 mm of M3, 436 mm of M4, 227 mm of M5, 266 mm of M6, 46 mm of M7), and M1 carries only cell pins and rails. The abstract therefore blocks M1 to M7 from x = 0 to 519.48 um over the full height, and the top routes over the block on M8 and M9 only. The strip from x = 519.48 um to the east edge holds no shape of the block and is left open in the abstract. The block asks for no placement keep-out around it. Its pins are reached only from outside the outline, so the top keeps routing room on M4 to M7 in front of each pin group, or abuts an engine whose pins face them.
+Inside the block signals route on M2 to M7 (route-16's detailed router: 243 mm of M2, 431 mm of M3, 436 mm of M4, 227 mm of M5, 266 mm of M6, 46 mm of M7), and M1 carries only cell pins and rails. The abstract therefore blocks M1 to M7 from x = 0 to 519.48 um over the full height, and the top routes over the block on M8 and M9 only. The strip from x = 519.48 um to the east edge holds no shape of the block and is left open in the abstract. The block asks for no placement keep-out around it. Its pins are reached only from outside the outline, so the top keeps routing room on M4 to M7 in front of each pin group, or abuts an engine whose pins face them.
 
 Timing models
 -------------
@@ -235,7 +235,7 @@ Each Liberty file is written by write_timing_model in a session with one corner 
      - ``rxe_shift_FF.lib``
      - ``scan_clk``
 
-The arcs run from the block's clock pin and include its clock tree, so the top must time the block with propagated clocks. With ideal clocks OpenSTA takes the clock-tree arcs out of the checks again (the minimum from setup, the maximum into hold), as a small test of a two-flop model showed. The worst arcs of the ``core_clk`` interfaces in route-15's functional models are given below. Clock-to-output is read at 5.76 fF, the largest value at SS and the smallest at FF, where the output arcs hold the earliest arrival. The SS table of ``toe_ready`` starts at 11.52 fF, which is below the 13.13 fF of its port net, so its value there stands for every smaller load.
+The arcs run from the block's clock pin and include its clock tree, so the top must time the block with propagated clocks. With ideal clocks OpenSTA takes the clock-tree arcs out of the checks again (the minimum from setup, the maximum into hold), as a small test of a two-flop model showed. The worst arcs of the ``core_clk`` interfaces in route-16's functional models are given below. Clock-to-output is read at 5.76 fF, the largest value at SS and the smallest at FF, where the output arcs hold the earliest arrival. The SS table of ``toe_ready`` starts at 11.52 fF, which is below the 13.13 fF of its port net, so its value there stands for every smaller load.
 
 .. list-table::
    :header-rows: 1
@@ -247,33 +247,33 @@ The arcs run from the block's clock pin and include its clock tree, so the top m
    * - TOE inputs, ``div_sync``
      - setup
      - -144.7
-     - -151.7
+     - -151.6
    * - TOE inputs, ``div_sync``
      - hold
-     - 347.6
-     - 241.5
+     - 347.5
+     - 241.3
    * - ``cap_ready``, ``evt_ready``
      - setup, hold
-     - -86.6, 254.1
-     - -89.0, 203.4
+     - -86.5, 266.4
+     - -88.9, 203.3
    * - ``toe_ready``
      - clock to output
-     - 712.6
-     - 422.0
+     - 712.4
+     - 421.8
    * - capsule and event outputs
      - clock to output
-     - 705.4
-     - 340.9
+     - 705.2
+     - 340.8
    * - ``phase_div2``, ``phase_div4``
      - clock to output
-     - 771.9
-     - 408.3
+     - 771.8
+     - 408.2
 
 The models have these further limits, which the top must allow for:
 
 - The arcs carry no derate and no clock uncertainty. In the same small test, write_timing_model wrote the same model with and without a derate of 0.5 and 1.5, and with and without uncertainty. The block's 5% OCV is therefore not in the arcs. On the block's own clock tree that is 22 ps at SS (5% of the 446 ps mean), which the top keeps as margin, and the top applies its own uncertainty.
 - The SS models serve setup only and the FF models hold only, because each output arc holds one arrival (see below).
-- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-14's final database at FF, whose wires route-15 keeps, this is 14.00 ps on ``toe_ready``, whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (209 tables at SS and 390 at FF in route-14's functional models, counting a fall of more than 0.01 ps).
+- A load that the top sets on an output changes nothing while it is below the capacitance of the block's own port net, and above it the load replaces that net, wire resistance included. Above the port net's capacitance the model therefore leaves out the block's own wire to the pin, which makes setup at the top optimistic by that wire's delay. On route-14's final database at FF this is 14.00 ps on ``toe_ready``, whose port net route-16 keeps (13.13 fF of wire, read again on route-16's final database), whose driver sees 17.13 fF (13.13 fF of it wire) for every load up to 11.52 fF, and the load alone with no wire delay at 23.04 fF. Where write_timing_model's load sweep crosses that point, the clock-to-output delay falls as the load rises (209 tables at SS and 391 at FF in route-16's functional models, counting a fall of more than 0.01 ps).
 - In scan shift the models hold ``scan_en`` at 1 at the scan flops and not at the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. The shift models therefore time every chain and every output, and ``scan_en`` has arcs to the clock gates.
 - ``test_mode``, ``evt_data[3]`` and ``dma_addr[6:0]`` (constant) and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (unread) have no arcs in any model. In func neither have ``scan_en`` and ``scan_clk``, and in shift neither has ``core_clk``.
 
@@ -310,7 +310,7 @@ In the functional models these ports now have arcs from ``core_clk``:
 
 The scan ports follow the stitching, which puts chain 14 on ``div2_clk`` and chain 15 on ``div4_clk``. The log of each functional model lists the groups on its ``divided arcs`` lines. ``make handoff`` stops when a port with a timed path has no arc in a model, in either mode.
 
-The functional models committed under views/ are route-15's, written by ``make views``, and equal the ones that ``make handoff`` built. ``rxe_func_SS.lib`` and ``rxe_func_FF.lib`` have arcs related to ``core_clk`` on every ``dma_`` and ``axil_`` port of the table above: setup and hold on ``dma_ready`` and on the 69 AXI4-Lite inputs, and ``rising_edge`` on the 1,210 DMA outputs and the 41 AXI4-Lite outputs. The log of each of route-15's four models reports 1,771 timed ports, every one with arcs. Its ``divided arcs`` lines give 113 ports on ``div2_clk`` and 1,214 on ``div4_clk``, and the FF models write again 155 outputs in func and 1,408 in shift.
+The functional models committed under views/ are route-16's, written by ``make views``, and equal the ones that ``make handoff`` built. ``rxe_func_SS.lib`` and ``rxe_func_FF.lib`` have arcs related to ``core_clk`` on every ``dma_`` and ``axil_`` port of the table above: setup and hold on ``dma_ready`` and on the 69 AXI4-Lite inputs, and ``rising_edge`` on the 1,210 DMA outputs and the 41 AXI4-Lite outputs. The log of each of route-16's four models reports 1,771 timed ports, every one with arcs. Its ``divided arcs`` lines give 113 ports on ``div2_clk`` and 1,214 on ``div4_clk``, and the FF models write again 155 outputs in func and 1,408 in shift.
 
 What the top must do
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +394,7 @@ The hand-off SDCs are the block's mode constraints with the shared file read in.
 Spare cells
 -----------
 
-The block holds 143 groups of spare cells for metal-only changes, 1,144 gates in all (about 0.8% of the 144,574 cells other than fill, tap and decap cells). The counts are route-15's, read from the instance names ``spare_N_`` in its final netlist, and the groups' places from its final DEF: 44 groups in the bay top and 99 in the datapath. Each group has one NAND2x1, NOR2x1, INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1 and AND2x2 (LVT) with their inputs tied low by a TIELOx1 of its own, and is dont_touch. The groups lie on a grid over two areas: the bay top (x = 30 to 190 um, y = 88 to 129 um) and the datapath (x = 192 to 517 um, y = 4 to 50 um). There are no spare flops, because a dont_touch flop stops the tree builder.
+The block holds 143 groups of spare cells for metal-only changes, 1,144 gates in all (about 0.8% of the 144,574 cells other than fill, tap and decap cells). The counts are route-16's, read from the instance names ``spare_N_`` in its final netlist, and the groups' places from its final DEF: 44 groups in the bay top and 99 in the datapath. Each group has one NAND2x1, NOR2x1, INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1 and AND2x2 (LVT) with their inputs tied low by a TIELOx1 of its own, and is dont_touch. The groups lie on a grid over two areas: the bay top (x = 30 to 190 um, y = 88 to 129 um) and the datapath (x = 192 to 517 um, y = 4 to 50 um). There are no spare flops, because a dont_touch flop stops the tree builder.
 
 GDS
 ---
@@ -414,16 +414,16 @@ On route-7's views:
 - ``signoff run --only rebuilt`` found the eight committed views equal to the built ones, and a second build of ``rxe_func_FF.lib`` came out byte-equal to the first.
 - The netlist, the DEF behind the stream and the SPEF came out equal to those of the flow's finishing stage.
 
-On route-15's views only the following was done, by reading and comparing the files:
+On route-16's views only the following was done, by reading and comparing the files, and in two OpenROAD sessions on the final database:
 
 - The eight files under views/ are byte-equal to the ones that ``make handoff`` wrote into build/flow/handoff.
-- ``rxe.lef`` and both hand-off SDCs are byte-equal to route-14's, route-12's and route-7's, so the outline, pins, layers and obstructions above are unchanged.
-- ``rxe.v`` and ``rxe.def`` are byte-equal to the finishing stage's netlist and DEF. ``SS.spef`` equals the finishing stage's extraction apart from its date line, and ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` equals the finishing stage's stream record for record, apart from the dates in its library header and its 184 structure headers.
-- The labels of ``rxe.gds`` were counted by layer for GDS (148, 747, 145 and 749 on M4 to M7). The SRAM references and pin shapes were read on route-14's stream, whose wires and macros route-15 keeps.
-- The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The same script, run on route-14's committed models, gave route-14's figures again. Against route-14's models the arcs of ``toe_data[99]`` to ``[125]`` moved by up to 22.6 ps at SS, because one clock leaf of their port registers went to RVT; the worst figures of the table moved by 0.2 ps at most.
-- The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist (143 groups, 1,144 gates besides their ties) were read for Clocks, Ports on the divided clocks and Spare cells. Their places in route-15's DEF are line for line those in route-14's, where the groups' places were read. The cell count was taken from the final database (``make slvt-share``).
-- The port net of ``toe_ready`` under Timing models and the dont_touch of the 1,287 spare instances were read in OpenROAD sessions on route-14's final database, whose wires and spares route-15 keeps.
+- ``rxe.lef`` and both hand-off SDCs are byte-equal to route-15's, route-14's, route-12's and route-7's, so the outline, pins, layers and obstructions above are unchanged.
+- ``rxe.v`` and ``rxe.def`` are byte-equal to the finishing stage's netlist and DEF. ``SS.spef`` equals the finishing stage's extraction apart from its date line, and ``FF.spef`` equals ``SS.spef``. ``rxe.gds`` equals the finishing stage's stream record for record, apart from the dates in its library header and its 189 structure headers.
+- The records of ``rxe.gds`` were read for the SRAM references (seven ``fakeram_256x128``, four ``fakeram7_64x256`` and one ``fakeram_256x64`` in the top structure), the pin shapes and the labels given under GDS (148, 747, 145 and 749 labels on M4 to M7).
+- The four Liberty files were read by a short script for the ports without arcs, the divided arcs, the clock-tree arcs, the worst ``core_clk`` interface arcs and the clock-to-output tables given under Timing models. The same script, run on route-15's committed models, gave route-15's figures again. Against route-15's models every table moved by 1 ps or less except the clock tree's latest path (up to 15.3 ps at SS), the SS hold arc of ``evt_ready`` (12.3 ps, since a register behind it lies below a leaf made slower), the setup arc of ``scan_en`` in shift (up to 4.0 ps), the clock to output of ``axil_rdata[28]`` (up to 2.4 ps) and the arcs of ``dma_ready`` (up to 2.0 ps).
+- The clock report, the hand-off logs and the ``spare_N_`` instances of the final netlist (143 groups, 1,144 gates besides their ties) were read for Clocks, Ports on the divided clocks and Spare cells. Their places in route-16's DEF are line for line those in route-15's and route-14's, where the groups' places were read. The cell count was taken from the final database (``make slvt-share``).
+- The port net of ``toe_ready`` under Timing models and the dont_touch of the 1,287 spare instances were read in the two OpenROAD sessions on route-16's final database.
 
-The rebuilt check of route-15's sign-off run found the eight committed views equal to the ones built from the final database.
+No sign-off run has made its rebuilt check on route-16's views; route-15's whole run found route-15's eight views equal to the ones built from its final database.
 
-Not checked: a chip-level DRC or LVS with the stream, the reading of route-15's Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).
+Not checked: a chip-level DRC or LVS with the stream, the reading of route-16's Liberty files under a top, power at the top, and the models against flat timing on a routed database (``make model-check`` has run on the test database only, and covers the ten pins of its top).

@@ -44,7 +44,7 @@ The eco-skew stage applied the 73 lines (60 clock cells, one of them route-14's 
 
 The latest sinks are those of route-14. The slower leaves took the earliest core sinks up by 1.2 ps at SS and 2.9 ps at FF, so the core skew fell to 72.9 and 70.5 ps.
 
-The own checks on the final database and netlist all passed: ``make utilization`` (58.29%), ``make slvt-share`` (12.16%, 17,575 of 144,574 cells), ``make scan-shift`` (16 chains, 1,625 shift cycles) and ``make reset-sim-netlist`` (``reset-sim-netlist-bad`` failed as it must). ``make picture`` drew the same picture as route-14's.
+The own checks all passed: ``make utilization`` (58.29%) and ``make slvt-share`` (12.16%, 17,575 of 144,574 cells) on the final database, ``make scan-shift`` (16 chains, 1,625 shift cycles) on the placed database, its default (the chains are stitched at placement; route-16 ran it on the final database), and ``make reset-sim-netlist`` on the final netlist (``reset-sim-netlist-bad`` failed as it must). ``make picture`` drew the same picture as route-14's.
 
 Sign-off
 --------

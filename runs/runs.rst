@@ -406,3 +406,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - route-14's wires: four V1.S.2 deck markers
      - 58.29% with macros (144,574 cells, 12.16% SLVT)
      - route-15.rst
+   * - route-16
+     - a824a56, one slice
+     - run X: route-15's flow folder with two new stages: eco-size (145 cells sized up on the failing setup paths, their 316 nets and 23 nets near the via markers routed again) and eco-size-skew (21 cells in another flavour of the same size: 15 clock cells for useful skew, six flops for hold), finish, hand-off views, a sign-off run stopped after its slack check (drc and electrical open; no whole run, and run X's folder lost with its machine); release 1.6
+     - met at sign-off, dedb80d (-12.7 at the eco-size stage's check, before eco-size-skew)
+     - 0 at sign-off, dedb80d (-0.21 at the eco-size stage's check)
+     - sign-off: met at SS, TT and FF in both modes
+     - route-12's
+     - 0 router markers after the eco-size route; four V1.S.2 deck markers, at V1s of clock nets
+     - 58.30% with macros (144,574 cells, 12.13% SLVT)
+     - route-16.rst

@@ -4,15 +4,15 @@ Vivianite-RXE is the NVMe/TCP receive engine of one 200GbE port of a storage tar
 
 ![Routed block, flops coloured by unit](doc/layout.png)
 
-The picture shows the routed design of run route-15 (runs/route-15.rst, RTL of a824a56), whose cells and wires lie where route-14's do, 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
+The picture shows the routed design of run route-16 (runs/route-16.rst, RTL of a824a56), whose cells lie where route-14's do but for 145 resized cells moved by at most 2.2 um, 521.6 x 133.7 um: the bay of seven 256x128 SRAMs at the west end, mirrored in pairs whose pins face shared channels, the capsule SRAM in the north-west corner, the four staging banks under the DMA pins along the north edge, and flops coloured by unit (blue pipeline with the ingress darker, gold rotate-and-merge, orange staging, purple capsules, pink events, green AXI4-Lite). Logic cells, buffers, taps and spare cells are grey.
 
 ## Release
 
-Release 1.5 is the design of route-15 (runs/route-15.rst), with its hand-off views under views/ (c47cd23). It replaces release 1.4 (route-14) and keeps its RTL (a824a56), placement, clock tree and routed wires. Route-15 runs the eco-skew stage of the flow of ada1180 again on route-14's flow folder (runs/route-14.rst), whose stages up to the second eco-fix round were up to date, and then finish and `make handoff THREADS=10`. Route-14 had taken route-12's routed database (runs/route-12.rst) through clock tree edits (flow/eco_clock.tsv), clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair and two rounds of rerouting at the router's markers. The eco-skew stage now gives 73 cells another flavour of the same size (flow/eco_skew.tsv), so no wire moves: 60 clock cells, for useful skew towards the failing setup paths, and 13 data cells on hold and setup paths. Against route-14 it takes setup at SS from -33.3 ps on 141 endpoints to -20.7 ps on 37 (TNS from -1.72 to -0.26 ns), meets hold at SS, TT and FF in both modes where route-14 missed it by 1.7 ps at FF, and keeps the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` (core 72.9 ps at SS, 70.5 ps at FF). It is not signed off. Its whole sign-off run (`signoff run signoff/rxe.toml -j 13 --record` at c47cd23, about 6,100 s) ended `SIGNOFF OPEN rxe (not signed off): 26 passed; open: drc, slack, electrical`, each open check with its row in signoff/pending, and wrote runs/signoff.csv.
+Release 1.6 is the design of route-16 (runs/route-16.rst), with its hand-off views under views/ (dedb80d). It replaces release 1.5 (route-15) and keeps its RTL (a824a56), placement, clock tree and all but 339 of its routed nets. Route-16 runs two stages that the flow of 8c28141 adds after eco-skew on route-15's flow folder (runs/route-15.rst), whose stages up to eco-skew were up to date, and then finish and `make handoff THREADS=10`. The eco-size stage (flow/eco_size.sh) sizes up 145 cells on the failing setup paths with repair_timing on its own extraction, routes their 316 nets again together with 23 nets near route-15's via markers, and checks the result; the eco-size-skew stage gives 21 cells another flavour of the same size (flow/eco_size_skew.tsv): 15 clock cells for useful skew towards the paths that the reroute made fail, and six flops for hold on scan hops. Route-15 and route-14 had taken route-12's routed database (runs/route-12.rst) through clock tree edits (flow/eco_clock.tsv), clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair, two rounds of rerouting at the router's markers and flavour swaps for useful skew (flow/eco_skew.tsv). Against route-15, route-16 meets setup at SS, where route-15 missed it by 20.7 ps on 37 endpoints, keeps hold met at SS, TT and FF in both modes, and keeps the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` (core 79.7 ps at SS, 70.1 ps at FF). It is not signed off. A sign-off run on run X's build folder (`signoff run signoff/rxe.toml -j 13` at dedb80d) was stopped after its slack check, which found setup and hold met in both modes at SS, TT and FF and failed only on the pending row for setup, which 13315c3 removes; in that run drc and electrical were open with the figures below. A whole run with `--record` at 13315c3 stopped unfinished when the machine that held run X's folder was shut down, and the folder went with it. runs/signoff.csv and the rows below marked as route-15's sign-off run are therefore still route-15's (c47cd23); route-16's power, IR drop and the checks other than slack, electrical and drc wait for a whole run on a folder built again from an empty one (`make handoff THREADS=10`, about ten hours of stages).
 
 ## Targets and results
 
-Figures are route-15's unless a row names another run. Rows marked `signoff run` come from route-15's whole sign-off run at c47cd23 (runs/signoff.csv, runs/route-15.rst).
+Figures are route-16's unless a row names another run. Rows marked `signoff run, dedb80d` come from route-16's sign-off run that was stopped after its slack check (runs/route-16.rst). Rows marked `signoff run, route-15` come from route-15's whole sign-off run at c47cd23 (runs/signoff.csv, runs/route-15.rst), on the same RTL; the layout checks among them were not run on route-16.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,24 +22,24 @@ Figures are route-15's unless a row names another run. Rows marked `signoff run`
 | line and branch coverage of the RTL | at least 90% each | pass (7 of 7 items, exclusions with their reasons in signoff/rxe.toml) | same run |
 | mutants caught, all / control | 26 of 30, 14 of 20 | pass (28 of 30, 19 of 20; survivors 16, 26, 105 in signoff/pending) | same run |
 | no control output unknown after reset | pass | pass on the RTL and on the final gate netlist | `make reset-sim`, `make reset-sim-netlist` |
-| core_clk setup at SS after extraction | 0 | -20.7 ps (37 endpoints, TNS -0.26 ns), from `open_select[3]` to `sqe_data[444]`, captured behind the SQE register's clock gate among the latest core sinks | `signoff run` |
-| hold, every mode and corner, extracted | 0 | met at SS, TT and FF in both modes; output hold met | `signoff run` |
-| slew and capacitance | Liberty's and the SDC's limits | 28 slew pins over at SS, 14 at TT, 9 at FF (worst 488 ps against 320); capacitance met | `signoff run` |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 415.2 to 488.1 ps at SS, skew 72.9 ps (70.5 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
-| div2_clk, div4_clk insertion delay at SS | 420 ps | 434.0 ps, 517.0 ps (skew 22.7 and 65.8 ps) | same |
-| scan_clk skew | 80 ps | 131.2 ps at SS, 80.6 ps at FF | same |
-| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners (at most 73.3 ps) | same |
-| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (16 of 16 items of the clocks check) | `signoff run` |
+| core_clk setup at SS after extraction | 0 | met in func and shift at SS, TT and FF | `signoff run, dedb80d` |
+| hold, every mode and corner, extracted | 0 | met at SS, TT and FF in both modes; output hold met | `signoff run, dedb80d` |
+| slew and capacitance | Liberty's and the SDC's limits | 27 slew pins over at SS, 14 at TT, 10 at FF (worst 488 ps against 320); capacitance met | `signoff run, dedb80d` |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 415.2 to 494.9 ps at SS, skew 79.7 ps (70.1 ps at FF) | clock report of `make handoff` (hand-off SPEF) |
+| div2_clk, div4_clk insertion delay at SS | 420 ps | 434.0 ps, 517.2 ps (skew 22.7 and 65.9 ps) | same |
+| scan_clk skew | 80 ps | 131.1 ps at SS, 80.5 ps at FF | same |
+| skew at crossing registers | 80 ps | every crossing within 80 ps at both corners (at most 73.4 ps) | same |
+| clock spread at port registers, clock slew | 47 ps, 60 ps | pass (16 of 16 items of the clocks check) on route-15 | `signoff run, route-15` |
 | logic cells | about 50,000 (the requirements' estimate) | 124,378 synthesized, 144,574 in the final database with buffers, hold and tree cells | `make slvt-share` |
-| starting utilization | 50% | 49.58%, 58.29% placed and routed without fill | `make utilization` |
-| SLVT share | at most 32% | 12.16% (17,575 of 144,574 cells) | `make slvt-share` |
-| scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift` |
-| detailed-route markers | 0 | 0 after iteration 5 of the eco-fix-2 stage | route-14 (the same wires) |
-| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows | `signoff run` |
-| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass (power 109.6 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run` |
-| static IR drop | at most 3% per rail | 1.09% on VDD, 1.75% on VSS | `signoff run` |
+| starting utilization | 50% | 49.58%, 58.30% placed and routed without fill | `make utilization` |
+| SLVT share | at most 32% | 12.13% (17,535 of 144,574 cells) | `make slvt-share` |
+| scan shift through 16 chains | every chain | pass (308 to 1,593 flops, 1,625 shift cycles) | `make scan-shift LAYOUT_DB=build/flow/6_final.odb` |
+| detailed-route markers | 0 | 0 after the sixth iteration of the eco-size stage's route | eco-size stage |
+| DRC (kit deck, windows drawn by the command) | no class beyond a stock block's | open: four V1.S.2 via corner spacing markers on 149 of 742 windows, each at a V1 of a clock net | `signoff run, dedb80d` |
+| LVS, grid, placement, macros, parasitics, corners, crossings, equivalence, RTL match, gate simulation, routing, power, constraints, exceptions, SDC, clocks, hand-off views rebuilt | pass | pass on route-15 (power 109.6 mW at TT on the bench workload, an estimate since the SRAMs' views are typical-only) | `signoff run, route-15` |
+| static IR drop | at most 3% per rail | 1.09% on VDD, 1.75% on VSS on route-15 | `signoff run, route-15` |
 
-Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, skew within `core_clk`, `div2_clk` and `div4_clk`, hold, and the hand-off views of route-15. Open: setup (-20.7 ps, 37 endpoints), 28 slew pins, clock insertion delay, scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
+Closed: the specification, the reference model and its cases, the protocol models, the full RTL at size with its 12 SRAMs, the testbench, coverage and mutants, the power grid, the per-unit size table, utilization, SLVT share, scan shift, the four-state reset simulation on the RTL and the final netlist, the paired bay, a clock trunk that routes clean, the crossings, skew within `core_clk`, `div2_clk` and `div4_clk`, setup, hold, and the hand-off views of route-16. Open: 27 slew pins, clock insertion delay, scan_clk skew, the via spacing markers of the kit's deck, and the mutant survivors 16, 26 and 105. signoff/pending lists each item with its figure and cause.
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ The RTL is frozen at commit 4998b0a, with line and branch coverage of 99.85% and
 
 `make handoff` builds the views for the top level from the final database into build/flow/handoff: the GDS, the abstract LEF, the netlist, the SPEF of each corner, a Liberty timing model for each mode (func, shift) at SS and FF, the hand-off SDC of each mode and the clock report. The LEF, the Liberty files, the SDCs and the clock report are also committed under views/, each with a first line that names its generator, and `make views` copies them there. The sign-off run compares them with the views it finds built (`[[rebuilt]]` in signoff/rxe.toml). On a database made elsewhere, `make handoff -o finish` builds the views without running the flow.
 
-The committed views are route-15's (RTL of a824a56, flow of ada1180), written by `make views` from run W's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
+The committed views are route-16's (RTL of a824a56, flow of 8c28141), written by `make views` from run X's final database. write_timing_model relates arcs only to clocks on ports, and `div2_clk` and `div4_clk` are generated inside the block, so the hand-off adds the arcs of the ports on those clocks (the DMA and AXI4-Lite ports, their resets and two scan chains) related to `core_clk`, and the top times them with multicycle paths of two and four `core_clk` cycles. `make model-check` compares the models with flat timing at a small top; it has run on its test database only. doc/integration.rst gives the details.
 
 ## Building and testing
 
@@ -73,4 +73,4 @@ It runs the reference-model tests, `signoff run signoff/rxe.toml --only lock,des
 
 It also runs the four-state reset simulation (`make reset-sim`, and `make reset-sim-bad` on a patched copy of the RTL), the scan clock simulation (`make scan-clock-sim`, which checks on the RTL that the three clock trees follow `scan_clk` in scan shift, and `make scan-clock-sim-bad` on a patched copy), the utilization and SLVT checks with their damaged counterparts on the placed database, and the timing-model check on a block of 14 cells (`make model-check-small`, and `make model-check-small-bad` without the top's multicycle paths).
 
-Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco-clock`, `eco`, `eco-fix`, `eco-fix-2`, `eco-skew` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco-clock` makes the clock tree edits of flow/eco_clock.tsv on the routed database and routes the changed nets again; `eco` gives the clock cells of flow/eco_trim.tsv another flavour, swaps cells on failing setup paths to SLVT with the extracted parasitics, repairs hold, slew and capacitance, routes the changes again and swaps the paths that the delay cells made fail, and with `ECO_HOLD=0` stops after the first swap; it writes its table of figures after each step to build/flow/reports/5_2_eco.txt; `eco-fix` unroutes the nets at the router markers that the ECO route left and routes them again, and `eco-fix-2` does the same for the first round's markers together with every net within 0.3 um of them; `eco-skew` gives the cells of flow/eco_skew.tsv another flavour. The three edit lists name the instances of route-12's routed database and of the ECO stage's database, which `make` rebuilds at `THREADS=10`; another routed database needs lists of its own, which scripts/clock_eco/plan.py writes from its sink paths and crossing pairs), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).
+Other targets: `make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `route`, `eco-clock`, `eco`, `eco-fix`, `eco-fix-2`, `eco-skew`, `eco-size`, `eco-size-skew` and `finish` (each stage saves a database under build/flow and reruns only when the content of its inputs changes; `REPAIR=0` skips timing repair after placement, and `ROUTE_ITERATIONS` is the detailed router's last iteration, counting from 0, 24 by default; `eco-clock` makes the clock tree edits of flow/eco_clock.tsv on the routed database and routes the changed nets again; `eco` gives the clock cells of flow/eco_trim.tsv another flavour, swaps cells on failing setup paths to SLVT with the extracted parasitics, repairs hold, slew and capacitance, routes the changes again and swaps the paths that the delay cells made fail, and with `ECO_HOLD=0` stops after the first swap; it writes its table of figures after each step to build/flow/reports/5_2_eco.txt; `eco-fix` unroutes the nets at the router markers that the ECO route left and routes them again, and `eco-fix-2` does the same for the first round's markers together with every net within 0.3 um of them; `eco-skew` gives the cells of flow/eco_skew.tsv another flavour; `eco-size` sizes up cells on the failing setup paths with the extracted parasitics, sizes back those on paths that then fail hold at FF, unroutes the signal nets near the via markers of flow/eco_size_markers.rpt, routes every changed net again and checks the result (the steps are listed in flow/eco_size.sh, the figures in build/flow/reports/5_3_size_*.txt); `eco-size-skew` gives the cells of flow/eco_size_skew.tsv another flavour. The four edit lists name the instances of route-12's routed database, of the ECO stage's database and of the eco-size stage's database, and the marker file holds route-15's sign-off markers; `make` rebuilds them at `THREADS=10`; another routed database needs lists of its own, which scripts/clock_eco/plan.py writes from its sink paths and crossing pairs), `make handoff` and `make views` (the hand-off views above; `make` with no target builds the block and its views), `make signoff` (every level from a clean checkout to the GDS and the hand-off views, then the sign-off command and the own checks), the own layout checks `make scan-shift`, `utilization`, `slvt-share` and `clock-report` (the first three read `LAYOUT_DB`, the placed database by default, and `make signoff` gives them the final one; each with a `-bad` target that must fail; `CLOCK_SESSIONS=1` runs the clock report's four sessions one after another), `make reset-sim-netlist` and `reset-sim-netlist-bad` (the reset simulation on the gate netlist `NETLIST`, by default the final one, with an opened flop input as the fault), `make handoff-arcs-bad` (the arc check of the timing models on a model with five ports left out), `make model-check` and `model-check-bad` (the functional models against flat timing at a small top, and without its multicycle paths), `make model-check-small` and `model-check-small-bad` (the same for a block of 14 cells), `make model` (Murphi models, outside CI), and `make picture` (the layout picture above).

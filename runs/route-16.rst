@@ -83,3 +83,35 @@ Against route-15's sign-off run:
      - not run
 
 Not done on this run: a whole sign-off run with its record; a reroute of the four clock nets at the V1.S.2 points, which moves their sinks' arrival and needs the hold and skew checks after; the 27 slew pins; ``make model-check`` on the routed database.
+
+Rebuild from an empty folder
+----------------------------
+
+Run Y builds route-16 again from committed files alone: ``make handoff THREADS=10`` in a checkout of 13315c3 whose build folder was empty, on a new machine of the same kind (15 cores, 48 GB, 32 GB of swap added by hand). Beside it, for its first 48 minutes, ``.ci/run`` ran at 13315c3 in a clone with an empty HOME and ``THREADS=4``, and passed. Each stage that has ended so far gave the figures that its run record holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - against the record
+   * - synth
+     - 318, beside CI
+     - 124,378 cells, 16,127.8 um2, as in cts-12
+   * - floorplan, place-global
+     - 66, 2,493, beside CI
+     -
+   * - place
+     - 420
+     - the stage summary equals cts-12's: core_clk -48.2 ps setup, -9.6 ps hold, TNS -571.6 ps, 128,866 cells, 53.57%
+   * - cts
+     - 1,959
+     - balancing passes as in cts-12 (latest sinks 591.4, 490.7 and 608.3 ps after the third), and the shift session's hold repair and scan clock balance as cts-12's, whose shift session had been run outside the stage (434 endpoints at -63.1 ps, 437 and 112 delay cells; 7 and 1 buffers, means 360.6, 361.0 and 359.3 ps)
+   * - global-route
+     - 5,645
+     - the stage summary equals route-12's: -216.1 ps setup, -88.3 ps hold, TNS -75,542.3 ps; 778 buffers in 398 nets; GRT-0273 on ``clknet_trunk_9`` and ``clknet_trunk_12``
+   * - route
+     - running when this record was written, 2.5 hours in (the first iteration 56 minutes, the second 60, with up to 15 GB of swap at a peak of 47.8 GB)
+     - the router's first two iterations ended with 47,761 and 7,042 markers, route-12's figures
+
+Global route took 1.5 times route-12's 3,816 s, and the router's first two iterations alone took longer than route-12's whole detailed route (5,882 s), so these stages run slower here than on route-12's machine. From the records the stages after detailed routing take about six hours more at ten threads (eco-clock 2,627 s, the ECO stage's two routing rounds of about 45 minutes each and its swaps, eco-fix 5,210 s, eco-fix-2 about 46 minutes, eco-size 3,766 s, finish and the views about 22 minutes), and a whole sign-off run about 6,100 s. Every stage writes its stamp only when it ends, so ``make handoff THREADS=10`` in the same folder goes on from the last stage that ended.

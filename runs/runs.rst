@@ -416,3 +416,13 @@ One row per run of the flow. runs/signoff.csv holds the figures of the last whol
      - 0 router markers after the eco-size route; four V1.S.2 deck markers, at V1s of clock nets
      - 58.30% with macros (144,574 cells, 12.13% SLVT)
      - route-16.rst
+   * - route-16, rebuild
+     - a824a56, one slice
+     - run Y: ``make handoff THREADS=10`` at 13315c3 from an empty folder on a new machine; every stage through global route equal to cts-12 and route-12, detailed route running (two iterations equal to route-12's)
+     - -216.1 at global route, as route-12
+     - -75.5 at global route
+     - -98.1 at global route
+     - 7, as route-12
+     - not finished
+     - 58.25% at global route (143,948 cells)
+     - route-16.rst

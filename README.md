@@ -8,7 +8,7 @@ The picture shows the routed design of run route-16 (runs/route-16.rst, RTL of a
 
 ## Release
 
-Release 1.6 is the design of route-16 (runs/route-16.rst), with its hand-off views under views/ (dedb80d). It replaces release 1.5 (route-15) and keeps its RTL (a824a56), placement, clock tree and all but 339 of its routed nets. Route-16 runs two stages that the flow of 8c28141 adds after eco-skew on route-15's flow folder (runs/route-15.rst), whose stages up to eco-skew were up to date, and then finish and `make handoff THREADS=10`. The eco-size stage (flow/eco_size.sh) sizes up 145 cells on the failing setup paths with repair_timing on its own extraction, routes their 316 nets again together with 23 nets near route-15's via markers, and checks the result; the eco-size-skew stage gives 21 cells another flavour of the same size (flow/eco_size_skew.tsv): 15 clock cells for useful skew towards the paths that the reroute made fail, and six flops for hold on scan hops. Route-15 and route-14 had taken route-12's routed database (runs/route-12.rst) through clock tree edits (flow/eco_clock.tsv), clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair, two rounds of rerouting at the router's markers and flavour swaps for useful skew (flow/eco_skew.tsv). Against route-15, route-16 meets setup at SS, where route-15 missed it by 20.7 ps on 37 endpoints, keeps hold met at SS, TT and FF in both modes, and keeps the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` (core 79.7 ps at SS, 70.1 ps at FF). It is not signed off. A sign-off run on run X's build folder (`signoff run signoff/rxe.toml -j 13` at dedb80d) was stopped after its slack check, which found setup and hold met in both modes at SS, TT and FF and failed only on the pending row for setup, which 13315c3 removes; in that run drc and electrical were open with the figures below. A whole run with `--record` at 13315c3 stopped unfinished when the machine that held run X's folder was shut down, and the folder went with it. runs/signoff.csv and the rows below marked as route-15's sign-off run are therefore still route-15's (c47cd23); route-16's power, IR drop and the checks other than slack, electrical and drc wait for a whole run on a folder built again from an empty one (`make handoff THREADS=10`, about ten hours of stages).
+Release 1.6 is the design of route-16 (runs/route-16.rst), with its hand-off views under views/ (dedb80d). It replaces release 1.5 (route-15) and keeps its RTL (a824a56), placement, clock tree and all but 339 of its routed nets. Route-16 runs two stages that the flow of 8c28141 adds after eco-skew on route-15's flow folder (runs/route-15.rst), whose stages up to eco-skew were up to date, and then finish and `make handoff THREADS=10`. The eco-size stage (flow/eco_size.sh) sizes up 145 cells on the failing setup paths with repair_timing on its own extraction, routes their 316 nets again together with 23 nets near route-15's via markers, and checks the result; the eco-size-skew stage gives 21 cells another flavour of the same size (flow/eco_size_skew.tsv): 15 clock cells for useful skew towards the paths that the reroute made fail, and six flops for hold on scan hops. Route-15 and route-14 had taken route-12's routed database (runs/route-12.rst) through clock tree edits (flow/eco_clock.tsv), clock cell flavours (flow/eco_trim.tsv), the SLVT swap with hold repair, two rounds of rerouting at the router's markers and flavour swaps for useful skew (flow/eco_skew.tsv). Against route-15, route-16 meets setup at SS, where route-15 missed it by 20.7 ps on 37 endpoints, keeps hold met at SS, TT and FF in both modes, and keeps the 80 ps skew within `core_clk`, `div2_clk` and `div4_clk` (core 79.7 ps at SS, 70.1 ps at FF). It is not signed off. A sign-off run on run X's build folder (`signoff run signoff/rxe.toml -j 13` at dedb80d) was stopped after its slack check, which found setup and hold met in both modes at SS, TT and FF and failed only on the pending row for setup, which 13315c3 removes; in that run drc and electrical were open with the figures below. A whole run with `--record` at 13315c3 stopped unfinished when the machine that held run X's folder was shut down, and the folder went with it. runs/signoff.csv and the rows below marked as route-15's sign-off run are therefore still route-15's (c47cd23); route-16's power, IR drop and the checks other than slack, electrical and drc wait for a whole run on a folder built again from an empty one (`make handoff THREADS=10`, more than twelve hours of stages on the current machines). Such a rebuild has reproduced the figures of every stage through global route, and the first two iterations of detailed routing (runs/route-16.rst).
 
 ## Targets and results
 
